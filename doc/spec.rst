@@ -90,7 +90,7 @@ The top contains the units in the following table.
 Unit                 Contents
 ===================  ============================================================
 Enqueue              a two-entry input buffer of event pairs, dispatch by
-                     group, one four-entry write queue per slice
+                     group, one eight-entry write queue per slice
 Descriptor store     eight 256x128 banks; slice s owns banks 2s and 2s+1
 Steering             per core: accepted and outstanding pull counts, the
                      request to one slice per cycle, tie-break pointer
@@ -166,7 +166,8 @@ A grant in cycle t is stage 1 in cycle t+1, when the word is read, and stage
 2 in cycle t+2, when the counter is written back through the lane's bits of
 ``wmask_in``. The write-back computes
 
-* D' = (F ? W(g) : D) - 1, written to the lane;
+* D' = (F ? W(g) : D) - 1, written to the lane, with F as it stands at the
+  start of cycle t+2 and D from the stage 1 read;
 * S(c, q) = (D' > 0) and F(c, q) = 0, written at the end of cycle t+2.
 
 (c, q) is in flight in cycles t+1 and t+2, so S is exact at every pick
@@ -262,15 +263,16 @@ the start of each cycle, from the state at that time, in this order.
 2. A refill read for the lowest-numbered queue (4 * local group + priority)
    whose need is above zero, whose window is not empty and which has no read
    in flight. If a posted link write holds its address, the data comes from
-   that entry, which is removed, and no array is used. Otherwise it uses
+   that entry, which is removed, and no array is used. Either way the data
+   is appended in the next cycle. Otherwise it uses
    array h[1] of the address handle h, unless the critical push uses it, in
    which case no refill read is issued this cycle.
 3. A push, when the cache holds six handles or more and no critical push was
    made. Its anchor is the lowest-index valid slot, not offered, whose
    array is not used by the refill read.
-4. A pop, when the cache holds two handles or fewer, some bank has no offer
-   and nu(b) has reached 256, the stack is not empty, no pop is in flight,
-   and the top's array is free.
+4. A pop, when the cache holds two handles or fewer, some bank b has no
+   registered offer (a withheld offer counts) and nu(b) has reached 256, the
+   stack is not empty, no pop is in flight, and the top's array is free.
 5. A link write of the oldest posted entry, when its array is free.
 
 Posted link writes wait in a four-entry buffer. The offer rule above bounds
@@ -311,7 +313,9 @@ most one entry at its start.
 The head entry is dispatched when each of its events has room in the write
 queue of its slice, counted at the start of the cycle with two events for
 one slice needing two places. An event whose group is 4G or above is dropped
-at dispatch and counted in the ``DROPPED`` register. Dispatch keeps
+at dispatch and counted in the ``DROPPED`` register. When 4G is a power of
+two (G = 16), every value of the group field is a valid group and nothing is
+dropped. Dispatch keeps
 acceptance order within each write queue, and port 0 goes first within a
 cycle.
 
@@ -339,16 +343,22 @@ high. ``pullNN_ready`` is registered, and is high in a cycle when O after the
 previous cycle's changes is below four.
 
 At the end of each cycle the top decides core c's request for the next
-cycle. Let P' be P after this cycle's changes, less one if c presented a
-request in this cycle.
+cycle. Let P' be P at the start of the cycle, less one if ``grant_`` names c
+in this cycle, and less one more if c presented a request in this cycle. A
+pull accepted in a cycle is therefore first counted in the next cycle's
+decision.
 
 * If P' is at least one and some slice's summary shows an eligible priority
   for c, c presents a fresh request to the slice with the best priority. A
-  tie goes to the first such slice at or after c's tie pointer, which starts
-  at c mod 4 and moves past the slice chosen.
-* Otherwise, if c presented a request in this cycle to slice s, and s's
-  summary shows the best priority for c, the request is repeated to s with
-  the repeat bit set.
+  tie goes to the first such slice at or after slice (c + r) mod 4, where r
+  is a two-bit rotation count. r is cleared by reset and advances in every
+  cycle in which any core presents a request, so cores with equal choices
+  spread over the slices.
+* Otherwise, if P' is zero and c presented a request in this cycle to slice
+  s, and s's summary shows the best priority for c, the request is repeated
+  to s with the repeat bit set. A repeat needs P' of zero because after a
+  dropped repeat P' is -1, and a further repeat would be granted as a new
+  pull.
 * Otherwise c presents nothing.
 
 A request's outcome is on ``grant_`` in the next cycle. There is no register
@@ -499,11 +509,18 @@ The testbench measures the figures in the following table.
 Figure                             Workload                                      Target
 =================================  ============================================  =======
 sustained_enqueues_per_kcycle      both ports offer an event in every cycle,     >= 1990
-                                   groups spread over the four slices, every
-                                   core pulling
+                                   groups drawn uniformly over the four
+                                   slices at one priority, every core pulling
 sustained_grants_per_kcycle        the same run, descriptors delivered           >= 1990
 backlog_grants_per_kcycle          every slice holds a backlog at one priority,  >= 3980
-                                   built while the same slices were granting;
-                                   every core pulling
+                                   built while the same slices were granting,
+                                   weight 4 on every group; every core pulling
 pull_latency_max_cycles            one pull at a time, no contention             <= 8
 =================================  ============================================  =======
+
+With priorities drawn at random, the best priority often sits in one slice,
+and the sustained grant rate falls toward one per cycle (finding R10 of the
+design review). With weight 1 on every group, each grant ends a group's
+credit, so a core more often waits for a credited queue whose head is still
+being refilled. The reference model gives 3982 grants per kcycle for the
+backlog run with weight 1 and 4000 with weight 4.
