@@ -1,0 +1,103 @@
+// ============================================================================
+// slice_crosspick.sv: cross-core round robin and grant register
+// ============================================================================
+
+module slice_crosspick #(
+  parameter  int GROUPS       = 16,
+  localparam int QUEUES       = 4 * GROUPS,
+  localparam int GROUP_WIDTH  = $clog2(GROUPS),
+  localparam int QUEUE_WIDTH  = GROUP_WIDTH + 2
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [15:0]                  pick_valid,
+  input  logic [15:0][QUEUES-1:0]      pick,
+  input  logic [QUEUES-1:0][8:0]       head_handle,
+
+  output logic [15:0]                  winner,
+  output logic [QUEUES-1:0]            grant_queue,
+
+  output logic                         grant_valid,
+  output logic [3:0]                   grant_core,
+  output logic [8:0]                   grant_handle,
+  output logic [GROUP_WIDTH-1:0]       grant_group,
+  output logic [1:0]                   grant_priority,
+  output logic [15:0]                  grant_core_select,
+  output logic [QUEUES-1:0]            grant_queue_select
+);
+
+  // --------------------------------------------------------------------------
+  // Core round robin
+  // --------------------------------------------------------------------------
+
+  logic [15:0] pointer_mask;
+  logic [15:0] next_pointer_mask;
+  logic        winner_any;
+
+  slice_round_robin #(.WIDTH(16)) u_core_pick (
+    .request           (pick_valid),
+    .pointer_mask      (pointer_mask),
+    .grant             (winner),
+    .any               (winner_any),
+    .next_pointer_mask (next_pointer_mask)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pointer_mask <= '1;
+    else if (winner_any)
+      pointer_mask <= next_pointer_mask;
+  end
+
+  // --------------------------------------------------------------------------
+  // Winner select
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    grant_queue = '0;
+    for (int c = 0; c < 16; c++)
+      grant_queue |= {QUEUES{winner[c]}} & pick[c];
+  end
+
+  // --------------------------------------------------------------------------
+  // Grant register
+  // --------------------------------------------------------------------------
+
+  logic [3:0]             core_index;
+  logic [QUEUE_WIDTH-1:0] queue_index;
+  logic [8:0]             handle;
+
+  always_comb begin
+    core_index  = '0;
+    queue_index = '0;
+    handle      = '0;
+    for (int c = 0; c < 16; c++)
+      core_index |= {4{winner[c]}} & 4'(c);
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_index |= {QUEUE_WIDTH{grant_queue[q]}} & QUEUE_WIDTH'(q);
+      handle      |= {9{grant_queue[q]}} & head_handle[q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid        <= 1'b0;
+      grant_core         <= '0;
+      grant_handle       <= '0;
+      grant_group        <= '0;
+      grant_priority     <= '0;
+      grant_core_select  <= '0;
+      grant_queue_select <= '0;
+    end else begin
+      grant_valid        <= winner_any;
+      grant_core         <= core_index;
+      grant_handle       <= handle;
+      grant_group        <= queue_index[QUEUE_WIDTH-1:2];
+      grant_priority     <= queue_index[1:0];
+      grant_core_select  <= winner;
+      grant_queue_select <= grant_queue;
+    end
+  end
+
+endmodule

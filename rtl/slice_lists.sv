@@ -1,0 +1,218 @@
+// ============================================================================
+// slice_lists.sv: linked-list arrays and posted link writes
+// ============================================================================
+
+module slice_lists (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             refill_request,
+  input  logic [8:0]       refill_handle,
+  output logic             refill_issue,
+  output logic [1:0]       refill_array,
+  output logic [8:0]       refill_data,
+
+  input  logic             link_post,
+  input  logic [8:0]       link_address,
+  input  logic [8:0]       link_data,
+  output logic             link_backlog,
+
+  input  logic             critical_push,
+  input  logic             critical_array,
+  input  logic             store_valid,
+  input  logic             store_array,
+  input  logic [7:0]       store_address,
+  input  logic [31:0]      store_word,
+  input  logic             load_valid,
+  input  logic             load_array,
+  input  logic [7:0]       load_address,
+  output logic [1:0][31:0] array_data
+);
+
+  localparam int ENTRIES = 4;
+
+  // --------------------------------------------------------------------------
+  // Posted link buffer, oldest entry first
+  // --------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0]      entry_valid;
+  logic [ENTRIES-1:0][8:0] entry_address;
+  logic [ENTRIES-1:0][8:0] entry_data;
+
+  // --------------------------------------------------------------------------
+  // Refill read
+  // --------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] entry_match;
+  logic               bypass;
+  logic [8:0]         bypass_data;
+  logic               refill_blocked;
+
+  always_comb begin
+    bypass_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_match[e] = entry_valid[e] & (entry_address[e] == refill_handle);
+      bypass_data   |= {9{entry_match[e]}} & entry_data[e];
+    end
+  end
+
+  // A posted write to the address answers the read, so no array is used
+  assign bypass         = refill_request & |entry_match;
+  assign refill_blocked = ~bypass & critical_push & (critical_array == refill_handle[1]);
+  assign refill_issue   = refill_request & ~refill_blocked;
+
+  assign refill_array[0] = refill_issue & ~bypass & ~refill_handle[1];
+  assign refill_array[1] = refill_issue & ~bypass &  refill_handle[1];
+
+  // --------------------------------------------------------------------------
+  // Link write of the oldest remaining entry
+  // --------------------------------------------------------------------------
+
+  logic [1:0]         busy;
+  logic [ENTRIES-1:0] remaining;
+  logic [ENTRIES-1:0] oldest;
+  logic [8:0]         write_address;
+  logic [8:0]         write_data;
+  logic [1:0]         link_write;
+
+  for (genvar a = 0; a < 2; a++) begin : g_busy
+    assign busy[a] = refill_array[a]
+                   | (store_valid & (store_array == 1'(a)))
+                   | (load_valid & (load_array == 1'(a)));
+  end
+
+  assign remaining = entry_valid & ~(entry_match & {ENTRIES{bypass}});
+
+  slice_first_set #(.WIDTH(ENTRIES)) u_oldest (
+    .request (remaining),
+    .first   (oldest),
+    .below   (),
+    .any     ()
+  );
+
+  always_comb begin
+    write_address = '0;
+    write_data    = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      write_address |= {9{oldest[e]}} & entry_address[e];
+      write_data    |= {9{oldest[e]}} & entry_data[e];
+    end
+  end
+
+  assign link_write[0] = |oldest & ~write_address[1] & ~busy[0];
+  assign link_write[1] = |oldest &  write_address[1] & ~busy[1];
+
+  // --------------------------------------------------------------------------
+  // Buffer update
+  // --------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0]      keep;
+  logic [ENTRIES-1:0]      next_valid;
+  logic [ENTRIES-1:0][8:0] next_address;
+  logic [ENTRIES-1:0][8:0] next_data;
+  logic [2:0]              fill;
+
+  assign keep = remaining & ~(oldest & {ENTRIES{|link_write}});
+
+  always_comb begin
+    next_valid   = '0;
+    next_address = entry_address;
+    next_data    = entry_data;
+    fill         = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (keep[e]) begin
+        next_valid[fill[1:0]]   = 1'b1;
+        next_address[fill[1:0]] = entry_address[e];
+        next_data[fill[1:0]]    = entry_data[e];
+        fill                    = fill + 3'd1;
+      end
+    end
+    if (link_post && fill < 3'(ENTRIES)) begin
+      next_valid[fill[1:0]]   = 1'b1;
+      next_address[fill[1:0]] = link_address;
+      next_data[fill[1:0]]    = link_data;
+    end
+  end
+
+  assign link_backlog = next_valid[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      entry_valid <= '0;
+    else
+      entry_valid <= next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    entry_address <= next_address;
+    entry_data    <= next_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Arrays
+  // --------------------------------------------------------------------------
+
+  // Array h[1] holds the word of handle h at {h[8:2], h[0]}
+  for (genvar a = 0; a < 2; a++) begin : g_array
+    logic        chip_enable;
+    logic        write_enable;
+    logic [7:0]  address;
+    logic [31:0] write_word;
+
+    assign chip_enable  = busy[a] | link_write[a];
+    assign write_enable = (store_valid & (store_array == 1'(a))) | link_write[a];
+
+    always_comb begin
+      if (refill_array[a])
+        address = {refill_handle[8:2], refill_handle[0]};
+      else if (store_valid && store_array == 1'(a))
+        address = store_address;
+      else if (load_valid && load_array == 1'(a))
+        address = load_address;
+      else
+        address = {write_address[8:2], write_address[0]};
+    end
+
+    assign write_word = link_write[a] ? {23'd0, write_data} : store_word;
+
+    sram_256x32 u_array (
+      .clk          (clk),
+      .chip_enable  (chip_enable),
+      .write_enable (write_enable),
+      .address      (address),
+      .write_data   (write_word),
+      .read_data    (array_data[a])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Refill return
+  // --------------------------------------------------------------------------
+
+  logic       return_bypass;
+  logic [8:0] return_bypass_data;
+  logic       return_array;
+
+  always_ff @(posedge clk) begin
+    return_bypass      <= bypass;
+    return_bypass_data <= bypass_data;
+    return_array       <= refill_handle[1];
+  end
+
+  logic [8:0] return_array_data;
+
+  assign return_array_data = return_array ? array_data[1][8:0] : array_data[0][8:0];
+  assign refill_data       = return_bypass ? return_bypass_data : return_array_data;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(link_post && fill == 3'(ENTRIES)));
+      assert ((entry_match & (entry_match - 1'b1)) == '0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,124 @@
+// ============================================================================
+// slice_picker.sv: per-core priority and group pick
+// ============================================================================
+
+module slice_picker #(
+  parameter  int GROUPS = 16,
+  localparam int QUEUES = 4 * GROUPS
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              request,
+  input  logic              won,
+  input  logic [GROUPS-1:0] mask,
+  input  logic [QUEUES-1:0] queue_nonzero,
+  input  logic [QUEUES-1:0] queue_ready,
+  input  logic [QUEUES-1:0] credit,
+  input  logic              stage1_core,
+  input  logic [QUEUES-1:0] stage1_queue,
+  input  logic              stage2_core,
+  input  logic [QUEUES-1:0] stage2_queue,
+
+  output logic [QUEUES-1:0] pick,
+  output logic              pick_valid,
+  output logic [3:0]        round_start,
+  output logic [3:0]        eligible_any
+);
+
+  // --------------------------------------------------------------------------
+  // Queue vectors by priority
+  // --------------------------------------------------------------------------
+
+  logic [3:0][GROUPS-1:0] eligible;
+  logic [3:0][GROUPS-1:0] credited;
+  logic [3:0][GROUPS-1:0] usable;
+  logic [3:0][GROUPS-1:0] choice;
+  logic [3:0]             credited_any;
+
+  // A ready queue always has events, and a queue in flight for this core always has
+  // its credit bit set, so neither the new round's choice nor the wait test needs the
+  // in-flight exclusion; only the credited candidates do.
+  for (genvar p = 0; p < 4; p++) begin : g_priority
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign eligible[p][g] = queue_nonzero[4*g+p] & mask[g];
+      assign credited[p][g] = eligible[p][g] & credit[4*g+p];
+      assign usable[p][g]   = credit[4*g+p]
+                            & ~(stage1_core & stage1_queue[4*g+p])
+                            & ~(stage2_core & stage2_queue[4*g+p]);
+    end
+
+    assign eligible_any[p] = |eligible[p];
+    assign credited_any[p] = |credited[p];
+
+    // Credited candidates, or with no credit left at this priority, the new round's queues
+    for (genvar g = 0; g < GROUPS; g++) begin : g_choice
+      assign choice[p][g] = mask[g] & queue_ready[4*g+p] & (usable[p][g] | ~credited_any[p]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Priority pick
+  // --------------------------------------------------------------------------
+
+  logic [3:0] level;
+
+  assign level[0] = eligible_any[0];
+  assign level[1] = eligible_any[1] & ~eligible_any[0];
+  assign level[2] = eligible_any[2] & ~|eligible_any[1:0];
+  assign level[3] = eligible_any[3] & ~|eligible_any[2:0];
+
+  // --------------------------------------------------------------------------
+  // Group pick
+  // --------------------------------------------------------------------------
+
+  logic [3:0][GROUPS-1:0] pointer_mask;
+  logic [GROUPS-1:0]      level_choice;
+  logic [GROUPS-1:0]      level_pointer_mask;
+  logic [GROUPS-1:0]      group_pick;
+  logic                   group_any;
+  logic [GROUPS-1:0]      next_pointer_mask;
+
+  always_comb begin
+    level_choice       = '0;
+    level_pointer_mask = '0;
+    for (int p = 0; p < 4; p++) begin
+      level_choice       |= {GROUPS{level[p]}} & choice[p];
+      level_pointer_mask |= {GROUPS{level[p]}} & pointer_mask[p];
+    end
+  end
+
+  slice_round_robin #(.WIDTH(GROUPS)) u_group_pick (
+    .request           (level_choice),
+    .pointer_mask      (level_pointer_mask),
+    .grant             (group_pick),
+    .any               (group_any),
+    .next_pointer_mask (next_pointer_mask)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_pick_priority
+    for (genvar g = 0; g < GROUPS; g++) begin : g_pick_group
+      assign pick[4*g+p] = group_pick[g] & level[p];
+    end
+  end
+
+  assign pick_valid  = request & group_any;
+  assign round_start = {4{request}} & level & ~credited_any;
+
+  // --------------------------------------------------------------------------
+  // Round-robin pointers
+  // --------------------------------------------------------------------------
+
+  // Each mask has its bits set from the pointer up, so all ones is pointer 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_mask <= '1;
+    end else if (won) begin
+      for (int p = 0; p < 4; p++) begin
+        if (level[p])
+          pointer_mask[p] <= next_pointer_mask;
+      end
+    end
+  end
+
+endmodule

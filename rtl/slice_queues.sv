@@ -1,0 +1,247 @@
+// ============================================================================
+// slice_queues.sv: queue counts, head windows and tails
+// ============================================================================
+
+module slice_queues #(
+  parameter  int GROUPS      = 16,
+  localparam int QUEUES      = 4 * GROUPS,
+  localparam int GROUP_WIDTH = $clog2(GROUPS)
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  input  logic [QUEUES-1:0]         grant_queue,
+
+  input  logic                      insert_valid,
+  input  logic [8:0]                insert_handle,
+  input  logic [GROUP_WIDTH-1:0]    insert_group,
+  input  logic [1:0]                insert_priority,
+
+  output logic                      refill_request,
+  output logic [8:0]                refill_handle,
+  input  logic                      refill_issue,
+  input  logic [8:0]                refill_data,
+
+  output logic                      link_post,
+  output logic [8:0]                link_address,
+  output logic [8:0]                link_data,
+
+  output logic [QUEUES-1:0]         queue_nonzero,
+  output logic [QUEUES-1:0]         queue_ready,
+  output logic [QUEUES-1:0][8:0]    head_handle
+);
+
+  // --------------------------------------------------------------------------
+  // Queue state
+  // --------------------------------------------------------------------------
+
+  logic [QUEUES-1:0][9:0]      count;
+  logic [QUEUES-1:0][2:0]      slot_valid;
+  logic [QUEUES-1:0][2:0][8:0] slot_handle;
+  logic [QUEUES-1:0][8:0]      tail;
+  logic [QUEUES-1:0]           nonzero;
+  logic [QUEUES-1:0]           ready;
+  logic [QUEUES-1:0]           refill_pending;
+
+  assign queue_nonzero = nonzero;
+  assign queue_ready   = ready;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_head
+    assign head_handle[q] = slot_handle[q][0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Insert decode
+  // --------------------------------------------------------------------------
+
+  logic [QUEUES-1:0] insert_select;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_insert
+    assign insert_select[q] = insert_valid
+                            & (insert_group == GROUP_WIDTH'(q / 4))
+                            & (insert_priority == 2'(q % 4));
+  end
+
+  // --------------------------------------------------------------------------
+  // Refill request
+  // --------------------------------------------------------------------------
+
+  logic [QUEUES-1:0]      refill_wanted;
+  logic [QUEUES-1:0]      refill_select;
+  logic [QUEUES-1:0][8:0] last_handle;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_want
+    logic count_two;
+    logic count_three;
+
+    assign count_two   = count[q] == 10'd2;
+    assign count_three = count[q] >= 10'd3;
+
+    assign refill_wanted[q] = slot_valid[q][0] & ~refill_pending[q]
+                            & ((count_three & ~(slot_valid[q][1] & slot_valid[q][2]))
+                            |  (count_two & ~slot_valid[q][1]));
+    assign last_handle[q]   = slot_valid[q][1] ? slot_handle[q][1] : slot_handle[q][0];
+  end
+
+  slice_first_set #(.WIDTH(QUEUES)) u_refill_pick (
+    .request (refill_wanted),
+    .first   (refill_select),
+    .below   (),
+    .any     (refill_request)
+  );
+
+  always_comb begin
+    refill_handle = '0;
+    for (int q = 0; q < QUEUES; q++)
+      refill_handle |= {9{refill_select[q]}} & last_handle[q];
+  end
+
+  // --------------------------------------------------------------------------
+  // Link post
+  // --------------------------------------------------------------------------
+
+  // An insert goes straight into the window only when every handle ahead of
+  // it is already there. Behind a refill still owed, the new handle must be
+  // linked, because the refill appends in chain order.
+  logic [QUEUES-1:0] window_complete;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_complete
+    assign window_complete[q] = (count[q] == 10'd0)
+                              | ((count[q] == 10'd1) & slot_valid[q][0])
+                              | ((count[q] == 10'd2) & slot_valid[q][1])
+                              | ((count[q] == 10'd3) & slot_valid[q][2]);
+  end
+
+  always_comb begin
+    link_post    = 1'b0;
+    link_address = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (insert_select[q]) begin
+        link_post    = ~window_complete[q] | (grant_queue[q] ? (count[q] >= 10'd4) : (count[q] >= 10'd3));
+        link_address = tail[q];
+      end
+    end
+  end
+
+  assign link_data = insert_handle;
+
+  // --------------------------------------------------------------------------
+  // Next state
+  // --------------------------------------------------------------------------
+
+  // Both outcomes of the grant are prepared from flops, and the grant only selects
+  logic [QUEUES-1:0][9:0]      next_count;
+  logic [QUEUES-1:0][2:0]      next_valid;
+  logic [QUEUES-1:0][2:0][8:0] next_handle;
+  logic [QUEUES-1:0]           next_nonzero;
+  logic [QUEUES-1:0]           next_ready;
+  logic [QUEUES-1:0]           next_pending;
+
+  assign next_pending = refill_select & {QUEUES{refill_issue}};
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    logic            granted;
+    logic [1:0][2:0] shifted;
+    logic [1:0][2:0] append;
+    logic [1:0][2:0] place;
+    logic [1:0][2:0] valid;
+    logic [1:0][9:0] total;
+    logic [1:0]      ready_after;
+    logic [2:0]      append_slot;
+    logic [2:0]      place_slot;
+    logic [2:0]      hold_slot;
+    logic [1:0]      shift_slot;
+
+    assign granted = grant_queue[q];
+
+    // Slot valid bits after the shift, and where refill data and an insert land
+    assign shifted[0] = slot_valid[q];
+    assign shifted[1] = {1'b0, slot_valid[q][2:1]};
+
+    for (genvar s = 0; s < 2; s++) begin : g_outcome
+      assign append[s][0] = refill_pending[q] & ~shifted[s][0];
+      assign append[s][1] = refill_pending[q] &  shifted[s][0] & ~shifted[s][1];
+      assign append[s][2] = refill_pending[q] &  shifted[s][0] &  shifted[s][1] & ~shifted[s][2];
+
+      for (genvar i = 0; i < 3; i++) begin : g_slot
+        assign place[s][i] = insert_select[q] & window_complete[q] & (count[q] == 10'(i + s));
+      end
+
+      assign valid[s] = shifted[s] | append[s] | place[s];
+      assign total[s] = count[q] + 10'(insert_select[q]) - 10'(s);
+
+      // Ready with two handles in front, or one whose successor is known or arriving
+      assign ready_after[s] = (valid[s][0] & valid[s][1])
+                            | (valid[s][0] & ~valid[s][1] & ((total[s] == 10'd1) | next_pending[q]));
+    end
+
+    // Grant select
+    assign append_slot = granted ? append[1] : append[0];
+    assign place_slot  = granted ? place[1] : place[0];
+    assign hold_slot   = ~append_slot & ~place_slot & {1'b1, {2{~granted}}};
+    assign shift_slot  = ~append_slot[1:0] & ~place_slot[1:0] & {2{granted}};
+
+    for (genvar i = 0; i < 3; i++) begin : g_handle
+      if (i < 2) begin : g_shift
+        assign next_handle[q][i] = ({9{append_slot[i]}} & refill_data)
+                                 | ({9{place_slot[i]}} & insert_handle)
+                                 | ({9{hold_slot[i]}} & slot_handle[q][i])
+                                 | ({9{shift_slot[i]}} & slot_handle[q][i+1]);
+      end else begin : g_last
+        assign next_handle[q][i] = ({9{append_slot[i]}} & refill_data)
+                                 | ({9{place_slot[i]}} & insert_handle)
+                                 | ({9{hold_slot[i]}} & slot_handle[q][i]);
+      end
+    end
+
+    assign next_valid[q]   = granted ? valid[1] : valid[0];
+    assign next_count[q]   = granted ? total[1] : total[0];
+    assign next_nonzero[q] = granted ? (total[1] != 10'd0) : (total[0] != 10'd0);
+    assign next_ready[q]   = granted ? ready_after[1] : ready_after[0];
+  end
+
+  // --------------------------------------------------------------------------
+  // State registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count          <= '0;
+      slot_valid     <= '0;
+      nonzero        <= '0;
+      ready          <= '0;
+      refill_pending <= '0;
+    end else begin
+      count          <= next_count;
+      slot_valid     <= next_valid;
+      nonzero        <= next_nonzero;
+      ready          <= next_ready;
+      refill_pending <= next_pending;
+    end
+  end
+
+  // Handles mean nothing without their valid bits, so they are not reset
+  always_ff @(posedge clk) begin
+    slot_handle <= next_handle;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (insert_select[q])
+        tail[q] <= insert_handle;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_check
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        if (grant_queue[q])
+          assert (nonzero[q] && ready[q] && slot_valid[q][0]);
+        if (refill_pending[q])
+          assert (!(&slot_valid[q]));
+      end
+    end
+  end
+
+endmodule

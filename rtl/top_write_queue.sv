@@ -1,0 +1,140 @@
+// ============================================================================
+// top_write_queue.sv: per-slice descriptor write queue and handle binding
+// ============================================================================
+
+module top_write_queue #(
+  parameter  int LOCAL_GROUP_WIDTH = 4,
+  parameter  int DEPTH             = 8,
+  localparam int INDEX_WIDTH       = $clog2(DEPTH),
+  localparam int COUNT_WIDTH       = $clog2(DEPTH + 1)
+) (
+  input  logic                              clk,
+  input  logic                              test_mode,
+  input  logic                              reset_n,
+
+  // Events in acceptance order, event 0 first
+  input  logic [1:0]                        push_valid,
+  input  logic [1:0][127:0]                 push_descriptor,
+  input  logic [1:0][LOCAL_GROUP_WIDTH-1:0] push_group,
+  input  logic [1:0][1:0]                   push_priority,
+  output logic [COUNT_WIDTH-1:0]            count,
+
+  // Slice handles and inserts
+  input  logic [1:0]                        alloc_valid,
+  input  logic [17:0]                       alloc_handle,
+  output logic [1:0]                        alloc_take,
+  output logic                              insert_valid,
+  output logic [8:0]                        insert_handle,
+  output logic [LOCAL_GROUP_WIDTH-1:0]      insert_group,
+  output logic [1:0]                        insert_priority,
+
+  // Descriptor banks of the slice
+  input  logic [1:0]                        bank_read,
+  output logic [1:0]                        bank_write,
+  output logic [7:0]                        bank_write_address,
+  output logic [127:0]                      bank_write_data
+);
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+
+  logic [INDEX_WIDTH-1:0]                  head;
+  logic [INDEX_WIDTH-1:0]                  tail;
+  logic [DEPTH-1:0]                        entry_clock;
+  logic [DEPTH-1:0][127:0]                 entry_descriptor;
+  logic [DEPTH-1:0][LOCAL_GROUP_WIDTH-1:0] entry_group;
+  logic [DEPTH-1:0][1:0]                   entry_priority;
+
+  // Each entry loads only on its gated edge, so its data needs no hold path.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic                         takes_first;
+    logic                         takes_second;
+    logic [127:0]                 descriptor;
+    logic [LOCAL_GROUP_WIDTH-1:0] group;
+    logic [1:0]                   level;
+
+    assign takes_first  = push_valid[0] & (tail == INDEX_WIDTH'(entry));
+    assign takes_second = push_valid[1] & (tail + INDEX_WIDTH'(push_valid[0]) == INDEX_WIDTH'(entry));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (takes_first | takes_second),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clock[entry])
+    );
+
+    always_ff @(posedge entry_clock[entry]) begin
+      if (takes_first) begin
+        descriptor <= push_descriptor[0];
+        group      <= push_group[0];
+        level      <= push_priority[0];
+      end else begin
+        descriptor <= push_descriptor[1];
+        group      <= push_group[1];
+        level      <= push_priority[1];
+      end
+    end
+
+    assign entry_descriptor[entry] = descriptor;
+    assign entry_group[entry]      = group;
+    assign entry_priority[entry]   = level;
+  end
+
+  // --------------------------------------------------------------------------
+  // Handle binding at the head
+  // --------------------------------------------------------------------------
+
+  logic [1:0] bank_free;
+  logic       last_bank;
+  logic       second_bank;
+  logic       write;
+  logic [8:0] handle;
+
+  // A read owns its bank for the cycle; with both banks free, alternate.
+  assign bank_free   = alloc_valid & ~bank_read;
+  assign write       = (count != '0) & (|bank_free);
+  assign second_bank = bank_free[1] & (!bank_free[0] | !last_bank);
+  assign handle      = second_bank ? alloc_handle[17:9] : alloc_handle[8:0];
+
+  assign alloc_take         = {write & second_bank, write & !second_bank};
+  assign bank_write         = alloc_take;
+  assign bank_write_address = handle[8:1];
+  assign bank_write_data    = entry_descriptor[head];
+
+  // Pointers and count
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head      <= '0;
+      tail      <= '0;
+      count     <= '0;
+      last_bank <= 1'b1;
+    end else begin
+      head  <= head + INDEX_WIDTH'(write);
+      tail  <= tail + INDEX_WIDTH'(push_valid[0]) + INDEX_WIDTH'(push_valid[1]);
+      count <= count + COUNT_WIDTH'(push_valid[0]) + COUNT_WIDTH'(push_valid[1]) - COUNT_WIDTH'(write);
+      if (write)
+        last_bank <= second_bank;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Insert register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      insert_valid <= 1'b0;
+    else
+      insert_valid <= write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      insert_handle   <= handle;
+      insert_group    <= entry_group[head];
+      insert_priority <= entry_priority[head];
+    end
+  end
+
+endmodule
