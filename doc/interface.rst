@@ -6,7 +6,7 @@ Tropicbird-SCHED interface
 ==================
 
 Every ready and valid output comes from a flip-flop. NN is the core number,
-00 to 15, and N is the enqueue port, 0 or 1. GB is clog2(4G), 6 at G = 16.
+00 to 15, and N is the enqueue port, 0 or 1. GB is clog2(4G), 6 at G = 12.
 The ports of ``sched_top`` are listed in the following table.
 
 ================================  =====  =========  ====  ==========================================
@@ -116,7 +116,7 @@ Address       Name                   Type  Reset         Description
 ============  =====================  ====  ============  ==========================================
 
 MASK has G bits and WEIGHT has CW bits; the others read as zero. ``PARAMS``
-reads 0x00001010 at G = 16.
+reads 0x0000100C at G = 12.
 
 4. Slice ports
 ==============

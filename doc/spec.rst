@@ -30,19 +30,20 @@ with the best priority held in one slice only, grants fall to one per cycle.
 ================================
 
 The slice parameter ``GROUPS_PER_SLICE`` (G) lies between 12 and 24. Every
-width below follows from it. The value built is G = 16, chosen after the
-first synthesis (see the run records).
+width below follows from it. The value built is G = 12, chosen after the
+first synthesis as the one that brings the slice nearest its planned size
+(see the run records).
 
 The following table lists the derived quantities.
 
 ==========================  ==========================  ==================
-Quantity                    Rule                        G = 16
+Quantity                    Rule                        G = 12
 ==========================  ==========================  ==================
-Groups in the block         4G                          64
+Groups in the block         4G                          48
 Group field width GB        clog2(4G)                   6
 Local group width GW        clog2(G)                    4
-Queues per slice            4G                          64
-Counters per word k         ceil(G/4)                   4
+Queues per slice            4G                          48
+Counters per word k         ceil(G/4)                   3
 Counter width CW            min(16, floor(64/k))        16
 Weight range                1 to 2^CW - 1               1 to 65535
 Words per (core, priority)  ceil(G/k)                   4
@@ -313,8 +314,9 @@ most one entry at its start.
 The head entry is dispatched when each of its events has room in the write
 queue of its slice, counted at the start of the cycle with two events for
 one slice needing two places. An event whose group is 4G or above is dropped
-at dispatch and counted in the ``DROPPED`` register. When 4G is a power of
-two (G = 16), every value of the group field is a valid group and nothing is
+at dispatch and counted in the ``DROPPED`` register. At G = 12 the group
+field reaches 63, so groups 48 to 63 are dropped. When 4G is a power of two
+(G = 16), every value of the field is a valid group and nothing is
 dropped. Dispatch keeps
 acceptance order within each write queue, and port 0 goes first within a
 cycle.

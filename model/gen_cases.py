@@ -138,7 +138,7 @@ def meets(value, target):
 
 
 def main():
-    groups = 16
+    groups = 12
     os.makedirs(CASES, exist_ok=True)
     rows = []
     failures = []

@@ -78,7 +78,7 @@ def sustained(groups=16):
 def backlog(groups=16):
     params = Params(groups)
     rng = random.Random(SEED + 2)
-    total_events = 32 * params.total_groups
+    total_events = 2048
     order = shuffled_groups(rng, params.total_groups, total_events)
     streams = [[event(group, 0) for group in order[0::2]] + [END_ENTRY],
                [event(group, 0) for group in order[1::2]] + [END_ENTRY]]

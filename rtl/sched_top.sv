@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sched_top #(
-  parameter  int GROUPS_PER_SLICE  = 16,
+  parameter  int GROUPS_PER_SLICE  = 12,
   localparam int GROUP_WIDTH       = $clog2(4 * GROUPS_PER_SLICE),
   localparam int LOCAL_GROUP_WIDTH = $clog2(GROUPS_PER_SLICE)
 ) (

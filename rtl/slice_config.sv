@@ -3,7 +3,7 @@
 // ============================================================================
 
 module slice_config #(
-  parameter int GROUPS        = 16,
+  parameter int GROUPS        = 12,
   parameter int COUNTER_WIDTH = 16
 ) (
   input  logic                                clk,

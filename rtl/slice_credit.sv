@@ -3,7 +3,7 @@
 // ============================================================================
 
 module slice_credit #(
-  parameter  int GROUPS        = 16,
+  parameter  int GROUPS        = 12,
   parameter  int LANES         = 4,
   parameter  int COUNTER_WIDTH = 16,
   localparam int QUEUES        = 4 * GROUPS,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module slice_crosspick #(
-  parameter  int GROUPS       = 16,
+  parameter  int GROUPS       = 12,
   localparam int QUEUES       = 4 * GROUPS,
   localparam int GROUP_WIDTH  = $clog2(GROUPS),
   localparam int QUEUE_WIDTH  = GROUP_WIDTH + 2

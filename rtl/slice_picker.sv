@@ -3,7 +3,7 @@
 // ============================================================================
 
 module slice_picker #(
-  parameter  int GROUPS = 16,
+  parameter  int GROUPS = 12,
   localparam int QUEUES = 4 * GROUPS
 ) (
   input  logic              clk,

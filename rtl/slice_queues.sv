@@ -3,7 +3,7 @@
 // ============================================================================
 
 module slice_queues #(
-  parameter  int GROUPS      = 16,
+  parameter  int GROUPS      = 12,
   localparam int QUEUES      = 4 * GROUPS,
   localparam int GROUP_WIDTH = $clog2(GROUPS)
 ) (

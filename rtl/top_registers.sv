@@ -3,7 +3,7 @@
 // ============================================================================
 
 module top_registers #(
-  parameter int GROUPS_PER_SLICE = 16
+  parameter int GROUPS_PER_SLICE = 12
 ) (
   input  logic             clk,
   input  logic             reset_n,
