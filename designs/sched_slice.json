@@ -1,0 +1,86 @@
+{
+  "top": "sched_slice",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/slice_first_set.sv",
+    "rtl/slice_round_robin.sv",
+    "rtl/slice_picker.sv",
+    "rtl/slice_crosspick.sv",
+    "rtl/slice_queues.sv",
+    "rtl/slice_lists.sv",
+    "rtl/slice_freelist.sv",
+    "rtl/slice_credit.sv",
+    "rtl/slice_config.sv",
+    "rtl/slice_summary.sv",
+    "rtl/sched_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sched_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/sram_256x128.sv",
+      "rtl/top_reset.sv",
+      "rtl/top_write_queue.sv",
+      "rtl/top_enqueue.sv",
+      "rtl/top_store.sv",
+      "rtl/top_steering.sv",
+      "rtl/top_return.sv",
+      "rtl/top_apb_bridge.sv",
+      "rtl/top_registers.sv",
+      "rtl/sched_top.sv",
+      "tb/sched_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=sustained",
+      "+test=backlog",
+      "+test=latency",
+      "+test=concentrated",
+      "+test=stream",
+      "+test=starve",
+      "+test=newround",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=config",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sched_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config/sched_slice.tcl",
+    "sdc": [
+      "constraints/sched_slice.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,85 @@
+# ============================================================================
+# sched_top.toml: sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/sched_top.limits.toml"
+design  = "designs/sched_top.json"
+
+[vars]
+slice = "build/sched_slice"
+
+[files]
+synth = "build/sched_top/1_synth.v"
+odb   = "build/sched_top/6_final.odb"
+gds   = "build/sched_top/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sched_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sched_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "sched_slice"
+lef  = "$slice/sched_slice.lef"
+gds  = "$slice/6_final.gds"
+lib  = { slow = "$slice/sched_slice_SS.lib", typical = "$slice/sched_slice_TT.lib", fast = "$slice/sched_slice_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_rst_n"]
+reason = "asynchronous reset pins, each synchronized by two flops of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request_reg"]
+reason = "APB request level of the four-phase handshake, synchronized to clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_write_reg", "request_word*_reg", "request_wdata*_reg"]
+reason = "access held by the bridge while the request is raised, taken by clk after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acknowledge_reg"]
+reason = "acknowledge level of the four-phase handshake, synchronized to apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["acknowledge_error_reg", "acknowledge_rdata*_reg"]
+reason = "answer held by the register file while the acknowledge is raised, taken by apb_clk after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched at placement, and the RTL ties scan_out low"
