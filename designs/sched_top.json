@@ -70,6 +70,7 @@
       "+test=stream",
       "+test=starve",
       "+test=newround",
+      "+test=mixed",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",

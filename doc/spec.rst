@@ -411,9 +411,11 @@ macros. ``apb_clk`` (10 ns, asynchronous) reaches only the APB bridge.
 
 ``rst_n`` may be asserted at any time. Two flip-flops synchronize it, and a
 distribution register per unit (one in the top for each slice, one for the
-top's own logic) carries it, so every ``clk`` register leaves reset on the
-same edge. The shortest pulse is two ``clk`` periods; a shorter pulse may be
-missed.
+top's own logic) carries it, so every state register leaves reset on the
+same edge. The port ready and grant valid registers take the synchronizer's
+output directly, one edge earlier, so that no transfer is accepted in the
+cycle in which the distribution registers assert the reset. The shortest
+pulse is two ``clk`` periods; a shorter pulse may be missed.
 
 A core reset clears every event, queue, credit, pointer and register, and
 drops ``enqN_ready`` and ``pullNN_ready``, which stay low while the reset
@@ -436,9 +438,12 @@ raises the next.
 The ``clk``-side request synchronizer is not cleared by the core reset. A
 flag set by the core reset marks any request still raised as stale: it is
 answered with ``apb_pslverr`` and is not performed, and the flag clears when
-the request falls. An APB access that overlaps a core reset therefore ends
-with an error and has no effect, and an access acknowledged before the reset
-was performed and is then cleared by it.
+the request falls. An access whose request reaches the ``clk`` side while
+the core reset acts, or is still raised when the reset ends, therefore ends
+with an error and has no effect. An access acknowledged before the reset was
+performed and is then cleared by the reset. An access whose request is
+raised only after the reset has ended is performed normally, even when its
+APB setup phase overlapped the reset.
 
 ``apb_rst_n`` alone clears only the bridge. The register file keeps its
 values. A transfer cut by an APB reset may or may not have been performed.

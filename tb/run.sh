@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh: build the top-level testbench and run every run
+# ============================================================================
+#
+# Usage: tb/run.sh [RUN ...]   (default: every run; RUN is the +test= name)
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=build/tb
+kit_verilog=${KIT_VERILOG:-/opt/orfs/flow/platforms/asap7/verilog}
+period_ns=1.0
+all_runs=(sustained backlog latency concentrated stream starve newround mixed
+          core_reset apb_reset config registers)
+runs=("$@")
+if [[ ${#runs[@]} -eq 0 ]]; then
+  runs=("${all_runs[@]}")
+fi
+
+mkdir -p "$build/models" "$build/logs"
+
+# ----------------------------------------------------------------------------
+# Macro and cell models
+# ----------------------------------------------------------------------------
+
+# The kit's RAM models OR each write into the old word; write the data alone.
+for macro in fakeram_256x128 fakeram7_256x32; do
+  source_model="$kit_verilog/$macro.v"
+  if [[ ! -f $source_model ]]; then
+    echo "BENCH FAIL kit model $source_model is missing" >&2
+    exit 1
+  fi
+  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$source_model" > "$build/models/$macro.v"
+  if ! grep -q '<= wd_in;' "$build/models/$macro.v"; then
+    echo "BENCH FAIL the write of $macro could not be corrected" >&2
+    exit 1
+  fi
+done
+
+cat > "$build/models/ICGx1_ASAP7_75t_R.v" <<'EOF'
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latched;
+  always @(*) if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+EOF
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+design_json=designs/sched_top.json
+if [[ -f $design_json ]]; then
+  mapfile -t rtl_files < <(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+print("\n".join(f for f in design["files"] if not f.startswith(("tb/", "macros/"))))' "$design_json")
+else
+  rtl_files=(rtl/*.sv)
+fi
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module sched_tb -Mdir "$build/obj" -o sched_tb \
+  "$build"/models/*.v macros/fakeregfile_128x64.v "${rtl_files[@]}" tb/sched_tb.sv \
+  > "$build/logs/build.log" 2>&1 || {
+    tail -30 "$build/logs/build.log" >&2
+    echo "BENCH FAIL the testbench did not build" >&2
+    exit 1
+  }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+failed=0
+start=$SECONDS
+for run in "${runs[@]}"; do
+  log="$build/logs/$run.log"
+  # Verilator's own report follows $finish on lines that start with "- ".
+  if timeout 60 "$build/obj/sched_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 \
+     && [[ $(grep -v '^- ' "$log" | tail -n 1) == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL' "$log"; then
+    printf '%-14s PASS  %s\n' "$run" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    printf '%-14s FAIL  %s\n' "$run" "$(grep -m 1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
+    failed=1
+  fi
+done
+echo "runs took $((SECONDS - start)) s"
+exit $failed
