@@ -31,17 +31,41 @@ module slice_crosspick #(
   // Core round robin
   // --------------------------------------------------------------------------
 
-  logic [15:0] pointer_mask;
-  logic [15:0] next_pointer_mask;
-  logic        winner_any;
+  // Core j is ahead of core c when it comes first counting from the pointer.
+  // The order is decoded from the pointer flops, so each winner waits on the
+  // pick-valid bits for a single AND-OR only.
+  logic [15:0]       pointer_mask;
+  logic [15:0][15:0] ahead;
+  logic [15:0]       blocked;
+  logic              winner_any;
+  logic [15:0]       next_pointer_mask;
 
-  slice_round_robin #(.WIDTH(16)) u_core_pick (
-    .request           (pick_valid),
-    .pointer_mask      (pointer_mask),
-    .grant             (winner),
-    .any               (winner_any),
-    .next_pointer_mask (next_pointer_mask)
-  );
+  for (genvar c = 0; c < 16; c++) begin : g_order
+    for (genvar j = 0; j < 16; j++) begin : g_other
+      if (j < c) begin : g_lower
+        assign ahead[c][j] = pointer_mask[j] | ~pointer_mask[c];
+      end else if (j > c) begin : g_upper
+        assign ahead[c][j] = pointer_mask[j] & ~pointer_mask[c];
+      end else begin : g_self
+        assign ahead[c][j] = 1'b0;
+      end
+    end
+
+    assign blocked[c] = |(pick_valid & ahead[c]);
+  end
+
+  // Last select stage of the loop
+  assign winner     = pick_valid & ~blocked;
+  assign winner_any = |pick_valid;
+
+  // Pointer past the winner, as a mask of the cores at or after it
+  for (genvar c = 0; c < 16; c++) begin : g_next
+    if (c == 0) begin : g_first
+      assign next_pointer_mask[c] = winner[15];
+    end else begin : g_rest
+      assign next_pointer_mask[c] = |winner[c-1:0] | winner[15];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)

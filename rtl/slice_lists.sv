@@ -107,31 +107,43 @@ module slice_lists (
   // --------------------------------------------------------------------------
 
   logic [ENTRIES-1:0]      keep;
+  logic [ENTRIES-1:0]      kept_valid;
+  logic [ENTRIES-1:0][8:0] kept_address;
+  logic [ENTRIES-1:0][8:0] kept_data;
+  logic [ENTRIES:0]        post_slot;
+  logic [ENTRIES-1:0]      post_write;
   logic [ENTRIES-1:0]      next_valid;
   logic [ENTRIES-1:0][8:0] next_address;
   logic [ENTRIES-1:0][8:0] next_data;
-  logic [2:0]              fill;
 
   assign keep = remaining & ~(oldest & {ENTRIES{|link_write}});
 
+  // Compaction first; the post comes late from the grant and only selects
   always_comb begin
-    next_valid   = '0;
-    next_address = entry_address;
-    next_data    = entry_data;
-    fill         = '0;
+    kept_valid   = '0;
+    kept_address = entry_address;
+    kept_data    = entry_data;
+    post_slot    = {{ENTRIES{1'b0}}, 1'b1};
     for (int e = 0; e < ENTRIES; e++) begin
       if (keep[e]) begin
-        next_valid[fill[1:0]]   = 1'b1;
-        next_address[fill[1:0]] = entry_address[e];
-        next_data[fill[1:0]]    = entry_data[e];
-        fill                    = fill + 3'd1;
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (post_slot[f]) begin
+            kept_valid[f]   = 1'b1;
+            kept_address[f] = entry_address[e];
+            kept_data[f]    = entry_data[e];
+          end
+        end
+        post_slot = post_slot << 1;
       end
     end
-    if (link_post && fill < 3'(ENTRIES)) begin
-      next_valid[fill[1:0]]   = 1'b1;
-      next_address[fill[1:0]] = link_address;
-      next_data[fill[1:0]]    = link_data;
-    end
+  end
+
+  assign post_write = {ENTRIES{link_post}} & post_slot[ENTRIES-1:0];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    assign next_valid[e]   = kept_valid[e] | post_write[e];
+    assign next_address[e] = post_write[e] ? link_address : kept_address[e];
+    assign next_data[e]    = post_write[e] ? link_data : kept_data[e];
   end
 
   assign link_backlog = next_valid[2];
@@ -210,7 +222,7 @@ module slice_lists (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(link_post && fill == 3'(ENTRIES)));
+      assert (!(link_post && post_slot[ENTRIES]));
       assert ((entry_match & (entry_match - 1'b1)) == '0);
     end
   end

@@ -32,29 +32,29 @@ module slice_picker #(
 
   logic [3:0][GROUPS-1:0] eligible;
   logic [3:0][GROUPS-1:0] credited;
-  logic [3:0][GROUPS-1:0] usable;
-  logic [3:0][GROUPS-1:0] choice;
+  logic [3:0][GROUPS-1:0] candidate;
+  logic [3:0][GROUPS-1:0] fresh;
   logic [3:0]             credited_any;
+  logic [3:0]             candidate_any;
+  logic [3:0]             fresh_any;
 
   // A ready queue always has events, and a queue in flight for this core always has
-  // its credit bit set, so neither the new round's choice nor the wait test needs the
+  // its credit bit set, so neither the new round's set nor the wait test needs the
   // in-flight exclusion; only the credited candidates do.
   for (genvar p = 0; p < 4; p++) begin : g_priority
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      assign eligible[p][g] = queue_nonzero[4*g+p] & mask[g];
-      assign credited[p][g] = eligible[p][g] & credit[4*g+p];
-      assign usable[p][g]   = credit[4*g+p]
-                            & ~(stage1_core & stage1_queue[4*g+p])
-                            & ~(stage2_core & stage2_queue[4*g+p]);
+      assign eligible[p][g]  = queue_nonzero[4*g+p] & mask[g];
+      assign credited[p][g]  = eligible[p][g] & credit[4*g+p];
+      assign fresh[p][g]     = queue_ready[4*g+p] & mask[g];
+      assign candidate[p][g] = fresh[p][g] & credit[4*g+p]
+                             & ~(stage1_core & stage1_queue[4*g+p])
+                             & ~(stage2_core & stage2_queue[4*g+p]);
     end
 
-    assign eligible_any[p] = |eligible[p];
-    assign credited_any[p] = |credited[p];
-
-    // Credited candidates, or with no credit left at this priority, the new round's queues
-    for (genvar g = 0; g < GROUPS; g++) begin : g_choice
-      assign choice[p][g] = mask[g] & queue_ready[4*g+p] & (usable[p][g] | ~credited_any[p]);
-    end
+    assign eligible_any[p]  = |eligible[p];
+    assign credited_any[p]  = |credited[p];
+    assign candidate_any[p] = |candidate[p];
+    assign fresh_any[p]     = |fresh[p];
   end
 
   // --------------------------------------------------------------------------
@@ -62,48 +62,46 @@ module slice_picker #(
   // --------------------------------------------------------------------------
 
   logic [3:0] level;
+  logic [3:0] level_any;
 
   assign level[0] = eligible_any[0];
   assign level[1] = eligible_any[1] & ~eligible_any[0];
   assign level[2] = eligible_any[2] & ~|eligible_any[1:0];
   assign level[3] = eligible_any[3] & ~|eligible_any[2:0];
 
+  // Pick valid from the reductions alone, ahead of the group picks
+  assign level_any  = level & ((credited_any & candidate_any) | (~credited_any & fresh_any));
+  assign pick_valid = request & |level_any;
+
+  assign round_start = {4{request}} & level & ~credited_any;
+
   // --------------------------------------------------------------------------
-  // Group pick
+  // Group picks
   // --------------------------------------------------------------------------
 
+  // Every priority is picked in parallel, so the priority test only steers
+  // the results.
+  logic [3:0][GROUPS-1:0] choice;
   logic [3:0][GROUPS-1:0] pointer_mask;
-  logic [GROUPS-1:0]      level_choice;
-  logic [GROUPS-1:0]      level_pointer_mask;
-  logic [GROUPS-1:0]      group_pick;
-  logic                   group_any;
-  logic [GROUPS-1:0]      next_pointer_mask;
+  logic [3:0][GROUPS-1:0] group_pick;
+  logic [3:0][GROUPS-1:0] next_pointer_mask;
 
-  always_comb begin
-    level_choice       = '0;
-    level_pointer_mask = '0;
-    for (int p = 0; p < 4; p++) begin
-      level_choice       |= {GROUPS{level[p]}} & choice[p];
-      level_pointer_mask |= {GROUPS{level[p]}} & pointer_mask[p];
-    end
+  for (genvar p = 0; p < 4; p++) begin : g_choice
+    assign choice[p] = credited_any[p] ? candidate[p] : fresh[p];
   end
 
-  slice_round_robin #(.WIDTH(GROUPS)) u_group_pick (
-    .request           (level_choice),
-    .pointer_mask      (level_pointer_mask),
+  slice_round_robin #(.WIDTH(GROUPS)) u_group_pick [3:0] (
+    .request           (choice),
+    .pointer_mask      (pointer_mask),
     .grant             (group_pick),
-    .any               (group_any),
     .next_pointer_mask (next_pointer_mask)
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_pick_priority
     for (genvar g = 0; g < GROUPS; g++) begin : g_pick_group
-      assign pick[4*g+p] = group_pick[g] & level[p];
+      assign pick[4*g+p] = level[p] & group_pick[p][g];
     end
   end
-
-  assign pick_valid  = request & group_any;
-  assign round_start = {4{request}} & level & ~credited_any;
 
   // --------------------------------------------------------------------------
   // Round-robin pointers
@@ -113,10 +111,10 @@ module slice_picker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer_mask <= '1;
-    end else if (won) begin
+    end else begin
       for (int p = 0; p < 4; p++) begin
-        if (level[p])
-          pointer_mask[p] <= next_pointer_mask;
+        if (won && level[p])
+          pointer_mask[p] <= next_pointer_mask[p];
       end
     end
   end

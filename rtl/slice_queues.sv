@@ -112,17 +112,25 @@ module slice_queues #(
                               | ((count[q] == 10'd3) & slot_valid[q][2]);
   end
 
+  // A window holding three posts unless the grant takes one of them
+  logic post_always;
+  logic post_ungranted;
+  logic insert_granted;
+
   always_comb begin
-    link_post    = 1'b0;
-    link_address = '0;
+    post_always    = 1'b0;
+    post_ungranted = 1'b0;
+    insert_granted = 1'b0;
+    link_address   = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      if (insert_select[q]) begin
-        link_post    = ~window_complete[q] | (grant_queue[q] ? (count[q] >= 10'd4) : (count[q] >= 10'd3));
-        link_address = tail[q];
-      end
+      post_always    |= insert_select[q] & (~window_complete[q] | (count[q] >= 10'd4));
+      post_ungranted |= insert_select[q] & (count[q] == 10'd3);
+      insert_granted |= insert_select[q] & grant_queue[q];
+      link_address   |= {9{insert_select[q]}} & tail[q];
     end
   end
 
+  assign link_post = post_always | (post_ungranted & ~insert_granted);
   assign link_data = insert_handle;
 
   // --------------------------------------------------------------------------
@@ -147,10 +155,6 @@ module slice_queues #(
     logic [1:0][2:0] valid;
     logic [1:0][9:0] total;
     logic [1:0]      ready_after;
-    logic [2:0]      append_slot;
-    logic [2:0]      place_slot;
-    logic [2:0]      hold_slot;
-    logic [1:0]      shift_slot;
 
     assign granted = grant_queue[q];
 
@@ -175,25 +179,21 @@ module slice_queues #(
                             | (valid[s][0] & ~valid[s][1] & ((total[s] == 10'd1) | next_pending[q]));
     end
 
-    // Grant select
-    assign append_slot = granted ? append[1] : append[0];
-    assign place_slot  = granted ? place[1] : place[0];
-    assign hold_slot   = ~append_slot & ~place_slot & {1'b1, {2{~granted}}};
-    assign shift_slot  = ~append_slot[1:0] & ~place_slot[1:0] & {2{granted}};
+    // Handles of both outcomes. Slot 2 keeps its old handle after a shift,
+    // where it is no longer valid.
+    logic [1:0][2:0][8:0] handle_after;
 
-    for (genvar i = 0; i < 3; i++) begin : g_handle
-      if (i < 2) begin : g_shift
-        assign next_handle[q][i] = ({9{append_slot[i]}} & refill_data)
-                                 | ({9{place_slot[i]}} & insert_handle)
-                                 | ({9{hold_slot[i]}} & slot_handle[q][i])
-                                 | ({9{shift_slot[i]}} & slot_handle[q][i+1]);
-      end else begin : g_last
-        assign next_handle[q][i] = ({9{append_slot[i]}} & refill_data)
-                                 | ({9{place_slot[i]}} & insert_handle)
-                                 | ({9{hold_slot[i]}} & slot_handle[q][i]);
+    for (genvar s = 0; s < 2; s++) begin : g_handle_outcome
+      for (genvar i = 0; i < 3; i++) begin : g_slot
+        localparam int SOURCE = (i + s < 3) ? i + s : i;
+
+        assign handle_after[s][i] = ({9{append[s][i]}} & refill_data)
+                                  | ({9{place[s][i]}} & insert_handle)
+                                  | ({9{~append[s][i] & ~place[s][i]}} & slot_handle[q][SOURCE]);
       end
     end
 
+    assign next_handle[q]  = granted ? handle_after[1] : handle_after[0];
     assign next_valid[q]   = granted ? valid[1] : valid[0];
     assign next_count[q]   = granted ? total[1] : total[0];
     assign next_nonzero[q] = granted ? (total[1] != 10'd0) : (total[0] != 10'd0);

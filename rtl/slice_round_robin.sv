@@ -8,7 +8,6 @@ module slice_round_robin #(
   input  logic [WIDTH-1:0] request,
   input  logic [WIDTH-1:0] pointer_mask,
   output logic [WIDTH-1:0] grant,
-  output logic             any,
   output logic [WIDTH-1:0] next_pointer_mask
 );
 
@@ -33,7 +32,7 @@ module slice_round_robin #(
     .request (request),
     .first   (all_first),
     .below   (all_below),
-    .any     (any)
+    .any     ()
   );
 
   assign grant = upper_any ? upper_first : all_first;
