@@ -183,28 +183,39 @@ def newround(groups=16):
 def mixed(groups=16):
     params = Params(groups)
     rng = random.Random(SEED + 3)
-    config = []
-    for core in range(CORES):
-        home = rng.randrange(SLICES)
-        for number in range(SLICES):
-            allowed = rng.getrandbits(groups)
-            if number == home:
-                allowed |= 1 << rng.randrange(groups)
-            config.append((mask_address(core, number), allowed))
+
+    # masks: random, but every group of every slice reaches some core
+    masks = [[rng.getrandbits(groups) for _ in range(SLICES)] for _ in range(CORES)]
+    for number in range(SLICES):
+        for group in range(groups):
+            masks[rng.randrange(CORES)][number] |= 1 << group
+    config = [(mask_address(core, number), masks[core][number])
+              for core in range(CORES) for number in range(SLICES)]
     for group in range(params.total_groups):
         config.append((weight_address(group), rng.randint(1, 6)))
+
+    # build deep queues at every priority, drain under traffic, then drain
+    build, busy, drain = 700, 700, 400
     streams = []
     for _ in range(2):
         entries = []
-        for _ in range(1300):
-            if rng.random() < 0.3:
-                entries.append(IDLE_ENTRY)
-            else:
+        for cycle in range(build + busy):
+            rate = 0.9 if cycle < build else 0.3
+            if rng.random() < rate:
                 entries.append(event(rng.randrange(params.total_groups), rng.randrange(4)))
+            else:
+                entries.append(IDLE_ENTRY)
         streams.append(entries + [END_ENTRY])
-    cycles = 1600
-    pulls = [rng.getrandbits(CORES) & rng.getrandbits(CORES) for _ in range(cycles - 100)] + [0]
-    return Workload("mixed", streams, pulls, config, cycles)
+    pulls = []
+    for cycle in range(build + busy + drain):
+        if cycle < build:
+            pulls.append(rng.getrandbits(CORES) & rng.getrandbits(CORES) & rng.getrandbits(CORES)
+                         & rng.getrandbits(CORES))
+        elif cycle < build + busy:
+            pulls.append(rng.getrandbits(CORES) | rng.getrandbits(CORES))
+        else:
+            pulls.append(ALL_CORES)
+    return Workload("mixed", streams, pulls, config, build + busy + drain)
 
 
 RUNS = [sustained, backlog, latency, concentrated, stream, starve, newround, mixed]
