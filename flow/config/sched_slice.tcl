@@ -1,0 +1,76 @@
+# ============================================================================
+# sched_slice.tcl: slice partition settings by stage
+# ============================================================================
+
+set design_name     sched_slice
+set clock_period_ps 1000
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set macro_cells      {fakeram7_256x32 fakeregfile_128x64}
+set black_boxes      {}
+set black_box_macros {}
+set keep_modules     {slice_picker*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Cells and macros over the core, and core height over width.
+set block_cells      {}
+set outline_rule     utilization
+set core_utilization 0.56
+set core_aspect      0.70
+set core_margin      2.16
+
+# Macros sit in one row at the south-east corner of the master, which is the
+# inner corner of the cluster for every orientation at the top.
+set macro_halo       2.16
+set macro_order      {fakeregfile_128x64 fakeregfile_128x64 fakeram7_256x32 fakeram7_256x32}
+set pin_layer_north  M5
+set pin_layer_west   M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layer  M6
+set pdn_rail_width 0.018
+set pdn_rail_pitch 0.540
+set pdn_rails      {M1 M2}
+#                  layer  width  spacing  pitch  offset
+set pdn_straps {
+                   M5     0.120  0.072    5.400  0.300
+                   M6     0.288  0.096    5.400  0.513
+}
+set pdn_cut_pitch  {}
+
+# The memories' supply pins are M4 bars, which the M5 straps cross.
+set pdn_macro_connects {
+    fakeram7_256x32     {M4 M5}
+    fakeregfile_128x64  {M4 M5}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.65
+set place_padding      1
+set place_displacement {30 30}
+set min_routing_layer  M2
+set max_routing_layer  M6
+set min_clock_layer    M4
+
+# Grant loop: queue counts and ready flags, credit and refill bits, and the
+# round-robin pointers, which feed the pickers and are written from the pick.
+set loop_state {
+    u_queues.count* queue_nonzero* queue_ready*
+    credit* u_credit.refill*
+    g_core*.u_picker.pointer_mask* u_crosspick.pointer_mask*
+}
+set loop_paths [list $loop_state $loop_state]
+
+set scan_chains 8

@@ -1,0 +1,85 @@
+# ============================================================================
+# sched_top.tcl: top-level settings by stage
+# ============================================================================
+
+set design_name     sched_top
+set clock_period_ps 1000
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set macro_cells      {fakeram_256x128}
+set black_boxes      {sched_slice}
+set black_box_macros {fakeram7_256x32 fakeregfile_128x64}
+set keep_modules     {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core is the slice cluster with an end block on the west and east sides
+# and a strip on the north and south sides. place_macro moves the slices onto
+# the routing tracks by up to 0.2 um, so the channel is drawn below its
+# 10 um limit.
+set block_cells     {sched_slice}
+set outline_rule    cluster
+set slice_channel   9.6
+set end_block_width 55.0
+set strip_height    30.0
+set core_margin     2.16
+
+set macro_halo      2.16
+set pin_layer_north M5
+set pin_layer_south M5
+set pin_layer_west  M4
+set pin_layer_east  M4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# The M7 straps cross the slices and join their M6 straps; M5 and M6 stay
+# outside the slices, whose abstracts block them.
+set pdn_pin_layer  M7
+set pdn_rail_width 0.018
+set pdn_rail_pitch 0.540
+set pdn_rails      {M1 M2}
+#                  layer  width  spacing  pitch   offset
+set pdn_straps {
+                   M5     0.120  0.072    5.400   0.300
+                   M6     0.288  0.096    5.400   0.513
+                   M7     0.544  0.096    10.800  2.000
+}
+# The default M6-M7 via array breaks the V6 spacing rule.
+set pdn_cut_pitch  {M6-M7 {0.078 0.078}}
+
+# The banks' supply pins are M4 bars under the M5 straps; the slices' pins
+# are their M6 straps under the M7 straps.
+set pdn_macro_connects {
+    fakeram_256x128  {M4 M5}
+    sched_slice      {M6 M7}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density      0.60
+set place_padding      1
+set min_routing_layer  M2
+set max_routing_layer  M7
+set min_clock_layer    M4
+
+# Buffers that repair drops over the cluster are moved to its edge before
+# legalization, where a bank column can still stand between them and a row.
+set place_displacement {60 60}
+
+# The grant loop closes through the slices: the request registers into their
+# request pins, and their grants back into steering.
+set loop_paths {
+    {req_valid* req_repeat*}  u_slice*
+    u_slice*                  u_steering.*
+}
+
+set scan_chains 8

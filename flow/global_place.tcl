@@ -1,0 +1,20 @@
+# ============================================================================
+# global_place.tcl: timing-driven global placement
+# ============================================================================
+
+source flow/common.tcl
+
+read_stage $result_dir/3_pdn.odb
+read_constraints $::env(SDC_FILE)
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_clock_layer-$max_routing_layer
+
+global_placement \
+    -timing_driven \
+    -density   $place_density \
+    -pad_left  $place_padding \
+    -pad_right $place_padding
+
+write_db $result_dir/4_1_global_place.odb

@@ -1,0 +1,152 @@
+# ============================================================================
+# scan_chains.py: scan chains stitched by placed location
+# ============================================================================
+
+import os
+
+import odb
+from openroad import Design, Tech
+
+level = os.environ["LEVEL"]
+result_dir = f"build/{level}"
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{result_dir}/4_1_global_place.odb")
+design.evalTclString("source flow/common.tcl")
+block = design.getBlock()
+chain_count = int(design.evalTclString("set scan_chains"))
+lockup_master = design.getTech().getDB().findMaster(design.evalTclString("set lockup_latch_cell"))
+band_height = 10 * block.getRows()[0].getSite().getHeight()
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def snake(inst):
+    x, y = centre(inst)
+    band = y // band_height
+    return band, x if band % 2 == 0 else -x
+
+
+def net_of(iterm, name):
+    net = iterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, name)
+        iterm.connect(net)
+    return net
+
+
+def clock_port(inst):
+    """The port that clocks a flop, through clock gates and buffers."""
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        ports = net.getBTerms()
+        if ports:
+            return ports[0].getName()
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inputs = [iterm for iterm in driver.getInst().getITerms()
+                  if iterm.isInputSignal() and iterm.getMTerm().getName() in ("CLK", "A")]
+        net = inputs[0].getNet() if inputs else None
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Chain members
+# ----------------------------------------------------------------------------
+
+# Ties held every SI low until now; timing-driven placement may have resized
+# some flops, so scan flops are found by their SI pin.
+flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SI") is not None]
+if not flops:
+    raise SystemExit("Error: no scan flip-flops")
+
+domains = {}
+for flop in flops:
+    domains.setdefault(clock_port(flop), []).append(flop)
+if None in domains:
+    raise SystemExit(f"Error: {len(domains[None])} flops with no clock port, "
+                     f"e.g. {domains[None][0].getName()}")
+main_clock = max(domains, key=lambda port: len(domains[port]))
+
+# Flops of the main clock are taken in bands of ten rows, west to east and
+# back, so that each chain covers one stretch of the block and its links stay
+# short.
+main_flops = sorted(domains.pop(main_clock), key=snake)
+length = -(-len(main_flops) // chain_count)
+segments = [main_flops[chain * length:(chain + 1) * length] for chain in range(chain_count)]
+
+# Flops of other clocks open the last chain, each clock's group followed by a
+# lockup latch on that clock, so that every scan output leaves from the main
+# clock's flops or the blocks.
+other_domains = [(port, sorted(domains[port], key=snake)) for port in sorted(domains)]
+
+blocks = sorted((inst for inst in block.getInsts()
+                 if inst.getMaster().isBlock() and inst.findITerm("scan_in[0]") is not None),
+                key=lambda inst: inst.getName())
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+
+def link(flop, source):
+    shift_in = flop.findITerm("SI")
+    shift_in.disconnect()
+    shift_in.connect(source)
+    return net_of(flop.findITerm("QN"), f"{flop.getName()}_scan")
+
+
+old_nets = {flop.findITerm("SI").getNet() for flop in flops}
+for chain in range(chain_count):
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    scan_out = block.findBTerm(f"scan_out[{chain}]")
+    if scan_in is None or scan_out is None:
+        raise SystemExit(f"Error: no scan ports for chain {chain}")
+    source = scan_in.getNet()
+    if source is None:
+        source = odb.dbNet_create(block, scan_in.getName())
+        scan_in.connect(source)
+
+    members = []
+    if chain == chain_count - 1:
+        for port, group in other_domains:
+            for flop in group:
+                source = link(flop, source)
+            latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{port}")
+            latch.setLocation(*centre(group[-1]))
+            latch.setPlacementStatus("PLACED")
+            latch.findITerm("D").connect(source)
+            latch.findITerm("CLK").connect(block.findBTerm(port).getNet())
+            source = net_of(latch.findITerm("Q"), f"scan_lockup_{port}_q")
+            members += group
+
+    for flop in segments[chain]:
+        source = link(flop, source)
+    members += segments[chain]
+
+    for inst in blocks:
+        shift_in = inst.findITerm(f"scan_in[{chain}]")
+        old_nets.add(shift_in.getNet())
+        shift_in.disconnect()
+        shift_in.connect(source)
+        source = net_of(inst.findITerm(f"scan_out[{chain}]"), f"{inst.getName()}_scan_out_{chain}")
+
+    old_nets.add(scan_out.getNet())
+    scan_out.disconnect()
+    scan_out.connect(source)
+    print(f"Chain {chain}: {len(members)} flops and {len(blocks)} blocks")
+
+# The ties that held SI and scan_out low are left driving nothing.
+for net in old_nets - {None}:
+    if net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
+        continue
+    for iterm in list(net.getITerms()):
+        odb.dbInst_destroy(iterm.getInst())
+    odb.dbNet_destroy(net)
+
+design.writeDb(f"{result_dir}/4_2_scan_chains.odb")

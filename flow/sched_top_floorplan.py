@@ -1,0 +1,134 @@
+# ============================================================================
+# sched_top_floorplan.py: slice cluster, bank columns and top pins
+# ============================================================================
+
+import re
+
+import odb
+from openroad import Design, Tech
+
+from floorplan_tools import FloorplanTools
+
+tech = Tech()
+design = Design(tech)
+design.readDb("build/sched_top/2_1_outline.odb")
+tools = FloorplanTools(design)
+block = design.getBlock()
+core = block.getCoreArea()
+
+channel = tools.micron_setting("slice_channel")
+end_block = tools.micron_setting("end_block_width")
+strip = tools.micron_setting("strip_height")
+halo = tools.micron_setting("macro_halo")
+
+# ----------------------------------------------------------------------------
+# Slice cluster
+# ----------------------------------------------------------------------------
+
+# Every slice keeps its pins on its outer edges and its memories at the
+# cluster centre: the master's north and west edges face out.
+slices = {inst.getName(): inst for inst in tools.macros("sched_slice")}
+if sorted(slices) != [f"u_slice{index}" for index in range(4)]:
+    raise SystemExit(f"Error: expected slices u_slice0 to u_slice3, found {sorted(slices)}")
+
+master = slices["u_slice0"].getMaster()
+slice_width = master.getWidth()
+slice_height = master.getHeight()
+west = core.xMin() + end_block
+south = core.yMin() + strip
+east_column = west + slice_width + channel
+north_row = south + slice_height + channel
+
+cluster = {
+    "u_slice0": (west, north_row, "R0"),
+    "u_slice1": (east_column, north_row, "MY"),
+    "u_slice2": (west, south, "MX"),
+    "u_slice3": (east_column, south, "R180"),
+}
+for name, (x, y, orient) in cluster.items():
+    # place_macro keeps mirrored copies on the routing tracks.
+    design.evalTclString(
+        f"place_macro -macro_name {name} -location {{{x / tools.dbu} {y / tools.dbu}}} "
+        f"-orientation {orient}")
+    slices[name].setPlacementStatus("FIRM")
+
+# No cell goes into the cluster or its channels.
+cluster_box = (west, south, east_column + slice_width, north_row + slice_height)
+tools.cut_rows(*cluster_box)
+odb.dbBlockage_create(block, *cluster_box)
+
+# ----------------------------------------------------------------------------
+# Descriptor banks
+# ----------------------------------------------------------------------------
+
+# Slice s owns banks 2s and 2s+1, which sit in the end block on its side: the
+# even bank in the outer column, the odd one in the inner column, with both
+# columns' pins facing the logic channel between them. Banks of the north
+# slices align with the cluster's north edge, those of the south slices with
+# its south edge.
+banks = {}
+for inst in tools.macros("fakeram_256x128"):
+    found = re.search(r"u_bank(\d+)", inst.getName())
+    if found is None:
+        raise SystemExit(f"Error: no bank number in {inst.getName()}")
+    banks[int(found.group(1))] = inst
+if sorted(banks) != list(range(8)):
+    raise SystemExit(f"Error: expected banks 0 to 7, found {sorted(banks)}")
+
+bank_width = banks[0].getMaster().getWidth()
+bank_height = banks[0].getMaster().getHeight()
+slice_side = {0: "west", 1: "east", 2: "west", 3: "east"}
+slice_row = {0: "north", 1: "north", 2: "south", 3: "south"}
+
+for number, inst in banks.items():
+    owner = number // 2
+    outer = number % 2 == 0
+    if slice_side[owner] == "west":
+        x = core.xMin() if outer else tools.snap_down_x(west - halo - bank_width)
+        orient = "MY" if outer else "R0"
+    else:
+        x = (tools.snap_down_x(core.xMax() - bank_width) if outer
+             else tools.snap_up_x(east_column + slice_width + halo))
+        orient = "R0" if outer else "MY"
+    if slice_row[owner] == "north":
+        y = tools.snap_down_y(north_row + slice_height - bank_height)
+    else:
+        y = tools.snap_up_y(south)
+    tools.place_macro(inst, x, y, orient, halo)
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+
+def core_ports(first, last):
+    groups = []
+    for number in range(first, last + 1):
+        groups.append(tools.ports(rf"pull{number:02d}_valid", rf"pull{number:02d}_ready",
+                                  rf"grant{number:02d}_valid",
+                                  rf"grant{number:02d}_descriptor\[\d+\]"))
+    return groups
+
+
+# Cores 00 to 07 face the north strip and 08 to 15 the south strip, in core
+# order from west to east.
+tools.place_edge("north", core_ports(0, 7), tools.setting("pin_layer_north"))
+tools.place_edge("south", core_ports(8, 15), tools.setting("pin_layer_south"))
+
+tools.place_edge("west", [
+    tools.ports(r"enq0_valid", r"enq0_ready", r"enq0_group\[\d+\]", r"enq0_priority\[\d+\]",
+                r"enq0_descriptor\[\d+\]"),
+    tools.ports(r"enq1_valid", r"enq1_ready", r"enq1_group\[\d+\]", r"enq1_priority\[\d+\]",
+                r"enq1_descriptor\[\d+\]"),
+], tools.setting("pin_layer_west"))
+
+tools.place_edge("east", [
+    tools.ports(r"apb_clk", r"apb_rst_n", r"apb_psel", r"apb_penable", r"apb_pwrite",
+                r"apb_paddr\[\d+\]", r"apb_pwdata\[\d+\]", r"apb_prdata\[\d+\]",
+                r"apb_pready", r"apb_pslverr"),
+    tools.ports(r"clk", r"rst_n"),
+    tools.ports(r"test_mode", r"scan_enable", r"scan_in\[\d+\]", r"scan_out\[\d+\]"),
+], tools.setting("pin_layer_east"))
+tools.require_all_pins_placed()
+
+design.writeDb("build/sched_top/2_2_macros_pins.odb")

@@ -1,0 +1,33 @@
+# ============================================================================
+# write_views.tcl: slice abstract and timing model at one corner
+# ============================================================================
+
+source flow/common.tcl
+
+# One corner a session: with several loaded, every model takes the slow
+# corner's clock-to-output.
+set corner $::env(CORNER)
+read_timing_views $corner
+read_db $result_dir/4_place.odb
+source $rc_script
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the views are written from a copy of the constraints without drivers.
+set source [open $::env(SDC_FILE)]
+set constraints [open $result_dir/views_$corner.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $constraints $line
+    }
+}
+close $source
+close $constraints
+read_constraints $result_dir/views_$corner.sdc
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
+    $result_dir/${design_name}_$corner.lib
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $result_dir/$design_name.lef
+}
