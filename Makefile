@@ -117,3 +117,48 @@ clean-slice:
 
 clean-top:
 	rm -rf build/sched_top
+
+# ----------------------------------------------------------------------------
+# Test command
+# ----------------------------------------------------------------------------
+
+SIGNOFF_THREADS := 6
+
+.PHONY: test test-model test-cases test-function test-slice-params test-flow test-early
+
+test: test-model test-cases test-function test-slice-params test-flow test-early
+
+test-model:
+	python3 -m pytest -q model/test_model.py
+
+# The committed cases must equal what the model writes now.
+test-cases:
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases
+	for file in build/cases/*.memh; do cmp "$$file" "tests/cases/$${file##*/}"; done
+	test "$$(ls tests/cases/*.memh | wc -l)" -eq "$$(ls build/cases/*.memh | wc -l)"
+
+test-function:
+	signoff run signoff/sched_top.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_THREADS) --out build/signoff/top_function
+	signoff run signoff/sched_slice.toml --only lock,design,bench \
+	  -j $(SIGNOFF_THREADS) --out build/signoff/slice_function
+
+test-slice-params:
+	bash tests/slice_params/run_slice_params.sh
+
+test-flow: check-floorplan check-floorplan-bad
+
+test-early: build/sched_slice/4_place.odb build/sched_top/1_synth.v
+	signoff run signoff/sched_slice.toml --early build/sched_slice/4_place.odb \
+	  --out build/signoff/slice_early
+	signoff run signoff/sched_top.toml --early build/sched_top/1_synth.v \
+	  --out build/signoff/top_early
+
+# ----------------------------------------------------------------------------
+# Pictures for the run records
+# ----------------------------------------------------------------------------
+
+runs/%_place.png: build/sched_%/4_place.odb scripts/layout_picture.tcl
+	ODB=$< PNG=$(abspath $@) WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl

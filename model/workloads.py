@@ -194,28 +194,34 @@ def mixed(groups=16):
     for group in range(params.total_groups):
         config.append((weight_address(group), rng.randint(1, 6)))
 
-    # build deep queues at every priority, drain under traffic, then drain
-    build, busy, drain = 700, 700, 400
-    streams = []
-    for _ in range(2):
-        entries = []
-        for cycle in range(build + busy):
-            rate = 0.9 if cycle < build else 0.3
-            if rng.random() < rate:
-                entries.append(event(rng.randrange(params.total_groups), rng.randrange(4)))
-            else:
-                entries.append(IDLE_ENTRY)
-        streams.append(entries + [END_ENTRY])
+    # Three rounds, each building deep queues, draining under traffic and
+    # then draining: at every priority with every core, at every priority
+    # with four cores, and mostly at priority 3.
+    build, busy, drain = 600, 500, 300
+    streams = [[], []]
     pulls = []
-    for cycle in range(build + busy + drain):
-        if cycle < build:
-            pulls.append(rng.getrandbits(CORES) & rng.getrandbits(CORES) & rng.getrandbits(CORES)
-                         & rng.getrandbits(CORES))
-        elif cycle < build + busy:
-            pulls.append(rng.getrandbits(CORES) | rng.getrandbits(CORES))
-        else:
-            pulls.append(ALL_CORES)
-    return Workload("mixed", streams, pulls, config, build + busy + drain)
+    for round_number in range(3):
+        pullers = ALL_CORES if round_number != 1 else sum(1 << core for core in rng.sample(range(CORES), 4))
+        for entries in streams:
+            for cycle in range(build + busy):
+                rate = 0.9 if cycle < build else 0.3
+                if rng.random() < rate:
+                    priority = 3 if round_number == 2 and rng.random() < 0.7 else rng.randrange(4)
+                    entries.append(event(rng.randrange(params.total_groups), priority))
+                else:
+                    entries.append(IDLE_ENTRY)
+            entries.extend([IDLE_ENTRY] * drain)
+        for cycle in range(build + busy + drain):
+            if cycle < build:
+                sparse = rng.getrandbits(CORES) & rng.getrandbits(CORES) & rng.getrandbits(CORES)
+                pulls.append(sparse & rng.getrandbits(CORES) & pullers)
+            elif cycle < build + busy:
+                pulls.append((rng.getrandbits(CORES) | rng.getrandbits(CORES)) & pullers)
+            else:
+                pulls.append(ALL_CORES)
+    for entries in streams:
+        entries.append(END_ENTRY)
+    return Workload("mixed", streams, pulls, config, 3 * (build + busy + drain))
 
 
 RUNS = [sustained, backlog, latency, concentrated, stream, starve, newround, mixed]

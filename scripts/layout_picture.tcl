@@ -1,0 +1,16 @@
+# ============================================================================
+# layout_picture.tcl: placement density picture of a saved stage
+# ============================================================================
+
+read_db $::env(ODB)
+
+# Text mode has no window yet, so the area must be given.
+set die  [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+
+save_image -area $area -width $::env(WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option [list "Heat Maps/Placement Density" true] \
+    $::env(PNG)
