@@ -58,3 +58,13 @@ R10   medium    With the best priority in one slice, every    Kept as the requir
 
 Groups at or above 4G were left to the specification, which drops and counts
 them (``DROPPED``, covered by ``+test=registers``).
+
+3. Status
+=========
+
+Every testbench run named above passes, and each trace run matches the
+reference model cycle for cycle (``signoff run --only bench`` at the top).
+The floorplan check passes on the placed top (``runs/flow_01_first_placement.rst``).
+Two coverings have not been run yet: the global-route overflow of the strips
+for R8, because nothing is routed, and the latency bound of R3 on the
+revision with the changed cross-core pick, which does not exist yet.

@@ -487,7 +487,34 @@ slice's banks are in the end block on its side. The north and south strips
 hold the pull registers, steering, return selects and grant port registers.
 The top routes over the slices on M7 only.
 
-9.3 Timing budgets
+9.3 Main sizes
+--------------
+
+The outlines are derived from the synthesized netlists of commit ff386ac
+(``runs/flow_01_first_placement.rst``) and are fixed at RTL freeze. The
+derivation is given in the following table.
+
+==========================  ===============================================  ===================
+Size                        Derivation                                       Value
+==========================  ===============================================  ===================
+Slice cell and macro area   synthesis at G = 12, macros 1,238 um2            8,226 um2
+Slice core                  8,226 / 0.56, height over width 0.70             145.10 x 101.79 um
+Slice outline               core with a 2.16 um margin on each side          149.42 x 106.11 um
+Channels                    at most 10 um, drawn so that track snapping      9.6 um
+                            keeps them below it
+End blocks                  two bank columns of 16.72 um, a logic channel    55.0 um wide
+                            between them, halos
+Strips                      pull registers, steering, return selects and     30.0 um tall
+                            grant port registers of eight cores
+Top die                     2 x 149.42 + 9.6 + 2 x 55.0 + margins wide,      422.77 x 286.20 um
+                            2 x 106.11 + 9.6 + 2 x 30.0 + margins tall
+Top aspect ratio            about 1.5:1                                      1.48
+==========================  ===============================================  ===================
+
+The slice is about 1.8 times its planned cell count, so the die is larger
+than the plan's 365 x 243 um.
+
+9.4 Timing budgets
 ------------------
 
 The grant loop must fit in 1,000 ps less 30 ps of setup uncertainty, with
@@ -498,9 +525,12 @@ functional change of the cross-core pick.
 Port budgets count from the mean clock arrival: 550 ps on the enqueue ports,
 450 ps on the pull and grant ports, and 50% of the APB period on the APB
 ports. The slice's port budgets follow from the top's registers and wires
-and are kept in the slice's constraints.
+and are kept in the slice's constraints (Tropicbird-SCHED timing constraints,
+section 4). The loop's own budget is the period less the uncertainty, the
+capture flip-flop's setup and the 40 ps kept for the change, about 900 ps of
+clock-to-output and logic at SS with the derate.
 
-9.4 Static IR drop
+9.5 Static IR drop
 ------------------
 
 The limit of 3% per rail is shared as 1% in the slice and 2% at the top,

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Loop 01: parallel group picks and a decoded core order
-=====================================================
+======================================================
 
 1. Cause
 ========

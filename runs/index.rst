@@ -1,0 +1,36 @@
+=====================================================
+Tropicbird-SCHED runs
+=====================================================
+
+1. Table of runs
+================
+
+Every implementation run that decided something is listed in the following
+table, with its record. Slacks are setup slacks at SS in ps, with
+placement parasitics until the layout is routed. A dash means that the stage
+was not reached.
+
+=====================  ======  ==========  =========  ===========  =====  ========  ===  ==========
+Run                    Level   Stage       WNS (ps)   TNS (ps)     Hold   Overflow  DRC  Area (um2)
+=====================  ======  ==========  =========  ===========  =====  ========  ===  ==========
+synth_01 (G = 16)      slice   synthesis   -          -            -      -         -    9,283
+synth_01 (G = 12)      slice   synthesis   -          -            -      -         -    8,226
+loop_01, before        slice   placement   -1,091.2   -1,892,030   -      -         -    8,578
+loop_01, after         slice   placement   -628.8     -1,190,027   -      -         -    9,749
+flow_01                slice   placement   -628.8     -1,190,027   -      -         -    9,749
+flow_01                top     placement   -1,308.6   -846,308     -      -         -    81,547
+=====================  ======  ==========  =========  ===========  =====  ========  ===  ==========
+
+2. Records
+==========
+
+The records are listed in the following table.
+
+==================================  ===================================================
+Record                              Subject
+==================================  ===================================================
+``synth_01_group_count.rst``        cell count at G = 12 to 24 and the choice of G
+``loop_01_parallel_picks.rst``      parallel group picks, decoded cross-core order
+``flow_01_first_placement.rst``     first placement of both levels, floorplan checks
+``bench_01_mutants.rst``            mutant runs and the tests that answered survivors
+==================================  ===================================================
