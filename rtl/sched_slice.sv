@@ -106,6 +106,9 @@ module sched_slice #(
   // --------------------------------------------------------------------------
 
   logic [QUEUES-1:0]      grant_queue;
+  logic [QUEUES-1:0]      grant_queue_select;
+  logic [QUEUES-1:0]      insert_queue;
+  logic                   insert_granted;
   logic [QUEUES-1:0]      queue_nonzero;
   logic [QUEUES-1:0]      queue_ready;
   logic [QUEUES-1:0][8:0] head_handle;
@@ -123,10 +126,13 @@ module sched_slice #(
     .clk             (clk),
     .rst_n           (rst_n),
     .grant_queue     (grant_queue),
+    .grant_last      (grant_queue_select),
     .insert_valid    (insert_valid),
     .insert_handle   (insert_handle),
     .insert_group    (insert_group),
     .insert_priority (insert_priority),
+    .insert_queue    (insert_queue),
+    .insert_granted  (insert_granted),
     .refill_request  (refill_request),
     .refill_handle   (refill_handle),
     .refill_issue    (refill_issue),
@@ -211,8 +217,8 @@ module sched_slice #(
   logic [15:0]             pick_valid;
   logic [15:0][3:0]        round_start;
   logic [15:0][3:0]        eligible_any;
+  logic [15:0]             insert_hit;
   logic [15:0]             grant_core_select;
-  logic [QUEUES-1:0]       grant_queue_select;
   logic [15:0]             stage2_core_select;
   logic [QUEUES-1:0]       stage2_queue_select;
 
@@ -233,10 +239,12 @@ module sched_slice #(
       .stage1_queue  (grant_queue_select),
       .stage2_core   (stage2_core_select[c]),
       .stage2_queue  (stage2_queue_select),
+      .insert_queue  (insert_queue),
       .pick          (pick[c]),
       .pick_valid    (pick_valid[c]),
       .round_start   (round_start[c]),
-      .eligible_any  (eligible_any[c])
+      .eligible_any  (eligible_any[c]),
+      .insert_hit    (insert_hit[c])
     );
   end
 
@@ -250,8 +258,10 @@ module sched_slice #(
     .pick_valid         (pick_valid),
     .pick               (pick),
     .head_handle        (head_handle),
+    .insert_hit         (insert_hit),
     .winner             (winner),
     .grant_queue        (grant_queue),
+    .insert_granted     (insert_granted),
     .grant_valid        (grant_valid),
     .grant_core         (grant_core),
     .grant_handle       (grant_handle),

@@ -14,9 +14,11 @@ module slice_crosspick #(
   input  logic [15:0]                  pick_valid,
   input  logic [15:0][QUEUES-1:0]      pick,
   input  logic [QUEUES-1:0][8:0]       head_handle,
+  input  logic [15:0]                  insert_hit,
 
   output logic [15:0]                  winner,
   output logic [QUEUES-1:0]            grant_queue,
+  output logic                         insert_granted,
 
   output logic                         grant_valid,
   output logic [3:0]                   grant_core,
@@ -83,6 +85,8 @@ module slice_crosspick #(
     for (int c = 0; c < 16; c++)
       grant_queue |= {QUEUES{winner[c]}} & pick[c];
   end
+
+  assign insert_granted = |(winner & insert_hit);
 
   // --------------------------------------------------------------------------
   // Grant register

@@ -19,11 +19,13 @@ module slice_picker #(
   input  logic [QUEUES-1:0] stage1_queue,
   input  logic              stage2_core,
   input  logic [QUEUES-1:0] stage2_queue,
+  input  logic [QUEUES-1:0] insert_queue,
 
   output logic [QUEUES-1:0] pick,
   output logic              pick_valid,
   output logic [3:0]        round_start,
-  output logic [3:0]        eligible_any
+  output logic [3:0]        eligible_any,
+  output logic              insert_hit
 );
 
   // --------------------------------------------------------------------------
@@ -102,6 +104,10 @@ module slice_picker #(
       assign pick[4*g+p] = level[p] & group_pick[p][g];
     end
   end
+
+  // The cross-core pick tells from this whether the inserted queue is granted,
+  // without waiting for the grant vector.
+  assign insert_hit = |(pick & insert_queue);
 
   // --------------------------------------------------------------------------
   // Round-robin pointers

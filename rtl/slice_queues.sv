@@ -11,11 +11,14 @@ module slice_queues #(
   input  logic                      rst_n,
 
   input  logic [QUEUES-1:0]         grant_queue,
+  input  logic [QUEUES-1:0]         grant_last,
 
   input  logic                      insert_valid,
   input  logic [8:0]                insert_handle,
   input  logic [GROUP_WIDTH-1:0]    insert_group,
   input  logic [1:0]                insert_priority,
+  output logic [QUEUES-1:0]         insert_queue,
+  input  logic                      insert_granted,
 
   output logic                      refill_request,
   output logic [8:0]                refill_handle,
@@ -35,20 +38,33 @@ module slice_queues #(
   // Queue state
   // --------------------------------------------------------------------------
 
+  // Counts, valid bits and handles are stored without the last cycle's grant,
+  // which the view below applies, so that only the ready and nonzero flags
+  // take the grant in the cycle that makes it. An insert into a full window
+  // of a granted queue lands behind the shift, and its handle is then the
+  // queue's tail.
   logic [QUEUES-1:0][9:0]      count;
   logic [QUEUES-1:0][2:0]      slot_valid;
   logic [QUEUES-1:0][2:0][8:0] slot_handle;
+  logic [QUEUES-1:0]           tail_follows;
   logic [QUEUES-1:0][8:0]      tail;
   logic [QUEUES-1:0]           nonzero;
   logic [QUEUES-1:0]           ready;
   logic [QUEUES-1:0]           refill_pending;
 
+  logic [QUEUES-1:0][9:0]      count_view;
+  logic [QUEUES-1:0][2:0]      valid_view;
+  logic [QUEUES-1:0][2:0][8:0] handle_view;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_view
+    assign count_view[q]  = count[q] - 10'(grant_last[q]);
+    assign valid_view[q]  = grant_last[q] ? {tail_follows[q], slot_valid[q][2:1]} : slot_valid[q];
+    assign handle_view[q] = grant_last[q] ? {tail[q], slot_handle[q][2:1]} : slot_handle[q];
+    assign head_handle[q] = handle_view[q][0];
+  end
+
   assign queue_nonzero = nonzero;
   assign queue_ready   = ready;
-
-  for (genvar q = 0; q < QUEUES; q++) begin : g_head
-    assign head_handle[q] = slot_handle[q][0];
-  end
 
   // --------------------------------------------------------------------------
   // Insert decode
@@ -62,6 +78,8 @@ module slice_queues #(
                             & (insert_priority == 2'(q % 4));
   end
 
+  assign insert_queue = insert_select;
+
   // --------------------------------------------------------------------------
   // Refill request
   // --------------------------------------------------------------------------
@@ -70,17 +88,14 @@ module slice_queues #(
   logic [QUEUES-1:0]      refill_select;
   logic [QUEUES-1:0][8:0] last_handle;
 
+  // The need is registered for both views of the next cycle, so the refill
+  // pick starts from flops.
+  logic [QUEUES-1:0] need_unshifted;
+  logic [QUEUES-1:0] need_shifted;
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_want
-    logic count_two;
-    logic count_three;
-
-    assign count_two   = count[q] == 10'd2;
-    assign count_three = count[q] >= 10'd3;
-
-    assign refill_wanted[q] = slot_valid[q][0] & ~refill_pending[q]
-                            & ((count_three & ~(slot_valid[q][1] & slot_valid[q][2]))
-                            |  (count_two & ~slot_valid[q][1]));
-    assign last_handle[q]   = slot_valid[q][1] ? slot_handle[q][1] : slot_handle[q][0];
+    assign refill_wanted[q] = (grant_last[q] ? need_shifted[q] : need_unshifted[q]) & ~refill_pending[q];
+    assign last_handle[q]   = valid_view[q][1] ? handle_view[q][1] : handle_view[q][0];
   end
 
   slice_first_set #(.WIDTH(QUEUES)) u_refill_pick (
@@ -106,26 +121,23 @@ module slice_queues #(
   logic [QUEUES-1:0] window_complete;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_complete
-    assign window_complete[q] = (count[q] == 10'd0)
-                              | ((count[q] == 10'd1) & slot_valid[q][0])
-                              | ((count[q] == 10'd2) & slot_valid[q][1])
-                              | ((count[q] == 10'd3) & slot_valid[q][2]);
+    assign window_complete[q] = (count_view[q] == 10'd0)
+                              | ((count_view[q] == 10'd1) & valid_view[q][0])
+                              | ((count_view[q] == 10'd2) & valid_view[q][1])
+                              | ((count_view[q] == 10'd3) & valid_view[q][2]);
   end
 
   // A window holding three posts unless the grant takes one of them
   logic post_always;
   logic post_ungranted;
-  logic insert_granted;
 
   always_comb begin
     post_always    = 1'b0;
     post_ungranted = 1'b0;
-    insert_granted = 1'b0;
     link_address   = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      post_always    |= insert_select[q] & (~window_complete[q] | (count[q] >= 10'd4));
-      post_ungranted |= insert_select[q] & (count[q] == 10'd3);
-      insert_granted |= insert_select[q] & grant_queue[q];
+      post_always    |= insert_select[q] & (~window_complete[q] | (count_view[q] >= 10'd4));
+      post_ungranted |= insert_select[q] & (count_view[q] == 10'd3);
       link_address   |= {9{insert_select[q]}} & tail[q];
     end
   end
@@ -137,10 +149,13 @@ module slice_queues #(
   // Next state
   // --------------------------------------------------------------------------
 
-  // Both outcomes of the grant are prepared from flops, and the grant only selects
+  // Both outcomes of the flags are prepared from flops, and the grant only selects
   logic [QUEUES-1:0][9:0]      next_count;
   logic [QUEUES-1:0][2:0]      next_valid;
   logic [QUEUES-1:0][2:0][8:0] next_handle;
+  logic [QUEUES-1:0]           next_follows;
+  logic [QUEUES-1:0]           next_need_unshifted;
+  logic [QUEUES-1:0]           next_need_shifted;
   logic [QUEUES-1:0]           next_nonzero;
   logic [QUEUES-1:0]           next_ready;
   logic [QUEUES-1:0]           next_pending;
@@ -148,7 +163,6 @@ module slice_queues #(
   assign next_pending = refill_select & {QUEUES{refill_issue}};
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
-    logic            granted;
     logic [1:0][2:0] shifted;
     logic [1:0][2:0] append;
     logic [1:0][2:0] place;
@@ -156,11 +170,9 @@ module slice_queues #(
     logic [1:0][9:0] total;
     logic [1:0]      ready_after;
 
-    assign granted = grant_queue[q];
-
     // Slot valid bits after the shift, and where refill data and an insert land
-    assign shifted[0] = slot_valid[q];
-    assign shifted[1] = {1'b0, slot_valid[q][2:1]};
+    assign shifted[0] = valid_view[q];
+    assign shifted[1] = {1'b0, valid_view[q][2:1]};
 
     for (genvar s = 0; s < 2; s++) begin : g_outcome
       assign append[s][0] = refill_pending[q] & ~shifted[s][0];
@@ -168,36 +180,43 @@ module slice_queues #(
       assign append[s][2] = refill_pending[q] &  shifted[s][0] &  shifted[s][1] & ~shifted[s][2];
 
       for (genvar i = 0; i < 3; i++) begin : g_slot
-        assign place[s][i] = insert_select[q] & window_complete[q] & (count[q] == 10'(i + s));
+        assign place[s][i] = insert_select[q] & window_complete[q] & (count_view[q] == 10'(i + s));
       end
 
       assign valid[s] = shifted[s] | append[s] | place[s];
-      assign total[s] = count[q] + 10'(insert_select[q]) - 10'(s);
+      assign total[s] = count_view[q] + 10'(insert_select[q]) - 10'(s);
 
       // Ready with two handles in front, or one whose successor is known or arriving
       assign ready_after[s] = (valid[s][0] & valid[s][1])
                             | (valid[s][0] & ~valid[s][1] & ((total[s] == 10'd1) | next_pending[q]));
     end
 
-    // Handles of both outcomes. Slot 2 keeps its old handle after a shift,
-    // where it is no longer valid.
-    logic [1:0][2:0][8:0] handle_after;
-
-    for (genvar s = 0; s < 2; s++) begin : g_handle_outcome
-      for (genvar i = 0; i < 3; i++) begin : g_slot
-        localparam int SOURCE = (i + s < 3) ? i + s : i;
-
-        assign handle_after[s][i] = ({9{append[s][i]}} & refill_data)
-                                  | ({9{place[s][i]}} & insert_handle)
-                                  | ({9{~append[s][i] & ~place[s][i]}} & slot_handle[q][SOURCE]);
-      end
+    // The stored state is the outcome without a grant
+    for (genvar i = 0; i < 3; i++) begin : g_handle
+      assign next_handle[q][i] = ({9{append[0][i]}} & refill_data)
+                               | ({9{place[0][i]}} & insert_handle)
+                               | ({9{~append[0][i] & ~place[0][i]}} & handle_view[q][i]);
     end
 
-    assign next_handle[q]  = granted ? handle_after[1] : handle_after[0];
-    assign next_valid[q]   = granted ? valid[1] : valid[0];
-    assign next_count[q]   = granted ? total[1] : total[0];
-    assign next_nonzero[q] = granted ? (total[1] != 10'd0) : (total[0] != 10'd0);
-    assign next_ready[q]   = granted ? ready_after[1] : ready_after[0];
+    assign next_count[q]   = total[0];
+    assign next_valid[q]   = valid[0];
+    assign next_follows[q] = place[1][2];
+
+    // Refill need without and with the next cycle's shift
+    logic [9:0] shifted_count;
+    logic [2:0] shifted_valid;
+
+    assign shifted_count = total[0] - 10'd1;
+    assign shifted_valid = {place[1][2], valid[0][2:1]};
+
+    assign next_need_unshifted[q] = valid[0][0]
+                                  & (((total[0] >= 10'd3) & ~(valid[0][1] & valid[0][2]))
+                                  |  ((total[0] == 10'd2) & ~valid[0][1]));
+    assign next_need_shifted[q]   = shifted_valid[0]
+                                  & (((shifted_count >= 10'd3) & ~(shifted_valid[1] & shifted_valid[2]))
+                                  |  ((shifted_count == 10'd2) & ~shifted_valid[1]));
+    assign next_nonzero[q] = grant_queue[q] ? (total[1] != 10'd0) : (total[0] != 10'd0);
+    assign next_ready[q]   = grant_queue[q] ? ready_after[1] : ready_after[0];
   end
 
   // --------------------------------------------------------------------------
@@ -208,12 +227,18 @@ module slice_queues #(
     if (!rst_n) begin
       count          <= '0;
       slot_valid     <= '0;
+      tail_follows   <= '0;
+      need_unshifted <= '0;
+      need_shifted   <= '0;
       nonzero        <= '0;
       ready          <= '0;
       refill_pending <= '0;
     end else begin
       count          <= next_count;
       slot_valid     <= next_valid;
+      tail_follows   <= next_follows;
+      need_unshifted <= next_need_unshifted;
+      need_shifted   <= next_need_shifted;
       nonzero        <= next_nonzero;
       ready          <= next_ready;
       refill_pending <= next_pending;
@@ -237,9 +262,9 @@ module slice_queues #(
     always_ff @(posedge clk) begin
       if (rst_n) begin
         if (grant_queue[q])
-          assert (nonzero[q] && ready[q] && slot_valid[q][0]);
+          assert (nonzero[q] && ready[q] && valid_view[q][0]);
         if (refill_pending[q])
-          assert (!(&slot_valid[q]));
+          assert (!(&valid_view[q]));
       end
     end
   end
