@@ -102,6 +102,29 @@ readers::
 
 The SLVT share after synthesis rose to 25.8%, against the limit of 28%.
 
+Timing repair sizes up the weak gates that drive the long wires, which the
+flow's own steps leave alone. The placed databases of the first and last
+rows were therefore also repaired in a private session, with
+``repair_timing -setup -skip_pin_swap`` after the flow's own steps (this is
+not part of the flow; the first run also allowed gate cloning and 200
+passes, the second skipped cloning and stopped at 50 passes). The following
+table gives the results:
+
+==================  ==========  ==========  ==========  ==========
+RTL                 Loop slack  Worst       TNS         Area
+                    (ps)        slack (ps)  (ps)        (um2)
+==================  ==========  ==========  ==========  ==========
+Loop 01             -316.2      -348.6      -719,781    9,776
+early insert grant  -235.8      -325.5      -250,245    9,987
+==================  ==========  ==========  ==========  ==========
+
+The second repair reported these lines, and left the SLVT cells at 18,822
+of 75,496 (24.9%)::
+
+    [INFO RSZ-0045] Inserted 555 buffers, 30 to split loads.
+    [INFO RSZ-0051] Resized 6106 instances: 1415 up, 0 up match, 0 down, 4691 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
 4. Trace comparison
 ===================
 
@@ -118,6 +141,10 @@ took the insert-into-full-window case 11 times and once.
 5. Open points
 ==============
 
-The loop was not timed after clock tree synthesis or routing. The run-to-run
-spread above makes a margin of 40 ps unprovable from one placement, so the
-loop should be judged on several seeds or after timing repair.
+The loop was not timed after clock tree synthesis or routing, and hold was
+not checked. The run-to-run spread above makes a margin of 40 ps unprovable
+from one unrepaired placement, so the loop should be judged after timing
+repair. Even repaired, the loop misses by 236 ps: the flag registers sit
+beside their sixteen readers, so the path crosses the slice twice, once
+from the flags to the pickers and once from the cross-core pick back to the
+flags, and each crossing costs about 200 ps of buffers in this placement.
