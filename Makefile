@@ -82,7 +82,8 @@ build/sched_slice/sched_slice.lef: build/sched_slice/sched_slice_SS.lib
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-views \
         top-synth top-floorplan top-pdn top-place \
-        check-floorplan check-floorplan-top check-floorplan-bad clean-slice clean-top
+        check-floorplan check-floorplan-top check-floorplan-global check-floorplan-bad \
+        clean-slice clean-top
 
 slice-synth:     build/sched_slice/1_synth.v
 slice-floorplan: build/sched_slice/2_floorplan.odb
@@ -105,9 +106,13 @@ check-floorplan: build/sched_slice/4_place.odb
 check-floorplan-top: build/sched_top/4_place.odb
 	LEVEL=sched_top $(OPENROAD_PYTHON) scripts/check_floorplan.py
 
+# CI stops at global placement with stitched chains.
+check-floorplan-global: build/sched_slice/4_2_scan_chains.odb
+	LEVEL=sched_slice $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains
+
 # The bad case must make the check fail; a pass here is the error.
-check-floorplan-bad: build/sched_slice/4_place.odb
-	if LEVEL=sched_slice $(OPENROAD_PYTHON) scripts/check_floorplan.py \
+check-floorplan-bad: build/sched_slice/4_2_scan_chains.odb
+	if LEVEL=sched_slice $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
 	     --settings tests/cases/floorplan_bad_layers.tcl; then \
 	  echo "check_floorplan.py passed a bad input"; exit 1; fi
 	echo "check_floorplan.py rejected the bad input, as it must"
@@ -147,10 +152,10 @@ test-function:
 test-slice-params:
 	bash tests/slice_params/run_slice_params.sh
 
-test-flow: check-floorplan check-floorplan-bad
+test-flow: check-floorplan-global check-floorplan-bad
 
-test-early: build/sched_slice/4_place.odb build/sched_top/1_synth.v
-	signoff run signoff/sched_slice.toml --early build/sched_slice/4_place.odb \
+test-early: build/sched_slice/4_2_scan_chains.odb build/sched_top/1_synth.v
+	signoff run signoff/sched_slice.toml --early build/sched_slice/4_2_scan_chains.odb \
 	  --out build/signoff/slice_early
 	signoff run signoff/sched_top.toml --early build/sched_top/1_synth.v \
 	  --out build/signoff/top_early

@@ -446,7 +446,13 @@ raised only after the reset has ended is performed normally, even when its
 APB setup phase overlapped the reset.
 
 ``apb_rst_n`` alone clears only the bridge. The register file keeps its
-values. A transfer cut by an APB reset may or may not have been performed.
+values. Two ``apb_clk`` flip-flops synchronize it, and while it acts
+``apb_pready`` and ``apb_pslverr`` are low and no transfer completes. A
+transfer cut by an APB reset may or may not have been performed. The bridge
+starts a transfer in its access phase as well as in its setup phase, so a
+transfer whose setup phase falls in the first ``apb_clk`` cycle after the
+pin is released, while the synchronized reset still acts, is taken once the
+reset ends.
 
 8.4 Scan and clock gating
 -------------------------

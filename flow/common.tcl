@@ -59,3 +59,41 @@ proc fail {message} {
     puts "Error: $message"
     exit 1
 }
+
+# Supplies, macros and constraints, after every placement stage
+proc check_design_rules {} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+            }
+        }
+        if {![$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}
+            || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            fail "macro [$inst getName] is not fixed inside the core"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                fail "macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+
+    tee -quiet -variable unconstrained {check_setup -verbose}
+    if {[string trim $unconstrained] ne ""} {
+        puts $unconstrained
+        fail "check_setup found unconstrained or unclocked paths"
+    }
+}

@@ -17,4 +17,7 @@ global_placement \
     -pad_left  $place_padding \
     -pad_right $place_padding
 
+estimate_parasitics -placement
+check_design_rules
+
 write_db $result_dir/4_1_global_place.odb

@@ -48,6 +48,15 @@ foreach blockage [$block getBlockages] {
 
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement $place_displacement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Most of the gain here is Vt swaps, so the SLVT share is reported after it.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement -max_displacement $place_displacement
 optimize_mirroring
 set_placement_padding -global -left 0 -right 0
 global_connect
@@ -59,41 +68,7 @@ global_connect
 if {[catch {check_placement -verbose} message]} {
     fail "check_placement: $message"
 }
-
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
-        }
-    }
-    if {![$master isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED}
-        || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        fail "macro [$inst getName] is not fixed inside the core"
-    }
-    foreach other $macros {
-        set other_box [$other getBBox]
-        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
-            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-            fail "macros [$inst getName] and [$other getName] overlap"
-        }
-    }
-    lappend macros $inst
-}
-
-tee -quiet -variable unconstrained {check_setup -verbose}
-if {[string trim $unconstrained] ne ""} {
-    puts $unconstrained
-    fail "check_setup found unconstrained or unclocked paths"
-}
+check_design_rules
 
 # ----------------------------------------------------------------------------
 # Placed timing at the slow corner

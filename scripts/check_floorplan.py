@@ -42,6 +42,7 @@ SLICE_PLACES = {
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--settings", help="Tcl file sourced after the flow's settings")
+parser.add_argument("--stage", default="4_place", help="saved stage to check")
 arguments = parser.parse_args()
 
 level = os.environ["LEVEL"]
@@ -57,7 +58,7 @@ def check(passed, text):
 
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{result_dir}/4_place.odb")
+design.readDb(f"{result_dir}/{arguments.stage}.odb")
 design.evalTclString("source flow/common.tcl")
 if arguments.settings:
     design.evalTclString(f"source {arguments.settings}")

@@ -70,13 +70,16 @@ platform is read from `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs at every landing:
 
-    make test
+    make -j 3 --output-sync=target test
 
 It runs the model's own tests, checks that the generated cases are current,
 runs `signoff run --only lock,design,bench,mutants` at the top and
-`--only lock,design,bench` at the slice, the slice parameter check, the slice
-flow through placement with its checks, `signoff run --early` on both levels
-and the floorplan check with its bad input.
+`--only lock,design,bench` at the slice, and the slice parameter check. It
+takes the slice through global placement and chain stitching, which fail on
+an unconstrained endpoint, a constraint that matches nothing, a macro out of
+place or an unconnected supply, then runs the floorplan check and its bad
+input, and `signoff run --early` on the slice's placed database and the
+top's synthesized netlist.
 
 The flow, stage by stage:
 
