@@ -17,6 +17,8 @@ global_placement \
     -pad_left  $place_padding \
     -pad_right $place_padding
 
+# Timing-driven placement leaves its buffers off the supply nets.
+global_connect
 estimate_parasitics -placement
 check_design_rules
 

@@ -103,6 +103,21 @@ proc report_place_timing {loop_paths} {
         -sort_by_slack -fields {slew cap fanout} -digits 1
 }
 
+# Vt mix of the standard cells
+set vt_count [dict create L 0 R 0 SL 0]
+set cell_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+        dict incr vt_count $vt
+        incr cell_count
+    }
+}
+set vt_report [open $report_dir/place_vt.txt w]
+dict for {vt count} $vt_count {
+    puts $vt_report [format "%-3s %7d cells %5.1f%%" $vt $count [expr {100.0 * $count / $cell_count}]]
+}
+close $vt_report
+
 tee -quiet -file $report_dir/place_timing.txt [list report_place_timing $loop_paths]
 puts "Worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
     TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"

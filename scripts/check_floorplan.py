@@ -155,7 +155,12 @@ for inst in block.getInsts():
         if box.xMin() < right and box.xMax() > left and box.yMin() < top and box.yMax() > bottom:
             intruders.append(f"{inst.getName()} by {name}")
             break
-check(not intruders, f"no cell inside a macro keep-out ({len(intruders)} found)")
+# Global placement spreads cells over the halos and legalization clears them,
+# so cells are held to the keep-outs only once the placement is legal.
+if arguments.stage == "4_place":
+    check(not intruders, f"no cell inside a macro keep-out ({len(intruders)} found)")
+else:
+    print(f"note  cells against keep-outs are judged after legalization ({len(intruders)} inside now)")
 
 if level == "sched_slice":
     centre_x = (core.xMin() + core.xMax()) // 2
