@@ -232,9 +232,9 @@ module sched_top #(
   logic [3:0]                        release_valid;
   logic [3:0][8:0]                   release_handle;
   logic [3:0]                        cfg_valid;
-  logic                              cfg_write;
-  logic [5:0]                        cfg_addr;
-  logic [31:0]                       cfg_wdata;
+  logic [3:0]                        cfg_write;
+  logic [3:0][5:0]                   cfg_addr;
+  logic [3:0][31:0]                  cfg_wdata;
   logic [3:0][31:0]                  cfg_rdata;
 
   // --------------------------------------------------------------------------
@@ -407,9 +407,9 @@ module sched_top #(
     .release_valid    (release_valid[0]),
     .release_handle   (release_handle[0]),
     .cfg_valid        (cfg_valid[0]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[0]),
+    .cfg_addr         (cfg_addr[0]),
+    .cfg_wdata        (cfg_wdata[0]),
     .cfg_rdata        (cfg_rdata[0])
   );
 
@@ -439,9 +439,9 @@ module sched_top #(
     .release_valid    (release_valid[1]),
     .release_handle   (release_handle[1]),
     .cfg_valid        (cfg_valid[1]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[1]),
+    .cfg_addr         (cfg_addr[1]),
+    .cfg_wdata        (cfg_wdata[1]),
     .cfg_rdata        (cfg_rdata[1])
   );
 
@@ -471,9 +471,9 @@ module sched_top #(
     .release_valid    (release_valid[2]),
     .release_handle   (release_handle[2]),
     .cfg_valid        (cfg_valid[2]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[2]),
+    .cfg_addr         (cfg_addr[2]),
+    .cfg_wdata        (cfg_wdata[2]),
     .cfg_rdata        (cfg_rdata[2])
   );
 
@@ -503,9 +503,9 @@ module sched_top #(
     .release_valid    (release_valid[3]),
     .release_handle   (release_handle[3]),
     .cfg_valid        (cfg_valid[3]),
-    .cfg_write        (cfg_write),
-    .cfg_addr         (cfg_addr),
-    .cfg_wdata        (cfg_wdata),
+    .cfg_write        (cfg_write[3]),
+    .cfg_addr         (cfg_addr[3]),
+    .cfg_wdata        (cfg_wdata[3]),
     .cfg_rdata        (cfg_rdata[3])
   );
 

@@ -143,7 +143,32 @@ module top_enqueue #(
   end
 
   assign buffer_pop = (buffer_count != 2'd0) & (&room);
-  assign drop_count = buffer_pop ? 2'(head_valid[0] & head_drop[0]) + 2'(head_valid[1] & head_drop[1]) : 2'd0;
+
+  // Write queue fill, counted beside dispatch
+  // Each write queue keeps its own count beside its banks. This copy holds
+  // the same value, so that room never waits on a count from the far end
+  // block, and keep stops synthesis from merging the two.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_count
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        queue_count[slice] <= 4'd0;
+      else
+        queue_count[slice] <= queue_count[slice] + 4'(push_valid[slice][0]) + 4'(push_valid[slice][1])
+                            - 4'(|alloc_take[slice]);
+    end
+  end
+
+  // Drops are counted from a register because the counter sits in the east
+  // block, across the die from dispatch.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      drop_count <= 2'd0;
+    else if (buffer_pop)
+      drop_count <= 2'(head_valid[0] & head_drop[0]) + 2'(head_valid[1] & head_drop[1]);
+    else
+      drop_count <= 2'd0;
+  end
 
   // --------------------------------------------------------------------------
   // Write queues
@@ -157,11 +182,11 @@ module top_enqueue #(
       .clk                (clk),
       .test_mode          (test_mode),
       .reset_n            (reset_n),
-      .push_valid         (push_valid[slice]),
+      .push_offer         (destined[slice]),
+      .push               (buffer_pop),
       .push_descriptor    (head_descriptor),
       .push_group         (head_local_group),
       .push_priority      (head_priority),
-      .count              (queue_count[slice]),
       .alloc_valid        (alloc_valid[slice]),
       .alloc_handle       (alloc_handle[slice]),
       .alloc_take         (alloc_take[slice]),

@@ -22,9 +22,9 @@ module top_registers #(
 
   // Slice configuration
   output logic [3:0]       cfg_valid,
-  output logic             cfg_write,
-  output logic [5:0]       cfg_addr,
-  output logic [31:0]      cfg_wdata,
+  output logic [3:0]       cfg_write,
+  output logic [3:0][5:0]  cfg_addr,
+  output logic [3:0][31:0] cfg_wdata,
   input  logic [3:0][31:0] cfg_rdata
 );
 
@@ -69,11 +69,12 @@ module top_registers #(
   // Access sequence
   // --------------------------------------------------------------------------
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     DECODE,
     ACCESS,
-    RESULT
+    RESULT,
+    COLLECT
   } access_state_t;
 
   access_state_t state;
@@ -137,10 +138,9 @@ module top_registers #(
   end
 
   // State, slice access and acknowledge
-  logic       finish;
-  logic [1:0] target_slice;
+  logic finish;
 
-  assign finish = ((state == DECODE) & (error | is_local)) | (state == RESULT);
+  assign finish = ((state == DECODE) & (error | is_local)) | (state == COLLECT);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -159,6 +159,8 @@ module top_registers #(
             state <= ACCESS;
         ACCESS:
           state <= RESULT;
+        RESULT:
+          state <= COLLECT;
         default:
           state <= IDLE;
       endcase
@@ -174,24 +176,44 @@ module top_registers #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      target_slice <= slice;
-      cfg_addr     <= slice_address;
+  // Access fields, one copy per slice
+  // Each copy sits beside its slice and loads only for an access to it.
+  for (genvar index = 0; index < 4; index++) begin : g_slice_access
+    always_ff @(posedge clk) begin
+      if (state == DECODE && slice == 2'(index)) begin
+        cfg_write[index] <= command_write;
+        cfg_addr[index]  <= slice_address;
+        cfg_wdata[index] <= command_wdata;
+      end
     end
   end
 
-  assign cfg_write = command_write;
-  assign cfg_wdata = command_wdata;
+  // Slice read data
+  // Each slice's read data is taken beside it in every cycle, cleared unless
+  // that slice is being read, so the answer is a plain OR one cycle later
+  // across the die. It is used only in COLLECT, after the read in RESULT.
+  logic [3:0]       read_select;
+  logic [3:0][31:0] slice_rdata;
+
+  for (genvar index = 0; index < 4; index++) begin : g_slice_rdata
+    always_ff @(posedge clk) begin
+      if (state == DECODE)
+        read_select[index] <= !command_write && slice == 2'(index);
+    end
+
+    always_ff @(posedge clk) begin
+      slice_rdata[index] <= read_select[index] ? cfg_rdata[index] : 32'd0;
+    end
+  end
 
   // Answer, held for the bridge while the acknowledge is high
   always_ff @(posedge clk) begin
     if (state == DECODE && (error || is_local)) begin
       acknowledge_error <= error;
       acknowledge_rdata <= (error || command_write) ? 32'd0 : local_rdata;
-    end else if (state == RESULT) begin
+    end else if (state == COLLECT) begin
       acknowledge_error <= 1'b0;
-      acknowledge_rdata <= command_write ? 32'd0 : cfg_rdata[target_slice];
+      acknowledge_rdata <= slice_rdata[0] | slice_rdata[1] | slice_rdata[2] | slice_rdata[3];
     end
   end
 

@@ -35,12 +35,10 @@ module top_return (
   logic [3:0][3:0]      read_core;
   logic [3:0][8:0]      read_handle;
   logic [3:0]           return_clock;
-  logic [3:0]           return_valid;
-  logic [3:0][3:0]      return_core;
+  logic [3:0][15:0]     return_port;
   logic [3:0][127:0]    return_descriptor;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
-    logic [3:0]   core;
     logic [127:0] descriptor;
 
     // Bank read from the grant register
@@ -72,18 +70,21 @@ module top_return (
     );
 
     always_ff @(posedge return_clock[slice]) begin
-      core       <= read_core[slice];
       descriptor <= bank_read_data[2 * slice + 32'(read_handle[slice][0])];
     end
 
-    assign return_core[slice]       = core;
     assign return_descriptor[slice] = descriptor;
 
-    always_ff @(posedge clk) begin
-      if (!reset_n)
-        return_valid[slice] <= 1'b0;
-      else
-        return_valid[slice] <= read_valid[slice];
+    // Destination port, decoded a stage early
+    // The port selects are spread over both strips, so each takes its own
+    // flop rather than a compare of the core number.
+    for (genvar core = 0; core < 16; core++) begin : g_port_bit
+      always_ff @(posedge clk) begin
+        if (!reset_n)
+          return_port[slice][core] <= 1'b0;
+        else
+          return_port[slice][core] <= read_valid[slice] & (read_core[slice] == 4'(core));
+      end
     end
 
     // Release register
@@ -116,7 +117,7 @@ module top_return (
     always_comb begin
       selected = 128'd0;
       for (int slice = 0; slice < 4; slice++) begin
-        hit[slice] = return_valid[slice] & (return_core[slice] == 4'(core));
+        hit[slice] = return_port[slice][core];
         selected   = selected | ({128{hit[slice]}} & return_descriptor[slice]);
       end
     end

@@ -23,6 +23,20 @@ module top_steering (
   output logic [3:0][15:0]     req_repeat
 );
 
+  // Steering is built twice, once in each strip. The north copy drives the
+  // requests of slices 0 and 1 and the south copy those of slices 2 and 3,
+  // so a request register sits beside its slice and only the summaries and
+  // grants cross the cluster. Both copies hold the same state, and keep
+  // stops synthesis from merging their registers.
+  logic [1:0][1:0]       rotation;
+  logic [1:0][3:0][15:0] request_valid;
+  logic [1:0][3:0][15:0] request_repeat;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_output
+    assign req_valid[slice]  = request_valid[slice / 2][slice];
+    assign req_repeat[slice] = request_repeat[slice / 2][slice];
+  end
+
   // --------------------------------------------------------------------------
   // Tie rotation
   // --------------------------------------------------------------------------
@@ -30,36 +44,27 @@ module top_steering (
   // One rotation count for all cores spreads cores with equal choices over
   // the slices. A pointer per core that moves past the chosen slice leaves
   // every core on the same pointer after any cycle with one best slice.
-  logic [1:0] rotation;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      rotation <= 2'd0;
-    else if (|req_valid)
-      rotation <= rotation + 2'd1;
+  for (genvar side = 0; side < 2; side++) begin : g_rotation
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!reset_n)
+        rotation[side] <= 2'd0;
+      else if (|request_valid[side])
+        rotation[side] <= rotation[side] + 2'd1;
+    end
   end
 
   for (genvar core = 0; core < 16; core++) begin : g_core
     logic            accepted;
-    logic            pull_accepted;
     logic [2:0]      outstanding;
     logic [2:0]      outstanding_next;
-    logic [2:0]      pending;
-    logic [2:0]      pending_next;
     logic            granted;
     logic [3:0]      eligible;
     logic [3:0][1:0] level;
     logic [3:0]      best;
-    logic [1:0]      start;
-    logic [1:0]      chosen;
-    logic [3:0]      presented;
-    logic            fresh;
-    logic            repeated;
-    logic [3:0]      request;
-    logic [3:0]      repeat_bit;
 
     // ------------------------------------------------------------------------
-    // Pull register and counts
+    // Pull register and outstanding count
     // ------------------------------------------------------------------------
 
     // A pull stays outstanding until its descriptor leaves the port, and
@@ -67,24 +72,11 @@ module top_steering (
     assign accepted         = pull_valid[core] & pull_ready[core];
     assign outstanding_next = outstanding + 3'(accepted) - 3'(delivered[core]);
 
-    always_comb begin
-      granted = 1'b0;
-      for (int slice = 0; slice < 4; slice++)
-        granted = granted | (grant_valid[slice] & (grant_core[slice] == 4'(core)));
-    end
-
-    assign pending_next = pending + 3'(pull_accepted) - 3'(granted);
-
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        pull_accepted <= 1'b0;
-        outstanding   <= 3'd0;
-        pending       <= 3'd0;
-      end else begin
-        pull_accepted <= accepted;
-        outstanding   <= outstanding_next;
-        pending       <= pending_next;
-      end
+      if (!reset_n)
+        outstanding <= 3'd0;
+      else
+        outstanding <= outstanding_next;
     end
 
     always_ff @(posedge clk) begin
@@ -97,8 +89,14 @@ module top_steering (
     end
 
     // ------------------------------------------------------------------------
-    // Best slice
+    // Grant and best slice
     // ------------------------------------------------------------------------
+
+    always_comb begin
+      granted = 1'b0;
+      for (int slice = 0; slice < 4; slice++)
+        granted = granted | (grant_valid[slice] & (grant_core[slice] == 4'(core)));
+    end
 
     for (genvar slice = 0; slice < 4; slice++) begin : g_summary
       assign eligible[slice] = summary_valid[slice][core];
@@ -114,45 +112,74 @@ module top_steering (
       end
     end
 
-    // Tie pick from the core's place in the rotation
-    assign start = rotation + 2'(core);
-
-    always_comb begin
-      chosen = start;
-      for (int step = 3; step >= 0; step--)
-        if (best[start + 2'(step)])
-          chosen = start + 2'(step);
-    end
-
     // ------------------------------------------------------------------------
-    // Next request
+    // Pending count and next request, per strip
     // ------------------------------------------------------------------------
 
-    // A repeat also needs a pull that is not yet granted, or a dropped
-    // repeat would be offered again after the grant of its original.
-    for (genvar slice = 0; slice < 4; slice++) begin : g_presented
-      assign presented[slice] = req_valid[slice][core];
-    end
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      logic       pull_accepted;
+      logic [2:0] pending;
+      logic [2:0] counted;
+      logic [3:0] presented;
+      logic       presented_any;
+      logic       room_granted;
+      logic       room_idle;
+      logic       left_granted;
+      logic       left_idle;
+      logic       fresh;
+      logic       repeated;
+      logic [1:0] start;
+      logic [1:0] chosen;
 
-    assign fresh    = (pending_next > 3'(|presented)) & (|best);
-    assign repeated = !fresh & (pending_next != 3'd0) & (|(presented & best));
-
-    always_comb begin
-      for (int slice = 0; slice < 4; slice++) begin
-        request[slice]    = (fresh & (chosen == 2'(slice))) | (repeated & presented[slice]);
-        repeat_bit[slice] = repeated & presented[slice];
-      end
-    end
-
-    // Request registers drive the slices' grant loops directly.
-    for (genvar slice = 0; slice < 4; slice++) begin : g_request
+      (* keep *)
       always_ff @(posedge clk) begin
         if (!reset_n) begin
-          req_valid[slice][core]  <= 1'b0;
-          req_repeat[slice][core] <= 1'b0;
+          pull_accepted <= 1'b0;
+          pending       <= 3'd0;
         end else begin
-          req_valid[slice][core]  <= request[slice];
-          req_repeat[slice][core] <= repeat_bit[slice];
+          pull_accepted <= accepted;
+          pending       <= granted ? counted - 3'd1 : counted;
+        end
+      end
+
+      for (genvar slice = 0; slice < 4; slice++) begin : g_presented
+        assign presented[slice] = request_valid[side][slice][core];
+      end
+
+      // Both outcomes of the grant are compared from the registers, and the
+      // grant only selects, because it arrives late from across the die.
+      assign counted       = pending + 3'(pull_accepted);
+      assign presented_any = |presented;
+      assign room_idle     = counted > 3'(presented_any);
+      assign room_granted  = counted > 3'(presented_any) + 3'd1;
+      assign left_idle     = counted != 3'd0;
+      assign left_granted  = counted > 3'd1;
+
+      // A repeat also needs a pull that is not yet granted, or a dropped
+      // repeat would be offered again after the grant of its original.
+      assign fresh    = (granted ? room_granted : room_idle) & (|best);
+      assign repeated = !fresh & (granted ? left_granted : left_idle) & (|(presented & best));
+
+      // Tie pick from the core's place in the rotation
+      assign start = rotation[side] + 2'(core);
+
+      always_comb begin
+        chosen = start;
+        for (int step = 3; step >= 0; step--)
+          if (best[start + 2'(step)])
+            chosen = start + 2'(step);
+      end
+
+      for (genvar slice = 0; slice < 4; slice++) begin : g_request
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            request_valid[side][slice][core]  <= 1'b0;
+            request_repeat[side][slice][core] <= 1'b0;
+          end else begin
+            request_valid[side][slice][core]  <= (fresh & (chosen == 2'(slice))) | (repeated & presented[slice]);
+            request_repeat[side][slice][core] <= repeated & presented[slice];
+          end
         end
       end
     end

@@ -13,11 +13,11 @@ module top_write_queue #(
   input  logic                              reset_n,
 
   // Events in acceptance order, event 0 first
-  input  logic [1:0]                        push_valid,
+  input  logic [1:0]                        push_offer,
+  input  logic                              push,
   input  logic [1:0][127:0]                 push_descriptor,
   input  logic [1:0][LOCAL_GROUP_WIDTH-1:0] push_group,
   input  logic [1:0][1:0]                   push_priority,
-  output logic [COUNT_WIDTH-1:0]            count,
 
   // Slice handles and inserts
   input  logic [1:0]                        alloc_valid,
@@ -39,6 +39,8 @@ module top_write_queue #(
   // Entries
   // --------------------------------------------------------------------------
 
+  logic [1:0]                              push_valid;
+  logic [COUNT_WIDTH-1:0]                  count;
   logic [INDEX_WIDTH-1:0]                  head;
   logic [INDEX_WIDTH-1:0]                  tail;
   logic [DEPTH-1:0]                        entry_clock;
@@ -46,26 +48,30 @@ module top_write_queue #(
   logic [DEPTH-1:0][LOCAL_GROUP_WIDTH-1:0] entry_group;
   logic [DEPTH-1:0][1:0]                   entry_priority;
 
+  assign push_valid = push_offer & {2{push}};
+
   // Each entry loads only on its gated edge, so its data needs no hold path.
+  // The push arrives late from dispatch across the die, so it only enables
+  // the gate, and the data select uses the offer.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic                         takes_first;
-    logic                         takes_second;
+    logic                         offers_first;
+    logic                         offers_second;
     logic [127:0]                 descriptor;
     logic [LOCAL_GROUP_WIDTH-1:0] group;
     logic [1:0]                   level;
 
-    assign takes_first  = push_valid[0] & (tail == INDEX_WIDTH'(entry));
-    assign takes_second = push_valid[1] & (tail + INDEX_WIDTH'(push_valid[0]) == INDEX_WIDTH'(entry));
+    assign offers_first  = push_offer[0] & (tail == INDEX_WIDTH'(entry));
+    assign offers_second = push_offer[1] & (tail + INDEX_WIDTH'(push_offer[0]) == INDEX_WIDTH'(entry));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (takes_first | takes_second),
+      .enable      (push & (offers_first | offers_second)),
       .test_enable (test_mode),
       .gated_clk   (entry_clock[entry])
     );
 
     always_ff @(posedge entry_clock[entry]) begin
-      if (takes_first) begin
+      if (offers_first) begin
         descriptor <= push_descriptor[0];
         group      <= push_group[0];
         level      <= push_priority[0];
