@@ -16,20 +16,20 @@ checks are named by their make target or script.
 
 The findings and their coverage are listed in the following table.
 
-====  ========  ============================================  ===========================================  ===========================================
+====  ========  ============================================  ===========================================  ============================================
 No.   Severity  Failing case                                  Fix                                          Covered by
-====  ========  ============================================  ===========================================  ===========================================
+====  ========  ============================================  ===========================================  ============================================
 R1    high      Queue A's last event is granted in cycle      A new round of (core, priority) cancels the  ``+test=newround`` (the sequence, compared
                 10, a new round starts in cycle 11, and the   S and F write-backs of that pair's grants    with the model's trace); the model's own
-                write-back of A in cycle 12 leaves A with     still in flight (specification 4.3)         weight-share test over many rounds
+                write-back of A in cycle 12 leaves A with     still in flight (specification 4.3)          weight-share test over many rounds
                 W - 1 credits or none
-R2    high      A register between steering and the grant     No register on the request or on           descriptors never exceed accepted pulls,
+R2    high      A register between steering and the grant     No register on the request or on             descriptors never exceed accepted pulls,
                 loop lets the top request again before it     ``grant_`` back to steering; the outcome is  asserted in every run
                 sees a grant, so one pull draws two           known one cycle later (specification 6.3)
                 descriptors
 R3    high      A one-pull core requests every other cycle    A repeat bit on the request; the slice       ``+test=starve`` on the base revision;
                 and the round robin passes it each time       drops a repeat from a core that it granted   the latency bound on the changed cross-core
-                                                              in the previous cycle (specification 4.1,   pick is for the functional change
+                                                              in the previous cycle (specification 4.1,    pick is for the functional change
                                                               6.3)
 R4    high      A backlog whose handles share one parity      The linked-list array is chosen by handle    ``+test=backlog``, figure
                 puts refill reads and free-list pushes in     bit 1, which the allocator alternates; free  ``backlog_grants_per_kcycle``
@@ -54,7 +54,7 @@ R10   medium    With the best priority in one slice, every    Kept as the requir
                 core steers there and grants fall to one      throughput figures are stated for traffic
                 per cycle                                     spread over the four slices
                                                               (specification 1, 10)
-====  ========  ============================================  ===========================================  ===========================================
+====  ========  ============================================  ===========================================  ============================================
 
 Groups at or above 4G were left to the specification, which drops and counts
 them (``DROPPED``, covered by ``+test=registers``).

@@ -50,25 +50,24 @@ delivery of such an event fails the run.
 
 The following checks run in every cycle of every run.
 
-=========================================  ==========================================  =========
-Check                                      Failure reported                            Finding
-=========================================  ==========================================  =========
-descriptor fields follow the bench's       descriptor that no port sent
-numbering formula
-the event was accepted and not yet         event never enqueued, delivered twice,
-delivered                                  lost in a reset, or dropped for its group
-descriptors to a core never exceed its     more descriptors than accepted pulls        R2, R9
-accepted pulls
-one descriptor per port per cycle          (one valid and one bus per port)            R9
-per-queue delivery order is acceptance     out of acceptance order                     R5
-order, port 0 first within a cycle
-the core's mask allowed the group at some  group that the mask did not allow
-point between the pull and the delivery
-``enq0_ready`` equals ``enq1_ready``       readys differ
-``pullNN_ready`` is low at four unanswered pull accepted with five outstanding
-pulls and high below four                  or ready low below four
-watchdog                                   run stalled or ran past its length
-=========================================  ==========================================  =========
+===============================================  ==============================================  =========
+Check                                            Failure reported                                Finding
+===============================================  ==============================================  =========
+descriptor fields follow the numbering formula   descriptor that no port sent
+the event was accepted and not yet delivered     event never enqueued, delivered twice, lost in
+                                                 a reset, or dropped for its group
+descriptors to a core never exceed its pulls     more descriptors than accepted pulls            R2, R9
+one descriptor per port per cycle                (one valid and one bus per port)                R9
+per-queue order is acceptance order              out of acceptance order                         R5
+the core's mask allowed the group                group that the mask did not allow at any point
+                                                 between the pull and the delivery
+``enq0_ready`` equals ``enq1_ready``             readys differ
+``pullNN_ready`` low at four unanswered pulls    pull accepted with five outstanding, or ready
+                                                 low below four
+watchdog                                         run stalled or ran past its length
+===============================================  ==============================================  =========
+
+Acceptance order puts port 0 first within a cycle.
 
 A mask write takes effect in the ``clk`` domain at some point of its APB
 transfer, so the mask check allows both the old and the new bit until the

@@ -49,6 +49,12 @@ foreach blockage [$block getBlockages] {
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement $place_displacement
 
+# The blockage move leaves nets that cross the top's slice cluster with a
+# repeater at each end only, so they are repaired again once legal.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $place_displacement
+
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------

@@ -19,18 +19,29 @@ loop_01, before        slice   placement   -1,091.2   -1,892,030   -      -     
 loop_01, after         slice   placement   -628.8     -1,190,027   -      -         -    9,749
 flow_01                slice   placement   -628.8     -1,190,027   -      -         -    9,749
 flow_01                top     placement   -1,308.6   -846,308     -      -         -    81,547
+loop_02                slice   placement   -641.5     -573,820     -      -         -    9,883
+loop_02, repaired      slice   placement   -325.5     -250,245     -      -         -    9,987
+top_01 A, own paths    top     placement   -1,325.0   -827,958     -      -         -    6,722
+top_01 E, own paths    top     placement   -847.0     -161,993     -      -         -    7,183
+flow_02                slice   placement   -284.1     -243,202     -      -         -    9,946
 =====================  ======  ==========  =========  ===========  =====  ========  ===  ==========
+
+The rows marked "own paths" hold the slice views to their budgets, so they
+give the top's own logic alone; their area is the top's standard cells.
 
 2. Records
 ==========
 
 The records are listed in the following table.
 
-==================================  ===================================================
-Record                              Subject
-==================================  ===================================================
-``synth_01_group_count.rst``        cell count at G = 12 to 24 and the choice of G
-``loop_01_parallel_picks.rst``      parallel group picks, decoded cross-core order
-``flow_01_first_placement.rst``     first placement of both levels, floorplan checks
-``bench_01_mutants.rst``            mutant runs and the tests that answered survivors
-==================================  ===================================================
+====================================  =================================================
+Record                                Subject
+====================================  =================================================
+``synth_01_group_count.rst``          cell count at G = 12 to 24 and the choice of G
+``loop_01_parallel_picks.rst``        parallel group picks, decoded cross-core order
+``loop_02_deferred_queue_state.rst``  queue state stored without the current grant
+``flow_01_first_placement.rst``       first placement of both levels, floorplan checks
+``flow_02_setup_repair.rst``          setup repair in the placement stage
+``top_01_placed_paths.rst``           the top's own paths at placement
+``bench_01_mutants.rst``              mutant runs and the tests that answered survivors
+====================================  =================================================

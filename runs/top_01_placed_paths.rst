@@ -80,19 +80,16 @@ the top's own paths with the slice views held to their budgets; "flow" is
 ``place_timing.txt``. Cells exclude tap cells, and the area is that of the
 standard cells.
 
-===========================  =========  ==========  =========  ==========  ======  ========
-RTL state                    Own worst  Own TNS     Flow       Flow TNS    Cells   Area
-                             (ps)       (ps)        worst (ps) (ps)                (um2)
-===========================  =========  ==========  =========  ==========  ======  ========
-A: 8aa0644                   -1,325.0   -827,958    -1,308.6   -846,308    44,990  6,722
-B: return, registers,        -1,496.3   -160,371    -1,475.1   -174,984    46,942  6,957
-steering
-C: B and dispatch, access    -1,237.0   -137,084    -1,237.0   -163,860    48,448  7,192
-copies
-D: C, read select, reset     -924.0     -148,799    -924.0     -176,717    46,895  6,986
-per unit
-E: C and read select         -847.0     -161,993    -850.4     -196,430    48,350  7,183
-===========================  =========  ==========  =========  ==========  ======  ========
+=========================================  =========  ==========  ==========  ==========  ======  ========
+RTL state                                  Own worst  Own TNS     Flow worst  Flow TNS    Cells   Area
+                                           (ps)       (ps)        (ps)        (ps)                (um2)
+=========================================  =========  ==========  ==========  ==========  ======  ========
+A: 8aa0644                                 -1,325.0   -827,958    -1,308.6    -846,308    44,990  6,722
+B: return, registers, steering             -1,496.3   -160,371    -1,475.1    -174,984    46,942  6,957
+C: B and dispatch, access copies           -1,237.0   -137,084    -1,237.0    -163,860    48,448  7,192
+D: C, read select, reset per unit          -924.0     -148,799    -924.0      -176,717    46,895  6,986
+E: C and read select                       -847.0     -161,993    -850.4      -196,430    48,350  7,183
+=========================================  =========  ==========  ==========  ==========  ======  ========
 
 The worst own path of B was the offer-to-take loop of slice 3 (-1,496 ps),
 which moved with the placement of its write queue. C removed it, and its
