@@ -17,10 +17,13 @@ Run    Commit of RTL and bench              All (of 30)  Control   Verdict
 2      ff386ac, first mixed run             22 (73%)     14 (70%)  fail
 3      abb129b, deep mixed run              25 (83%)     18 (90%)  fail
 4      2d05d42, three-round mixed run       26 (87%)     18 (90%)  pass
+5      74fce48, loop 02 RTL                 26 (87%)     18 (90%)  pass
+6      8168483, top RTL of top record 01    26 (87%)     18 (90%)  pass
 =====  ===================================  ===========  ========  =======
 
 Runs 2 to 4 drew from the same RTL (the grant loop of commit ff386ac), so
-they differ only in the bench.
+they differ only in the bench. Runs 5 and 6 drew again after the RTL
+changes of the loop and top records, with the bench of run 4.
 
 2. Survivors and the tests that answered them
 =============================================
@@ -61,4 +64,5 @@ Mutant                                                     Reason
 ==============
 
 The draw moves when the RTL changes, so each restructuring of the grant loop
-needs another run. The mutant runs took 11 to 21 minutes on this machine.
+needs another run. The mutant runs took 11 to 21 minutes on this machine, run 6 13 minutes
+with ``-j 4``.
