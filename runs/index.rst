@@ -24,6 +24,7 @@ loop_02, repaired      slice   placement   -325.5     -250,245     -      -     
 top_01 A, own paths    top     placement   -1,325.0   -827,958     -      -         -    6,722
 top_01 E, own paths    top     placement   -847.0     -161,993     -      -         -    7,183
 flow_02                slice   placement   -284.1     -243,202     -      -         -    9,946
+flow_03                top     placement   -528.3     -38,265      -      -         -    82,042
 =====================  ======  ==========  =========  ===========  =====  ========  ===  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -42,6 +43,7 @@ Record                                Subject
 ``loop_02_deferred_queue_state.rst``  queue state stored without the current grant
 ``flow_01_first_placement.rst``       first placement of both levels, floorplan checks
 ``flow_02_setup_repair.rst``          setup repair in the placement stage
+``flow_03_top_repair.rst``            the top with setup repair and new slice views
 ``top_01_placed_paths.rst``           the top's own paths at placement
 ``bench_01_mutants.rst``              mutant runs and the tests that answered survivors
 ====================================  =================================================

@@ -12,17 +12,18 @@ handles and the one-cycle grant loop.
 
 ![Placed top level](runs/top_place.png)
 
-The picture shows the placed top level of run `top_place_01`
-(`runs/flow_01_first_placement.rst`).
+The picture shows the placement density of the top level
+(`runs/flow_03_top_repair.rst`): the four slices and eight banks as macros,
+and the top's own logic in the end blocks and strips.
 
 ## Status
 
 This is the trial netlist: the specification, the reference model, the full
 RTL at G = 12, the testbench, the constraints by mode and the flow through
-placement at both levels. It is not signed off. Nothing is routed yet, and
-the placed setup slack of the slice's grant loop is still far from the
-target, so every layout and timing check of `signoff` is open
-(`signoff/pending`).
+placement at both levels. It is not signed off. Nothing is routed yet, the
+placed setup slack misses its target at both levels, and every layout and
+timing check of `signoff` is open (`signoff/pending`). The commit of each
+figure is in its run record.
 
 The following table gives each target of the specification against the
 latest measured figure and the run that made it.
@@ -33,15 +34,23 @@ latest measured figure and the run that made it.
 | Sustained grants | >= 1990 per kcycle | 2000 | testbench `+test=sustained` |
 | Backlog grants | >= 3980 per kcycle | 3997 | testbench `+test=backlog` |
 | Pull latency without contention | <= 8 cycles | 6 | testbench `+test=latency` |
-| Grant trace against the model | identical | identical, 12 runs | testbench, every trace run |
-| Slice cells | about 27,000 | 57,229 after synthesis (G = 12) | `runs/loop_01_parallel_picks.rst` |
-| Slice placed setup slack, SS | no worse than -50 ps | -629 ps (loop -488 ps) | `runs/loop_01_parallel_picks.rst` |
-| Top placed setup slack, SS | no worse than -50 ps | -1059 ps, through the slice views | `runs/flow_01_first_placement.rst` |
-| Loop slack kept for the change | >= 40 ps | not met | `runs/loop_01_parallel_picks.rst` |
-| Mutants caught | 85% of 30, 70% of 20 | 80%, control passed | `runs/bench_01_mutants.rst` |
-| Slice utilization at the start | 56% | see run | `runs/flow_01_first_placement.rst` |
-| Top aspect ratio, channels | about 1.5:1, <= 10 um | see run | `runs/flow_01_first_placement.rst` |
+| Grant trace against the model | identical | identical in all 8 trace runs | testbench, every trace run |
+| Mutants caught | 85% of 30, 70% of 20 | 87%, 90% | `runs/bench_01_mutants.rst`, run 6 |
+| Slice cells | about 27,000 | 56,093 after synthesis (G = 12) | `runs/loop_02_deferred_queue_state.rst` |
+| Slice placed setup slack, SS | no worse than -50 ps | -284.1 ps | `runs/flow_02_setup_repair.rst` |
+| Grant-loop slack kept for the change | >= 40 ps | -230.2 ps | `runs/flow_02_setup_repair.rst` |
+| Top placed setup slack, SS | no worse than -50 ps | -528.3 ps | `runs/flow_03_top_repair.rst` |
+| Slice utilization at the start | 56% | 55.9% | `runs/flow_01_first_placement.rst` |
+| Top aspect ratio | about 1.5:1 | 1.48:1 | `runs/flow_01_first_placement.rst` |
+| Channels between slices | <= 10 um | 9.64 and 9.58 um | `runs/flow_01_first_placement.rst` |
+| Each slice's banks on its side | yes | yes | floorplan check, `runs/flow_01_first_placement.rst` |
+| SLVT share | <= 28% of cells | 24.5% slice, 12.3% top, after placement | `runs/flow_02_setup_repair.rst`, `runs/flow_03_top_repair.rst` |
 | Routing, DRC, LVS, IR drop, hold | every limit | not run | `signoff/pending` |
+
+The figures on placement rest on typical-only views of the memory macros,
+so they are estimates. The slice's figure was measured before the second
+electrical repair of the placement stage was added, which acts on the top's
+cluster-crossing nets.
 
 ## Layout of the repository
 
