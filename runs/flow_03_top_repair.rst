@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Flow 03: the top with setup repair and new slice views
-=====================================================
+======================================================
 
 1. Run
 ======
