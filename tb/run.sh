@@ -11,7 +11,6 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=build/tb
-kit_verilog=${KIT_VERILOG:-/opt/orfs/flow/platforms/asap7/verilog}
 period_ns=1.0
 all_runs=(sustained backlog latency concentrated stream starve newround mixed
           core_reset apb_reset config registers)
@@ -26,27 +25,7 @@ mkdir -p "$build/models" "$build/logs"
 # Macro and cell models
 # ----------------------------------------------------------------------------
 
-# The kit's RAM models OR each write into the old word; write the data alone.
-for macro in fakeram_256x128 fakeram7_256x32; do
-  source_model="$kit_verilog/$macro.v"
-  if [[ ! -f $source_model ]]; then
-    echo "BENCH FAIL kit model $source_model is missing" >&2
-    exit 1
-  fi
-  sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$source_model" > "$build/models/$macro.v"
-  if ! grep -q '<= wd_in;' "$build/models/$macro.v"; then
-    echo "BENCH FAIL the write of $macro could not be corrected" >&2
-    exit 1
-  fi
-done
-
-cat > "$build/models/ICGx1_ASAP7_75t_R.v" <<'EOF'
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
-  reg enable_latched;
-  always @(*) if (!CLK) enable_latched = ENA | SE;
-  assign GCLK = CLK & enable_latched;
-endmodule
-EOF
+bash tb/simulation_models.sh "$build/models" || { echo "BENCH FAIL simulation models"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Build

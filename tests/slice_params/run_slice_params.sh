@@ -9,7 +9,6 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 build=build/tb/slice_params
-kit_verilog=${KIT_VERILOG:-/opt/orfs/flow/platforms/asap7/verilog}
 group_counts=(12 16 24)
 
 mkdir -p "$build/models"
@@ -18,25 +17,7 @@ mkdir -p "$build/models"
 # Macro and cell models
 # ----------------------------------------------------------------------------
 
-# The kit's RAM model ORs each write into the old word; write the data alone.
-source_model="$kit_verilog/fakeram7_256x32.v"
-if [[ ! -f $source_model ]]; then
-  echo "SLICE FAIL kit model $source_model is missing" >&2
-  exit 1
-fi
-sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' "$source_model" > "$build/models/fakeram7_256x32.v"
-if ! grep -q '<= wd_in;' "$build/models/fakeram7_256x32.v"; then
-  echo "SLICE FAIL the write of fakeram7_256x32 could not be corrected" >&2
-  exit 1
-fi
-
-cat > "$build/models/ICGx1_ASAP7_75t_R.v" <<'EOF'
-module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
-  reg enable_latched;
-  always @(*) if (!CLK) enable_latched = ENA | SE;
-  assign GCLK = CLK & enable_latched;
-endmodule
-EOF
+bash tb/simulation_models.sh "$build/models" || { echo "SLICE FAIL simulation models"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # One build and run per group count
