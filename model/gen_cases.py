@@ -44,9 +44,36 @@ def queue_order_errors(record):
     return errors
 
 
-def pull_latencies(record, core):
+def pull_latencies(record, core, window=None):
     delivered = [delivery[0] for delivery in record.deliveries if delivery[1] == core]
-    return [done - pulled for pulled, done in zip(record.pulls[core], delivered)]
+    pairs = zip(record.pulls[core], delivered)
+    if window is not None:
+        pairs = [(pulled, done) for pulled, done in pairs if window[0] <= pulled < window[0] + window[1]]
+    return [done - pulled for pulled, done in pairs]
+
+
+# An event shows in the summaries five cycles after its acceptance.
+SUMMARY_DELAY = 5
+
+
+def waits_after_visible(record):
+    """Deliveries that answer a pull accepted before their event, less the visibility delay."""
+    accepted_at = {event[:2]: cycle for cycle, event in record.accepted}
+    answered = [0] * CORES
+    waits = []
+    for delivery in record.deliveries:
+        cycle, core, event = delivery[0], delivery[1], delivery[2]
+        pulled = record.pulls[core][answered[core]]
+        answered[core] += 1
+        if pulled < accepted_at[event[:2]]:
+            waits.append((core, cycle - accepted_at[event[:2]] - SUMMARY_DELAY))
+    return waits
+
+
+def longest_stall(record, cycles):
+    """Longest run of cycles without an accepted event, between the first and last acceptance."""
+    accepted = sorted({cycle for cycle, _ in record.accepted})
+    return max(later - earlier - 1 for earlier, later in zip(accepted, accepted[1:]))
 
 
 def per_kcycle(cycles, window):
@@ -89,8 +116,12 @@ def write_cases(workload, record):
     config = [(address << 32) | data for address, data in workload.config] + [END_CONFIG]
     write_memh(f"{name}_cfg.memh", f"{name} run, register writes before cycle 0", 12, config)
     start, length = workload.window
-    write_memh(f"{name}_window.memh", f"{name} run, window start, window length, run length", 8,
-               [start, length, workload.cycles])
+    words = [start, length, workload.cycles]
+    description = f"{name} run, window start, window length, run length"
+    if workload.second_window is not None:
+        words += list(workload.second_window)
+        description += ", second window start and length"
+    write_memh(f"{name}_window.memh", description, 8, words)
     trace = [trace_word(delivery) for delivery in record.deliveries] + [END_TRACE]
     write_memh(f"{name}_trace.memh", f"{name} run, expected deliveries", 20, trace)
 
@@ -112,18 +143,28 @@ def figures(workload, record):
         return [("sustained_enqueues_per_kcycle", enqueue_rate(record, window), (">=", 1990)),
                 ("sustained_grants_per_kcycle", grant_rate(record, window), (">=", 1990))]
     if name == "backlog":
-        most = max(max(events) for events in record.slice_events)
-        return [("backlog_grants_per_kcycle", grant_rate(record, window), (">=", 3980)),
+        most = max(max(events) for events in record.slice_events[workload.window[0] - 600:])
+        second = workload.second_window
+        return [("backlog_one_array_grants_per_kcycle", grant_rate(record, second), (">=", 3990)),
+                ("backlog_one_array_fewest_events", backlog_held(record, second), (">=", 1)),
+                ("backlog_grants_per_kcycle", grant_rate(record, window), (">=", 3980)),
                 ("backlog_events_per_slice_at_window", record.slice_events[window[0]], None),
                 ("backlog_fewest_events_in_window", backlog_held(record, window), (">=", 1)),
                 ("backlog_most_events_in_a_slice", most, ("<=", 511))]
     if name == "latency":
-        latencies = [value for core in range(CORES) for value in pull_latencies(record, core)]
+        latencies = [value for core in range(CORES) for value in pull_latencies(record, core, window)]
+        waits = waits_after_visible(record)
         return [("pull_latency_max_cycles", max(latencies), ("<=", 8)),
-                ("latency_pulls_answered", len(latencies), (">=", 32))]
+                ("latency_pulls_answered", len(latencies), (">=", 48)),
+                ("latency_waits_after_visible", waits, None),
+                ("latency_wait_after_visible_max_cycles", max(wait for _, wait in waits), ("<=", 8))]
     if name == "concentrated":
         return [("concentrated_enqueues_per_kcycle", enqueue_rate(record, window), None),
                 ("concentrated_grants_per_kcycle", grant_rate(record, window), None)]
+    if name == "stream":
+        most = max(events[0] for events in record.slice_events)
+        return [("stream_most_events_in_slice0", most, (">=", 512)),
+                ("stream_longest_enqueue_stall_cycles", longest_stall(record, workload.cycles), None)]
     if name == "starve":
         latencies = pull_latencies(record, 5)
         return [("starve_core5_latencies", latencies, None),

@@ -6,18 +6,18 @@ import random
 
 import pytest
 
-from gen_cases import pull_latencies, queue_order_errors, simulate
-from sched_model import (ADDRESS_DROPPED, CORES, END_ENTRY, IDLE_ENTRY, PRIORITIES, REGFILE_WORDS,
-                         Params, Scheduler, run_streams)
-from workloads import (RUNS, Workload, event, latency, newround, only_slice, pull_pattern,
-                       starve, weight_address)
+from gen_cases import grant_rate, pull_latencies, queue_order_errors, simulate, waits_after_visible
+from sched_model import (ADDRESS_DROPPED, CORES, END_ENTRY, HANDLES, IDLE_ENTRY, PRIORITIES,
+                         REGFILE_WORDS, Params, Scheduler, run_streams)
+from workloads import (RUNS, Workload, backlog, event, latency, newround, only_slice, pull_pattern,
+                       starve, stream, weight_address)
 
 RECORDS = {}
 
 
 def record_of(build):
     if build.__name__ not in RECORDS:
-        RECORDS[build.__name__] = simulate(build(16))
+        RECORDS[build.__name__] = simulate(build(16), record_slices=True)
     return RECORDS[build.__name__]
 
 
@@ -88,9 +88,57 @@ def test_groups_out_of_range():
 
 def test_single_pull_latency_is_six():
     model, record = record_of(latency)
-    latencies = [value for core in range(CORES) for value in pull_latencies(record, core)]
-    assert len(latencies) == 32
+    window = latency(16).window
+    latencies = [value for core in range(CORES) for value in pull_latencies(record, core, window)]
+    assert len(latencies) == 48
     assert set(latencies) == {6}
+
+
+def test_one_pull_core_leaves_an_emptied_slice():
+    workload = latency(16)
+    model = Scheduler(16)
+    requests = []
+    model_step = model.step
+
+    def step(*arguments):
+        requests.append(model.request[5])
+        return model_step(*arguments)
+
+    model.step = step
+    record = run_streams(model, workload.streams, workload.pulls, workload.cycles, workload.config)
+    start = workload.window[1]
+    last_two = record.deliveries[-2:]
+    assert [(delivery[1], delivery[3]) for delivery in last_two] == [(4, 0), (5, 1)]
+
+    # core 5 meets core 4 on slice 0, repeats there only while its summary
+    # shows the event, and then requests slice 1
+    seen = [(cycle, request) for cycle, request in enumerate(requests) if cycle > start and request]
+    slices = [request[0] for _, request in seen]
+    assert slices[0] == 0 and not seen[0][1][1]
+    assert slices == [0] * slices.count(0) + [1] * slices.count(1)
+    assert all(request[1] for _, request in seen[1:slices.count(0)])
+    assert not seen[slices.count(0)][1][1]
+    assert slices.count(0) <= 3
+    assert waits_after_visible(record) == [(5, 5)]
+
+
+def test_blocked_input_buffer_keeps_queue_order():
+    model, record = record_of(stream)
+    assert max(events[0] for events in record.slice_events) == HANDLES
+    port0 = [(cycle, event) for cycle, event in record.accepted if event[0] == 0]
+    port1 = [(cycle, event) for cycle, event in record.accepted if event[0] == 1]
+    later_x, later_y = port0[-1], port1[-1]
+    assert later_x[1][2:] == later_y[1][2:]
+    assert later_x[0] < later_y[0]
+    delivered = [delivery[2] for delivery in record.deliveries]
+    assert delivered.index(later_x[1]) < delivered.index(later_y[1])
+
+
+def test_one_array_drain_keeps_four_grants_per_cycle():
+    model, record = record_of(backlog)
+    workload = backlog(16)
+    assert grant_rate(record, workload.second_window) >= 3990
+    assert grant_rate(record, workload.window) >= 3980
 
 
 def test_one_descriptor_per_pull():

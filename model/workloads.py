@@ -12,13 +12,14 @@ SEED = 20240611
 
 class Workload:
 
-    def __init__(self, name, streams, pulls, config, cycles, window=None):
+    def __init__(self, name, streams, pulls, config, cycles, window=None, second_window=None):
         self.name = name
         self.streams = streams
         self.pulls = pulls
         self.config = config
         self.cycles = cycles
         self.window = window if window is not None else (0, cycles)
+        self.second_window = second_window
 
 
 def event(group, priority):
@@ -75,38 +76,73 @@ def sustained(groups=16):
     return Workload("sustained", streams, [ALL_CORES], [], 3300, window=(800, 2000))
 
 
+def one_array_fill(groups):
+    """512 events per slice over its groups in turn, so that event k takes handle k.
+
+    Groups g with g mod 4 below 2 then hold handles whose bit 1 is clear, all
+    in linked-list array 0, and are put at priority 0 so that they drain
+    first. The other groups wait at priority 1.
+    """
+    entries = []
+    for index in range(512):
+        for number in range(SLICES):
+            group = index % groups
+            entries.append(event(number * groups + group, 0 if group % 4 < 2 else 1))
+    return entries[0::2], entries[1::2]
+
+
 def backlog(groups=16):
     params = Params(groups)
     rng = random.Random(SEED + 2)
+
+    # First phase: a drain whose refill reads and released handles all fall in
+    # linked-list array 0, from a full slice and a fresh allocator.
+    port0, port1 = one_array_fill(groups)
+    array_drain = 1040
+    array_end = array_drain + 700
+    array_window = (array_drain + 12, 200)
+
+    # Second phase: a backlog over every group, built while four cores pull
     total_events = 2048
     order = shuffled_groups(rng, params.total_groups, total_events)
-    streams = [[event(group, 0) for group in order[0::2]] + [END_ENTRY],
-               [event(group, 0) for group in order[1::2]] + [END_ENTRY]]
+    port0 += idle(array_end - len(port0)) + [event(group, 0) for group in order[0::2]]
+    port1 += idle(array_end - len(port1)) + [event(group, 0) for group in order[1::2]]
+    streams = [port0 + [END_ENTRY], port1 + [END_ENTRY]]
 
-    drain_start = total_events // 2 + 60
+    drain_start = array_end + total_events // 2 + 60
     window_start = drain_start + 12
     build_pulls = [(cycle, core) for core in range(4)
-                   for cycle in range(4 * core + 2, drain_start, 16)]
-    pulls = pull_pattern(drain_start, build_pulls, hold=ALL_CORES)
+                   for cycle in range(array_end + 4 * core + 2, drain_start, 16)]
+    pulls = [0] * array_drain + [ALL_CORES] * (array_end - array_drain)
+    pulls += pull_pattern(drain_start, build_pulls, hold=ALL_CORES)[array_end:]
 
     # With weight 1 every grant ends a group's credit, and cores then wait on
     # credited queues whose head windows are refilling; weight 4 keeps the
     # drain measuring the queues and arrays.
     config = [(weight_address(group), 4) for group in range(params.total_groups)]
-    return Workload("backlog", streams, pulls, config, drain_start + 520, window=(window_start, 400))
+    return Workload("backlog", streams, pulls, config, drain_start + 520,
+                    window=(window_start, 400), second_window=array_window)
 
 
 def latency(groups=16):
-    params = Params(groups)
     streams = [[], []]
     for index in range(12 * SLICES):
         number = index % SLICES
         group = number * groups + (index // SLICES) % groups
         streams[index % 2].append(event(group, 0))
+    pulls_at = [(60 + 12 * index, (5 * index) % CORES) for index in range(48)]
+    window = (0, 60 + 12 * 48 + 20)
+
+    # Second phase: cores 4 and 5 hold one pull each and meet on the only
+    # event, in slice 0. Core 3 takes an earlier event there first, so that
+    # core 4 wins. Core 5 must then leave slice 0 for an event in slice 1.
+    start = window[1]
+    streams[0] += idle(start - len(streams[0])) + [event(0, 0)] + idle(19) + [event(1, 0)]
+    streams[1] += idle(start + 45 - len(streams[1])) + [event(groups + 2, 0)]
+    pulls_at += [(start + 10, 3), (start + 30, 4), (start + 30, 5)]
     streams = [stream + [END_ENTRY] for stream in streams]
-    pulls_at = [(60 + 12 * index, (5 * index) % CORES) for index in range(32)]
-    cycles = 60 + 12 * 32 + 20
-    return Workload("latency", streams, pull_pattern(cycles, pulls_at), [], cycles)
+    cycles = start + 80
+    return Workload("latency", streams, pull_pattern(cycles, pulls_at), [], cycles, window=window)
 
 
 # ============================================================================
@@ -123,8 +159,8 @@ def concentrated(groups=16):
 def stream(groups=16):
     drained, numbered = 0, 1
     drain_cores, stream_cores = (0, 3), (1, 2, 4)
-    streams = [[event(numbered, 0) for _ in range(240)] + [END_ENTRY],
-               [event(drained, 0) for _ in range(160)] + [END_ENTRY]]
+    port0 = [event(numbered, 0) for _ in range(240)]
+    port1 = [event(drained, 0) for _ in range(160)]
     config = []
     for core in drain_cores:
         config += only_slice(core, 0, 1 << drained)
@@ -134,7 +170,20 @@ def stream(groups=16):
     # the numbered queue builds a backlog first, so that grants meet inserts
     pulls_at = [(cycle, core) for core in drain_cores for cycle in range(20, 600)]
     pulls_at += [(cycle, core) for core in stream_cores for cycle in range(120, 600)]
-    return Workload("stream", streams, pull_pattern(600, pulls_at), config, 640)
+
+    # Second phase: slice 0 fills to all 512 handles and eight more events in
+    # its write queue, out of reach of the pulls still held by cores 0 to 4.
+    # Port 0 then sends P for slice 0, which blocks the input buffer, and X
+    # for a queue of slice 1; port 1 offers Y for that queue while X waits.
+    fill = [event(2 + index % (groups - 2), index % 4) for index in range(512 + 8 + 1)]
+    port0 += idle(200) + fill + [event(groups + 5, 2)]
+    port1 += idle(1150) + [event(groups + 5, 2)]
+    drain = 1500
+    pulls_at += [(cycle, core) for core in range(5, CORES) for cycle in range(drain, drain + 40)]
+    cycles = drain + 620
+    pulls = pull_pattern(drain + 40, pulls_at, hold=sum(1 << core for core in range(5, CORES)))
+    streams = [port0 + [END_ENTRY], port1 + [END_ENTRY]]
+    return Workload("stream", streams, pulls, config, cycles)
 
 
 def starve(groups=16):

@@ -62,6 +62,9 @@ module sched_tb;
   localparam int      RESET_RELEASES  = 2;
   localparam int      READY_DEADLINE  = 10;
   localparam int      PROBE_DEADLINE  = 32;
+  localparam int      SUMMARY_DELAY   = 5;
+  localparam int      STEER_WAIT_MAX  = 8;
+  localparam int      STALL_MIN       = 200;
 
   realtime clk_period;
   realtime drive_delay;
@@ -246,6 +249,7 @@ module sched_tb;
   int           probe_check_cycle;
   int           probe_index       [PORTS];
   int           core_resets_seen;
+  bit           reset_has_acted;
   event         engine_done;
 
   // stimulus sources
@@ -266,6 +270,7 @@ module sched_tb;
   int           event_group       [PORTS][MAX_EVENTS];
   int           event_priority    [PORTS][MAX_EVENTS];
   int           event_sequence    [PORTS][MAX_EVENTS];
+  int           event_cycle       [PORTS][MAX_EVENTS];
   int           event_count       [PORTS];
   int           events_pending;
   int           events_dropped;
@@ -293,12 +298,14 @@ module sched_tb;
   logic [16:0]  pull_words        [MAX_PULL_WORDS];
   logic [79:0]  trace_words       [MAX_TRACE];
   logic [47:0]  config_words      [MAX_CONFIG];
-  logic [31:0]  window_words      [3];
+  logic [31:0]  window_words      [5];
   int           stream_pointer    [PORTS];
   int           pull_word_count;
   int           trace_pointer;
   int           window_first;
   int           window_length;
+  int           second_first;
+  int           second_length;
   int           run_length;
   bit           trace_active;
   bit           trace_finished;
@@ -307,6 +314,10 @@ module sched_tb;
   int           window_enqueues;
   int           window_deliveries;
   int           window_latency_max;
+  int           second_deliveries;
+  int           steer_wait_max;
+  int           ready_low_run;
+  int           ready_low_max;
 
   // APB master
   apb_state_t   apb_state;
@@ -343,6 +354,11 @@ module sched_tb;
 
   function automatic bit in_window(int trace_cycle);
     return trace_active && trace_cycle >= window_first && trace_cycle < window_first + window_length;
+  endfunction
+
+  function automatic bit in_second_window(int trace_cycle);
+    return trace_active && second_length > 0 && trace_cycle >= second_first
+           && trace_cycle < second_first + second_length;
   endfunction
 
   // ==========================================================================
@@ -408,6 +424,11 @@ module sched_tb;
     window_enqueues    = 0;
     window_deliveries  = 0;
     window_latency_max = 0;
+    second_deliveries  = 0;
+    steer_wait_max     = -1;
+    ready_low_run      = 0;
+    ready_low_max      = 0;
+    reset_has_acted    = 1'b0;
     apb_state          = APB_IDLE;
     apb_access_cycles  = 0;
 
@@ -590,7 +611,8 @@ module sched_tb;
       CORE_RESET_ENTRY: begin
         if (now >= reset_fall_cycle + RESET_ACTS) begin
           lose_everything();
-          core_state = CORE_IN_RESET;
+          core_state      = CORE_IN_RESET;
+          reset_has_acted = 1'b1;
         end
       end
 
@@ -676,6 +698,15 @@ module sched_tb;
       end
     endcase
 
+    if (trace_active && enq_ready[0] === 1'b0) begin
+      ready_low_run++;
+      if (ready_low_run > ready_low_max) begin
+        ready_low_max = ready_low_run;
+      end
+    end else begin
+      ready_low_run = 0;
+    end
+
     if (trace_active && now == cycle_zero && !all_high) begin
       fail($sformatf("readys not all high in cycle 0 (enq %b, pull %h)", enq_ready[0], pull_ready));
     end
@@ -710,7 +741,12 @@ module sched_tb;
   // Deliveries
   // --------------------------------------------------------------------------
 
+  // Before the first reset has acted the port registers hold whatever the
+  // power-up left in them, so the grant ports are not judged until then.
   function automatic void check_deliveries();
+    if (!reset_has_acted) begin
+      return;
+    end
     for (int c = 0; c < CORES; c++) begin
       if (grant_valid[c] === 1'b1) begin
         if (core_state == CORE_IN_RESET || core_state == CORE_RESET_EXIT) begin
@@ -783,6 +819,15 @@ module sched_tb;
     if (in_window(now - cycle_zero)) begin
       window_deliveries++;
     end
+    if (in_second_window(now - cycle_zero)) begin
+      second_deliveries++;
+    end
+
+    // wait of a pull that was accepted before its event
+    if (trace_active && accepted_cycle < event_cycle[port][index]
+        && now - event_cycle[port][index] - SUMMARY_DELAY > steer_wait_max) begin
+      steer_wait_max = now - event_cycle[port][index] - SUMMARY_DELAY;
+    end
 
     if (trace_active) begin
       compare_trace(core, port, index, group, level);
@@ -848,6 +893,7 @@ module sched_tb;
     event_count[port]++;
     event_group[port][index]    = group;
     event_priority[port][index] = level;
+    event_cycle[port][index]    = now;
 
     if (group >= GROUPS) begin
       event_state[port][index] = EVENT_DROPPED;
@@ -1227,6 +1273,16 @@ module sched_tb;
       fail($sformatf("%s_window.memh: window %0d+%0d does not fit run of %0d", prefix, window_first,
                      window_length, run_length));
     end
+    second_first  = 0;
+    second_length = 0;
+    if (window_words[4] != '1) begin
+      second_first  = window_words[3];
+      second_length = window_words[4];
+      if (second_length <= 0 || second_first + second_length > run_length) begin
+        fail($sformatf("%s_window.memh: second window %0d+%0d does not fit run of %0d", prefix,
+                       second_first, second_length, run_length));
+      end
+    end
   endtask
 
   function automatic void restart_numbering();
@@ -1270,12 +1326,14 @@ module sched_tb;
     print_figures();
   endtask
 
-  function automatic int per_kcycle(int count);
-    return int'((longint'(count) * 1000) / window_length);
+  function automatic int per_kcycle(int count, int length = window_length);
+    return int'((longint'(count) * 1000) / length);
   endfunction
 
   function automatic void print_figures();
     int single_latency;
+    int backlog_rate;
+    int one_array_rate;
 
     case (test_name)
       "sustained": begin
@@ -1284,11 +1342,38 @@ module sched_tb;
       end
 
       "backlog": begin
-        $display("FIGURE backlog_grants_per_kcycle %0d", per_kcycle(window_deliveries));
+        one_array_rate = per_kcycle(second_deliveries, second_length);
+        backlog_rate   = per_kcycle(window_deliveries);
+        $display("FIGURE backlog_one_array_grants_per_kcycle %0d", one_array_rate);
+        $display("FIGURE backlog_grants_per_kcycle %0d", backlog_rate);
+        if (second_length == 0) begin
+          fail("the backlog case has no window for the one-array drain");
+        end
+        if (one_array_rate < 3990) begin
+          fail($sformatf("one-array drain gives %0d grants per kcycle, below 3990", one_array_rate));
+        end
+        if (backlog_rate < 3980) begin
+          fail($sformatf("backlog drain gives %0d grants per kcycle, below 3980", backlog_rate));
+        end
       end
 
       "latency": begin
         $display("FIGURE pull_latency_max_cycles %0d", window_latency_max);
+        $display("FIGURE latency_wait_after_visible_max_cycles %0d", steer_wait_max);
+        if (steer_wait_max < 0) begin
+          fail("no pull of the latency case waited for its event");
+        end
+        if (steer_wait_max > STEER_WAIT_MAX) begin
+          fail($sformatf("a waiting pull was answered %0d cycles after its event showed in the summaries",
+                         steer_wait_max));
+        end
+      end
+
+      "stream": begin
+        $display("FIGURE stream_enqueue_stall_max_cycles %0d", ready_low_max);
+        if (ready_low_max < STALL_MIN) begin
+          fail($sformatf("the full slice held the enqueue ports for only %0d cycles", ready_low_max));
+        end
       end
 
       "concentrated": begin
