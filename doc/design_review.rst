@@ -31,10 +31,11 @@ R3    high      A one-pull core requests every other cycle    A repeat bit on th
                 and the round robin passes it each time       drops a repeat from a core that it granted   the latency bound on the changed cross-core
                                                               in the previous cycle (specification 4.1,    pick is for the functional change
                                                               6.3)
-R4    high      A backlog whose handles share one parity      The linked-list array is chosen by handle    ``+test=backlog``, figure
-                puts refill reads and free-list pushes in     bit 1, which the allocator alternates; free  ``backlog_grants_per_kcycle``
-                one array, halving the drain rate             handles are packed three to a word into the
-                                                              idle array (specification 5.2 to 5.4)
+R4    high      A backlog whose handles share one parity      The linked-list array is chosen by handle    ``+test=backlog``, figures
+                puts refill reads and free-list pushes in     bit 1, and the free list is a set of         ``backlog_grants_per_kcycle`` and
+                one array, halving the drain rate             flip-flops, so the arrays carry only refill  ``backlog_one_array_grants_per_kcycle``
+                                                              reads and link writes (specification 5.2
+                                                              to 5.4, finding S3)
 R5    high      Per-bank write queues let a later event of    One write queue per slice in acceptance      ``+test=stream``; acceptance order per queue
                 one queue be inserted before an earlier one   order; inserts follow write order            is asserted in every run
                                                               (specification 6.1, 6.2)
@@ -59,11 +60,46 @@ R10   medium    With the best priority in one slice, every    Kept as the requir
 Groups at or above 4G were left to the specification, which drops and counts
 them (``DROPPED``, covered by ``+test=registers``).
 
-3. Status
+3. Second review
+================
+
+A second review of the plan worked three more cases through it. The first
+two fail on the plan but not on the specification, whose rules already
+differ from the plan there. Each case was built as a phase of an existing
+run and run on the design as it stood. The third failed and changed the free
+list. The cases are listed in the following table.
+
+====  ========  ============================================  ===========================================  ============================================
+No.   Severity  Failing case                                  Fix                                          Covered by
+====  ========  ============================================  ===========================================  ============================================
+S1    high      Cores 4 and 5 hold one pull each and meet on  Already in the specification: a repeat       ``+test=latency``, second phase, figure
+                the only event, in slice 0; core 4 wins.      goes only to a slice whose summary still     ``latency_wait_after_visible_max_cycles``
+                Core 5 keeps repeating to the emptied slice   shows the best priority, otherwise nothing   (5 cycles, limit 8), and the cycle-exact
+                and never takes a later event in slice 1      is presented and a fresh request follows     trace
+                                                              (specification 6.3)
+S2    high      Slice 0 is full and port 0's event P for it   Already in the specification: one input      ``+test=stream``, second phase: slice 0 at
+                waits; X for a queue of slice 1 waits behind  buffer shared by both ports, dispatched in   512 events, enqueue held for 491 cycles,
+                P, and Y for the same queue on port 1 passes  order (specification 6.1)                    per-queue order checked on every delivery
+                X through a separate empty buffer
+S3    high      Events rotate over four groups, so some       The free list is a set of 512 flip-flops     ``+test=backlog``, first phase, figure
+                queues hold only array-0 handles; draining    per slice with a registered candidate per    ``backlog_one_array_grants_per_kcycle``
+                them puts every refill read and every push    bank; the linked-list arrays carry only      (3200 before the change, 4000 after)
+                in array 0, and grants fall below four per    refill reads and link writes
+                cycle                                         (specification 5.3, 5.4)
+====  ========  ============================================  ===========================================  ============================================
+
+The filed figure for S3 was three grants in four cycles per slice. The
+model and the RTL gave 3200 grants per kcycle over the four slices in the
+200-cycle window. A critical push took array 0 in 54 of those cycles in
+slice 0, as filed, and the head windows, full when the drain starts, carried
+the difference.
+
+4. Status
 =========
 
 Every testbench run named above passes, and each trace run matches the
-reference model cycle for cycle (``signoff run --only bench`` at the top).
+reference model cycle for cycle (``signoff run --only bench`` at the top),
+with the free set of finding S3 (run record Bench 02).
 The floorplan check passes on the placed top (``runs/flow_01_first_placement.rst``).
 Two coverings have not been run yet: the global-route overflow of the strips
 for R8, because nothing is routed, and the latency bound of R3 on the

@@ -71,9 +71,8 @@ Unit                 Contents
 Queue state          per queue: count (0 to 512), tail handle, a head window of
                      three handles with valid bits, a refill flag; the
                      linked-list controller
-Free list            never-used counters per bank, eight-entry handle cache,
-                     free stack packed three handles to a word in the
-                     linked-list arrays
+Free set             one flip-flop per handle (512), a registered candidate
+                     handle per bank
 Credit               credit-sign bit S and refill bit F per core and queue;
                      deficit read-modify-write on the two register files
 Pickers (16)         per core: eligibility, priority pick, group pick
@@ -221,37 +220,38 @@ shift. A queue has at most one refill read in flight.
 A queue is ready when v >= 2, or when v = 1 and either its need is zero or
 its refill read is in flight. This keeps a handle from being granted before
 its own next pointer has been fetched, so a released handle never has a
-pending link and the free stack cannot overwrite a live pointer.
+pending link or refill, and its array word is free for the next use of the
+handle.
 
 The ready flag is a flip-flop computed from the next state.
 
-5.3 Free list
--------------
+5.3 Free set
+------------
 
-The allocator offers one free handle per bank to the top. Bank b's offer is
-{nu(b), b} while the never-used counter nu(b) is below 256, and afterwards the
-lowest-index valid cache slot whose handle has bit 0 equal to b. Offers are
-withheld while the posted link buffer holds three or more writes. The offers
-are registered. A take by the top in a cycle uses that cycle's offer: nu(b)
-advances or the slot is freed at the end of the cycle.
+The free set holds one flip-flop per handle, set while the handle is free
+and not a candidate. Each bank b keeps one registered candidate, a handle
+with bit 0 equal to b that has left the free set. Reset sets every bit except
+those of handles 0 and 1, which are the first candidates.
+
+At the end of each cycle, a bank whose candidate was taken in that cycle, or
+which has no candidate, takes the lowest-index handle of the bank that is in
+the free set at the start of the cycle, and clears its bit. With no such
+handle the bank has no candidate. A candidate that is not taken is kept.
+
+The offer of bank b is its candidate. It is registered from the next state
+and is withheld while the posted link buffer will hold three or more writes
+at the start of the cycle. A withheld candidate is kept. A take by the top
+in a cycle uses that cycle's offer.
 
 Handles come back on ``release_`` after their descriptor has been read. A
-released handle enters the lowest-index slot that is free at the start of the
-cycle.
+released handle's bit is set at the end of the cycle, so the search of that
+cycle does not see it.
 
-The free stack is a list of words in the linked-list arrays. A word stored at
-the next-pointer location of its anchor handle a holds {link valid, link, h2,
-h1} in bits 27, 26:18, 17:9 and 8:0, and frees the three handles a, h1 and
-h2. The stack's top is a register.
-
-* A push writes three cache slots as one word: the anchor a and the two
-  lowest-index other valid slots, none of them offered this cycle, as h1
-  (the lower index) and h2.
-* A pop reads the word at the top. In the next cycle its three handles
-  (a, h1, h2, in that order) enter the three lowest-index slots that are free
-  at the start of that cycle and not taken by that cycle's release, and the
-  top becomes the link, or the stack becomes empty when the link is not
-  valid. A push makes the anchor the new top, with the old top as its link.
+The requirements place the free list in the two 256x32 SRAMs. It is held in
+flip-flops instead, because a free list in the linked-list arrays competes
+with the refill reads, and a drain whose handles all lie in one array then
+falls to three grants in four cycles (finding S3 of the design review). The
+linked-list arrays hold next pointers only.
 
 5.4 Linked-list array schedule
 ------------------------------
@@ -259,33 +259,20 @@ h2. The stack's top is a register.
 Each linked-list array is single-ported. The slice schedules its accesses at
 the start of each cycle, from the state at that time, in this order.
 
-1. A critical push, when the cache holds seven or more handles. Its anchor is
-   the lowest-index valid slot that is not offered. It uses array a[1].
-2. A refill read for the lowest-numbered queue (4 * local group + priority)
+1. A refill read for the lowest-numbered queue (4 * local group + priority)
    whose need is above zero, whose window is not empty and which has no read
    in flight. If a posted link write holds its address, the data comes from
-   that entry, which is removed, and no array is used. Either way the data
-   is appended in the next cycle. Otherwise it uses
-   array h[1] of the address handle h, unless the critical push uses it, in
-   which case no refill read is issued this cycle.
-3. A push, when the cache holds six handles or more and no critical push was
-   made. Its anchor is the lowest-index valid slot, not offered, whose
-   array is not used by the refill read.
-4. A pop, when the cache holds two handles or fewer, some bank b has no
-   registered offer (a withheld offer counts) and nu(b) has reached 256, the
-   stack is not empty, no pop is in flight, and the top's array is free.
-5. A link write of the oldest posted entry, when its array is free.
+   that entry, which is removed, and no array is used. Otherwise it uses
+   array h[1] of the address handle h. Either way the data is appended in
+   the next cycle.
+2. A link write of the oldest posted entry, when its array is free.
 
 Posted link writes wait in a four-entry buffer. The offer rule above bounds
 it, because each take leads to at most one posted write two cycles later.
-The cache cannot overflow: a critical push frees three slots whenever seven
-are held, and a pop is only issued with two or fewer held.
 
-In a backlog drain each grant costs one refill read, and one push word is
-written for every three releases into whichever array the refill read leaves
-idle. The allocator alternates bit 1 of the handles that it offers from the
-never-used counters, so a queue's handles are spread over both arrays
-whatever the bank rule did to bit 0.
+In a backlog drain each grant costs one refill read, and a refill read is
+never blocked, so the arrays sustain one grant per cycle in each slice
+whichever arrays the queues' handles lie in.
 
 5.5 Memory accesses per cycle
 -----------------------------
@@ -296,7 +283,7 @@ The following table gives the worst case of each memory in one cycle.
 Memory                   Count  Accesses per cycle
 =======================  =====  ======================================================
 ``fakeram_256x128``      8      one read (grant return) or one write (enqueue)
-``fakeram7_256x32``      2      one read or one write: refill read, push, pop or link
+``fakeram7_256x32``      2      one read (refill) or one write (link), bits 8:0 used
 ``fakeregfile_128x64``   2      one read (stage 1) and one write (stage 2, one lane)
 =======================  =====  ======================================================
 
@@ -548,22 +535,30 @@ per 256x128, 1.5 mW per 256x32 and 2 mW per 128x64.
 
 The testbench measures the figures in the following table.
 
-=================================  ============================================  =======
-Figure                             Workload                                      Target
-=================================  ============================================  =======
-sustained_enqueues_per_kcycle      both ports offer an event in every cycle,     >= 1990
-                                   groups drawn uniformly over the four
-                                   slices at one priority, every core pulling
-sustained_grants_per_kcycle        the same run, descriptors delivered           >= 1990
-backlog_grants_per_kcycle          every slice holds a backlog at one priority,  >= 3980
-                                   built while the same slices were granting,
-                                   weight 4 on every group; every core pulling
-pull_latency_max_cycles            one pull at a time, no contention             <= 8
-=================================  ============================================  =======
+=====================================  ============================================  =======
+Figure                                 Workload                                      Target
+=====================================  ============================================  =======
+sustained_enqueues_per_kcycle          both ports offer an event in every cycle,     >= 1990
+                                       groups drawn uniformly over the four
+                                       slices at one priority, every core pulling
+sustained_grants_per_kcycle            the same run, descriptors delivered           >= 1990
+backlog_grants_per_kcycle              every slice holds a backlog at one priority,  >= 3980
+                                       built while the same slices were granting,
+                                       weight 4 on every group; every core pulling
+backlog_one_array_grants_per_kcycle    every slice full (512 events) from reset,     >= 3990
+                                       the queues at the best priority holding
+                                       handles of linked-list array 0 only; every
+                                       core pulling
+pull_latency_max_cycles                one pull at a time, no contention             <= 8
+latency_wait_after_visible_max_cycles  a pull accepted before its event, from the    <= 8
+                                       cycle in which the summaries show the event
+                                       to its descriptor
+=====================================  ============================================  =======
 
 With priorities drawn at random, the best priority often sits in one slice,
 and the sustained grant rate falls toward one per cycle (finding R10 of the
 design review). With weight 1 on every group, each grant ends a group's
 credit, so a core more often waits for a credited queue whose head is still
-being refilled. The reference model gives 3982 grants per kcycle for the
-backlog run with weight 1 and 4000 with weight 4.
+being refilled. With the free set of section 5.3 the reference model gives
+4000 grants per kcycle in both windows of the backlog run, with weight 1 as
+well as with weight 4.

@@ -38,8 +38,10 @@ no configuration writes starts cycle 0 in the first cycle after this reset,
 so its stimulus is also an access in that cycle. A run with configuration
 writes applies them, waits 16 idle cycles and starts cycle 0.
 
-The rules of the specification, section 8.2, are checked after every core
-reset. The readys must be low from the fourth cycle after ``rst_n`` falls
+The grant ports are not judged until the first core reset has acted, four
+cycles after ``rst_n`` first falls, because the port registers hold their
+power-up values until then. The rules of the specification, section 8.2, are
+checked after every core reset. The readys must be low from the fourth cycle after ``rst_n`` falls
 until the synchronizer has seen it rise, and must then rise together within
 10 cycles. The grant ports must be quiet from the fourth cycle until the
 readys rise. Events and pulls held when the reset acts are lost, and a later
@@ -87,12 +89,19 @@ Run               What it checks                                                
 ================  ===============================================================  =========  ==========================================
 ``sustained``     trace; both ports offer an event in every cycle, groups spread   R4         ``sustained_enqueues_per_kcycle``,
                   over the four slices, every core pulling                                    ``sustained_grants_per_kcycle``
-``backlog``       trace; a backlog at one priority in every slice, built while     R4         ``backlog_grants_per_kcycle``
-                  the same slices were granting
-``latency``       trace; one pull at a time with no contention                                ``pull_latency_max_cycles``
+``backlog``       trace; first every slice filled to 512 events from reset and     R4, S3     ``backlog_one_array_grants_per_kcycle``
+                  drained, the queues at the best priority holding handles of                 (at least 3990),
+                  linked-list array 0 only; then a backlog at one priority in                 ``backlog_grants_per_kcycle``
+                  every slice, built while the same slices were granting                      (at least 3980)
+``latency``       trace; one pull at a time with no contention; then two           S1         ``pull_latency_max_cycles``,
+                  one-pull cores meet on the only event of slice 0, and the loser             ``latency_wait_after_visible_max_cycles``
+                  must take a later event of slice 1                                          (at most 8)
 ``concentrated``  trace; the best priority held in one slice, one grant per cycle  R10        ``concentrated_grants_per_kcycle``
-``stream``        trace; one queue's numbered stream while its slice drains one    R5
-                  bank, with the order check
+``stream``        trace; one queue's numbered stream while its slice drains one    R5, S2     ``stream_enqueue_stall_max_cycles``
+                  bank, with the order check; then slice 0 filled to 512 events               (at least 200)
+                  and eight in its write queue, an event for it blocking the
+                  input buffer, and two events of one queue of slice 1 on
+                  different ports behind it
 ``starve``        trace; one-pull core beside two four-pull cores on one slice     R3         ``starve_single_pull_latency_max_cycles``
 ``newround``      trace; a new round while a deficit write-back is in flight       R1
 ``mixed``         trace; random masks, weights and priorities, with idle gaps
@@ -115,10 +124,16 @@ Run               What it checks                                                
 ================  ===============================================================  =========  ==========================================
 
 Throughput figures count events accepted, or descriptors delivered, in the
-measurement window, per thousand cycles. The latency figures count from the
+measurement window, per thousand cycles. The backlog run has a second window
+for its first phase. The bench fails a run whose figure misses the bound
+given in the table. The latency figures count from the
 cycle in which a pull is accepted to the cycle of its descriptor, with each
 core's pulls answered in order. The starve figure is the largest latency of a
-core that never holds more than one pull.
+core that never holds more than one pull. The wait after visibility counts,
+for a pull accepted before its event, from five cycles after the event's
+acceptance, when the summaries first show it (the specification, section
+6.2), to the delivery. The stall figure is the longest run of cycles with
+``enq0_ready`` low.
 
 5. Outcome of a write cut by a core reset
 =========================================

@@ -14,7 +14,6 @@ PORTS              = 2
 PRIORITIES         = 4
 HANDLES            = 512
 ARRAY_WORDS        = 256
-CACHE_SLOTS        = 8
 WINDOW_SLOTS       = 3
 LINK_BUFFER_DEPTH  = 4
 LINK_BUFFER_LIMIT  = 3
@@ -22,7 +21,6 @@ WRITE_QUEUE_DEPTH  = 8
 INPUT_BUFFER_DEPTH = 2
 PULL_LIMIT         = 4
 REGFILE_WORDS      = 128
-NEVER_USED_END     = 256
 
 ID_VALUE           = 0x53434844
 DROPPED_LIMIT      = 0xFFFF
@@ -61,6 +59,10 @@ def first_at_or_after(mask, start):
 
 def array_location(handle):
     return (handle >> 1) & 1, ((handle >> 2) << 1) | (handle & 1)
+
+
+# handles of bank 0 and of bank 1 in the free set
+BANK_HANDLES = [int("01" * (HANDLES // 2), 2), int("10" * (HANDLES // 2), 2)]
 
 
 class StageEntry:
@@ -108,11 +110,9 @@ class Slice:
         self.array = [[0] * ARRAY_WORDS, [0] * ARRAY_WORDS]
         self.link_buffer = []
 
-        # free list
-        self.never_used = [0, 0]
-        self.cache = [None] * CACHE_SLOTS
-        self.stack_top = None
-        self.pop = None
+        # free set, one bit per handle; the reset offers handles 0 and 1
+        self.candidate = [0, 1]
+        self.free = ((1 << HANDLES) - 1) & ~0b11
 
         # credit state
         self.s_bit = [[0] * PRIORITIES for _ in range(CORES)]
@@ -139,18 +139,9 @@ class Slice:
     # ------------------------------------------------------------------------
 
     def compute_offers(self):
-        offers = [None, None]
         if len(self.link_buffer) >= LINK_BUFFER_LIMIT:
-            return offers
-        for bank in (0, 1):
-            if self.never_used[bank] < NEVER_USED_END:
-                offers[bank] = (self.never_used[bank] * 2 + bank, None)
-                continue
-            for slot, handle in enumerate(self.cache):
-                if handle is not None and handle & 1 == bank:
-                    offers[bank] = (handle, slot)
-                    break
-        return offers
+            return [None, None]
+        return list(self.candidate)
 
     def compute_summary(self):
         summary = [None] * CORES
@@ -191,33 +182,16 @@ class Slice:
         shift = self.params.counter_bits * (group % lanes)
         return core >> 3, word, shift
 
-    def bank_without_offer(self):
-        return any(self.never_used[bank] == NEVER_USED_END and self.offer[bank] is None
-                   for bank in (0, 1))
-
     # ------------------------------------------------------------------------
     # One clock cycle
     # ------------------------------------------------------------------------
 
     def step(self, request_valid, request_repeat, take, insert, release):
         groups = self.params.groups
-        cache = self.cache
-        offer = self.offer
-        offered_slots = {entry[1] for entry in offer if entry is not None and entry[1] is not None}
-        held_slots = [slot for slot, handle in enumerate(cache) if handle is not None]
-        free_slots = [slot for slot, handle in enumerate(cache) if handle is None]
-        pushable = [slot for slot in held_slots if slot not in offered_slots]
-
-        # critical push
-        busy = [False, False]
-        push = None
-        if len(held_slots) >= 7:
-            push = (pushable[0], pushable[1:3])
-            busy[(cache[pushable[0]] >> 1) & 1] = True
 
         # refill read
+        busy = [False, False]
         refill_issue = None
-        refill_array = None
         in_flight = 1 << self.refill[0] if self.refill is not None else 0
         needy = self.need & ~in_flight
         if needy:
@@ -231,29 +205,8 @@ class Slice:
                     break
             else:
                 array, row = array_location(address)
-                if not busy[array]:
-                    busy[array] = True
-                    refill_array = array
-                    refill_issue = (queue, self.array[array][row] & 0x1FF)
-
-        # push
-        if push is None and len(held_slots) >= 6:
-            for position, slot in enumerate(pushable):
-                if ((cache[slot] >> 1) & 1) != refill_array:
-                    others = pushable[:position] + pushable[position + 1:]
-                    if len(others) >= 2:
-                        push = (slot, others[:2])
-                        busy[(cache[slot] >> 1) & 1] = True
-                    break
-
-        # pop
-        pop_issue = None
-        if (push is None and len(held_slots) <= 2 and self.stack_top is not None
-                and self.pop is None and self.bank_without_offer()):
-            array, row = array_location(self.stack_top)
-            if not busy[array]:
                 busy[array] = True
-                pop_issue = (self.stack_top, self.array[array][row])
+                refill_issue = (queue, self.array[array][row])
 
         # link write
         if self.link_buffer:
@@ -354,37 +307,19 @@ class Slice:
         for queue in touched:
             self.update_queue_flags(queue)
 
-        # free list updates
+        # free set: a new candidate after a take or with none, from the set at
+        # the start of the cycle; a release joins the set at the end
         for bank in (0, 1):
-            if take[bank]:
-                handle, slot = offer[bank]
-                if slot is None:
-                    self.never_used[bank] += 1
-                else:
-                    cache[slot] = None
-        if push is not None:
-            anchor_slot, other_slots = push
-            anchor = cache[anchor_slot]
-            first, second = cache[other_slots[0]], cache[other_slots[1]]
-            link_valid = self.stack_top is not None
-            link = self.stack_top if link_valid else 0
-            word = (int(link_valid) << 27) | (link << 18) | (second << 9) | first
-            array, row = array_location(anchor)
-            self.array[array][row] = word
-            self.stack_top = anchor
-            for slot in (anchor_slot,) + tuple(other_slots):
-                cache[slot] = None
+            assert not take[bank] or self.offer[bank] is not None
+            if take[bank] or self.candidate[bank] is None:
+                choices = self.free & BANK_HANDLES[bank]
+                handle = lowest_bit(choices) if choices else None
+                self.candidate[bank] = handle
+                if handle is not None:
+                    self.free &= ~(1 << handle)
         if release is not None:
-            cache[free_slots[0]] = release
-        if self.pop is not None:
-            assert push is None
-            anchor, word = self.pop
-            slots = free_slots[1:4] if release is not None else free_slots[0:3]
-            assert len(slots) == 3
-            for slot, handle in zip(slots, (anchor, word & 0x1FF, (word >> 9) & 0x1FF)):
-                cache[slot] = handle
-            self.stack_top = (word >> 18) & 0x1FF if (word >> 27) & 1 else None
-        self.pop = pop_issue
+            assert not (self.free >> release) & 1 and release not in self.candidate
+            self.free |= 1 << release
 
         # posted link buffer
         if posted is not None:
@@ -434,16 +369,7 @@ class Slice:
         self.cycle += 1
 
     def free_handles(self):
-        unused = 2 * NEVER_USED_END - sum(self.never_used)
-        cached = sum(1 for handle in self.cache if handle is not None)
-        stacked = 0
-        top = self.stack_top
-        while top is not None:
-            array, row = array_location(top)
-            word = self.array[array][row]
-            stacked += 3
-            top = (word >> 18) & 0x1FF if (word >> 27) & 1 else None
-        return unused + cached + stacked
+        return bin(self.free).count("1") + sum(1 for handle in self.candidate if handle is not None)
 
 
 # ============================================================================
@@ -577,7 +503,7 @@ class Scheduler:
                 banks = [bank for bank in (0, 1) if slice_.offer[bank] is not None and bank != read_bank]
                 if banks:
                     bank = banks[0] if len(banks) == 1 else 1 - self.last_bank[number]
-                    handle = slice_.offer[bank][0]
+                    handle = slice_.offer[bank]
                     event = queue.pop(0)
                     assert self.store[number][handle] is None
                     self.store[number][handle] = event

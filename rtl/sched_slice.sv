@@ -114,8 +114,6 @@ module sched_slice #(
   logic [QUEUES-1:0][8:0] head_handle;
   logic                   refill_request;
   logic [8:0]             refill_handle;
-  logic                   refill_issue;
-  logic [1:0]             refill_array;
   logic [8:0]             refill_data;
   logic                   link_post;
   logic [8:0]             link_address;
@@ -135,7 +133,6 @@ module sched_slice #(
     .insert_granted  (insert_granted),
     .refill_request  (refill_request),
     .refill_handle   (refill_handle),
-    .refill_issue    (refill_issue),
     .refill_data     (refill_data),
     .link_post       (link_post),
     .link_address    (link_address),
@@ -146,42 +143,19 @@ module sched_slice #(
   );
 
   // --------------------------------------------------------------------------
-  // Linked lists and free list
+  // Linked lists and free set
   // --------------------------------------------------------------------------
-
-  logic             critical_push;
-  logic             critical_array;
-  logic             store_valid;
-  logic             store_array;
-  logic [7:0]       store_address;
-  logic [31:0]      store_word;
-  logic             load_valid;
-  logic             load_array;
-  logic [7:0]       load_address;
-  logic [1:0][31:0] array_data;
 
   slice_lists u_lists (
     .clk            (clk),
     .rst_n          (rst_n),
     .refill_request (refill_request),
     .refill_handle  (refill_handle),
-    .refill_issue   (refill_issue),
-    .refill_array   (refill_array),
     .refill_data    (refill_data),
     .link_post      (link_post),
     .link_address   (link_address),
     .link_data      (link_data),
-    .link_backlog   (link_backlog),
-    .critical_push  (critical_push),
-    .critical_array (critical_array),
-    .store_valid    (store_valid),
-    .store_array    (store_array),
-    .store_address  (store_address),
-    .store_word     (store_word),
-    .load_valid     (load_valid),
-    .load_array     (load_array),
-    .load_address   (load_address),
-    .array_data     (array_data)
+    .link_backlog   (link_backlog)
   );
 
   slice_freelist u_freelist (
@@ -192,18 +166,7 @@ module sched_slice #(
     .alloc_take     (alloc_take),
     .release_valid  (release_valid),
     .release_handle (release_handle),
-    .link_backlog   (link_backlog),
-    .refill_array   (refill_array),
-    .critical_push  (critical_push),
-    .critical_array (critical_array),
-    .store_valid    (store_valid),
-    .store_array    (store_array),
-    .store_address  (store_address),
-    .store_word     (store_word),
-    .load_valid     (load_valid),
-    .load_array     (load_array),
-    .load_address   (load_address),
-    .array_data     (array_data)
+    .link_backlog   (link_backlog)
   );
 
   // --------------------------------------------------------------------------

@@ -3,30 +3,17 @@
 // ============================================================================
 
 module slice_lists (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic       clk,
+  input  logic       rst_n,
 
-  input  logic             refill_request,
-  input  logic [8:0]       refill_handle,
-  output logic             refill_issue,
-  output logic [1:0]       refill_array,
-  output logic [8:0]       refill_data,
+  input  logic       refill_request,
+  input  logic [8:0] refill_handle,
+  output logic [8:0] refill_data,
 
-  input  logic             link_post,
-  input  logic [8:0]       link_address,
-  input  logic [8:0]       link_data,
-  output logic             link_backlog,
-
-  input  logic             critical_push,
-  input  logic             critical_array,
-  input  logic             store_valid,
-  input  logic             store_array,
-  input  logic [7:0]       store_address,
-  input  logic [31:0]      store_word,
-  input  logic             load_valid,
-  input  logic             load_array,
-  input  logic [7:0]       load_address,
-  output logic [1:0][31:0] array_data
+  input  logic       link_post,
+  input  logic [8:0] link_address,
+  input  logic [8:0] link_data,
+  output logic       link_backlog
 );
 
   localparam int ENTRIES = 4;
@@ -46,7 +33,7 @@ module slice_lists (
   logic [ENTRIES-1:0] entry_match;
   logic               bypass;
   logic [8:0]         bypass_data;
-  logic               refill_blocked;
+  logic [1:0]         refill_array;
 
   always_comb begin
     bypass_data = '0;
@@ -57,29 +44,20 @@ module slice_lists (
   end
 
   // A posted write to the address answers the read, so no array is used
-  assign bypass         = refill_request & |entry_match;
-  assign refill_blocked = ~bypass & critical_push & (critical_array == refill_handle[1]);
-  assign refill_issue   = refill_request & ~refill_blocked;
+  assign bypass = refill_request & |entry_match;
 
-  assign refill_array[0] = refill_issue & ~bypass & ~refill_handle[1];
-  assign refill_array[1] = refill_issue & ~bypass &  refill_handle[1];
+  assign refill_array[0] = refill_request & ~bypass & ~refill_handle[1];
+  assign refill_array[1] = refill_request & ~bypass &  refill_handle[1];
 
   // --------------------------------------------------------------------------
   // Link write of the oldest remaining entry
   // --------------------------------------------------------------------------
 
-  logic [1:0]         busy;
   logic [ENTRIES-1:0] remaining;
   logic [ENTRIES-1:0] oldest;
   logic [8:0]         write_address;
   logic [8:0]         write_data;
   logic [1:0]         link_write;
-
-  for (genvar a = 0; a < 2; a++) begin : g_busy
-    assign busy[a] = refill_array[a]
-                   | (store_valid & (store_array == 1'(a)))
-                   | (load_valid & (load_array == 1'(a)));
-  end
 
   assign remaining = entry_valid & ~(entry_match & {ENTRIES{bypass}});
 
@@ -99,8 +77,8 @@ module slice_lists (
     end
   end
 
-  assign link_write[0] = |oldest & ~write_address[1] & ~busy[0];
-  assign link_write[1] = |oldest &  write_address[1] & ~busy[1];
+  assign link_write[0] = |oldest & ~write_address[1] & ~refill_array[0];
+  assign link_write[1] = |oldest &  write_address[1] & ~refill_array[1];
 
   // --------------------------------------------------------------------------
   // Buffer update
@@ -164,35 +142,22 @@ module slice_lists (
   // Arrays
   // --------------------------------------------------------------------------
 
-  // Array h[1] holds the word of handle h at {h[8:2], h[0]}
+  // Array h[1] holds the next pointer of handle h at {h[8:2], h[0]}. Bits
+  // 31:9 are written as zeros and never read.
+  logic [1:0][31:0] array_data;
+
   for (genvar a = 0; a < 2; a++) begin : g_array
-    logic        chip_enable;
-    logic        write_enable;
-    logic [7:0]  address;
-    logic [31:0] write_word;
+    logic [7:0] address;
 
-    assign chip_enable  = busy[a] | link_write[a];
-    assign write_enable = (store_valid & (store_array == 1'(a))) | link_write[a];
-
-    always_comb begin
-      if (refill_array[a])
-        address = {refill_handle[8:2], refill_handle[0]};
-      else if (store_valid && store_array == 1'(a))
-        address = store_address;
-      else if (load_valid && load_array == 1'(a))
-        address = load_address;
-      else
-        address = {write_address[8:2], write_address[0]};
-    end
-
-    assign write_word = link_write[a] ? {23'd0, write_data} : store_word;
+    assign address = refill_array[a] ? {refill_handle[8:2], refill_handle[0]}
+                                     : {write_address[8:2], write_address[0]};
 
     sram_256x32 u_array (
       .clk          (clk),
-      .chip_enable  (chip_enable),
-      .write_enable (write_enable),
+      .chip_enable  (refill_array[a] | link_write[a]),
+      .write_enable (link_write[a]),
       .address      (address),
-      .write_data   (write_word),
+      .write_data   ({23'd0, write_data}),
       .read_data    (array_data[a])
     );
   end

@@ -22,7 +22,6 @@ module slice_queues #(
 
   output logic                      refill_request,
   output logic [8:0]                refill_handle,
-  input  logic                      refill_issue,
   input  logic [8:0]                refill_data,
 
   output logic                      link_post,
@@ -160,7 +159,7 @@ module slice_queues #(
   logic [QUEUES-1:0]           next_ready;
   logic [QUEUES-1:0]           next_pending;
 
-  assign next_pending = refill_select & {QUEUES{refill_issue}};
+  assign next_pending = refill_select;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic [1:0][2:0] shifted;
