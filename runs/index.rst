@@ -25,6 +25,8 @@ top_01 A, own paths    top     placement   -1,325.0   -827,958     -      -     
 top_01 E, own paths    top     placement   -847.0     -161,993     -      -         -    7,183
 flow_02                slice   placement   -284.1     -243,202     -      -         -    9,946
 flow_03                top     placement   -528.3     -38,265      -      -         -    82,042
+bench_02, before       slice   synthesis   -          -            -      -         -    8,192
+bench_02, free set     slice   synthesis   -          -            -      -         -    8,640
 =====================  ======  ==========  =========  ===========  =====  ========  ===  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -46,4 +48,5 @@ Record                                Subject
 ``flow_03_top_repair.rst``            the top with setup repair and new slice views
 ``top_01_placed_paths.rst``           the top's own paths at placement
 ``bench_01_mutants.rst``              mutant runs and the tests that answered survivors
+``bench_02_review_cases.rst``         cases of the second review, the free set
 ====================================  =================================================

@@ -660,6 +660,9 @@ module sched_tb;
     bit all_high;
     bit any_high;
 
+    if (!reset_has_acted) begin
+      return;
+    end
     if (enq_ready[0] !== enq_ready[1]) begin
       fail($sformatf("enq0_ready %b and enq1_ready %b differ", enq_ready[0], enq_ready[1]));
     end
@@ -742,7 +745,7 @@ module sched_tb;
   // --------------------------------------------------------------------------
 
   // Before the first reset has acted the port registers hold whatever the
-  // power-up left in them, so the grant ports are not judged until then.
+  // power-up left in them, so no port is judged until then.
   function automatic void check_deliveries();
     if (!reset_has_acted) begin
       return;

@@ -32,11 +32,12 @@ latest measured figure and the run that made it.
 |---|---|---|---|
 | Sustained enqueues | >= 1990 per kcycle | 2000 | testbench `+test=sustained`, `signoff run --only bench` |
 | Sustained grants | >= 1990 per kcycle | 2000 | testbench `+test=sustained` |
-| Backlog grants | >= 3980 per kcycle | 3997 | testbench `+test=backlog` |
+| Backlog grants | >= 3980 per kcycle | 4000 | testbench `+test=backlog`, `runs/bench_02_review_cases.rst` |
+| Backlog grants, handles in one linked-list array | >= 3990 per kcycle | 4000 | testbench `+test=backlog`, `runs/bench_02_review_cases.rst` |
 | Pull latency without contention | <= 8 cycles | 6 | testbench `+test=latency` |
 | Grant trace against the model | identical | identical in all 8 trace runs | testbench, every trace run |
-| Mutants caught | 85% of 30, 70% of 20 | 87%, 90% | `runs/bench_01_mutants.rst`, run 6 |
-| Slice cells | about 27,000 | 56,093 after synthesis (G = 12) | `runs/loop_02_deferred_queue_state.rst` |
+| Mutants caught | 85% of 30, 70% of 20 | 93%, 85% | `runs/bench_02_review_cases.rst` |
+| Slice cells | about 27,000 | 59,936 after synthesis (G = 12) | `runs/bench_02_review_cases.rst` |
 | Slice placed setup slack, SS | no worse than -50 ps | -284.1 ps | `runs/flow_02_setup_repair.rst` |
 | Grant-loop slack kept for the change | >= 40 ps | -230.2 ps | `runs/flow_02_setup_repair.rst` |
 | Top placed setup slack, SS | no worse than -50 ps | -528.3 ps | `runs/flow_03_top_repair.rst` |
