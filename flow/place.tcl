@@ -6,6 +6,7 @@ source flow/common.tcl
 
 read_stage $result_dir/4_2_scan_chains.odb
 read_constraints $::env(SDC_FILE)
+free_test_inputs
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -16,13 +17,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$place_repair_args
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 
 # Repair drops buffers along nets that cross a placement blockage, such as the
-# top's slice cluster. Each is moved to the blockage's nearest edge first, so
-# that legalization stays local.
+# top's slice cluster. Each is moved to the nearer of the blockage's north and
+# south edges at its own x, so that a net across the cluster keeps its
+# repeaters spaced along a strip instead of gaining one long span.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -36,13 +38,11 @@ foreach blockage [$block getBlockages] {
         if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
             continue
         }
-        set moves [list \
-            [expr {$x - [$box xMin]}] [expr {[$box xMin] - [$cell getDX]}] [$cell yMin] \
-            [expr {[$box xMax] - $x}] [$box xMax] [$cell yMin] \
-            [expr {$y - [$box yMin]}] [$cell xMin] [expr {[$box yMin] - [$cell getDY]}] \
-            [expr {[$box yMax] - $y}] [$cell xMin] [$box yMax]]
-        set nearest [lrange [lsort -integer -index 0 -stride 3 $moves] 0 2]
-        $inst setLocation {*}[lrange $nearest 1 2]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            $inst setLocation [$cell xMin] [expr {[$box yMin] - [$cell getDY]}]
+        } else {
+            $inst setLocation [$cell xMin] [$box yMax]
+        }
     }
 }
 
@@ -52,7 +52,7 @@ detailed_placement -max_displacement $place_displacement
 # The blockage move leaves nets that cross the top's slice cluster with a
 # repeater at each end only, so they are repaired again once legal.
 estimate_parasitics -placement
-repair_design
+repair_design {*}$place_repair_args
 detailed_placement -max_displacement $place_displacement
 
 # ----------------------------------------------------------------------------

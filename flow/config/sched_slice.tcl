@@ -60,6 +60,7 @@ set pdn_macro_connects {
 set place_density      0.65
 set place_padding      1
 set place_displacement {30 30}
+set place_repair_args  {}
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4

@@ -75,6 +75,10 @@ set min_clock_layer    M4
 # legalization, where a bank column can still stand between them and a row.
 set place_displacement {60 60}
 
+# Nets between the end blocks run about 400 um through a strip. Repeaters
+# every 80 um keep each span near the delay of a gate.
+set place_repair_args {-max_wire_length 80}
+
 # The grant loop closes through the slices: the request registers into their
 # request pins, and their grants back into steering.
 set loop_paths {
