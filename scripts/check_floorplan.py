@@ -43,6 +43,8 @@ SLICE_PLACES = {
 parser = argparse.ArgumentParser()
 parser.add_argument("--settings", help="Tcl file sourced after the flow's settings")
 parser.add_argument("--stage", default="4_place", help="saved stage to check")
+parser.add_argument("--odb", help="database to check in place of the saved stage")
+parser.add_argument("--start", help="floorplan database in place of the saved one")
 arguments = parser.parse_args()
 
 level = os.environ["LEVEL"]
@@ -58,7 +60,7 @@ def check(passed, text):
 
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{result_dir}/{arguments.stage}.odb")
+design.readDb(arguments.odb or f"{result_dir}/{arguments.stage}.odb")
 design.evalTclString("source flow/common.tcl")
 if arguments.settings:
     design.evalTclString(f"source {arguments.settings}")
@@ -215,7 +217,8 @@ else:
 if level == "sched_slice":
     check(abs(float(setting("core_utilization")) - START_UTILIZATION) < 1e-6,
           f"flow sizes the core at {setting('core_utilization')}, target {START_UTILIZATION}")
-    start = odb.read_db(odb.dbDatabase.create(), f"{result_dir}/2_floorplan.odb").getChip().getBlock()
+    start_odb = arguments.start or f"{result_dir}/2_floorplan.odb"
+    start = odb.read_db(odb.dbDatabase.create(), start_odb).getChip().getBlock()
     start_core = start.getCoreArea()
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                for inst in start.getInsts() if not is_filler_or_tap(inst.getMaster()))
