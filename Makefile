@@ -152,13 +152,17 @@ test-function:
 test-slice-params:
 	bash tests/slice_params/run_slice_params.sh
 
-test-flow: check-floorplan-global check-floorplan-bad
+# The bad cases here take seconds; the others are in checks-bad.
+test-flow: check-floorplan-global check-floorplan-bad check-vt-mix-bad check-utilization-bad \
+           check-four-state-bad
 
 test-early: build/sched_slice/4_2_scan_chains.odb build/sched_top/1_synth.v
 	signoff run signoff/sched_slice.toml --early build/sched_slice/4_2_scan_chains.odb \
 	  --out build/signoff/slice_early
 	signoff run signoff/sched_top.toml --early build/sched_top/1_synth.v \
 	  --out build/signoff/top_early
+
+include mk/checks.mk
 
 # ----------------------------------------------------------------------------
 # Pictures for the run records

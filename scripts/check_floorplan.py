@@ -159,7 +159,7 @@ for inst in block.getInsts():
             break
 # Global placement spreads cells over the halos and legalization clears them,
 # so cells are held to the keep-outs only once the placement is legal.
-if arguments.stage == "4_place":
+if arguments.stage not in ("4_1_global_place", "4_2_scan_chains"):
     check(not intruders, f"no cell inside a macro keep-out ({len(intruders)} found)")
 else:
     print(f"note  cells against keep-outs are judged after legalization ({len(intruders)} inside now)")

@@ -3,6 +3,7 @@
 # ============================================================================
 
 # One mode and one corner a session.
+set start  [clock seconds]
 set mode   $::env(MODE)
 set corner $::env(CORNER)
 
@@ -99,6 +100,7 @@ foreach {check delay} {setup max hold min} {
 
 puts [format "\n%-6s %-6s %10s %12s %10s %12s" Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
 puts [format "%-6s %-6s %10.1f %12.1f %10.1f %12.1f" $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+puts "session took [expr {[clock seconds] - $start}] s"
 if {$setup_wns < 0 || $hold_wns < 0} {
     puts "FAIL  negative slack in $mode mode at the $corner corner"
     exit 1

@@ -1,0 +1,199 @@
+# ============================================================================
+# checks.mk: the project's own checks of the built levels
+# ============================================================================
+
+LEVELS  := sched_slice sched_top
+CORNERS := SS FF
+MODES   := func shift
+STA     := sta -no_init -no_splash -exit -threads $(THREADS)
+
+CHECKS := build/checks
+
+# ----------------------------------------------------------------------------
+# Inputs written from the saved databases
+# ----------------------------------------------------------------------------
+
+$(CHECKS)/%_4_2_scan_chains.v: build/%/4_2_scan_chains.odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+$(CHECKS)/%_4_place.v: build/%/4_place.odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	ODB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+# Chain lengths and inversions as stitched; the top's chains pass the slices'.
+$(CHECKS)/sched_slice_chains.json: build/sched_slice/4_2_scan_chains.odb scripts/scan_chain_lengths.py
+	mkdir -p $(@D)
+	$(OPENROAD_PYTHON) scripts/scan_chain_lengths.py $< $@
+
+$(CHECKS)/sched_top_chains.json: build/sched_top/4_2_scan_chains.odb scripts/scan_chain_lengths.py \
+                                 $(CHECKS)/sched_slice_chains.json
+	$(OPENROAD_PYTHON) scripts/scan_chain_lengths.py $< $@ --blocks $(CHECKS)/sched_slice_chains.json
+
+$(CHECKS)/sched_top_rtl.v: $$(RTL_sched_top) designs/sched_top.json scripts/elaborate_rtl.tcl
+	mkdir -p $(@D)
+	TMPDIR=/tmp OUTPUT=$@ yosys -q -c scripts/elaborate_rtl.tcl
+
+# ----------------------------------------------------------------------------
+# Checks on the final databases
+# ----------------------------------------------------------------------------
+
+FINAL_ODB    = build/$(1)/6_final.odb
+FINAL_SDC    = build/$(1)/6_final.sdc
+FINAL_SPEF   = build/$(1)/6_final_$(2).spef
+FINAL_NET    = build/$(1)/6_final.v
+
+.PHONY: own-checks check-vt-mix check-floorplan-final check-loop-slack check-clock-tree \
+        check-flat-timing check-scan-shift check-four-state
+
+own-checks: check-vt-mix check-floorplan-final check-loop-slack check-clock-tree \
+            check-flat-timing check-scan-shift check-four-state
+
+check-vt-mix:
+	for level in $(LEVELS); do \
+	  $(OPENROAD_PYTHON) scripts/check_vt_mix.py $(call FINAL_ODB,$$level); done
+
+check-floorplan-final:
+	for level in $(LEVELS); do \
+	  LEVEL=$$level $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 6_final; done
+
+check-loop-slack:
+	for level in $(LEVELS); do \
+	  LEVEL=$$level ODB=$(call FINAL_ODB,$$level) SDC_FILE=$(call FINAL_SDC,$$level) \
+	    SPEF=$(call FINAL_SPEF,$$level,SS) $(OPENROAD) scripts/check_loop_slack.tcl; done
+
+check-clock-tree:
+	for level in $(LEVELS); do for corner in $(CORNERS); do \
+	  LEVEL=$$level CORNER=$$corner ODB=$(call FINAL_ODB,$$level) SDC_FILE=$(call FINAL_SDC,$$level) \
+	    SPEF=$(call FINAL_SPEF,$$level,$$corner) $(OPENROAD) scripts/check_clock_tree.tcl; done; done
+
+# Every mode and corner runs, and a miss in any of them fails the target.
+check-flat-timing:
+	failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  MODE=$$mode CORNER=$$corner \
+	    TOP_NETLIST=$(call FINAL_NET,sched_top) SLICE_NETLIST=$(call FINAL_NET,sched_slice) \
+	    TOP_SPEF=$(call FINAL_SPEF,sched_top,$$corner) SLICE_SPEF=$(call FINAL_SPEF,sched_slice,$$corner) \
+	    $(STA) scripts/flat_timing.tcl || failed=1; done; done; \
+	exit $$failed
+
+check-scan-shift: $(CHECKS)/sched_slice_chains.json $(CHECKS)/sched_top_chains.json
+	bash scripts/scan_shift.sh sched_slice $(CHECKS)/sched_slice_chains.json $(call FINAL_NET,sched_slice)
+	bash scripts/scan_shift.sh sched_top $(CHECKS)/sched_top_chains.json \
+	  $(call FINAL_NET,sched_slice) $(call FINAL_NET,sched_top)
+
+check-four-state: $(CHECKS)/sched_top_rtl.v
+	bash scripts/four_state.sh rtl $<
+	bash scripts/four_state.sh final $(call FINAL_NET,sched_slice) $(call FINAL_NET,sched_top)
+
+# ----------------------------------------------------------------------------
+# The same checks on placed databases
+# ----------------------------------------------------------------------------
+
+# Placement estimates stand in for the parasitics, and the clocks are ideal.
+.PHONY: check-vt-mix-placed check-loop-slack-placed check-flat-timing-placed \
+        check-scan-shift-placed check-four-state-synth
+
+check-vt-mix-placed: build/sched_slice/4_place.odb build/sched_top/4_place.odb
+	for level in $(LEVELS); do \
+	  $(OPENROAD_PYTHON) scripts/check_vt_mix.py build/$$level/4_place.odb; done
+
+check-loop-slack-placed: build/sched_slice/4_place.odb build/sched_top/4_place.odb
+	for level in $(LEVELS); do \
+	  LEVEL=$$level ODB=build/$$level/4_place.odb SDC_FILE=constraints/$$level.func.sdc \
+	    $(OPENROAD) scripts/check_loop_slack.tcl; done
+
+check-flat-timing-placed: $(CHECKS)/sched_top_4_place.v $(CHECKS)/sched_slice_4_place.v
+	failed=0; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(CHECKS)/sched_top_4_place.v \
+	    SLICE_NETLIST=$(CHECKS)/sched_slice_4_place.v $(STA) scripts/flat_timing.tcl || failed=1; \
+	done; done; \
+	exit $$failed
+
+check-scan-shift-placed: $(CHECKS)/sched_slice_chains.json $(CHECKS)/sched_top_chains.json \
+                         $(CHECKS)/sched_slice_4_2_scan_chains.v $(CHECKS)/sched_top_4_2_scan_chains.v
+	bash scripts/scan_shift.sh sched_slice $(CHECKS)/sched_slice_chains.json \
+	  $(CHECKS)/sched_slice_4_2_scan_chains.v
+	bash scripts/scan_shift.sh sched_top $(CHECKS)/sched_top_chains.json \
+	  $(CHECKS)/sched_slice_4_2_scan_chains.v $(CHECKS)/sched_top_4_2_scan_chains.v
+
+check-four-state-synth: build/sched_slice/1_synth.v build/sched_top/1_synth.v
+	bash scripts/four_state.sh synth $^
+
+# ----------------------------------------------------------------------------
+# Bad inputs, each of which must make its check fail
+# ----------------------------------------------------------------------------
+
+# expect_failure(name, text that names the miss, command)
+define expect_failure
+	if $(3) > $(CHECKS)/$(1).log 2>&1; then \
+	  cat $(CHECKS)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; fi
+	if ! grep -q -- '$(2)' $(CHECKS)/$(1).log; then \
+	  cat $(CHECKS)/$(1).log; echo "$(1): the check failed, but not on the bad input"; exit 1; fi
+	grep -m 1 -- '$(2)' $(CHECKS)/$(1).log
+	echo "$(1): the bad input was rejected, as it must be"
+endef
+
+.PHONY: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
+        check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
+        check-scan-shift-bad check-four-state-bad checks-bad
+
+checks-bad: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
+            check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
+            check-scan-shift-bad check-four-state-bad
+
+check-vt-mix-bad: build/sched_slice/4_2_scan_chains.odb
+	mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) tests/cases/vt_mix_bad.py $< $(CHECKS)/vt_mix_bad.odb
+	$(call expect_failure,vt_mix_bad,FAIL  SLVT share,\
+	  $(OPENROAD_PYTHON) scripts/check_vt_mix.py $(CHECKS)/vt_mix_bad.odb)
+
+check-utilization-bad: build/sched_slice/2_floorplan.odb build/sched_slice/4_2_scan_chains.odb
+	mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_databases.py utilization $< \
+	  $(CHECKS)/floorplan_bad_utilization.odb
+	$(call expect_failure,utilization_bad,FAIL  starting utilization,\
+	  LEVEL=sched_slice $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
+	    --start $(CHECKS)/floorplan_bad_utilization.odb)
+
+check-aspect-bad: build/sched_top/4_2_scan_chains.odb
+	mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_databases.py aspect $< $(CHECKS)/floorplan_bad_aspect.odb
+	$(call expect_failure,aspect_bad,FAIL  die aspect,\
+	  LEVEL=sched_top $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
+	    --odb $(CHECKS)/floorplan_bad_aspect.odb)
+
+check-channel-bad: build/sched_top/4_2_scan_chains.odb
+	mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_databases.py channel $< $(CHECKS)/floorplan_bad_channel.odb
+	$(call expect_failure,channel_bad,FAIL  channels,\
+	  LEVEL=sched_top $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
+	    --odb $(CHECKS)/floorplan_bad_channel.odb)
+
+check-loop-slack-bad: build/sched_slice/4_2_scan_chains.odb
+	mkdir -p $(CHECKS)
+	$(call expect_failure,loop_slack_bad,matches nothing,\
+	  LEVEL=sched_slice ODB=$< SDC_FILE=constraints/sched_slice.func.sdc \
+	    SETTINGS=tests/cases/loop_bad_pattern.tcl $(OPENROAD) scripts/check_loop_slack.tcl)
+
+check-clock-tree-bad: build/sched_slice/4_place.odb
+	mkdir -p $(CHECKS)
+	$(call expect_failure,clock_tree_bad,no clock tree,\
+	  LEVEL=sched_slice CORNER=SS ODB=$< SDC_FILE=constraints/sched_slice.func.sdc \
+	    $(OPENROAD) scripts/check_clock_tree.tcl)
+
+check-flat-timing-bad: $(CHECKS)/sched_top_4_place.v
+	$(call expect_failure,flat_timing_bad,is not linked to the slice netlist,\
+	  MODE=func CORNER=SS TOP_NETLIST=$< SLICE_NETLIST=tests/cases/flat_timing_unlinked_slice.v \
+	    $(STA) scripts/flat_timing.tcl)
+
+check-scan-shift-bad: $(CHECKS)/sched_slice_chains.json $(CHECKS)/sched_slice_4_2_scan_chains.v
+	bash tests/cases/scan_tie_bad.sh $(CHECKS)/sched_slice_4_2_scan_chains.v $(CHECKS)/scan_tie_bad.v
+	$(call expect_failure,scan_shift_bad,SCAN FAIL,\
+	  bash scripts/scan_shift.sh sched_slice $< $(CHECKS)/scan_tie_bad.v)
+
+check-four-state-bad:
+	mkdir -p $(CHECKS)
+	$(call expect_failure,four_state_bad,grant00_valid is x,\
+	  bash scripts/four_state.sh unreset tests/cases/four_state_unreset_top.sv)

@@ -1,0 +1,7 @@
+// ============================================================================
+// flat_timing_unlinked_slice.v: slice netlist under another module name
+// ============================================================================
+
+module sched_slice_renamed (clk);
+  input clk;
+endmodule
