@@ -159,3 +159,137 @@ every run, or those named on its command line. It gives Verilator the kit's
 RAM models with the write corrected, the project's ``fakeregfile_128x64``
 model and a behavioural model of the clock-gate cell, all made at run time
 under ``build/tb``.
+
+8. The project's own checks
+===========================
+
+Short scripts check the targets that the sign-off command does not measure.
+``make own-checks`` runs them on the final databases of both levels
+(``6_final.odb``, ``6_final.v``, ``6_final.sdc`` and the SPEF of each
+corner), and every one of them fails when a file, a tool or a section of its
+input is missing. Each has a bad input in ``tests/cases`` and a make target
+that passes only when the check rejects it. ``make checks-bad`` runs them
+all, and ``test-flow`` runs those that take seconds on the stitched slice
+database of CI. The checks are listed in the following table.
+
+=================  ==========================  ============================  ======================  ==============================
+Check              Script                      Reads                         Limit                   Bad input
+=================  ==========================  ============================  ======================  ==============================
+Vt mix             ``check_vt_mix.py``         database of each level        SLVT at most 28% of     every R cell swapped to SL
+                                                                             the standard cells      (``vt_mix_bad.py``), in CI
+Start utilization  ``check_floorplan.py``      slice floorplan database      56% within 2 points     an eighth of the cells removed
+                                                                                                     (``floorplan_bad_databases.py``),
+                                                                                                     in CI
+Top aspect         ``check_floorplan.py``      top database                  1.5 within 0.1          die 60 um taller
+Channels           ``check_floorplan.py``      top database                  at most 10 um           east slices moved 6 um east
+Grant-loop slack   ``check_loop_slack.tcl``    database, SDC and SS SPEF;    at least 40 ps          loop pattern that matches no
+                                               loop patterns of the level                            register (``loop_bad_pattern.tcl``)
+Clock tree         ``check_clock_tree.tcl``    database, SDC and SPEF, SS    a built tree; figures   placed slice, which has no tree
+                                               and FF                        are reported
+Flat timing        ``flat_timing.tcl``         both netlists, both levels'   no negative setup or    slice netlist under another
+                                               SPEF, kit and macro Liberty,  hold slack              module name
+                                               both modes of the top
+Scan shift         ``scan_shift.sh``           netlist of each level, chain  every chain shifts      one scan input tied low
+                                               lengths of the stitched       exactly its length      (``scan_tie_bad.sh``)
+                                               databases
+Four-state run     ``four_state.sh``           elaborated RTL of the top,    no control output       top with an unreset
+                                               and the final netlists        unknown after reset     ``grant00_valid`` flop, in CI
+=================  ==========================  ============================  ======================  ==============================
+
+8.1 How the checks measure
+--------------------------
+
+The Vt mix counts standard cells by the flavour suffix of their master name.
+Taps, fill and decap cells are left out, and a cell without a suffix fails
+the check.
+
+The grant-loop slack is the worst setup slack at SS from the loop's state
+registers back to them (``loop_paths`` in the level's settings). At the top
+the loop runs from the request registers into the slices and from the slices
+into steering. Without a SPEF the script uses placement estimates and says
+so.
+
+The clock tree measure reports the insertion delay and skew of register
+clock pins, macro clock pins and port registers at each corner. Port
+registers take a data input or drive an output through buffers and
+inverters only. Insertion delay runs from the earliest early arrival to the
+latest late arrival. Skew is taken among late arrivals, so that it holds no
+derate. The check fails when a clock port reaches its sinks without a
+buffer or inverter. The specification sets no limit on these figures.
+
+The flat timing reads the top's netlist and the slice netlist, so that the
+four instances are the slice's gates, and reads each level's SPEF with the
+slices' copy under ``u_slice0`` to ``u_slice3``. It runs one mode and one
+corner per session and reports setup and hold WNS and TNS and the worst paths
+through a slice's pins. The slices' memories get the slice's macro derate,
+because the top's constraints name only the banks.
+
+The scan shift runs in Icarus with the kit's cell models, copied under
+``build/checks`` for the L and SL flavours, with their timing sections
+removed and 20 ps on flop and latch outputs so that clock-tree buffers do not
+race the data. The chain lengths and inversions are traced from the stitched
+database (``scan_chain_lengths.py``), and the top's chains add those of the
+slices. With ``test_mode`` and ``scan_enable`` high, a random 64-bit burst
+followed by zeros is shifted into every ``scan_in``. Every bit that leaves
+``scan_out`` from exactly the chain length onwards must equal the bit shifted
+in that many cycles before, inverted where the chain holds an odd number of
+inversions. An unknown bit fails.
+
+The four-state run holds both resets for 100 ``clk`` cycles (ten
+``apb_clk`` cycles) and releases the APB reset about two ``apb_clk`` cycles
+after the core reset. It then idles for 50 cycles, makes 8 enqueues, 8 pulls
+and 3 APB transfers, and runs to cycle 500. From the first cycle after both
+resets, every ready, valid, ``apb_pready`` and ``apb_pslverr`` output must be
+0 or 1 in every cycle, and every transfer must complete. Icarus cannot read
+one construct of the RTL, so Yosys elaborates the top into one module with
+its processes and no optimization (``elaborate_rtl.tcl``).
+
+8.2 Results on the placed databases
+-----------------------------------
+
+The final databases are not built yet, so ``make own-checks`` has not run.
+The following table gives each check's figure on the databases placed from
+commit 73f7121, with placement estimates or no parasitics and ideal clocks.
+
+================  =============================================  ===========================================  ========
+Check             Run on                                         Figure                                       Time
+================  =============================================  ===========================================  ========
+Vt mix            ``4_place.odb`` of each level                  slice L 41.4%, R 33.6%, SL 25.0%;            2 s
+                                                                 top L 40.6%, R 45.6%, SL 13.8%; pass
+Grant-loop slack  slice ``4_place.odb``, placement estimates     -230.2 ps; miss                              23 s
+Grant-loop slack  top ``4_place.odb``, placement estimates       -291.2 ps into the slices, -308.6 ps from    22 s
+                                                                 the slices into steering; miss
+Clock tree        slice ``4_place.odb`` after a trial clock      SS: registers 349.8 to 524.5 ps, skew        28 s
+                  tree, not a flow stage                         125.3 ps; FF: 207.8 to 314.4 ps, skew
+                                                                 77.9 ps
+Flat timing       netlists of both ``4_place.odb``, no SPEF      func SS setup -104.6 ps (TNS -51,177.5),     58 to
+                                                                 hold -8.9 ps; func FF setup 337.9 ps, hold   64 s a
+                                                                 -11.5 ps; shift SS setup 810.5 ps, hold      session
+                                                                 -7.8 ps; shift FF setup 910.6 ps, hold
+                                                                 -11.2 ps; miss
+Scan shift        netlists of both ``4_2_scan_chains.odb``       slice 7 chains of 726 flops and one of 719,  22 s,
+                                                                 top 7 of 3,966 and one of 4,015, every bit   7 min
+                                                                 right; pass
+Four-state run    elaborated RTL                                 0 unknown in 500 cycles; pass                47 s
+Four-state run    synthesized netlists of both levels            0 unknown in 500 cycles; pass                80 s
+================  =============================================  ===========================================  ========
+
+The loop slack and the flat setup slack at SS are misses of the placed
+design. The hold misses of the flat run come from ideal clocks before a
+clock tree and hold repair. Without a SPEF the flat run sees pin loads only,
+so its setup figures are optimistic. The clock tree, SPEF reading, the flat
+run with extracted parasitics and the final netlists are not yet tested.
+
+8.3 Reset order at power-on
+---------------------------
+
+The four-state run fails when the core reset is released after 20 ``clk``
+cycles (``+reset_cycles=20``). The APB reset has then passed only two
+``apb_clk`` edges, so the bridge's request register is still unknown when the
+core reset ends. The unknown request reaches the slices' configuration bus,
+opens the clock gates of the mask and weight registers, and turns every mask
+unknown. In silicon the bridge's request may then rise from its power-on
+state after the core reset has ended, and the access would be performed. The
+specification, section 8, states no order or overlap of the two resets at
+power-on. The run passes when the core reset lasts 40 cycles or more. This is
+a finding for the specification and the RTL, and it is not resolved yet.

@@ -87,13 +87,21 @@ runs `signoff run --only lock,design,bench,mutants` at the top and
 takes the slice through global placement and chain stitching, which fail on
 an unconstrained endpoint, a constraint that matches nothing, a macro out of
 place or an unconnected supply, then runs the floorplan check and its bad
-input, and `signoff run --early` on the slice's placed database and the
+input, the bad inputs of the Vt mix, start utilization and four-state
+checks, and `signoff run --early` on the slice's placed database and the
 top's synthesized netlist.
 
 The flow, stage by stage:
 
     make slice-synth slice-floorplan slice-pdn slice-place slice-views
     make top-synth top-floorplan top-pdn top-place
+
+The project's own checks (Vt mix, floorplan, grant-loop slack, clock tree,
+flat timing, scan shift and four-state run) on the final databases, and
+their bad inputs:
+
+    make own-checks
+    make checks-bad
 
 The testbench alone:
 
