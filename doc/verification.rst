@@ -268,11 +268,17 @@ Flat timing       netlists of both ``4_place.odb``, no SPEF      func SS setup -
                                                                  -7.8 ps; shift FF setup 910.6 ps, hold
                                                                  -11.2 ps; miss
 Scan shift        netlists of both ``4_2_scan_chains.odb``       slice 7 chains of 726 flops and one of 719,  22 s,
-                                                                 top 7 of 3,966 and one of 4,015, every bit   7 min
+                                                                 top 7 of 3,966 and one of 4,015, every bit   5.5 min
                                                                  right; pass
 Four-state run    elaborated RTL                                 0 unknown in 500 cycles; pass                47 s
 Four-state run    synthesized netlists of both levels            0 unknown in 500 cycles; pass                80 s
 ================  =============================================  ===========================================  ========
+
+The clock tree figures come from a trial tree built on a copy of the placed
+slice outside the flow. They equal the insertion delay that OpenSTA's
+``report_clock_latency`` gives for the same session (232.9 to 524.5 ps over
+all sinks at SS). A trial tree of the top, built the same way without the
+flow's clock settings, gave insertion delays up to 28.0 ns and is not quoted.
 
 The loop slack and the flat setup slack at SS are misses of the placed
 design. The hold misses of the flat run come from ideal clocks before a

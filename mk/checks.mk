@@ -43,6 +43,8 @@ FINAL_SDC    = build/$(1)/6_final.sdc
 FINAL_SPEF   = build/$(1)/6_final_$(2).spef
 FINAL_NET    = build/$(1)/6_final.v
 
+# Every level, mode and corner runs, and a miss in any of them fails the
+# target; make -k own-checks runs every target past a miss.
 .PHONY: own-checks check-vt-mix check-floorplan-final check-loop-slack check-clock-tree \
         check-flat-timing check-scan-shift check-four-state
 
@@ -50,24 +52,32 @@ own-checks: check-vt-mix check-floorplan-final check-loop-slack check-clock-tree
             check-flat-timing check-scan-shift check-four-state
 
 check-vt-mix:
+	failed=0; \
 	for level in $(LEVELS); do \
-	  $(OPENROAD_PYTHON) scripts/check_vt_mix.py $(call FINAL_ODB,$$level); done
+	  $(OPENROAD_PYTHON) scripts/check_vt_mix.py $(call FINAL_ODB,$$level) || failed=1; done; \
+	exit $$failed
 
 check-floorplan-final:
+	failed=0; \
 	for level in $(LEVELS); do \
-	  LEVEL=$$level $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 6_final; done
+	  LEVEL=$$level $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 6_final || failed=1; done; \
+	exit $$failed
 
 check-loop-slack:
+	failed=0; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level ODB=$(call FINAL_ODB,$$level) SDC_FILE=$(call FINAL_SDC,$$level) \
-	    SPEF=$(call FINAL_SPEF,$$level,SS) $(OPENROAD) scripts/check_loop_slack.tcl; done
+	    SPEF=$(call FINAL_SPEF,$$level,SS) $(OPENROAD) scripts/check_loop_slack.tcl || failed=1; done; \
+	exit $$failed
 
 check-clock-tree:
+	failed=0; \
 	for level in $(LEVELS); do for corner in $(CORNERS); do \
 	  LEVEL=$$level CORNER=$$corner ODB=$(call FINAL_ODB,$$level) SDC_FILE=$(call FINAL_SDC,$$level) \
-	    SPEF=$(call FINAL_SPEF,$$level,$$corner) $(OPENROAD) scripts/check_clock_tree.tcl; done; done
+	    SPEF=$(call FINAL_SPEF,$$level,$$corner) $(OPENROAD) scripts/check_clock_tree.tcl || failed=1; \
+	done; done; \
+	exit $$failed
 
-# Every mode and corner runs, and a miss in any of them fails the target.
 check-flat-timing:
 	failed=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
@@ -95,13 +105,17 @@ check-four-state: $(CHECKS)/sched_top_rtl.v
         check-scan-shift-placed check-four-state-synth
 
 check-vt-mix-placed: build/sched_slice/4_place.odb build/sched_top/4_place.odb
+	failed=0; \
 	for level in $(LEVELS); do \
-	  $(OPENROAD_PYTHON) scripts/check_vt_mix.py build/$$level/4_place.odb; done
+	  $(OPENROAD_PYTHON) scripts/check_vt_mix.py build/$$level/4_place.odb || failed=1; done; \
+	exit $$failed
 
 check-loop-slack-placed: build/sched_slice/4_place.odb build/sched_top/4_place.odb
+	failed=0; \
 	for level in $(LEVELS); do \
 	  LEVEL=$$level ODB=build/$$level/4_place.odb SDC_FILE=constraints/$$level.func.sdc \
-	    $(OPENROAD) scripts/check_loop_slack.tcl; done
+	    $(OPENROAD) scripts/check_loop_slack.tcl || failed=1; done; \
+	exit $$failed
 
 check-flat-timing-placed: $(CHECKS)/sched_top_4_place.v $(CHECKS)/sched_slice_4_place.v
 	failed=0; \

@@ -35,14 +35,18 @@ if {[info exists ::env(SPEF)]} {
 # Tree presence
 # ----------------------------------------------------------------------------
 
-# Buffers and inverters between each clock port and its sinks. A placed
-# database has none, because the ports drive the sinks and the gates directly.
+# Buffers and inverters between each clock port and its sinks, and the
+# largest fanout of a clock net. A placed database has no repeaters, because
+# the ports drive the sinks and the gates directly, and a built tree leaves
+# no net with hundreds of sinks.
+set max_clock_fanout 200
 set block [ord::get_db_block]
 foreach clock [all_clocks] {
     set port_name [get_full_name [lindex [get_property $clock sources] 0]]
     set waiting [list [[$block findBTerm $port_name] getNet]]
     set seen {}
     set repeaters 0
+    set widest 0
     while {[llength $waiting] > 0} {
         set net [lindex $waiting end]
         set waiting [lrange $waiting 0 end-1]
@@ -50,10 +54,12 @@ foreach clock [all_clocks] {
             continue
         }
         dict set seen [$net getName] 1
+        set fanout 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
+            incr fanout
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[regexp {^(BUF|INV|HB|CKINV|CLKBUF)} $master]} {
@@ -67,9 +73,11 @@ foreach clock [all_clocks] {
                 }
             }
         }
+        set widest [expr {max($widest, $fanout)}]
     }
-    puts "clock [get_name $clock] from port $port_name: $repeaters buffers and inverters"
-    if {$repeaters == 0} {
+    puts "clock [get_name $clock] from port $port_name: $repeaters buffers and inverters,\
+        largest fanout $widest"
+    if {$repeaters == 0 || $widest > $max_clock_fanout} {
         fail "no clock tree on [get_name $clock] in $odb_file"
     }
 }

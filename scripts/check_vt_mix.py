@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -11,6 +12,10 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("odb", help="database to count")
 arguments = parser.parse_args()
+
+if not os.path.isfile(arguments.odb):
+    print(f"Error: {arguments.odb} is missing")
+    sys.exit(1)
 
 tech = Tech()
 design = Design(tech)

@@ -11,7 +11,7 @@ level=$1
 chains=$2
 shift 2
 netlists=("$@")
-work=build/checks/scan/$level
+work=build/checks/scan/$level/$(basename "${netlists[-1]}" .v)
 models=build/checks/models
 
 for file in "$chains" "${netlists[@]}" tb/scan_shift_tb.sv; do

@@ -100,7 +100,7 @@ The project's own checks (Vt mix, floorplan, grant-loop slack, clock tree,
 flat timing, scan shift and four-state run) on the final databases, and
 their bad inputs:
 
-    make own-checks
+    make -k own-checks
     make checks-bad
 
 The testbench alone:
