@@ -214,8 +214,9 @@ clock pins, macro clock pins and port registers at each corner. Port
 registers take a data input or drive an output through buffers and
 inverters only. Insertion delay runs from the earliest early arrival to the
 latest late arrival. Skew is taken among late arrivals, so that it holds no
-derate. The check fails when a clock port reaches its sinks without a
-buffer or inverter. The specification sets no limit on these figures.
+derate. The check fails as having no tree when a clock port reaches its
+sinks without a buffer or inverter, or when one clock net drives more than
+200 pins. The specification sets no limit on these figures.
 
 The flat timing reads the top's netlist and the slice netlist, so that the
 four instances are the slice's gates, and reads each level's SPEF with the

@@ -204,7 +204,7 @@ check-flat-timing-bad: $(CHECKS)/sched_top_4_place.v
 
 check-scan-shift-bad: $(CHECKS)/sched_slice_chains.json $(CHECKS)/sched_slice_4_2_scan_chains.v
 	bash tests/cases/scan_tie_bad.sh $(CHECKS)/sched_slice_4_2_scan_chains.v $(CHECKS)/scan_tie_bad.v
-	$(call expect_failure,scan_shift_bad,SCAN FAIL,\
+	$(call expect_failure,scan_shift_bad, [1-9][0-9]* wrong$$,\
 	  bash scripts/scan_shift.sh sched_slice $< $(CHECKS)/scan_tie_bad.v)
 
 check-four-state-bad:

@@ -66,6 +66,8 @@ def next_stops(net, inverted):
 
 
 chains = []
+own_flops = 0
+visited = set()
 for chain in range(arguments.chains):
     scan_in = block.findBTerm(f"scan_in[{chain}]")
     if scan_in is None or scan_in.getNet() is None:
@@ -86,34 +88,32 @@ for chain in range(arguments.chains):
                 fail(f"chain {chain} ends on {stop.getName()}")
             break
         inst = stop.getInst()
+        place = (inst.getName(), stop.getMTerm().getName())
+        if place in visited:
+            fail(f"chain {chain} passes {inst.getName()} twice")
+        visited.add(place)
         if inst.getMaster().isBlock():
-            number = re.search(r"\[(\d+)\]", stop.getMTerm().getName()).group(1)
+            number = int(re.search(r"\[(\d+)\]", stop.getMTerm().getName()).group(1))
             inner = block_chains.get(inst.getMaster().getName(), {}).get("chains")
             if inner is None:
                 fail(f"no chain description of block {inst.getMaster().getName()}")
-            length += inner[int(number)]["length"]
-            inverted ^= inner[int(number)]["inverted"]
+            length += inner[number]["length"]
+            inverted ^= inner[number]["inverted"]
             blocks.append(f"{inst.getName()}:{number}")
             net = inst.findITerm(f"scan_out[{number}]").getNet()
         else:
             if inst.findITerm("QN") is None:
                 fail(f"scan flop {inst.getName()} has no QN output")
             length += 1
+            own_flops += 1
             inverted = not inverted
             net = inst.findITerm("QN").getNet()
-        if length > flop_count + sum(sum(c["length"] for c in b["chains"]) * 4
-                                     for b in block_chains.values()):
-            fail(f"chain {chain} loops")
     chains.append({"length": length, "inverted": inverted, "blocks": blocks})
     print(f"chain {chain}: {length} flops, {'inverting' if inverted else 'not inverting'}"
           f"{', through ' + ' '.join(blocks) if blocks else ''}")
 
-own = sum(chain["length"] for chain in chains) - sum(
-    block_chains[inst.getMaster().getName()]["chains"][int(entry.split(":")[1])]["length"]
-    for chain in chains for entry in chain["blocks"]
-    for inst in [block.findInst(entry.split(":")[0])])
-if own != flop_count:
-    fail(f"the chains hold {own} of the block's {flop_count} scan flops")
+if own_flops != flop_count:
+    fail(f"the chains hold {own_flops} of the block's {flop_count} scan flops")
 
 with open(arguments.output, "w") as file:
     json.dump({block.getName(): {"source": arguments.odb, "chains": chains}}, file, indent=1)
