@@ -21,6 +21,10 @@ $(CHECKS)/%_4_place.v: build/%/4_place.odb scripts/write_netlist.tcl
 	mkdir -p $(@D)
 	ODB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
 
+$(CHECKS)/%_4_place.spef: build/%/4_place.odb scripts/write_placed_spef.tcl
+	mkdir -p $(@D)
+	LEVEL=$* SDC_FILE=constraints/$*.func.sdc SPEF=$@ $(OPENROAD) scripts/write_placed_spef.tcl
+
 # Chain lengths and inversions as stitched; the top's chains pass the slices'.
 $(CHECKS)/sched_slice_chains.json: build/sched_slice/4_2_scan_chains.odb scripts/scan_chain_lengths.py
 	mkdir -p $(@D)
@@ -81,7 +85,7 @@ check-clock-tree:
 check-flat-timing:
 	failed=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-	  MODE=$$mode CORNER=$$corner \
+	  MODE=$$mode CORNER=$$corner PROPAGATED_CLOCKS=1 \
 	    TOP_NETLIST=$(call FINAL_NET,sched_top) SLICE_NETLIST=$(call FINAL_NET,sched_slice) \
 	    TOP_SPEF=$(call FINAL_SPEF,sched_top,$$corner) SLICE_SPEF=$(call FINAL_SPEF,sched_slice,$$corner) \
 	    $(STA) scripts/flat_timing.tcl || failed=1; done; done; \
@@ -117,11 +121,14 @@ check-loop-slack-placed: build/sched_slice/4_place.odb build/sched_top/4_place.o
 	    $(OPENROAD) scripts/check_loop_slack.tcl || failed=1; done; \
 	exit $$failed
 
-check-flat-timing-placed: $(CHECKS)/sched_top_4_place.v $(CHECKS)/sched_slice_4_place.v
+check-flat-timing-placed: $(CHECKS)/sched_top_4_place.v $(CHECKS)/sched_slice_4_place.v \
+                          $(CHECKS)/sched_top_4_place.spef $(CHECKS)/sched_slice_4_place.spef
 	failed=0; \
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(CHECKS)/sched_top_4_place.v \
-	    SLICE_NETLIST=$(CHECKS)/sched_slice_4_place.v $(STA) scripts/flat_timing.tcl || failed=1; \
+	  MODE=$$mode CORNER=$$corner \
+	    TOP_NETLIST=$(CHECKS)/sched_top_4_place.v SLICE_NETLIST=$(CHECKS)/sched_slice_4_place.v \
+	    TOP_SPEF=$(CHECKS)/sched_top_4_place.spef SLICE_SPEF=$(CHECKS)/sched_slice_4_place.spef \
+	    $(STA) scripts/flat_timing.tcl || failed=1; \
 	done; done; \
 	exit $$failed
 
@@ -197,9 +204,15 @@ check-clock-tree-bad: build/sched_slice/4_place.odb
 	  LEVEL=sched_slice CORNER=SS ODB=$< SDC_FILE=constraints/sched_slice.func.sdc \
 	    $(OPENROAD) scripts/check_clock_tree.tcl)
 
-check-flat-timing-bad: $(CHECKS)/sched_top_4_place.v
+# The second case gives the top's SPEF for the slices, whose names it lacks.
+check-flat-timing-bad: $(CHECKS)/sched_top_4_place.v $(CHECKS)/sched_slice_4_place.v \
+                       $(CHECKS)/sched_top_4_place.spef
 	$(call expect_failure,flat_timing_bad,is not linked to the slice netlist,\
 	  MODE=func CORNER=SS TOP_NETLIST=$< SLICE_NETLIST=tests/cases/flat_timing_unlinked_slice.v \
+	    $(STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_spef_bad,drivers without parasitics,\
+	  MODE=func CORNER=SS TOP_NETLIST=$< SLICE_NETLIST=$(CHECKS)/sched_slice_4_place.v \
+	    TOP_SPEF=$(CHECKS)/sched_top_4_place.spef SLICE_SPEF=$(CHECKS)/sched_top_4_place.spef \
 	    $(STA) scripts/flat_timing.tcl)
 
 check-scan-shift-bad: $(CHECKS)/sched_slice_chains.json $(CHECKS)/sched_slice_4_2_scan_chains.v

@@ -31,7 +31,7 @@ if {[info exists ::env(SPEF)]} {
         fail "$::env(SPEF) is missing"
     }
     read_spef $::env(SPEF)
-    set parasitics "extracted parasitics from $::env(SPEF)"
+    set parasitics "parasitics from $::env(SPEF)"
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimates, no SPEF given"

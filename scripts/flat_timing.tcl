@@ -57,9 +57,23 @@ if {[info exists ::env(TOP_SPEF)] && [info exists ::env(SLICE_SPEF)]} {
     foreach slice $slices {
         read_spef -path $slice [require $::env(SLICE_SPEF)]
     }
-    set parasitics "extracted parasitics from $::env(TOP_SPEF) and $::env(SLICE_SPEF)"
+    set parasitics "parasitics from $::env(TOP_SPEF) and $::env(SLICE_SPEF)"
+
+    # A slice path that does not match the SPEF's names leaves the slice's
+    # nets bare, which only the annotation count shows.
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+        fail "no parasitic annotation report"
+    }
+    set cells [sta::network_leaf_instance_count]
+    puts "parasitics: $bare of $cells cells drive a net without them"
+    if {$bare > 0.01 * $cells} {
+        fail "the SPEF files leave $bare drivers without parasitics"
+    }
 } else {
-    set parasitics "no SPEF given, so pin loads only and ideal clocks"
+    set parasitics "no SPEF given, so pin loads only"
 }
 
 read_sdc $sdc_file
@@ -70,8 +84,12 @@ set slice_memories [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $slice_memories
 set_timing_derate -late  1.10 -cell_delay $slice_memories
 
-if {[info exists ::env(TOP_SPEF)]} {
+# Netlists with a built tree time their clocks as propagated.
+if {[info exists ::env(PROPAGATED_CLOCKS)]} {
     set_propagated_clock [all_clocks]
+    append parasitics ", propagated clocks"
+} else {
+    append parasitics ", ideal clocks"
 }
 
 # ----------------------------------------------------------------------------
