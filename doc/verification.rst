@@ -187,8 +187,8 @@ Grant-loop slack   ``check_loop_slack.tcl``    database, SDC and SS SPEF;    at 
 Clock tree         ``check_clock_tree.tcl``    database, SDC and SPEF, SS    a built tree; figures   placed slice, which has no tree
                                                and FF                        are reported
 Flat timing        ``flat_timing.tcl``         both netlists, both levels'   no negative setup or    slice netlist under another
-                                               SPEF, kit and macro Liberty,  hold slack              module name
-                                               both modes of the top
+                                               SPEF, kit and macro Liberty,  hold slack              module name; the top's SPEF
+                                               both modes of the top                                 given for the slices
 Scan shift         ``scan_shift.sh``           netlist of each level, chain  every chain shifts      one scan input tied low
                                                lengths of the stitched       exactly its length      (``scan_tie_bad.sh``)
                                                databases
@@ -222,8 +222,11 @@ The flat timing reads the top's netlist and the slice netlist, so that the
 four instances are the slice's gates, and reads each level's SPEF with the
 slices' copy under ``u_slice0`` to ``u_slice3``. It runs one mode and one
 corner per session and reports setup and hold WNS and TNS and the worst paths
-through a slice's pins. The slices' memories get the slice's macro derate,
-because the top's constraints name only the banks.
+through a slice's pins. It fails when more than 1% of the cells drive a net
+that the SPEF files leave without parasitics, which is what a wrong slice
+path gives. The slices' memories get the slice's macro derate, because the
+top's constraints name only the banks. Clocks are propagated on the final
+netlists and ideal on the placed ones.
 
 The scan shift runs in Icarus with the kit's cell models, copied under
 ``build/checks`` for the L and SL flavours, with their timing sections
@@ -268,11 +271,16 @@ Flat timing       netlists of both ``4_place.odb``, no SPEF      func SS setup -
                                                                  -11.5 ps; shift SS setup 810.5 ps, hold      session
                                                                  -7.8 ps; shift FF setup 910.6 ps, hold
                                                                  -11.2 ps; miss
+Flat timing       netlists and placement parasitics of both      func SS setup -528.3 ps (TNS                 101 to
+                  ``4_place.odb`` as SPEF                        -1,573,046.5), hold -7.6 ps; func FF setup   119 s a
+                                                                 -290.8 ps, hold -10.9 ps; shift SS setup     session
+                                                                 750.2 ps, hold 26.7 ps; shift FF setup
+                                                                 882.8 ps, hold 0.7 ps; miss
 Scan shift        netlists of both ``4_2_scan_chains.odb``       slice 7 chains of 726 flops and one of 719,  22 s,
                                                                  top 7 of 3,966 and one of 4,015, every bit   5.5 min
                                                                  right; pass
 Four-state run    elaborated RTL                                 0 unknown in 500 cycles; pass                47 s
-Four-state run    synthesized netlists of both levels            0 unknown in 500 cycles; pass                80 s
+Four-state run    synthesized netlists of both levels            0 unknown in 500 cycles; pass                73 s
 ================  =============================================  ===========================================  ========
 
 The clock tree figures come from a trial tree built on a copy of the placed
@@ -281,11 +289,16 @@ slice outside the flow. They equal the insertion delay that OpenSTA's
 all sinks at SS). A trial tree of the top, built the same way without the
 flow's clock settings, gave insertion delays up to 28.0 ns and is not quoted.
 
-The loop slack and the flat setup slack at SS are misses of the placed
-design. The hold misses of the flat run come from ideal clocks before a
-clock tree and hold repair. Without a SPEF the flat run sees pin loads only,
-so its setup figures are optimistic. The clock tree, SPEF reading, the flat
-run with extracted parasitics and the final netlists are not yet tested.
+The loop slack and the flat setup slack are misses of the placed design.
+With placement parasitics the worst path crossing a slice boundary is
+-507.7 ps at SS, from the top's insert register into a slice's queue state,
+and -83.7 ps at FF, from a slice's summary into the top's request register.
+The hold misses come from ideal clocks before a clock tree and hold repair.
+Without a SPEF the flat run sees pin loads only, so its setup figures are
+optimistic. The placement SPEF leaves 343 drivers bare (clock-gate outputs,
+macro outputs and clock ports). Extracted SPEF, propagated clocks in the
+flat run, the clock tree of a flow stage and the final netlists are not
+tested yet.
 
 8.3 Reset order at power-on
 ---------------------------
