@@ -304,7 +304,8 @@ tested yet.
 ---------------------------
 
 The four-state run fails when the core reset is released after 20 ``clk``
-cycles (``+reset_cycles=20``). The APB reset has then passed only two
+cycles (``PLUSARGS=+reset_cycles=20 bash scripts/four_state.sh short
+build/checks/sched_top_rtl.v``). The APB reset has then passed only two
 ``apb_clk`` edges, so the bridge's request register is still unknown when the
 core reset ends. The unknown request reaches the slices' configuration bus,
 opens the clock gates of the mask and weight registers, and turns every mask

@@ -35,7 +35,9 @@ iverilog -g2012 -o "$work/sim" -s four_state_tb \
     exit 1
   }
 
-vvp -n "$work/sim" > "$work/run.log" 2>&1 || true
+# PLUSARGS reaches the testbench, e.g. +reset_cycles=20 for a short reset.
+read -r -a plusargs <<< "${PLUSARGS:-}"
+vvp -n "$work/sim" "${plusargs[@]}" > "$work/run.log" 2>&1 || true
 grep -v '^warning' "$work/run.log" | grep -v 'finish called' | head -24
 echo "$name: ${sources[*]}, $((SECONDS - start)) s"
 if [[ $(grep -c '^FOUR-STATE PASS$' "$work/run.log") -ne 1 ]] || grep -q 'FOUR-STATE FAIL' "$work/run.log"; then
