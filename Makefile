@@ -144,7 +144,7 @@ test-cases:
 	test "$$(ls tests/cases/*.memh | wc -l)" -eq "$$(ls build/cases/*.memh | wc -l)"
 
 test-function:
-	signoff run signoff/sched_top.toml --only lock,design,bench,mutants \
+	signoff run signoff/sched_top.toml --only lock,design,bench,mutants,coverage \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/top_function
 	signoff run signoff/sched_slice.toml --only lock,design,bench \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/slice_function

@@ -432,6 +432,14 @@ performed and is then cleared by the reset. An access whose request is
 raised only after the reset has ended is performed normally, even when its
 APB setup phase overlapped the reset.
 
+At power-on the bridge's registers are unknown until ``apb_rst_n`` has acted,
+and a core that leaves reset first can take an unknown request level for an
+access. ``apb_rst_n`` must therefore have been asserted for at least two
+``apb_clk`` cycles before ``rst_n`` is first released. The four-state run of
+the verification plan holds both resets for 100 cycles, and the same run with
+the core reset released after 20 cycles, before the bridge's reset has acted,
+shows unknown masks.
+
 ``apb_rst_n`` alone clears only the bridge. The register file keeps its
 values. Two ``apb_clk`` flip-flops synchronize it, and while it acts
 ``apb_pready`` and ``apb_pslverr`` are low and no transfer completes. A
@@ -562,3 +570,11 @@ credit, so a core more often waits for a credited queue whose head is still
 being refilled. With the free set of section 5.3 the reference model gives
 4000 grants per kcycle in both windows of the backlog run, with weight 1 as
 well as with weight 4.
+
+11. RTL freeze
+==============
+
+The RTL was frozen at commit dfd2b43, after the free set of section 5.3.
+Every line of ``rtl/`` after it needs a reason from a report, a review
+finding or a failing test, stated in its commit. Coverage of the RTL by the
+testbench runs is part of CI from the freeze on.
