@@ -58,11 +58,11 @@ proc read_constraints {sdc_file} {
 # The modes' own constraints hold scan_enable and test_mode by case analysis.
 # Repair stages free them again, because a constant net is never buffered and
 # the shift paths need hold repair. No mode times a change of either port, so
-# their paths are cut here and the repair leaves them alone.
+# their setup paths are cut here and the repair leaves them alone.
 proc free_test_inputs {} {
     set ports [get_ports {scan_enable test_mode}]
     unset_case_analysis $ports
-    set_false_path -from $ports
+    set_false_path -setup -from $ports
 }
 
 proc fail {message} {
