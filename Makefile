@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile: slice and top flow from synthesis to placement
+# Makefile: slice and top flow from synthesis to hand-off
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -68,8 +68,8 @@ build/sched_top/2_floorplan.odb: $(SLICE_VIEWS)
 # ----------------------------------------------------------------------------
 
 # The slow-corner session writes the abstract too.
-build/sched_slice/sched_slice_%.lib: build/sched_slice/4_place.odb flow/write_views.tcl \
-                                     constraints/sched_slice.func.sdc
+build/sched_slice/sched_slice_%.lib: build/sched_slice/6_final.odb build/sched_slice/6_final_%.spef \
+                                     flow/write_views.tcl constraints/sched_slice.func.sdc
 	LEVEL=sched_slice CORNER=$* SDC_FILE=constraints/sched_slice.func.sdc \
 	  $(OPENROAD) -log build/sched_slice/logs/5_views_$*.log flow/write_views.tcl
 
@@ -167,3 +167,5 @@ test-early: build/sched_slice/4_2_scan_chains.odb build/sched_top/1_synth.v
 runs/%_place.png: build/sched_%/4_place.odb scripts/layout_picture.tcl
 	ODB=$< PNG=$(abspath $@) WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+include mk/backend.mk

@@ -39,6 +39,28 @@ proc read_timing_views {corner} {
     }
 }
 
+# Slow and fast corners in one session, for the tree and the repairs. The
+# kit's fast XOR and XNOR views lack some of the slow views' arcs (STA-1111),
+# and each memory view is read once for each corner (STA-1140).
+proc read_corner_views {corners} {
+    global nldm_dir macro_cells block_cells
+    suppress_message STA 1212
+    suppress_message STA 1111
+    suppress_message STA 1140
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [liberty_files $corner] {
+            read_liberty -corner $corner $file
+        }
+        foreach macro $macro_cells {
+            read_liberty -corner $corner $nldm_dir/$macro.lib
+        }
+        foreach block $block_cells {
+            read_liberty -corner $corner build/$block/${block}_$corner.lib
+        }
+    }
+}
+
 proc read_stage {odb} {
     global rc_script
     read_timing_views SS
@@ -53,6 +75,12 @@ proc read_constraints {sdc_file} {
         puts $messages
         fail "$sdc_file: $warning"
     }
+}
+
+# Port budgets count from the mean arrival of the built tree.
+proc read_tree_constraints {sdc_file} {
+    set ::clock_tree_built 1
+    read_constraints $sdc_file
 }
 
 proc fail {message} {
@@ -96,4 +124,32 @@ proc check_design_rules {} {
         puts $unconstrained
         fail "check_setup found unconstrained or unclocked paths"
     }
+}
+
+# Slack, skew and area after a stage, worst over the loaded corners
+proc report_timing_detail {} {
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    report_design_area
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+    report_clock_latency -include_internal_latency -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -digits 1
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+        -sort_by_slack -fields {slew cap fanout} -digits 1
+}
+
+proc report_stage {stage} {
+    global report_dir
+    tee -quiet -file $report_dir/${stage}_timing.txt report_timing_detail
+    puts [format "%s: setup WNS %s ps, TNS %s ps; hold WNS %s ps, TNS %s ps" $stage \
+        [sta::format_time [sta::worst_slack_cmd max] 1] \
+        [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+        [sta::format_time [sta::worst_slack_cmd min] 1] \
+        [sta::format_time [sta::total_negative_slack_cmd min] 1]]
+    report_design_area
 }

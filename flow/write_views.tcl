@@ -8,8 +8,8 @@ source flow/common.tcl
 # corner's clock-to-output.
 set corner $::env(CORNER)
 read_timing_views $corner
-read_db $result_dir/4_place.odb
-source $rc_script
+read_db $result_dir/6_final.odb
+read_spef $result_dir/6_final_$corner.spef
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views are written from a copy of the constraints without drivers.
@@ -22,9 +22,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $constraints
-read_constraints $result_dir/views_$corner.sdc
+read_tree_constraints $result_dir/views_$corner.sdc
 
-estimate_parasitics -placement
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
     $result_dir/${design_name}_$corner.lib
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.tcl: placement density picture of a saved stage
+# layout_picture.tcl: placement or routing picture of a saved stage
 # ============================================================================
 
 read_db $::env(ODB)
@@ -8,9 +8,12 @@ read_db $::env(ODB)
 set die  [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 
+# Placement shows cell density; routing shows the signal wires over the cells.
+set routed [expr {[info exists ::env(VIEW)] && $::env(VIEW) eq "routing"}]
+
 save_image -area $area -width $::env(WIDTH) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} \
-    -display_option [list "Heat Maps/Placement Density" true] \
+    -display_option [list Nets/Signal [expr {$routed ? "true" : "false"}]] \
+    -display_option [list "Heat Maps/Placement Density" [expr {$routed ? "false" : "true"}]] \
     $::env(PNG)

@@ -54,10 +54,28 @@ set tie_low           {TIELOx1_ASAP7_75t_L L}
 set tap_cell          TAPCELL_ASAP7_75t_L
 set site_name         asap7sc7p5t
 
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the routed M1 and M2.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
 set rc_script    $platform_dir/setRC.tcl
+set rcx_rules    $platform_dir/rcx_patterns.rules
 set cell_derate  0.05
 set macro_derate 0.10
+
+# ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# The kit's memories are abstracts with no layout.
+set gds_allow_empty {fake.*}

@@ -74,3 +74,30 @@ set loop_state {
 set loop_paths [list $loop_state $loop_state]
 
 set scan_chains 8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The memories leave the tree builder's macro tree, which clocks them well
+# ahead of the flops, and join the nearest leaf of the register tree.
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_buffers      {BUFx12_ASAP7_75t_L}
+set clock_wire_layer   M5
+set clock_leaf_masters {fakeram7_256x32 fakeregfile_128x64}
+
+# Flat timing reads hold inside a block a few ps worse than the block alone.
+set hold_margin_ps 15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+#                      layer  adjustment
+set route_adjustments {
+                       M2     0.25
+                       M3     0.25
+                       M4     0.25
+                       M5     0.25
+                       M6     0.25
+}

@@ -83,3 +83,31 @@ set loop_paths {
 }
 
 set scan_chains 8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The banks join the nearest leaf of the register tree. The slices stay on
+# the macro tree, which allows for the insertion delay in their views.
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_buffers      {BUFx12_ASAP7_75t_L}
+set clock_wire_layer   M5
+set clock_leaf_masters {fakeram_256x128}
+
+set hold_margin_ps 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The slice abstracts block M1 to M6, so only M7 crosses the cluster.
+#                      layer  adjustment
+set route_adjustments {
+                       M2     0.25
+                       M3     0.25
+                       M4     0.25
+                       M5     0.25
+                       M6     0.25
+                       M7     0.25
+}

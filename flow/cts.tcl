@@ -1,0 +1,143 @@
+# ============================================================================
+# cts.tcl: clock tree, then setup and hold repair
+# ============================================================================
+
+source flow/common.tcl
+
+read_corner_views {SS FF}
+read_db $result_dir/4_place.odb
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+read_constraints $::env(SDC_FILE)
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_clock_layer-$max_routing_layer
+
+set block      [ord::get_db_block]
+set clock_root [[$block findBTerm clk] getNet]
+
+# ----------------------------------------------------------------------------
+# Memories off the tree
+# ----------------------------------------------------------------------------
+
+set detached {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_leaf_masters} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $clock_root} {
+            $iterm disconnect
+            lappend detached $iterm
+        }
+    }
+}
+puts "Memory clock pins taken off the tree: [llength $detached]"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Memories on the register tree
+# ----------------------------------------------------------------------------
+
+# A leaf net qualifies when only buffers stand between it and the clock
+# port's net, so no memory is hung behind a clock gate.
+proc ungated_leaf {net root} {
+    for {set depth 0} {$depth < 256} {incr depth} {
+        if {$net eq $root} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+proc drives_register {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {$net ne $clock_root && [drives_register $net] && [ungated_leaf $net $clock_root]} {
+        lappend leaves $net [[$net getFirstOutput] getInst]
+    }
+}
+if {[llength $leaves] == 0} {
+    fail "no ungated leaf of the register tree was found"
+}
+
+foreach iterm $detached {
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best {}
+    set best_distance inf
+    foreach {net driver} $leaves {
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------------
+# Legalization and timing repair
+# ----------------------------------------------------------------------------
+
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement -max_displacement $place_displacement
+
+estimate_parasitics -placement
+read_tree_constraints $::env(SDC_FILE)
+report_stage 5_1_cts_before_repair
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_ps
+
+detailed_placement -max_displacement $place_displacement
+set_placement_padding -global -left 0 -right 0
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+}
+check_design_rules
+
+estimate_parasitics -placement
+report_stage 5_1_cts
+
+write_db $result_dir/5_1_cts.odb

@@ -1,0 +1,67 @@
+# ============================================================================
+# global_route.tcl: global route, antennas and repair on routed wires
+# ============================================================================
+
+source flow/common.tcl
+
+read_corner_views {SS FF}
+read_db $result_dir/5_1_cts.odb
+source $rc_script
+read_tree_constraints $::env(SDC_FILE)
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Overflow stops the stage; the congestion report shows where.
+if {[catch {global_route -congestion_report_file $report_dir/5_2_congestion.rpt -verbose} message]} {
+    write_db $result_dir/5_2_global_route_failed.odb
+    fail "global route: $message"
+}
+
+estimate_parasitics -global_routing
+report_stage 5_2_global_route_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin_ps
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement -max_displacement $place_displacement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_repair.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The kit's technology file has no antenna rules, so both calls report
+# nothing; they stay in to show it.
+repair_antennas
+check_antennas -report_file $report_dir/5_2_antennas.txt
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+}
+check_design_rules
+
+estimate_parasitics -global_routing
+report_stage 5_2_global_route
+
+write_db $result_dir/5_2_global_route.odb
