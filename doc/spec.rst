@@ -491,28 +491,29 @@ The top routes over the slices on M7 only.
 9.3 Main sizes
 --------------
 
-The outlines are derived from the synthesized netlists of commit ff386ac
-(``runs/flow_01_first_placement.rst``) and are fixed at RTL freeze. The
-derivation is given in the following table.
+The outlines are derived from the synthesized netlists of the frozen RTL
+(commit dfd2b43, ``runs/flow_05_full_pass.rst``). The floorplan stage
+derives the slice core from the synthesized area, so a change of the RTL
+moves them. The derivation is given in the following table.
 
 ==========================  ===============================================  ===================
 Size                        Derivation                                       Value
 ==========================  ===============================================  ===================
-Slice cell and macro area   synthesis at G = 12, macros 1,238 um2            8,226 um2
-Slice core                  8,226 / 0.56, height over width 0.70             145.10 x 101.79 um
-Slice outline               core with a 2.16 um margin on each side          149.42 x 106.11 um
+Slice cell and macro area   synthesis at G = 12, macros 1,238 um2            8,665 um2
+Slice core                  8,665 / 0.56, height over width 0.70             148.72 x 104.22 um
+Slice outline               core with a 2.16 um margin on each side          153.04 x 108.54 um
 Channels                    at most 10 um, drawn so that track snapping      9.6 um
                             keeps them below it
 End blocks                  two bank columns of 16.72 um, a logic channel    55.0 um wide
                             between them, halos
 Strips                      pull registers, steering, return selects and     30.0 um tall
                             grant port registers of eight cores
-Top die                     2 x 149.42 + 9.6 + 2 x 55.0 + margins wide,      422.77 x 286.20 um
-                            2 x 106.11 + 9.6 + 2 x 30.0 + margins tall
+Top die                     2 x 153.04 + 9.6 + 2 x 55.0 + margins wide,      430.00 x 291.06 um
+                            2 x 108.54 + 9.6 + 2 x 30.0 + margins tall
 Top aspect ratio            about 1.5:1                                      1.48
 ==========================  ===============================================  ===================
 
-The slice is about 1.8 times its planned cell count, so the die is larger
+The slice is about 2.2 times its planned cell count, so the die is larger
 than the plan's 365 x 243 um.
 
 9.4 Timing budgets

@@ -116,17 +116,19 @@ foreach iterm $detached {
 # ----------------------------------------------------------------------------
 
 set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement -max_displacement $place_displacement
+detailed_placement -max_displacement $repair_displacement
 
 estimate_parasitics -placement
 read_tree_constraints $::env(SDC_FILE)
 free_test_inputs
 report_stage 5_1_cts_before_repair
 
-repair_timing -setup {*}$repair_setup_args
+if {$repair_setup_args ne "none"} {
+    repair_timing -setup {*}$repair_setup_args
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 
-detailed_placement -max_displacement $place_displacement
+detailed_placement -max_displacement $repair_displacement
 set_placement_padding -global -left 0 -right 0
 global_connect
 

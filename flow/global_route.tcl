@@ -36,10 +36,12 @@ report_stage 5_2_global_route_before_repair
 
 global_route -start_incremental
 repair_design
-repair_timing -setup {*}$repair_setup_args
+if {$repair_setup_args ne "none"} {
+    repair_timing -setup {*}$repair_setup_args
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement -max_displacement $place_displacement
+detailed_placement -max_displacement $repair_displacement
 set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_repair.rpt
 global_connect

@@ -90,9 +90,14 @@ set clock_leaf_masters {fakeram7_256x32 fakeregfile_128x64}
 # Flat timing reads hold inside a block a few ps worse than the block alone.
 set hold_margin_ps 15
 
-# Placement already repaired setup over every endpoint. Later stages repair
-# the worst 5% only: a full pass at two corners ran for over an hour.
-set repair_setup_args {-repair_tns 5}
+# Placement already repaired setup over every endpoint. A later pass at two
+# corners printed no iteration in 19 minutes, even on the worst 5%, so the
+# slice's later stages repair hold only.
+set repair_setup_args none
+
+# Hold repair adds about 3,000 buffers around the scan paths, and 124 of
+# them found no site within 30 um of where they were inserted.
+set repair_displacement {80 80}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -102,8 +102,10 @@ set clock_leaf_masters {fakeram_256x128}
 set hold_margin_ps 10
 
 # Placement already repaired setup over every endpoint. Later stages repair
-# the worst 5% only: a full pass at two corners ran for over an hour.
+# the worst 5% only: a full pass of the slice at two corners ran for over an
+# hour.
 set repair_setup_args {-repair_tns 5}
+set repair_displacement $place_displacement
 
 # ----------------------------------------------------------------------------
 # Routing
