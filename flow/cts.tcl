@@ -121,7 +121,11 @@ estimate_parasitics -placement
 read_tree_constraints $::env(SDC_FILE)
 report_stage 5_1_cts_before_repair
 
-repair_timing -setup
+# SETUP_REPAIR_TNS overrides the share for a quick run.
+if {[info exists ::env(SETUP_REPAIR_TNS)]} {
+    set setup_repair_tns $::env(SETUP_REPAIR_TNS)
+}
+repair_timing -setup -repair_tns $setup_repair_tns
 repair_timing -hold -hold_margin $hold_margin_ps
 
 detailed_placement -max_displacement $place_displacement

@@ -33,9 +33,11 @@ report_stage 5_2_global_route_before_repair
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# Every endpoint was repaired after the tree, so setup repair here takes the
+# worst endpoint only, which keeps the stage short.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -repair_tns 0
 repair_timing -hold -hold_margin $hold_margin_ps
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement $place_displacement
@@ -47,9 +49,12 @@ global_connect
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The kit's technology file has no antenna rules, so both calls report
-# nothing; they stay in to show it.
-repair_antennas
+# The kit's technology file has no antenna rules and no diode cell, so the
+# repair is expected to find nothing to do, and its message is kept in the
+# log; the check itself must run.
+if {[catch {repair_antennas} message]} {
+    puts "repair_antennas: $message"
+}
 check_antennas -report_file $report_dir/5_2_antennas.txt
 
 # ----------------------------------------------------------------------------

@@ -54,9 +54,14 @@ set tie_low           {TIELOx1_ASAP7_75t_L L}
 set tap_cell          TAPCELL_ASAP7_75t_L
 set site_name         asap7sc7p5t
 
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the routed M1 and M2.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, in every flavour, because a gap takes the implant of
+# its neighbours. Decap cells placed after routing can break spacing to the
+# routed M1 and M2.
+set fill_cells {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 
 # ----------------------------------------------------------------------------
 # Timing model

@@ -89,6 +89,9 @@ set clock_leaf_masters {fakeram7_256x32 fakeregfile_128x64}
 # Flat timing reads hold inside a block a few ps worse than the block alone.
 set hold_margin_ps 15
 
+# Share of the failing endpoints that setup repair works on after the tree
+set setup_repair_tns 100
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -97,6 +97,9 @@ set clock_leaf_masters {fakeram_256x128}
 
 set hold_margin_ps 10
 
+# Share of the failing endpoints that setup repair works on after the tree
+set setup_repair_tns 100
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
