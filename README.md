@@ -92,8 +92,17 @@ top's synthesized netlist.
 
 The flow, stage by stage:
 
-    make slice-synth slice-floorplan slice-pdn slice-place slice-views
+    make slice-synth slice-floorplan slice-pdn slice-place
+    make slice-cts slice-route slice-final slice-gds
     make top-synth top-floorplan top-pdn top-place
+    make top-cts top-route top-final top-gds
+
+The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
+are written from the routed slice with its extracted parasitics, so the top's
+stages follow the slice's. `make handoff` collects each level's GDS, LEF,
+Liberty, netlists, SPEF, constraints and pin order in build/handoff/, and
+`make signoff` builds both levels to GDS and runs the sign-off command on
+each, then the project's own checks.
 
 The testbench alone:
 
