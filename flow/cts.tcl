@@ -9,6 +9,7 @@ read_db $result_dir/4_place.odb
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 read_constraints $::env(SDC_FILE)
+free_test_inputs
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -119,13 +120,10 @@ detailed_placement -max_displacement $place_displacement
 
 estimate_parasitics -placement
 read_tree_constraints $::env(SDC_FILE)
+free_test_inputs
 report_stage 5_1_cts_before_repair
 
-# SETUP_REPAIR_TNS overrides the share for a quick run.
-if {[info exists ::env(SETUP_REPAIR_TNS)]} {
-    set setup_repair_tns $::env(SETUP_REPAIR_TNS)
-}
-repair_timing -setup -repair_tns $setup_repair_tns
+repair_timing -setup {*}$repair_setup_args
 repair_timing -hold -hold_margin $hold_margin_ps
 
 detailed_placement -max_displacement $place_displacement

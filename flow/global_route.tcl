@@ -8,6 +8,7 @@ read_corner_views {SS FF}
 read_db $result_dir/5_1_cts.odb
 source $rc_script
 read_tree_constraints $::env(SDC_FILE)
+free_test_inputs
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -33,11 +34,9 @@ report_stage 5_2_global_route_before_repair
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Every endpoint was repaired after the tree, so setup repair here takes the
-# worst endpoint only, which keeps the stage short.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 0
+repair_timing -setup {*}$repair_setup_args
 repair_timing -hold -hold_margin $hold_margin_ps
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement $place_displacement

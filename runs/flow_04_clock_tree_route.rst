@@ -60,12 +60,11 @@ Latency at SS runs from 127.8 ps (a configuration register behind a clock
 gate) to 327.1 ps (a deficit array's ``rclk``), so 199.3 ps of skew.
 Legalizing the tree's buffers raised the wire length by 5%.
 
-Setup repair of every failing endpoint after the tree ran for over 50
-minutes with both corners loaded and printed no progress line. The session
-was then ended by a SIGTERM from outside, twice, each time when a run of the
-same script with the same command line started in another checkout. A third
-run, which repairs the worst endpoint only (``SETUP_REPAIR_TNS=0``), was
-still in its setup repair when this record was written.
+Setup repair of every failing endpoint after the tree ran for over an hour
+with both corners loaded and printed no progress line, so the run was
+stopped. The stages after placement now repair setup on the worst 5% of the
+failing endpoints (``repair_setup_args`` in the level's settings), because
+placement has already repaired every endpoint.
 
 2.2 Top tree
 ------------
@@ -126,8 +125,8 @@ also one net of 8,578 pins, because repair skips nets under case analysis.
 
 * Neither level has a routed database, a GDS or a sign-off run; the final,
   stream, view and hand-off stages have not run on a routed database.
-* The slice's setup repair after the tree is too slow with both corners
-  loaded.
+* The slice's tree stage has not been run to its end with the reduced setup
+  repair.
 * The top's tree spreads its own registers over 328 ps at a latency of
   about 1 ns, and hold is missed by 264.4 ps after repair.
 * The top's global route overflows in zero-capacity vertical columns over

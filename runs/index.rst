@@ -26,6 +26,8 @@ top_01 A, own paths     top    placement     -1,325.0  -827,958    -       -    
 top_01 E, own paths     top    placement     -847.0    -161,993    -       -         -    7,183
 flow_02                 slice  placement     -284.1    -243,202    -       -         -    9,946
 flow_03                 top    placement     -528.3    -38,265     -       -         -    82,042
+bench_02, before        slice  synthesis     -         -           -       -         -    8,192
+bench_02, free set      slice  synthesis     -         -           -       -         -    8,640
 flow_04, before repair  slice  clock tree    -315.4    -306,365    -36.2   -         -    10,173
 flow_04, before repair  top    clock tree    -560.8    -124,118    -527.9  -         -    82,688
 flow_04                 top    clock tree    -530.9    -104,556    -264.4  -         -    83,787
@@ -52,4 +54,5 @@ Record                                Subject
 ``flow_04_clock_tree_route.rst``      clock trees of both levels, the top's first global route
 ``top_01_placed_paths.rst``           the top's own paths at placement
 ``bench_01_mutants.rst``              mutant runs and the tests that answered survivors
+``bench_02_review_cases.rst``         cases of the second review, the free set
 ====================================  =================================================

@@ -60,6 +60,7 @@ set pdn_macro_connects {
 set place_density      0.65
 set place_padding      1
 set place_displacement {30 30}
+set place_repair_args  {}
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4
@@ -89,8 +90,9 @@ set clock_leaf_masters {fakeram7_256x32 fakeregfile_128x64}
 # Flat timing reads hold inside a block a few ps worse than the block alone.
 set hold_margin_ps 15
 
-# Share of the failing endpoints that setup repair works on after the tree
-set setup_repair_tns 100
+# Placement already repaired setup over every endpoint. Later stages repair
+# the worst 5% only: a full pass at two corners ran for over an hour.
+set repair_setup_args {-repair_tns 5}
 
 # ----------------------------------------------------------------------------
 # Routing

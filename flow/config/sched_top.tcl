@@ -75,6 +75,10 @@ set min_clock_layer    M4
 # legalization, where a bank column can still stand between them and a row.
 set place_displacement {60 60}
 
+# Nets between the end blocks run about 400 um through a strip. Repeaters
+# every 80 um keep each span near the delay of a gate.
+set place_repair_args {-max_wire_length 80}
+
 # The grant loop closes through the slices: the request registers into their
 # request pins, and their grants back into steering.
 set loop_paths {
@@ -97,8 +101,9 @@ set clock_leaf_masters {fakeram_256x128}
 
 set hold_margin_ps 10
 
-# Share of the failing endpoints that setup repair works on after the tree
-set setup_repair_tns 100
+# Placement already repaired setup over every endpoint. Later stages repair
+# the worst 5% only: a full pass at two corners ran for over an hour.
+set repair_setup_args {-repair_tns 5}
 
 # ----------------------------------------------------------------------------
 # Routing
