@@ -117,8 +117,15 @@ iterations (about two minutes each) it was stopped, and a diagnosis run with
 Usage is a third of the resource, and 83% of the overflow is vertical in
 cells with no vertical capacity at all. They form columns the whole height of
 the die at x of about 108, 160 to 163, 289 to 300 and 327 um, across the
-slice cluster. The cause was not traced in this run. The scan enable is
-also one net of 8,578 pins, because repair skips nets under case analysis.
+slice cluster. The nets in them run between the north and south strips over
+the slices, where M7 is the only vertical layer, for example a request of
+``u_slice3`` driven from the north strip::
+
+    net29736: u_slice3/req_valid[14] @294.5,32.2  place29738/Y (BUFx16f) @259.1,268.7
+
+Why the router keeps such nets in columns of no capacity was not traced in
+this run. The scan enable was also one net of 8,578 pins in this placement,
+because repair skipped nets under case analysis.
 
 3. Open
 =======
