@@ -50,9 +50,12 @@ global_connect
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The kit's technology file has no antenna rules, so both calls report
-# nothing; they stay in to show it.
-repair_antennas
+# The kit's technology file has no antenna rules and no diode cell, so the
+# repair is expected to find nothing to do, and its message is kept in the
+# log; the check itself must run.
+if {[catch {repair_antennas} message]} {
+    puts "repair_antennas: $message"
+}
 check_antennas -report_file $report_dir/5_2_antennas.txt
 
 # ----------------------------------------------------------------------------
