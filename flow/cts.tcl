@@ -126,7 +126,9 @@ report_stage 5_1_cts_before_repair
 if {$repair_setup_args ne "none"} {
     repair_timing -setup {*}$repair_setup_args
 }
-repair_timing -hold -hold_margin $hold_margin_ps
+if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin_ps
+}
 
 detailed_placement -max_displacement $repair_displacement
 set_placement_padding -global -left 0 -right 0

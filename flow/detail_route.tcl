@@ -11,7 +11,8 @@ detailed_route \
     -output_maze $result_dir/5_3_maze.log \
     -top_routing_layer $max_routing_layer \
     -drc_report_iter_step 5 \
-    -verbose 1
+    -verbose 1 \
+    {*}$detail_route_args
 
 set report [open $report_dir/5_3_route_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $report]]

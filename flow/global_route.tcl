@@ -22,7 +22,8 @@ foreach {layer adjustment} $route_adjustments {
 # ----------------------------------------------------------------------------
 
 # Overflow stops the stage; the congestion report shows where.
-if {[catch {global_route -congestion_report_file $report_dir/5_2_congestion.rpt -verbose} message]} {
+if {[catch {global_route -congestion_report_file $report_dir/5_2_congestion.rpt -verbose \
+             {*}$route_congestion_args} message]} {
     write_db $result_dir/5_2_global_route_failed.odb
     fail "global route: $message"
 }
@@ -39,7 +40,9 @@ repair_design
 if {$repair_setup_args ne "none"} {
     repair_timing -setup {*}$repair_setup_args
 }
-repair_timing -hold -hold_margin $hold_margin_ps
+if {$repair_hold} {
+    repair_timing -hold -hold_margin $hold_margin_ps
+}
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement $repair_displacement
 set_placement_padding -global -left 0 -right 0

@@ -89,6 +89,7 @@ set clock_leaf_masters {fakeram7_256x32 fakeregfile_128x64}
 
 # Flat timing reads hold inside a block a few ps worse than the block alone.
 set hold_margin_ps 15
+set repair_hold    1
 
 # Placement already repaired setup over every endpoint. A later pass at two
 # corners printed no iteration in 19 minutes, even on the worst 5%, so the
@@ -111,3 +112,6 @@ set route_adjustments {
                        M5     0.25
                        M6     0.25
 }
+
+set route_congestion_args {}
+set detail_route_args     {-droute_end_iter 24}

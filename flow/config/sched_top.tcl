@@ -101,10 +101,15 @@ set clock_leaf_masters {fakeram_256x128}
 
 set hold_margin_ps 10
 
-# Placement already repaired setup over every endpoint. Later stages repair
-# the worst 5% only: a full pass of the slice at two corners ran for over an
-# hour.
-set repair_setup_args {-repair_tns 5}
+# The top's tree spreads its own registers over more than 300 ps (run record
+# 04), and hold repair stopped at its buffer limit after 13,266 buffers. It
+# stays off until the tree is balanced; the hold misses are listed as open.
+set repair_hold    0
+
+# Placement already repaired setup over every endpoint. A later pass at two
+# corners, even on the worst 5%, ran for over ten minutes without an
+# iteration at either level, so later stages repair hold only.
+set repair_setup_args none
 set repair_displacement $place_displacement
 
 # ----------------------------------------------------------------------------
@@ -121,3 +126,10 @@ set route_adjustments {
                        M6     0.25
                        M7     0.25
 }
+
+# The global route overflows in columns over the slice cluster (run record
+# 04). The stage goes on with the overflow so that the top still reaches a
+# routed database and a sign-off run, and the detailed router stops after ten
+# passes; both are listed as open.
+set route_congestion_args {-allow_congestion}
+set detail_route_args     {-droute_end_iter 10}
