@@ -104,14 +104,17 @@ set repair_displacement {80 80}
 # Routing
 # ----------------------------------------------------------------------------
 
+# After hold repair the slice stands at 72%, and at 0.25 on every layer the
+# global route had not removed its overflow after 50 passes (30 minutes).
+# The adjustment is lowered to 0.15, and the stage goes on after ten passes
+# with whatever overflow is left, which is listed as open.
 #                      layer  adjustment
 set route_adjustments {
-                       M2     0.25
-                       M3     0.25
-                       M4     0.25
-                       M5     0.25
-                       M6     0.25
+                       M2     0.15
+                       M3     0.15
+                       M4     0.15
+                       M5     0.15
+                       M6     0.15
 }
-
-set route_congestion_args {}
+set route_congestion_args {-allow_congestion -congestion_iterations 10}
 set detail_route_args     {-droute_end_iter 24}

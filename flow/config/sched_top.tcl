@@ -128,8 +128,8 @@ set route_adjustments {
 }
 
 # The global route overflows in columns over the slice cluster (run record
-# 04). The stage goes on with the overflow so that the top still reaches a
-# routed database and a sign-off run, and the detailed router stops after ten
-# passes; both are listed as open.
-set route_congestion_args {-allow_congestion}
+# 04). The stage goes on with the overflow after five passes, so that the
+# top still reaches a routed database and a sign-off run, and the detailed
+# router stops after ten passes; both are listed as open.
+set route_congestion_args {-allow_congestion -congestion_iterations 5}
 set detail_route_args     {-droute_end_iter 10}
