@@ -35,30 +35,29 @@ report_stage 5_2_global_route_before_repair
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-repair_design
-if {$repair_setup_args ne "none"} {
-    repair_timing -setup {*}$repair_setup_args
+if {$route_repair} {
+    global_route -start_incremental
+    repair_design
+    if {$repair_setup_args ne "none"} {
+        repair_timing -setup {*}$repair_setup_args
+    }
+    if {$repair_hold} {
+        repair_timing -hold -hold_margin $hold_margin_ps
+    }
+    set_placement_padding -global -left $place_padding -right $place_padding
+    detailed_placement -max_displacement $repair_displacement
+    set_placement_padding -global -left 0 -right 0
+    global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_repair.rpt
+    global_connect
 }
-if {$repair_hold} {
-    repair_timing -hold -hold_margin $hold_margin_ps
-}
-set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement -max_displacement $repair_displacement
-set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_repair.rpt
-global_connect
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
-# The kit's technology file has no antenna rules and no diode cell, so the
-# repair is expected to find nothing to do, and its message is kept in the
-# log; the check itself must run.
-if {[catch {repair_antennas} message]} {
-    puts "repair_antennas: $message"
-}
+# The kit's technology file has no antenna rules and no diode cell, so there
+# is nothing to repair. repair_antennas is left out: without a diode it
+# returned, and estimate_parasitics then found no global route (EST-0005).
 check_antennas -report_file $report_dir/5_2_antennas.txt
 
 # ----------------------------------------------------------------------------

@@ -106,7 +106,7 @@ set repair_displacement {80 80}
 
 # After hold repair the slice stands at 72%, and at 0.25 on every layer the
 # global route had not removed its overflow after 50 passes (30 minutes).
-# The adjustment is lowered to 0.15, and the stage goes on after ten passes
+# The adjustment is lowered to 0.15, and the stage goes on after three passes
 # with whatever overflow is left, which is listed as open.
 #                      layer  adjustment
 set route_adjustments {
@@ -116,5 +116,10 @@ set route_adjustments {
                        M5     0.15
                        M6     0.15
 }
-set route_congestion_args {-allow_congestion -congestion_iterations 10}
+set route_congestion_args {-allow_congestion -congestion_iterations 3}
+
+# Repair on global-route parasitics had not finished one pass over the
+# slice's 83,000 nets after 15 minutes. The first full pass skips it and
+# keeps the hold repair of the tree stage.
+set route_repair 0
 set detail_route_args     {-droute_end_iter 24}

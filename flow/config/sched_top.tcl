@@ -133,3 +133,4 @@ set route_adjustments {
 # router stops after ten passes; both are listed as open.
 set route_congestion_args {-allow_congestion -congestion_iterations 5}
 set detail_route_args     {-droute_end_iter 10}
+set route_repair          1
