@@ -191,9 +191,16 @@ module slice_credit #(
   // Checks
   // --------------------------------------------------------------------------
 
+  // A random start is not judged before the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   // The pickers rely on a pair in flight keeping its credit bit
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!stage1_valid || |(credit[stage1_core] & stage1_queue_select));
       assert (!stage2_valid || |(credit[stage2_core] & stage2_queue_select));
     end

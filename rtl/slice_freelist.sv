@@ -105,8 +105,15 @@ module slice_freelist (
   // Checks
   // --------------------------------------------------------------------------
 
+  // A random start is not judged before the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(release_valid && free[release_handle]));
       assert (!(release_valid && candidate_valid[release_handle[0]]
                 && candidate_handle[release_handle[0]] == release_handle));

@@ -185,8 +185,15 @@ module slice_lists (
   // Checks
   // --------------------------------------------------------------------------
 
+  // A random start is not judged before the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(link_post && post_slot[ENTRIES]));
       assert ((entry_match & (entry_match - 1'b1)) == '0);
     end

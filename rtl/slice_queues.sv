@@ -257,9 +257,16 @@ module slice_queues #(
   // Checks
   // --------------------------------------------------------------------------
 
+  // A random start is not judged before the first reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_check
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         if (grant_queue[q])
           assert (nonzero[q] && ready[q] && valid_view[q][0]);
         if (refill_pending[q])
