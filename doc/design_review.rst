@@ -100,7 +100,9 @@ the difference.
 Every testbench run named above passes, and each trace run matches the
 reference model cycle for cycle (``signoff run --only bench`` at the top),
 with the free set of finding S3 (run record Bench 02).
-The floorplan check passes on the placed top (``runs/flow_01_first_placement.rst``).
-Two coverings have not been run yet: the global-route overflow of the strips
-for R8, because nothing is routed, and the latency bound of R3 on the
-revision with the changed cross-core pick, which does not exist yet.
+The floorplan check passes on the placed top of the frozen RTL
+(``runs/flow_05_full_pass.rst``). The top's global route for R8 has been
+run there and fails: it leaves 76,224 overflow, most of it in columns over
+the slice cluster between the strips, so R8's routing is still open. The
+latency bound of R3 on the revision with the changed cross-core pick has not
+been run, because that revision does not exist yet.

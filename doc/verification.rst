@@ -315,7 +315,34 @@ macro outputs and clock ports). Extracted SPEF, propagated clocks in the
 flat run, the clock tree of a flow stage and the final netlists are not
 tested yet.
 
-8.3 Reset order at power-on
+8.3 Results on the frozen RTL
+-----------------------------
+
+The checks were run again on the databases of the first full pass
+(``runs/flow_05_full_pass.rst``), whose top stops at global route, so
+``make own-checks`` has still not run. The following table gives the
+figures, with placement parasitics.
+
+================  =============================================  ===========================================
+Check             Run on                                         Figure
+================  =============================================  ===========================================
+Vt mix            ``5_1_cts.odb`` of each level                  SLVT 22.3% slice, 9.0% top; pass
+Grant-loop slack  slice ``4_place.odb``                          -166.0 ps; miss
+Clock tree        ``5_1_cts.odb`` of each level                  slice: 245.1 to 353.1 ps at SS, skew 63.7
+                                                                 ps; top: 176.6 to 1,433.1 ps at SS, skew
+                                                                 1,230.5 ps
+Scan shift        netlists of both ``4_2_scan_chains.odb``       slice 7 chains of 774 flops and one of 769,
+                                                                 top 7 of 4,158 and one of 4,215, every bit
+                                                                 right; pass (432 s at the top)
+Four-state run    ``1_synth.v`` of both levels                   0 unknown in 500 cycles; pass (79 s)
+================  =============================================  ===========================================
+
+The top's grant-loop slack was not taken from this pass, because its
+placement was timed against slice views from the slice's placed database
+while the views on disk came from the slice's tree stage. Flat timing needs
+the top's final netlist and was not run.
+
+8.4 Reset order at power-on
 ---------------------------
 
 The four-state run fails when the core reset is released after 20 ``clk``
@@ -325,7 +352,7 @@ build/checks/sched_top_rtl.v``). The APB reset has then passed only two
 core reset ends. The unknown request reaches the slices' configuration bus,
 opens the clock gates of the mask and weight registers, and turns every mask
 unknown. In silicon the bridge's request may then rise from its power-on
-state after the core reset has ended, and the access would be performed. The
-specification, section 8, states no order or overlap of the two resets at
-power-on. The run passes when the core reset lasts 40 cycles or more. This is
-a finding for the specification and the RTL, and it is not resolved yet.
+state after the core reset has ended, and the access would be performed. The run
+passes when the core reset lasts 40 cycles or more. The specification now
+requires the APB reset to have acted before the core reset is first released
+(section 8.3).

@@ -32,6 +32,13 @@ flow_04, before repair  slice  clock tree    -315.4    -306,365    -36.2   -    
 flow_04, before repair  top    clock tree    -560.8    -124,118    -527.9  -         -    82,688
 flow_04                 top    clock tree    -530.9    -104,556    -264.4  -         -    83,787
 flow_04                 top    global route  -         -           -       8,571     -    83,787
+flow_05                 slice  synthesis     -         -           -       -         -    8,665
+flow_05                 slice  placement     -217.0    -159,877    -       -         -    10,413
+flow_05                 slice  clock tree    -733.9    -631,333    12.6    -         -    10,865
+flow_05                 slice  global route  -821.6    -810,049    9.8     1,453     -    10,865
+flow_05                 top    placement     -418.6    -109,930    -       -         -    86,900
+flow_05                 top    clock tree    -942.4    -291,420    -310.9  -         -    87,498
+flow_05                 top    global route  -1,098.3  -685,966    -411.7  76,224    -    87,498
 ======================  =====  ============  ========  ==========  ======  ========  ===  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -55,4 +62,5 @@ Record                                Subject
 ``top_01_placed_paths.rst``           the top's own paths at placement
 ``bench_01_mutants.rst``              mutant runs and the tests that answered survivors
 ``bench_02_review_cases.rst``         cases of the second review, the free set
+``flow_05_full_pass.rst``             first full pass of both levels on the frozen RTL
 ====================================  =================================================

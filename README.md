@@ -10,20 +10,22 @@ return path and an APB register file, and places the hardened partition
 `sched_slice` four times. Each slice owns 12 groups (48 queues), 512 event
 handles and the one-cycle grant loop.
 
-![Placed top level](runs/top_place.png)
+![Routed slice](runs/slice_route.png)
 
-The picture shows the placement density of the top level
-(`runs/flow_03_top_repair.rst`): the four slices and eight banks as macros,
-and the top's own logic in the end blocks and strips.
+The picture shows the routed slice of `runs/flow_05_full_pass.rst`, with its
+two linked-list arrays and two deficit register files at the south-east
+corner, which is the inner corner of the top's cluster.
 
 ## Status
 
-This is the trial netlist: the specification, the reference model, the full
-RTL at G = 12, the testbench, the constraints by mode and the flow through
-placement at both levels. It is not signed off. Nothing is routed yet, the
-placed setup slack misses its target at both levels, and every layout and
-timing check of `signoff` is open (`signoff/pending`). The commit of each
-figure is in its run record.
+The RTL is frozen at commit dfd2b43 (specification, section 11). Both levels
+have been built from it through the first full pass of the flow
+(`runs/flow_05_full_pass.rst`). The slice is routed and streamed to GDS with
+a whole `signoff` run, and the top stops at global route. Nothing is signed
+off. Setup misses its target by hundreds of ps after the clock tree at both
+levels, the top's global route overflows over the slice cluster, and its
+tree is not balanced. Every open item stands in `signoff/pending` with its
+figure and cause.
 
 The following table gives each target of the specification against the
 latest measured figure and the run that made it.
@@ -37,21 +39,25 @@ latest measured figure and the run that made it.
 | Pull latency without contention | <= 8 cycles | 6 | testbench `+test=latency` |
 | Grant trace against the model | identical | identical in all 8 trace runs | testbench, every trace run |
 | Mutants caught | 85% of 30, 70% of 20 | 93%, 85% | `runs/bench_02_review_cases.rst` |
+| Coverage of lines and branches | >= 90% | 99.6%, 99.5% | `signoff run --only coverage` at the top, in CI |
 | Slice cells | about 27,000 | 59,936 after synthesis (G = 12) | `runs/bench_02_review_cases.rst` |
-| Slice placed setup slack, SS | no worse than -50 ps | -284.1 ps | `runs/flow_02_setup_repair.rst` |
-| Grant-loop slack kept for the change | >= 40 ps | -230.2 ps | `runs/flow_02_setup_repair.rst` |
-| Top placed setup slack, SS | no worse than -50 ps | -528.3 ps | `runs/flow_03_top_repair.rst` |
-| Slice utilization at the start | 56% | 55.9% | `runs/flow_01_first_placement.rst` |
-| Top aspect ratio | about 1.5:1 | 1.48:1 | `runs/flow_01_first_placement.rst` |
-| Channels between slices | <= 10 um | 9.64 and 9.58 um | `runs/flow_01_first_placement.rst` |
-| Each slice's banks on its side | yes | yes | floorplan check, `runs/flow_01_first_placement.rst` |
-| SLVT share | <= 28% of cells | 24.5% slice, 12.3% top, after placement | `runs/flow_02_setup_repair.rst`, `runs/flow_03_top_repair.rst` |
-| Routing, DRC, LVS, IR drop, hold | every limit | not run | `signoff/pending` |
+| Slice placed setup slack, SS | no worse than -50 ps | -217.0 ps | `runs/flow_05_full_pass.rst` |
+| Grant-loop slack kept for the change | >= 40 ps | -166.0 ps at placement | `scripts/check_loop_slack.tcl`, `runs/flow_05_full_pass.rst` |
+| Top placed setup slack, SS | no worse than -50 ps | -418.6 ps | `runs/flow_05_full_pass.rst` |
+| Slice setup and hold after the tree | met | -733.9 ps setup, +12.6 ps hold | `runs/flow_05_full_pass.rst` |
+| Slice utilization at the start | 56% | 55.9% | floorplan check, `runs/flow_05_full_pass.rst` |
+| Top aspect ratio | about 1.5:1 | 1.48:1 | floorplan check, `runs/flow_05_full_pass.rst` |
+| Channels between slices | <= 10 um | 9.60 and 9.62 um | floorplan check, `runs/flow_05_full_pass.rst` |
+| Each slice's banks on its side | yes | yes | floorplan check, `runs/flow_05_full_pass.rst` |
+| SLVT share | <= 28% of cells | 22.3% slice, 9.0% top, after the tree | `scripts/check_vt_mix.py`, `runs/flow_05_full_pass.rst` |
+| Clock skew after the tree, SS | reported | 63.7 ps slice, 1,230.5 ps top | `scripts/check_clock_tree.tcl`, `runs/flow_05_full_pass.rst` |
+| Global-route overflow | none | 1,453 slice, 76,224 top | `runs/flow_05_full_pass.rst` |
+| Slice routing, DRC, LVS, IR drop, timing | every limit | see `runs/signoff_01_slice.rst` | `signoff run signoff/sched_slice.toml` |
+| Top routing, DRC, LVS, IR drop, timing | every limit | not run: no routed top | `signoff/pending` |
 
-The figures on placement rest on typical-only views of the memory macros,
-so they are estimates. The slice's figure was measured before the second
-electrical repair of the placement stage was added, which acts on the top's
-cluster-crossing nets.
+The figures on placement and after the tree rest on typical-only views of
+the memory macros, so they are estimates. The top's figures rest on interim
+slice views written before the slice was routed.
 
 ## Layout of the repository
 
@@ -83,7 +89,7 @@ The test command, which CI runs at every landing:
     make -j 3 --output-sync=target test
 
 It runs the model's own tests, checks that the generated cases are current,
-runs `signoff run --only lock,design,bench,mutants` at the top and
+runs `signoff run --only lock,design,bench,mutants,coverage` at the top and
 `--only lock,design,bench` at the slice, and the slice parameter check. It
 takes the slice through global placement and chain stitching, which fail on
 an unconstrained endpoint, a constraint that matches nothing, a macro out of
