@@ -122,4 +122,8 @@ set route_congestion_args {-allow_congestion -congestion_iterations 3}
 # slice's 83,000 nets after 15 minutes. The first full pass skips it and
 # keeps the hold repair of the tree stage.
 set route_repair 0
-set detail_route_args     {-droute_end_iter 24}
+# From that route the first detailed pass took 18 minutes at 12 threads and
+# left 52,729 violations. The first full pass stops after pass 3 (four
+# passes of about 20 minutes), so that the slice reaches a GDS; its
+# violations are open.
+set detail_route_args     {-droute_end_iter 3}
