@@ -79,6 +79,14 @@ global route         -821.6    -810,049    9.8     1,453     10,865      5 min
 The synthesized area counts cells and macros. The start utilization is
 55.9%, and the placed Vt mix is 41.8% LVT, 35.4% RVT and 22.8% SLVT.
 
+At placement the worst path runs from the grant's queue select through the
+refill schedule and the link-buffer count into the registered offer
+(``alloc_valid``), which is withheld while the link buffer fills::
+
+    Startpoint: grant_queue_select[8]_reg
+    Endpoint: alloc_valid[1]_reg
+                            -217.0   slack (VIOLATED)
+
 Setup falls by about 500 ps from placement to the tree. The worst path runs
 from a queue ready flag through a picker into a round-robin pointer, and
 after the tree it shows slews of 150 to 210 ps on single-size cells that
