@@ -74,6 +74,7 @@ synthesis            -         -           -       -         8,665       2 min
 placement            -217.0    -159,877    -       -         10,413      18 min
 tree, hold repair    -733.9    -631,333    12.6    -         10,865      15 min
 global route         -821.6    -810,049    9.8     1,453     10,865      5 min
+detailed route       -         -           -       -         -           over 90 min
 ===================  ========  ==========  ======  ========  ==========  ==========
 
 The synthesized area counts cells and macros. The start utilization is
@@ -99,12 +100,28 @@ placement had sized for an ideal clock::
 The own clock-tree check on the tree stage (``scripts/check_clock_tree.tcl``,
 placement parasitics) gives the following.
 
-======  ===========================  =============  ========
-Corner  Sinks                        Latency (ps)   Skew (ps)
-======  ===========================  =============  ========
-SS      6,187 registers, 6 macros    245.1 to 353.1 63.7
-FF      6,187 registers, 6 macros    154.4 to 235.8 54.5
-======  ===========================  =============  ========
+======  ===========================  ===============  =========
+Corner  Sinks                        Latency (ps)     Skew (ps)
+======  ===========================  ===============  =========
+SS      6,187 registers, 6 macros    245.1 to 353.1   63.7
+FF      6,187 registers, 6 macros    154.4 to 235.8   54.5
+======  ===========================  ===============  =========
+
+The detailed route, at 14 threads, left the following violations after each
+pass: 52,729 after pass 0 (18 minutes), 26,530 after pass 1 and 27,625 after
+pass 2 (about 20 minutes each). Pass 3 had reached 90% with 21,797 when the
+pass was stopped to land the work, so the slice has no routed database, no
+GDS and no sign-off run from this pass. Most violations of pass 0 were
+end-of-line keep-outs, shorts and spacing on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Short                0   6552    432   2876     86   1868     74    518     26     98
+    eolKeepOut           0  12801      0   4347      0   4033      0    878      0    168
+
+The slice stands at 70% after the tree's 2,988 hold buffers, on M2 to M6
+only, and that density is the first thing to change: the start utilization
+of 56% leaves too little room for the buffers that the tree and hold repair
+add.
 
 3.2 Top
 -------
@@ -145,7 +162,11 @@ this overflow the top was not taken to detailed routing.
   its hold is not repaired.
 * Setup is missed by hundreds of ps at both levels after the tree. Setup
   repair after placement is off, because it did not finish at two corners.
-* The slice is routed with global-route overflow allowed and no repair on
-  route parasitics.
+* The slice's detailed route did not finish: about 22,000 violations
+  remained in its fourth pass, from a global route with 1,453 overflow
+  allowed and no repair on route parasitics. It has no GDS and no sign-off
+  run.
+* Neither level's final views, hand-off files or whole ``signoff`` run
+  exist yet, and ``make own-checks`` has not run.
 * The top ran against interim slice views, and must be run again against
   the routed slice's views.

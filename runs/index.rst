@@ -11,35 +11,36 @@ placement parasitics until the layout is routed. From the clock tree on,
 setup and hold are the worst over SS and FF. Overflow is the global router's
 total over all layers. A dash means that the stage was not reached.
 
-======================  =====  ============  ========  ==========  ======  ========  ===  ==========
-Run                     Level  Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC  Area (um2)
-======================  =====  ============  ========  ==========  ======  ========  ===  ==========
-synth_01 (G = 16)       slice  synthesis     -         -           -       -         -    9,283
-synth_01 (G = 12)       slice  synthesis     -         -           -       -         -    8,226
-loop_01, before         slice  placement     -1,091.2  -1,892,030  -       -         -    8,578
-loop_01, after          slice  placement     -628.8    -1,190,027  -       -         -    9,749
-flow_01                 slice  placement     -628.8    -1,190,027  -       -         -    9,749
-flow_01                 top    placement     -1,308.6  -846,308    -       -         -    81,547
-loop_02                 slice  placement     -641.5    -573,820    -       -         -    9,883
-loop_02, repaired       slice  placement     -325.5    -250,245    -       -         -    9,987
-top_01 A, own paths     top    placement     -1,325.0  -827,958    -       -         -    6,722
-top_01 E, own paths     top    placement     -847.0    -161,993    -       -         -    7,183
-flow_02                 slice  placement     -284.1    -243,202    -       -         -    9,946
-flow_03                 top    placement     -528.3    -38,265     -       -         -    82,042
-bench_02, before        slice  synthesis     -         -           -       -         -    8,192
-bench_02, free set      slice  synthesis     -         -           -       -         -    8,640
-flow_04, before repair  slice  clock tree    -315.4    -306,365    -36.2   -         -    10,173
-flow_04, before repair  top    clock tree    -560.8    -124,118    -527.9  -         -    82,688
-flow_04                 top    clock tree    -530.9    -104,556    -264.4  -         -    83,787
-flow_04                 top    global route  -         -           -       8,571     -    83,787
-flow_05                 slice  synthesis     -         -           -       -         -    8,665
-flow_05                 slice  placement     -217.0    -159,877    -       -         -    10,413
-flow_05                 slice  clock tree    -733.9    -631,333    12.6    -         -    10,865
-flow_05                 slice  global route  -821.6    -810,049    9.8     1,453     -    10,865
-flow_05                 top    placement     -418.6    -109,930    -       -         -    86,900
-flow_05                 top    clock tree    -942.4    -291,420    -310.9  -         -    87,498
-flow_05                 top    global route  -1,098.3  -685,966    -411.7  76,224    -    87,498
-======================  =====  ============  ========  ==========  ======  ========  ===  ==========
+======================  =====  ============  ========  ==========  ======  ========  ======  ==========
+Run                     Level  Stage         WNS (ps)  TNS (ps)    Hold    Overflow  DRC     Area (um2)
+======================  =====  ============  ========  ==========  ======  ========  ======  ==========
+synth_01 (G = 16)       slice  synthesis     -         -           -       -         -       9,283
+synth_01 (G = 12)       slice  synthesis     -         -           -       -         -       8,226
+loop_01, before         slice  placement     -1,091.2  -1,892,030  -       -         -       8,578
+loop_01, after          slice  placement     -628.8    -1,190,027  -       -         -       9,749
+flow_01                 slice  placement     -628.8    -1,190,027  -       -         -       9,749
+flow_01                 top    placement     -1,308.6  -846,308    -       -         -       81,547
+loop_02                 slice  placement     -641.5    -573,820    -       -         -       9,883
+loop_02, repaired       slice  placement     -325.5    -250,245    -       -         -       9,987
+top_01 A, own paths     top    placement     -1,325.0  -827,958    -       -         -       6,722
+top_01 E, own paths     top    placement     -847.0    -161,993    -       -         -       7,183
+flow_02                 slice  placement     -284.1    -243,202    -       -         -       9,946
+flow_03                 top    placement     -528.3    -38,265     -       -         -       82,042
+bench_02, before        slice  synthesis     -         -           -       -         -       8,192
+bench_02, free set      slice  synthesis     -         -           -       -         -       8,640
+flow_04, before repair  slice  clock tree    -315.4    -306,365    -36.2   -         -       10,173
+flow_04, before repair  top    clock tree    -560.8    -124,118    -527.9  -         -       82,688
+flow_04                 top    clock tree    -530.9    -104,556    -264.4  -         -       83,787
+flow_04                 top    global route  -         -           -       8,571     -       83,787
+flow_05                 slice  synthesis     -         -           -       -         -       8,665
+flow_05                 slice  placement     -217.0    -159,877    -       -         -       10,413
+flow_05                 slice  clock tree    -733.9    -631,333    12.6    -         -       10,865
+flow_05                 slice  global route  -821.6    -810,049    9.8     1,453     -       10,865
+flow_05, pass 2         slice  detail route  -         -           -       -         27,625  10,865
+flow_05                 top    placement     -418.6    -109,930    -       -         -       86,900
+flow_05                 top    clock tree    -942.4    -291,420    -310.9  -         -       87,498
+flow_05                 top    global route  -1,098.3  -685,966    -411.7  76,224    -       87,498
+======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
 give the top's own logic alone; their area is the top's standard cells.
