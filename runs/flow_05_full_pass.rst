@@ -74,7 +74,8 @@ synthesis            -         -           -       -         8,665       2 min
 placement            -217.0    -159,877    -       -         10,413      18 min
 tree, hold repair    -733.9    -631,333    12.6    -         10,865      15 min
 global route         -821.6    -810,049    9.8     1,453     10,865      5 min
-detailed route       -         -           -       -         -           over 90 min
+detailed route       -         -           -       -         10,865      98 min
+final, extracted     -1,092.7  -1,065,964  8.4     -         10,865      2 min
 ===================  ========  ==========  ======  ========  ==========  ==========
 
 The synthesized area counts cells and macros. The start utilization is
@@ -107,12 +108,15 @@ SS      6,187 registers, 6 macros    245.1 to 353.1   63.7
 FF      6,187 registers, 6 macros    154.4 to 235.8   54.5
 ======  ===========================  ===============  =========
 
-The detailed route, at 14 threads, left the following violations after each
-pass: 52,729 after pass 0 (18 minutes), 26,530 after pass 1 and 27,625 after
-pass 2 (about 20 minutes each). Pass 3 had reached 90% with 21,797 when the
-pass was stopped to land the work, so the slice has no routed database, no
-GDS and no sign-off run from this pass. Most violations of pass 0 were
-end-of-line keep-outs, shorts and spacing on M2 to M4::
+The detailed route, at 14 threads, left 52,729 violations after pass 0 (18
+minutes), 26,530 after pass 1, 27,625 after pass 2 and 19,967 after pass 3,
+where it stops (about 20 minutes a pass). The final stage then filled the
+rows, extracted the parasitics (setup -1,092.7 ps and hold +8.4 ps at SS)
+and streamed a GDS. ``signoff run --only placement,macros,grid,antenna,routing``
+on it passed placement, macros, grid and antenna (the kit has no antenna
+rules); the routing check had not finished when the work landed, and no
+whole run has been made. Most violations of pass 0 were end-of-line
+keep-outs, shorts and spacing on M2 to M4::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
     Short                0   6552    432   2876     86   1868     74    518     26     98
@@ -162,11 +166,10 @@ this overflow the top was not taken to detailed routing.
   its hold is not repaired.
 * Setup is missed by hundreds of ps at both levels after the tree. Setup
   repair after placement is off, because it did not finish at two corners.
-* The slice's detailed route did not finish: about 22,000 violations
-  remained in its fourth pass, from a global route with 1,453 overflow
-  allowed and no repair on route parasitics. It has no GDS and no sign-off
-  run.
-* Neither level's final views, hand-off files or whole ``signoff`` run
-  exist yet, and ``make own-checks`` has not run.
+* The slice is routed with 19,967 violations, from a global route with
+  1,453 overflow allowed and no repair on route parasitics. Its GDS has not
+  been read by DRC or LVS, and it has had no whole sign-off run.
+* The slice's views were not written from its routed database, no hand-off
+  files were collected, and ``make own-checks`` has not run.
 * The top ran against interim slice views, and must be run again against
   the routed slice's views.

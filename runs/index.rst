@@ -36,7 +36,7 @@ flow_05                 slice  synthesis     -         -           -       -    
 flow_05                 slice  placement     -217.0    -159,877    -       -         -       10,413
 flow_05                 slice  clock tree    -733.9    -631,333    12.6    -         -       10,865
 flow_05                 slice  global route  -821.6    -810,049    9.8     1,453     -       10,865
-flow_05, pass 2         slice  detail route  -         -           -       -         27,625  10,865
+flow_05                 slice  detail route  -1,092.7  -1,065,964  8.4     -         19,967  10,865
 flow_05                 top    placement     -418.6    -109,930    -       -         -       86,900
 flow_05                 top    clock tree    -942.4    -291,420    -310.9  -         -       87,498
 flow_05                 top    global route  -1,098.3  -685,966    -411.7  76,224    -       87,498

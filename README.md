@@ -10,20 +10,21 @@ return path and an APB register file, and places the hardened partition
 `sched_slice` four times. Each slice owns 12 groups (48 queues), 512 event
 handles and the one-cycle grant loop.
 
-![Placed top level](runs/top_place.png)
+![Routed slice](runs/slice_route.png)
 
-The picture shows the placement density of the top level of
-`runs/flow_05_full_pass.rst`: the four slices and eight banks as macros, and
-the top's own logic in the end blocks and strips.
+The picture shows the routed slice of `runs/flow_05_full_pass.rst`, with its
+two linked-list arrays and two deficit register files at the south-east
+corner, which is the inner corner of the top's cluster. The placed top is in
+`runs/top_place.png`.
 
 ## Status
 
 The RTL is frozen at commit dfd2b43 (specification, section 11). Both levels
 have been built from it through the first full pass of the flow
-(`runs/flow_05_full_pass.rst`). The slice reached its fourth pass of
-detailed routing with about 22,000 violations, and the top stops at global
-route, so neither level has a GDS or a whole `signoff` run yet. Nothing is
-signed off. Setup misses its target by hundreds of ps after the clock tree at both
+(`runs/flow_05_full_pass.rst`). The slice is routed with 19,967 router
+violations and streamed to GDS, and its placement, macro, grid and antenna
+checks pass in `signoff run --only`. The top stops at global route. Neither
+level has had a whole `signoff` run yet, and nothing is signed off. Setup misses its target by hundreds of ps after the clock tree at both
 levels, the top's global route overflows over the slice cluster, and its
 tree is not balanced. Every open item stands in `signoff/pending` with its
 figure and cause.
@@ -53,8 +54,10 @@ latest measured figure and the run that made it.
 | SLVT share | <= 28% of cells | 22.3% slice, 9.0% top, after the tree | `scripts/check_vt_mix.py`, `runs/flow_05_full_pass.rst` |
 | Clock skew after the tree, SS | reported | 63.7 ps slice, 1,230.5 ps top | `scripts/check_clock_tree.tcl`, `runs/flow_05_full_pass.rst` |
 | Global-route overflow | none | 1,453 slice, 76,224 top | `runs/flow_05_full_pass.rst` |
-| Slice detailed-route violations | none | 52,729, 26,530 and 27,625 after passes 0 to 2; pass 3 not finished | `runs/flow_05_full_pass.rst` |
-| Slice DRC, LVS, IR drop, extracted timing | every limit | not run: no GDS | `signoff/pending` |
+| Slice detailed-route violations | none | 19,967 after pass 3 | `runs/flow_05_full_pass.rst` |
+| Slice setup and hold, extracted, SS | met | -1,092.7 ps setup, +8.4 ps hold | final stage, `runs/flow_05_full_pass.rst` |
+| Slice placement, macros, grid, antenna | every limit | pass | `signoff run --only`, `runs/flow_05_full_pass.rst` |
+| Slice DRC, LVS, IR drop, power | every limit | not run yet | `signoff/pending` |
 | Top routing, DRC, LVS, IR drop, timing | every limit | not run: no routed top | `signoff/pending` |
 
 The figures on placement and after the tree rest on typical-only views of
