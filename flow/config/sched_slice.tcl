@@ -104,7 +104,7 @@ set repair_displacement {80 80}
 # Routing
 # ----------------------------------------------------------------------------
 
-# After hold repair the slice stands at 72%, and at 0.25 on every layer the
+# After hold repair the slice stands at 70%, and at 0.25 on every layer the
 # global route had not removed its overflow after 50 passes (30 minutes).
 # The adjustment is lowered to 0.15, and the stage goes on after three passes
 # with whatever overflow is left, which is listed as open.
@@ -122,6 +122,7 @@ set route_congestion_args {-allow_congestion -congestion_iterations 3}
 # slice's 83,000 nets after 15 minutes. The first full pass skips it and
 # keeps the hold repair of the tree stage.
 set route_repair 0
+
 # From that route the first detailed pass took 18 minutes at 12 threads and
 # left 52,729 violations. The first full pass stops after pass 3 (four
 # passes of about 20 minutes), so that the slice reaches a GDS; its
