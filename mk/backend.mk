@@ -118,5 +118,5 @@ signoff: build/sched_slice/6_final.gds build/sched_top/6_final.gds $(SLICE_VIEWS
 # ----------------------------------------------------------------------------
 
 runs/%_route.png: build/sched_%/6_final.odb scripts/layout_picture.tcl
-	ODB=$< PNG=$(abspath $@) WIDTH=480 VIEW=routing QT_QPA_PLATFORM=offscreen \
+	ODB=$< PNG=$(abspath $@) WIDTH=320 VIEW=routing QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
