@@ -98,6 +98,39 @@ proc fail {message} {
     exit 1
 }
 
+# Grant-loop cells by pattern, for the placement report and the loop check
+proc loop_cells {patterns} {
+    set cells {}
+    foreach pattern $patterns {
+        set found [get_cells -quiet $pattern]
+        if {[llength $found] == 0} {
+            fail "grant loop pattern $pattern matches nothing"
+        }
+        lappend cells {*}$found
+    }
+    return $cells
+}
+
+# Inputs of the own checks
+proc require_files {files} {
+    foreach file $files {
+        if {![file exists $file]} {
+            fail "$file is missing"
+        }
+    }
+}
+
+# Parasitics of the own checks: the SPEF when one is given, else estimates
+proc read_check_parasitics {} {
+    if {[info exists ::env(SPEF)]} {
+        require_files [list $::env(SPEF)]
+        read_spef $::env(SPEF)
+        return "parasitics from $::env(SPEF)"
+    }
+    estimate_parasitics -placement
+    return "placement estimates, no SPEF given"
+}
+
 # Supplies, macros and constraints, after every placement stage
 proc check_design_rules {} {
     set block  [ord::get_db_block]

@@ -123,15 +123,21 @@ read_tree_constraints $::env(SDC_FILE)
 free_test_inputs
 report_stage 5_1_cts_before_repair
 
-if {$repair_setup_args ne "none"} {
-    repair_timing -setup {*}$repair_setup_args
-}
+# Hold first, then setup. Legalizing the slice's hold buffers with the
+# placement's padding moved 800 cells by more than 10 um and cost 470 ps of
+# setup. The cells placed so far keep their padding as gaps, so the new ones
+# are legalized without it.
+set_placement_padding -global -left 0 -right 0
 if {$repair_hold} {
     repair_timing -hold -hold_margin $hold_margin_ps
+    detailed_placement -max_displacement $repair_displacement
+    estimate_parasitics -placement
 }
-
-detailed_placement -max_displacement $repair_displacement
-set_placement_padding -global -left 0 -right 0
+if {$repair_setup_args ne "none"} {
+    repair_design
+    repair_timing -setup {*}$repair_setup_args
+    detailed_placement -max_displacement $repair_displacement
+}
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -11,10 +11,52 @@ read_tree_constraints $::env(SDC_FILE)
 free_test_inputs
 
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-                   -clock  $min_clock_layer-$max_routing_layer
+
+# The global router counts the highest routing layer as blocked wherever a
+# block's obstruction reaches the layer below it. At the top that took M7
+# away over every slice, and the crossing nets overflowed on M3. A guard
+# layer above the highest layer, given no capacity, keeps M7 open, and no
+# guide may use it.
+set route_top_layer $max_routing_layer
+if {$route_guard_layer ne ""} {
+    set route_top_layer $route_guard_layer
+}
+set_routing_layers -signal $min_routing_layer-$route_top_layer \
+                   -clock  $min_clock_layer-$route_top_layer
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$route_guard_layer ne ""} {
+    set_global_routing_layer_adjustment $route_guard_layer 1.0
+}
+
+# The tree's root nets carry a double-spacing rule. On a congested route the
+# router drops it from one net at a time and starts its passes again, which
+# at the top ran twenty passes at a time for each of eight nets. The rule is
+# taken off before the route.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+proc check_guard_layer {} {
+    global route_guard_layer
+    if {$route_guard_layer eq ""} {
+        return
+    }
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] eq $route_guard_layer} {
+                incr count
+            }
+        }
+    }
+    if {$count > 0} {
+        fail "$count route guides on the guard layer $route_guard_layer"
+    }
+    puts "No route guide on the guard layer $route_guard_layer"
 }
 
 # ----------------------------------------------------------------------------
@@ -28,6 +70,7 @@ if {[catch {global_route -congestion_report_file $report_dir/5_2_congestion.rpt 
     fail "global route: $message"
 }
 
+check_guard_layer
 estimate_parasitics -global_routing
 report_stage 5_2_global_route_before_repair
 
@@ -38,8 +81,8 @@ report_stage 5_2_global_route_before_repair
 if {$route_repair} {
     global_route -start_incremental
     repair_design
-    if {$repair_setup_args ne "none"} {
-        repair_timing -setup {*}$repair_setup_args
+    if {$route_setup_args ne "none"} {
+        repair_timing -setup {*}$route_setup_args
     }
     if {$repair_hold} {
         repair_timing -hold -hold_margin $hold_margin_ps
@@ -69,6 +112,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_design_rules
 
+check_guard_layer
 estimate_parasitics -global_routing
 report_stage 5_2_global_route
 

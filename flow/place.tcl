@@ -82,18 +82,6 @@ check_design_rules
 
 estimate_parasitics -placement
 
-proc loop_cells {patterns} {
-    set cells {}
-    foreach pattern $patterns {
-        set found [get_cells -quiet $pattern]
-        if {[llength $found] == 0} {
-            fail "grant loop pattern $pattern matches nothing"
-        }
-        lappend cells {*}$found
-    }
-    return $cells
-}
-
 proc report_place_timing {loop_paths} {
     puts "Slow corner, placement parasitics"
     report_worst_slack -max -digits 1

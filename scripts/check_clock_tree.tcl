@@ -8,11 +8,7 @@ source flow/common.tcl
 set corner   $::env(CORNER)
 set odb_file $::env(ODB)
 set sdc_file $::env(SDC_FILE)
-foreach file [list $odb_file $sdc_file] {
-    if {![file exists $file]} {
-        fail "$file is missing"
-    }
-}
+require_files [list $odb_file $sdc_file]
 
 read_timing_views $corner
 read_db $odb_file
@@ -20,16 +16,7 @@ source $rc_script
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
-if {[info exists ::env(SPEF)]} {
-    if {![file exists $::env(SPEF)]} {
-        fail "$::env(SPEF) is missing"
-    }
-    read_spef $::env(SPEF)
-    set parasitics "parasitics from $::env(SPEF)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimates, no SPEF given"
-}
+set parasitics [read_check_parasitics]
 
 # ----------------------------------------------------------------------------
 # Tree presence

@@ -18,40 +18,14 @@ if {[info exists ::env(SETTINGS)]} {
 
 set odb_file $::env(ODB)
 set sdc_file $::env(SDC_FILE)
-foreach file [list $odb_file $sdc_file] {
-    if {![file exists $file]} {
-        fail "$file is missing"
-    }
-}
+require_files [list $odb_file $sdc_file]
 read_stage $odb_file
 read_constraints $sdc_file
-
-if {[info exists ::env(SPEF)]} {
-    if {![file exists $::env(SPEF)]} {
-        fail "$::env(SPEF) is missing"
-    }
-    read_spef $::env(SPEF)
-    set parasitics "parasitics from $::env(SPEF)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimates, no SPEF given"
-}
+set parasitics [read_check_parasitics]
 
 # ----------------------------------------------------------------------------
 # Worst path through the loop
 # ----------------------------------------------------------------------------
-
-proc loop_cells {patterns} {
-    set cells {}
-    foreach pattern $patterns {
-        set found [get_cells -quiet $pattern]
-        if {[llength $found] == 0} {
-            fail "grant loop pattern $pattern matches nothing"
-        }
-        lappend cells {*}$found
-    }
-    return $cells
-}
 
 puts "$design_name: $odb_file, $sdc_file, SS corner, $parasitics"
 set worst_slack {}

@@ -108,3 +108,34 @@ hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched at placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["alloc_handle[0]", "alloc_handle[9]"]
+reason = "bit 0 of a candidate handle is its bank, 0 for the first and 1 for the second"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]",
+    "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]",
+    "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]",
+    "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]",
+    "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"
+]
+reason = "configuration registers are at most 16 bits wide, and the upper read bits are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]",
+    "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+    "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]",
+    "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+    "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"
+]
+reason = "configuration registers are at most 16 bits wide, and the upper write bits are ignored"

@@ -91,10 +91,12 @@ set clock_leaf_masters {fakeram7_256x32 fakeregfile_128x64}
 set hold_margin_ps 15
 set repair_hold    1
 
-# Placement already repaired setup over every endpoint. A later pass at two
-# corners printed no iteration in 19 minutes, even on the worst 5%, so the
-# slice's later stages repair hold only.
-set repair_setup_args none
+# After hold repair, setup is repaired by sizing and pin swaps alone. The
+# full move list at two corners printed no iteration in 19 minutes, even on
+# the worst 5%; sizing and swaps took the tree stage from -733.9 to -499.6 ps
+# in five passes and six minutes.
+set repair_setup_args {-sequence "sizeup,swap" -max_passes 10 -skip_last_gasp}
+set route_setup_args  none
 
 # Hold repair adds about 3,000 buffers around the scan paths, and 124 of
 # them found no site within 30 um of where they were inserted.
@@ -104,10 +106,14 @@ set repair_displacement {80 80}
 # Routing
 # ----------------------------------------------------------------------------
 
+# No guard layer: the slice's memories block no more than M4, below M5 and M6.
+set route_guard_layer ""
+
 # After hold repair the slice stands at 70%, and at 0.25 on every layer the
 # global route had not removed its overflow after 50 passes (30 minutes).
-# The adjustment is lowered to 0.15, and the stage goes on after three passes
-# with whatever overflow is left, which is listed as open.
+# The adjustment is lowered to 0.15. Three passes left 1,453 overflow and a
+# detailed route that did not converge, so the stage now allows 30 passes
+# and goes on with whatever overflow is left.
 #                      layer  adjustment
 set route_adjustments {
                        M2     0.15
@@ -116,15 +122,14 @@ set route_adjustments {
                        M5     0.15
                        M6     0.15
 }
-set route_congestion_args {-allow_congestion -congestion_iterations 3}
+set route_congestion_args {-allow_congestion -congestion_iterations 30}
 
 # Repair on global-route parasitics had not finished one pass over the
 # slice's 83,000 nets after 15 minutes. The first full pass skips it and
 # keeps the hold repair of the tree stage.
 set route_repair 0
 
-# From that route the first detailed pass took 18 minutes at 12 threads and
-# left 52,729 violations. The first full pass stops after pass 3 (four
-# passes of about 20 minutes), so that the slice reaches a GDS; its
-# violations are open.
-set detail_route_args     {-droute_end_iter 3}
+# From a route with 1,453 overflow the first detailed pass took 18 minutes
+# at 12 threads and left 52,729 violations, and pass 3 still left 19,967.
+# The router now starts from a longer global route and stops after pass 12.
+set detail_route_args     {-droute_end_iter 12}

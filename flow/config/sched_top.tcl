@@ -101,15 +101,16 @@ set clock_leaf_masters {fakeram_256x128}
 
 set hold_margin_ps 10
 
-# The top's tree spreads its own registers over more than 300 ps (run record
-# 04), and hold repair stopped at its buffer limit after 13,266 buffers. It
-# stays off until the tree is balanced; the hold misses are listed as open.
+# The top's tree spreads its own registers over more than 300 ps, and hold
+# repair stopped at its buffer limit after 13,266 buffers. It stays off
+# until the tree is balanced, and the hold misses are listed as open.
 set repair_hold    0
 
-# Placement already repaired setup over every endpoint. A later pass at two
-# corners, even on the worst 5%, ran for over ten minutes without an
-# iteration at either level, so later stages repair hold only.
-set repair_setup_args none
+# After the tree, setup is repaired by sizing and pin swaps alone; the full
+# move list at two corners ran for over ten minutes without an iteration at
+# either level. Repair on global-route parasitics fixes slew and load only.
+set repair_setup_args {-sequence "sizeup,swap" -max_passes 10 -skip_last_gasp}
+set route_setup_args  none
 set repair_displacement $place_displacement
 
 # ----------------------------------------------------------------------------
@@ -127,10 +128,11 @@ set route_adjustments {
                        M7     0.25
 }
 
-# The global route overflows in columns over the slice cluster (run record
-# 04). The stage goes on with the overflow after five passes, so that the
-# top still reaches a routed database and a sign-off run, and the detailed
-# router stops after ten passes; both are listed as open.
-set route_congestion_args {-allow_congestion -congestion_iterations 5}
+# The global router blocks the highest routing layer over an obstruction on
+# the layer below it, which closed M7 over the slices. M8, with no capacity,
+# stands above M7 in the global route so that M7 stays open.
+set route_guard_layer M8
+
+set route_congestion_args {-allow_congestion -congestion_iterations 10}
 set detail_route_args     {-droute_end_iter 10}
 set route_repair          1
