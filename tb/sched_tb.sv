@@ -1447,6 +1447,7 @@ module sched_tb;
   task automatic reset_during_write(int phase, int pulse, int group);
     logic [11:0] address;
     logic [11:0] earlier_address;
+    logic [11:0] mask_address [2];
     logic [31:0] value;
     logic [31:0] read_back;
     logic [31:0] unused;
@@ -1465,6 +1466,13 @@ module sched_tb;
     endcase
     where = $sformatf("reset of %0d cycles in the %s", pulse, where);
 
+    // A mask write is the last access of slices 1 and 3 before the reset,
+    // and must not outlive it. Over the nine resets every core is written.
+    mask_address[0] = ADDR_MASK + 12'(4 * (SLICES * ((2 * group) % CORES) + 1));
+    mask_address[1] = ADDR_MASK + 12'(4 * (SLICES * ((2 * group + 1) % CORES) + 3));
+    foreach (mask_address[i]) begin
+      apb_write(mask_address[i], MASK_BITS ^ (32'b1 << group));
+    end
     apb_write(earlier_address, 32'd7);
     resets_before      = core_resets_seen;
     first_cycle_action = FIRST_PROBE;
@@ -1499,6 +1507,9 @@ module sched_tb;
     end
     weight_mirror[group] = read_back;
     apb_expect(earlier_address, 32'd1);
+    foreach (mask_address[i]) begin
+      apb_expect(mask_address[i], MASK_BITS);
+    end
     $display("core reset: %s, pslverr %b, weight reads %0d", where, error, read_back);
   endtask
 
