@@ -153,7 +153,7 @@ def concentrated(groups=16):
     events_per_port = 900
     streams = [[event(index % groups, 0) for index in range(events_per_port)] + [END_ENTRY],
                [event(groups + index % groups, 1) for index in range(events_per_port)] + [END_ENTRY]]
-    return Workload("concentrated", streams, [ALL_CORES], [], 1000, window=(200, 600))
+    return Workload("concentrated", streams, [ALL_CORES], [], 2100, window=(200, 600))
 
 
 def stream(groups=16):
