@@ -224,9 +224,64 @@ def newround(groups=16):
                 port0.append(event(group, 0))
         port0 += idle(60)
     pulls_at += [(cycle, core_share) for cycle in range(start, start + 900)]
-    cycles = start + 940
+
+    # deficit drill of the other cores
+    start += 940
+    drill_streams, drill_pulls, drill_config = deficit_drill(groups, set(share_groups) | {group_a, group_b})
+    port0 += idle(start - len(port0)) + drill_streams[0]
+    port1 += idle(start - len(port1)) + drill_streams[1]
+    config += drill_config
+    cycles = start + len(drill_pulls)
+    pulls = pull_pattern(start, pulls_at)[:start] + drill_pulls
     streams = [port0 + [END_ENTRY], port1 + [END_ENTRY]]
-    return Workload("newround", streams, pull_pattern(cycles, pulls_at), config, cycles)
+    return Workload("newround", streams, pulls, config, cycles)
+
+
+# Cores of each slice in the deficit drill, the first of each alone on group 5
+DRILL_CORES = {0: (6, 4, 12), 1: (9, 5, 13), 2: (8, 2, 10, 14), 3: (15, 3, 7, 11)}
+
+
+def deficit_drill(groups, weighted):
+    """Cores 2 to 15 drain the groups of their slice at priorities 2 and 3.
+
+    The groups of slices 1 to 3 get weights of one bit from 4 to 15 plus
+    two, four bits to a slice and each bit in every counter lane, and the
+    free groups of slice 0 bits 2 and 3. A counter bit lost on its way
+    through a register file then ends a core's credit for the group after
+    two grants. One priority-2 queue per slice is deeper than the others,
+    so that the rounds end on one queue that several cores drain, and the
+    first core of each slice drains group 5 at priority 3 alone.
+    """
+    params = Params(groups)
+    config = []
+    for number, cores in DRILL_CORES.items():
+        for core in cores:
+            allowed = (1 << groups) - 1
+            if core != cores[0]:
+                allowed &= ~(1 << 5)
+            config += only_slice(core, number, allowed)
+    for number in range(SLICES):
+        for group in range(groups):
+            if number == 0 and group in weighted:
+                continue
+            rank = group // params.lanes
+            bit = 2 + rank % 2 if number == 0 else 4 * number + rank % 4
+            config.append((weight_address(number * groups + group), (1 << bit) + 2))
+
+    last_group = {0: 1, 1: 7, 2: 7, 3: 7}
+    entries = []
+    for _ in range(13):
+        for group in range(groups):
+            for number in range(SLICES):
+                entries.append(event(number * groups + group, 2))
+    for _ in range(12):
+        for number in range(SLICES):
+            entries.append(event(number * groups + last_group[number], 2))
+            entries.append(event(number * groups + 5, 3))
+    fill = len(entries) // 2 + 10
+    drainers = sum(1 << core for cores in DRILL_CORES.values() for core in cores)
+    pulls = [0] * fill + [drainers] * 300 + [0] * 40
+    return [entries[0::2], entries[1::2]], pulls, config
 
 
 def mixed(groups=16):
