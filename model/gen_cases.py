@@ -70,9 +70,10 @@ def waits_after_visible(record):
     return waits
 
 
-def longest_stall(record, cycles):
-    """Longest run of cycles without an accepted event, between the first and last acceptance."""
-    accepted = sorted({cycle for cycle, _ in record.accepted})
+def longest_stall(record, window):
+    """Longest run of cycles without an accepted event, between the first and last acceptance of the window."""
+    start, length = window
+    accepted = sorted({cycle for cycle, _ in record.accepted if start <= cycle < start + length})
     return max(later - earlier - 1 for earlier, later in zip(accepted, accepted[1:]))
 
 
@@ -164,7 +165,7 @@ def figures(workload, record):
     if name == "stream":
         most = max(events[0] for events in record.slice_events)
         return [("stream_most_events_in_slice0", most, (">=", 512)),
-                ("stream_longest_enqueue_stall_cycles", longest_stall(record, workload.cycles), None)]
+                ("stream_longest_enqueue_stall_cycles", longest_stall(record, workload.window), None)]
     if name == "starve":
         latencies = pull_latencies(record, 5)
         return [("starve_core5_latencies", latencies, None),

@@ -125,8 +125,11 @@ def test_one_pull_core_leaves_an_emptied_slice():
 def test_blocked_input_buffer_keeps_queue_order():
     model, record = record_of(stream)
     assert max(events[0] for events in record.slice_events) == HANDLES
-    port0 = [(cycle, event) for cycle, event in record.accepted if event[0] == 0]
-    port1 = [(cycle, event) for cycle, event in record.accepted if event[0] == 1]
+    # X and Y are the only events of group G + 5 at priority 2
+    queue = (16 + 5, 2)
+    port0 = [(cycle, event) for cycle, event in record.accepted if event[0] == 0 and event[2:] == queue]
+    port1 = [(cycle, event) for cycle, event in record.accepted if event[0] == 1 and event[2:] == queue]
+    assert len(port0) == len(port1) == 1
     later_x, later_y = port0[-1], port1[-1]
     assert later_x[1][2:] == later_y[1][2:]
     assert later_x[0] < later_y[0]

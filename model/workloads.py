@@ -180,10 +180,26 @@ def stream(groups=16):
     port1 += idle(1150) + [event(groups + 5, 2)]
     drain = 1500
     pulls_at += [(cycle, core) for core in range(5, CORES) for cycle in range(drain, drain + 40)]
-    cycles = drain + 620
     pulls = pull_pattern(drain + 40, pulls_at, hold=sum(1 << core for core in range(5, CORES)))
+
+    # Third phase: queue A of slice 1 gets 80 events and then one in every
+    # cycle, queue B of the same slice one in about every other cycle, and
+    # eight cores drain both. A stays near three events, so that its inserts
+    # meet its grants, and the cores wait on B, so that a refused offer
+    # anywhere in the run moves a delivery.
+    start = drain + 620
+    queue_a, queue_b = groups + 7, groups + 9
+    rng = random.Random(SEED + 5)
+    port0 += idle(start - len(port0)) + [event(queue_a, 0)] * 80
+    port1 += idle(start + 80 - len(port1))
+    for _ in range(300):
+        port0.append(event(queue_a, 0))
+        port1.append(event(queue_b, 0) if rng.random() < 0.5 else IDLE_ENTRY)
+    drainers = sum(1 << core for core in (5, 6, 9, 10, 11, 12, 13, 14))
+    pulls += [pulls[-1]] * (start - len(pulls)) + [0] * 80 + [drainers] * 300 + [drainers]
+    cycles = start + 80 + 300 + 400
     streams = [port0 + [END_ENTRY], port1 + [END_ENTRY]]
-    return Workload("stream", streams, pulls, config, cycles)
+    return Workload("stream", streams, pulls, config, cycles, window=(0, start))
 
 
 def starve(groups=16):
