@@ -146,7 +146,7 @@ test-cases:
 test-function:
 	signoff run signoff/sched_top.toml --only lock,design,bench,mutants,coverage \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/top_function
-	signoff run signoff/sched_slice.toml --only lock,design,bench \
+	signoff run signoff/sched_slice.toml --only lock,design,bench,mutants \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/slice_function
 
 test-slice-params:

@@ -95,7 +95,7 @@ The test command, which CI runs at every landing:
 
 It runs the model's own tests, checks that the generated cases are current,
 runs `signoff run --only lock,design,bench,mutants,coverage` at the top and
-`--only lock,design,bench` at the slice, and the slice parameter check. It
+`--only lock,design,bench,mutants` at the slice, and the slice parameter check. It
 takes the slice through global placement and chain stitching, which fail on
 an unconstrained endpoint, a constraint that matches nothing, a macro out of
 place or an unconnected supply, then runs the floorplan check and its bad
