@@ -97,20 +97,27 @@ Run               What it checks                                                
                   one-pull cores meet on the only event of slice 0, and the loser             ``latency_wait_after_visible_max_cycles``
                   must take a later event of slice 1                                          (at most 8)
 ``concentrated``  trace; the best priority held in one slice, one grant per cycle  R10        ``concentrated_grants_per_kcycle``
+                  and then the backlog that slice 1 built meanwhile delivered
 ``stream``        trace; one queue's numbered stream while its slice drains one    R5, S2     ``stream_enqueue_stall_max_cycles``
                   bank, with the order check; then slice 0 filled to 512 events               (at least 200)
                   and eight in its write queue, an event for it blocking the
                   input buffer, and two events of one queue of slice 1 on
-                  different ports behind it
+                  different ports behind it; then a queue of slice 1 held near
+                  three events by inserts in every cycle, beside a second queue
+                  on which eight cores wait
 ``starve``        trace; one-pull core beside two four-pull cores on one slice     R3         ``starve_single_pull_latency_max_cycles``
-``newround``      trace; a new round while a deficit write-back is in flight       R1
+``newround``      trace; a new round while a deficit write-back is in flight;      R1
+                  then a deficit drill of cores 2 to 15 at priorities 2 and 3,
+                  with weights of one bit from 2 to 15 plus two
 ``mixed``         trace; random masks, weights and priorities, with idle gaps
                   in both streams
 ``core_reset``    ``rst_n`` pulses of 3, 5 and 40 cycles in the setup phase, the   R7
                   access phase and the completion cycle of an APB weight write,
                   in random traffic; read-back, a register written before the
-                  reset reads its reset value, an enqueue and a pull in the
-                  first cycle after each reset with a delivery following
+                  reset reads its reset value, a mask of slices 1 and 3 written
+                  as their last access before each reset reads all ones after
+                  it (every core once), an enqueue and a pull in the first
+                  cycle after each reset with a delivery following
 ``apb_reset``     ``apb_rst_n`` alone in random traffic, once with the bus idle
                   and once cutting a write; traffic undisturbed, registers
                   kept, an access in the first ``apb_clk`` cycle after each
@@ -356,3 +363,45 @@ state after the core reset has ended, and the access would be performed. The run
 passes when the core reset lasts 40 cycles or more. The specification now
 requires the APB reset to have acted before the core reset is first released
 (section 8.3).
+
+9. Mutants
+==========
+
+The sign-off command's mutant check runs the twelve runs of the testbench on
+mutants of the RTL. At the top it draws from the whole RTL and puts each
+mutant in one instance. The slice is drawn from its own RTL and tested
+where it stands, with each mutant in all four slices. CI runs the check at
+both levels (``make test-function``), which took 773 s at the top and 200 s
+at the slice with ``-j 4``.
+
+The following table gives the latest figures, from commit 0cc68d9 (Bench
+03, section 5).
+
+=====  ===========  ===============
+Level  All (of 30)  Control (of 20)
+=====  ===========  ===============
+top    28 (93%)     18 (90%)
+slice  28 (93%)     20 (100%)
+=====  ===========  ===============
+
+Each survivor is answered with a better test or stays listed with its
+reason. The following table gives the survivors of those runs.
+
+=====  ====================================================  ==============================================
+Level  Mutant                                                Reason
+=====  ====================================================  ==============================================
+slice  write enable of linked-list array 0 stuck at 1        equivalent with the kit's read-before-write
+                                                             model (Bench 03, section 3)
+slice  core 14's pick not seen as the inserted queue         an extra link write that shows only when the
+                                                             link buffer holds three writes, which a queue
+                                                             held at three events never causes (Bench 03,
+                                                             section 4)
+top    bit 1 of the shifted or appended valid bits of        needs a refill into slot 1 of one queue of one
+       queue 31 of slice 0 stuck at 1                        slice (Bench 01)
+top    read enable of slice 3's second register file         reads that no output uses; the prover did not
+       stuck at 1                                            decide it
+top    ``post_write[3]`` of slice 1's link buffer inverted   needs four posted link writes at once in slice
+       in its data                                           1 (Bench 01)
+top    ``start`` of the APB bridge inverted as the load of   ``apb_pwdata`` is stable during a transfer
+       ``request_wdata``                                     (Bench 02)
+=====  ====================================================  ==============================================

@@ -64,4 +64,5 @@ Record                                Subject
 ``bench_01_mutants.rst``              mutant runs and the tests that answered survivors
 ``bench_02_review_cases.rst``         cases of the second review, the free set
 ``flow_05_full_pass.rst``             first full pass of both levels on the frozen RTL
+``bench_03_slice_mutants.rst``        mutants of the slice and the phases that answered them
 ====================================  =================================================
