@@ -73,9 +73,9 @@ Mutant  Fault                               Why it survived                     
                                             again after it, and no run read a
                                             mask after a reset
 106     a refill answered from the link     the read delays one link write;       ``stream``: the cores of the third
-        buffer still reads its array        in the stream run this refuses one    phase wait on queue B, so the
-                                            offer and moves every later event     shifted events move a delivery
-                                            by a cycle, but no delivery
+        buffer still reads its array        in the stream run this delays one     phase wait on queue B, so the
+                                            acceptance and every later event by   shifted events move a delivery
+                                            a cycle, but moved no delivery
 ======  ==================================  ====================================  ====================================
 
 The deficit drill is the third phase of ``newround``. Cores 2 to 15, three
@@ -89,9 +89,10 @@ The third phase of ``stream`` feeds queue A of slice 1 in every cycle after
 80 events, so that it stays near three events and its inserts meet its
 grants, and queue B in about every other cycle. Eight cores drain both.
 
-For mutant 106, the model with the fault copied into it refused the first
-offer at cycle 167 of the stream run and moved the first delivery at cycle
-2310, which is where the bench failed.
+For mutant 106, the model with the fault copied into it accepted an event
+of the stream run at cycle 168 instead of 167, and every later event one
+cycle late. The first delivery it moved was at cycle 2310, where the bench
+failed.
 
 3. Mutant 8 is equivalent
 =========================
