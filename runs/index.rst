@@ -40,6 +40,9 @@ flow_05                 slice  detail route  -1,092.7  -1,065,964  8.4     -    
 flow_05                 top    placement     -418.6    -109,930    -       -         -       86,900
 flow_05                 top    clock tree    -942.4    -291,420    -310.9  -         -       87,498
 flow_05                 top    global route  -1,098.3  -685,966    -411.7  76,224    -       87,498
+flow_06                 slice  clock tree    -227.0    -130,700    7.5     -         -       10,932
+flow_06                 slice  global route  -281.0    -274,526    1.9     0         -       10,932
+flow_06                 slice  detail route  -315.8    -389,661    -0.9    -         0       10,932
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -65,4 +68,5 @@ Record                                Subject
 ``bench_02_review_cases.rst``         cases of the second review, the free set
 ``flow_05_full_pass.rst``             first full pass of both levels on the frozen RTL
 ``bench_03_slice_mutants.rst``        mutants of the slice and the phases that answered them
+``flow_06_route_over_slices.rst``     the top's route over the slices, hold before setup at the slice
 ====================================  =================================================

@@ -134,5 +134,11 @@ set route_adjustments {
 set route_guard_layer M8
 
 set route_congestion_args {-allow_congestion -congestion_iterations 10}
-set detail_route_args     {-droute_end_iter 10}
-set route_repair          1
+# From that route the first detailed pass took 34 minutes at six threads
+# and left 57,432 violations. The router stops after pass 1, so that the
+# top reaches a GDS and a sign-off run; its violations are listed as open.
+set detail_route_args     {-droute_end_iter 1}
+
+# Repair on global-route parasitics printed no progress over the top's 62,694
+# nets in 25 minutes, so it is skipped, as at the slice.
+set route_repair          0
