@@ -325,29 +325,37 @@ tested yet.
 8.3 Results on the frozen RTL
 -----------------------------
 
-The checks were run again on the databases of the first full pass
-(``runs/flow_05_full_pass.rst``), whose top stops at global route, so
-``make own-checks`` has still not run. The following table gives the
-figures, with placement parasitics.
+The checks were run on the final databases, netlists and extracted
+parasitics of both levels (``runs/flow_06_route_over_slices.rst``), with
+the commands of ``make own-checks`` started directly. The following table
+gives the figures.
 
 ================  =============================================  ===========================================
 Check             Run on                                         Figure
 ================  =============================================  ===========================================
-Vt mix            ``5_1_cts.odb`` of each level                  SLVT 22.3% slice, 9.0% top; pass
-Grant-loop slack  slice ``4_place.odb``                          -166.0 ps; miss
-Clock tree        ``5_1_cts.odb`` of each level                  slice: 245.1 to 353.1 ps at SS, skew 63.7
-                                                                 ps; top: 176.6 to 1,433.1 ps at SS, skew
-                                                                 1,230.5 ps
-Scan shift        netlists of both ``4_2_scan_chains.odb``       slice 7 chains of 774 flops and one of 769,
+Vt mix            ``6_final.odb`` of each level                  SLVT 23.4% slice, 10.7% top; pass
+Floorplan, scan   ``6_final.odb`` of each level                  slice utilization 0.559, top aspect 1.48,
+                                                                 channels 9.60 and 9.62 um, banks beside
+                                                                 their slices, 8 chains at each level; pass
+Grant-loop slack  ``6_final.odb`` and SS SPEF of each level      slice -241.7 ps, top -849.5 ps; miss
+Clock tree        ``6_final.odb`` and SPEF of each level         slice 239.9 to 343.0 ps at SS, skew 63.2
+                                                                 ps; top 129.6 to 1,395.2 ps at SS, skew
+                                                                 1,246.4 ps
+Flat timing       ``6_final.v`` and SPEF of both levels,         func SS setup -1,631.3 ps, hold -1,317.7
+                  propagated clocks                              ps; func FF setup -1,087.7 ps, hold
+                                                                 -1,025.8 ps; shift SS setup 766.0 ps, hold
+                                                                 -1,317.7 ps; shift FF setup 891.2 ps, hold
+                                                                 -1,025.8 ps; miss (333 to 419 s a session)
+Scan shift        ``6_final.v`` of both levels                   slice 7 chains of 774 flops and one of 769,
                                                                  top 7 of 4,158 and one of 4,215, every bit
-                                                                 right; pass (432 s at the top)
-Four-state run    ``1_synth.v`` of both levels                   0 unknown in 500 cycles; pass (79 s)
+                                                                 right; pass (15 s slice, 321 s top)
+Four-state run    ``6_final.v`` of both levels                   0 unknown in 501 cycles; pass (75 s)
 ================  =============================================  ===========================================
 
-The top's grant-loop slack was not taken from this pass, because its
-placement was timed against slice views from the slice's placed database
-while the views on disk came from the slice's tree stage. Flat timing needs
-the top's final netlist and was not run.
+Flat timing reads hold 787.7 ps worse at SS than the top alone (-530.0 ps
+in the top's final stage, against the slices' views). Its worst hold path
+was not traced in this pass. The top's tree, which spreads its sinks over
+1.2 ns, is the first thing to mend.
 
 8.4 Reset order at power-on
 ---------------------------

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Flow 06: routing over the slices, repair after the tree
-=====================================================
+=======================================================
 
 1. Run
 ======
@@ -151,5 +151,101 @@ grant-loop slack, SS      -241.7 ps against at least 40 ps              fail
 The slice's views for the top were then written again from this database,
 one corner a session.
 
+5.2 Top
+-------
+
+The top's figures are listed in the following table, on the same terms as
+the slice's.
+
+===================  ========  ==========  ======  ========  ==========  ==========
+Stage                WNS (ps)  TNS (ps)    Hold    Overflow  Violations  Time
+===================  ========  ==========  ======  ========  ==========  ==========
+tree, setup repair   -904.9    -161,826    -312.4  -         -           4 min
+global route         -1,446.2  -534,102    -438.2  5,073     -           12 min
+detailed route       -         -           -       -         28,096      58 min
+final, extracted     -1,631.3  -1,144,943  -530.0  -         -           2 min
+===================  ========  ==========  ======  ========  ==========  ==========
+
+The global route's overflow is 2,527 on M6, 1,303 on M4 and 1,070 on M2,
+horizontal, most of it where the channel between ``u_slice0`` and
+``u_slice1`` opens into the north strip. Repair on the global route's
+parasitics printed no progress over 62,694 nets in 25 minutes and was
+stopped; the stage now skips it at both levels. The detailed router's first
+pass took 31 minutes at eight threads and left 65,411 violations, and pass
+1 left 28,096, where this pass stops it. Of the 24,470 markers in its
+report, 10,835 lie over the slices (9,349 of them on M6, V6 and M7), 10,438
+in the north strip, 2,110 in the south strip and 1,087 elsewhere. Only 6% of
+those over the slices lie within 1 um of the grid's M7 straps, and why the
+router left them there was not traced::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short             1317     80    814     15    814     14    361     17   2228    976   1445
+    eolKeepOut        3733      0   1190      0   1758      0    606      0   3342      0   2997
+
+The worst setup path at the global route runs from the register file's
+slice read data to the APB acknowledge register, through two wires of 73 and
+78 fF that take 555 and 766 ps. The project's own checks on the final
+database gave the following.
+
+========================  ============================================  ======
+Check                     Figure                                        Result
+========================  ============================================  ======
+Vt mix                    10.7% SLVT of 60,807 cells                    pass
+floorplan and scan        aspect 1.48, channels 9.60 and 9.62 um        pass
+clock tree, SS            129.6 to 1,395.2 ps, skew 1,246.4 ps          report
+clock tree, FF            77.9 to 1,055.4 ps, skew 966.2 ps             report
+grant-loop slack, SS      -849.5 ps against at least 40 ps              fail
+========================  ============================================  ======
+
+5.3 Sign-off
+------------
+
+Both levels then had a whole ``signoff run`` in both modes at SS, TT and
+FF, recorded in ``runs/signoff.csv``. The slice's verdict is SIGNOFF OPEN
+with 24 checks passed. Its DRC (on 36 of 176 windows), LVS, routing, IR
+drop (0.89% against 1%), power (41.2 mW), equivalence with the synthesized
+netlist and the RTL, crossings, gate-level runs of the final netlist and
+mutants pass. Three checks are open::
+
+    slack   setup/func/SS: -0.31579 ns (at least 0), rst_n to
+            g_core[15].u_picker.pointer_mask[46]_reg/D; 3278 of 12665 endpoints miss
+    clocks  slew/func/TT: 70.356 ps (at most 60), u_queues.slot_handle[692]_reg/CLK;
+            10 of 6187 pins over
+    electrical  port_buffers: 47 ports meet logic with no buffer or pad between
+
+The top's run passes its bench, mutants, coverage, placement, grid, power,
+gate-level runs, corners, parasitics and constraint checks. It fails on the
+route (LVS 476 shorts, DRC, 28,096 router violations), on timing (setup
+-1.6313 ns and hold -0.53003 ns at SS, port-register skew 471.2 ps, clock
+slew 105.5 ps on 151 pins at TT), on slew at 629 pins, and on IR drop::
+
+    ir      drop/VDD: 25.668 % (at most 2), 180 mV at wire42004 (128.79, 29.97)
+
+Its crossing check finds a scan chain that leaves the APB reset
+synchronizer's first stage for the lockup latch. Its macro check finds that
+the slice abstract changed after the top was routed, since the routed
+slice's obstructions reach 1 um further towards its pin edges. Its
+equivalence and RTL checks differ only on 32 slice ``scan_in`` pins that the
+chain stitching rewired, which the command cannot be told about, and the
+scan shift simulation through every chain passes on the final netlists
+(``doc/verification.rst``, section 8.3).
+
 6. Open
 =======
+
+* Top tree. The registers behind the write queues' clock gates and the
+  ungated registers sit 300 to 400 ps apart, and the slices' clock pins are
+  far from both. The tree needs a structure of the project's own before hold
+  repair can run at the top.
+* Top route. The detailed route was stopped after pass 1 to reach a GDS.
+  The global route still overflows by 5,073 where the centre channel meets
+  the north strip, and the markers over the slices on M6, V6 and M7 were not
+  traced. The top must be routed again against the routed slice's abstract.
+* Top IR drop of 25.7% beside ``u_slice2`` in the south strip, not traced.
+* Top chains must be stitched again so that none leaves a synchronizer's
+  first stage.
+* Setup at the slice (-315.8 ps) starts at the reset port and its tree, and
+  the grant loop misses by 241.7 ps. The slice's ports are not buffered, and
+  10 clock pins are over the slew limit at TT.
+* Repair on global-route parasitics is skipped at both levels, because it
+  printed no progress in 15 to 25 minutes.

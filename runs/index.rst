@@ -43,6 +43,9 @@ flow_05                 top    global route  -1,098.3  -685,966    -411.7  76,22
 flow_06                 slice  clock tree    -227.0    -130,700    7.5     -         -       10,932
 flow_06                 slice  global route  -281.0    -274,526    1.9     0         -       10,932
 flow_06                 slice  detail route  -315.8    -389,661    -0.9    -         0       10,932
+flow_06                 top    clock tree    -904.9    -161,826    -312.4  -         -       87,893
+flow_06                 top    global route  -1,446.2  -534,102    -438.2  5,073     -       87,893
+flow_06                 top    detail route  -1,631.3  -1,144,943  -530.0  -         28,096  87,893
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they

@@ -74,6 +74,13 @@ scheme = "qualified"
 from   = ["acknowledge_error_reg", "acknowledge_rdata*_reg"]
 reason = "answer held by the register file while the acknowledge is raised, taken by apb_clk after the synchronized acknowledge"
 
+# The slices' constant outputs have no arc in their timing views, so they
+# read as asynchronous.
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.cfg_rdata", "u_slice*.alloc_handle"]
+reason = "constant outputs of the slice: the upper read bits and bit 0 of each candidate handle"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -83,3 +90,17 @@ hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched at placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_apb_clk"]
+reason = "lockup latch where a scan chain passes from its apb_clk segment to its clk segment"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, and the bridge starts an access on apb_psel in either phase and ends it with apb_pready"

@@ -12,22 +12,31 @@ handles and the one-cycle grant loop.
 
 ![Routed slice](runs/slice_route.png)
 
-The picture shows the routed slice of `runs/flow_05_full_pass.rst`, with its
-two linked-list arrays and two deficit register files at the south-east
-corner, which is the inner corner of the top's cluster. The placed top is in
-`runs/top_place.png`.
+The picture shows the routed slice of `runs/flow_06_route_over_slices.rst`,
+with its two linked-list arrays and two deficit register files at the
+south-east corner, which is the inner corner of the top's cluster. The
+routed top is in `runs/top_route.png`.
 
 ## Status
 
 The RTL is frozen at commit dfd2b43 (specification, section 11). Both levels
-have been built from it through the first full pass of the flow
-(`runs/flow_05_full_pass.rst`). The slice is routed with 19,967 router
-violations and streamed to GDS, and its placement, macro, grid and antenna
-checks pass in `signoff run --only`. The top stops at global route. Neither
-level has had a whole `signoff` run yet, and nothing is signed off. Setup misses its target by hundreds of ps after the clock tree at both
-levels, the top's global route overflows over the slice cluster, and its
-tree is not balanced. Every open item stands in `signoff/pending` with its
-figure and cause.
+are built from it to GDS (`runs/flow_06_route_over_slices.rst`), and each has
+had a whole `signoff` run in both modes at every corner. Nothing is signed
+off.
+
+The slice is routed without violations, and its DRC, LVS, IR drop, power,
+equivalence, crossings and gate-level runs pass. It misses setup by 315.8 ps
+at SS, clock slew at TT on 10 pins and the buffering of 47 ports.
+
+The top is routed with 28,096 router violations, because its detailed route
+was stopped after pass 1. It misses setup by 1.6 ns and hold by 0.5 ns, its
+clock tree spreads its sinks over 1.2 ns, and its IR drop, LVS and DRC fail.
+Equivalence at the top is open for a reason of the sign-off command, which
+cannot be told that scan stitching rewired the slices' `scan_in` pins; the
+project's scan shift simulation through every chain of both final netlists
+stands in for that part.
+
+Every open item stands in `signoff/pending` with its figure and cause.
 
 The following table gives each target of the specification against the
 latest measured figure and the run that made it.
@@ -40,29 +49,29 @@ latest measured figure and the run that made it.
 | Backlog grants, handles in one linked-list array | >= 3990 per kcycle | 4000 | testbench `+test=backlog`, `runs/bench_02_review_cases.rst` |
 | Pull latency without contention | <= 8 cycles | 6 | testbench `+test=latency` |
 | Grant trace against the model | identical | identical in all 8 trace runs | testbench, every trace run |
-| Mutants caught | 85% of 30, 70% of 20 | top 93%, 90%; slice 93%, 100% | `runs/bench_03_slice_mutants.rst` |
+| Mutants caught, top | 85% of 30, 70% of 20 | 93%, 90% | `runs/bench_03_slice_mutants.rst` |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | `runs/bench_03_slice_mutants.rst` |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | `signoff run --only coverage` at the top, in CI |
 | Slice cells | about 27,000 | 59,936 after synthesis (G = 12) | `runs/bench_02_review_cases.rst` |
 | Slice placed setup slack, SS | no worse than -50 ps | -217.0 ps | `runs/flow_05_full_pass.rst` |
-| Grant-loop slack kept for the change | >= 40 ps | -166.0 ps at placement | `scripts/check_loop_slack.tcl`, `runs/flow_05_full_pass.rst` |
+| Grant-loop slack kept for the change | >= 40 ps | -241.7 ps, slice, extracted | `scripts/check_loop_slack.tcl`, `runs/flow_06_route_over_slices.rst` |
 | Top placed setup slack, SS | no worse than -50 ps | -418.6 ps | `runs/flow_05_full_pass.rst` |
-| Slice setup and hold after the tree | met | -733.9 ps setup, +12.6 ps hold | `runs/flow_05_full_pass.rst` |
-| Slice utilization at the start | 56% | 55.9% | floorplan check, `runs/flow_05_full_pass.rst` |
+| Slice utilization at the start | 56% | 55.9% | floorplan check, `runs/flow_06_route_over_slices.rst` |
 | Top aspect ratio | about 1.5:1 | 1.48:1 | floorplan check, `runs/flow_05_full_pass.rst` |
 | Channels between slices | <= 10 um | 9.60 and 9.62 um | floorplan check, `runs/flow_05_full_pass.rst` |
 | Each slice's banks on its side | yes | yes | floorplan check, `runs/flow_05_full_pass.rst` |
-| SLVT share | <= 28% of cells | 22.3% slice, 9.0% top, after the tree | `scripts/check_vt_mix.py`, `runs/flow_05_full_pass.rst` |
-| Clock skew after the tree, SS | reported | 63.7 ps slice, 1,230.5 ps top | `scripts/check_clock_tree.tcl`, `runs/flow_05_full_pass.rst` |
-| Global-route overflow | none | 1,453 slice, 76,224 top | `runs/flow_05_full_pass.rst` |
-| Slice detailed-route violations | none | 19,967 after pass 3 | `runs/flow_05_full_pass.rst` |
-| Slice setup and hold, extracted, SS | met | -1,092.7 ps setup, +8.4 ps hold | final stage, `runs/flow_05_full_pass.rst` |
-| Slice placement, macros, grid, antenna | every limit | pass | `signoff run --only`, `runs/flow_05_full_pass.rst` |
-| Slice DRC, LVS, IR drop, power | every limit | not run yet | `signoff/pending` |
-| Top routing, DRC, LVS, IR drop, timing | every limit | not run: no routed top | `signoff/pending` |
+| SLVT share | <= 28% of cells | 23.4% slice, 10.7% top | `scripts/check_vt_mix.py`, final databases |
+| Clock skew, SS, extracted | reported | 63.2 ps slice, 1,246.4 ps top | `scripts/check_clock_tree.tcl`, final databases |
+| Global-route overflow | none | 0 slice, 5,073 top | `runs/flow_06_route_over_slices.rst` |
+| Detailed-route violations | none | 0 slice, 28,096 after pass 1 top | `runs/flow_06_route_over_slices.rst` |
+| Setup and hold, every mode and corner, extracted | met | slice -315.8 ps setup and -0.9 ps hold at SS; top -1,631.3 ps setup and -530.0 ps hold at SS | `signoff run`, `runs/signoff.csv` |
+| Static IR drop | <= 1% slice, 2% top | 0.89% slice, 25.7% top | `signoff run`, `runs/signoff.csv` |
+| DRC and LVS | no error beyond a stock block's | slice pass; top fail (476 LVS shorts) | `signoff run`, `runs/signoff.csv` |
+| Flat timing across the hierarchy | met | func setup -1,631.3 ps and hold -1,317.7 ps at SS | `scripts/flat_timing.tcl`, `doc/verification.rst` section 8.3 |
 
-The figures on placement and after the tree rest on typical-only views of
-the memory macros, so they are estimates. The top's figures rest on interim
-slice views written before the slice was routed.
+The figures rest on typical-only views of the memory macros, so their
+timing and power are estimates. The top's figures rest on the routed slice's
+views.
 
 ## Layout of the repository
 
