@@ -213,8 +213,11 @@ mutants pass. Three checks are open::
             10 of 6187 pins over
     electrical  port_buffers: 47 ports meet logic with no buffer or pad between
 
-The top's run passes its bench, mutants, coverage, placement, grid, power,
-gate-level runs, corners, parasitics and constraint checks. It fails on the
+The top's verdict is SIGNOFF OPEN with 17 checks passed, once its
+configuration lists its scan lockup latch, its unread APB inputs and the
+slices' constant outputs. It passes its bench, mutants, coverage, structure,
+placement, grid, power, gate-level runs, corners, parasitics and constraint
+checks. It fails on the
 route (LVS 476 shorts, DRC, 28,096 router violations), on timing (setup
 -1.6313 ns and hold -0.53003 ns at SS, port-register skew 471.2 ps, clock
 slew 105.5 ps on 151 pins at TT), on slew at 629 pins, and on IR drop::
