@@ -134,8 +134,9 @@ set route_adjustments {
 set route_guard_layer M8
 
 set route_congestion_args {-allow_congestion -congestion_iterations 10}
+
 # From that route the first detailed pass took 34 minutes at six threads
-# and left 57,432 violations. The router stops after pass 1, so that the
+# and left 65,411 violations. The router stops after pass 1, so that the
 # top reaches a GDS and a sign-off run; its violations are listed as open.
 set detail_route_args     {-droute_end_iter 1}
 
