@@ -216,6 +216,9 @@ Scan shift         ``scan_shift.sh``           netlist of each level, chain  eve
                                                databases
 Four-state run     ``four_state.sh``           elaborated RTL of the top,    no control output       top with an unreset
                                                and the final netlists        unknown after reset     ``grant00_valid`` flop, in CI
+Guard layer        global-route stage          route guides of the level     no guide on the guard   an M8 guide added to the
+                   (``check_guard_layer``)                                   layer (M8 at the top)   routed slice's clock net
+                                                                                                     (``guard_layer_bad.tcl``)
 =================  ==========================  ============================  ======================  ==============================
 
 8.1 How the checks measure

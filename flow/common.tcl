@@ -131,6 +131,25 @@ proc read_check_parasitics {} {
     return "placement estimates, no SPEF given"
 }
 
+# No route guide may use the guard layer above the highest routing layer
+proc check_guard_layer {layer} {
+    if {$layer eq ""} {
+        return
+    }
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {[[$guide getLayer] getName] eq $layer} {
+                incr count
+            }
+        }
+    }
+    if {$count > 0} {
+        fail "$count route guides on the guard layer $layer"
+    }
+    puts "No route guide on the guard layer $layer"
+}
+
 # Supplies, macros and constraints, after every placement stage
 proc check_design_rules {} {
     set block  [ord::get_db_block]

@@ -40,25 +40,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-proc check_guard_layer {} {
-    global route_guard_layer
-    if {$route_guard_layer eq ""} {
-        return
-    }
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        foreach guide [$net getGuides] {
-            if {[[$guide getLayer] getName] eq $route_guard_layer} {
-                incr count
-            }
-        }
-    }
-    if {$count > 0} {
-        fail "$count route guides on the guard layer $route_guard_layer"
-    }
-    puts "No route guide on the guard layer $route_guard_layer"
-}
-
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -70,7 +51,7 @@ if {[catch {global_route -congestion_report_file $report_dir/5_2_congestion.rpt 
     fail "global route: $message"
 }
 
-check_guard_layer
+check_guard_layer $route_guard_layer
 estimate_parasitics -global_routing
 report_stage 5_2_global_route_before_repair
 
@@ -112,7 +93,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 check_design_rules
 
-check_guard_layer
+check_guard_layer $route_guard_layer
 estimate_parasitics -global_routing
 report_stage 5_2_global_route
 

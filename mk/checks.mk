@@ -158,11 +158,11 @@ endef
 
 .PHONY: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
         check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
-        check-scan-shift-bad check-four-state-bad checks-bad
+        check-scan-shift-bad check-four-state-bad check-guard-layer-bad checks-bad
 
 checks-bad: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
             check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
-            check-scan-shift-bad check-four-state-bad
+            check-scan-shift-bad check-four-state-bad check-guard-layer-bad
 
 check-vt-mix-bad: build/sched_slice/4_2_scan_chains.odb
 	mkdir -p $(CHECKS)
@@ -197,6 +197,11 @@ check-loop-slack-bad: build/sched_slice/4_2_scan_chains.odb
 	$(call expect_failure,loop_slack_bad,matches nothing,\
 	  LEVEL=sched_slice ODB=$< SDC_FILE=constraints/sched_slice.func.sdc \
 	    SETTINGS=tests/cases/loop_bad_pattern.tcl $(OPENROAD) scripts/check_loop_slack.tcl)
+
+check-guard-layer-bad: build/sched_slice/5_2_global_route.odb
+	mkdir -p $(CHECKS)
+	$(call expect_failure,guard_layer_bad,on the guard layer M8,\
+	  LEVEL=sched_slice ODB=$< $(OPENROAD) tests/cases/guard_layer_bad.tcl)
 
 check-clock-tree-bad: build/sched_slice/4_place.odb
 	mkdir -p $(CHECKS)
