@@ -57,16 +57,16 @@ latest measured figure and the run that made it.
 | Grant-loop slack kept for the change | >= 40 ps | -241.7 ps, slice, extracted | `scripts/check_loop_slack.tcl`, `runs/flow_06_route_over_slices.rst` |
 | Top placed setup slack, SS | no worse than -50 ps | -418.6 ps | `runs/flow_05_full_pass.rst` |
 | Slice utilization at the start | 56% | 55.9% | floorplan check, `runs/flow_06_route_over_slices.rst` |
-| Top aspect ratio | about 1.5:1 | 1.48:1 | floorplan check, `runs/flow_05_full_pass.rst` |
-| Channels between slices | <= 10 um | 9.60 and 9.62 um | floorplan check, `runs/flow_05_full_pass.rst` |
-| Each slice's banks on its side | yes | yes | floorplan check, `runs/flow_05_full_pass.rst` |
+| Top aspect ratio | about 1.5:1 | 1.48:1 | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
+| Channels between slices | <= 10 um | 9.60 and 9.62 um | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
+| Each slice's banks on its side | yes | yes | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
 | SLVT share | <= 28% of cells | 23.4% slice, 10.7% top | `scripts/check_vt_mix.py`, final databases |
 | Clock skew, SS, extracted | reported | 63.2 ps slice, 1,246.4 ps top | `scripts/check_clock_tree.tcl`, final databases |
 | Global-route overflow | none | 0 slice, 5,073 top | `runs/flow_06_route_over_slices.rst` |
 | Detailed-route violations | none | 0 slice, 28,096 after pass 1 top | `runs/flow_06_route_over_slices.rst` |
 | Setup and hold, every mode and corner, extracted | met | slice -315.8 ps setup and -0.9 ps hold at SS; top -1,631.3 ps setup and -530.0 ps hold at SS | `signoff run`, `runs/signoff.csv` |
 | Static IR drop | <= 1% slice, 2% top | 0.89% slice, 25.7% top | `signoff run`, `runs/signoff.csv` |
-| DRC and LVS | no error beyond a stock block's | slice pass; top fail (476 LVS shorts) | `signoff run`, `runs/signoff.csv` |
+| DRC and LVS | no error beyond a stock block's | slice pass; top 1,850 DRC markers in 21 rules and 476 LVS shorts | `signoff run`, `runs/signoff.csv` |
 | Flat timing across the hierarchy | met | func setup -1,631.3 ps and hold -1,317.7 ps at SS | `scripts/flat_timing.tcl`, `doc/verification.rst` section 8.3 |
 
 The figures rest on typical-only views of the memory macros, so their
