@@ -79,10 +79,21 @@ setundef -zero
 # ----------------------------------------------------------------------------
 
 # Map for delay without ABC's own buffering: fanout is left to repair_design,
-# which sees placement.
+# which sees placement. Each round rewrites the logic for depth (&syn2, &if -g
+# balances sums of products) and maps it to the library for delay (&nf).
+# Against a single structural mapping (dch, map), three rounds took the
+# slice's placed setup from -217.0 to -133.8 ps and its area from 10,413 to
+# 9,535 um2 (run record "Loop 03: rotated cross-core select", section 3).
+set abc_rounds 3
+set abc_steps [list {&get -n} &st &dch &nf]
+for {set round 0} {$round < $abc_rounds} {incr round} {
+    lappend abc_steps &st &syn2 {&if -g -K 6} &synch2 &nf
+}
+lappend abc_steps &put topo {stime -c} {upsize -c} {dnsize -c}
+
 set abc_script $result_dir/abc.script
 set script [open $abc_script w]
-puts $script "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nupsize -c\ndnsize -c"
+puts $script [join $abc_steps "\n"]
 close $script
 
 set liberty_args {}

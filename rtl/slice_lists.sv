@@ -84,7 +84,9 @@ module slice_lists (
   // Buffer update
   // --------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0]      keep;
+  logic [ENTRIES-1:0]      hit;
+  logic                    written;
+  logic [ENTRIES-1:0][1:0] shift;
   logic [ENTRIES-1:0]      kept_valid;
   logic [ENTRIES-1:0][8:0] kept_address;
   logic [ENTRIES-1:0][8:0] kept_data;
@@ -94,27 +96,54 @@ module slice_lists (
   logic [ENTRIES-1:0][8:0] next_address;
   logic [ENTRIES-1:0][8:0] next_data;
 
-  assign keep = remaining & ~(oldest & {ENTRIES{|link_write}});
+  // The valid entries stay packed from entry 0 in age order (asserted
+  // below). At most two leave in a cycle: the one that answered a refill
+  // read, and the oldest remaining one once it is written. Each entry that
+  // stays moves down by the number that left at or below it, so each slot's
+  // shift is formed from the match bits directly, beside the write select
+  // and not behind it. The post comes late from the grant and only selects.
+  assign hit = entry_match & {ENTRIES{bypass}};
 
-  // Compaction first; the post comes late from the grant and only selects
+  // Without a bypass the oldest entry is entry 0, and its write waits only
+  // for a refill read of the same array. A bypass uses no array.
+  assign written = bypass ? (hit[0] ? entry_valid[1] : entry_valid[0])
+                          : entry_valid[0] & ~(refill_request & (refill_handle[1] == entry_address[0][1]));
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_shift
+    logic hit_at;
+    logic hit_above;
+
+    assign hit_at = |hit[i:0];
+    if (i + 1 < ENTRIES) begin : g_above
+      assign hit_above = |hit[i+1:0];
+    end else begin : g_top
+      assign hit_above = |hit;
+    end
+
+    assign shift[i] = written ? (hit_above ? 2'd2 : 2'd1) : (hit_at ? 2'd1 : 2'd0);
+  end
+
   always_comb begin
-    kept_valid   = '0;
-    kept_address = entry_address;
-    kept_data    = entry_data;
-    post_slot    = {{ENTRIES{1'b0}}, 1'b1};
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (keep[e]) begin
-        for (int f = 0; f < ENTRIES; f++) begin
-          if (post_slot[f]) begin
-            kept_valid[f]   = 1'b1;
-            kept_address[f] = entry_address[e];
-            kept_data[f]    = entry_data[e];
-          end
+    for (int i = 0; i < ENTRIES; i++) begin
+      kept_valid[i]   = 1'b0;
+      kept_address[i] = entry_address[i];
+      kept_data[i]    = entry_data[i];
+      for (int k = 0; k < 3; k++) begin
+        if (shift[i] == 2'(k) && i + k < ENTRIES) begin
+          kept_valid[i]   = entry_valid[i + k];
+          kept_address[i] = entry_address[i + k];
+          kept_data[i]    = entry_data[i + k];
         end
-        post_slot = post_slot << 1;
       end
     end
   end
+
+  // The post goes to the first free slot after compaction
+  assign post_slot[0] = ~kept_valid[0];
+  for (genvar i = 1; i < ENTRIES; i++) begin : g_post_slot
+    assign post_slot[i] = kept_valid[i-1] & ~kept_valid[i];
+  end
+  assign post_slot[ENTRIES] = kept_valid[ENTRIES-1];
 
   assign post_write = {ENTRIES{link_post}} & post_slot[ENTRIES-1:0];
 
@@ -196,6 +225,7 @@ module slice_lists (
     if (rst_n && reset_seen) begin
       assert (!(link_post && post_slot[ENTRIES]));
       assert ((entry_match & (entry_match - 1'b1)) == '0);
+      assert ((entry_valid & (entry_valid + 1'b1)) == '0);
     end
   end
 
