@@ -39,6 +39,7 @@
       "rtl/top_enqueue.sv",
       "rtl/top_store.sv",
       "rtl/top_steering.sv",
+      "rtl/top_steering_view.sv",
       "rtl/top_return.sv",
       "rtl/top_apb_bridge.sv",
       "rtl/top_registers.sv",

@@ -453,10 +453,13 @@ reset ends.
 -------------------------
 
 Every flip-flop is a scan flip-flop. The slice has eight chains, and each of
-the top's eight chains runs through a top segment and one chain of each
-slice. The scan ports stand in the RTL of both levels with their outputs
-tied low, and the flow stitches the chains. ``test_mode`` drives the test
-enable of every clock gate.
+the top's eight chains runs through one chain of each slice and then a top
+segment, so that every scan output leaves from a top register. The first
+stage of each of the top's four synchronizers stays out of the chains, with
+its scan input held low, because it must feed its second stage alone. The
+scan ports stand in the RTL of both levels with their outputs tied low, and
+the flow stitches the chains. ``test_mode`` drives the test enable of every
+clock gate.
 
 Clock gates (``ICGx1`` behind a wrapper) gate the port output registers, the
 return registers, the write-queue and input-buffer entries and the

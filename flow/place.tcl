@@ -16,41 +16,59 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Timing-driven global placement keeps the buffers of its repair, placed
+# while the cells were still spread. At the top, such buffers on a net across
+# the cluster stand in both strips and take the net across it up to four
+# times. There they are removed before repair buffers the nets again.
+if {$place_remove_buffers} {
+    remove_buffers
+}
+
 estimate_parasitics -placement
 repair_design {*}$place_repair_args
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 
-# Repair drops buffers along nets that cross a placement blockage, such as the
-# top's slice cluster. Each is moved to the nearer of the blockage's north and
-# south edges at its own x, so that a net across the cluster keeps its
-# repeaters spaced along a strip instead of gaining one long span.
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
+# Repair drops buffers along nets that cross a hardened block, such as a
+# slice at the top. Each is moved just outside the nearest edge of the block,
+# into a channel or a strip, for legalization to take it from there.
+proc move_off_blocks {} {
+    set block [ord::get_db_block]
+    set boxes {}
     foreach inst [$block getInsts] {
-        if {[$inst isFixed]} {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
             continue
         }
         set cell [$inst getBBox]
         set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
         set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
-            continue
-        }
-        if {$y - [$box yMin] < [$box yMax] - $y} {
-            $inst setLocation [$cell xMin] [expr {[$box yMin] - [$cell getDY]}]
-        } else {
-            $inst setLocation [$cell xMin] [$box yMax]
+        foreach box $boxes {
+            if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+                continue
+            }
+            set moves [list \
+                [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - [$cell getDX]}] [$cell yMin]] \
+                [expr {[$box xMax] - $x}] [list [$box xMax] [$cell yMin]] \
+                [expr {$y - [$box yMin]}] [list [$cell xMin] [expr {[$box yMin] - [$cell getDY]}]] \
+                [expr {[$box yMax] - $y}] [list [$cell xMin] [$box yMax]]]
+            set best [lindex [lsort -integer -stride 2 -index 0 $moves] 1]
+            $inst setLocation {*}$best
+            break
         }
     }
 }
 
+move_off_blocks
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement -max_displacement $place_displacement
 
-# The blockage move leaves nets that cross the top's slice cluster with a
-# repeater at each end only, so they are repaired again once legal.
+# The move leaves nets that cross a block with a repeater at each edge
+# only, so they are repaired again once legal.
 estimate_parasitics -placement
 repair_design {*}$place_repair_args
 detailed_placement -max_displacement $place_displacement
@@ -62,6 +80,15 @@ detailed_placement -max_displacement $place_displacement
 # Most of the gain here is Vt swaps, so the SLVT share is reported after it.
 estimate_parasitics -placement
 repair_timing -setup
+move_off_blocks
+detailed_placement -max_displacement $place_displacement
+
+# Timing repair can leave a net across a block with one long span, once the
+# move has taken its repeaters to the block's edges. Electrical repair runs
+# once more on the legal placement.
+estimate_parasitics -placement
+repair_design {*}$place_repair_args
+move_off_blocks
 detailed_placement -max_displacement $place_displacement
 optimize_mirroring
 set_placement_padding -global -left 0 -right 0

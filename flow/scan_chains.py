@@ -2,6 +2,7 @@
 # scan_chains.py: scan chains stitched by placed location
 # ============================================================================
 
+import fnmatch
 import os
 
 import odb
@@ -61,9 +62,15 @@ def clock_port(inst):
 
 # Ties held every SI low until now; timing-driven placement may have resized
 # some flops, so scan flops are found by their SI pin.
-flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SI") is not None]
+# A synchronizer's first stage must feed its second stage and nothing else,
+# so the stages named in scan_excluded keep SI on its tie and stay out.
+excluded = design.evalTclString("set scan_excluded").split()
+flops = [inst for inst in block.getInsts() if inst.getMaster().findMTerm("SI") is not None
+         and not any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in excluded)]
 if not flops:
     raise SystemExit("Error: no scan flip-flops")
+left_out = sum(1 for inst in block.getInsts() if inst.getMaster().findMTerm("SI") is not None) - len(flops)
+print(f"{left_out} flops left out of the chains by scan_excluded")
 
 domains = {}
 for flop in flops:
@@ -82,7 +89,7 @@ segments = [main_flops[chain * length:(chain + 1) * length] for chain in range(c
 
 # Flops of other clocks open the last chain, each clock's group followed by a
 # lockup latch on that clock, so that every scan output leaves from the main
-# clock's flops or the blocks.
+# clock's flops.
 other_domains = [(port, sorted(domains[port], key=snake)) for port in sorted(domains)]
 
 blocks = sorted((inst for inst in block.getInsts()
@@ -125,16 +132,18 @@ for chain in range(chain_count):
             source = net_of(latch.findITerm("Q"), f"scan_lockup_{port}_q")
             members += group
 
-    for flop in segments[chain]:
-        source = link(flop, source)
-    members += segments[chain]
-
+    # The blocks come before the own flops, so that each scan output leaves
+    # from a flop of this level and not from a block's output across the die.
     for inst in blocks:
         shift_in = inst.findITerm(f"scan_in[{chain}]")
         old_nets.add(shift_in.getNet())
         shift_in.disconnect()
         shift_in.connect(source)
         source = net_of(inst.findITerm(f"scan_out[{chain}]"), f"{inst.getName()}_scan_out_{chain}")
+
+    for flop in segments[chain]:
+        source = link(flop, source)
+    members += segments[chain]
 
     old_nets.add(scan_out.getNet())
     scan_out.disconnect()

@@ -52,10 +52,19 @@ for name, (x, y, orient) in cluster.items():
         f"-orientation {orient}")
     slices[name].setPlacementStatus("FIRM")
 
-# No cell goes into the cluster or its channels.
-cluster_box = (west, south, east_column + slice_width, north_row + slice_height)
-tools.cut_rows(*cluster_box)
-odb.dbBlockage_create(block, *cluster_box)
+# No cell goes under a slice. The channels keep their rows under a soft
+# blockage: global placement leaves them empty, and repair and legalization
+# may put repeaters there, so that a net across the cluster is buffered in
+# the middle instead of in one span from strip to strip.
+for name in cluster:
+    box = slices[name].getBBox()
+    tools.cut_rows(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+channels = (
+    (west, south + slice_height, east_column + slice_width, north_row),
+    (west + slice_width, south, east_column, north_row + slice_height),
+)
+for box in channels:
+    odb.dbBlockage_create(block, *box).setSoft()
 
 # ----------------------------------------------------------------------------
 # Descriptor banks

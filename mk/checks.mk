@@ -158,11 +158,12 @@ endef
 
 .PHONY: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
         check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
-        check-scan-shift-bad check-four-state-bad check-guard-layer-bad checks-bad
+        check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad \
+        checks-bad
 
 checks-bad: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
             check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
-            check-scan-shift-bad check-four-state-bad check-guard-layer-bad
+            check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad
 
 check-vt-mix-bad: build/sched_slice/4_2_scan_chains.odb
 	mkdir -p $(CHECKS)
@@ -191,6 +192,14 @@ check-channel-bad: build/sched_top/4_2_scan_chains.odb
 	$(call expect_failure,channel_bad,FAIL  channels,\
 	  LEVEL=sched_top $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
 	    --odb $(CHECKS)/floorplan_bad_channel.odb)
+
+check-first-stage-bad: build/sched_top/4_2_scan_chains.odb
+	mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_databases.py first_stage $< \
+	  $(CHECKS)/floorplan_bad_first_stage.odb
+	$(call expect_failure,first_stage_bad,FAIL  each of,\
+	  LEVEL=sched_top $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
+	    --odb $(CHECKS)/floorplan_bad_first_stage.odb)
 
 check-loop-slack-bad: build/sched_slice/4_2_scan_chains.odb
 	mkdir -p $(CHECKS)

@@ -58,10 +58,8 @@ module top_steering (
     logic            accepted;
     logic [2:0]      outstanding;
     logic [2:0]      outstanding_next;
-    logic            granted;
     logic [3:0]      eligible;
     logic [3:0][1:0] level;
-    logic [3:0]      best;
 
     // ------------------------------------------------------------------------
     // Pull register and outstanding count
@@ -89,27 +87,12 @@ module top_steering (
     end
 
     // ------------------------------------------------------------------------
-    // Grant and best slice
+    // Summaries
     // ------------------------------------------------------------------------
-
-    always_comb begin
-      granted = 1'b0;
-      for (int slice = 0; slice < 4; slice++)
-        granted = granted | (grant_valid[slice] & (grant_core[slice] == 4'(core)));
-    end
 
     for (genvar slice = 0; slice < 4; slice++) begin : g_summary
       assign eligible[slice] = summary_valid[slice][core];
       assign level[slice]    = summary_priority[slice][2 * core +: 2];
-    end
-
-    always_comb begin
-      for (int slice = 0; slice < 4; slice++) begin
-        best[slice] = eligible[slice];
-        for (int other = 0; other < 4; other++)
-          if (eligible[other] && level[other] < level[slice])
-            best[slice] = 1'b0;
-      end
     end
 
     // ------------------------------------------------------------------------
@@ -130,6 +113,21 @@ module top_steering (
       logic       repeated;
       logic [1:0] start;
       logic [1:0] chosen;
+      logic       granted;
+      logic [3:0] best;
+
+      // Each strip forms the grant and the best slices from the slices' own
+      // outputs, so that no logic is shared between the strips and each copy
+      // stays beside the slices it drives. The view is kept as a module of
+      // its own through synthesis, which would otherwise merge the copies.
+      top_steering_view #(.CORE(core)) u_view (
+        .summary_valid (eligible),
+        .summary_level (level),
+        .grant_valid   (grant_valid),
+        .grant_core    (grant_core),
+        .granted       (granted),
+        .best          (best)
+      );
 
       (* keep *)
       always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ TOP_ASPECT            = 1.5
 ASPECT_TOLERANCE      = 0.1
 MAX_CHANNEL_UM        = 10.0
 SCAN_CHAINS           = 8
+FIRST_STAGE           = r".*first_stage_reg"
 TOP_LAYER             = {"sched_slice": "M6", "sched_top": "M7"}
 
 SLICE_EDGES = {
@@ -292,10 +293,21 @@ def follow(chain):
     return None
 
 
+# A synchronizer's first stage feeds its second stage alone, so it stays out
+# of the chains; every other flop is in one.
+first_stages = [inst for inst in flops if re.fullmatch(FIRST_STAGE, inst.getName())]
+shared = [inst.getName() for inst in first_stages
+          if inst.findITerm("QN").getNet() is None
+          or sum(1 for iterm in inst.findITerm("QN").getNet().getITerms() if iterm.isInputSignal()) != 1]
+check(not shared, f"each of {len(first_stages)} synchronizer first stages feeds one pin alone "
+      f"({len(shared)} feed more{', e.g. ' + shared[0] if shared else ''})")
+
 lengths = [follow(chain) for chain in range(SCAN_CHAINS)]
 stitched = [length for length in lengths if length is not None]
-check(len(stitched) == SCAN_CHAINS and sum(stitched) == len(flops),
-      f"{SCAN_CHAINS} chains hold every flop once (lengths {lengths}, {len(flops)} flops)")
+chained = len(flops) - len(first_stages)
+check(len(stitched) == SCAN_CHAINS and sum(stitched) == chained,
+      f"{SCAN_CHAINS} chains hold every flop but the first stages once "
+      f"(lengths {lengths}, {chained} flops)")
 
 print(f"{level}: {len(misses)} floorplan or scan targets missed")
 sys.exit(1 if misses else 0)

@@ -61,6 +61,13 @@ set place_density      0.65
 set place_padding      1
 set place_displacement {30 30}
 set place_repair_args  {}
+
+# Timing-driven global placement keeps the buffers of its repair. Without
+# them (-keep_resize_below_overflow 0) placed setup was 65 ps worse and the
+# grant loop 99 ps worse (run record "Loop 03: rotated cross-core select",
+# section 3), so the slice keeps them.
+set place_remove_buffers 0
+
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4
@@ -75,6 +82,9 @@ set loop_state {
 set loop_paths [list $loop_state $loop_state]
 
 set scan_chains 8
+
+# The slice has no synchronizer, so every flop joins a chain.
+set scan_excluded {}
 
 # ----------------------------------------------------------------------------
 # Clock tree

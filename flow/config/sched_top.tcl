@@ -12,7 +12,9 @@ set clock_period_ps 1000
 set macro_cells      {fakeram_256x128}
 set black_boxes      {sched_slice}
 set black_box_macros {fakeram7_256x32 fakeregfile_128x64}
-set keep_modules     {}
+# Each strip's steering view stays a module until mapped, so that the two
+# copies of its logic are not merged.
+set keep_modules     {top_steering_view*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -79,6 +81,10 @@ set place_displacement {60 60}
 # every 80 um keep each span near the delay of a gate.
 set place_repair_args {-max_wire_length 80}
 
+# The buffers that timing-driven global placement keeps are removed before
+# repair (see the placement stage).
+set place_remove_buffers 1
+
 # The grant loop closes through the slices: the request registers into their
 # request pins, and their grants back into steering.
 set loop_paths {
@@ -87,6 +93,9 @@ set loop_paths {
 }
 
 set scan_chains 8
+
+# Synchronizer first stages stay out of the chains (see the scan stage).
+set scan_excluded {*first_stage_reg}
 
 # ----------------------------------------------------------------------------
 # Clock tree

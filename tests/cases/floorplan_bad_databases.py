@@ -36,6 +36,17 @@ elif case == "channel":
         inst.setLocation(x + 6 * dbu, y)
         inst.setPlacementStatus("FIRM")
 
+# First stage: a synchronizer's first stage also drives the scan input of
+# another first stage, as a chain through it would
+elif case == "first_stage":
+    stages = sorted((inst for inst in block.getInsts() if inst.getName().endswith("first_stage_reg")),
+                    key=lambda inst: inst.getName())
+    if len(stages) < 2:
+        sys.exit(f"{source} holds {len(stages)} synchronizer first stages, not two or more")
+    shift_in = stages[1].findITerm("SI")
+    shift_in.disconnect()
+    shift_in.connect(stages[0].findITerm("QN").getNet())
+
 else:
     sys.exit(f"unknown case {case}")
 
