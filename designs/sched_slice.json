@@ -9,6 +9,7 @@
     "rtl/slice_picker.sv",
     "rtl/slice_crosspick.sv",
     "rtl/slice_queues.sv",
+    "rtl/slice_grant_select.sv",
     "rtl/slice_lists.sv",
     "rtl/slice_freelist.sv",
     "rtl/slice_credit.sv",

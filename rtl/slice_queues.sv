@@ -158,6 +158,10 @@ module slice_queues #(
   logic [QUEUES-1:0]           next_nonzero;
   logic [QUEUES-1:0]           next_ready;
   logic [QUEUES-1:0]           next_pending;
+  logic [QUEUES-1:0]           nonzero_granted;
+  logic [QUEUES-1:0]           nonzero_idle;
+  logic [QUEUES-1:0]           ready_granted;
+  logic [QUEUES-1:0]           ready_idle;
 
   assign next_pending = refill_select;
 
@@ -214,9 +218,25 @@ module slice_queues #(
     assign next_need_shifted[q]   = shifted_valid[0]
                                   & (((shifted_count >= 10'd3) & ~(shifted_valid[1] & shifted_valid[2]))
                                   |  ((shifted_count == 10'd2) & ~shifted_valid[1]));
-    assign next_nonzero[q] = grant_queue[q] ? (total[1] != 10'd0) : (total[0] != 10'd0);
-    assign next_ready[q]   = grant_queue[q] ? ready_after[1] : ready_after[0];
+    assign nonzero_granted[q] = total[1] != 10'd0;
+    assign nonzero_idle[q]    = total[0] != 10'd0;
+    assign ready_granted[q]   = ready_after[1];
+    assign ready_idle[q]      = ready_after[0];
   end
+
+  slice_grant_select #(.WIDTH(QUEUES)) u_nonzero_select (
+    .grant    (grant_queue),
+    .granted  (nonzero_granted),
+    .idle     (nonzero_idle),
+    .selected (next_nonzero)
+  );
+
+  slice_grant_select #(.WIDTH(QUEUES)) u_ready_select (
+    .grant    (grant_queue),
+    .granted  (ready_granted),
+    .idle     (ready_idle),
+    .selected (next_ready)
+  );
 
   // --------------------------------------------------------------------------
   // State registers

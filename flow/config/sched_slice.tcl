@@ -12,7 +12,9 @@ set clock_period_ps 1000
 set macro_cells      {fakeram7_256x32 fakeregfile_128x64}
 set black_boxes      {}
 set black_box_macros {}
-set keep_modules     {slice_picker*}
+# The pickers and the flags' grant select stay modules until mapped; the
+# select would otherwise be folded into the count tests behind it.
+set keep_modules     {slice_picker* slice_grant_select*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -61,13 +63,6 @@ set place_density      0.65
 set place_padding      1
 set place_displacement {30 30}
 set place_repair_args  {}
-
-# Timing-driven global placement keeps the buffers of its repair. Without
-# them (-keep_resize_below_overflow 0) placed setup was 65 ps worse and the
-# grant loop 99 ps worse (run record "Loop 03: rotated cross-core select",
-# section 3), so the slice keeps them.
-set place_remove_buffers 0
-
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4
