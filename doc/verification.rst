@@ -204,6 +204,9 @@ Start utilization  ``check_floorplan.py``      slice floorplan database      56%
                                                                                                      in CI
 Top aspect         ``check_floorplan.py``      top database                  1.5 within 0.1          die 60 um taller
 Channels           ``check_floorplan.py``      top database                  at most 10 um           east slices moved 6 um east
+Synchronizer       ``check_floorplan.py``      top stitched database         each first stage feeds  a first stage's output also
+first stages                                                                 one pin and no chain    drives another first stage's
+                                                                                                     scan input
 Grant-loop slack   ``check_loop_slack.tcl``    database, SDC and SS SPEF;    at least 40 ps          loop pattern that matches no
                                                loop patterns of the level                            register (``loop_bad_pattern.tcl``)
 Clock tree         ``check_clock_tree.tcl``    database, SDC and SPEF, SS    a built tree; figures   placed slice, which has no tree

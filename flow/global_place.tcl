@@ -11,6 +11,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_clock_layer-$max_routing_layer
 
+# The placer keeps the buffers of its timing-driven repair. Without them
+# (-keep_resize_below_overflow 0) the slice placed 65 ps worse, and with
+# them removed before the placement stage's repair the top placed 57 ps
+# worse with 2.5 times the negative slack (run records "Loop 03: slice
+# placed slack, mapping and link buffer" and "Top 02: placement across the
+# cluster, steering by strip", section 3).
 global_placement \
     -timing_driven \
     -density   $place_density \

@@ -16,14 +16,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# Timing-driven global placement keeps the buffers of its repair, placed
-# while the cells were still spread. At the top, such buffers on a net across
-# the cluster stand in both strips and take the net across it up to four
-# times. There they are removed before repair buffers the nets again.
-if {$place_remove_buffers} {
-    remove_buffers
-}
-
 estimate_parasitics -placement
 repair_design {*}$place_repair_args
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]

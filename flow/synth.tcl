@@ -83,7 +83,8 @@ setundef -zero
 # balances sums of products) and maps it to the library for delay (&nf).
 # Against a single structural mapping (dch, map), three rounds took the
 # slice's placed setup from -217.0 to -133.8 ps and its area from 10,413 to
-# 9,535 um2 (run record "Loop 03: rotated cross-core select", section 3).
+# 9,535 um2 (run record "Loop 03: slice placed slack, mapping and link
+# buffer", section 3).
 set abc_rounds 3
 set abc_steps [list {&get -n} &st &dch &nf]
 for {set round 0} {$round < $abc_rounds} {incr round} {

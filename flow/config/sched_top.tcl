@@ -81,10 +81,6 @@ set place_displacement {60 60}
 # every 80 um keep each span near the delay of a gate.
 set place_repair_args {-max_wire_length 80}
 
-# The buffers that timing-driven global placement keeps are removed before
-# repair (see the placement stage).
-set place_remove_buffers 1
-
 # The grant loop closes through the slices: the request registers into their
 # request pins, and their grants back into steering.
 set loop_paths {
