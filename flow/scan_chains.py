@@ -150,9 +150,15 @@ for chain in range(chain_count):
     scan_out.connect(source)
     print(f"Chain {chain}: {len(members)} flops and {len(blocks)} blocks")
 
-# The ties that held SI and scan_out low are left driving nothing.
+# The ties that held SI and scan_out low are left driving nothing, unless
+# excluded flops still hold SI on them. Such a tie net can carry the name of
+# the scan_out port it once drove, which a written netlist would then join to
+# the port, so it is renamed.
 for net in old_nets - {None}:
     if net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
+        port = block.findBTerm(net.getName())
+        if port is not None and port.getNet() != net:
+            net.rename(f"scan_tie_{port.getName().replace('[', '_').replace(']', '')}")
         continue
     for iterm in list(net.getITerms()):
         odb.dbInst_destroy(iterm.getInst())

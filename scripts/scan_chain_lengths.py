@@ -27,7 +27,11 @@ if arguments.blocks:
     with open(arguments.blocks) as file:
         block_chains = json.load(file)
 
-flop_count = sum(1 for inst in block.getInsts() if inst.getMaster().findMTerm("SI") is not None)
+# Synchronizer first stages stay out of the chains, because each must feed
+# its second stage alone.
+first_stage = re.compile(r".*first_stage_reg")
+flop_count = sum(1 for inst in block.getInsts() if inst.getMaster().findMTerm("SI") is not None
+                 and not first_stage.fullmatch(inst.getName()))
 if flop_count == 0:
     sys.exit(f"Error: {arguments.odb} holds no scan flip-flops")
 
@@ -113,8 +117,10 @@ for chain in range(arguments.chains):
           f"{', through ' + ' '.join(blocks) if blocks else ''}")
 
 if own_flops != flop_count:
-    fail(f"the chains hold {own_flops} of the block's {flop_count} scan flops")
+    fail(f"the chains hold {own_flops} of the block's {flop_count} scan flops "
+         "other than synchronizer first stages")
 
 with open(arguments.output, "w") as file:
     json.dump({block.getName(): {"source": arguments.odb, "chains": chains}}, file, indent=1)
-print(f"{block.getName()}: {arguments.chains} chains hold all {flop_count} scan flops")
+print(f"{block.getName()}: {arguments.chains} chains hold all {flop_count} scan flops "
+      "other than synchronizer first stages")
