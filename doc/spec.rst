@@ -497,7 +497,11 @@ The top routes over the slices on M7 only.
 The outlines are derived from the synthesized netlists of the frozen RTL
 (commit dfd2b43, ``runs/flow_05_full_pass.rst``). The floorplan stage
 derives the slice core from the synthesized area, so a change of the RTL
-moves them. The derivation is given in the following table.
+or of its mapping moves them: with the changes of section 11 and the
+mapping rounds of ``runs/loop_03_mapping_link_buffer.rst`` the slice
+synthesizes to 8,196 um2 of cells and macros, and its core shrinks to
+144.61 x 101.25 um at the next full pass. The derivation is given in the
+following table.
 
 ==========================  ===============================================  ===================
 Size                        Derivation                                       Value
@@ -582,3 +586,21 @@ The RTL was frozen at commit dfd2b43, after the free set of section 5.3.
 Every line of ``rtl/`` after it needs a reason from a report, a review
 finding or a failing test, stated in its commit. Coverage of the RTL by the
 testbench runs is part of CI from the freeze on.
+
+The RTL changed three times after the freeze, each for placed timing with
+the reason from the placed report in its commit. None changes a port, a
+register's function or the grant trace, and the bench passes after each:
+
+==========  ====================================  =================================================
+Commit      Change                                Reason
+==========  ====================================  =================================================
+406450b     posted link buffer compacted by a     the slice's worst placed paths ran through the
+            shift per slot (``slice_lists``)      buffer's write select into its compaction
+e32764d     each strip's steering copy forms its  part of the south copy was placed in the north
+            own grant and best-slice tests        strip; the top's worst path crossed the cluster
+            (``top_steering_view``)               four times
+6c37481     the next ready and nonzero flags      the mapping folded the grant's select into the
+            selected by the grant in a module     count test behind it
+            kept through mapping
+            (``slice_grant_select``)
+==========  ====================================  =================================================

@@ -46,10 +46,19 @@ flow_06                 slice  detail route  -315.8    -389,661    -0.9    -    
 flow_06                 top    clock tree    -904.9    -161,826    -312.4  -         -       87,893
 flow_06                 top    global route  -1,446.2  -534,102    -438.2  5,073     -       87,893
 flow_06                 top    detail route  -1,631.3  -1,144,943  -530.0  -         28,096  87,893
+loop_03, mapping        slice  placement     -133.8    -62,176     -       -         -       9,535
+loop_03, final          slice  placement     -118.4    -107,774    -       -         -       9,526
+top_02, flow_05 again   top    placement     -916.1    -115,299    -       -         -       86,900
+top_02 T1               top    placement     -346.3    -249,676    -       -         -       87,271
+top_02, final           top    placement     -399.3    -90,452     -       -         -       87,033
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
 give the top's own logic alone; their area is the top's standard cells.
+The row "top_02, flow_05 again" is the placed top of flow_05 timed with the
+views of the routed slice of flow_06, against which the top_02 rows were
+placed. The loop_03 and top_02 rows are of the RTL and flow after the
+freeze (commits 406450b to 54e8079), which have not been routed.
 
 2. Records
 ==========
@@ -72,4 +81,6 @@ Record                                Subject
 ``flow_05_full_pass.rst``             first full pass of both levels on the frozen RTL
 ``bench_03_slice_mutants.rst``        mutants of the slice and the phases that answered them
 ``flow_06_route_over_slices.rst``     the top's route over the slices, hold before setup at the slice
+``loop_03_mapping_link_buffer.rst``   mapping rounds, link buffer shift and grant select in the slice
+``top_02_placement.rst``              the top's placement across the cluster, steering by strip, chains
 ====================================  =================================================

@@ -19,10 +19,18 @@ routed top is in `runs/top_route.png`.
 
 ## Status
 
-The RTL is frozen at commit dfd2b43 (specification, section 11). Both levels
-are built from it to GDS (`runs/flow_06_route_over_slices.rst`), and each has
-had a whole `signoff` run in both modes at every corner. Nothing is signed
-off.
+The RTL was frozen at commit dfd2b43 (specification, section 11). Both
+levels were built from it to GDS (`runs/flow_06_route_over_slices.rst`), and
+each has had a whole `signoff` run in both modes at every corner. Nothing is
+signed off.
+
+Three RTL changes for placed timing followed the freeze (specification,
+section 11), with new mapping rounds in synthesis and a new placement of the
+top across its cluster. The current commit is placed at both levels
+(`runs/loop_03_mapping_link_buffer.rst`, `runs/top_02_placement.rst`) but
+has not been routed: the routed, streamed and signed-off figures below are
+those of dfd2b43 with the flow of `runs/flow_06_route_over_slices.rst`, and
+the top was placed against the views of that routed slice.
 
 The slice is routed without violations, and its DRC, LVS, IR drop, power,
 equivalence, crossings and gate-level runs pass. It misses setup by 315.8 ps
@@ -52,10 +60,10 @@ latest measured figure and the run that made it.
 | Mutants caught, top | 85% of 30, 70% of 20 | 93%, 90% | `runs/bench_03_slice_mutants.rst` |
 | Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | `runs/bench_03_slice_mutants.rst` |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | `signoff run --only coverage` at the top, in CI |
-| Slice cells | about 27,000 | 59,936 after synthesis (G = 12) | `runs/bench_02_review_cases.rst` |
-| Slice placed setup slack, SS | no worse than -50 ps | -217.0 ps | `runs/flow_05_full_pass.rst` |
+| Slice cells | about 27,000 | 55,210 after synthesis (G = 12) | `runs/loop_03_mapping_link_buffer.rst` |
+| Slice placed setup slack, SS | no worse than -50 ps | -118.4 ps (grant loop -102.5 ps) | `runs/loop_03_mapping_link_buffer.rst` |
 | Grant-loop slack kept for the change | >= 40 ps | -241.7 ps, slice, extracted | `scripts/check_loop_slack.tcl`, `runs/flow_06_route_over_slices.rst` |
-| Top placed setup slack, SS | no worse than -50 ps | -418.6 ps | `runs/flow_05_full_pass.rst` |
+| Top placed setup slack, SS | no worse than -50 ps | -399.3 ps | `runs/top_02_placement.rst` |
 | Slice utilization at the start | 56% | 55.9% | floorplan check, `runs/flow_06_route_over_slices.rst` |
 | Top aspect ratio | about 1.5:1 | 1.48:1 | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
 | Channels between slices | <= 10 um | 9.60 and 9.62 um | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
