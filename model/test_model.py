@@ -107,8 +107,8 @@ def test_one_pull_core_leaves_an_emptied_slice():
     model.step = step
     record = run_streams(model, workload.streams, workload.pulls, workload.cycles, workload.config)
     start = workload.window[1]
-    last_two = record.deliveries[-2:]
-    assert [(delivery[1], delivery[3]) for delivery in last_two] == [(4, 0), (5, 1)]
+    met = [delivery for delivery in record.deliveries if delivery[0] > start and delivery[1] in (4, 5)]
+    assert [(delivery[1], delivery[3]) for delivery in met] == [(4, 0), (5, 1)]
 
     # core 5 meets core 4 on slice 0, repeats there only while its summary
     # shows the event, and then requests slice 1
@@ -120,6 +120,32 @@ def test_one_pull_core_leaves_an_emptied_slice():
     assert not seen[slices.count(0)][1][1]
     assert slices.count(0) <= 3
     assert waits_after_visible(record) == [(5, 5)]
+
+
+def test_repeat_meets_a_second_slice_at_the_same_priority():
+    workload = latency(16)
+    model = Scheduler(16)
+    seen = []
+    model_step = model.step
+
+    def step(*arguments):
+        seen.append((model.request[15], [slice_.summary[15] for slice_ in model.slices]))
+        return model_step(*arguments)
+
+    model.step = step
+    run_streams(model, workload.streams, workload.pulls, workload.cycles, workload.config)
+
+    # core 15 repeats to the first slice while a second shows the same priority
+    met = set()
+    for (request, summaries), (following, _) in zip(seen, seen[1:]):
+        if request is None or request[1] or following != (request[0], True):
+            continue
+        level = summaries[request[0]]
+        others = [number for number, shown in enumerate(summaries) if shown is not None and number != request[0]]
+        if len(others) == 1 and summaries[others[0]] == level:
+            met.add((request[0], others[0], level))
+    assert met == {(first, second, level) for level in (1, 3)
+                   for first in range(4) for second in range(4) if first != second}
 
 
 def test_blocked_input_buffer_keeps_queue_order():

@@ -2,6 +2,7 @@
 # workloads.py: stimulus builders for the testbench runs
 # ============================================================================
 
+import itertools
 import random
 
 from sched_model import (ADDRESS_MASK, ADDRESS_WEIGHT, ALL_CORES, CORES, END_ENTRY,
@@ -140,8 +141,27 @@ def latency(groups=16):
     streams[0] += idle(start - len(streams[0])) + [event(0, 0)] + idle(19) + [event(1, 0)]
     streams[1] += idle(start + 45 - len(streams[1])) + [event(groups + 2, 0)]
     pulls_at += [(start + 10, 3), (start + 30, 4), (start + 30, 5)]
+
+    # Third phase: core 15 alone with one pull at a time, for each ordered
+    # pair of slices at priorities 1 and 3. The first slice holds the only
+    # event when the pull is steered, and the second shows an event at the
+    # same priority in the cycle of the repeat. A strip's steering copy that
+    # misreads a level there drops or keeps the repeat on its own, so its tie
+    # rotation moves apart from the other copy's. The tie of all four slices
+    # at the end then steers the two copies to different slices.
+    step = start + 80
+    for level in (1, 3):
+        for first, second in itertools.permutations(range(SLICES), 2):
+            streams[0] += idle(step - len(streams[0])) + [event(first * groups + 4, level)]
+            streams[0] += idle(6) + [event(second * groups + 4, level)]
+            pulls_at += [(step + 10, 15), (step + 20, 15)]
+            step += 40
+    streams[0] += idle(step - len(streams[0])) + [event(5, 3), event(2 * groups + 5, 3)]
+    streams[1] += idle(step - len(streams[1])) + [event(groups + 5, 3), event(3 * groups + 5, 3)]
+    pulls_at += [(step + 12 + 10 * index, 15) for index in range(SLICES)]
+
     streams = [stream + [END_ENTRY] for stream in streams]
-    cycles = start + 80
+    cycles = step + 60
     return Workload("latency", streams, pull_pattern(cycles, pulls_at), [], cycles, window=window)
 
 
