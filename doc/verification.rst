@@ -95,7 +95,10 @@ Run               What it checks                                                
                   every slice, built while the same slices were granting                      (at least 3980)
 ``latency``       trace; one pull at a time with no contention; then two           S1         ``pull_latency_max_cycles``,
                   one-pull cores meet on the only event of slice 0, and the loser             ``latency_wait_after_visible_max_cycles``
-                  must take a later event of slice 1                                          (at most 8)
+                  must take a later event of slice 1; then core 15 alone repeats              (at most 8)
+                  to one slice while a second shows the same priority, for every
+                  ordered pair of slices at priorities 1 and 3, and ends on a tie
+                  of all four slices
 ``concentrated``  trace; the best priority held in one slice, one grant per cycle  R10        ``concentrated_grants_per_kcycle``
                   and then the backlog that slice 1 built meanwhile delivered
 ``stream``        trace; one queue's numbered stream while its slice drains one    R5, S2     ``stream_enqueue_stall_max_cycles``
@@ -388,13 +391,14 @@ where it stands, with each mutant in all four slices. CI runs the check at
 both levels (``make test-function``), which took 773 s at the top and 200 s
 at the slice with ``-j 4``.
 
-The following table gives the latest figures, from commit 0cc68d9 (Bench
-03, section 5).
+The following table gives the latest figures, from commit 9b0d969 at the
+top (Bench 04, section 4) and commit 0cc68d9 at the slice (Bench 03,
+section 5).
 
 =====  ===========  ===============
 Level  All (of 30)  Control (of 20)
 =====  ===========  ===============
-top    28 (93%)     18 (90%)
+top    28 (93%)     19 (95%)
 slice  28 (93%)     20 (100%)
 =====  ===========  ===============
 
@@ -416,6 +420,4 @@ top    read enable of slice 3's second register file         reads that no outpu
        stuck at 1                                            decide it
 top    ``post_write[3]`` of slice 1's link buffer inverted   needs four posted link writes at once in slice
        in its data                                           1 (Bench 01)
-top    ``start`` of the APB bridge inverted as the load of   ``apb_pwdata`` is stable during a transfer
-       ``request_wdata``                                     (Bench 02)
 =====  ====================================================  ==============================================

@@ -72,4 +72,5 @@ Record                                Subject
 ``flow_05_full_pass.rst``             first full pass of both levels on the frozen RTL
 ``bench_03_slice_mutants.rst``        mutants of the slice and the phases that answered them
 ``flow_06_route_over_slices.rst``     the top's route over the slices, hold before setup at the slice
+``bench_04_steering_mutant.rst``      a steering copy's level comparator, the latency run's third phase
 ====================================  =================================================

@@ -49,7 +49,7 @@ latest measured figure and the run that made it.
 | Backlog grants, handles in one linked-list array | >= 3990 per kcycle | 4000 | testbench `+test=backlog`, `runs/bench_02_review_cases.rst` |
 | Pull latency without contention | <= 8 cycles | 6 | testbench `+test=latency` |
 | Grant trace against the model | identical | identical in all 8 trace runs | testbench, every trace run |
-| Mutants caught, top | 85% of 30, 70% of 20 | 93%, 90% | `runs/bench_03_slice_mutants.rst` |
+| Mutants caught, top | 85% of 30, 70% of 20 | 93%, 95% | `runs/bench_04_steering_mutant.rst` |
 | Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | `runs/bench_03_slice_mutants.rst` |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | `signoff run --only coverage` at the top, in CI |
 | Slice cells | about 27,000 | 59,936 after synthesis (G = 12) | `runs/bench_02_review_cases.rst` |
