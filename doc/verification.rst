@@ -95,7 +95,10 @@ Run               What it checks                                                
                   every slice, built while the same slices were granting                      (at least 3980)
 ``latency``       trace; one pull at a time with no contention; then two           S1         ``pull_latency_max_cycles``,
                   one-pull cores meet on the only event of slice 0, and the loser             ``latency_wait_after_visible_max_cycles``
-                  must take a later event of slice 1                                          (at most 8)
+                  must take a later event of slice 1; then core 15 alone repeats              (at most 8)
+                  to one slice while a second shows the same priority, for every
+                  ordered pair of slices at priorities 1 and 3, and ends on a tie
+                  of all four slices
 ``concentrated``  trace; the best priority held in one slice, one grant per cycle  R10        ``concentrated_grants_per_kcycle``
                   and then the backlog that slice 1 built meanwhile delivered
 ``stream``        trace; one queue's numbered stream while its slice drains one    R5, S2     ``stream_enqueue_stall_max_cycles``
@@ -385,16 +388,17 @@ The sign-off command's mutant check runs the twelve runs of the testbench on
 mutants of the RTL. At the top it draws from the whole RTL and puts each
 mutant in one instance. The slice is drawn from its own RTL and tested
 where it stands, with each mutant in all four slices. CI runs the check at
-both levels (``make test-function``), which took 773 s at the top and 200 s
-at the slice with ``-j 4``.
+both levels (``make test-function``), which took 904 s at the top and 293 s
+at the slice with ``-j 4`` on commit 54e8079.
 
-The following table gives the latest figures, from commit 0cc68d9 (Bench
-03, section 5).
+The following table gives the latest figures, from commit 9b0d969 at the
+top (Bench 04, section 4) and from ``make test-function`` on commit 54e8079
+at the slice, whose figures and survivors are those of Bench 03, section 5.
 
 =====  ===========  ===============
 Level  All (of 30)  Control (of 20)
 =====  ===========  ===============
-top    28 (93%)     18 (90%)
+top    28 (93%)     19 (95%)
 slice  28 (93%)     20 (100%)
 =====  ===========  ===============
 
@@ -416,6 +420,4 @@ top    read enable of slice 3's second register file         reads that no outpu
        stuck at 1                                            decide it
 top    ``post_write[3]`` of slice 1's link buffer inverted   needs four posted link writes at once in slice
        in its data                                           1 (Bench 01)
-top    ``start`` of the APB bridge inverted as the load of   ``apb_pwdata`` is stable during a transfer
-       ``request_wdata``                                     (Bench 02)
 =====  ====================================================  ==============================================

@@ -83,4 +83,5 @@ Record                                Subject
 ``flow_06_route_over_slices.rst``     the top's route over the slices, hold before setup at the slice
 ``loop_03_mapping_link_buffer.rst``   mapping rounds, link buffer shift and grant select in the slice
 ``top_02_placement.rst``              the top's placement across the cluster, steering by strip, chains
+``bench_04_steering_mutant.rst``      a steering copy's level comparator, the latency run's third phase
 ====================================  =================================================
