@@ -200,8 +200,8 @@ database of CI. The checks are listed in the following table.
 =================  ==========================  ============================  ======================  ==============================
 Check              Script                      Reads                         Limit                   Bad input
 =================  ==========================  ============================  ======================  ==============================
-Vt mix             ``check_vt_mix.py``         database of each level        SLVT at most 28% of     every R cell swapped to SL
-                                                                             the standard cells      (``vt_mix_bad.py``), in CI
+Vt mix             ``check_vt_mix.py``         database of each level        SLVT at most 28% of     every R and L cell swapped to
+                                                                             the standard cells      SL (``vt_mix_bad.py``), in CI
 Start utilization  ``check_floorplan.py``      slice floorplan database      56% within 2 points     an eighth of the cells removed
                                                                                                      (``floorplan_bad_databases.py``),
                                                                                                      in CI

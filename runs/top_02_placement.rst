@@ -90,7 +90,10 @@ Read from these rows:
   global placement took 29 minutes instead of 8. Where the time went was
   not traced.
 - Commit 54e8079 was placed from synthesis on a private checkout with the
-  committed flow, and gave the figures of T3 to the picosecond.
+  committed flow, and gave the figures of T3 to the picosecond. Its chains
+  were then stitched again with the scan stage of commit e8aa0d3, which
+  renames the tie net left on the first stages, and placed again, with the
+  same figures.
 
 4. Worst paths of the final placement
 =====================================
@@ -145,6 +148,12 @@ channels, where only repair and legalization place them:
 - The changed flow was not run past placement at either level; the tree,
   routes and sign-off of ``runs/flow_06_route_over_slices.rst`` are of the
   frozen RTL and the earlier flow.
-- The scan changes were checked by the floorplan check on the stitched
-  database only; the scan shift simulation and sign-off's crossings check
-  were not run on them.
+- The scan changes were checked on the stitched databases of commit
+  e8aa0d3 by the floorplan check and by the gate-level scan shift of both
+  levels (``scripts/scan_shift.sh``: every chain of the slice and of the
+  top shifts exactly its length, 4,157 to 4,218 flops at the top). On
+  commit 54e8079 the top's chain 0 had failed that shift (89 of 125 bits
+  wrong), because the tie net left on the first stages kept the name
+  ``scan_out[0]`` and the written netlist joined it to the port. Sign-off's
+  crossings check was not run on the new chains, since the top was not
+  routed.

@@ -1,5 +1,5 @@
 # ============================================================================
-# vt_mix_bad.py: slice database with every R cell made SLVT
+# vt_mix_bad.py: slice database with every R and L cell made SLVT
 # ============================================================================
 
 import sys
@@ -13,13 +13,15 @@ design = Design(tech)
 design.readDb(source)
 database = design.getTech().getDB()
 
+# The mapping gives mostly L cells, so both other flavours are swapped
 swapped = 0
 for inst in design.getBlock().getInsts():
     name = inst.getMaster().getName()
-    if name.endswith("_ASAP7_75t_R"):
-        twin = database.findMaster(name[:-1] + "SL")
-        if twin is not None and inst.swapMaster(twin):
-            swapped += 1
+    for flavour in ("_ASAP7_75t_R", "_ASAP7_75t_L"):
+        if name.endswith(flavour):
+            twin = database.findMaster(name[:-len(flavour)] + "_ASAP7_75t_SL")
+            if twin is not None and inst.swapMaster(twin):
+                swapped += 1
 
-print(f"{swapped} R cells swapped to SL")
+print(f"{swapped} R and L cells swapped to SL")
 design.writeDb(target)
