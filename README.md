@@ -28,9 +28,11 @@ Three RTL changes for placed timing followed the freeze (specification,
 section 11), with new mapping rounds in synthesis and a new placement of the
 top across its cluster. The current commit is placed at both levels
 (`runs/loop_03_mapping_link_buffer.rst`, `runs/top_02_placement.rst`) but
-has not been routed: the routed, streamed and signed-off figures below are
-those of dfd2b43 with the flow of `runs/flow_06_route_over_slices.rst`, and
-the top was placed against the views of that routed slice.
+has not been routed. Its placed setup slack is -118.4 ps at the slice and
+-399.3 ps at the top, against a target of -50 ps. The routed,
+streamed and signed-off figures below are those of dfd2b43 with the flow of
+`runs/flow_06_route_over_slices.rst`, and the top was placed against the
+views of that routed slice.
 
 The slice is routed without violations, and its DRC, LVS, IR drop, power,
 equivalence, crossings and gate-level runs pass. It misses setup by 315.8 ps
