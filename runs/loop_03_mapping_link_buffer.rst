@@ -108,9 +108,9 @@ Read from these rows:
 
 - The mapping rounds (A) gained 83 ps of worst slack and 66 ps of loop
   slack, with 8% less area and fewer SLVT cells. They are kept.
-- Dropping the placer's buffers (B) lost 65 ps and 99 ps of loop slack: the
-  placement stage's repair builds longer chains on the final placement.
-  The slice keeps them (``place_remove_buffers 0``).
+- Dropping the placer's buffers (B) lost 65 ps of worst slack and 99 ps of
+  loop slack, for 1,000 um2 less area. The flow keeps them at both levels
+  (``runs/top_02_placement.rst``, section 3).
 - With the old mapping, C and D together removed the link buffer from the
   worst paths (-92.3 ps), but D cost 11,100 more synthesized cells there and
   3,600 with the mapping rounds, for no gain beside C alone within the
