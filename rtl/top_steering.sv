@@ -117,9 +117,9 @@ module top_steering (
       logic [3:0] best;
 
       // Each strip forms the grant and the best slices from the slices' own
-      // outputs, so that no logic is shared between the strips and each copy
-      // stays beside the slices it drives. The view is kept as a module of
-      // its own through synthesis, which would otherwise merge the copies.
+      // outputs, so that no logic is shared between the strips. The view is
+      // kept as a module of its own through synthesis, which would otherwise
+      // merge the copies.
       top_steering_view #(.CORE(core)) u_view (
         .summary_valid (eligible),
         .summary_level (level),
