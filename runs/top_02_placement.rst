@@ -38,9 +38,10 @@ Commit e32764d:
   theirs under a soft blockage, which global placement leaves empty and
   repair and legalization may fill with repeaters.
 - Placement: at the top the buffers that timing-driven global placement
-  kept are removed before repair (``place_remove_buffers``), cells left
-  over a slice are moved just outside its nearest edge, and electrical
-  repair runs once more after timing repair.
+  kept are removed before repair (``place_remove_buffers``; taken out again
+  in commit 54e8079, see section 3), cells left over a slice are moved just
+  outside its nearest edge, and electrical repair runs once more after
+  timing repair.
 - Steering (``rtl/top_steering.sv``, ``rtl/top_steering_view.sv``): each
   strip's copy forms its grant and best-slice tests in its own view module,
   kept whole until mapping.
@@ -78,14 +79,16 @@ T3                     -272.9    -303.5    -399.3    -90,452     41,199       60
 Read from these rows:
 
 - The crossings, steering and scan changes took the worst slack from
-  -916.1 to -346.3 ps with the old mapping (T1). The summary path that had
-  crossed the cluster four times now crosses once, at -182.5 ps in T1.
+  -916.1 to -346.3 ps with the old mapping (T1). The paths from
+  ``u_slice2``'s summaries into the north requests went from -916.1 to
+  -182.5 ps.
 - Removing the placer's buffers cost 57 ps of worst slack and 2.5 times the
   negative slack (T2 against T3). The placement stage's repair builds long
-  chains for the write queues' wide fanouts: in T2 the input buffer's head
-  pointer reached 1,933 write-queue entry registers through eight buffers in
-  a row (-179.1 ps), and in T1 through six (-223.9 ps). The flow keeps
-  them, as at the slice; the option was taken out again (commit 54e8079).
+  chains for the write queues' wide fanouts: in T1 the input buffer's head
+  pointer reached the write-queue entry registers through six buffers in a
+  row (-223.9 ps over 1,655 endpoints), and in T2 it missed at 1,933
+  endpoints (-179.1 ps). The flow keeps the placer's buffers, as at the
+  slice; the option was taken out again (commit 54e8079).
 - The mapping rounds gave the top 1,708 more cells (T1 against T2), and its
   global placement took 29 minutes instead of 8. Where the time went was
   not traced.
