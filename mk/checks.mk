@@ -179,27 +179,24 @@ check-utilization-bad: build/sched_slice/2_floorplan.odb build/sched_slice/4_2_s
 	  LEVEL=sched_slice $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
 	    --start $(CHECKS)/floorplan_bad_utilization.odb)
 
-check-aspect-bad: build/sched_top/4_2_scan_chains.odb
+# top_floorplan_bad(case, text that names the miss)
+define top_floorplan_bad
 	mkdir -p $(CHECKS)
-	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_databases.py aspect $< $(CHECKS)/floorplan_bad_aspect.odb
-	$(call expect_failure,aspect_bad,FAIL  die aspect,\
+	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_databases.py $(1) build/sched_top/4_2_scan_chains.odb \
+	  $(CHECKS)/floorplan_bad_$(1).odb
+	$(call expect_failure,$(1)_bad,$(2),\
 	  LEVEL=sched_top $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
-	    --odb $(CHECKS)/floorplan_bad_aspect.odb)
+	    --odb $(CHECKS)/floorplan_bad_$(1).odb)
+endef
+
+check-aspect-bad: build/sched_top/4_2_scan_chains.odb
+	$(call top_floorplan_bad,aspect,FAIL  die aspect)
 
 check-channel-bad: build/sched_top/4_2_scan_chains.odb
-	mkdir -p $(CHECKS)
-	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_databases.py channel $< $(CHECKS)/floorplan_bad_channel.odb
-	$(call expect_failure,channel_bad,FAIL  channels,\
-	  LEVEL=sched_top $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
-	    --odb $(CHECKS)/floorplan_bad_channel.odb)
+	$(call top_floorplan_bad,channel,FAIL  channels)
 
 check-first-stage-bad: build/sched_top/4_2_scan_chains.odb
-	mkdir -p $(CHECKS)
-	$(OPENROAD_PYTHON) tests/cases/floorplan_bad_databases.py first_stage $< \
-	  $(CHECKS)/floorplan_bad_first_stage.odb
-	$(call expect_failure,first_stage_bad,FAIL  each of,\
-	  LEVEL=sched_top $(OPENROAD_PYTHON) scripts/check_floorplan.py --stage 4_2_scan_chains \
-	    --odb $(CHECKS)/floorplan_bad_first_stage.odb)
+	$(call top_floorplan_bad,first_stage,FAIL  each of)
 
 check-loop-slack-bad: build/sched_slice/4_2_scan_chains.odb
 	mkdir -p $(CHECKS)

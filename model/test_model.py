@@ -94,18 +94,23 @@ def test_single_pull_latency_is_six():
     assert set(latencies) == {6}
 
 
-def test_one_pull_core_leaves_an_emptied_slice():
-    workload = latency(16)
+def run_with_probe(workload, probe):
+    """Run a workload, calling probe(model) before each cycle."""
     model = Scheduler(16)
-    requests = []
     model_step = model.step
 
     def step(*arguments):
-        requests.append(model.request[5])
+        probe(model)
         return model_step(*arguments)
 
     model.step = step
-    record = run_streams(model, workload.streams, workload.pulls, workload.cycles, workload.config)
+    return run_streams(model, workload.streams, workload.pulls, workload.cycles, workload.config)
+
+
+def test_one_pull_core_leaves_an_emptied_slice():
+    workload = latency(16)
+    requests = []
+    record = run_with_probe(workload, lambda model: requests.append(model.request[5]))
     start = workload.window[1]
     met = [delivery for delivery in record.deliveries if delivery[0] > start and delivery[1] in (4, 5)]
     assert [(delivery[1], delivery[3]) for delivery in met] == [(4, 0), (5, 1)]
@@ -124,16 +129,9 @@ def test_one_pull_core_leaves_an_emptied_slice():
 
 def test_repeat_meets_a_second_slice_at_the_same_priority():
     workload = latency(16)
-    model = Scheduler(16)
     seen = []
-    model_step = model.step
-
-    def step(*arguments):
-        seen.append((model.request[15], [slice_.summary[15] for slice_ in model.slices]))
-        return model_step(*arguments)
-
-    model.step = step
-    run_streams(model, workload.streams, workload.pulls, workload.cycles, workload.config)
+    run_with_probe(workload, lambda model: seen.append(
+        (model.request[15], [slice_.summary[15] for slice_ in model.slices])))
 
     # core 15 repeats to the first slice while a second shows the same priority
     met = set()
