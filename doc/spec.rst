@@ -269,6 +269,11 @@ the start of each cycle, from the state at that time, in this order.
 
 Posted link writes wait in a four-entry buffer. The offer rule above bounds
 it, because each take leads to at most one posted write two cycles later.
+A post is held for one cycle in a register of its own and then joins the
+buffer behind its entries. The held post counts as the buffer's youngest
+entry in the refill match, the oldest write and the offer rule, so the
+schedule above and the offers are those of a post written into the buffer
+directly.
 
 In a backlog drain each grant costs one refill read, and a refill read is
 never blocked, so the arrays sustain one grant per cycle in each slice

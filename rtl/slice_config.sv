@@ -93,16 +93,22 @@ module slice_config #(
   logic        read_enable;
   logic        read_clk;
 
+  // The weight is an AND-OR of one-hot address matches, so that mapping
+  // builds a tree and not a chain of selects, one per group.
+  logic [COUNTER_WIDTH-1:0] weight_value;
+
+  always_comb begin
+    weight_value = '0;
+    for (int g = 0; g < GROUPS; g++)
+      weight_value |= {COUNTER_WIDTH{cfg_addr[4:0] == 5'(g)}} & group_weight[g];
+  end
+
   always_comb begin
     read_value = '0;
-    if (weight_access) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        if (cfg_addr[4:0] == 5'(g))
-          read_value[COUNTER_WIDTH-1:0] = group_weight[g];
-      end
-    end else begin
+    if (weight_access)
+      read_value[COUNTER_WIDTH-1:0] = weight_value;
+    else
       read_value[GROUPS-1:0] = core_mask[cfg_addr[3:0]];
-    end
   end
 
   assign read_enable = ~rst_n | read_access;

@@ -26,6 +26,32 @@ module slice_lists (
   logic [ENTRIES-1:0][8:0] entry_address;
   logic [ENTRIES-1:0][8:0] entry_data;
 
+  // A post is held for one cycle in a register of its own and joins the
+  // buffer behind its valid entries in the next, because it comes late from
+  // the insert's queue select. Every test below reads the buffer with the
+  // held post in its first free slot, so the buffer behaves as if the post
+  // had been written into that slot directly.
+  logic                    held_valid;
+  logic [8:0]              held_address;
+  logic [8:0]              held_data;
+  logic [ENTRIES-1:0]      slot_valid;
+  logic [ENTRIES-1:0][8:0] slot_address;
+  logic [ENTRIES-1:0][8:0] slot_data;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_slot
+    logic first_free;
+
+    if (e == 0) begin : g_first
+      assign first_free = ~entry_valid[0];
+    end else begin : g_next
+      assign first_free = entry_valid[e-1] & ~entry_valid[e];
+    end
+
+    assign slot_valid[e]   = entry_valid[e] | (held_valid & first_free);
+    assign slot_address[e] = entry_valid[e] ? entry_address[e] : held_address;
+    assign slot_data[e]    = entry_valid[e] ? entry_data[e] : held_data;
+  end
+
   // --------------------------------------------------------------------------
   // Refill read
   // --------------------------------------------------------------------------
@@ -38,8 +64,8 @@ module slice_lists (
   always_comb begin
     bypass_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_match[e] = entry_valid[e] & (entry_address[e] == refill_handle);
-      bypass_data   |= {9{entry_match[e]}} & entry_data[e];
+      entry_match[e] = slot_valid[e] & (slot_address[e] == refill_handle);
+      bypass_data   |= {9{entry_match[e]}} & slot_data[e];
     end
   end
 
@@ -59,7 +85,7 @@ module slice_lists (
   logic [8:0]         write_data;
   logic [1:0]         link_write;
 
-  assign remaining = entry_valid & ~(entry_match & {ENTRIES{bypass}});
+  assign remaining = slot_valid & ~(entry_match & {ENTRIES{bypass}});
 
   slice_first_set #(.WIDTH(ENTRIES)) u_oldest (
     .request (remaining),
@@ -72,8 +98,8 @@ module slice_lists (
     write_address = '0;
     write_data    = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      write_address |= {9{oldest[e]}} & entry_address[e];
-      write_data    |= {9{oldest[e]}} & entry_data[e];
+      write_address |= {9{oldest[e]}} & slot_address[e];
+      write_data    |= {9{oldest[e]}} & slot_data[e];
     end
   end
 
@@ -91,23 +117,19 @@ module slice_lists (
   logic [ENTRIES-1:0][8:0] kept_address;
   logic [ENTRIES-1:0][8:0] kept_data;
   logic [ENTRIES:0]        post_slot;
-  logic [ENTRIES-1:0]      post_write;
-  logic [ENTRIES-1:0]      next_valid;
-  logic [ENTRIES-1:0][8:0] next_address;
-  logic [ENTRIES-1:0][8:0] next_data;
 
   // The valid entries stay packed from entry 0 in age order (asserted
   // below). At most two leave in a cycle: the one that answered a refill
   // read, and the oldest remaining one once it is written. Each entry that
   // stays moves down by the number that left at or below it, so each slot's
   // shift is formed from the match bits directly, beside the write select
-  // and not behind it. The post comes late from the grant and only selects.
+  // and not behind it.
   assign hit = entry_match & {ENTRIES{bypass}};
 
   // Without a bypass the oldest entry is entry 0, and its write waits only
   // for a refill read of the same array. A bypass uses no array.
-  assign written = bypass ? (hit[0] ? entry_valid[1] : entry_valid[0])
-                          : entry_valid[0] & ~(refill_request & (refill_handle[1] == entry_address[0][1]));
+  assign written = bypass ? (hit[0] ? slot_valid[1] : slot_valid[0])
+                          : slot_valid[0] & ~(refill_request & (refill_handle[1] == slot_address[0][1]));
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_shift
     logic hit_at;
@@ -126,45 +148,44 @@ module slice_lists (
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       kept_valid[i]   = 1'b0;
-      kept_address[i] = entry_address[i];
-      kept_data[i]    = entry_data[i];
+      kept_address[i] = slot_address[i];
+      kept_data[i]    = slot_data[i];
       for (int k = 0; k < 3; k++) begin
         if (shift[i] == 2'(k) && i + k < ENTRIES) begin
-          kept_valid[i]   = entry_valid[i + k];
-          kept_address[i] = entry_address[i + k];
-          kept_data[i]    = entry_data[i + k];
+          kept_valid[i]   = slot_valid[i + k];
+          kept_address[i] = slot_address[i + k];
+          kept_data[i]    = slot_data[i + k];
         end
       end
     end
   end
 
-  // The post goes to the first free slot after compaction
+  // The post joins the first free slot after compaction, from the held
+  // register in the next cycle
   assign post_slot[0] = ~kept_valid[0];
   for (genvar i = 1; i < ENTRIES; i++) begin : g_post_slot
     assign post_slot[i] = kept_valid[i-1] & ~kept_valid[i];
   end
   assign post_slot[ENTRIES] = kept_valid[ENTRIES-1];
 
-  assign post_write = {ENTRIES{link_post}} & post_slot[ENTRIES-1:0];
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    assign next_valid[e]   = kept_valid[e] | post_write[e];
-    assign next_address[e] = post_write[e] ? link_address : kept_address[e];
-    assign next_data[e]    = post_write[e] ? link_data : kept_data[e];
-  end
-
-  assign link_backlog = next_valid[2];
+  // Three entries or more after this cycle, the held post counted
+  assign link_backlog = kept_valid[2] | (link_post & kept_valid[1]);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       entry_valid <= '0;
-    else
-      entry_valid <= next_valid;
+      held_valid  <= 1'b0;
+    end else begin
+      entry_valid <= kept_valid;
+      held_valid  <= link_post;
+    end
   end
 
   always_ff @(posedge clk) begin
-    entry_address <= next_address;
-    entry_data    <= next_data;
+    entry_address <= kept_address;
+    entry_data    <= kept_data;
+    held_address  <= link_address;
+    held_data     <= link_data;
   end
 
   // --------------------------------------------------------------------------
@@ -226,6 +247,8 @@ module slice_lists (
       assert (!(link_post && post_slot[ENTRIES]));
       assert ((entry_match & (entry_match - 1'b1)) == '0);
       assert ((entry_valid & (entry_valid + 1'b1)) == '0);
+      assert ((slot_valid & (slot_valid + 1'b1)) == '0);
+      assert (!(held_valid && (&entry_valid)));
     end
   end
 
