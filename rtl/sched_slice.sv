@@ -118,7 +118,9 @@ module sched_slice #(
   logic                   link_post;
   logic [8:0]             link_address;
   logic [8:0]             link_data;
-  logic                   link_backlog;
+  logic                   backlog_without_post;
+  logic                   backlog_with_post;
+  logic                   post_held;
 
   slice_queues #(.GROUPS(GROUPS)) u_queues (
     .clk             (clk),
@@ -147,26 +149,30 @@ module sched_slice #(
   // --------------------------------------------------------------------------
 
   slice_lists u_lists (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .refill_request (refill_request),
-    .refill_handle  (refill_handle),
-    .refill_data    (refill_data),
-    .link_post      (link_post),
-    .link_address   (link_address),
-    .link_data      (link_data),
-    .link_backlog   (link_backlog)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .refill_request       (refill_request),
+    .refill_handle        (refill_handle),
+    .refill_data          (refill_data),
+    .link_post            (link_post),
+    .link_address         (link_address),
+    .link_data            (link_data),
+    .backlog_without_post (backlog_without_post),
+    .backlog_with_post    (backlog_with_post),
+    .post_held            (post_held)
   );
 
   slice_freelist u_freelist (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .alloc_valid    (alloc_valid),
-    .alloc_handle   (alloc_handle),
-    .alloc_take     (alloc_take),
-    .release_valid  (release_valid),
-    .release_handle (release_handle),
-    .link_backlog   (link_backlog)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .alloc_valid          (alloc_valid),
+    .alloc_handle         (alloc_handle),
+    .alloc_take           (alloc_take),
+    .release_valid        (release_valid),
+    .release_handle       (release_handle),
+    .backlog_without_post (backlog_without_post),
+    .backlog_with_post    (backlog_with_post),
+    .post_held            (post_held)
   );
 
   // --------------------------------------------------------------------------

@@ -13,7 +13,9 @@ module slice_freelist (
   input  logic        release_valid,
   input  logic [8:0]  release_handle,
 
-  input  logic        link_backlog
+  input  logic        backlog_without_post,
+  input  logic        backlog_with_post,
+  input  logic        post_held
 );
 
   localparam int HANDLES = 512;
@@ -29,8 +31,14 @@ module slice_freelist (
   logic [1:0]         candidate_valid;
   logic [1:0][8:0]    candidate_handle;
   logic [1:0]         offer_valid;
+  logic [1:0]         offer_idle;
+  logic [1:0]         offer_posted;
   logic [1:0]         take;
 
+  // The offer is withheld while the link buffer will hold three writes or
+  // more. Whether the last cycle's post counts is known late, so both
+  // outcomes are registered and the held post selects.
+  assign offer_valid  = post_held ? offer_posted : offer_idle;
   assign alloc_valid  = offer_valid;
   assign alloc_handle = candidate_handle;
   assign take         = alloc_take & offer_valid;
@@ -92,12 +100,14 @@ module slice_freelist (
       free             <= {{(HANDLES - 2){1'b1}}, 2'b00};
       candidate_valid  <= 2'b11;
       candidate_handle <= {9'd1, 9'd0};
-      offer_valid      <= 2'b11;
+      offer_idle       <= 2'b11;
+      offer_posted     <= 2'b11;
     end else begin
       free             <= (free & ~chosen) | released;
       candidate_valid  <= next_candidate_valid;
       candidate_handle <= next_candidate_handle;
-      offer_valid      <= next_candidate_valid & {2{~link_backlog}};
+      offer_idle       <= next_candidate_valid & {2{~backlog_without_post}};
+      offer_posted     <= next_candidate_valid & {2{~backlog_with_post}};
     end
   end
 

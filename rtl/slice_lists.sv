@@ -13,7 +13,12 @@ module slice_lists (
   input  logic       link_post,
   input  logic [8:0] link_address,
   input  logic [8:0] link_data,
-  output logic       link_backlog
+
+  // Three entries or more after this cycle without the post, and with it;
+  // and the post of the previous cycle, held
+  output logic       backlog_without_post,
+  output logic       backlog_with_post,
+  output logic       post_held
 );
 
   localparam int ENTRIES = 4;
@@ -168,8 +173,12 @@ module slice_lists (
   end
   assign post_slot[ENTRIES] = kept_valid[ENTRIES-1];
 
-  // Three entries or more after this cycle, the held post counted
-  assign link_backlog = kept_valid[2] | (link_post & kept_valid[1]);
+  // Three entries or more after this cycle, the held post counted. The post
+  // comes late, so the free list registers both outcomes and the held post
+  // selects between them in the next cycle.
+  assign backlog_without_post = kept_valid[2];
+  assign backlog_with_post    = kept_valid[1];
+  assign post_held            = held_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
