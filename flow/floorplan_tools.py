@@ -87,6 +87,70 @@ class FloorplanTools:
             odb.dbRow_destroy(row)
 
     # ------------------------------------------------------------------------
+    # Placement regions
+    # ------------------------------------------------------------------------
+
+    @staticmethod
+    def plain_name(inst):
+        return inst.getName().replace("\\", "")
+
+    @staticmethod
+    def is_register_or_block(inst):
+        # The kit's flip-flops, latches and clock gates, by name as well, in
+        # case the Liberty views are not loaded
+        master = inst.getMaster()
+        return master.isBlock() or master.isSequential() or master.getType() != "CORE" \
+            or re.match(r"(SDF|DFF|DLL|DHL|ICG)", master.getName()) is not None
+
+    def input_cone(self, seeds, fanout_limit):
+        """The seeds and the logic that drives them back to registers, ports
+        and blocks. Nets of more loads than the limit, such as resets, are
+        not followed."""
+        cone = {inst.getName(): inst for inst in seeds}
+        stack = list(seeds)
+        while stack:
+            inst = stack.pop()
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if not iterm.isInputSignal() or net is None \
+                        or net.getSigType() in ("POWER", "GROUND", "CLOCK") \
+                        or len(list(net.getITerms())) > fanout_limit:
+                    continue
+                for driver in net.getITerms():
+                    cell = driver.getInst()
+                    if driver.isOutputSignal() and cell.getName() not in cone \
+                            and not self.is_register_or_block(cell):
+                        cone[cell.getName()] = cell
+                        stack.append(cell)
+        return cone
+
+    def add_regions(self, regions, fanout_limit):
+        """regions: (name, box, seed pattern). Each region takes its seed
+        registers and the logic that drives them; logic that drives seeds of
+        two regions joins neither. The regions are inclusive: their cells
+        stay inside, and other cells may enter."""
+        cones = {}
+        owners = {}
+        for name, box, pattern in regions:
+            seeds = [inst for inst in self.block.getInsts()
+                     if re.fullmatch(pattern, self.plain_name(inst))]
+            if not seeds:
+                raise SystemExit(f"Error: no register matches {pattern} for region {name}")
+            cones[name] = self.input_cone(seeds, fanout_limit)
+            for cell in cones[name]:
+                owners.setdefault(cell, set()).add(name)
+        for name, box, pattern in regions:
+            region = odb.dbRegion_create(self.block, name)
+            region.setRegionType("INCLUSIVE")
+            odb.dbBox_create(region, *box)
+            group = odb.dbGroup_create(region, name)
+            members = [cell for key, cell in cones[name].items() if owners[key] == {name}]
+            for cell in members:
+                group.addInst(cell)
+            print(f"Region {name}: {len(members)} cells, "
+                  f"{len(cones[name]) - len(members)} shared and left free")
+
+    # ------------------------------------------------------------------------
     # Pins
     # ------------------------------------------------------------------------
 

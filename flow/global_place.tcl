@@ -23,6 +23,17 @@ global_placement \
     -pad_left  $place_padding \
     -pad_right $place_padding
 
+# The floorplan's placement regions guide global placement only. Legalization
+# takes each cell to a site near where global placement left it, and repair
+# buffers join no region; with the regions kept, the top's legalization of
+# the repaired placement had not ended after 37 minutes.
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
 # Timing-driven placement leaves its buffers off the supply nets.
 global_connect
 estimate_parasitics -placement

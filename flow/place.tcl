@@ -70,18 +70,23 @@ detailed_placement -max_displacement $place_displacement
 # ----------------------------------------------------------------------------
 
 # Most of the gain here is Vt swaps, so the SLVT share is reported after it.
-estimate_parasitics -placement
-repair_timing -setup
-move_off_blocks
-detailed_placement -max_displacement $place_displacement
-
 # Timing repair can leave a net across a block with one long span, once the
-# move has taken its repeaters to the block's edges. Electrical repair runs
-# once more on the legal placement.
-estimate_parasitics -placement
-repair_design {*}$place_repair_args
-move_off_blocks
-detailed_placement -max_displacement $place_displacement
+# move has taken its repeaters to the block's edges, so electrical repair
+# follows each round on the legal placement. A second round on the slice of
+# commit 99757f7 took the negative slack from -63,926 to -9,344 ps and the
+# worst slack from -131.5 to -125.0 ps (run record "Loop 04: held link
+# post, offers and timing repair rounds").
+for {set round 0} {$round < $place_repair_rounds} {incr round} {
+    estimate_parasitics -placement
+    repair_timing -setup
+    move_off_blocks
+    detailed_placement -max_displacement $place_displacement
+
+    estimate_parasitics -placement
+    repair_design {*}$place_repair_args
+    move_off_blocks
+    detailed_placement -max_displacement $place_displacement
+}
 optimize_mirroring
 set_placement_padding -global -left 0 -right 0
 global_connect
@@ -99,6 +104,10 @@ check_design_rules
 # Placed timing at the slow corner
 # ----------------------------------------------------------------------------
 
+# The report is of the functional mode, whose constraints hold scan_enable
+# and test_mode at 0; the repairs above had them free. Shift paths run at
+# the shift clock's period, in the shift mode's own constraints.
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 estimate_parasitics -placement
 
 proc report_place_timing {loop_paths} {

@@ -106,6 +106,43 @@ for number, inst in banks.items():
     tools.place_macro(inst, x, y, orient, halo)
 
 # ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+
+# Global placement pulls logic that reads all four slices to the middle of
+# the die: both strips' steering copies read every slice's summaries and
+# grants, and were placed in the east end block, away from the request pins
+# that they drive (run record "Top 02: placement across the cluster,
+# steering by strip", section 4). Each strip therefore holds its steering
+# copy and request registers, and the pull, return and grant registers of
+# the ports on its edge, in a region of its own. A region holds only the
+# registers named here and the logic that drives them alone; global
+# placement keeps other cells out of it.
+
+
+def indices(first, last):
+    return "|".join(str(index) for index in range(first, last + 1))
+
+
+def strip_cells(side, slices, cores):
+    core_numbers = "|".join(f"{core:02d}" for core in cores)
+    port_numbers = indices(cores[0], cores[-1])
+    return "|".join([
+        rf"u_steering\.g_core\[\d+\]\.g_side\[{side}\]\..*",
+        rf"req_(valid|repeat)\[({indices(slices[0] * 16, slices[-1] * 16 + 15)})\]_reg",
+        rf"(pull|grant)({core_numbers})_.*",
+        rf"u_return\.g_port\[({port_numbers})\]\..*",
+    ])
+
+
+tools.add_regions([
+    ("strip_north", (west, north_row + slice_height, east_column + slice_width, core.yMax()),
+     strip_cells(0, (0, 1), list(range(0, 8)))),
+    ("strip_south", (west, core.yMin(), east_column + slice_width, south),
+     strip_cells(1, (2, 3), list(range(8, 16)))),
+], fanout_limit=int(tools.setting("region_fanout_limit")))
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -37,6 +37,11 @@ set pin_layer_south M5
 set pin_layer_west  M4
 set pin_layer_east  M4
 
+# The placement regions (flow/sched_top_floorplan.py) follow logic back from
+# their registers, but not through nets of more loads than this, such as
+# resets and the tie rotation.
+set region_fanout_limit 60
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -80,6 +85,7 @@ set place_displacement {60 60}
 # Nets between the end blocks run about 400 um through a strip. Repeaters
 # every 80 um keep each span near the delay of a gate.
 set place_repair_args {-max_wire_length 80}
+set place_repair_rounds 2
 
 # The grant loop closes through the slices: the request registers into their
 # request pins, and their grants back into steering.
