@@ -63,7 +63,7 @@ set place_density      0.65
 set place_padding      1
 set place_displacement {30 30}
 set place_repair_args  {}
-set place_repair_rounds 2
+set place_repair_rounds 4
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4
