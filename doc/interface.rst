@@ -122,7 +122,9 @@ reads 0x0000100C at G = 12.
 ==============
 
 The ports of ``sched_slice`` are listed in the following table. Every output
-comes from a flip-flop. All inputs are in the ``clk`` domain.
+comes from a flip-flop, except ``alloc_valid``, which selects between two
+flip-flops by a third (specification, section 5.3). All inputs are in the
+``clk`` domain.
 
 ================================  =====  =========  ==========================================
 Port                              Dir    Width      Description

@@ -240,7 +240,9 @@ handle the bank has no candidate. A candidate that is not taken is kept.
 
 The offer of bank b is its candidate. It is registered from the next state
 and is withheld while the posted link buffer will hold three or more writes
-at the start of the cycle. A withheld candidate is kept. A take by the top
+at the start of the cycle. Whether the last post counts is known late, so
+the offer is registered for both outcomes and the held post (section 5.4)
+selects between the two registers. A withheld candidate is kept. A take by the top
 in a cycle uses that cycle's offer.
 
 Handles come back on ``release_`` after their descriptor has been read. A
@@ -502,11 +504,12 @@ The top routes over the slices on M7 only.
 The outlines are derived from the synthesized netlists of the frozen RTL
 (commit dfd2b43, ``runs/flow_05_full_pass.rst``). The floorplan stage
 derives the slice core from the synthesized area, so a change of the RTL
-or of its mapping moves them: with the changes of section 11 and the
-mapping rounds of ``runs/loop_03_mapping_link_buffer.rst`` the slice
-synthesizes to 8,196 um2 of cells and macros, and its core shrinks to
-144.61 x 101.25 um at the next full pass. The derivation is given in the
-following table.
+or of its mapping moves them: with the changes of section 11 (commit
+614f9ee) and the mapping rounds of ``runs/loop_03_mapping_link_buffer.rst``
+the slice synthesizes to 8,159 um2 of cells and macros, and its core
+shrinks to 144.29 x 100.98 um at the next full pass
+(``runs/loop_04_held_post_repair_rounds.rst``). The derivation is given in
+the following table.
 
 ==========================  ===============================================  ===================
 Size                        Derivation                                       Value
@@ -592,9 +595,10 @@ Every line of ``rtl/`` after it needs a reason from a report, a review
 finding or a failing test, stated in its commit. Coverage of the RTL by the
 testbench runs is part of CI from the freeze on.
 
-The RTL changed three times after the freeze, each for placed timing with
-the reason from the placed report in its commit. None changes a port, a
-register's function or the grant trace, and the bench passes after each:
+The RTL changed five times after the freeze, each for placed timing with
+the reason from the placed report in its commit. None changes a port of
+either level, a register's function or the grant trace, and the bench
+passes after each:
 
 ==========  ====================================  =================================================
 Commit      Change                                Reason
@@ -608,4 +612,11 @@ e32764d     each strip's steering copy forms its  part of the south copy was pla
             selected by the grant in a module     count test behind it
             kept through mapping
             (``slice_grant_select``)
+99757f7     the link post held a cycle before it  the insert's queue select ran into the buffer's
+            joins the buffer (``slice_lists``);   slot and entry selects (-118.4 ps); the weight
+            the weight read as an AND-OR          read mapped to a chain of nine selects
+            (``slice_config``)
+614f9ee     the offer registers both outcomes of  the post reached the offer registers through the
+            the link post, and the held post      backlog flag (-131.5 ps)
+            selects (``slice_freelist``)
 ==========  ====================================  =================================================

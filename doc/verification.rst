@@ -391,14 +391,17 @@ where it stands, with each mutant in all four slices. CI runs the check at
 both levels (``make test-function``), which took 904 s at the top and 293 s
 at the slice with ``-j 4`` on commit 54e8079.
 
-The following table gives the latest figures, from commit 9b0d969 at the
-top (Bench 04, section 4) and from ``make test-function`` on commit 54e8079
-at the slice, whose figures and survivors are those of Bench 03, section 5.
+The following table gives the latest figures, from ``signoff run --only
+lock,design,bench,mutants`` at both levels on commit 614f9ee (at the top
+also with ``coverage``, ``-j 3``). The slice's figures and survivors are
+those of Bench 03, section 5. The RTL of that commit changed the top's
+draw: the link buffer's ``post_write`` is gone, and two mutants of a write
+queue's insert register are new.
 
 =====  ===========  ===============
 Level  All (of 30)  Control (of 20)
 =====  ===========  ===============
-top    28 (93%)     19 (95%)
+top    27 (90%)     19 (95%)
 slice  28 (93%)     20 (100%)
 =====  ===========  ===============
 
@@ -418,6 +421,15 @@ top    bit 1 of the shifted or appended valid bits of        needs a refill into
        queue 31 of slice 0 stuck at 1                        slice (Bench 01)
 top    read enable of slice 3's second register file         reads that no output uses; the prover did not
        stuck at 1                                            decide it
-top    ``post_write[3]`` of slice 1's link buffer inverted   needs four posted link writes at once in slice
-       in its data                                           1 (Bench 01)
+top    bit 4 of write queue 3's insert handle inverted       no test at the ports can see it: the fields
+       while it holds (mutant 1)                             change only while ``insert_valid`` is low,
+                                                             when no slice reads them. The bench may not
+                                                             reach inside the design (the sign-off
+                                                             command's bench rule), and an assertion of
+                                                             the hold in ``top_write_queue`` did not
+                                                             catch either mutant: the mutants are
+                                                             simulated on Yosys's netlist, which keeps no
+                                                             assertion
+top    write queue 0's insert fields loaded in every cycle   as above
+       (control mutant 92)
 =====  ====================================================  ==============================================

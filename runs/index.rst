@@ -51,37 +51,45 @@ loop_03, final          slice  placement     -118.4    -107,774    -       -    
 top_02, flow_05 again   top    placement     -916.1    -115,299    -       -         -       86,900
 top_02 T1               top    placement     -346.3    -249,676    -       -         -       87,271
 top_02, final           top    placement     -399.3    -90,452     -       -         -       87,033
+loop_04, 99757f7        slice  placement     -131.5    -63,927     -       -         -       9,529
+loop_04, final          slice  placement     -53.8     -774        -       -         -       9,523
+top_03 T5               top    placement     -240.4    -76,678     -       -         -       87,087
+top_03, final           top    placement     -217.7    -59,756     -       -         -       87,232
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
 give the top's own logic alone; their area is the top's standard cells.
 The row "top_02, flow_05 again" is the placed top of flow_05 timed with the
 views of the routed slice of flow_06, against which the top_02 rows were
-placed. The loop_03 and top_02 rows are of the RTL and flow after the
-freeze (commits 406450b to 54e8079), which have not been routed.
+placed. The loop_03, top_02, loop_04 and top_03 rows are of the RTL and
+flow after the freeze (commits 406450b to 614f9ee and the flow of
+loop_04), which have not been routed. The loop_04 and top_03 rows report
+placed timing in the functional mode.
 
 2. Records
 ==========
 
 The records are listed in the following table.
 
-====================================  =================================================
-Record                                Subject
-====================================  =================================================
-``synth_01_group_count.rst``          cell count at G = 12 to 24 and the choice of G
-``loop_01_parallel_picks.rst``        parallel group picks, decoded cross-core order
-``loop_02_deferred_queue_state.rst``  queue state stored without the current grant
-``flow_01_first_placement.rst``       first placement of both levels, floorplan checks
-``flow_02_setup_repair.rst``          setup repair in the placement stage
-``flow_03_top_repair.rst``            the top with setup repair and new slice views
-``flow_04_clock_tree_route.rst``      clock trees of both levels, the top's first global route
-``top_01_placed_paths.rst``           the top's own paths at placement
-``bench_01_mutants.rst``              mutant runs and the tests that answered survivors
-``bench_02_review_cases.rst``         cases of the second review, the free set
-``flow_05_full_pass.rst``             first full pass of both levels on the frozen RTL
-``bench_03_slice_mutants.rst``        mutants of the slice and the phases that answered them
-``flow_06_route_over_slices.rst``     the top's route over the slices, hold before setup at the slice
-``loop_03_mapping_link_buffer.rst``   mapping rounds, link buffer shift and grant select in the slice
-``top_02_placement.rst``              the top's placement across the cluster, steering by strip, chains
-``bench_04_steering_mutant.rst``      a steering copy's level comparator, the latency run's third phase
-====================================  =================================================
+=========================================  =================================================================
+Record                                     Subject
+=========================================  =================================================================
+``synth_01_group_count.rst``               cell count at G = 12 to 24 and the choice of G
+``loop_01_parallel_picks.rst``             parallel group picks, decoded cross-core order
+``loop_02_deferred_queue_state.rst``       queue state stored without the current grant
+``flow_01_first_placement.rst``            first placement of both levels, floorplan checks
+``flow_02_setup_repair.rst``               setup repair in the placement stage
+``flow_03_top_repair.rst``                 the top with setup repair and new slice views
+``flow_04_clock_tree_route.rst``           clock trees of both levels, the top's first global route
+``top_01_placed_paths.rst``                the top's own paths at placement
+``bench_01_mutants.rst``                   mutant runs and the tests that answered survivors
+``bench_02_review_cases.rst``              cases of the second review, the free set
+``flow_05_full_pass.rst``                  first full pass of both levels on the frozen RTL
+``bench_03_slice_mutants.rst``             mutants of the slice and the phases that answered them
+``flow_06_route_over_slices.rst``          the top's route over the slices, hold before setup at the slice
+``loop_03_mapping_link_buffer.rst``        mapping rounds, link buffer shift and grant select in the slice
+``top_02_placement.rst``                   the top's placement across the cluster, steering by strip, chains
+``bench_04_steering_mutant.rst``           a steering copy's level comparator, the latency run's third phase
+``loop_04_held_post_repair_rounds.rst``    held link post, offers from both outcomes, timing repair rounds
+``top_03_strip_regions.rst``               placement regions for the strips' steering and ports
+=========================================  =================================================================

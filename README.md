@@ -24,15 +24,15 @@ levels were built from it to GDS (`runs/flow_06_route_over_slices.rst`), and
 each has had a whole `signoff` run in both modes at every corner. Nothing is
 signed off.
 
-Three RTL changes for placed timing followed the freeze (specification,
-section 11), with new mapping rounds in synthesis and a new placement of the
-top across its cluster. The current commit is placed at both levels
-(`runs/loop_03_mapping_link_buffer.rst`, `runs/top_02_placement.rst`) but
-has not been routed. Its placed setup slack is -118.4 ps at the slice and
--399.3 ps at the top, against a target of -50 ps. The routed,
-streamed and signed-off figures below are those of dfd2b43 with the flow of
-`runs/flow_06_route_over_slices.rst`, and the top was placed against the
-views of that routed slice.
+Five RTL changes for placed timing followed the freeze (specification,
+section 11), with mapping rounds in synthesis, timing repair in rounds and
+placement regions for the top's strips. The current commit is placed at
+both levels (`runs/loop_04_held_post_repair_rounds.rst`,
+`runs/top_03_strip_regions.rst`) but has not been routed. Its placed setup
+slack is -53.8 ps at the slice and -217.7 ps at the top, against a target
+of -50 ps. The routed, streamed and signed-off figures below are those of
+dfd2b43 with the flow of `runs/flow_06_route_over_slices.rst`, and the top
+was placed against the views of that routed slice.
 
 The slice is routed without violations, and its DRC, LVS, IR drop, power,
 equivalence, crossings and gate-level runs pass. It misses setup by 315.8 ps
@@ -59,13 +59,13 @@ latest measured figure and the run that made it.
 | Backlog grants, handles in one linked-list array | >= 3990 per kcycle | 4000 | testbench `+test=backlog`, `runs/bench_02_review_cases.rst` |
 | Pull latency without contention | <= 8 cycles | 6 | testbench `+test=latency` |
 | Grant trace against the model | identical | identical in all 8 trace runs | testbench, every trace run |
-| Mutants caught, top | 85% of 30, 70% of 20 | 93%, 95% | `runs/bench_04_steering_mutant.rst` |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | `make test-function` on 54e8079, `runs/bench_03_slice_mutants.rst` |
+| Mutants caught, top | 85% of 30, 70% of 20 | 90%, 95% | `signoff run --only mutants` on 614f9ee, `doc/verification.rst` section 9 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | `signoff run --only mutants` on 614f9ee, `runs/bench_03_slice_mutants.rst` |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | `signoff run --only coverage` at the top, in CI |
-| Slice cells | about 27,000 | 55,210 after synthesis (G = 12) | `runs/loop_03_mapping_link_buffer.rst` |
-| Slice placed setup slack, SS | no worse than -50 ps | -118.4 ps (grant loop -102.5 ps) | `runs/loop_03_mapping_link_buffer.rst` |
+| Slice cells | about 27,000 | 54,991 after synthesis (G = 12) | `runs/loop_04_held_post_repair_rounds.rst` |
+| Slice placed setup slack, SS | no worse than -50 ps | -53.8 ps (grant loop -26.2 ps) | `runs/loop_04_held_post_repair_rounds.rst` |
 | Grant-loop slack kept for the change | >= 40 ps | -241.7 ps, slice, extracted | `scripts/check_loop_slack.tcl`, `runs/flow_06_route_over_slices.rst` |
-| Top placed setup slack, SS | no worse than -50 ps | -399.3 ps | `runs/top_02_placement.rst` |
+| Top placed setup slack, SS | no worse than -50 ps | -217.7 ps | `runs/top_03_strip_regions.rst` |
 | Slice utilization at the start | 56% | 55.9% | floorplan check, `runs/flow_06_route_over_slices.rst` |
 | Top aspect ratio | about 1.5:1 | 1.48:1 | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
 | Channels between slices | <= 10 um | 9.60 and 9.62 um | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
