@@ -52,7 +52,8 @@ top_02, flow_05 again   top    placement     -916.1    -115,299    -       -    
 top_02 T1               top    placement     -346.3    -249,676    -       -         -       87,271
 top_02, final           top    placement     -399.3    -90,452     -       -         -       87,033
 loop_04, 99757f7        slice  placement     -131.5    -63,927     -       -         -       9,529
-loop_04, final          slice  placement     -53.8     -774        -       -         -       9,523
+loop_04, four rounds    slice  placement     -53.8     -774        -       -         -       9,523
+loop_04, final          slice  placement     -50.8     -745        -       -         -       9,527
 top_03 T5               top    placement     -240.4    -76,678     -       -         -       87,087
 top_03, final           top    placement     -217.7    -59,756     -       -         -       87,232
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========

@@ -96,6 +96,7 @@ round on the placed database    -           -125.0      -9,344        55,293    
 614f9ee, two rounds             -29.8       -64.7       -980          54,991       67,926       9,503       10.4
 round on the placed database    -           -54.6       -896          54,991       -            -           -
 614f9ee, four rounds            -26.2       -53.8       -774          54,991       68,063       9,523       11.1
+614f9ee, six rounds             -24.2       -50.8       -745          54,991       68,099       9,527       11.2
 ==============================  ==========  ==========  ============  ===========  ===========  ==========  =====
 
 Read from these rows:
@@ -105,20 +106,23 @@ Read from these rows:
   (-131.5 ps, two endpoints), through the post into the backlog flag.
   Commit 614f9ee took the post off that path.
 - Each round of timing repair gains: the first call stops with endpoints
-  left that a second call repairs. Four rounds are kept at the slice, for
+  left that a second call repairs. Six rounds are kept at the slice, for
   about 30 minutes of placement at four threads; the top keeps two.
-- The final slice misses the target by 3.8 ps, at nine endpoints: the
-  grant handle registers; the grant priority and group registers follow at
-  -45.5 and -32.0 ps. Their paths run from the
+- With four rounds the slice missed the target by 3.8 ps, at nine
+  endpoints: the grant handle registers; the grant priority and group
+  registers followed at -45.5 and -32.0 ps. With six rounds it misses by
+  0.8 ps. The handle paths run from the
   ready and nonzero flags through the picks and the cross-core select into
   the 48-way select of the granted queue's head handle, which alone takes
-  about 170 ps after the grant vector. Every other endpoint meets -50 ps;
-  the offer output ``alloc_valid`` misses its output budget by 37.6 ps,
-  since it now passes the select after its registers.
-- The grant loop is at -26.2 ps, so the 40 ps kept for the change to the
+  about 170 ps after the grant vector. Every other endpoint meets -50 ps
+  with four and with six rounds; the offer output ``alloc_valid`` misses its
+  output budget by 37.6 ps in both, since it now passes the select after
+  its registers.
+- The grant loop is at -24.2 ps, so the 40 ps kept for the change to the
   cross-core pick (specification, section 9.4) is not there yet.
 
-The placement density of the final row, from ``scripts/layout_picture.tcl``:
+The placement density of the six-round row, the committed flow, from
+``scripts/layout_picture.tcl``:
 
 .. image:: loop_04_place.png
 
@@ -131,14 +135,20 @@ Tried and not kept:
   without it.
 - ``repair_design -buffer_gain``: deprecated in this OpenROAD (RSZ-0149),
   and the stage stopped with EST-0104.
+- The granted queue's handle and number in a module of their own, kept
+  through mapping, with six rounds from synthesis: the grant handle paths
+  went from -53.8 to -35.3 ps, but the worst slack was -52.9 ps, at the
+  offer output, with the credit write-back class at -49.7 ps over 755
+  endpoints and a negative slack of -26,920 ps. The worst slack was worse
+  than without the module, so it is not kept.
 
 4. Open points
 ==============
 
-- Placed setup slack: -53.8 ps against -50 ps, at the grant handle's
+- Placed setup slack: -50.8 ps against -50 ps, at the grant handle's
   select. A per-core handle select ahead of the cross-core select would
   shorten it, at about 16 times the select's cells; it was not tried.
-- Loop slack: -26.2 ps at placement, against +40 ps kept for the change.
+- Loop slack: -24.2 ps at placement, against +40 ps kept for the change.
 - The reset chain that global placement's repair builds is no longer on
   the worst paths, but it is still a chain.
 - These figures are at placement. The RTL and flow of this record have not

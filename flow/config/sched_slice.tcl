@@ -63,7 +63,10 @@ set place_density      0.65
 set place_padding      1
 set place_displacement {30 30}
 set place_repair_args  {}
-set place_repair_rounds 4
+# Six rounds of repair took the slice of commit 614f9ee from -64.7 ps (two)
+# to -50.8 ps, in about 30 minutes at four threads (run record "Loop 04:
+# held link post, offers and timing repair rounds").
+set place_repair_rounds 6
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4

@@ -29,7 +29,7 @@ section 11), with mapping rounds in synthesis, timing repair in rounds and
 placement regions for the top's strips. The current commit is placed at
 both levels (`runs/loop_04_held_post_repair_rounds.rst`,
 `runs/top_03_strip_regions.rst`) but has not been routed. Its placed setup
-slack is -53.8 ps at the slice and -217.7 ps at the top, against a target
+slack is -50.8 ps at the slice and -217.7 ps at the top, against a target
 of -50 ps. The routed, streamed and signed-off figures below are those of
 dfd2b43 with the flow of `runs/flow_06_route_over_slices.rst`, and the top
 was placed against the views of that routed slice.
@@ -63,7 +63,7 @@ latest measured figure and the run that made it.
 | Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | `signoff run --only mutants` on 614f9ee, `runs/bench_03_slice_mutants.rst` |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | `signoff run --only coverage` at the top, in CI |
 | Slice cells | about 27,000 | 54,991 after synthesis (G = 12) | `runs/loop_04_held_post_repair_rounds.rst` |
-| Slice placed setup slack, SS | no worse than -50 ps | -53.8 ps (grant loop -26.2 ps) | `runs/loop_04_held_post_repair_rounds.rst` |
+| Slice placed setup slack, SS | no worse than -50 ps | -50.8 ps (grant loop -24.2 ps) | `runs/loop_04_held_post_repair_rounds.rst` |
 | Grant-loop slack kept for the change | >= 40 ps | -241.7 ps, slice, extracted | `scripts/check_loop_slack.tcl`, `runs/flow_06_route_over_slices.rst` |
 | Top placed setup slack, SS | no worse than -50 ps | -217.7 ps | `runs/top_03_strip_regions.rst` |
 | Slice utilization at the start | 56% | 55.9% | floorplan check, `runs/flow_06_route_over_slices.rst` |
