@@ -121,6 +121,25 @@ Read from these rows:
 - The grant loop is at -24.2 ps, so the 40 ps kept for the change to the
   cross-core pick (specification, section 9.4) is not there yet.
 
+The worst path of the four-round row ends in the grant handle's select:
+the granted queue's one-hot bit is formed by 807.7 ps, and the 48-way
+select of the head handles behind it takes the rest (from
+``build/sched_slice/reports/place_timing.txt``)::
+
+    Startpoint: queue_nonzero[15]_reg
+    Endpoint: grant_handle[3]_reg (rising edge-triggered flip-flop clocked by clk)
+         ...
+         1    5.2   35.4   60.2  685.1 v _52351_/Y (AO222x2_ASAP7_75t_SL)
+         1    5.4   41.7   66.1  751.2 v _52356_/Y (OR5x2_ASAP7_75t_SL)
+         3    7.7   43.6   56.5  807.7 v _52359_/Y (OR3x2_ASAP7_75t_SL)
+         1    1.0   11.4   29.8  837.6 v rebuffer25822/Y (BUFx3_ASAP7_75t_SL)
+         1    0.9   13.8   24.8  862.4 v _65311_/Y (AO22x2_ASAP7_75t_SL)
+         1    2.1   27.1   40.2  902.6 v _65315_/Y (OR4x1_ASAP7_75t_SL)
+         1    1.3   21.3   39.6  942.2 v _65320_/Y (OR4x1_ASAP7_75t_SL)
+         1    1.9   25.9   39.7  981.9 v _65321_/Y (OR4x1_ASAP7_75t_SL)
+         1    0.7   11.7   24.2 1006.1 v _65322_/Y (OA21x2_ASAP7_75t_SL)
+                    11.7    0.0 1006.2 v grant_handle[3]_reg/D (SDFHx1_ASAP7_75t_SL)
+
 The placement density of the six-round row, the committed flow, from
 ``scripts/layout_picture.tcl``:
 

@@ -122,6 +122,23 @@ insert registers into the slices                        6          -79.4
 write-queue counts into the queue counts                3          -53.4
 ======================================================  =========  ==========
 
+The worst path, from ``build/sched_top/reports/place_timing.txt`` of the
+final row, runs from write queue 3's head pointer through its entry select
+in the west end block and then through 13 repeaters to bank 6 in the east
+end block (cells and repeaters of the middle elided)::
+
+    Startpoint: u_enqueue.g_write_queue[3].u_write_queue.head[1]_reg
+    Endpoint: u_store.u_bank6.u_macro
+         2    8.8   35.4   48.7   48.7 v u_enqueue.g_write_queue[3].u_write_queue.head[1]_reg/QN (SDFHx4_ASAP7_75t_SL)
+         ...
+         1    1.4   18.8   24.6  631.1 v _60387_/Y (OA21x2_ASAP7_75t_SL)
+         1   20.0   23.5   25.4  656.5 v place18817/Y (BUFx6f_ASAP7_75t_SL)
+         1   10.5   21.9   81.8  738.3 v wire40449/Y (BUFx12f_ASAP7_75t_R)
+         ...
+         2   13.2   23.1   23.3 1134.3 v place18814/Y (BUFx6f_ASAP7_75t_SL)
+                    18.5    3.4 1137.7 v u_store.u_bank6.u_macro/wd_in[92] (fakeram_256x128)
+                                -217.7   slack (VIOLATED)
+
 The write queues of slices 1 and 3 are still placed in the west end block,
 so their head entries reach banks 2, 3, 6 and 7 across the die. The grants
 and summaries of a slice reach both strips' steering within the cycle; from
