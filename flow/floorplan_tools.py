@@ -127,8 +127,10 @@ class FloorplanTools:
     def add_regions(self, regions, fanout_limit):
         """regions: (name, box, seed pattern). Each region takes its seed
         registers and the logic that drives them; logic that drives seeds of
-        two regions joins neither. The regions are inclusive: their cells
-        stay inside, and other cells may enter."""
+        two regions joins neither. The regions are of the inclusive type and
+        hold their cells inside; global placement also kept other cells out
+        of them (run record "Top 03: placement regions for steering and
+        write queues", run T4)."""
         cones = {}
         owners = {}
         for name, box, pattern in regions:
