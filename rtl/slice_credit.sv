@@ -109,18 +109,28 @@ module slice_credit #(
   logic [63:0]              word;
   logic [COUNTER_WIDTH-1:0] counter;
   logic [COUNTER_WIDTH-1:0] weight;
+  logic [15:0]              core_refill;
   logic                     refill_now;
-  logic [COUNTER_WIDTH-1:0] base;
   logic [COUNTER_WIDTH-1:0] next_counter;
-  logic                     credit_left;
+  logic                     weight_left;
+  logic                     counter_left;
+  logic [15:0]              credit_left;
   logic [63:0]              file_write_data;
   logic [63:0]              file_write_mask;
   logic [1:0]               file_write_enable;
   logic [6:0]               file_write_address;
 
-  assign word       = stage2_core[3] ? file_read_data[1] : file_read_data[0];
-  assign weight     = group_weight[stage2_group];
-  assign refill_now = |(refill[stage2_core] & stage2_queue_select);
+  assign word   = stage2_core[3] ? file_read_data[1] : file_read_data[0];
+  assign weight = group_weight[stage2_group];
+
+  // Each core tests its own refill bits, so the credit bits of a core wait
+  // for its own test only and not for a select across the cores. A core
+  // that is not in stage 2 takes no write-back, and its result is unused.
+  for (genvar c = 0; c < 16; c++) begin : g_refill
+    assign core_refill[c] = |(refill[c] & stage2_queue_select);
+  end
+
+  assign refill_now = |(core_refill & stage2_core_select);
 
   always_comb begin
     counter         = '0;
@@ -133,9 +143,14 @@ module slice_credit #(
     end
   end
 
-  assign base         = refill_now ? weight : counter;
-  assign next_counter = base - 1'b1;
-  assign credit_left  = base != COUNTER_WIDTH'(1);
+  // Both sources are decremented and tested ahead of the refill select
+  assign next_counter = refill_now ? weight - 1'b1 : counter - 1'b1;
+  assign weight_left  = weight  != COUNTER_WIDTH'(1);
+  assign counter_left = counter != COUNTER_WIDTH'(1);
+
+  for (genvar c = 0; c < 16; c++) begin : g_left
+    assign credit_left[c] = core_refill[c] ? weight_left : counter_left;
+  end
 
   assign file_write_data      = 64'({LANES{next_counter}});
   assign file_write_enable[0] = stage2_valid & ~stage2_core[3];
@@ -173,7 +188,7 @@ module slice_credit #(
     end
 
     assign write_back     = {QUEUES{stage2_live & stage2_core_select[c]}} & stage2_queue_select;
-    assign next_credit[c] = round | (write_back & {QUEUES{credit_left}}) | (~write_back & credit[c]);
+    assign next_credit[c] = round | (write_back & {QUEUES{credit_left[c]}}) | (~write_back & credit[c]);
     assign next_refill[c] = round | (~write_back & refill[c]);
   end
 
@@ -198,9 +213,11 @@ module slice_credit #(
     if (!rst_n)
       reset_seen <= 1'b1;
 
-  // The pickers rely on a pair in flight keeping its credit bit
+  // The pickers rely on a pair in flight keeping its credit bit, and the
+  // refill select relies on the core select being the core's one-hot code
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
+      assert (!stage1_valid || stage1_core_select == 16'(1) << stage1_core);
       assert (!stage1_valid || |(credit[stage1_core] & stage1_queue_select));
       assert (!stage2_valid || |(credit[stage2_core] & stage2_queue_select));
     end
