@@ -619,7 +619,7 @@ e32764d     each strip's steering copy forms its  part of the south copy was pla
 614f9ee     the offer registers both outcomes of  the post reached the offer registers through the
             the link post, and the held post      backlog flag (-131.5 ps)
             selects (``slice_freelist``)
-(this)      each core tests its own refill bits   at global route the credit bits missed by up to
+474b497     each core tests its own refill bits   at global route the credit bits missed by up to
             for the credit write-back, and the    114.2 ps, through a select of the stage-2 core's
             counter's decrement and test come     refill bits, the counter's decrement and test,
             ahead of the refill select            and one net to all 768 credit bits

@@ -92,24 +92,63 @@ if {[llength $leaves] == 0} {
     fail "no ungated leaf of the register tree was found"
 }
 
+# Each memory gets a leaf buffer of its own, fed from the net that feeds the
+# nearest leaf buffer, so its clock arrives with that leaf's registers. Hung
+# on the leaf net itself, a register file's two clock pins (25 fF each) took
+# the leaf's slew to 70.4 ps at TT in the first full pass.
+set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set memory_leaves [dict create]
 foreach iterm $detached {
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    dict lappend memory_leaves [$iterm getInst] $iterm
+}
+dict for {memory pins} $memory_leaves {
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        set pin [$iterm getBBox]
+        incr x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        incr y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+
     set best {}
     set best_distance inf
     foreach {net driver} $leaves {
         lassign [$driver getLocation] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    set feed [[$best findITerm A] getNet]
+
+    set name "clkbuf_[string map [list "\\" "" . _ \[ _ \] _] [$memory getName]]"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set leaf [odb::dbNet_create $block "${name}_net"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $pins {
+        $iterm connect $leaf
+    }
+    puts [format "%s: %d clock pins on %s, fed from %s (%.1f um away)" [$memory getName] \
+        [llength $pins] $name [$feed getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan links by leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree. In the first full
+# pass 2,884 of the slice's 2,988 hold buffers stood on scan inputs, where a
+# link joined flops of two leaves (run record "Flow 07: slice full pass of
+# the placed RTL").
+source flow/scan_reorder.tcl
+reorder_scan_links $scan_leaf_penalty_um
 
 # ----------------------------------------------------------------------------
 # Legalization and timing repair

@@ -16,6 +16,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches meets a buffer of its own, placed at the pin.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design {*}$place_repair_args
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]

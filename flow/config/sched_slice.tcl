@@ -96,8 +96,15 @@ set clock_buffers      {BUFx12_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_leaf_masters {fakeram7_256x32 fakeregfile_128x64}
 
-# Flat timing reads hold inside a block a few ps worse than the block alone.
-set hold_margin_ps 15
+# After the tree, each scan run is relinked leaf by leaf; a link to another
+# leaf counts as this much extra distance.
+set scan_leaf_penalty_um 20
+
+# Flat timing reads hold inside a block a few ps worse than the block alone,
+# so repair keeps 6 ps over the constraints' 10 ps of hold uncertainty. At
+# 15 ps the fast corner's clock-to-output could not cover a scan link even
+# within one leaf, and 1,845 of the 1,947 hold buffers stood on scan inputs.
+set hold_margin_ps 6
 set repair_hold    1
 
 # After hold repair, setup is repaired by sizing and pin swaps alone. The

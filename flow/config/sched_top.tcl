@@ -110,6 +110,10 @@ set clock_buffers      {BUFx12_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_leaf_masters {fakeram_256x128}
 
+# After the tree, each scan run is relinked leaf by leaf; a link to another
+# leaf counts as this much extra distance.
+set scan_leaf_penalty_um 20
+
 set hold_margin_ps 10
 
 # The top's tree spreads its own registers over more than 300 ps, and hold
