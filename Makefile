@@ -28,53 +28,121 @@ SLICE_VIEWS := build/sched_slice/sched_slice.lef \
                build/sched_slice/sched_slice_FF.lib \
                build/sched_slice/sched_slice_TT.lib
 
-SETTINGS = flow/config/platform.tcl flow/config/$*.tcl
+# The top reads the slice's views from its floorplan on.
+VIEWS_sched_slice :=
+VIEWS_sched_top   := $(SLICE_VIEWS)
+
+settings = flow/config/platform.tcl flow/config/$(1).tcl
+SETTINGS = $(call settings,$*)
+
+# ----------------------------------------------------------------------------
+# Stage signatures
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the signature of its inputs differs from the one that
+# its outputs were built from: the contents of its files, the settings that
+# its scripts name, the tool versions and the thread count. The date of a
+# file never decides. The + prefix makes the signatures under make -n too.
+STAMP := python3 scripts/stage_stamp.py
+
+# stamp(outputs, tools, settings files, values)
+define stamp
++@$(STAMP) $@ --outputs $(1) --tools $(2) --settings $(3) --values $(4) --inputs $(filter-out FORCE,$^)
+endef
+
+stamp_done = cp $< $(<:.sig=.built)
+
+.PHONY: FORCE
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-build/%/1_synth.v: $$(RTL_$$*) flow/synth.tcl $$(SETTINGS)
+build/%/1_synth.v: build/%/stamps/1_synth.sig
 	mkdir -p $(@D)/reports $(@D)/logs
 	LEVEL=$* RTL_FILES="$(RTL_$*)" yosys -q -l $(@D)/logs/1_synth.log -c flow/synth.tcl
 	grep -E '^ +[0-9]+ .* cells$$' $(@D)/reports/synth_stat.txt | tail -1
+	$(stamp_done)
 
-build/%/2_floorplan.odb: build/%/1_synth.v flow/common.tcl flow/floorplan.tcl flow/$$*_floorplan.py \
-                         flow/floorplan_tools.py flow/tapcell.tcl $$(SETTINGS)
+build/%/stamps/1_synth.sig: $$(RTL_$$*) flow/synth.tcl FORCE
+	$(call stamp,build/$*/1_synth.v,yosys,$(SETTINGS))
+
+build/%/2_floorplan.odb: build/%/stamps/2_floorplan.sig
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/2_1_outline.log flow/floorplan.tcl
 	LEVEL=$* $(OPENROAD_PYTHON) -log $(@D)/logs/2_2_macros_pins.log flow/$*_floorplan.py
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/2_3_tapcell.log flow/tapcell.tcl
+	$(stamp_done)
 
-build/%/3_pdn.odb: build/%/2_floorplan.odb flow/pdn.tcl $$(SETTINGS)
+build/%/stamps/2_floorplan.sig: build/%/1_synth.v flow/common.tcl flow/floorplan.tcl flow/$$*_floorplan.py \
+                                flow/floorplan_tools.py flow/tapcell.tcl $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/2_floorplan.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/3_pdn.odb: build/%/stamps/3_pdn.sig
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/3_pdn.log flow/pdn.tcl
+	$(stamp_done)
 
-build/%/4_1_global_place.odb: build/%/3_pdn.odb flow/global_place.tcl constraints/$$*.func.sdc \
-                              $$(SETTINGS)
+build/%/stamps/3_pdn.sig: build/%/2_floorplan.odb flow/common.tcl flow/pdn.tcl $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/3_pdn.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/4_1_global_place.odb: build/%/stamps/4_1_global_place.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/4_1_global_place.log flow/global_place.tcl
+	$(stamp_done)
 
-build/%/4_2_scan_chains.odb: build/%/4_1_global_place.odb flow/scan_chains.py $$(SETTINGS)
+build/%/stamps/4_1_global_place.sig: build/%/3_pdn.odb flow/common.tcl flow/global_place.tcl \
+                                     constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/4_1_global_place.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/4_2_scan_chains.odb: build/%/stamps/4_2_scan_chains.sig
 	LEVEL=$* $(OPENROAD_PYTHON) -log $(@D)/logs/4_2_scan_chains.log flow/scan_chains.py
+	$(stamp_done)
 
-build/%/4_place.odb: build/%/4_2_scan_chains.odb flow/place.tcl constraints/$$*.func.sdc \
-                     $$(SETTINGS)
+build/%/stamps/4_2_scan_chains.sig: build/%/4_1_global_place.odb flow/common.tcl flow/scan_chains.py \
+                                    $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/4_2_scan_chains.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/4_place.odb: build/%/stamps/4_place.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/4_3_place.log flow/place.tcl
+	$(stamp_done)
 
-build/sched_top/2_floorplan.odb: $(SLICE_VIEWS)
+build/%/stamps/4_place.sig: build/%/4_2_scan_chains.odb flow/common.tcl flow/place.tcl \
+                            constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/4_place.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # ----------------------------------------------------------------------------
-# Slice views for the top
+# Timing views and abstracts
 # ----------------------------------------------------------------------------
 
-# The slow-corner session writes the abstract too.
-build/sched_slice/sched_slice_%.lib: build/sched_slice/6_final.odb build/sched_slice/6_final_%.spef \
-                                     flow/write_views.tcl constraints/sched_slice.func.sdc
-	LEVEL=sched_slice CORNER=$* SDC_FILE=constraints/sched_slice.func.sdc \
-	  $(OPENROAD) -log build/sched_slice/logs/5_views_$*.log flow/write_views.tcl
+# The slice's views come from its routed database. VIEW_STAGE=4_place takes
+# them from the placed slice with placement parasitics, to start the top
+# before the slice is routed; such views are never handed off or signed off.
+VIEW_STAGE := 6_final
 
-build/sched_slice/sched_slice.lef: build/sched_slice/sched_slice_SS.lib
-	test -s $@
+# level_views(level, database stage): Liberty by corner, and the abstract,
+# which the slow-corner session writes too
+define level_views
+build/$(1)/$(1)_SS.lib build/$(1)/$(1).lef &: build/$(1)/stamps/views_SS.sig
+	LEVEL=$(1) CORNER=SS VIEW_STAGE=$(2) SDC_FILE=constraints/$(1).func.sdc \
+	  $$(OPENROAD) -log build/$(1)/logs/5_views_SS.log flow/write_views.tcl
+	$$(stamp_done)
+
+build/$(1)/$(1)_%.lib: build/$(1)/stamps/views_%.sig
+	LEVEL=$(1) CORNER=$$* VIEW_STAGE=$(2) SDC_FILE=constraints/$(1).func.sdc \
+	  $$(OPENROAD) -log build/$(1)/logs/5_views_$$*.log flow/write_views.tcl
+	$$(stamp_done)
+
+build/$(1)/stamps/views_%.sig: build/$(1)/$(2).odb $(if $(filter 6_final,$(2)),build/$(1)/6_final_%.spef) \
+                               flow/common.tcl flow/write_views.tcl constraints/$(1).func.sdc \
+                               $(VIEWS_$(1)) FORCE
+	$$(call stamp,$$(call view_files,$(1),$$*),openroad,$$(call settings,$(1)),THREADS=$$(THREADS) VIEW_STAGE=$(2))
+endef
+
+view_files = build/$(1)/$(1)_$(2).lib $(if $(filter SS,$(2)),build/$(1)/$(1).lef)
+
+$(eval $(call level_views,sched_slice,$(VIEW_STAGE)))
+$(eval $(call level_views,sched_top,6_final))
 
 # ----------------------------------------------------------------------------
 # Targets by level
@@ -168,8 +236,12 @@ include mk/checks.mk
 # Pictures for the run records
 # ----------------------------------------------------------------------------
 
-runs/%_place.png: build/sched_%/4_place.odb scripts/layout_picture.tcl
-	ODB=$< PNG=$(abspath $@) WIDTH=480 QT_QPA_PLATFORM=offscreen \
+runs/%_place.png: build/pictures/stamps/%_place.sig
+	ODB=build/sched_$*/4_place.odb PNG=$(abspath $@) WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	$(stamp_done)
+
+build/pictures/stamps/%_place.sig: build/sched_%/4_place.odb scripts/layout_picture.tcl FORCE
+	$(call stamp,runs/$*_place.png,openroad)
 
 include mk/backend.mk

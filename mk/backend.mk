@@ -2,59 +2,83 @@
 # backend.mk: clock tree, routing, final views and hand-off
 # ============================================================================
 
-# The top is timed against the slice's views at every stage.
-VIEWS_sched_slice :=
-VIEWS_sched_top   := $(SLICE_VIEWS)
-
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-build/%/5_1_cts.odb: build/%/4_place.odb flow/cts.tcl constraints/$$*.func.sdc $$(VIEWS_$$*) \
-                     $$(SETTINGS)
+build/%/5_1_cts.odb: build/%/stamps/5_1_cts.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_1_cts.log flow/cts.tcl
+	$(stamp_done)
 
-build/%/5_2_global_route.odb: build/%/5_1_cts.odb flow/global_route.tcl constraints/$$*.func.sdc \
-                              $$(VIEWS_$$*) $$(SETTINGS)
+build/%/stamps/5_1_cts.sig: build/%/4_place.odb flow/common.tcl flow/cts.tcl constraints/$$*.func.sdc \
+                            $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/5_1_cts.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/5_2_global_route.odb: build/%/stamps/5_2_global_route.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_2_global_route.log flow/global_route.tcl
+	$(stamp_done)
 
-build/%/5_3_detail_route.odb: build/%/5_2_global_route.odb flow/detail_route.tcl $$(SETTINGS)
+build/%/stamps/5_2_global_route.sig: build/%/5_1_cts.odb flow/common.tcl flow/global_route.tcl \
+                                     constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/5_2_global_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/5_3_detail_route.odb: build/%/stamps/5_3_detail_route.sig
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_3_detail_route.log flow/detail_route.tcl
+	$(stamp_done)
+
+build/%/stamps/5_3_detail_route.sig: build/%/5_2_global_route.odb flow/common.tcl flow/detail_route.tcl \
+                                     $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/5_3_detail_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # The database, netlists, DEF, constraints and parasitics come from one session.
-build/%/6_final.odb: build/%/5_3_detail_route.odb flow/final.tcl constraints/$$*.func.sdc \
-                     $$(VIEWS_$$*) $$(SETTINGS)
-	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
-	  $(OPENROAD) -log $(@D)/logs/6_1_final.log flow/final.tcl
-
-FINAL_FILES := 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
+FINAL_FILES := 6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
                6_final_SS.spef 6_final_TT.spef 6_final_FF.spef
 
-$(foreach file,$(FINAL_FILES),build/%/$(file)): build/%/6_final.odb
-	test -s $@
+$(addprefix build/%/,$(FINAL_FILES)): build/%/stamps/6_final.sig
+	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
+	  $(OPENROAD) -log $(@D)/logs/6_1_final.log flow/final.tcl
+	$(stamp_done)
 
-build/%/6_report_func.txt: build/%/6_final.odb build/%/6_final_SS.spef flow/final_report.tcl \
-                           constraints/$$*.func.sdc $$(VIEWS_$$*)
+build/%/stamps/6_final.sig: build/%/5_3_detail_route.odb flow/common.tcl flow/final.tcl \
+                            constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+	$(call stamp,$(addprefix build/$*/,$(FINAL_FILES)),openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/6_report_func.txt: build/%/stamps/6_report_func.sig
 	LEVEL=$* MODE=func SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/6_2_report_func.log flow/final_report.tcl
+	$(stamp_done)
 
-build/%/6_report_shift.txt: build/%/6_final.odb build/%/6_final_SS.spef flow/final_report.tcl \
-                            constraints/$$*.shift.sdc $$(VIEWS_$$*)
+build/%/stamps/6_report_func.sig: build/%/6_final.odb build/%/6_final_SS.spef build/%/6_final_FF.spef \
+                                  flow/common.tcl flow/final_report.tcl constraints/$$*.func.sdc \
+                                  $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/6_report_func.txt,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/6_report_shift.txt: build/%/stamps/6_report_shift.sig
 	LEVEL=$* MODE=shift SDC_FILE=constraints/$*.shift.sdc \
 	  $(OPENROAD) -log $(@D)/logs/6_2_report_shift.log flow/final_report.tcl
+	$(stamp_done)
+
+build/%/stamps/6_report_shift.sig: build/%/6_final.odb build/%/6_final_SS.spef build/%/6_final_FF.spef \
+                                   flow/common.tcl flow/final_report.tcl constraints/$$*.shift.sdc \
+                                   $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/6_report_shift.txt,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # ----------------------------------------------------------------------------
 # Layout stream
 # ----------------------------------------------------------------------------
 
 GDS_sched_slice :=
-GDS_sched_top   := build/sched_slice/6_final.gds
+GDS_sched_top   := build/sched_slice/6_final.gds build/sched_slice/sched_slice.lef
 
-build/%/6_final.gds: build/%/6_final.def flow/stream_gds.tcl flow/stream_gds.py $$(GDS_$$*) \
-                     $$(SETTINGS)
+build/%/6_final.gds: build/%/stamps/6_final_gds.sig
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/6_3_stream.log flow/stream_gds.tcl
+	$(stamp_done)
+
+build/%/stamps/6_final_gds.sig: build/%/6_final.def flow/common.tcl flow/stream_gds.tcl flow/stream_gds.py \
+                                $$(GDS_$$*) FORCE
+	$(call stamp,build/$*/6_final.gds,openroad klayout,$(SETTINGS),THREADS=$(THREADS))
 
 # ----------------------------------------------------------------------------
 # Targets by level
@@ -79,44 +103,66 @@ top-gds:     build/sched_top/6_final.gds
 # ----------------------------------------------------------------------------
 
 HANDOFF_sched_slice := 6_final.gds 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
-                       6_final_SS.spef 6_final_TT.spef 6_final_FF.spef \
+                       6_final_SS.spef 6_final_TT.spef 6_final_FF.spef pin_order.txt \
                        sched_slice.lef sched_slice_SS.lib sched_slice_TT.lib sched_slice_FF.lib
 HANDOFF_sched_top   := 6_final.gds 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
-                       6_final_SS.spef 6_final_TT.spef 6_final_FF.spef
+                       6_final_SS.spef 6_final_TT.spef 6_final_FF.spef pin_order.txt \
+                       sched_top.lef sched_top_SS.lib sched_top_TT.lib sched_top_FF.lib
+HANDOFF_FILES       := $(foreach level,$(LEVELS),$(addprefix build/$(level)/,$(HANDOFF_$(level))))
 
-build/handoff/%/pin_order.txt: build/%/6_final.odb scripts/pin_order.tcl
-	mkdir -p $(@D)
-	ODB=$< PINS=$@ openroad -no_init -no_splash -exit scripts/pin_order.tcl
+build/%/pin_order.txt: build/%/stamps/pin_order.sig
+	ODB=build/$*/6_final.odb PINS=$@ openroad -no_init -no_splash -exit scripts/pin_order.tcl
+	$(stamp_done)
 
-.PHONY: handoff
-handoff: $(foreach level,sched_slice sched_top, \
-           $(addprefix build/$(level)/,$(HANDOFF_$(level))) build/handoff/$(level)/pin_order.txt)
-	for level in sched_slice sched_top; do \
+build/%/stamps/pin_order.sig: build/%/6_final.odb scripts/pin_order.tcl FORCE
+	$(call stamp,build/$*/pin_order.txt,openroad)
+
+# Views from an earlier slice stage are never delivered.
+final_views_only = $(if $(filter-out 6_final,$(VIEW_STAGE)),$(error VIEW_STAGE=$(VIEW_STAGE): $(1) takes the routed slice's views only))
+
+# The delivery is copied whole, with a checksum of every file.
+build/handoff/SHA256SUMS: build/handoff/stamps/handoff.sig
+	rm -rf $(addprefix build/handoff/,$(LEVELS))
+	for level in $(LEVELS); do \
 	  mkdir -p build/handoff/$$level/constraints; \
 	  cp constraints/$$level.*.sdc build/handoff/$$level/constraints/; \
 	done
 	cp $(addprefix build/sched_slice/,$(HANDOFF_sched_slice)) build/handoff/sched_slice/
 	cp $(addprefix build/sched_top/,$(HANDOFF_sched_top)) build/handoff/sched_top/
-	ls -l build/handoff/*
+	cd build/handoff && find $(LEVELS) -type f | sort | xargs sha256sum > SHA256SUMS
+	$(stamp_done)
+
+build/handoff/stamps/handoff.sig: $(HANDOFF_FILES) $(wildcard constraints/*.sdc) FORCE
+	$(call final_views_only,handoff)
+	$(call stamp,build/handoff/SHA256SUMS)
+
+.PHONY: handoff
+handoff: build/handoff/SHA256SUMS
+	ls -l $(addprefix build/handoff/,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level is run whole even when one fails, and the project's own
-# checks follow; the target fails if any of them failed.
+# Every level is run whole even when one fails, and every one of the
+# project's own checks follows; the target fails if any of them failed.
 .PHONY: signoff
-signoff: build/sched_slice/6_final.gds build/sched_top/6_final.gds $(SLICE_VIEWS)
+signoff: $(call LEVEL_RESULTS,sched_slice) $(call LEVEL_RESULTS,sched_top) $(SLICE_VIEWS)
+	$(call final_views_only,signoff)
 	status=0; \
 	signoff run signoff/sched_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/slice_full || status=1; \
 	signoff run signoff/sched_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/top_full || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures for the run records
 # ----------------------------------------------------------------------------
 
-runs/%_route.png: build/sched_%/6_final.odb scripts/layout_picture.tcl
-	ODB=$< PNG=$(abspath $@) WIDTH=320 VIEW=routing QT_QPA_PLATFORM=offscreen \
+runs/%_route.png: build/pictures/stamps/%_route.sig
+	ODB=build/sched_$*/6_final.odb PNG=$(abspath $@) WIDTH=320 VIEW=routing QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	$(stamp_done)
+
+build/pictures/stamps/%_route.sig: build/sched_%/6_final.odb scripts/layout_picture.tcl FORCE
+	$(call stamp,runs/$*_route.png,openroad)

@@ -13,30 +13,52 @@ CHECKS := build/checks
 # Inputs written from the saved databases
 # ----------------------------------------------------------------------------
 
-$(CHECKS)/%_4_2_scan_chains.v: build/%/4_2_scan_chains.odb scripts/write_netlist.tcl
-	mkdir -p $(@D)
-	ODB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+$(CHECKS)/%_4_2_scan_chains.v: $(CHECKS)/stamps/%_4_2_scan_chains.sig
+	ODB=build/$*/4_2_scan_chains.odb NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+	$(stamp_done)
 
-$(CHECKS)/%_4_place.v: build/%/4_place.odb scripts/write_netlist.tcl
-	mkdir -p $(@D)
-	ODB=$< NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+$(CHECKS)/stamps/%_4_2_scan_chains.sig: build/%/4_2_scan_chains.odb scripts/write_netlist.tcl FORCE
+	$(call stamp,$(CHECKS)/$*_4_2_scan_chains.v,openroad)
 
-$(CHECKS)/%_4_place.spef: build/%/4_place.odb scripts/write_placed_spef.tcl
-	mkdir -p $(@D)
+$(CHECKS)/%_4_place.v: $(CHECKS)/stamps/%_4_place.sig
+	ODB=build/$*/4_place.odb NETLIST=$@ $(OPENROAD) scripts/write_netlist.tcl
+	$(stamp_done)
+
+$(CHECKS)/stamps/%_4_place.sig: build/%/4_place.odb scripts/write_netlist.tcl FORCE
+	$(call stamp,$(CHECKS)/$*_4_place.v,openroad)
+
+$(CHECKS)/%_4_place.spef: $(CHECKS)/stamps/%_4_place_spef.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc SPEF=$@ $(OPENROAD) scripts/write_placed_spef.tcl
+	$(stamp_done)
+
+$(CHECKS)/stamps/%_4_place_spef.sig: build/%/4_place.odb flow/common.tcl scripts/write_placed_spef.tcl \
+                                     constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+	$(call stamp,$(CHECKS)/$*_4_place.spef,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # Chain lengths and inversions as stitched; the top's chains pass the slices'.
-$(CHECKS)/sched_slice_chains.json: build/sched_slice/4_2_scan_chains.odb scripts/scan_chain_lengths.py
-	mkdir -p $(@D)
-	$(OPENROAD_PYTHON) scripts/scan_chain_lengths.py $< $@
+$(CHECKS)/sched_slice_chains.json: $(CHECKS)/stamps/sched_slice_chains.sig
+	$(OPENROAD_PYTHON) scripts/scan_chain_lengths.py build/sched_slice/4_2_scan_chains.odb $@
+	$(stamp_done)
 
-$(CHECKS)/sched_top_chains.json: build/sched_top/4_2_scan_chains.odb scripts/scan_chain_lengths.py \
-                                 $(CHECKS)/sched_slice_chains.json
-	$(OPENROAD_PYTHON) scripts/scan_chain_lengths.py $< $@ --blocks $(CHECKS)/sched_slice_chains.json
+$(CHECKS)/stamps/sched_slice_chains.sig: build/sched_slice/4_2_scan_chains.odb scripts/scan_chain_lengths.py \
+                                         FORCE
+	$(call stamp,$(CHECKS)/sched_slice_chains.json,openroad)
 
-$(CHECKS)/sched_top_rtl.v: $$(RTL_sched_top) designs/sched_top.json scripts/elaborate_rtl.tcl
-	mkdir -p $(@D)
+$(CHECKS)/sched_top_chains.json: $(CHECKS)/stamps/sched_top_chains.sig
+	$(OPENROAD_PYTHON) scripts/scan_chain_lengths.py build/sched_top/4_2_scan_chains.odb $@ \
+	  --blocks $(CHECKS)/sched_slice_chains.json
+	$(stamp_done)
+
+$(CHECKS)/stamps/sched_top_chains.sig: build/sched_top/4_2_scan_chains.odb scripts/scan_chain_lengths.py \
+                                       $(CHECKS)/sched_slice_chains.json FORCE
+	$(call stamp,$(CHECKS)/sched_top_chains.json,openroad)
+
+$(CHECKS)/sched_top_rtl.v: $(CHECKS)/stamps/sched_top_rtl.sig
 	TMPDIR=/tmp OUTPUT=$@ yosys -q -c scripts/elaborate_rtl.tcl
+	$(stamp_done)
+
+$(CHECKS)/stamps/sched_top_rtl.sig: $$(RTL_sched_top) designs/sched_top.json scripts/elaborate_rtl.tcl FORCE
+	$(call stamp,$(CHECKS)/sched_top_rtl.v,yosys,flow/config/platform.tcl)
 
 # ----------------------------------------------------------------------------
 # Checks on the final databases
