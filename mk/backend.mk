@@ -146,14 +146,18 @@ handoff: build/handoff/SHA256SUMS
 
 # Every level is run whole even when one fails, and every one of the
 # project's own checks follows; the target fails if any of them failed.
+# The sub-make has a line of its own, because make -n runs every line that
+# names it.
 .PHONY: signoff
 signoff: $(call LEVEL_RESULTS,sched_slice) $(call LEVEL_RESULTS,sched_top) $(SLICE_VIEWS)
 	$(call final_views_only,signoff)
+	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/sched_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/slice_full || status=1; \
 	signoff run signoff/sched_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/top_full || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
+	echo $$status > build/signoff/levels_status
+	$(MAKE) -k own-checks
+	exit $$(cat build/signoff/levels_status)
 
 # ----------------------------------------------------------------------------
 # Pictures for the run records
