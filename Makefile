@@ -197,9 +197,11 @@ clean-top:
 
 SIGNOFF_THREADS := 6
 
-.PHONY: test test-model test-cases test-function test-slice-params test-flow test-early
+.PHONY: test test-model test-cases test-function test-slice-params test-flow test-early test-stamps \
+        test-stamps-bad test-stamps-full
 
-test: test-model test-cases test-function test-slice-params test-flow test-early
+test: test-model test-cases test-function test-slice-params test-flow test-early test-stamps \
+      test-stamps-bad
 
 test-model:
 	python3 -m pytest -q model/test_model.py
@@ -229,6 +231,29 @@ test-early: build/sched_slice/4_2_scan_chains.odb build/sched_top/1_synth.v
 	  --out build/signoff/slice_early
 	signoff run signoff/sched_top.toml --early build/sched_top/1_synth.v \
 	  --out build/signoff/top_early
+
+# After the flow of CI, with its outputs dated before every source and
+# signature, make must find no stage to run.
+test-stamps: test-flow test-early
+	MAKEFLAGS= THREADS=$(THREADS) STAMP_TARGETS="build/sched_slice/4_2_scan_chains.odb build/sched_top/1_synth.v" \
+	  bash tests/make_stamps/run.sh dates
+
+# The same in a copy whose power grid stage is judged by file dates.
+STAMPS_BAD := build/stamps_bad
+
+test-stamps-bad: build/sched_slice/4_2_scan_chains.odb
+	rm -rf $(STAMPS_BAD)
+	mkdir -p $(STAMPS_BAD)/build $(CHECKS)
+	git ls-files -z | xargs -0 cp --parents -t $(STAMPS_BAD)
+	cp -a build/sched_slice $(STAMPS_BAD)/build/
+	sed -i -f tests/cases/make_stamps_date_rule.sed $(STAMPS_BAD)/Makefile
+	! cmp -s Makefile $(STAMPS_BAD)/Makefile
+	$(call expect_failure,stamps_bad,would remake build/sched_slice/3_pdn.odb,\
+	  MAKEFLAGS= REPOSITORY=$(STAMPS_BAD) THREADS=$(THREADS) bash tests/make_stamps/run.sh dates)
+
+# The whole demonstration, from a new synthesis of the slice (about an hour)
+test-stamps-full:
+	MAKEFLAGS= THREADS=$(THREADS) bash tests/make_stamps/run.sh
 
 include mk/checks.mk
 
