@@ -248,7 +248,7 @@ test-stamps-bad: build/sched_slice/4_2_scan_chains.odb
 	cp -a build/sched_slice $(STAMPS_BAD)/build/
 	sed -i -f tests/cases/make_stamps_date_rule.sed $(STAMPS_BAD)/Makefile
 	! cmp -s Makefile $(STAMPS_BAD)/Makefile
-	$(call expect_failure,stamps_bad,would remake build/sched_slice/3_pdn.odb,\
+	$(call expect_failure,stamps_bad,stages to run: build/sched_slice/3_pdn.odb$$,\
 	  MAKEFLAGS= REPOSITORY=$(STAMPS_BAD) THREADS=$(THREADS) bash tests/make_stamps/run.sh dates)
 
 # The whole demonstration, from a new synthesis of the slice (about an hour)

@@ -149,10 +149,10 @@ step_dates() {
   if [[ $status -eq 0 ]]; then
     echo "PASS dates: nothing to run"
   elif [[ $status -eq 1 ]]; then
-    make -n --debug=b THREADS="$threads" "${targets[@]}" 2>&1 \
-      | sed -n "s/^ *Must remake target '\(.*\)'\.\$/\1/p" | grep -v -e '/stamps/' -e '^FORCE$' \
-      | while read -r remade; do echo "FAIL dates: make would remake $remade"; done
-    echo "FAIL dates: make -q finds stages to run"
+    local remade
+    remade=$(make -n --debug=b THREADS="$threads" "${targets[@]}" 2>&1 \
+      | sed -n "s/^ *Must remake target '\(.*\)'\.\$/\1/p" | grep -v -e '/stamps/' -e '^FORCE$' || true)
+    echo "FAIL dates: stages to run:" $remade
     failed=1
   else
     echo "FAIL dates: make -q stopped with an error"
