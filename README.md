@@ -120,7 +120,9 @@ an unconstrained endpoint, a constraint that matches nothing, a macro out of
 place or an unconnected supply, then runs the floorplan check and its bad
 input, the bad inputs of the Vt mix, start utilization and four-state
 checks, and `signoff run --early` on the slice's placed database and the
-top's synthesized netlist.
+top's synthesized netlist. Last, with every output dated before its sources,
+`make -q` must find no stage to run (`test-stamps`), and must find the one
+stage that a scratch copy judges by file dates (`test-stamps-bad`).
 
 The flow, stage by stage:
 
@@ -131,10 +133,27 @@ The flow, stage by stage:
 
 The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
 are written from the routed slice with its extracted parasitics, so the top's
-stages follow the slice's. `make handoff` collects each level's GDS, LEF,
-Liberty, netlists, SPEF, constraints and pin order in build/handoff/, and
-`make signoff` builds both levels to GDS and runs the sign-off command on
-each, then the project's own checks.
+stages follow the slice's. `make VIEW_STAGE=4_place top-place` takes them
+from the placed slice instead, to start the top early. `make handoff`
+collects each level's GDS, LEF, Liberty, netlists, SPEF, constraints and pin
+order in build/handoff/ with a SHA256SUMS list, and `make signoff` builds
+both levels to GDS and runs the sign-off command on each, then the project's
+own checks. Both refuse views from an earlier slice stage.
+
+Make reruns a stage when the content of its inputs changes, and never for
+a file date alone. Each stage keeps a signature in `build/LEVEL/stamps/`
+that holds the SHA-256 of its scripts, constraints, RTL and upstream
+database (for the top also the slice's views and GDS), the values of the
+settings that its scripts name, the tool versions and the thread count. A
+stage runs when its signature differs from the one that its outputs were
+built from, and prints the inputs that changed. A comment in a settings file
+or a touched file therefore reruns nothing, while a changed setting reruns
+its stage and every stage whose database then changes. `make -n` lists the
+stages that would run. A change to a recipe in the Makefile itself is not
+seen, so the stage's `.built` record must then be removed by hand.
+`make test-stamps-full` (about half an hour, outside CI) shows all of this
+on the slice from synthesis to its scan chains (run record "Make 01: stages
+rerun by the content of their inputs").
 
 The project's own checks (Vt mix, floorplan, grant-loop slack, clock tree,
 flat timing, scan shift and four-state run) on the final databases, and
