@@ -554,6 +554,33 @@ The limit of 3% per rail is shared as 1% in the slice and 2% at the top,
 because the drops of the two levels add. SRAM power for the analysis is 3 mW
 per 256x128, 1.5 mW per 256x32 and 2 mW per 128x64.
 
+9.6 Planned size
+----------------
+
+The requirements estimated about 27,000 cells for each slice and 16,000 for
+the top's own logic. Those estimates were low. The design is sized by its
+function at G = 12, neither padded nor cut to meet them, and the planned
+size is corrected to what synthesis gives, as listed in the following
+table. The sign-off size check allows 1.5 times the ceiling of each level
+(81,000 cells for the slice and 48,000 for the top).
+
+=====================  ========  ====================================================  ========
+Level                  Estimate  Synthesized                                           Ceiling
+=====================  ========  ====================================================  ========
+Slice                  27,000    54,991 (commit 614f9ee, run record "Loop 04: held     54,000
+                                 link post, offers and timing repair rounds")
+Top, own logic         16,000    41,199 with the eight banks (commit 54e8079, run      32,000
+                                 record "Top 02: placement across the cluster,
+                                 steering by strip")
+=====================  ========  ====================================================  ========
+
+The slice is about twice its estimate because its grant loop keeps a full
+picker for each of the 16 cores and a flag and count for each of its 48
+queues, all in flip-flops (6,187 registers in the routed slice of commit
+dfd2b43). The top's own logic holds the enqueue buffer, eight write
+queues, the steering copies of both strips and the return selects of 16
+ports.
+
 10. Throughput and workloads
 ============================
 
