@@ -188,9 +188,6 @@ module sched_top #(
   assign grant14_descriptor = grant_port_descriptor[14];
   assign grant15_descriptor = grant_port_descriptor[15];
 
-  // Chains stitched in the flow
-  assign scan_out = 8'd0;
-
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
@@ -236,6 +233,12 @@ module sched_top #(
   logic [3:0][5:0]                   cfg_addr;
   logic [3:0][31:0]                  cfg_wdata;
   logic [3:0][31:0]                  cfg_rdata;
+  logic [3:0][7:0]                   slice_scan_out;
+
+  // Chain k runs from scan_in[k] through chain k of u_slice0 to u_slice3.
+  // Placement splices the top's own flops in ahead of scan_out, so every
+  // slice scan input keeps the driver given here.
+  assign scan_out = slice_scan_out[3];
 
   // --------------------------------------------------------------------------
   // Enqueue and descriptor store
@@ -387,7 +390,7 @@ module sched_top #(
     .test_mode        (test_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in),
-    .scan_out         (),
+    .scan_out         (slice_scan_out[0]),
     .req_valid        (req_valid[0]),
     .req_repeat       (req_repeat[0]),
     .grant_valid      (grant_valid[0]),
@@ -418,8 +421,8 @@ module sched_top #(
     .rst_n            (slice_reset_n[1]),
     .test_mode        (test_mode),
     .scan_enable      (scan_enable),
-    .scan_in          (scan_in),
-    .scan_out         (),
+    .scan_in          (slice_scan_out[0]),
+    .scan_out         (slice_scan_out[1]),
     .req_valid        (req_valid[1]),
     .req_repeat       (req_repeat[1]),
     .grant_valid      (grant_valid[1]),
@@ -450,8 +453,8 @@ module sched_top #(
     .rst_n            (slice_reset_n[2]),
     .test_mode        (test_mode),
     .scan_enable      (scan_enable),
-    .scan_in          (scan_in),
-    .scan_out         (),
+    .scan_in          (slice_scan_out[1]),
+    .scan_out         (slice_scan_out[2]),
     .req_valid        (req_valid[2]),
     .req_repeat       (req_repeat[2]),
     .grant_valid      (grant_valid[2]),
@@ -482,8 +485,8 @@ module sched_top #(
     .rst_n            (slice_reset_n[3]),
     .test_mode        (test_mode),
     .scan_enable      (scan_enable),
-    .scan_in          (scan_in),
-    .scan_out         (),
+    .scan_in          (slice_scan_out[2]),
+    .scan_out         (slice_scan_out[3]),
     .req_valid        (req_valid[3]),
     .req_repeat       (req_repeat[3]),
     .grant_valid      (grant_valid[3]),
