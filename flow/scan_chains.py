@@ -84,17 +84,27 @@ main_clock = max(domains, key=lambda port: len(domains[port]))
 # back, so that each chain covers one stretch of the block and its links stay
 # short.
 main_flops = sorted(domains.pop(main_clock), key=snake)
-length = -(-len(main_flops) // chain_count)
-segments = [main_flops[chain * length:(chain + 1) * length] for chain in range(chain_count)]
 
-# Flops of other clocks open the last chain, each clock's group followed by a
-# lockup latch on that clock, so that every scan output leaves from the main
-# clock's flops.
+# Flops of other clocks go on the last chain, each clock's group between
+# lockup latches, so that every scan output leaves from the main clock's
+# flops.
 other_domains = [(port, sorted(domains[port], key=snake)) for port in sorted(domains)]
+other_count = sum(len(group) for port, group in other_domains)
 
-blocks = sorted((inst for inst in block.getInsts()
-                 if inst.getMaster().isBlock() and inst.findITerm("scan_in[0]") is not None),
-                key=lambda inst: inst.getName())
+# Every chain takes the same share of the own flops, the other clocks' flops
+# counting towards the last chain's. At the top the slices' segments come
+# first and are fixed by the RTL.
+own_count = len(main_flops) + other_count
+length = -(-own_count // chain_count)
+sizes = [max(0, min(length, own_count - chain * length)) for chain in range(chain_count)]
+sizes[-1] -= other_count
+if sizes[-1] < 0:
+    raise SystemExit(f"Error: {other_count} flops of other clocks outnumber a chain's share")
+segments = []
+for size in sizes:
+    segments.append(main_flops[:size])
+    main_flops = main_flops[size:]
+
 
 # ----------------------------------------------------------------------------
 # Stitching
@@ -108,52 +118,85 @@ def link(flop, source):
     return net_of(flop.findITerm("QN"), f"{flop.getName()}_scan")
 
 
+def lockup(port, source, place):
+    latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{port}")
+    latch.setLocation(*centre(place))
+    latch.setPlacementStatus("PLACED")
+    latch.findITerm("D").connect(source)
+    latch.findITerm("CLK").connect(block.findBTerm(port).getNet())
+    return net_of(latch.findITerm("Q"), f"scan_lockup_{port}_q")
+
+
+def block_driver(net):
+    """The block pin that drives a net, through repair buffers."""
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getMaster().isBlock():
+            return drivers[0]
+        if not inst.getMaster().getName().startswith(("BUF", "HB")):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+blocks = [inst for inst in block.getInsts() if inst.getMaster().isBlock()
+          and inst.findITerm("scan_in[0]") is not None]
+
+# At the top the RTL runs each chain from scan_in through the slices and
+# drives scan_out from the last of them. The own segment is spliced in
+# between that slice and the port, so no slice scan input changes its
+# driver and only scan_out is rewired.
 old_nets = {flop.findITerm("SI").getNet() for flop in flops}
 for chain in range(chain_count):
     scan_in = block.findBTerm(f"scan_in[{chain}]")
     scan_out = block.findBTerm(f"scan_out[{chain}]")
     if scan_in is None or scan_out is None:
         raise SystemExit(f"Error: no scan ports for chain {chain}")
-    source = scan_in.getNet()
-    if source is None:
-        source = odb.dbNet_create(block, scan_in.getName())
-        scan_in.connect(source)
+
+    if blocks:
+        source = scan_out.getNet()
+        start = block_driver(source)
+        if start is None or start.getMTerm().getName() != f"scan_out[{chain}]":
+            raise SystemExit(f"Error: scan_out[{chain}] is not driven by a block's scan_out[{chain}]")
+        start = start.getInst().getName()
+        scan_out.disconnect()
+        if source.getName() == scan_out.getName():
+            source.rename(f"{start}_scan_out_{chain}")
+    else:
+        source = scan_in.getNet()
+        if source is None:
+            source = odb.dbNet_create(block, scan_in.getName())
+            scan_in.connect(source)
+        start = scan_in.getName()
+        old_nets.add(scan_out.getNet())
+        scan_out.disconnect()
 
     members = []
     if chain == chain_count - 1:
+        clock = main_clock
         for port, group in other_domains:
+            source = lockup(clock, source, group[0])
             for flop in group:
                 source = link(flop, source)
-            latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{port}")
-            latch.setLocation(*centre(group[-1]))
-            latch.setPlacementStatus("PLACED")
-            latch.findITerm("D").connect(source)
-            latch.findITerm("CLK").connect(block.findBTerm(port).getNet())
-            source = net_of(latch.findITerm("Q"), f"scan_lockup_{port}_q")
             members += group
-
-    # The blocks come before the own flops, so that each scan output leaves
-    # from a flop of this level and not from a block's output across the die.
-    for inst in blocks:
-        shift_in = inst.findITerm(f"scan_in[{chain}]")
-        old_nets.add(shift_in.getNet())
-        shift_in.disconnect()
-        shift_in.connect(source)
-        source = net_of(inst.findITerm(f"scan_out[{chain}]"), f"{inst.getName()}_scan_out_{chain}")
+            clock = port
+        if other_domains:
+            source = lockup(clock, source, other_domains[-1][1][-1])
 
     for flop in segments[chain]:
         source = link(flop, source)
     members += segments[chain]
 
-    old_nets.add(scan_out.getNet())
-    scan_out.disconnect()
     scan_out.connect(source)
-    print(f"Chain {chain}: {len(members)} flops and {len(blocks)} blocks")
+    print(f"Chain {chain}: {len(members)} flops after {start}")
 
-# The ties that held SI and scan_out low are left driving nothing, unless
-# excluded flops still hold SI on them. Such a tie net can carry the name of
-# the scan_out port it once drove, which a written netlist would then join to
-# the port, so it is renamed.
+# The ties that held SI, and the slice's scan_out, low are left driving
+# nothing, unless excluded flops still hold SI on them. Such a tie net can
+# carry the name of a scan_out port, which a written netlist would then join
+# to the port, so it is renamed.
 for net in old_nets - {None}:
     if net.getBTerms() or any(iterm.isInputSignal() for iterm in net.getITerms()):
         port = block.findBTerm(net.getName())

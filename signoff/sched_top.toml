@@ -87,9 +87,9 @@ reason = "constant outputs of the slice: the upper read bits and bit 0 of each c
 
 [[inserted]]
 hold   = { scan_enable = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_out*"]
 stage  = "layout"
-reason = "the chains are stitched at placement, and the RTL ties scan_out low"
+reason = "the RTL drives scan_out from u_slice3, and placement splices the top's own flops in ahead of the port"
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -97,8 +97,8 @@ reason = "the chains are stitched at placement, and the RTL ties scan_out low"
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_apb_clk"]
-reason = "lockup latch where a scan chain passes from its apb_clk segment to its clk segment"
+names  = ["scan_lockup_clk", "scan_lockup_apb_clk"]
+reason = "lockup latches where the last scan chain enters its apb_clk segment from clk and leaves it for clk"
 
 [[allow]]
 what   = "unread_input"
