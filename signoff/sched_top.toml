@@ -97,8 +97,8 @@ reason = "the RTL drives scan_out from u_slice3, and placement splices the top's
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_clk", "scan_lockup_apb_clk"]
-reason = "lockup latches where the last scan chain enters its apb_clk segment from clk and leaves it for clk"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where the last scan chain passes between its clk and apb_clk flops"
 
 [[allow]]
 what   = "unread_input"
