@@ -459,14 +459,23 @@ reset ends.
 8.4 Scan and clock gating
 -------------------------
 
-Every flip-flop is a scan flip-flop. The slice has eight chains, and each of
-the top's eight chains runs through one chain of each slice and then a top
-segment, so that every scan output leaves from a top register. The first
-stage of each of the top's four synchronizers stays out of the chains, with
-its scan input held low, because it must feed its second stage alone. The
-scan ports stand in the RTL of both levels with their outputs tied low, and
-the flow stitches the chains. ``test_mode`` drives the test enable of every
-clock gate.
+Every flip-flop is a scan flip-flop, and each level has eight chains. Chain
+k of the top runs from ``scan_in[k]`` through chain k of ``u_slice0``,
+``u_slice1``, ``u_slice2`` and ``u_slice3`` in that order, and then through a
+segment of the top's own flip-flops to ``scan_out[k]``, so that every scan
+output leaves from a top register. The order through the slices is wired in
+the top's RTL, which drives ``scan_out`` from ``u_slice3``. Placement
+stitches the top's segments between ``u_slice3`` and the ports, so every
+slice scan input keeps its RTL driver and only the ``scan_out`` ports are
+rewired, which the equivalence checks allow for. The slice's RTL ties its
+``scan_out`` low, and the slice's flow stitches its chains from ``scan_in``
+to ``scan_out``.
+
+The ``apb_clk`` flip-flops form part of the top segment of chain 7, with a
+lockup latch on ``clk`` ahead of them and one on ``apb_clk`` after them. The
+first stage of each of the top's four synchronizers stays out of the chains,
+with its scan input held low, because it must feed its second stage alone.
+``test_mode`` drives the test enable of every clock gate.
 
 Clock gates (``ICGx1`` behind a wrapper) gate the port output registers, the
 return registers, the write-queue and input-buffer entries and the
@@ -595,10 +604,10 @@ Every line of ``rtl/`` after it needs a reason from a report, a review
 finding or a failing test, stated in its commit. Coverage of the RTL by the
 testbench runs is part of CI from the freeze on.
 
-The RTL changed five times after the freeze, each for placed timing with
-the reason from the placed report in its commit. None changes a port of
-either level, a register's function or the grant trace, and the bench
-passes after each:
+The RTL changed six times after the freeze, five times for placed timing and
+once for the top's equivalence checks, each with the reason from its report
+in the commit. None changes a port of either level, a register's function or
+the grant trace, and the bench passes after each:
 
 ==========  ====================================  =================================================
 Commit      Change                                Reason
@@ -619,4 +628,7 @@ e32764d     each strip's steering copy forms its  part of the south copy was pla
 614f9ee     the offer registers both outcomes of  the post reached the offer registers through the
             the link post, and the held post      backlog flag (-131.5 ps)
             selects (``slice_freelist``)
+a8f6d3e     chain k wired from ``scan_in[k]``     the flow stitched the chains through the slices'
+            through ``u_slice0`` to ``u_slice3``  scan inputs, which are not ports, so equiv and rtl
+            into ``scan_out[k]`` (``sched_top``)  found 32 of 1,568 slice inputs unlike the RTL
 ==========  ====================================  =================================================

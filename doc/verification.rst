@@ -381,6 +381,56 @@ passes when the core reset lasts 40 cycles or more. The specification now
 requires the APB reset to have acted before the core reset is first released
 (section 8.3).
 
+8.5 Scan chains in the order of the RTL
+---------------------------------------
+
+From commit a8f6d3e the top's RTL wires chain k from ``scan_in[k]`` through
+the four slices to ``scan_out[k]``, and the stitching stage of commit
+9106ae5 splices the top's own segment in between ``u_slice3`` and the port.
+The top was synthesized, placed globally and stitched from that RTL, against
+the views of the routed slice of the frozen RTL, and the checks below were
+run on the stitched database (``4_2_scan_chains.odb``). The sign-off command
+ran through a configuration that differs from the committed one only in its
+database, which is not committed. The routed top has not been rebuilt, so
+its equivalence rows stay open. The following table gives the figures.
+
+================  =============================================  ===========================================
+Check             Run on                                         Figure
+================  =============================================  ===========================================
+Chain lengths     stitched top, and the routed slice's           7 chains of 4,168 flops and one of 4,141,
+                  ``6_final.odb`` for the slices' chains         each through ``u_slice0`` to ``u_slice3``;
+                                                                 top segments 7 of 1,072 and one of 1,065
+Floorplan, scan   stitched top                                   4 first stages feed one pin alone, 8 chains
+                                                                 hold all 8,569 other flops once; pass
+Scan shift        routed slice's ``6_final.v`` and the           every bit right in all 8 chains; pass
+                  stitched top's netlist                         (385 s)
+equiv, rtl        stitched top, sign-off command                 8,573 registers and 1,568 of 1,568 slice
+                                                                 inputs proved against the synthesized
+                                                                 netlist, 8,566 and 1,568 against the RTL;
+                                                                 pass (32 s and 65 s)
+structure,        stitched top, sign-off command                 both lockup latches listed, 8 of 8
+crossings                                                        crossing items; pass
+Early run         stitched top, ``signoff run --early``          sdc, constrained and exceptions in both
+                                                                 modes; pass
+================  =============================================  ===========================================
+
+Chain 7 is 27 flops shorter than the others, because chain 7 of each slice
+holds 769 flops against 774 and the stitching stage shares out the top's
+own flops without the slices' lengths. The longest chain could be 4,165
+flops at best.
+
+The shift constraints needed no change. The links between slices are
+``clk`` paths through the slice's timing views, and in the stitched
+database, with ideal clocks and placement estimates, they keep at least
+278.5 ps of hold slack and 9.4 ns of setup slack in shift at SS. Their hold
+slack rests on the four slices' clock pins arriving together. Functional
+mode times the same links at 1 ns, where those between slices keep 431.5 ps
+of setup slack. The link from ``u_slice3`` to the first flop of a top
+segment, and from the segment's last flop to ``scan_out``, spans 200 to
+870 um and misses by up to 312.2 ps and 646.1 ps, and the link from
+``scan_in[0]`` into ``u_slice0`` by 5.8 ps. These figures are from before
+the repair of the placement stage, which was not run here.
+
 9. Mutants
 ==========
 
