@@ -392,7 +392,10 @@ the views of the routed slice of the frozen RTL, and the checks below were
 run on the stitched database (``4_2_scan_chains.odb``). The sign-off command
 ran through a configuration that differs from the committed one only in its
 database, which is not committed. The routed top has not been rebuilt, so
-its equivalence rows stay open. The following table gives the figures.
+its equivalence rows stay open. Global placement diverged and kept its
+snapshot of iteration 284, at 19.0% overflow. The same flow on the RTL
+before a8f6d3e diverged alike (iteration 283, 19.3%), so the chain order is
+not the cause. The following table gives the figures.
 
 ================  =============================================  ===========================================
 Check             Run on                                         Figure
