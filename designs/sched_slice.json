@@ -15,6 +15,7 @@
     "rtl/slice_credit.sv",
     "rtl/slice_config.sv",
     "rtl/slice_summary.sv",
+    "rtl/slice_reset.sv",
     "rtl/sched_slice.sv"
   ],
   "inc": [],

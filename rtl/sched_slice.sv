@@ -79,6 +79,30 @@ module sched_slice #(
   assign scan_out = '0;
 
   // --------------------------------------------------------------------------
+  // Reset distribution
+  // --------------------------------------------------------------------------
+
+  localparam int RESET_CONFIG    = 0;
+  localparam int RESET_QUEUES    = 1;
+  localparam int RESET_LISTS     = 2;
+  localparam int RESET_FREELIST  = 3;
+  localparam int RESET_CROSSPICK = 4;
+  localparam int RESET_CREDIT    = 5;
+  localparam int RESET_SUMMARY   = 6;
+  localparam int RESET_PICKER    = 7;
+  localparam int RESET_COPIES    = RESET_PICKER + 16;
+
+  logic [RESET_COPIES-1:0] unit_reset_n;
+
+  // The units leave reset one cycle after rst_n rises. The top holds back
+  // every request, insert and register access for that cycle.
+  slice_reset #(.COPIES(RESET_COPIES)) u_reset (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .reset_n (unit_reset_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Configuration
   // --------------------------------------------------------------------------
 
@@ -90,7 +114,7 @@ module sched_slice #(
     .COUNTER_WIDTH (COUNTER_WIDTH)
   ) u_config (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (unit_reset_n[RESET_CONFIG]),
     .test_mode    (test_mode),
     .cfg_valid    (cfg_valid),
     .cfg_write    (cfg_write),
@@ -124,7 +148,7 @@ module sched_slice #(
 
   slice_queues #(.GROUPS(GROUPS)) u_queues (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_reset_n[RESET_QUEUES]),
     .grant_queue     (grant_queue),
     .grant_last      (grant_queue_select),
     .insert_valid    (insert_valid),
@@ -150,7 +174,7 @@ module sched_slice #(
 
   slice_lists u_lists (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (unit_reset_n[RESET_LISTS]),
     .refill_request       (refill_request),
     .refill_handle        (refill_handle),
     .refill_data          (refill_data),
@@ -164,7 +188,7 @@ module sched_slice #(
 
   slice_freelist u_freelist (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (unit_reset_n[RESET_FREELIST]),
     .alloc_valid          (alloc_valid),
     .alloc_handle         (alloc_handle),
     .alloc_take           (alloc_take),
@@ -197,7 +221,7 @@ module sched_slice #(
   for (genvar c = 0; c < 16; c++) begin : g_core
     slice_picker #(.GROUPS(GROUPS)) u_picker (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (unit_reset_n[RESET_PICKER + c]),
       .request       (request[c]),
       .won           (winner[c]),
       .mask          (core_mask[c]),
@@ -223,7 +247,7 @@ module sched_slice #(
 
   slice_crosspick #(.GROUPS(GROUPS)) u_crosspick (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_reset_n[RESET_CROSSPICK]),
     .pick_valid         (pick_valid),
     .pick               (pick),
     .head_handle        (head_handle),
@@ -250,7 +274,7 @@ module sched_slice #(
     .COUNTER_WIDTH (COUNTER_WIDTH)
   ) u_credit (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (unit_reset_n[RESET_CREDIT]),
     .round_start         (round_start),
     .group_weight        (group_weight),
     .stage1_valid        (grant_valid),
@@ -270,7 +294,7 @@ module sched_slice #(
 
   slice_summary u_summary (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (unit_reset_n[RESET_SUMMARY]),
     .eligible_any     (eligible_any),
     .summary_valid    (summary_valid),
     .summary_priority (summary_priority)

@@ -17,25 +17,33 @@ module top_reset (
   // Core clock domain
   // --------------------------------------------------------------------------
 
-  // The synchronizer output leads the distribution registers by one cycle.
-  // Port flags take it directly, so they fall before the state is cleared
-  // and rise in the first cycle after the reset.
+  logic synchronized_n;
+
   sync_2ff u_core_sync (
     .clk (clk),
     .d   (rst_n),
-    .q   (port_reset_n)
+    .q   (synchronized_n)
   );
 
   // Distribution registers
   // Each register is placed beside the logic that it resets, so keep stops
-  // synthesis from merging the five copies.
+  // synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_reset_n <= synchronized_n;
+  end
+
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     (* keep *)
     always_ff @(posedge clk) begin
-      slice_reset_n[slice] <= port_reset_n;
+      slice_reset_n[slice] <= synchronized_n;
     end
   end
 
+  // A slice registers its reset once more for its units, so the top's own
+  // logic takes a second register and leaves reset on the same edge. The
+  // port flags take the first register. They fall before any state is
+  // cleared and rise on the edge on which the whole core domain leaves reset.
   (* keep *)
   always_ff @(posedge clk) begin
     core_reset_n <= port_reset_n;

@@ -58,8 +58,8 @@ module sched_tb;
   localparam realtime APB_PHASE       = 3.37;
   localparam realtime APB_DRIVE_DELAY = 1.0;
   localparam int      APB_TIMEOUT     = 200;
-  localparam int      RESET_ACTS      = 4;
-  localparam int      RESET_RELEASES  = 2;
+  localparam int      RESET_ACTS      = 5;
+  localparam int      RESET_RELEASES  = 3;
   localparam int      READY_DEADLINE  = 10;
   localparam int      PROBE_DEADLINE  = 32;
   localparam int      SUMMARY_DELAY   = 5;
@@ -603,9 +603,10 @@ module sched_tb;
     end
   endfunction
 
-  // The pin passes two synchronizer flops and a distribution register, so
-  // the reset has reached every output register four cycles after it falls.
-  // After it rises, a ready may follow one cycle after the synchronizer.
+  // The pin passes two synchronizer flops and two distribution registers,
+  // so the reset has reached every output register five cycles after it
+  // falls. After it rises, a ready may follow two cycles after the
+  // synchronizer.
   function automatic void track_core_reset();
     case (core_state)
       CORE_RESET_ENTRY: begin
