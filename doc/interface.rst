@@ -95,6 +95,21 @@ Descriptor write and read of one bank           the read goes first; the write t
                                                 bank or waits
 ==============================================  ================================================
 
+2.4 Core reset
+--------------
+
+``rst_n`` is asynchronous and active low. No port accepts a transfer while
+the logic behind it is in reset. The readys fall one ``clk`` edge before the
+reset clears the state, so a transfer in the last cycle in which they are
+high is accepted and then lost with every other undelivered event and pull.
+While the reset acts, ``enqN_ready``, ``pullNN_ready`` and every
+``grantNN_valid`` are low. After ``rst_n`` rises, the readys rise together
+on the last edge at which the reset acts. The first cycle in which they are
+high is the first cycle after the reset, and a transfer in that cycle is
+accepted normally. The edges from the pin to each of these steps are listed
+in the specification, section 8.2. ``apb_rst_n`` alone changes none of these
+ports.
+
 3. Registers
 ============
 
@@ -125,6 +140,13 @@ The ports of ``sched_slice`` are listed in the following table. Every output
 comes from a flip-flop, except ``alloc_valid``, which selects between two
 flip-flops by a third (specification, section 5.3). All inputs are in the
 ``clk`` domain.
+
+The slice registers ``rst_n`` before it reaches the state, so a new level
+acts from the second rising edge at which it is sampled. The state is
+cleared from the second edge at which ``rst_n`` is sampled low. After it
+rises, the inputs are ignored at the first edge at which it is sampled high
+and taken from the second, and the outputs keep their reset values until
+that second edge. The top presents no input to a slice before then.
 
 ================================  =====  =========  ==========================================
 Port                              Dir    Width      Description

@@ -79,6 +79,7 @@ Pickers (16)         per core: eligibility, priority pick, group pick
 Cross-core pick      one grant per cycle, round robin over cores with a pick
 Configuration        per-core masks (G bits), group weights (CW bits)
 Summary              per core, the best eligible priority, registered
+Reset                a registered copy of ``rst_n`` per unit and per picker
 ===================  ============================================================
 
 3.2 Top
@@ -98,7 +99,7 @@ Return               bank read from the slice's grant register, one return
                      register per slice, 4:1 select per port, port register
 APB                  bridge in the ``apb_clk`` domain, four-phase handshake to
                      the register file in the ``clk`` domain
-Resets               two-flop synchronizers and a distribution register
+Resets               two-flop synchronizers and distribution registers
 ===================  ============================================================
 
 4. Grant loop
@@ -403,21 +404,50 @@ macros. ``apb_clk`` (10 ns, asynchronous) reaches only the APB bridge.
 8.2 Core reset
 --------------
 
-``rst_n`` may be asserted at any time. Two flip-flops synchronize it, and a
-distribution register per unit (one in the top for each slice, one for the
-top's own logic) carries it, so every state register leaves reset on the
-same edge. The port ready and grant valid registers take the synchronizer's
-output directly, one edge earlier, so that no transfer is accepted in the
-cycle in which the distribution registers assert the reset. The shortest
-pulse is two ``clk`` periods; a shorter pulse may be missed.
+``rst_n`` may be asserted at any time. Two flip-flops synchronize it, and
+two levels of distribution registers carry it to the state. The first
+level, in the top, has one register for the port flags and one beside each
+slice, which drives the slice's ``rst_n``. In the second level each slice
+registers its ``rst_n`` once for each unit and once for each core's picker,
+and the top's own logic takes a register behind the port flags' register.
+Every state register of the top and the slices therefore leaves reset on
+the same edge, and no path runs from a slice's ``rst_n`` pin to its state.
+The port ready and grant valid registers take the first level, so they fall
+one edge before the reset reaches the state, and the readys rise on the last
+edge at which it acts. The shortest pulse is two ``clk`` periods, and a
+shorter pulse may be missed.
 
 A core reset clears every event, queue, credit, pointer and register, and
 drops ``enqN_ready`` and ``pullNN_ready``, which stay low while the reset
 acts. Grant ports are quiet. Undelivered events are lost. The SRAM contents
 are not cleared and are not needed.
 
-The first cycle after the reset is the first in which ``enqN_ready`` and
-``pullNN_ready`` are high. A transfer in that cycle is accepted normally.
+The following table gives the sequence at the ports. Edge 0 is the first
+rising edge of ``clk`` at which the synchronizer's first flip-flop samples
+the new level of ``rst_n``, and cycle n follows edge n.
+
+====  ================================  ==================================  ==================================
+Edge  Registers taking the new level    ``rst_n`` falls                     ``rst_n`` rises
+====  ================================  ==================================  ==================================
+0     synchronizer, first stage         no change at the ports              no change at the ports
+1     synchronizer, second stage        no change at the ports              no change at the ports
+2     first level                       slices' ``rst_n`` low               slices' ``rst_n`` high
+3     second level, port ready and      readys low and grant ports quiet,   state cleared for the last time,
+      grant valid registers             and a transfer of cycle 2 is        and readys high, so cycle 3 is the
+                                        accepted and then lost              first cycle after the reset
+4     state registers                   state cleared, slice outputs at     a transfer of cycle 3 is accepted
+                                        their reset values                  normally
+====  ================================  ==================================  ==================================
+
+The slices' own registers add one cycle to both sequences. Without them the
+readys would change at edge 2 and the state at edge 3, so the readys now
+fall one cycle later after ``rst_n`` falls and rise one cycle later after it
+rises. The shortest pulse is unchanged. After ``rst_n`` rises, a slice
+ignores its inputs at edge 3, the first edge at which it samples its
+``rst_n`` high, and its outputs keep their reset values through cycle 3. In
+cycles 2 and 3 every top register behind a slice input is at its reset
+value, so the top presents no request, insert, take, release or register
+access to a slice before cycle 4.
 
 8.3 APB and its reset
 ---------------------
@@ -595,10 +625,12 @@ Every line of ``rtl/`` after it needs a reason from a report, a review
 finding or a failing test, stated in its commit. Coverage of the RTL by the
 testbench runs is part of CI from the freeze on.
 
-The RTL changed five times after the freeze, each for placed timing with
-the reason from the placed report in its commit. None changes a port of
-either level, a register's function or the grant trace, and the bench
-passes after each:
+The RTL changed six times after the freeze, each for placed or routed
+timing with the reason from the report in its commit. None changes the
+grant trace, and the bench passes after each. The first five change no port
+of either level and no register's function. The sixth adds a cycle to the
+core reset at every port (section 8.2). The changes are listed in the
+following table.
 
 ==========  ====================================  =================================================
 Commit      Change                                Reason
@@ -619,4 +651,9 @@ e32764d     each strip's steering copy forms its  part of the south copy was pla
 614f9ee     the offer registers both outcomes of  the post reached the offer registers through the
             the link post, and the held post      backlog flag (-131.5 ps)
             selects (``slice_freelist``)
+21dee31     ``rst_n`` registered once per unit    the worst routed path of dfd2b43 (-315.8 ps at
+            and per picker in the slice           SS) ran from ``rst_n`` through a chain of
+            (``slice_reset``), and the top's own  placement buffers into a picker pointer
+            logic a register later
+            (``top_reset``)
 ==========  ====================================  =================================================

@@ -38,13 +38,13 @@ no configuration writes starts cycle 0 in the first cycle after this reset,
 so its stimulus is also an access in that cycle. A run with configuration
 writes applies them, waits 16 idle cycles and starts cycle 0.
 
-The grant ports are not judged until the first core reset has acted, four
+The grant ports are not judged until the first core reset has acted, five
 cycles after ``rst_n`` first falls, because the port registers hold their
 power-up values until then. The rules of the specification, section 8.2, are
-checked after every core reset. The readys must be low from the fourth cycle after ``rst_n`` falls
-until the synchronizer has seen it rise, and must then rise together within
-10 cycles. The grant ports must be quiet from the fourth cycle until the
-readys rise. Events and pulls held when the reset acts are lost, and a later
+checked after every core reset. The readys must be low from the fifth cycle
+after ``rst_n`` falls through the third cycle after it rises, and must then
+rise together within 10 cycles. The grant ports must be quiet from the
+fifth cycle until the readys rise. Events and pulls held when the reset acts are lost, and a later
 delivery of such an event fails the run.
 
 3. Checks on every run
