@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-THREADS     := 4
+THREADS     := 8
 export THREADS
 
 OPENROAD        := openroad -no_init -no_splash -exit -threads $(THREADS)
