@@ -21,8 +21,8 @@ END_TRACE  = (1 << 80) - 1
 # Running and checking
 # ============================================================================
 
-def simulate(workload, groups=16, deficit_seed=None, record_slices=False):
-    model = Scheduler(groups, deficit_seed)
+def simulate(workload, groups=16, deficit_seed=None, record_slices=False, eco=False):
+    model = Scheduler(groups, deficit_seed, eco)
     record = run_streams(model, workload.streams, workload.pulls, workload.cycles,
                          workload.config, record_slices)
     return model, record

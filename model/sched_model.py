@@ -82,7 +82,7 @@ class StageEntry:
 
 class Slice:
 
-    def __init__(self, params, number, deficit_words=None):
+    def __init__(self, params, number, deficit_words=None, eco=False):
         groups = params.groups
         self.params = params
         self.number = number
@@ -119,6 +119,8 @@ class Slice:
         self.f_bit = [[0] * PRIORITIES for _ in range(CORES)]
         self.pointer = [[0] * PRIORITIES for _ in range(CORES)]
         self.cross_pointer = 0
+        self.eco = eco
+        self.refused = None
         self.stage1 = None
         self.stage2 = None
         if deficit_words is None:
@@ -175,6 +177,15 @@ class Slice:
             self.need &= ~(1 << queue)
         assert valid <= WINDOW_SLOTS and (valid > 0 or count == 0)
         assert self.order[queue][:valid] == self.window[queue]
+
+    def cross_pick(self, picked):
+        """Winner among the cores with a pick (a mask), and the first core refused after it."""
+        winner = first_at_or_after(picked, self.cross_pointer)
+        if self.eco and self.refused is not None and (picked >> self.refused) & 1:
+            winner = self.refused
+        others = picked & ~(1 << winner)
+        refused = first_at_or_after(others, (winner + 1) % CORES) if others else None
+        return winner, refused
 
     def deficit_address(self, core, group, priority):
         lanes = self.params.lanes
@@ -258,11 +269,12 @@ class Slice:
 
         # cross-core pick
         grant = None
+        refused = None
         if picks:
             picked = 0
             for core in picks:
                 picked |= 1 << core
-            winner = first_at_or_after(picked, self.cross_pointer)
+            winner, refused = self.cross_pick(picked)
             priority, group = picks[winner]
             queue = 4 * group + priority
             assert self.count[queue] > 0 and self.window[queue]
@@ -364,6 +376,7 @@ class Slice:
 
         # registered outputs
         self.grant = grant
+        self.refused = refused
         self.summary = summary
         self.offer = self.compute_offers()
         self.cycle += 1
@@ -378,7 +391,7 @@ class Slice:
 
 class Scheduler:
 
-    def __init__(self, groups=16, deficit_seed=None):
+    def __init__(self, groups=16, deficit_seed=None, eco=False):
         self.params = Params(groups)
         self.slices = []
         for number in range(SLICES):
@@ -386,7 +399,7 @@ class Scheduler:
             if deficit_seed is not None:
                 generator = random.Random(deficit_seed * SLICES + number)
                 words = [[generator.getrandbits(64) for _ in range(REGFILE_WORDS)] for _ in range(2)]
-            self.slices.append(Slice(self.params, number, words))
+            self.slices.append(Slice(self.params, number, words, eco))
         self.cycle = 0
         self.dropped = 0
 

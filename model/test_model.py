@@ -14,11 +14,14 @@ from workloads import (RUNS, Workload, backlog, event, latency, newround, only_s
 
 RECORDS = {}
 
+REVISIONS = pytest.mark.parametrize("eco", [False, True], ids=["base", "eco"])
 
-def record_of(build):
-    if build.__name__ not in RECORDS:
-        RECORDS[build.__name__] = simulate(build(16), record_slices=True)
-    return RECORDS[build.__name__]
+
+def record_of(build, eco=False):
+    key = (build.__name__, eco)
+    if key not in RECORDS:
+        RECORDS[key] = simulate(build(16), record_slices=True, eco=eco)
+    return RECORDS[key]
 
 
 def run_with_counts(workload, number, queues):
@@ -86,8 +89,9 @@ def test_groups_out_of_range():
 # Latency and pull accounting
 # ============================================================================
 
-def test_single_pull_latency_is_six():
-    model, record = record_of(latency)
+@REVISIONS
+def test_single_pull_latency_is_six(eco):
+    model, record = record_of(latency, eco)
     window = latency(16).window
     latencies = [value for core in range(CORES) for value in pull_latencies(record, core, window)]
     assert len(latencies) == 48
@@ -161,23 +165,26 @@ def test_blocked_input_buffer_keeps_queue_order():
     assert delivered.index(later_x[1]) < delivered.index(later_y[1])
 
 
-def test_one_array_drain_keeps_four_grants_per_cycle():
-    model, record = record_of(backlog)
+@REVISIONS
+def test_one_array_drain_keeps_four_grants_per_cycle(eco):
+    model, record = record_of(backlog, eco)
     workload = backlog(16)
     assert grant_rate(record, workload.second_window) >= 3990
     assert grant_rate(record, workload.window) >= 3980
 
 
-def test_one_descriptor_per_pull():
-    model, record = record_of(latency)
+@REVISIONS
+def test_one_descriptor_per_pull(eco):
+    model, record = record_of(latency, eco)
     for core in range(CORES):
         delivered = [delivery for delivery in record.deliveries if delivery[1] == core]
         assert len(delivered) == len(record.pulls[core])
 
 
+@REVISIONS
 @pytest.mark.parametrize("build", RUNS, ids=lambda build: build.__name__)
-def test_descriptors_never_exceed_pulls(build):
-    model, record = record_of(build)
+def test_descriptors_never_exceed_pulls(build, eco):
+    model, record = record_of(build, eco)
     for core in range(CORES):
         delivered = [delivery[0] for delivery in record.deliveries if delivery[1] == core]
         assert len(delivered) <= len(record.pulls[core])
@@ -185,15 +192,17 @@ def test_descriptors_never_exceed_pulls(build):
             assert pulled + 6 <= done
 
 
+@REVISIONS
 @pytest.mark.parametrize("build", RUNS, ids=lambda build: build.__name__)
-def test_queue_order_is_acceptance_order(build):
-    model, record = record_of(build)
+def test_queue_order_is_acceptance_order(build, eco):
+    model, record = record_of(build, eco)
     assert queue_order_errors(record) == []
 
 
+@REVISIONS
 @pytest.mark.parametrize("build", RUNS, ids=lambda build: build.__name__)
-def test_every_handle_accounted(build):
-    model, record = record_of(build)
+def test_every_handle_accounted(build, eco):
+    model, record = record_of(build, eco)
     assert [model.handles_accounted(number) for number in range(4)] == [512] * 4
 
 
@@ -222,11 +231,35 @@ def test_pull_waits_for_an_allowed_group():
     assert record.deliveries[0][0] > 80
 
 
-def test_one_pull_core_is_answered_under_contention():
-    model, record = record_of(starve)
+@REVISIONS
+def test_one_pull_core_is_answered_under_contention(eco):
+    model, record = record_of(starve, eco)
     latencies = pull_latencies(record, 5)
     assert len(latencies) == len(record.pulls[5]) == 6
     assert max(latencies) <= 8
+
+
+# pointer, record, cores with a pick, switch, then the winner and the new record
+CROSS_PICKS = [(4, 9, (3, 5, 9), True, 9, 3),
+               (4, 9, (3, 5), True, 5, 3),
+               (4, 9, (3, 5, 9), False, 5, 9),
+               (4, None, (3, 5, 9), True, 5, 9),
+               (10, 3, (3, 15), True, 3, 15),
+               (10, 15, (15,), True, 15, None),
+               (0, 2, (0, 1, 2), True, 2, 0)]
+
+
+@pytest.mark.parametrize("pointer, record, cores, eco, winner, refused", CROSS_PICKS)
+def test_cross_pick_override(pointer, record, cores, eco, winner, refused):
+    slice_ = Scheduler(16, eco=eco).slices[0]
+    slice_.cross_pointer = pointer
+    slice_.refused = record
+    assert slice_.cross_pick(sum(1 << core for core in cores)) == (winner, refused)
+
+
+def test_record_is_clear_after_reset():
+    model = Scheduler(16, eco=True)
+    assert [slice_.refused for slice_ in model.slices] == [None] * 4
 
 
 # ============================================================================
