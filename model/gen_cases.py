@@ -7,7 +7,7 @@ import os
 import sys
 
 from sched_model import CORES, SLICES, Scheduler, run_streams
-from workloads import RUNS
+from workloads import OVERLAP_REFUSED, RUNS
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -70,6 +70,19 @@ def waits_after_visible(record):
     return waits
 
 
+def longest_wait(record, core, window):
+    """Longest run of cycles in the window in which core holds a pull and receives no descriptor."""
+    start, length = window
+    delivered = {delivery[0] for delivery in record.deliveries if delivery[1] == core}
+    longest = run = 0
+    for cycle in range(start, start + length):
+        pulled = sum(1 for pull in record.pulls[core] if pull < cycle)
+        answered = sum(1 for done in delivered if done <= cycle)
+        run = run + 1 if pulled > answered and cycle not in delivered else 0
+        longest = max(longest, run)
+    return longest
+
+
 def longest_stall(record, window):
     """Longest run of cycles without an accepted event, between the first and last acceptance of the window."""
     start, length = window
@@ -108,7 +121,7 @@ def trace_word(delivery):
             | (number << 32) | (queue << 20) | (handle << 8))
 
 
-def write_cases(workload, record):
+def write_cases(workload, record, eco_record):
     name = workload.name
     for port in range(2):
         write_memh(f"{name}_enq{port}.memh", f"{name} run, enqueue port {port}", 4,
@@ -125,6 +138,9 @@ def write_cases(workload, record):
     write_memh(f"{name}_window.memh", description, 8, words)
     trace = [trace_word(delivery) for delivery in record.deliveries] + [END_TRACE]
     write_memh(f"{name}_trace.memh", f"{name} run, expected deliveries", 20, trace)
+    trace = [trace_word(delivery) for delivery in eco_record.deliveries] + [END_TRACE]
+    write_memh(f"{name}_eco_trace.memh", f"{name} run, expected deliveries of the ECO revision", 20,
+               trace)
 
 
 # ============================================================================
@@ -136,7 +152,11 @@ def backlog_held(record, window):
     return min(min(record.slice_events[cycle]) for cycle in range(start, start + length))
 
 
-def figures(workload, record):
+# Longest wait of the starve run's refused core in the ECO revision
+REFUSED_WAIT_BOUND = 15
+
+
+def figures(workload, record, eco=False):
     """Rows of (figure, value, target); a target is (">=" or "<=", limit) or None."""
     window = workload.window
     name = workload.name
@@ -168,8 +188,16 @@ def figures(workload, record):
                 ("stream_longest_enqueue_stall_cycles", longest_stall(record, workload.window), None)]
     if name == "starve":
         latencies = pull_latencies(record, 5)
+        window = workload.second_window
+        start, length = window
+        served = sum(1 for delivery in record.deliveries
+                     if delivery[1] == OVERLAP_REFUSED and start <= delivery[0] < start + length)
+        wait = longest_wait(record, OVERLAP_REFUSED, window)
         return [("starve_core5_latencies", latencies, None),
-                ("starve_core5_answered", len(latencies), (">=", len(record.pulls[5])))]
+                ("starve_core5_answered", len(latencies), (">=", len(record.pulls[5]))),
+                ("starve_core5_latency_max_cycles", max(latencies), ("<=", 8)),
+                ("starve_refused_descriptors", served, None),
+                ("starve_refused_wait_max_cycles", wait, ("<=", REFUSED_WAIT_BOUND) if eco else None)]
     return []
 
 
@@ -194,22 +222,28 @@ def main():
     failures = []
     for build in RUNS:
         workload = build(groups)
-        model, record = simulate(workload, groups, record_slices=True)
-        write_cases(workload, record)
-        rows += figures(workload, record)
-        errors = queue_order_errors(record)
-        if errors:
-            failures.append(f"{workload.name}: {len(errors)} deliveries out of queue order")
-        accounted = [model.handles_accounted(number) for number in range(SLICES)]
-        if accounted != [512] * SLICES:
-            failures.append(f"{workload.name}: handles accounted {accounted}")
-        print(f"{workload.name:<14s} {workload.cycles:6d} cycles  {len(record.accepted):6d} accepted"
-              f"  {len(record.deliveries):6d} delivered")
+        records = []
+        for eco in (False, True):
+            model, record = simulate(workload, groups, record_slices=True, eco=eco)
+            records.append(record)
+            revision = "ECO" if eco else "base"
+            rows += [(revision,) + row for row in figures(workload, record, eco)]
+            errors = queue_order_errors(record)
+            if errors:
+                failures.append(f"{workload.name} {revision}: {len(errors)} deliveries out of queue order")
+            accounted = [model.handles_accounted(number) for number in range(SLICES)]
+            if accounted != [512] * SLICES:
+                failures.append(f"{workload.name} {revision}: handles accounted {accounted}")
+            print(f"{workload.name:<14s} {revision:<5s} {workload.cycles:6d} cycles"
+                  f"  {len(record.accepted):6d} accepted  {len(record.deliveries):6d} delivered")
+        write_cases(workload, *records)
 
     print()
-    print(f"{'figure':<36s} {'model':>22s}  target")
-    for name, value, target in rows:
-        print(f"{name:<36s} {str(value):>22s}  {meets(value, target)}")
+    print(f"{'revision':<9s} {'figure':<38s} {'model':>22s}  target")
+    for revision, name, value, target in rows:
+        print(f"{revision:<9s} {name:<38s} {str(value):>22s}  {meets(value, target)}")
+        if "MISSED" in meets(value, target):
+            failures.append(f"{revision} {name} {value}")
     for failure in failures:
         print("FAIL", failure)
     return 1 if failures else 0

@@ -6,11 +6,12 @@ import random
 
 import pytest
 
-from gen_cases import grant_rate, pull_latencies, queue_order_errors, simulate, waits_after_visible
+from gen_cases import (REFUSED_WAIT_BOUND, grant_rate, longest_wait, pull_latencies, queue_order_errors,
+                       simulate, waits_after_visible)
 from sched_model import (ADDRESS_DROPPED, CORES, END_ENTRY, HANDLES, IDLE_ENTRY, PRIORITIES,
                          REGFILE_WORDS, Params, Scheduler, run_streams)
-from workloads import (RUNS, Workload, backlog, event, latency, newround, only_slice, pull_pattern,
-                       starve, stream, weight_address)
+from workloads import (OVERLAP_CORES, OVERLAP_REFUSED, RUNS, Workload, backlog, event, latency,
+                       newround, only_slice, pull_pattern, starve, stream, sustained, weight_address)
 
 RECORDS = {}
 
@@ -237,6 +238,31 @@ def test_one_pull_core_is_answered_under_contention(eco):
     latencies = pull_latencies(record, 5)
     assert len(latencies) == len(record.pulls[5]) == 6
     assert max(latencies) <= 8
+
+
+def served_in_window(record, core, window):
+    start, length = window
+    return [delivery[0] for delivery in record.deliveries
+            if delivery[1] == core and start <= delivery[0] < start + length]
+
+
+def test_refused_core_starves_on_the_base_revision():
+    workload = starve(16)
+    model, record = record_of(starve)
+    window = workload.second_window
+    assert served_in_window(record, OVERLAP_REFUSED, window) == []
+    assert longest_wait(record, OVERLAP_REFUSED, window) == window[1]
+    for core in OVERLAP_CORES:
+        if core != OVERLAP_REFUSED:
+            assert len(served_in_window(record, core, window)) >= window[1] // 4
+
+
+def test_refused_core_is_served_on_the_eco_revision():
+    workload = starve(16)
+    model, record = record_of(starve, eco=True)
+    window = workload.second_window
+    assert len(served_in_window(record, OVERLAP_REFUSED, window)) >= window[1] // 8
+    assert longest_wait(record, OVERLAP_REFUSED, window) <= REFUSED_WAIT_BOUND
 
 
 # pointer, record, cores with a pick, switch, then the winner and the new record

@@ -224,14 +224,41 @@ def stream(groups=16):
 
 def starve(groups=16):
     all_groups = (1 << groups) - 1
-    streams = [[event(index % groups, 0) for index in range(0, 300, 2)] + [END_ENTRY],
-               [event(index % groups, 0) for index in range(1, 300, 2)] + [END_ENTRY]]
+    streams = [[event(index % groups, 0) for index in range(0, 300, 2)],
+               [event(index % groups, 0) for index in range(1, 300, 2)]]
     config = []
     for core in (3, 5, 7):
         config += only_slice(core, 0, all_groups)
     pulls_at = [(cycle, core) for core in (3, 7) for cycle in range(0, 330)]
     pulls_at += [(cycle, 5) for cycle in range(60, 300, 40)]
-    return Workload("starve", streams, pull_pattern(330, pulls_at), config, 360)
+
+    # Second part: five cores whose masks allow groups 0 to 3 of slices 2
+    # and 3 hold four pulls each over a backlog at priority 0 in both slices.
+    # Their fresh requests follow the steering rotation, and in every cycle
+    # in which core 8 requests a slice, a core between that slice's cross-core
+    # pointer and core 8 requests it too.
+    start = 380
+    shared_groups = 0b1111
+    for core in OVERLAP_CORES:
+        config += [(mask_address(core, number), shared_groups if number >= 2 else 0)
+                   for number in range(SLICES)]
+    backlog_events = [event(number * groups + index % 4, 0)
+                      for index in range(OVERLAP_EVENTS) for number in (2, 3)]
+    streams[0] += idle(start - len(streams[0])) + backlog_events[0::2]
+    streams[1] += idle(start - len(streams[1])) + backlog_events[1::2]
+    pull_start = start + OVERLAP_EVENTS + 10
+    window = (pull_start + 40, 200)
+    cycles = window[0] + window[1] + 100
+    pulls_at += [(cycle, core) for core in OVERLAP_CORES for cycle in range(pull_start, cycles)]
+    streams = [stream + [END_ENTRY] for stream in streams]
+    return Workload("starve", streams, pull_pattern(cycles, pulls_at), config, cycles,
+                    second_window=window)
+
+
+# Cores of the starve run's second part, and the one that the first refuses
+OVERLAP_CORES   = (1, 4, 8, 11, 14)
+OVERLAP_REFUSED = 8
+OVERLAP_EVENTS  = 300
 
 
 def newround(groups=16):

@@ -65,6 +65,9 @@ module sched_tb;
   localparam int      SUMMARY_DELAY   = 5;
   localparam int      STEER_WAIT_MAX  = 8;
   localparam int      STALL_MIN       = 200;
+  localparam int      REFUSED_CORE    = 8;
+  localparam int      REFUSED_WAIT    = 15;
+  localparam int      SINGLE_WAIT     = 8;
 
   realtime clk_period;
   realtime drive_delay;
@@ -234,6 +237,7 @@ module sched_tb;
 
   string        test_name;
   string        case_directory;
+  string        revision;
 
   // cycle count and reset tracking
   int           now;
@@ -316,6 +320,10 @@ module sched_tb;
   int           window_latency_max;
   int           second_deliveries;
   int           steer_wait_max;
+  int           refused_last_cycle;
+  int           refused_served;
+  int           refused_wait_run;
+  int           refused_wait_max;
   int           ready_low_run;
   int           ready_low_max;
 
@@ -426,6 +434,10 @@ module sched_tb;
     window_latency_max = 0;
     second_deliveries  = 0;
     steer_wait_max     = -1;
+    refused_last_cycle = -1;
+    refused_served     = 0;
+    refused_wait_run   = 0;
+    refused_wait_max   = 0;
     ready_low_run      = 0;
     ready_low_max      = 0;
     reset_has_acted    = 1'b0;
@@ -563,6 +575,9 @@ module sched_tb;
     check_deliveries();
     if (trace_active) begin
       check_trace_misses();
+    end
+    if (test_name == "starve") begin
+      track_refused_wait();
     end
 
     drive_enqueues();
@@ -824,6 +839,10 @@ module sched_tb;
     end
     if (in_second_window(now - cycle_zero)) begin
       second_deliveries++;
+      if (core == REFUSED_CORE) begin
+        refused_served++;
+        refused_last_cycle = now;
+      end
     end
 
     // wait of a pull that was accepted before its event
@@ -878,6 +897,22 @@ module sched_tb;
     expected = trace_words[trace_pointer];
     if (expected !== TRACE_END && int'(expected[79:60]) <= now - cycle_zero) begin
       fail($sformatf("missing delivery, trace expects %s", trace_text(expected)));
+    end
+  endfunction
+
+  // Wait of the starve run's refused core: cycles of its second window in
+  // which the core holds an accepted pull and receives no descriptor
+  function automatic void track_refused_wait();
+    if (!in_second_window(now - cycle_zero)) begin
+      return;
+    end
+    if (pulls_accepted[REFUSED_CORE] > pulls_answered[REFUSED_CORE] && refused_last_cycle != now) begin
+      refused_wait_run++;
+    end else begin
+      refused_wait_run = 0;
+    end
+    if (refused_wait_run > refused_wait_max) begin
+      refused_wait_max = refused_wait_run;
     end
   endfunction
 
@@ -1237,8 +1272,10 @@ module sched_tb;
 
   task automatic load_case(string name);
     string prefix;
+    string trace;
 
     prefix = {case_directory, "/", name};
+    trace  = revision == "eco" ? "_eco_trace.memh" : "_trace.memh";
     foreach (enq_stream0[i]) enq_stream0[i] = STREAM_END;
     foreach (enq_stream1[i]) enq_stream1[i] = STREAM_END;
     foreach (pull_words[i]) pull_words[i] = PULL_END;
@@ -1250,13 +1287,13 @@ module sched_tb;
     require_file({prefix, "_enq1.memh"});
     require_file({prefix, "_pull.memh"});
     require_file({prefix, "_cfg.memh"});
-    require_file({prefix, "_trace.memh"});
+    require_file({prefix, trace});
     require_file({prefix, "_window.memh"});
     $readmemh({prefix, "_enq0.memh"}, enq_stream0);
     $readmemh({prefix, "_enq1.memh"}, enq_stream1);
     $readmemh({prefix, "_pull.memh"}, pull_words);
     $readmemh({prefix, "_cfg.memh"}, config_words);
-    $readmemh({prefix, "_trace.memh"}, trace_words);
+    $readmemh({prefix, trace}, trace_words);
     $readmemh({prefix, "_window.memh"}, window_words);
 
     pull_word_count = 0;
@@ -1394,6 +1431,18 @@ module sched_tb;
           fail("the starve case has no core that holds one pull at a time");
         end
         $display("FIGURE starve_single_pull_latency_max_cycles %0d", single_latency);
+        $display("FIGURE starve_refused_descriptors %0d", refused_served);
+        $display("FIGURE starve_refused_wait_max_cycles %0d", refused_wait_max);
+        if (second_length == 0) begin
+          fail("the starve case has no window for the refused core");
+        end
+        if (revision == "eco" && single_latency > SINGLE_WAIT) begin
+          fail($sformatf("the one-pull core waited %0d cycles, above %0d", single_latency, SINGLE_WAIT));
+        end
+        if (revision == "eco" && refused_wait_max > REFUSED_WAIT) begin
+          fail($sformatf("core %0d waited %0d cycles with a pull held, above %0d", REFUSED_CORE,
+                         refused_wait_max, REFUSED_WAIT));
+        end
       end
 
       default: begin
@@ -1703,6 +1752,12 @@ module sched_tb;
     end
     if (!$value$plusargs("cases=%s", case_directory)) begin
       case_directory = "tests/cases";
+    end
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "base";
+    end
+    if (revision != "base" && revision != "eco") begin
+      fail($sformatf("unknown revision '%s'", revision));
     end
     trace_pointer = 0;
 
