@@ -163,6 +163,7 @@ test-early: build/sched_slice/4_2_scan_chains.odb build/sched_top/1_synth.v
 	  --out build/signoff/top_early
 
 include mk/checks.mk
+include mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Pictures for the run records
