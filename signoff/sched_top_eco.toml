@@ -1,0 +1,111 @@
+# ============================================================================
+# sched_top_eco.toml: sign-off configuration of the ECO top level
+# ============================================================================
+
+include = "signoff/sched_top.limits.toml"
+design  = "designs/sched_top_eco.json"
+
+[vars]
+slice = "build/eco/sched_slice"
+
+# ----------------------------------------------------------------------------
+# ECO database
+# ----------------------------------------------------------------------------
+
+# The top is frozen and takes the ECO slice's views from the folder above.
+# Its layout files, the [frozen] table against the base top database and
+# the ECO's own layout targets are added here once the base is closed.
+# Until then only the function checks run on this configuration, on the
+# patched copy of the RTL that make eco-rtl writes.
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sched_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sched_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "sched_slice"
+lef  = "$slice/sched_slice.lef"
+gds  = "$slice/6_final.gds"
+lib  = { slow = "$slice/sched_slice_SS.lib", typical = "$slice/sched_slice_TT.lib", fast = "$slice/sched_slice_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "apb_rst_n"]
+reason = "asynchronous reset pins, each synchronized by two flops of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["request_reg"]
+reason = "APB request level of the four-phase handshake, synchronized to clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_write_reg", "request_word*_reg", "request_wdata*_reg"]
+reason = "access held by the bridge while the request is raised, taken by clk after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acknowledge_reg"]
+reason = "acknowledge level of the four-phase handshake, synchronized to apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["acknowledge_error_reg", "acknowledge_rdata*_reg"]
+reason = "answer held by the register file while the acknowledge is raised, taken by apb_clk after the synchronized acknowledge"
+
+# The slices' constant outputs have no arc in their timing views, so they
+# read as asynchronous.
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.cfg_rdata", "u_slice*.alloc_handle"]
+reason = "constant outputs of the slice: the upper read bits and bit 0 of each candidate handle"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched at placement, and the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_apb_clk"]
+reason = "lockup latch where a scan chain passes from its apb_clk segment to its clk segment"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, and the bridge starts an access on apb_psel in either phase and ends it with apb_pready"
