@@ -7,6 +7,11 @@
 # slice (the refused core's id and valid bit), so it can be carried onto a
 # later base RTL by refreshing its context lines.
 #
+# The added logic maps to about 230 cells per slice on its own. Resynthesis
+# of the whole module copies the new winner term into the queue and handle
+# selects for delay and grows it by about 700 cells, so the layout change is
+# made at the winner nets of the frozen netlist.
+#
 --- a/rtl/slice_crosspick.sv
 +++ b/rtl/slice_crosspick.sv
 @@ -41,6 +41,8 @@
@@ -27,7 +32,7 @@
    assign winner_any = |pick_valid;
  
    // Pointer past the winner, as a mask of the cores at or after it
-@@ -77,6 +79,53 @@
+@@ -77,6 +79,57 @@
    end
  
    // --------------------------------------------------------------------------
@@ -38,12 +43,16 @@
 +  // still has one. Only the record's id and valid bit are flops, so the
 +  // decode runs from registers and the override joins the last select.
 +  logic              refused_valid;
-+  logic [3:0]        refused_core;
 +  logic [15:0]       refused_select;
 +  logic [15:0]       refused_all;
 +  logic [15:0]       refused_later;
 +  logic [3:0]        first_later;
 +  logic [3:0]        first_any;
++
++  // Synthesis would take the id for a state machine and recode it one-hot,
++  // with sixteen flops in place of four.
++  (* fsm_encoding = "none" *)
++  logic [3:0]        refused_core;
 +
 +  for (genvar c = 0; c < 16; c++) begin : g_refused
 +    assign refused_select[c] = refused_valid & (refused_core == 4'(c));
