@@ -620,3 +620,123 @@ e32764d     each strip's steering copy forms its  part of the south copy was pla
             the link post, and the held post      backlog flag (-131.5 ps)
             selects (``slice_freelist``)
 ==========  ====================================  =================================================
+
+12. ECO revision
+================
+
+12.1 Refused-core override
+--------------------------
+
+The ECO revision changes the cross-core pick of every slice and nothing else.
+Each slice records the first core that it refused after the winner, and that
+core wins the slice's next cross-core pick if it still has a pick. Both
+revisions ship, and the base revision is the design of sections 1 to 11.
+
+A core is *refused* in a cycle when it has a pick (section 4.1) and another
+core wins the cross-core pick. The record is held in two registers of the
+cross-core pick, which the following table lists.
+
+=================  =====  ===============  ===============================================
+Register           Bits   Reset            Contents
+=================  =====  ===============  ===============================================
+``refused_valid``  1      0                a core was refused in the previous cycle
+``refused_core``   4      0                the first core refused after the winner
+=================  =====  ===============  ===============================================
+
+In a cycle in which core w wins, the record takes the first refused core met
+counting from w + 1 upward, modulo 16, and its valid bit is set. When no core
+is refused, because no core or only the winner has a pick, the valid bit is
+cleared. The record is written in every cycle, whichever way the winner was
+chosen.
+
+The override fires in a cycle when ``refused_valid`` is set and the recorded
+core has a pick in that cycle (section 4.1), which needs an effective
+request from it. The recorded core then wins. In every other cycle the
+winner is the first core at or after the cross-core pointer that has a pick,
+as in the base revision. A recorded core that no longer requests the slice,
+or that requests it but has no pick (its queues emptied or in flight, or a
+summary one cycle old), is passed over, and the record moves on to the core
+refused in that cycle. The recorded core was not granted in the previous
+cycle, so a repeated request from it is never dropped.
+
+The state update of section 4.2 is unchanged. The cross-core pointer moves
+past the winner also when the override chose it. A slice still grants one
+pull per cycle whenever any core has a pick, so the override changes which
+core is served and never the number of grants. Ports, registers, latency and
+the top are unchanged.
+
+A core-domain reset clears ``refused_valid`` and sets ``refused_core`` to 0
+on the same edge as the rest of the slice (section 8.2), so the first pick
+after a reset is plain round robin from core 0. An APB-domain reset does not
+reach the record.
+
+12.2 Starvation case
+--------------------
+
+The base revision can refuse a core in every cycle in which it requests.
+Cores 1, 4, 8, 11 and 14 hold four pulls each, and their masks allow groups
+0 to 3 of slices 2 and 3 and no group elsewhere. Both slices hold a backlog
+at priority 0. Every core then sees the same priority in both slices, so each
+fresh request goes to the slice that the steering rotation picks (section
+6.3), and the requests settle into a pattern of four cycles. Slice 2 grants
+cores 1, 4, 11 and 14 in turn, and slice 3 grants cores 14, 1, 4 and 11.
+Core 8 requests slice 2 in the cycles in which slice 2 grants cores 14, 1
+and 4, and slice 3 in the cycle in which slice 3 grants core 4. In each of
+these cycles the winner comes before core 8 counting from the slice's
+pointer, so core 8 is never granted, although it requests in every cycle.
+
+In the ECO revision core 8 wins a slice whenever it was the first core
+refused after that slice's winner and requests the slice again in the next
+cycle. In the starve run this first happens in the case's second cycle, when
+slice 2 has refused core 8 after core 4, so the pattern above never forms.
+
+The testbench's starve run holds this case in a window of 200 cycles after
+the backlog is built. In that window the ECO revision must deliver to core 8
+with no run of more than 15 cycles without a descriptor while it holds a
+pull. In the first part of the same run, core 5 holds one pull at a time
+beside two four-pull cores on slice 0, and the ECO revision must answer each
+of its pulls within 8 cycles.
+
+The following table gives the starve run's figures in both revisions, from
+the reference model and from the testbench on the RTL of each revision
+(run record "ECO 01: refused-core override, function runs").
+
+=======================================  ========  ===
+Figure                                   Base      ECO
+=======================================  ========  ===
+descriptors to core 8 in the window      0         43
+longest wait of core 8 (cycles)          200       15
+longest latency of core 5 (cycles)       7         8
+=======================================  ========  ===
+
+The override bounds a wait only where the refused core requests the same
+slice in the next cycle with a pick. A core refused on a queue's last event,
+or one that always moves to another slice after a refusal, gains nothing from
+it.
+
+12.3 Implementation
+-------------------
+
+The frozen RTL in ``rtl/`` is the base revision and is not edited. The ECO
+revision is the patch in ``eco/``, which ``make eco-rtl`` applies to a copy
+of ``rtl/`` in ``build/eco/rtl`` and which touches ``slice_crosspick`` alone.
+The record's id is decoded from its flops, so the override adds one AND-OR
+term to the last select stage of the loop. The next record is formed from the
+pick-valid bits, the winner and the pointer's next mask, in parallel with the
+grant register's select. The ECO adds five flops per slice, which join the
+slice's existing clock leaves and scan chains in the layout. Synthesis would
+recode the id one-hot as a state machine, so the id carries the attribute
+``fsm_encoding = "none"``.
+
+The added logic maps to 231 cells per slice, five of them flops, when it is
+synthesized alone with the flow's mapping at SS. A synthesis of the whole
+cross-core pick grows from 1,334 to 2,038 cells, because the mapping copies
+the new winner term into the queue and handle selects for delay. The layout
+change is therefore made at the winner nets of the frozen netlist, which the
+limit of 400 cells per slice added or moved allows (run record "ECO 01:
+refused-core override, function runs").
+
+The reference model takes the change as a switch (``eco=True``), and its
+traces of the ECO revision are in ``tests/cases`` beside those of the base.
+The ECO revision has its own sign-off configurations with the locked limits
+of each level.

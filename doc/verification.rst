@@ -108,7 +108,10 @@ Run               What it checks                                                
                   different ports behind it; then a queue of slice 1 held near
                   three events by inserts in every cycle, beside a second queue
                   on which eight cores wait
-``starve``        trace; one-pull core beside two four-pull cores on one slice     R3         ``starve_single_pull_latency_max_cycles``
+``starve``        trace; one-pull core beside two four-pull cores on one slice;    R3         ``starve_single_pull_latency_max_cycles``,
+                  then five four-pull cores whose masks allow the same groups                 ``starve_refused_descriptors``,
+                  of slices 2 and 3, among which the base revision never grants               ``starve_refused_wait_max_cycles``
+                  core 8 (the specification, section 12.2)                                    (bounds on the ECO revision only)
 ``newround``      trace; a new round while a deficit write-back is in flight;      R1
                   then a deficit drill of cores 2 to 15 at priorities 2 and 3,
                   with weights of one bit from 2 to 15 plus two
@@ -138,8 +141,11 @@ measurement window, per thousand cycles. The backlog run has a second window
 for its first phase. The bench fails a run whose figure misses the bound
 given in the table. The latency figures count from the
 cycle in which a pull is accepted to the cycle of its descriptor, with each
-core's pulls answered in order. The starve figure is the largest latency of a
-core that never holds more than one pull. The wait after visibility counts,
+core's pulls answered in order. The starve run's single-pull figure is the
+largest latency of a core that never holds more than one pull. Its refused
+figures count, in the run's second window, the descriptors to core 8 and
+the longest run of cycles in which core 8 holds an accepted pull and
+receives no descriptor. The wait after visibility counts,
 for a pull accepted before its event, from five cycles after the event's
 acceptance, when the summaries first show it (the specification, section
 6.2), to the delivery. The stall figure is the longest run of cycles with
@@ -433,3 +439,65 @@ top    bit 4 of write queue 3's insert handle inverted       no test at the port
 top    write queue 0's insert fields loaded in every cycle   as above
        (control mutant 92)
 =====  ====================================================  ==============================================
+
+10. ECO revision
+================
+
+The ECO revision runs the same twelve runs on the patched copy of the RTL
+that ``make eco-rtl`` writes (the specification, section 12.3). Its design
+files, ``designs/sched_top_eco.json`` and ``designs/sched_slice_eco.json``,
+list that copy and add ``+revision=eco`` to every run. With it the bench
+reads each trace run's expected deliveries from ``R_eco_trace.memh``, which
+the reference model writes with its refused-core switch on, and holds the
+starve run to the bounds of the specification, section 12.2. Every other
+check is the same on both revisions. ``make eco-function`` runs the bench,
+the mutants and, at the top, coverage on the configurations
+``sched_top_eco`` and ``sched_slice_eco``.
+
+The traces of the two revisions differ in the sustained, concentrated,
+stream, starve, newround and mixed runs, and are equal in the backlog and
+latency runs. The ECO RTL against the base traces fails the sustained run at
+trace cycle 61, and the base RTL against the ECO traces fails at the same
+delivery, so each revision's trace tells it from the other.
+
+The following table gives the bench figures of both revisions, from
+``signoff run --only lock,design,bench`` on commit 21570fb (the run record
+"ECO 01: refused-core override, function runs"). The slice runs of each
+revision gave the same figures.
+
+=========================================  ========  ========  ============
+Figure                                     Base      ECO       Target
+=========================================  ========  ========  ============
+sustained_enqueues_per_kcycle              2000      2000      >= 1990
+sustained_grants_per_kcycle                2000      2000      >= 1990
+backlog_one_array_grants_per_kcycle        4000      4000      >= 3990
+backlog_grants_per_kcycle                  4000      4000      >= 3980
+pull_latency_max_cycles                    6         6         <= 8
+latency_wait_after_visible_max_cycles      5         5         <= 8
+concentrated_grants_per_kcycle             913       913       none
+stream_enqueue_stall_max_cycles            491       488       >= 200
+starve_single_pull_latency_max_cycles      7         8         <= 8 (ECO)
+starve_refused_descriptors                 0         43        none
+starve_refused_wait_max_cycles             200       15        <= 15 (ECO)
+=========================================  ========  ========  ============
+
+The mutant draw of neither level fell in the added logic, so four faults of
+it were made by hand in scratch copies of the patched RTL and run on the
+sustained, starve, core_reset and mixed runs. The following table gives the
+outcome.
+
+========================================  ========================================
+Fault                                     Outcome
+========================================  ========================================
+record taken from core 0 up, not after    sustained, starve and mixed fail
+the winner
+override without the recorded core's      sustained, starve and mixed fail,
+pick                                      core_reset hangs
+valid bit never cleared                   sustained and mixed fail
+valid bit not reset                       every run passes
+========================================  ========================================
+
+The last fault cannot be seen at the ports. The record is written in every
+cycle, and from the first edge of a core reset on no core has a pick, so the
+valid bit is clear after any reset that acts for two cycles or more, with or
+without its own reset.

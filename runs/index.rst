@@ -56,6 +56,7 @@ loop_04, four rounds    slice  placement     -53.8     -774        -       -    
 loop_04, final          slice  placement     -50.8     -745        -       -         -       9,527
 top_03 T5               top    placement     -240.4    -76,678     -       -         -       87,087
 top_03, final           top    placement     -217.7    -59,756     -       -         -       87,232
+eco_01                  slice  RTL           -         -           -       -         -       -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -65,7 +66,8 @@ views of the routed slice of flow_06, against which the top_02 rows were
 placed. The loop_03, top_02, loop_04 and top_03 rows are of the RTL and
 flow after the freeze (commits 406450b to 614f9ee and the flow of
 loop_04), which have not been routed. The loop_04 and top_03 rows report
-placed timing in the functional mode.
+placed timing in the functional mode. The eco_01 row is of the ECO
+revision's RTL, run on the bench, mutants and coverage only.
 
 2. Records
 ==========
@@ -93,4 +95,5 @@ Record                                     Subject
 ``bench_04_steering_mutant.rst``           a steering copy's level comparator, the latency run's third phase
 ``loop_04_held_post_repair_rounds.rst``    held link post, offers from both outcomes, timing repair rounds
 ``top_03_strip_regions.rst``               placement regions for the strips' steering and ports
+``eco_01_refused_core.rst``                refused-core override of the ECO revision, both revisions' benches
 =========================================  =================================================================
