@@ -222,6 +222,13 @@ def stream(groups=16):
     return Workload("stream", streams, pulls, config, cycles, window=(0, start))
 
 
+# Cores of the starve run's second part, and the one that the base revision
+# never grants there
+OVERLAP_CORES   = (1, 4, 8, 11, 14)
+OVERLAP_REFUSED = 8
+OVERLAP_EVENTS  = 300
+
+
 def starve(groups=16):
     all_groups = (1 << groups) - 1
     streams = [[event(index % groups, 0) for index in range(0, 300, 2)],
@@ -234,9 +241,9 @@ def starve(groups=16):
 
     # Second part: five cores whose masks allow groups 0 to 3 of slices 2
     # and 3 hold four pulls each over a backlog at priority 0 in both slices.
-    # Their fresh requests follow the steering rotation, and in every cycle
-    # in which core 8 requests a slice, a core between that slice's cross-core
-    # pointer and core 8 requests it too.
+    # Their fresh requests follow the steering rotation, and on the base
+    # revision, in every cycle in which core 8 requests a slice, a core
+    # between that slice's cross-core pointer and core 8 requests it too.
     start = 380
     shared_groups = 0b1111
     for core in OVERLAP_CORES:
@@ -253,12 +260,6 @@ def starve(groups=16):
     streams = [stream + [END_ENTRY] for stream in streams]
     return Workload("starve", streams, pull_pattern(cycles, pulls_at), config, cycles,
                     second_window=window)
-
-
-# Cores of the starve run's second part, and the one that the first refuses
-OVERLAP_CORES   = (1, 4, 8, 11, 14)
-OVERLAP_REFUSED = 8
-OVERLAP_EVENTS  = 300
 
 
 def newround(groups=16):
