@@ -34,7 +34,10 @@ Both revisions were run on the whole bench at both levels, with two threads:
 * ``signoff run signoff/sched_top_eco.toml --only
   lock,design,bench,mutants,coverage -j 2`` and ``signoff run
   signoff/sched_slice_eco.toml --only lock,design,bench,mutants -j 2``, on
-  commits 21570fb and 9cdc2d5;
+  commits 21570fb and 9cdc2d5. On 9cdc2d5 the top's run passed coverage and
+  then ended during the mutant proofs with no verdict and no report, on a
+  machine at a load of 17. The cause was not traced. ``--only
+  lock,design,bench,mutants`` was run again on the same commit and passed;
 * ``python3 -m pytest -q model/test_model.py``, 83 tests, which run every
   workload with the switch off and on.
 
@@ -86,6 +89,16 @@ The ECO top reported, on commit 21570fb::
 
     PASS  coverage     3 of 3 items passed, 248 s
     PASS  mutants      2 of 2 items passed, 1262 s
+
+and on commit 9cdc2d5, in the two runs::
+
+    PASS  coverage     3 of 3 items passed, 357 s
+    PASS  mutants      2 of 2 items passed, 1363 s
+    90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The figures were the same on both commits, whose simulated behaviour is
+the same.
 
 The survivors are those of the base revision listed in the verification
 plan, section 9: at the top the two write-queue mutants, the valid bit of
