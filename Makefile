@@ -256,6 +256,7 @@ test-stamps-full:
 	MAKEFLAGS= THREADS=$(THREADS) bash tests/make_stamps/run.sh
 
 include mk/checks.mk
+include mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Pictures for the run records

@@ -57,6 +57,7 @@ loop_04, final          slice  placement     -50.8     -745        -       -    
 top_03 T5               top    placement     -240.4    -76,678     -       -         -       87,087
 top_03, final           top    placement     -217.7    -59,756     -       -         -       87,232
 make_01                 slice  scan chains   -         -           -       -         -       -
+eco_01                  slice  RTL           -         -           -       -         -       -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -68,7 +69,8 @@ flow after the freeze (commits 406450b to 614f9ee and the flow of
 loop_04), which have not been routed. The loop_04 and top_03 rows report
 placed timing in the functional mode. The make_01 row is the chain that its
 record rebuilt under make at commit 38a0f1b, to global placement and the
-scan chains, which report no slack.
+scan chains, which report no slack. The eco_01 row is of the ECO
+revision's RTL, run on the bench, mutants and coverage only.
 
 2. Records
 ==========
@@ -97,4 +99,5 @@ Record                                     Subject
 ``loop_04_held_post_repair_rounds.rst``    held link post, offers from both outcomes, timing repair rounds
 ``top_03_strip_regions.rst``               placement regions for the strips' steering and ports
 ``make_01_content_stamps.rst``             stage reruns by the content of their inputs, hand-off and sign-off
+``eco_01_refused_core.rst``                refused-core override of the ECO revision, both revisions' benches
 =========================================  =================================================================
