@@ -201,7 +201,7 @@ SIGNOFF_THREADS := 6
         test-stamps-bad test-stamps-full
 
 test: test-model test-cases test-function test-slice-params test-flow test-early test-stamps \
-      test-stamps-bad
+      test-stamps-bad test-eco
 
 test-model:
 	python3 -m pytest -q model/test_model.py

@@ -15,6 +15,7 @@
     "build/eco/rtl/slice_credit.sv",
     "build/eco/rtl/slice_config.sv",
     "build/eco/rtl/slice_summary.sv",
+    "build/eco/rtl/slice_reset.sv",
     "build/eco/rtl/sched_slice.sv",
     "build/eco/rtl/sync_2ff.sv",
     "build/eco/rtl/sram_256x128.sv",

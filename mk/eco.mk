@@ -5,7 +5,7 @@
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DIR     := build/eco
 
-.PHONY: eco-rtl eco-rtl-bad eco-function
+.PHONY: eco-rtl eco-rtl-bad eco-function test-eco
 
 eco-rtl: $(ECO_DIR)/rtl/.patched
 
@@ -35,3 +35,8 @@ eco-function: $(ECO_DIR)/rtl/.patched
 	  -j $(SIGNOFF_THREADS) --out build/signoff/top_eco_function
 	signoff run signoff/sched_slice_eco.toml --only lock,design,bench,mutants \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/slice_eco_function
+
+# CI runs the ECO revision's bench at the top, which holds the four slices.
+test-eco: $(ECO_DIR)/rtl/.patched eco-rtl-bad
+	signoff run signoff/sched_top_eco.toml --only lock,design,bench \
+	  -j $(SIGNOFF_THREADS) --out build/signoff/top_eco_bench
