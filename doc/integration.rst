@@ -147,8 +147,8 @@ description, section 4).
 ---------------------------
 
 Every port delay counts from the mean arrival of its clock at the level's
-own registers. Macro clock pins, clock gates and, at the top, the slices'
-registers are left out of the mean. Before the clock tree the mean is the
+own registers. Clock gates and the clock pins of macros, the slices'
+among them, are left out of the mean. Before the clock tree the mean is the
 ideal clock edge. After it, the delay is referred to the clock pin of the
 register nearest the mean at every corner, so the budget follows the
 built tree.
