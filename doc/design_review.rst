@@ -94,7 +94,57 @@ model and the RTL gave 3200 grants per kcycle over the four slices in the
 slice 0, as filed, and the head windows, full when the drain starts, carried
 the difference.
 
-4. Status
+4. Review of the changes after freeze
+=====================================
+
+The reset distribution (commit 21dee31), the chain order through the
+slices (commits a8f6d3e, 9106ae5 and ecca770) and the credit write-back
+(commit 474b497) were reviewed apart from their design, from the
+requirements, the specification and the changes alone. The cases worked were
+a release of exactly one cycle, reset pulses of one and two cycles in
+traffic, an enqueue, pull or APB access in the first cycle after the reset,
+a core reset with a grant in flight, hold between slices on the chains,
+the lockup latches in shift and in the functional mode, and the credit
+change with no grant and with a write-back. A probe of ``+test=core_reset``
+with a one-cycle release and a two-cycle pulse added passed, with no
+transfer accepted while the core reset acted and the 23 reset copies of
+two slices equal to the top's core reset in every cycle. The findings are
+listed in the following table.
+
+====  ========  ============================================  ===========================================  ============================================
+No.   Severity  Failing case                                  Fix                                          Covered by
+====  ========  ============================================  ===========================================  ============================================
+S4    medium    Chain 7 passes from ``clk`` to ``apb_clk``    open: a functional-mode false path from      not covered; the sign-off slack of the
+                through the ``clk`` lockup latch; in the      the lockup latch to the ``apb_clk`` flops,   routed top in the functional mode and
+                functional mode the latch opens on the        whose scan inputs are unused with            ``make check-flat-timing`` will show it
+                falling edge and the next ``apb_clk`` flop    ``scan_enable`` at 0, or an ``apb_clk``
+                captures 0.5 ns later, which the two trees'   tree with the insertion delay of ``clk``
+                arrivals of the first pass do not leave
+S5    medium    The top's own segment of each chain is cut    open: start each segment at the own flop     not covered; the placed top's functional
+                from one snake order over the whole top, so   nearest ``u_slice3.scan_out[k]`` and end it  timing after repair on the re-stitched top
+                its links to ``u_slice3`` and to the          nearest port ``scan_out[k]``
+                ``scan_out`` port run 200 to 870 um and
+                miss the functional setup by up to 646 ps
+                before repair
+S6    low       ``+test=core_reset`` pulses the reset for     open: add both to the run                    the probe above only
+                3, 5 and 40 cycles, never for the shortest
+                pulse of section 8.2 (two cycles) or with a
+                release of one cycle
+S7    low       The structure check allows any latch named    open: name ``scan_lockup_clk`` and           the sign-off structure check
+                ``scan_lockup_*``, so an extra lockup latch   ``scan_lockup_apb_clk`` once the top is
+                would pass                                    routed again
+S8    low       The credit change records the loop slack      the slack after the change is given in run   ``make check-loop-slack`` on that pass
+                before it (-114.2 ps at global route) but     record "Flow 07: slice full pass by make,
+                not after                                     scan links and hold"
+====  ========  ============================================  ===========================================  ============================================
+
+No functional fault was found in the reset distribution or the credit
+change. The core select into the credit unit is one-hot whenever a grant is
+valid, because the cross-core pick's winner is one-hot (its pointer mask is
+a thermometer rebuilt from a one-hot winner), except after a scan load with
+no functional reset. No formal proof of the credit change was run.
+
+5. Status
 =========
 
 Every testbench run named above passes, and each trace run matches the
