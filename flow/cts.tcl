@@ -148,7 +148,7 @@ dict for {memory pins} $memory_leaves {
 # link joined flops of two leaves (run record "Flow 07: slice full pass of
 # the placed RTL").
 source flow/scan_reorder.tcl
-reorder_scan_links $scan_leaf_penalty_um
+reorder_scan_links $scan_reorder_window
 
 # ----------------------------------------------------------------------------
 # Legalization and timing repair

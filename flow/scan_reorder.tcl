@@ -4,8 +4,10 @@
 
 # Each run of flops linked QN to SI keeps its first and last flop, so its
 # source and sink stay as stitched. The flops between them are taken leaf by
-# leaf, nearest first, so that most links join two flops of one leaf net.
-# Links between leaves carry the skew that the hold repair must buffer.
+# leaf, so that most links join two flops of one leaf net. Links between
+# leaves carry the skew that the hold repair must buffer, and a long link
+# loads a functional net: taken nearest first over a whole run, the last
+# flops were linked across the slice (100 um onto a grant register's output).
 
 proc scan_leaf {inst} {
     return [[$inst findITerm CLK] getNet]
@@ -21,15 +23,18 @@ proc scan_centre {inst} {
 proc scan_run_cost {run} {
     set length 0
     set crossings 0
+    set longest 0
     foreach from [lrange $run 0 end-1] to [lrange $run 1 end] {
         lassign [scan_centre $from] x0 y0
         lassign [scan_centre $to] x1 y1
-        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set link [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        incr length $link
+        set longest [expr {max($longest, $link)}]
         if {[scan_leaf $from] ne [scan_leaf $to]} {
             incr crossings
         }
     }
-    return [list $length $crossings]
+    return [list $length $crossings $longest]
 }
 
 proc scan_runs {block} {
@@ -73,39 +78,31 @@ proc scan_runs {block} {
     return $runs
 }
 
-proc reorder_run {run leaf_penalty} {
+# The stitched order is cut into windows of consecutive flops, and within
+# each window the flops are taken leaf by leaf, each leaf's flops in their
+# stitched order. A window starts with the leaf that the one before ended
+# with, where it has flops of that leaf. The window bounds every link.
+proc reorder_run {run window} {
     set first [lindex $run 0]
     set last  [lindex $run end]
     set inner [lrange $run 1 end-1]
 
     set order [list $first]
-    set current $first
-    lassign [scan_centre $current] x y
-    set leaf [scan_leaf $current]
-    set places {}
-    foreach inst $inner {
-        lappend places $inst [scan_centre $inst] [scan_leaf $inst]
-    }
-    while {[llength $places] > 0} {
-        set best_index -1
-        set best_cost inf
-        set index 0
-        foreach {inst place inst_leaf} $places {
-            lassign $place px py
-            set cost [expr {abs($px - $x) + abs($py - $y)}]
-            if {$inst_leaf ne $leaf} {
-                set cost [expr {$cost + $leaf_penalty}]
-            }
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best_index $index
-            }
-            incr index 3
+    set leaf [scan_leaf $first]
+    for {set start 0} {$start < [llength $inner]} {incr start $window} {
+        set members [dict create]
+        if {$leaf ne ""} {
+            dict set members $leaf {}
         }
-        lassign [lrange $places $best_index [expr {$best_index + 2}]] current place leaf
-        lassign $place x y
-        set places [lreplace $places $best_index [expr {$best_index + 2}]]
-        lappend order $current
+        foreach inst [lrange $inner $start [expr {$start + $window - 1}]] {
+            dict lappend members [scan_leaf $inst] $inst
+        }
+        dict for {member_leaf insts} $members {
+            if {[llength $insts] > 0} {
+                lappend order {*}$insts
+                set leaf $member_leaf
+            }
+        }
     }
     lappend order $last
 
@@ -118,30 +115,35 @@ proc reorder_run {run leaf_penalty} {
     return $order
 }
 
-proc reorder_scan_links {leaf_penalty_um} {
+proc reorder_scan_links {window} {
     set block [ord::get_db_block]
-    set leaf_penalty [ord::microns_to_dbu $leaf_penalty_um]
     set before_length 0
     set before_crossings 0
+    set before_longest 0
     set after_length 0
     set after_crossings 0
+    set after_longest 0
     set runs [scan_runs $block]
     if {[llength $runs] == 0} {
         fail "no scan run was found to reorder"
     }
     foreach run $runs {
-        lassign [scan_run_cost $run] length crossings
+        lassign [scan_run_cost $run] length crossings longest
         incr before_length $length
         incr before_crossings $crossings
+        set before_longest [expr {max($before_longest, $longest)}]
         if {[llength $run] > 3} {
-            set run [reorder_run $run $leaf_penalty]
+            set run [reorder_run $run $window]
         }
-        lassign [scan_run_cost $run] length crossings
+        lassign [scan_run_cost $run] length crossings longest
         incr after_length $length
         incr after_crossings $crossings
+        set after_longest [expr {max($after_longest, $longest)}]
     }
-    puts [format "Scan links reordered in %d runs: %.0f um and %d leaf crossings before,\
-        %.0f um and %d after" [llength $runs] \
+    puts [format "Scan links reordered in %d runs: %.0f um, %d leaf crossings and\
+        %.1f um longest before, %.0f um, %d and %.1f um after" [llength $runs] \
         [ord::dbu_to_microns $before_length] $before_crossings \
-        [ord::dbu_to_microns $after_length] $after_crossings]
+        [ord::dbu_to_microns $before_longest] \
+        [ord::dbu_to_microns $after_length] $after_crossings \
+        [ord::dbu_to_microns $after_longest]]
 }

@@ -96,9 +96,9 @@ set clock_buffers      {BUFx12_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_leaf_masters {fakeram7_256x32 fakeregfile_128x64}
 
-# After the tree, each scan run is relinked leaf by leaf; a link to another
-# leaf counts as this much extra distance.
-set scan_leaf_penalty_um 20
+# After the tree, each scan run is relinked leaf by leaf within windows of
+# this many flops of the stitched order.
+set scan_reorder_window 16
 
 # Flat timing reads hold inside a block a few ps worse than the block alone,
 # so repair keeps 6 ps over the constraints' 10 ps of hold uncertainty. At

@@ -110,9 +110,9 @@ set clock_buffers      {BUFx12_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_leaf_masters {fakeram_256x128}
 
-# After the tree, each scan run is relinked leaf by leaf; a link to another
-# leaf counts as this much extra distance.
-set scan_leaf_penalty_um 20
+# After the tree, each scan run is relinked leaf by leaf within windows of
+# this many flops of the stitched order.
+set scan_reorder_window 16
 
 set hold_margin_ps 10
 
