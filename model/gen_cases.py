@@ -52,8 +52,8 @@ def pull_latencies(record, core, window=None):
     return [done - pulled for pulled, done in pairs]
 
 
-# An event shows in the summaries five cycles after its acceptance.
-SUMMARY_DELAY = 5
+# An event shows in the summaries six cycles after its acceptance.
+SUMMARY_DELAY = 6
 
 
 def waits_after_visible(record):

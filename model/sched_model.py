@@ -395,6 +395,7 @@ class Scheduler:
         self.enqueue_ready = True
         self.event_number = [0, 0]
         self.write_queue = [[] for _ in range(SLICES)]
+        self.write_stage = [None] * SLICES
         self.last_bank = [1] * SLICES
         self.insert = [None] * SLICES
         self.store = [[None] * HANDLES for _ in range(SLICES)]
@@ -492,24 +493,28 @@ class Scheduler:
             if all(places[n] <= WRITE_QUEUE_DEPTH - len(self.write_queue[n]) for n in range(SLICES)):
                 dispatched = head
 
-        # descriptor writes
+        # descriptor writes from the write stages; a queue head moves into a
+        # stage that is empty or written
         takes = []
         insert_next = [None] * SLICES
         for number, slice_ in enumerate(self.slices):
             take = [False, False]
             queue = self.write_queue[number]
-            if queue:
+            event = self.write_stage[number]
+            if event is not None:
                 read_bank = slice_.grant[1] & 1 if slice_.grant is not None else None
                 banks = [bank for bank in (0, 1) if slice_.offer[bank] is not None and bank != read_bank]
                 if banks:
                     bank = banks[0] if len(banks) == 1 else 1 - self.last_bank[number]
                     handle = slice_.offer[bank]
-                    event = queue.pop(0)
                     assert self.store[number][handle] is None
                     self.store[number][handle] = event
                     self.last_bank[number] = bank
                     take[bank] = True
                     insert_next[number] = (handle, event[2] % groups, event[3])
+                    self.write_stage[number] = None
+            if queue and self.write_stage[number] is None:
+                self.write_stage[number] = queue.pop(0)
             takes.append(take)
 
         # return path

@@ -154,7 +154,7 @@ def latency(groups=16):
         for first, second in itertools.permutations(range(SLICES), 2):
             streams[0] += idle(step - len(streams[0])) + [event(first * groups + 4, level)]
             streams[0] += idle(6) + [event(second * groups + 4, level)]
-            pulls_at += [(step + 10, 15), (step + 20, 15)]
+            pulls_at += [(step + 11, 15), (step + 21, 15)]
             step += 40
     streams[0] += idle(step - len(streams[0])) + [event(5, 3), event(2 * groups + 5, 3)]
     streams[1] += idle(step - len(streams[1])) + [event(groups + 5, 3), event(3 * groups + 5, 3)]
@@ -191,11 +191,12 @@ def stream(groups=16):
     pulls_at = [(cycle, core) for core in drain_cores for cycle in range(20, 600)]
     pulls_at += [(cycle, core) for core in stream_cores for cycle in range(120, 600)]
 
-    # Second phase: slice 0 fills to all 512 handles and eight more events in
-    # its write queue, out of reach of the pulls still held by cores 0 to 4.
+    # Second phase: slice 0 fills to all 512 handles, eight more events in its
+    # write queue and one in its write stage, out of reach of the pulls still
+    # held by cores 0 to 4.
     # Port 0 then sends P for slice 0, which blocks the input buffer, and X
     # for a queue of slice 1; port 1 offers Y for that queue while X waits.
-    fill = [event(2 + index % (groups - 2), index % 4) for index in range(512 + 8 + 1)]
+    fill = [event(2 + index % (groups - 2), index % 4) for index in range(512 + 8 + 1 + 1)]
     port0 += idle(200) + fill + [event(groups + 5, 2)]
     port1 += idle(1150) + [event(groups + 5, 2)]
     drain = 1500

@@ -120,6 +120,7 @@ module top_enqueue #(
   logic [3:0][1:0]                   destined;
   logic [3:0][1:0]                   push_valid;
   logic [3:0][3:0]                   queue_count;
+  logic [3:0]                        queue_pop;
   logic [3:0]                        room;
 
   assign head_valid      = slot_valid[buffer_head] & {2{buffer_count != 2'd0}};
@@ -155,7 +156,7 @@ module top_enqueue #(
         queue_count[slice] <= 4'd0;
       else
         queue_count[slice] <= queue_count[slice] + 4'(push_valid[slice][0]) + 4'(push_valid[slice][1])
-                            - 4'(|alloc_take[slice]);
+                            - 4'(queue_pop[slice]);
     end
   end
 
@@ -187,6 +188,7 @@ module top_enqueue #(
       .push_descriptor    (head_descriptor),
       .push_group         (head_local_group),
       .push_priority      (head_priority),
+      .pop                (queue_pop[slice]),
       .alloc_valid        (alloc_valid[slice]),
       .alloc_handle       (alloc_handle[slice]),
       .alloc_take         (alloc_take[slice]),

@@ -18,6 +18,7 @@ module top_write_queue #(
   input  logic [1:0][127:0]                 push_descriptor,
   input  logic [1:0][LOCAL_GROUP_WIDTH-1:0] push_group,
   input  logic [1:0][1:0]                   push_priority,
+  output logic                              pop,
 
   // Slice handles and inserts
   input  logic [1:0]                        alloc_valid,
@@ -88,37 +89,67 @@ module top_write_queue #(
   end
 
   // --------------------------------------------------------------------------
-  // Handle binding at the head
+  // Write stage
+  // --------------------------------------------------------------------------
+
+  // The head entry moves into a stage register a cycle before its write,
+  // because the east slices' entries are placed beside dispatch and their
+  // banks across the die.
+  logic                         write;
+  logic                         stage_valid;
+  logic                         stage_clock;
+  logic [127:0]                 stage_descriptor;
+  logic [LOCAL_GROUP_WIDTH-1:0] stage_group;
+  logic [1:0]                   stage_priority;
+
+  assign pop = (count != '0) & (!stage_valid | write);
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_descriptor <= entry_descriptor[head];
+    stage_group      <= entry_group[head];
+    stage_priority   <= entry_priority[head];
+  end
+
+  // --------------------------------------------------------------------------
+  // Handle binding at the stage
   // --------------------------------------------------------------------------
 
   logic [1:0] bank_free;
   logic       last_bank;
   logic       second_bank;
-  logic       write;
   logic [8:0] handle;
 
   // A read owns its bank for the cycle; with both banks free, alternate.
   assign bank_free   = alloc_valid & ~bank_read;
-  assign write       = (count != '0) & (|bank_free);
+  assign write       = stage_valid & (|bank_free);
   assign second_bank = bank_free[1] & (!bank_free[0] | !last_bank);
   assign handle      = second_bank ? alloc_handle[17:9] : alloc_handle[8:0];
 
   assign alloc_take         = {write & second_bank, write & !second_bank};
   assign bank_write         = alloc_take;
   assign bank_write_address = handle[8:1];
-  assign bank_write_data    = entry_descriptor[head];
+  assign bank_write_data    = stage_descriptor;
 
-  // Pointers and count
+  // Pointers, count and stage
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head      <= '0;
-      tail      <= '0;
-      count     <= '0;
-      last_bank <= 1'b1;
+      head        <= '0;
+      tail        <= '0;
+      count       <= '0;
+      stage_valid <= 1'b0;
+      last_bank   <= 1'b1;
     end else begin
-      head  <= head + INDEX_WIDTH'(write);
-      tail  <= tail + INDEX_WIDTH'(push_valid[0]) + INDEX_WIDTH'(push_valid[1]);
-      count <= count + COUNT_WIDTH'(push_valid[0]) + COUNT_WIDTH'(push_valid[1]) - COUNT_WIDTH'(write);
+      head        <= head + INDEX_WIDTH'(pop);
+      tail        <= tail + INDEX_WIDTH'(push_valid[0]) + INDEX_WIDTH'(push_valid[1]);
+      count       <= count + COUNT_WIDTH'(push_valid[0]) + COUNT_WIDTH'(push_valid[1]) - COUNT_WIDTH'(pop);
+      stage_valid <= (count != '0) | (stage_valid & !write);
       if (write)
         last_bank <= second_bank;
     end
@@ -138,8 +169,8 @@ module top_write_queue #(
   always_ff @(posedge clk) begin
     if (write) begin
       insert_handle   <= handle;
-      insert_group    <= entry_group[head];
-      insert_priority <= entry_priority[head];
+      insert_group    <= stage_group;
+      insert_priority <= stage_priority;
     end
   end
 

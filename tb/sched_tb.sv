@@ -62,7 +62,7 @@ module sched_tb;
   localparam int      RESET_RELEASES  = 2;
   localparam int      READY_DEADLINE  = 10;
   localparam int      PROBE_DEADLINE  = 32;
-  localparam int      SUMMARY_DELAY   = 5;
+  localparam int      SUMMARY_DELAY   = 6;
   localparam int      STEER_WAIT_MAX  = 8;
   localparam int      STALL_MIN       = 200;
 
