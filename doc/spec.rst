@@ -305,28 +305,80 @@ port, or both, forms one entry of a two-entry input buffer, with port 0's
 event ahead of port 1's. Ready is high in a cycle when the buffer will hold at
 most one entry at its start.
 
-The head entry is dispatched when each of its events has room in the write
-queue of its slice, counted at the start of the cycle with two events for
-one slice needing two places. An event whose group is 4G or above is dropped
-at dispatch and counted in the ``DROPPED`` register. At G = 12 the group
-field reaches 63, so groups 48 to 63 are dropped. When 4G is a power of two
-(G = 16), every value of the field is a valid group and nothing is
-dropped. Dispatch keeps
-acceptance order within each write queue, and port 0 goes first within a
-cycle.
+Each slice has a write queue of eight entries, followed by a write stage
+that holds one event (section 6.2). The head entry of the input buffer is
+dispatched when each of its events has room in the write queue of its slice,
+counted at the start of the cycle with two events for one slice needing two
+places. The write stage is not counted. An event whose group is 4G or above
+is dropped at dispatch and counted in the ``DROPPED`` register. At G = 12 the
+group field reaches 63, so groups 48 to 63 are dropped. When 4G is a power of
+two (G = 16), every value of the field is a valid group and nothing is
+dropped. Dispatch keeps acceptance order within each write queue, and port 0
+goes first within a cycle.
 
 6.2 Descriptor write and insert
 -------------------------------
 
-In each cycle the head of slice s's write queue binds the offered handle of a
-bank that is not being read in that cycle. When both banks qualify, it takes
-the bank that it did not write last (bank 0 after reset). The descriptor is
-written in that cycle and the insert reaches the slice from a register in the
-next cycle, so the event becomes eligible two cycles after its write.
+The oldest entry of slice s's write queue moves into the slice's write stage
+in a cycle in which the stage is empty or is written. In each cycle the event
+in the stage binds the offered handle of a bank that is not being read in
+that cycle. When both banks qualify, it takes the bank that it did not write
+last (bank 0 after reset). The descriptor is written from the stage in that
+cycle, and the insert reaches the slice from a register in the next cycle,
+when the descriptor is in its bank. The event becomes eligible two cycles
+after its write. An event that finds no bank free stays in the stage, and
+the entries behind it wait.
 
-An event accepted in cycle e is dispatched in cycle e+1, written in e+2 at
-the earliest and inserted in e+3. It can be granted from cycle e+4, and the
-summaries show it from cycle e+5.
+The stage is a register between the entry select and the banks. The entries
+of every write queue are placed beside dispatch in the west end block (run
+record "Top 03: placement regions for steering and write queues"), and the
+banks of slices 1 and 3 are in the east end block, so the select and the
+crossing do not fit in one cycle together. The bank is chosen in the cycle in
+which the write reaches it, so the bank rule holds at the write, and the take
+of an offer and the insert keep their timing at the slice.
+
+The following table gives the cycles of an event accepted in cycle e that
+never waits. Each step from the write on can come later.
+
+=====  ==========================================================
+Cycle  Step
+=====  ==========================================================
+e      accepted into the input buffer
+e+1    dispatched into the write queue
+e+2    moved into the write stage
+e+3    handle bound and descriptor written
+e+4    insert at the slice
+e+5    first cycle in which the event can be granted
+e+6    first cycle in which the summaries show the event
+=====  ==========================================================
+
+The stage adds one cycle from acceptance to each step from the write on.
+The pull latency of section 6.4 does not change, because the read path is
+not touched, and a pull that waits for its event is answered at the same
+distance from the cycle in which the summaries first show the event.
+
+The following cases show the rule at work.
+
+* A read and a staged write at one bank. Slice s's grant register holds a handle
+  with bit 0 set in cycle t, so bank 2s+1 is read in t. The event in the
+  stage takes bank 2s's offer and is written to bank 2s in t. When bank 2s
+  offers no handle in t (section 5.3), nothing is written in t and the event
+  stays in the stage. No write goes to a bank that was chosen before the
+  cycle of the write.
+* Back-to-back events of one slice. Events A (port 0) and B (port 1) of
+  slice s are accepted in cycle e and enter the write queue in e+1. A moves
+  into the stage in e+2 and is written in e+3, when B moves into the stage.
+  B is written in e+4 and inserted in e+5, one cycle behind A. When A waits
+  in the stage, B waits in the queue, so writes, takes and inserts follow
+  acceptance order at one per cycle.
+* A core reset in mid-traffic. The reset clears the stage's valid bit with
+  the queue pointers and the insert register (section 8.2), and the event in
+  the stage is lost with every other. A take in the first cycle of the reset
+  is ignored, because the slice's reset acts on the same edge, and a bank
+  written in that cycle holds nothing that is read later. An event accepted
+  in the first cycle after the reset (cycle r) enters the stage in r+2, is
+  written in r+3 to handle 0, the offer of bank 2s after reset, and is
+  inserted in r+4.
 
 6.3 Steering and requests
 -------------------------
@@ -595,10 +647,14 @@ Every line of ``rtl/`` after it needs a reason from a report, a review
 finding or a failing test, stated in its commit. Coverage of the RTL by the
 testbench runs is part of CI from the freeze on.
 
-The RTL changed five times after the freeze, each for placed timing with
-the reason from the placed report in its commit. None changes a port of
-either level, a register's function or the grant trace, and the bench
-passes after each:
+The RTL changed six times after the freeze, each for placed timing with
+the reason from the placed report in its commit, and the bench passes after
+each. None changes a port of either level. The first five change no
+register's function and leave the grant trace as it was. The write stage of
+commit 7e4b8bf adds a cycle from acceptance to the write and the insert
+(section 6.2), so the reference model has the same stage and the trace cases
+were written again by its generator. The changes are listed in the
+following table.
 
 ==========  ====================================  =================================================
 Commit      Change                                Reason
@@ -619,4 +675,8 @@ e32764d     each strip's steering copy forms its  part of the south copy was pla
 614f9ee     the offer registers both outcomes of  the post reached the offer registers through the
             the link post, and the held post      backlog flag (-131.5 ps)
             selects (``slice_freelist``)
+7e4b8bf     the write queue's head entry moves    the east slices' write-queue heads reached banks
+            into a write stage a cycle before     2, 3, 6 and 7 across the die (-217.7 ps, 295
+            its write (``top_write_queue``,       endpoints), and the queue counts reached the
+            ``top_enqueue``)                      insert registers (-108.7 ps)
 ==========  ====================================  =================================================
