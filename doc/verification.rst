@@ -103,11 +103,11 @@ Run               What it checks                                                
                   and then the backlog that slice 1 built meanwhile delivered
 ``stream``        trace; one queue's numbered stream while its slice drains one    R5, S2     ``stream_enqueue_stall_max_cycles``
                   bank, with the order check; then slice 0 filled to 512 events               (at least 200)
-                  and eight in its write queue, an event for it blocking the
-                  input buffer, and two events of one queue of slice 1 on
-                  different ports behind it; then a queue of slice 1 held near
-                  three events by inserts in every cycle, beside a second queue
-                  on which eight cores wait
+                  and nine in its write queue and stage, an event for it
+                  blocking the input buffer, and two events of one queue of
+                  slice 1 on different ports behind it; then a queue of slice 1
+                  held near three events by inserts in every cycle, beside a
+                  second queue on which eight cores wait
 ``starve``        trace; one-pull core beside two four-pull cores on one slice     R3         ``starve_single_pull_latency_max_cycles``
 ``newround``      trace; a new round while a deficit write-back is in flight;      R1
                   then a deficit drill of cores 2 to 15 at priorities 2 and 3,
@@ -140,7 +140,7 @@ given in the table. The latency figures count from the
 cycle in which a pull is accepted to the cycle of its descriptor, with each
 core's pulls answered in order. The starve figure is the largest latency of a
 core that never holds more than one pull. The wait after visibility counts,
-for a pull accepted before its event, from five cycles after the event's
+for a pull accepted before its event, from six cycles after the event's
 acceptance, when the summaries first show it (the specification, section
 6.2), to the delivery. The stall figure is the longest run of cycles with
 ``enq0_ready`` low.
