@@ -18,7 +18,6 @@ WINDOW_SLOTS       = 3
 LINK_BUFFER_DEPTH  = 4
 LINK_BUFFER_LIMIT  = 3
 WRITE_QUEUE_DEPTH  = 8
-WRITE_STAGE_SLOTS  = 2
 INPUT_BUFFER_DEPTH = 2
 PULL_LIMIT         = 4
 REGFILE_WORDS      = 128
@@ -396,7 +395,7 @@ class Scheduler:
         self.enqueue_ready = True
         self.event_number = [0, 0]
         self.write_queue = [[] for _ in range(SLICES)]
-        self.write_stage = [[] for _ in range(SLICES)]
+        self.write_stage = [None] * SLICES
         self.last_bank = [1] * SLICES
         self.insert = [None] * SLICES
         self.store = [[None] * HANDLES for _ in range(SLICES)]
@@ -495,28 +494,27 @@ class Scheduler:
                 dispatched = head
 
         # descriptor writes from the write stages; a queue head moves into a
-        # stage that holds at most one event at the start of the cycle
+        # stage that is empty or written
         takes = []
         insert_next = [None] * SLICES
         for number, slice_ in enumerate(self.slices):
             take = [False, False]
             queue = self.write_queue[number]
-            stage = self.write_stage[number]
-            move = bool(queue) and len(stage) < WRITE_STAGE_SLOTS
-            if stage:
+            event = self.write_stage[number]
+            if event is not None:
                 read_bank = slice_.grant[1] & 1 if slice_.grant is not None else None
                 banks = [bank for bank in (0, 1) if slice_.offer[bank] is not None and bank != read_bank]
                 if banks:
                     bank = banks[0] if len(banks) == 1 else 1 - self.last_bank[number]
                     handle = slice_.offer[bank]
-                    event = stage.pop(0)
                     assert self.store[number][handle] is None
                     self.store[number][handle] = event
                     self.last_bank[number] = bank
                     take[bank] = True
                     insert_next[number] = (handle, event[2] % groups, event[3])
-            if move:
-                stage.append(queue.pop(0))
+                    self.write_stage[number] = None
+            if queue and self.write_stage[number] is None:
+                self.write_stage[number] = queue.pop(0)
             takes.append(take)
 
         # return path

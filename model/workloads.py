@@ -192,11 +192,11 @@ def stream(groups=16):
     pulls_at += [(cycle, core) for core in stream_cores for cycle in range(120, 600)]
 
     # Second phase: slice 0 fills to all 512 handles, eight more events in its
-    # write queue and two in its write stage, out of reach of the pulls still
+    # write queue and one in its write stage, out of reach of the pulls still
     # held by cores 0 to 4.
     # Port 0 then sends P for slice 0, which blocks the input buffer, and X
     # for a queue of slice 1; port 1 offers Y for that queue while X waits.
-    fill = [event(2 + index % (groups - 2), index % 4) for index in range(512 + 8 + 2 + 1)]
+    fill = [event(2 + index % (groups - 2), index % 4) for index in range(512 + 8 + 1 + 1)]
     port0 += idle(200) + fill + [event(groups + 5, 2)]
     port1 += idle(1150) + [event(groups + 5, 2)]
     drain = 1500

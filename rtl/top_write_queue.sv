@@ -91,23 +91,24 @@ module top_write_queue #(
   // Write stage
   // --------------------------------------------------------------------------
 
-  // The head entry moves into a stage of two slots before its write, because
-  // the east slices' entries are placed beside dispatch and their banks
-  // across the die. The move is decided from the stage's count at the start
-  // of the cycle, so the bank choice never reaches the entry select.
-  logic                              write;
-  logic [1:0]                        stage_count;
-  logic                              fill_slot;
-  logic                              write_slot;
-  logic [1:0]                        slot_clock;
-  logic [1:0][127:0]                 slot_descriptor;
-  logic [1:0][LOCAL_GROUP_WIDTH-1:0] slot_group;
-  logic [1:0][1:0]                   slot_priority;
-  logic [127:0]                      head_descriptor;
-  logic [LOCAL_GROUP_WIDTH-1:0]      head_group;
-  logic [1:0]                        head_priority;
+  // The head entry moves into a stage register a cycle before its write,
+  // because the east slices' entries are placed beside dispatch and their
+  // banks across the die.
+  logic                         write;
+  logic                         stage_valid;
+  logic                         stage_clock;
+  logic [127:0]                 stage_descriptor;
+  logic [LOCAL_GROUP_WIDTH-1:0] stage_group;
+  logic [1:0]                   stage_priority;
 
-  assign pop = (count != '0) & (stage_count != 2'd2);
+  assign pop = (count != '0) & (!stage_valid | write);
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_mode),
+    .gated_clk   (stage_clock)
+  );
 
   // Head pointer copies
   // Each 16-bit part of the descriptor, and the group and priority, select
@@ -126,26 +127,14 @@ module top_write_queue #(
     end
 
     if (part < 8) begin : g_part
-      assign head_descriptor[16 * part +: 16] = entry_descriptor[head][16 * part +: 16];
+      always_ff @(posedge stage_clock) begin
+        stage_descriptor[16 * part +: 16] <= entry_descriptor[head][16 * part +: 16];
+      end
     end else begin : g_fields
-      assign head_group    = entry_group[head];
-      assign head_priority = entry_priority[head];
-    end
-  end
-
-  // Slots
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (pop & (fill_slot == 1'(slot))),
-      .test_enable (test_mode),
-      .gated_clk   (slot_clock[slot])
-    );
-
-    always_ff @(posedge slot_clock[slot]) begin
-      slot_descriptor[slot] <= head_descriptor;
-      slot_group[slot]      <= head_group;
-      slot_priority[slot]   <= head_priority;
+      always_ff @(posedge stage_clock) begin
+        stage_group    <= entry_group[head];
+        stage_priority <= entry_priority[head];
+      end
     end
   end
 
@@ -160,30 +149,26 @@ module top_write_queue #(
 
   // A read owns its bank for the cycle; with both banks free, alternate.
   assign bank_free   = alloc_valid & ~bank_read;
-  assign write       = (stage_count != 2'd0) & (|bank_free);
+  assign write       = stage_valid & (|bank_free);
   assign second_bank = bank_free[1] & (!bank_free[0] | !last_bank);
   assign handle      = second_bank ? alloc_handle[17:9] : alloc_handle[8:0];
 
   assign alloc_take         = {write & second_bank, write & !second_bank};
   assign bank_write         = alloc_take;
   assign bank_write_address = handle[8:1];
-  assign bank_write_data    = slot_descriptor[write_slot];
+  assign bank_write_data    = stage_descriptor;
 
-  // Tail, counts and slot pointers
+  // Tail, count and stage
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tail        <= '0;
       count       <= '0;
-      stage_count <= 2'd0;
-      fill_slot   <= 1'b0;
-      write_slot  <= 1'b0;
+      stage_valid <= 1'b0;
       last_bank   <= 1'b1;
     end else begin
       tail        <= tail + INDEX_WIDTH'(push_valid[0]) + INDEX_WIDTH'(push_valid[1]);
       count       <= count + COUNT_WIDTH'(push_valid[0]) + COUNT_WIDTH'(push_valid[1]) - COUNT_WIDTH'(pop);
-      stage_count <= stage_count + 2'(pop) - 2'(write);
-      fill_slot   <= fill_slot ^ pop;
-      write_slot  <= write_slot ^ write;
+      stage_valid <= (count != '0) | (stage_valid & !write);
       if (write)
         last_bank <= second_bank;
     end
@@ -203,8 +188,8 @@ module top_write_queue #(
   always_ff @(posedge clk) begin
     if (write) begin
       insert_handle   <= handle;
-      insert_group    <= slot_group[write_slot];
-      insert_priority <= slot_priority[write_slot];
+      insert_group    <= stage_group;
+      insert_priority <= stage_priority;
     end
   end
 
