@@ -42,6 +42,7 @@ module top_write_queue #(
 
   logic [1:0]                              push_valid;
   logic [COUNT_WIDTH-1:0]                  count;
+  logic [INDEX_WIDTH-1:0]                  head;
   logic [INDEX_WIDTH-1:0]                  tail;
   logic [DEPTH-1:0]                        entry_clock;
   logic [DEPTH-1:0][127:0]                 entry_descriptor;
@@ -110,32 +111,10 @@ module top_write_queue #(
     .gated_clk   (stage_clock)
   );
 
-  // Head pointer copies
-  // Each 16-bit part of the descriptor, and the group and priority, select
-  // the head entry with a pointer copy of its own, because a single pointer
-  // reached the select of every bit through a buffer tree across the west
-  // end block. Keep stops synthesis from merging the copies.
-  for (genvar part = 0; part < 9; part++) begin : g_head
-    logic [INDEX_WIDTH-1:0] head;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!reset_n)
-        head <= '0;
-      else
-        head <= head + INDEX_WIDTH'(pop);
-    end
-
-    if (part < 8) begin : g_part
-      always_ff @(posedge stage_clock) begin
-        stage_descriptor[16 * part +: 16] <= entry_descriptor[head][16 * part +: 16];
-      end
-    end else begin : g_fields
-      always_ff @(posedge stage_clock) begin
-        stage_group    <= entry_group[head];
-        stage_priority <= entry_priority[head];
-      end
-    end
+  always_ff @(posedge stage_clock) begin
+    stage_descriptor <= entry_descriptor[head];
+    stage_group      <= entry_group[head];
+    stage_priority   <= entry_priority[head];
   end
 
   // --------------------------------------------------------------------------
@@ -158,14 +137,16 @@ module top_write_queue #(
   assign bank_write_address = handle[8:1];
   assign bank_write_data    = stage_descriptor;
 
-  // Tail, count and stage
+  // Pointers, count and stage
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      head        <= '0;
       tail        <= '0;
       count       <= '0;
       stage_valid <= 1'b0;
       last_bank   <= 1'b1;
     end else begin
+      head        <= head + INDEX_WIDTH'(pop);
       tail        <= tail + INDEX_WIDTH'(push_valid[0]) + INDEX_WIDTH'(push_valid[1]);
       count       <= count + COUNT_WIDTH'(push_valid[0]) + COUNT_WIDTH'(push_valid[1]) - COUNT_WIDTH'(pop);
       stage_valid <= (count != '0) | (stage_valid & !write);
