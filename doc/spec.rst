@@ -647,13 +647,16 @@ Every line of ``rtl/`` after it needs a reason from a report, a review
 finding or a failing test, stated in its commit. Coverage of the RTL by the
 testbench runs is part of CI from the freeze on.
 
-The RTL changed six times after the freeze, each for placed timing with
-the reason from the placed report in its commit, and the bench passes after
-each. None changes a port of either level. The first five change no
+Six changes of the RTL after the freeze stand, each made for placed timing
+with the reason from the placed report in its commit, and the bench passes
+after each. None changes a port of either level. The first five change no
 register's function and leave the grant trace as it was. The write stage of
 commit 7e4b8bf adds a cycle from acceptance to the write and the insert
 (section 6.2), so the reference model has the same stage and the trace cases
-were written again by its generator. The changes are listed in the
+were written again by its generator. Head pointer copies (commit fb6f63a)
+and a stage of two slots (commit 3cc2934) were placed after it and reverted,
+because both placed worse (run record "Top 04: write stage between the
+write queues and the banks"). The changes that stand are listed in the
 following table.
 
 ==========  ====================================  =================================================

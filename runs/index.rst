@@ -56,16 +56,20 @@ loop_04, four rounds    slice  placement     -53.8     -774        -       -    
 loop_04, final          slice  placement     -50.8     -745        -       -         -       9,527
 top_03 T5               top    placement     -240.4    -76,678     -       -         -       87,087
 top_03, final           top    placement     -217.7    -59,756     -       -         -       87,232
+top_04, 7e4b8bf         top    placement     -103.6    -6,817      -       -         -       87,538
+top_04, fb6f63a         top    placement     -139.5    -13,360     -       -         -       87,550
+top_04, 3cc2934         top    placement     -163.9    -36,380     -       -         -       87,846
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
 give the top's own logic alone; their area is the top's standard cells.
 The row "top_02, flow_05 again" is the placed top of flow_05 timed with the
 views of the routed slice of flow_06, against which the top_02 rows were
-placed. The loop_03, top_02, loop_04 and top_03 rows are of the RTL and
-flow after the freeze (commits 406450b to 614f9ee and the flow of
-loop_04), which have not been routed. The loop_04 and top_03 rows report
-placed timing in the functional mode.
+placed. The loop_03, top_02, loop_04, top_03 and top_04 rows are of the
+RTL and flow after the freeze (commits 406450b to 3cc2934 and the flow of
+loop_04), which have not been routed. The loop_04, top_03 and top_04 rows
+report placed timing in the functional mode. The RTL of the top_04 rows
+fb6f63a and 3cc2934 was reverted after placement.
 
 2. Records
 ==========
@@ -93,4 +97,5 @@ Record                                     Subject
 ``bench_04_steering_mutant.rst``           a steering copy's level comparator, the latency run's third phase
 ``loop_04_held_post_repair_rounds.rst``    held link post, offers from both outcomes, timing repair rounds
 ``top_03_strip_regions.rst``               placement regions for the strips' steering and ports
+``top_04_write_stage.rst``                 write stage between the write queues and the banks
 =========================================  =================================================================
