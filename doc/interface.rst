@@ -70,30 +70,68 @@ each descriptor, and ``grantNN_descriptor`` holds its value until the next.
 2.3 Where requests meet
 -----------------------
 
-The following table gives the outcome where two requests meet on one queue,
-bank or register.
+The following table gives the outcome where requests meet on one queue,
+slice, bank or register. Cycle e is the cycle in which an event is accepted,
+and cycle p the one in which a pull is accepted.
 
-==============================================  ================================================
+==============================================  ==================================================
 Case                                            Outcome
-==============================================  ================================================
-Two enqueues to one queue in one cycle          both accepted; port 0's event is granted first
-Two cores for one queue's last event            the cross-core pick grants one; the other core
-                                                is not granted from that queue and its pull
-                                                stays pending
-Pull accepted and a mask write in one cycle     the mask applies to picks from the cycle after
-                                                its write in the ``clk`` domain; the order
-                                                against a pull in flight is free
-Weight write while a group has credit           the new weight is taken at the group's next
-                                                round for each core
-APB access and a core reset                     an access whose request is still raised when
-                                                the reset ends gets ``apb_pslverr`` and has no
-                                                effect; a write acknowledged before the reset
-                                                is cleared by it
-APB access and an APB reset                     the transfer is abandoned; a write may or may
-                                                not have been performed
-Descriptor write and read of one bank           the read goes first; the write takes the other
-                                                bank or waits
-==============================================  ================================================
+==============================================  ==================================================
+Two enqueues to one queue in one cycle          Both are accepted, and port 0's event is granted
+                                                first.
+Two events of one input-buffer entry for one    Neither event is dispatched. The entry is
+slice, with one free place in its write queue   dispatched whole in the first cycle that starts
+                                                with two free places, and the entries behind it
+                                                wait.
+Enqueue and a pending pull of a core whose      The event can be granted from e+5, so its
+mask allows the event's group                   descriptor reaches a grant port in e+9 at the
+                                                earliest. A pull that waits with no other
+                                                eligible event is answered in cycle e+11 or p+6,
+                                                whichever is later, without contention.
+Pulls of several cores steered to one slice in  The slice grants one of them (section 5.2). The
+one cycle                                       pulls of the others stay pending and are
+                                                requested again in the next cycle while a
+                                                summary shows an eligible priority for them.
+Two cores for one queue's last event            The cross-core pick grants one. The other core is
+                                                not granted from that queue, and its pull stays
+                                                pending.
+One core with the same best priority in         A fresh request goes to the first of those slices
+several slices                                  at or after slice (c + r) mod 4, for core c. The
+                                                rotation count r is 0 after reset and advances by
+                                                one in every cycle in which any core presents a
+                                                request. A repeated request stays on its slice.
+Pull accepted and a descriptor delivered to     The count of unanswered pulls is unchanged.
+one core in one cycle                           ``pullNN_ready`` is high in the next cycle when
+                                                fewer than four pulls are unanswered, so a core
+                                                that holds four and receives a descriptor in
+                                                cycle t can have a pull accepted in t+1.
+Pull accepted and a mask write in one cycle     The mask applies to picks from the cycle after
+                                                its write in the ``clk`` domain. The order
+                                                against a pull in flight is free.
+Weight write against a credit write-back in     The weight is taken only at the credit
+flight                                          write-back of the group's first grant to a core
+                                                in each round, two cycles before that grant's
+                                                descriptor reaches the port. A write-back before
+                                                the write's setup phase takes the old weight, and
+                                                one after its ``apb_pready`` the new weight. In
+                                                between, the order is free. A core that already
+                                                holds credit for the group keeps it until the
+                                                credit runs out.
+APB read of ``DROPPED`` and a drop during the   The count is read in one ``clk`` cycle between
+transfer                                        the setup phase and ``apb_pready``. It includes
+                                                every drop made before the setup phase and no
+                                                drop of an event accepted after ``apb_pready``.
+                                                Whether a drop made during the transfer is
+                                                counted is free.
+APB access and a core reset                     An access whose request is still raised when the
+                                                reset ends gets ``apb_pslverr`` and has no
+                                                effect. A write acknowledged before the reset is
+                                                cleared by it.
+APB access and an APB reset                     The transfer is abandoned, and a write may or
+                                                may not have been performed.
+Descriptor write and read of one bank           The read goes first, and the write takes the
+                                                other bank or waits.
+==============================================  ==================================================
 
 2.4 Core reset
 --------------
@@ -141,13 +179,6 @@ comes from a flip-flop, except ``alloc_valid``, which selects between two
 flip-flops by a third (specification, section 5.3). All inputs are in the
 ``clk`` domain.
 
-The slice registers ``rst_n`` before it reaches the state, so a new level
-acts from the second rising edge at which it is sampled. The state is
-cleared from the second edge at which ``rst_n`` is sampled low. After it
-rises, the inputs are ignored at the first edge at which it is sampled high
-and taken from the second, and the outputs keep their reset values until
-that second edge. The top presents no input to a slice before then.
-
 ================================  =====  =========  ==========================================
 Port                              Dir    Width      Description
 ================================  =====  =========  ==========================================
@@ -182,3 +213,72 @@ Port                              Dir    Width      Description
 ``cfg_wdata``                     in     32         write data
 ``cfg_rdata``                     out    32         read data, in the cycle after the access
 ================================  =====  =========  ==========================================
+
+5. Slice behaviour
+==================
+
+5.1 Requests and grants
+-----------------------
+
+A request (``req_valid``) in cycle t is answered on ``grant_`` in cycle
+t+1. ``grant_core`` then names the core that won the pick of cycle t, and
+``grant_valid`` is low when no core had a pick. A queue that receives an
+insert in cycle t can be granted from cycle t+1. ``summary_`` in cycle t+1
+is computed from the queue counts and masks at the start of cycle t. An
+insert in cycle t is therefore in the summaries from t+2, and the last event
+of a queue taken by the pick of cycle t is still in them in t+1.
+
+5.2 Where requests meet
+-----------------------
+
+The following table gives the outcome where requests meet at the slice.
+
+==============================================  ==================================================
+Case                                            Outcome
+==============================================  ==================================================
+Several cores with a pick in one cycle          One core is granted, the first with a pick
+                                                counting upward, modulo 16, from the core after
+                                                the last one granted (from core 0 after reset).
+                                                The others get no grant in that cycle. In the
+                                                ECO revision the first core refused after the
+                                                winner wins the next pick if it still has one
+                                                (specification, section 12.1).
+``req_repeat`` from the core that ``grant_``    The request is dropped. It makes no pick and
+names in the same cycle                         starts no round. A repeat from any other core is
+                                                taken as a plain request.
+Insert and a grant of one queue in one cycle    Both take effect, and the count is unchanged. The
+                                                grant takes the queue's head and never the
+                                                inserted handle.
+Link write and refill read of one linked-list   The refill read takes the array, and the link
+array in one cycle                              write waits in the posted buffer. A refill whose
+                                                address is in the buffer is answered from it
+                                                without the array. Neither is seen at the ports,
+                                                except that the offers are withheld while the
+                                                buffer holds three or more writes
+                                                (specification, section 5.3).
+Release and an allocation of one handle         A handle released in cycle t joins the free set
+                                                at the end of t, so the search of cycle t does
+                                                not see it, and it can be offered from t+2. A
+                                                handle is released only after it was taken, so
+                                                its release never meets its own offer.
+Take and the offer of one bank                  The take in cycle t uses the offer of cycle t.
+                                                From t+1 the bank offers the lowest handle of
+                                                the bank that was free at the start of t, or
+                                                nothing when it has none or withholds it. A take
+                                                while the bank's ``alloc_valid`` is low is
+                                                ignored.
+``cfg_`` write and a pick in one cycle          The pick uses the old value. A mask written in
+                                                cycle t applies to the picks from t+1 and to
+                                                ``summary_`` from t+2. A weight written in cycle
+                                                t is taken by the credit write-backs from t+1.
+==============================================  ==================================================
+
+5.3 Reset
+---------
+
+The slice registers ``rst_n`` before it reaches the state, so a new level
+acts from the second rising edge at which it is sampled. The state is
+cleared from the second edge at which ``rst_n`` is sampled low. After it
+rises, the inputs are ignored at the first edge at which it is sampled high
+and taken from the second, and the outputs keep their reset values until
+that second edge. The top presents no input to a slice before then.

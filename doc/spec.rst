@@ -444,6 +444,11 @@ the bridge of section 8.3. Its map is in the interface description. Masks
 reset to all ones and weights to 1, so a core can take work from every group
 as soon as the core reset ends.
 
+A read of ``DROPPED`` returns the count as it stands in the cycle in which
+the register file decodes the read. A drop at dispatch in cycle d is in the
+count from cycle d+2, because the drops reach the counter in the east block
+through a register beside dispatch.
+
 8. Clocks, resets and test
 ==========================
 
