@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/clock_tree_tools.tcl
 
 # One corner a session, as for the slice's timing views.
 set corner   $::env(CORNER)
@@ -13,10 +14,16 @@ require_files [list $odb_file $sdc_file]
 read_timing_views $corner
 read_db $odb_file
 source $rc_script
-read_constraints $sdc_file
+set_wire_rc -clock -layer $clock_wire_layer
+read_tree_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 set parasitics [read_check_parasitics]
+set block [ord::get_db_block]
+
+# The fan-in and fan-out searches below need the timing graph, which the
+# first slack report builds.
+report_worst_slack -max -digits 1
 
 # ----------------------------------------------------------------------------
 # Tree presence
@@ -27,7 +34,6 @@ set parasitics [read_check_parasitics]
 # the ports drive the sinks and the gates directly, and a built tree leaves
 # no net with hundreds of sinks.
 set max_clock_fanout 200
-set block [ord::get_db_block]
 foreach clock [all_clocks] {
     set port_name [get_full_name [lindex [get_property $clock sources] 0]]
     set waiting [list [[$block findBTerm $port_name] getNet]]
@@ -47,11 +53,10 @@ foreach clock [all_clocks] {
                 continue
             }
             incr fanout
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB|CKINV|CLKBUF)} $master]} {
+            set inst [$iterm getInst]
+            if {[clock_repeater $inst]} {
                 incr repeaters
-            } elseif {![regexp {^ICG} $master]} {
+            } elseif {![clock_gate_cell $inst]} {
                 continue
             }
             foreach output [$inst getITerms] {
@@ -70,111 +75,137 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------------
-# Sinks by group
+# Port and block-side registers
 # ----------------------------------------------------------------------------
 
-set registers {}
-set macros    {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-        lappend macros $pin
-    } else {
-        lappend registers $pin
-    }
-}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin [get_pins -quiet [$inst getName]/*] {
-        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]
-            && [lsearch -exact $macros $pin] < 0} {
-            lappend macros $pin
-        }
-    }
-}
-
-# Port registers take a data input port or drive an output port through
-# buffers and inverters only. Clock, reset and test ports are left out.
-proc is_repeater {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
-}
-
-set port_cells [dict create]
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[regexp {^(clk|apb_clk|rst_n|apb_rst_n|test_mode|scan_enable|scan_in.*|scan_out.*)$} $name]
-        || [$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set waiting [list [$bterm getNet]]
-    while {[llength $waiting] > 0} {
-        set net [lindex $waiting end]
-        set waiting [lrange $waiting 0 end-1]
-        if {$net eq "NULL"} {
+# Port registers start or end a path at a data port. Block-side registers
+# start a path into a hardened block's input or end one from its output.
+proc register_names {pins} {
+    set names [dict create]
+    foreach pin $pins {
+        if {[get_property $pin is_port]} {
             continue
         }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]
-                || [$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-                if {[is_repeater $inst]} {
-                    foreach other [$inst getITerms] {
-                        if {[$other isInputSignal] != [$iterm isInputSignal] && [$other getNet] ne "NULL"
-                            && [$other getSigType] ni {POWER GROUND}} {
-                            lappend waiting [$other getNet]
-                        }
-                    }
-                } else {
-                    dict set port_cells [$inst getName] 1
-                }
-            }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            dict set names [$inst getName] 1
+        }
+    }
+    return $names
+}
+
+# Supply pins are left out, since a fan-in search from one crashes the timer.
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set data_inputs  {}
+set data_outputs {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    switch [$bterm getIoType] {
+        INPUT  { lappend data_inputs [get_ports [$bterm getName]] }
+        OUTPUT { lappend data_outputs [get_ports [$bterm getName]] }
+    }
+}
+set port_registers [register_names [concat \
+    [get_fanout -from $data_inputs -endpoints_only -flat -trace_arcs enabled] \
+    [get_fanin -to $data_outputs -startpoints_only -flat -trace_arcs enabled]]]
+
+set block_inputs  {}
+set block_outputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_cells} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isInputSignal]} {
+            lappend block_inputs $pin
+        } elseif {[$iterm isOutputSignal]} {
+            lappend block_outputs $pin
         }
     }
 }
-set port_registers {}
-foreach pin $registers {
-    if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
-        lappend port_registers $pin
-    }
+set block_registers [dict create]
+if {[llength $block_inputs] > 0} {
+    set block_registers [register_names [concat \
+        [get_fanin -to $block_inputs -startpoints_only -flat -trace_arcs enabled] \
+        [get_fanout -from $block_outputs -endpoints_only -flat -trace_arcs enabled]]]
 }
 
 # ----------------------------------------------------------------------------
-# Insertion delay and skew
+# Arrivals by clock and sink group
 # ----------------------------------------------------------------------------
 
-# Insertion delay runs from the earliest early arrival to the latest late
-# one. Skew is taken among late arrivals alone, so that it holds no derate.
-proc latency_range {pins} {
-    set earliest {}
-    set late     {}
-    foreach pin $pins {
-        set early_rise [get_property $pin arrival_min_rise]
-        set late_rise  [get_property $pin arrival_max_rise]
-        if {![string is double -strict $early_rise] || ![string is double -strict $late_rise]} {
-            fail "no clock arrival at [get_full_name $pin]"
-        }
-        if {$earliest eq "" || $early_rise < $earliest} {
-            set earliest $early_rise
-        }
-        lappend late $late_rise
-    }
-    set late [lsort -real $late]
-    return [list $earliest [lindex $late end] [expr {[lindex $late end] - [lindex $late 0]}]]
+# Arrivals are the latest rising ones in ps. A hardened block's clock pin is
+# also given with the insertion delay of its view added (the maximum, as the
+# tree builder balances it), which is where its own registers are clocked.
+# Skew within a group is its spread, and port-register skew is the largest
+# distance from the mean of that clock's port registers.
+proc report_row {label values} {
+    set values [lsort -real $values]
+    puts [format "  %-26s %6d %9.1f %9.1f %9.1f %9.1f" $label [llength $values] \
+        [lindex $values 0] [lindex $values end] [mean $values] \
+        [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
 puts "$design_name: $odb_file, $sdc_file, $corner corner, $parasitics"
-puts [format "%-16s %7s %10s %10s %10s" "Sinks" "Count" "Min ps" "Max ps" "Skew ps"]
-foreach {label pins} [list "registers" $registers "macros" $macros "port registers" $port_registers \
-                           "all sinks" [concat $registers $macros]] {
-    if {[llength $pins] == 0} {
-        if {$label eq "macros"} {
-            puts [format "%-16s %7d" $label 0]
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set port_name  [get_full_name [lindex [get_property $clock sources] 0]]
+    set sinks [clock_sinks $port_name]
+    if {[llength $sinks] == 0} {
+        fail "clock $clock_name reaches no sink"
+    }
+
+    set groups [dict create]
+    set ports  {}
+    set sides  {}
+    set slews  {}
+    foreach sink $sinks {
+        lassign $sink group iterm gate
+        set arrival [clock_arrival $iterm]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        dict lappend groups $group $arrival
+        if {[$master getName] in $block_cells} {
+            set liberty build/[$master getName]/[$master getName]_$corner.lib
+            require_files [list $liberty]
+            set internal [lindex [block_insertion_delay $liberty [[$iterm getMTerm] getName]] 1]
+            dict lappend groups "[$master getName] registers" [expr {$arrival + $internal}]
+        }
+        if {$group eq "gate inputs" || [$master isBlock]} {
             continue
         }
-        fail "no $label found"
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend slews [get_property $pin slew_max_rise]
+        if {[dict exists $port_registers [$inst getName]]} {
+            lappend ports $arrival
+        }
+        if {[dict exists $block_registers [$inst getName]]} {
+            lappend sides $arrival
+        }
     }
-    lassign [latency_range $pins] low high skew
-    puts [format "%-16s %7d %10.1f %10.1f %10.1f" $label [llength $pins] $low $high $skew]
+
+    puts ""
+    puts "Clock $clock_name from port $port_name"
+    puts [format "  %-26s %6s %9s %9s %9s %9s" "Sinks" "Count" "Min ps" "Max ps" "Mean ps" "Skew ps"]
+    foreach group [lsort [dict keys $groups]] {
+        report_row $group [dict get $groups $group]
+    }
+    if {[llength $sides] > 0} {
+        report_row "block-side registers" $sides
+    }
+    if {[llength $ports] == 0} {
+        fail "clock $clock_name has no port register"
+    }
+    report_row "port registers" $ports
+    set ports_mean [mean $ports]
+    set ports_skew [expr {max([tcl::mathfunc::max {*}$ports] - $ports_mean, \
+                              $ports_mean - [tcl::mathfunc::min {*}$ports])}]
+    puts [format "  port-register skew from the mean: %.1f ps" $ports_skew]
+    puts [format "  largest clock slew at a register: %.1f ps" [tcl::mathfunc::max {*}$slews]]
 }

@@ -110,6 +110,15 @@ set clock_buffers      {BUFx12_ASAP7_75t_L}
 set clock_wire_layer   M5
 set clock_leaf_masters {fakeram_256x128}
 
+# Registers behind clock gates are reported by the gate's unit.
+#                      group                     gate instances
+set clock_gate_groups {
+                       "port output registers"   u_return.g_port*
+                       "return registers"        u_return.g_slice*
+                       "write-queue entries"     u_enqueue.g_write_queue*
+                       "enqueue slots"           u_enqueue.g_slot*
+}
+
 # After the tree, each scan run is relinked leaf by leaf; a link to another
 # leaf counts as this much extra distance.
 set scan_leaf_penalty_um 20
