@@ -161,3 +161,470 @@ proc clock_arrival {iterm} {
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# ----------------------------------------------------------------------------
+# Repeaters ahead of the tree
+# ----------------------------------------------------------------------------
+
+# Buffers that placement's repair put on a clock net before the tree, by
+# name. Left in place they stand between the port and the root buffer.
+proc clock_net_repeaters {port_name} {
+    set block [ord::get_db_block]
+    set names {}
+    set waiting [list [[$block findBTerm $port_name] getNet]]
+    while {[llength $waiting] > 0} {
+        set net [lindex $waiting end]
+        set waiting [lrange $waiting 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [clock_repeater $inst]} {
+                lappend names [$inst getName]
+                lappend waiting [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return $names
+}
+
+# ----------------------------------------------------------------------------
+# Register taps
+# ----------------------------------------------------------------------------
+
+# The ungated registers on a clock net are split into compact groups of
+# about group_size by k-means on their locations, seeded from the register
+# nearest x0 y0 (dbu, the root) and then always from the register farthest
+# from every seed. Each group moves to a net of its own behind a tap buffer
+# at its centroid, so that the tree builder gives every group a local tree.
+proc insert_clock_taps {root x0 y0 group_size buffer_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_name]
+
+    set pins {}
+    set points {}
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+            && ![clock_gate_cell $inst]} {
+            lappend pins $iterm
+            set box [$inst getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    set count [llength $pins]
+    if {$count == 0} {
+        return
+    }
+    set groups [expr {max(1, round($count / double($group_size)))}]
+
+    # Seeds
+    set nearest [lindex [lsort -real -index 0 [lmap point $points {
+        list [expr {abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}] $point
+    }]] 0 1]
+    set centres [list $nearest]
+    set distance [lmap point $points {
+        expr {hypot([lindex $point 0] - [lindex $nearest 0], [lindex $point 1] - [lindex $nearest 1])}
+    }]
+    while {[llength $centres] < $groups} {
+        set far 0
+        for {set i 1} {$i < $count} {incr i} {
+            if {[lindex $distance $i] > [lindex $distance $far]} {
+                set far $i
+            }
+        }
+        set seed [lindex $points $far]
+        lappend centres $seed
+        set distance [lmap point $points old $distance {
+            expr {min($old, hypot([lindex $point 0] - [lindex $seed 0], [lindex $point 1] - [lindex $seed 1]))}
+        }]
+    }
+
+    # Lloyd iterations
+    for {set round 0} {$round < 30} {incr round} {
+        set members [lrepeat $groups {}]
+        set index 0
+        foreach point $points {
+            set best 0
+            set best_distance inf
+            set group 0
+            foreach centre $centres {
+                set d [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+                if {$d < $best_distance} {
+                    set best $group
+                    set best_distance $d
+                }
+                incr group
+            }
+            lset members $best [concat [lindex $members $best] $index]
+            incr index
+        }
+        set moved 0
+        set next {}
+        foreach group_members $members centre $centres {
+            if {[llength $group_members] == 0} {
+                lappend next $centre
+                continue
+            }
+            set x 0.0
+            set y 0.0
+            foreach i $group_members {
+                set x [expr {$x + [lindex $points $i 0]}]
+                set y [expr {$y + [lindex $points $i 1]}]
+            }
+            set centre_new [list [expr {$x / [llength $group_members]}] [expr {$y / [llength $group_members]}]]
+            if {$centre_new ne $centre} {
+                set moved 1
+            }
+            lappend next $centre_new
+        }
+        set centres $next
+        if {!$moved} {
+            break
+        }
+    }
+
+    # Groups far below the size join their nearest neighbours, so that no
+    # tap serves a stray register.
+    set kept {}
+    foreach group_members $members centre $centres {
+        if {[llength $group_members] >= $group_size / 4} {
+            lappend kept $centre
+        }
+    }
+    set centres $kept
+    set members [lrepeat [llength $centres] {}]
+    set index 0
+    foreach point $points {
+        set best 0
+        set best_distance inf
+        set group 0
+        foreach centre $centres {
+            set d [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+            if {$d < $best_distance} {
+                set best $group
+                set best_distance $d
+            }
+            incr group
+        }
+        lset members $best [concat [lindex $members $best] $index]
+        incr index
+    }
+    set centres [lmap group_members $members {
+        if {[llength $group_members] == 0} {
+            list 0 0
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach i $group_members {
+            set x [expr {$x + [lindex $points $i 0]}]
+            set y [expr {$y + [lindex $points $i 1]}]
+        }
+        list [expr {$x / [llength $group_members]}] [expr {$y / [llength $group_members]}]
+    }]
+
+    # Tap buffers
+    set sizes {}
+    set radius 0.0
+    set tap 0
+    foreach group_members $members centre $centres {
+        if {[llength $group_members] == 0} {
+            continue
+        }
+        set name "clktap_${tap}_[$root getName]"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $root
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach i $group_members {
+            set iterm [lindex $pins $i]
+            $iterm disconnect
+            $iterm connect $net
+            set radius [expr {max($radius, abs([lindex $points $i 0] - [lindex $centre 0])
+                                           + abs([lindex $points $i 1] - [lindex $centre 1]))}]
+        }
+        lappend sizes [llength $group_members]
+        incr tap
+    }
+    set sizes [lsort -integer $sizes]
+    puts [format "Register taps on %s: %d for %d registers, %d to %d each, within %.1f um of the tap" \
+        [$root getName] $tap $count [lindex $sizes 0] [lindex $sizes end] \
+        [ord::dbu_to_microns [expr {round($radius)}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Stray sinks
+# ----------------------------------------------------------------------------
+
+# A register farther than max_distance um from the buffer that drives its
+# clock gets a buffer of its own halfway to that driver, on the driver's
+# input net, so that the long wire does not slow the rest of the leaf.
+proc separate_stray_sinks {port_name master max_distance} {
+    set limit [ord::microns_to_dbu $max_distance]
+    set count 0
+    foreach sink [clock_sinks $port_name] {
+        lassign $sink group iterm gate
+        set inst [$iterm getInst]
+        if {$group eq "gate inputs" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![clock_repeater [$driver getInst]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) <= $limit} {
+            continue
+        }
+        set block  [ord::get_db_block]
+        set buffer [odb::dbInst_create $block $master "clkstray_${count}_$port_name"]
+        $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+        set net [odb::dbNet_create $block "clkstray_${count}_${port_name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        incr count
+    }
+    puts "Stray clock sinks on $port_name given a buffer of their own: $count"
+}
+
+# ----------------------------------------------------------------------------
+# Branch balancing
+# ----------------------------------------------------------------------------
+
+# A branch starts at a tap buffer or a clock gate, and a hardened block's
+# clock pin is a branch of its own. Returns {root iterm} for a sink.
+proc clock_branch_root {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return $iterm
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $iterm
+        }
+        set inst [$driver getInst]
+        if {[clock_gate_cell $inst]} {
+            return [$inst findITerm CLK]
+        }
+        if {[string match clktap_* [$inst getName]]} {
+            return [$inst findITerm A]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $iterm
+}
+
+# The input of the buffer or gate that drives a register's clock net, or a
+# block's clock pin itself
+proc clock_leaf_root {iterm} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        return $iterm
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return $iterm
+    }
+    set inst [$driver getInst]
+    if {[clock_gate_cell $inst]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+# One buffer between an input pin and its net, placed at the pin
+proc insert_clock_buffer {iterm master name} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [$iterm getNet]
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    return $buffer
+}
+
+# Mean late arrival in ps of each branch's registers, with a block's own
+# insertion delay added at its clock pin, as a dict root -> mean
+proc clock_branch_means {port_name insertion level} {
+    set arrivals [dict create]
+    set roots [dict create]
+    foreach sink [clock_sinks $port_name] {
+        lassign $sink group iterm gate
+        set master [[$iterm getInst] getMaster]
+        if {$group eq "gate inputs" || ([$master isBlock] && ![dict exists $insertion [$master getName]])} {
+            continue
+        }
+        set arrival [clock_arrival $iterm]
+        if {[dict exists $insertion [$master getName]]} {
+            set arrival [expr {$arrival + [dict get $insertion [$master getName]]}]
+        }
+        set root [clock_${level}_root $iterm]
+        dict lappend arrivals $root $arrival
+    }
+    return [dict map {root values} $arrivals {mean $values}]
+}
+
+# Each branch (level branch) or leaf (level leaf) whose registers arrive
+# earlier than the latest by a step or more gets one delay cell for each
+# whole step, and the passes repeat until none is a step early. A block's pin
+# is first given a driver of its own from the tree's buffers. insertion holds
+# each block master's insertion delay in ps. When the latest root is a block
+# and common is an input pin that every register branch lies behind, the
+# registers' shared delay goes in once, ahead of that pin.
+proc balance_clock_branches {port_name insertion delay_cell step passes level {common ""}} {
+    global clock_buffers
+    set db     [ord::get_db]
+    set delay  [$db findMaster $delay_cell]
+    set driver [$db findMaster [lindex $clock_buffers 0]]
+    set added  0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        estimate_parasitics -placement
+        set means  [clock_branch_means $port_name $insertion $level]
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+        set early  0
+
+        if {$common ne ""} {
+            set latest_register -inf
+            dict for {root mean} $means {
+                if {![[[$root getInst] getMaster] isBlock]} {
+                    set latest_register [expr {max($latest_register, $mean)}]
+                }
+            }
+            set count [expr {int(($target - $latest_register) / $step)}]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_clock_buffer $common $delay "clkpad_common_${added}_$port_name"
+                incr added
+            }
+            if {$count > 0} {
+                puts [format "Common delay on %s: %d cells for %.1f ps" $port_name $count \
+                    [expr {$target - $latest_register}]]
+                set common ""
+                continue
+            }
+        }
+
+        dict for {root mean} $means {
+            set count [expr {int(($target - $mean) / $step)}]
+            if {$count == 0} {
+                continue
+            }
+            incr early
+            set pin $root
+            if {[[[$root getInst] getMaster] isBlock]} {
+                set source [[[$root getNet] getFirstOutput] getInst]
+                if {![string match clkpad_* [$source getName]]} {
+                    set source [insert_clock_buffer $root $driver "clkpad_${level}_${added}_$port_name"]
+                    incr added
+                }
+                set pin [$source findITerm A]
+            }
+            for {set i 0} {$i < $count} {incr i} {
+                insert_clock_buffer $pin $delay "clkpad_${level}_${added}_$port_name"
+                incr added
+            }
+        }
+        puts [format "Balance pass %d on %s: %d %s roots, latest %.1f ps, %d a step or more earlier" \
+            $pass $port_name [dict size $means] $level $target $early]
+        if {$early == 0} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    puts "Balance by $level on $port_name: $added buffers added"
+}
+
+# ----------------------------------------------------------------------------
+# Block feeds
+# ----------------------------------------------------------------------------
+
+# A repeater chain from a clock net, starting at x0 y0 (dbu), to one pin,
+# along the L of the two that puts fewer repeaters over blocks and memories,
+# with a repeater every spacing um. The last one stands just outside the
+# edge that holds the pin. Returns the repeater count, how many stand over
+# blocks, and the length in um.
+proc clock_feed {source x0 y0 iterm master spacing name} {
+    set block [ord::get_db_block]
+    set box [$iterm getBBox]
+    set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set outline [[$iterm getInst] getBBox]
+    set margin  [ord::microns_to_dbu 2.0]
+    set edges [list \
+        [list [expr {$x1 - [$outline xMin]}] [expr {[$outline xMin] - $margin}] $y1] \
+        [list [expr {[$outline xMax] - $x1}] [expr {[$outline xMax] + $margin}] $y1] \
+        [list [expr {$y1 - [$outline yMin]}] $x1 [expr {[$outline yMin] - $margin}]] \
+        [list [expr {[$outline yMax] - $y1}] $x1 [expr {[$outline yMax] + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] -> x1 y1
+
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count  [expr {max(1, int(ceil($length / double([ord::microns_to_dbu $spacing]))))}]
+
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend obstacles [$inst getBBox]
+        }
+    }
+    set best {}
+    set best_blocked inf
+    foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
+        lassign $corner xc yc
+        set first  [expr {abs($xc - $x0) + abs($yc - $y0)}]
+        set points {}
+        set blocked 0
+        for {set i 1} {$i <= $count} {incr i} {
+            set along [expr {$length * $i / double($count)}]
+            if {$along <= $first} {
+                set fraction [expr {$first > 0 ? $along / $first : 1.0}]
+                set x [expr {round($x0 + ($xc - $x0) * $fraction)}]
+                set y [expr {round($y0 + ($yc - $y0) * $fraction)}]
+            } else {
+                set fraction [expr {($along - $first) / ($length - $first)}]
+                set x [expr {round($xc + ($x1 - $xc) * $fraction)}]
+                set y [expr {round($yc + ($y1 - $yc) * $fraction)}]
+            }
+            foreach obstacle $obstacles {
+                if {$x > [$obstacle xMin] && $x < [$obstacle xMax] && $y > [$obstacle yMin] && $y < [$obstacle yMax]} {
+                    incr blocked
+                    break
+                }
+            }
+            lappend points [list $x $y]
+        }
+        if {$blocked < $best_blocked} {
+            set best $points
+            set best_blocked $blocked
+        }
+    }
+
+    set net $source
+    set index 0
+    foreach point $best {
+        set buffer [odb::dbInst_create $block $master "${name}_$index"]
+        $buffer setLocation {*}$point
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "${name}_${index}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        incr index
+    }
+    $iterm disconnect
+    $iterm connect $net
+    return [list $count $best_blocked [ord::dbu_to_microns $length]]
+}

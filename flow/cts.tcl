@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/clock_tree_tools.tcl
 
 read_corner_views {SS FF}
 read_db $result_dir/4_place.odb
@@ -37,16 +38,91 @@ foreach inst [$block getInsts] {
 puts "Memory clock pins taken off the tree: [llength $detached]"
 
 # ----------------------------------------------------------------------------
+# Root, gates, taps and blocks
+# ----------------------------------------------------------------------------
+
+# The port drives one root buffer at the pin, so that the port's own driver
+# sees one load and the block feeds start from a strong net.
+set tap_root $clock_root
+set pin_box  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+if {[info exists clock_pin_root]} {
+    set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_clk]
+    $root_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $root_buffer setPlacementStatus PLACED
+    set root_net [odb::dbNet_create $block clkroot_clk_net]
+    $root_net setSigType CLOCK
+    foreach iterm [$clock_root getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+    }
+    [$root_buffer findITerm A] connect $clock_root
+    [$root_buffer findITerm Y] connect $root_net
+    set tap_root $root_net
+}
+
+# Hardened blocks leave the tree and get feeds of their own after it.
+set fed {}
+if {[info exists clock_feed_masters]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $clock_feed_masters} {
+            set iterm [$inst findITerm clk]
+            $iterm disconnect
+            lappend fed $iterm
+        }
+    }
+}
+
+if {[info exists clock_gates_at_registers]} {
+    place_gates_at_registers clk
+}
+if {[info exists clock_tap_size]} {
+    insert_clock_taps $tap_root [$pin_box xMin] [$pin_box yMin] $clock_tap_size [lindex $clock_buffers 0]
+}
+if {[info exists clock_pin_root] || [info exists clock_gates_at_registers] || [info exists clock_tap_size]} {
+    set_placement_padding -global -left $place_padding -right $place_padding
+    detailed_placement -max_displacement $repair_displacement
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
+if {![info exists clock_tree_args]} {
+    set clock_tree_args {}
+}
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$clock_tree_args
 
 set_propagated_clock [all_clocks]
+
+if {[info exists clock_pin_root]} {
+    set feed_source $root_net
+    lassign [$root_buffer getLocation] feed_x feed_y
+} else {
+    set feed_source $clock_root
+    set feed_x [$pin_box xMin]
+    set feed_y [$pin_box yMin]
+}
+foreach iterm $fed {
+    set name clkfeed_[string map [list "\\" "" . _ \[ _ \] _] [[$iterm getInst] getName]]
+    lassign [clock_feed $feed_source $feed_x $feed_y $iterm \
+                 [[ord::get_db] findMaster [lindex $clock_buffers 0]] $clock_feed_spacing $name] \
+        count blocked length
+    puts [format "%s: feed of %d buffers over %.1f um, %d over blocks" \
+        [[$iterm getInst] getName] $count $length $blocked]
+}
+
+# The tree is legalized before its branches are measured.
+if {[info exists clock_balance_cell]} {
+    set_placement_padding -global -left $place_padding -right $place_padding
+    detailed_placement -max_displacement $repair_displacement
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -137,6 +213,36 @@ dict for {memory pins} $memory_leaves {
     }
     puts [format "%s: %d clock pins on %s, fed from %s (%.1f um away)" [$memory getName] \
         [llength $pins] $name [$feed getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------------
+# Stray sinks and branch balance
+# ----------------------------------------------------------------------------
+
+if {[info exists clock_stray_distance]} {
+    separate_stray_sinks clk [[ord::get_db] findMaster [lindex $clock_buffers 0]] $clock_stray_distance
+}
+
+# Every tap, gate and block feed is held within one delay step of the latest,
+# a block counting with its view's insertion delay.
+if {[info exists clock_balance_cell]} {
+    set insertion [dict create]
+    foreach master $block_cells {
+        dict set insertion $master [lindex [block_insertion_delay \
+            build/$master/${master}_$clock_balance_corner.lib clk] 1]
+    }
+    # The tree builder's part of the tree starts at the one root load that is
+    # not a block feed.
+    set common ""
+    if {[info exists clock_pin_root]} {
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal] && ![string match clkfeed_* [[$iterm getInst] getName]]} {
+                set common $iterm
+            }
+        }
+    }
+    balance_clock_branches clk $insertion $clock_balance_cell $clock_balance_step \
+        $clock_balance_passes branch $common
 }
 
 # ----------------------------------------------------------------------------
