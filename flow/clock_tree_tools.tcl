@@ -480,12 +480,15 @@ proc clock_branch_means {port_name insertion level} {
 
 # Each branch (level branch) or leaf (level leaf) whose registers arrive
 # earlier than the latest by a step or more gets one delay cell for each
-# whole step, and the passes repeat until none is a step early. A block's pin
+# whole step, and the passes repeat until none is a step early. The first
+# cell ahead of a root counts as two steps, because it also takes the slow
+# edge of the wire that reached the root. A block's pin
 # is first given a driver of its own from the tree's buffers. insertion holds
 # each block master's insertion delay in ps. When the latest root is a block
 # and common is an input pin that every register branch lies behind, the
-# registers' shared delay goes in once, ahead of that pin.
-proc balance_clock_branches {port_name insertion delay_cell step passes level {common ""}} {
+# registers' shared delay goes in once, ahead of that pin. A goal in ps
+# replaces the latest root as the target. Returns the target.
+proc balance_clock_branches {port_name insertion delay_cell step passes level {common ""} {goal ""}} {
     global clock_buffers
     set db     [ord::get_db]
     set delay  [$db findMaster $delay_cell]
@@ -495,6 +498,9 @@ proc balance_clock_branches {port_name insertion delay_cell step passes level {c
         estimate_parasitics -placement
         set means  [clock_branch_means $port_name $insertion $level]
         set target [tcl::mathfunc::max {*}[dict values $means]]
+        if {$goal ne ""} {
+            set target $goal
+        }
         set early  0
 
         if {$common ne ""} {
@@ -518,7 +524,16 @@ proc balance_clock_branches {port_name insertion delay_cell step passes level {c
         }
 
         dict for {root mean} $means {
-            set count [expr {int(($target - $mean) / $step)}]
+            set gap [expr {$target - $mean}]
+            set pin $root
+            if {[[[$root getInst] getMaster] isBlock]} {
+                set pin [[[$root getNet] getFirstOutput] getInst]
+                set pin [$pin findITerm A]
+            }
+            set count [expr {int($gap / $step)}]
+            if {![string match clkpad_* [[[[$pin getNet] getFirstOutput] getInst] getName]]} {
+                set count [expr {$gap < 2 * $step ? 0 : int($gap / $step) - 1}]
+            }
             if {$count == 0} {
                 continue
             }
@@ -545,6 +560,7 @@ proc balance_clock_branches {port_name insertion delay_cell step passes level {c
     }
     estimate_parasitics -placement
     puts "Balance by $level on $port_name: $added buffers added"
+    return $target
 }
 
 # ----------------------------------------------------------------------------

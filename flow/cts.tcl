@@ -112,7 +112,7 @@ if {[info exists clock_pin_root]} {
 foreach iterm $fed {
     set name clkfeed_[string map [list "\\" "" . _ \[ _ \] _] [[$iterm getInst] getName]]
     lassign [clock_feed $feed_source $feed_x $feed_y $iterm \
-                 [[ord::get_db] findMaster [lindex $clock_buffers 0]] $clock_feed_spacing $name] \
+                 [[ord::get_db] findMaster $clock_feed_buffer] $clock_feed_spacing $name] \
         count blocked length
     puts [format "%s: feed of %d buffers over %.1f um, %d over blocks" \
         [[$iterm getInst] getName] $count $length $blocked]
@@ -241,8 +241,10 @@ if {[info exists clock_balance_cell]} {
             }
         }
     }
+    set goal [balance_clock_branches clk $insertion $clock_balance_cell $clock_balance_step \
+                  $clock_balance_passes branch $common]
     balance_clock_branches clk $insertion $clock_balance_cell $clock_balance_step \
-        $clock_balance_passes branch $common
+        $clock_balance_passes leaf "" $goal
 }
 
 # ----------------------------------------------------------------------------

@@ -117,7 +117,8 @@ set clock_tree_args    {-no_insertion_delay -sink_clustering_size 16 -sink_clust
 
 # The slices leave the tree and get a repeater chain each from the root.
 set clock_feed_masters {sched_slice}
-set clock_feed_spacing 60
+set clock_feed_buffer  BUFx24_ASAP7_75t_L
+set clock_feed_spacing 80
 
 # The banks join the nearest leaf of the register tree.
 set clock_leaf_masters {fakeram_256x128}
