@@ -285,6 +285,14 @@ if {$repair_setup_args ne "none"} {
     repair_timing -setup {*}$repair_setup_args
     detailed_placement -max_displacement $repair_displacement
 }
+
+# Setup repair swaps some hold buffers to a faster threshold flavour, which
+# left the top 3.8 ps short of hold at FF, so hold is repaired once more.
+if {[info exists repair_hold_last]} {
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $hold_margin_ps
+    detailed_placement -max_displacement $repair_displacement
+}
 global_connect
 
 # ----------------------------------------------------------------------------

@@ -146,8 +146,10 @@ set clock_balance_corner  SS
 # leaf counts as this much extra distance.
 set scan_leaf_penalty_um 20
 
-set hold_margin_ps 10
-set repair_hold    1
+# Hold is repaired before setup and once more after it.
+set hold_margin_ps   10
+set repair_hold      1
+set repair_hold_last 1
 
 # After the tree, setup is repaired by sizing and pin swaps alone; the full
 # move list at two corners ran for over ten minutes without an iteration at
