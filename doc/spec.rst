@@ -399,7 +399,81 @@ as soon as the core reset ends.
 ----------
 
 ``clk`` (1.0 ns) reaches every register of the block, the slices and all 24
-macros. ``apb_clk`` (10 ns, asynchronous) reaches only the APB bridge.
+macros. ``apb_clk`` (10 ns, asynchronous) reaches only the APB bridge, whose
+84 registers have a tree of their own from the ``apb_clk`` pin.
+
+The top's ``clk`` tree starts at one root buffer beside the clock pin, which
+drives three kinds of branch:
+
+- Register taps. The ungated registers are split by location into groups of
+  about 40, and each group is driven by a tap buffer at its centroid.
+- Clock gates. Each gate is placed at the centroid of the registers that it
+  clocks, so the write-queue entry gates stand beside their entries in the
+  west end block and the port gates beside their output registers in the
+  strips.
+- Slice feeds. Each slice's clock pin is driven by a repeater chain of its
+  own from the root, with a repeater about every 80 um along the end block
+  and the strip outside the slice's pin edge.
+
+Every tap and gate drives a local tree with at most 16 registers on a leaf
+within 30 um. A register farther than 50 um from its leaf buffer gets a
+buffer of its own, and each bank hangs on the nearest ungated leaf through a
+buffer of its own. The rules follow the registers and pins, not fixed
+places, so the tree is rebuilt unchanged in kind when the floorplan moves.
+
+The branches are balanced after the tree is built. Delay cells go ahead of
+each tap, gate and feed until the mean arrival of its registers at SS is
+within one step (about 20 ps) of the latest branch. A slice counts at its
+clock pin plus the insertion delay that its timing view gives (the pin's
+``max_clock_tree_path``), so that the slice's own registers are clocked with
+the top's. The top's registers on paths to and from the slices' pins are
+therefore balanced against the slices' internal latency. The delay that
+every register branch needs goes in once, ahead of the register part of the
+tree.
+
+At every corner the registers on the top's port paths must lie within 50 ps
+of their mean clock arrival, and the clock slew at a register must be at
+most 60 ps at TT.
+
+The arrival at each sink group is given in the following table, in ps, as
+the range and the mean of the late rising arrival. The figures are from the
+tree stage of commit 1062375 on the placed top of the RTL of commit 614f9ee,
+with placement parasitics and the views of the routed slice of run record
+"Flow 06: routing over the slices, repair after the tree"
+(``scripts/check_clock_tree.tcl``, one corner a session). A slice's
+registers are its clock pin plus its view's insertion delay (284 ps at SS).
+
+=========================  =====  =====================  =====================  =====================
+Sink group                 Count  SS                     TT                     FF
+=========================  =====  =====================  =====================  =====================
+ungated registers          1,094  696.0 to 757.8, 712.6  538.2 to 582.5, 556.1  442.7 to 495.8, 465.2
+port output registers      2,048  696.4 to 721.7, 708.9  544.9 to 574.8, 554.8  455.5 to 490.3, 466.3
+return registers           512    706.4 to 735.1, 719.0  544.7 to 565.6, 553.1  450.0 to 467.8, 457.4
+write-queue entries        4,288  697.9 to 750.0, 719.8  538.6 to 579.5, 556.3  446.9 to 481.6, 462.2
+enqueue slots              548    682.4 to 730.4, 705.7  522.7 to 568.0, 545.3  431.1 to 474.5, 453.2
+clock gate inputs          54     504.0 to 613.4, 561.3  394.9 to 477.6, 443.1  331.6 to 407.5, 374.4
+slice clock pins           4      419.8 to 445.7, 429.7  324.5 to 343.3, 332.8  261.3 to 296.0, 276.1
+slice registers            4      704.1 to 730.0, 714.0  547.9 to 566.7, 556.2  449.8 to 484.4, 464.6
+bank clock pins            8      717.2 to 770.6, 736.6  556.5 to 591.9, 567.7  458.4 to 488.0, 469.3
+``apb_clk`` registers      84     185.4 to 198.2, 190.1  137.8 to 149.6, 142.2  112.0 to 123.6, 116.4
+=========================  =====  =====================  =====================  =====================
+
+The port registers and the clock slew of the same run are given in the
+following table.
+
+==================================  ===========  ===========  ===========
+Figure                              SS           TT           FF
+==================================  ===========  ===========  ===========
+``clk`` port registers              2,716        2,716        2,716
+their largest distance from mean    36.0 ps      30.4 ps      32.8 ps
+``apb_clk`` port registers, same    8.2 ps       7.4 ps       7.2 ps
+largest clock slew at a register    41.2 ps      37.2 ps      37.3 ps
+==================================  ===========  ===========  ===========
+
+Besides the tree builder's local trees, the ``clk`` tree of that run holds
+1 root buffer, 25 tap buffers, 18 feed repeaters, 11 buffers for stray
+registers, 391 delay cells and 8 bank buffers. The figures rest on
+placement parasitics. The routed and extracted tree has not been measured.
 
 8.2 Core reset
 --------------

@@ -104,52 +104,53 @@ set scan_excluded {*first_stage_reg}
 # ----------------------------------------------------------------------------
 
 # The port drives one root buffer at the pin. Each clock gate moves to the
-# centroid of its registers, and the ungated registers are split into taps of
-# about this many, each with a local tree. The tree builder's latency balance
-# is left out, and the branches are balanced after the tree instead.
-set clock_root_buffer  BUFx24_ASAP7_75t_L
-set clock_buffers      {BUFx12_ASAP7_75t_L}
-set clock_wire_layer   M5
-set clock_pin_root     1
+# centroid of its registers, and the ungated registers are split into taps
+# of about this many, each with a local tree. The tree builder's own latency
+# balance is left out: it clocked every register 150 to 190 ps late through
+# delay chains and still left the registers 123 ps apart.
+set clock_root_buffer        BUFx24_ASAP7_75t_L
+set clock_buffers            {BUFx12_ASAP7_75t_L}
+set clock_wire_layer         M5
+set clock_pin_root           1
 set clock_gates_at_registers 1
-set clock_tap_size     40
-set clock_tree_args    {-no_insertion_delay -sink_clustering_size 16 -sink_clustering_max_diameter 30}
+set clock_tap_size           40
+set clock_tree_args          {-no_insertion_delay -sink_clustering_size 16 -sink_clustering_max_diameter 30}
 
 # The slices leave the tree and get a repeater chain each from the root.
-set clock_feed_masters {sched_slice}
-set clock_feed_buffer  BUFx24_ASAP7_75t_L
-set clock_feed_spacing 80
+set clock_feed_masters       {sched_slice}
+set clock_feed_buffer        BUFx24_ASAP7_75t_L
+set clock_feed_spacing       80
 
 # The banks join the nearest leaf of the register tree.
-set clock_leaf_masters {fakeram_256x128}
+set clock_leaf_masters       {fakeram_256x128}
+
+# A register this far from its leaf buffer (um) gets a buffer of its own.
+set clock_stray_distance     50
+
+# Branches are padded to within a step of the latest at SS, a slice counting
+# with its view's insertion delay.
+set clock_balance_cell       BUFx2_ASAP7_75t_L
+set clock_balance_step       20
+set clock_balance_passes     8
+set clock_balance_corner     SS
 
 # Registers behind clock gates are reported by the gate's unit.
-#                      group                     gate instances
+#                            group                     gate instances
 set clock_gate_groups {
-                       "port output registers"   u_return.g_port*
-                       "return registers"        u_return.g_slice*
-                       "write-queue entries"     u_enqueue.g_write_queue*
-                       "enqueue slots"           u_enqueue.g_slot*
+                             "port output registers"   u_return.g_port*
+                             "return registers"        u_return.g_slice*
+                             "write-queue entries"     u_enqueue.g_write_queue*
+                             "enqueue slots"           u_enqueue.g_slot*
 }
-
-# A register this far from its leaf buffer gets a buffer of its own.
-set clock_stray_distance 50
-
-# Branches are held within one step of the latest at SS, a slice counting
-# with its view's insertion delay.
-set clock_balance_cell    BUFx2_ASAP7_75t_L
-set clock_balance_step    20
-set clock_balance_passes  8
-set clock_balance_corner  SS
 
 # After the tree, each scan run is relinked leaf by leaf; a link to another
 # leaf counts as this much extra distance.
-set scan_leaf_penalty_um 20
+set scan_leaf_penalty_um     20
 
 # Hold is repaired before setup and once more after it.
-set hold_margin_ps   10
-set repair_hold      1
-set repair_hold_last 1
+set hold_margin_ps           10
+set repair_hold              1
+set repair_hold_last         1
 
 # After the tree, setup is repaired by sizing and pin swaps alone; the full
 # move list at two corners ran for over ten minutes without an iteration at
