@@ -57,6 +57,9 @@ loop_04, final          slice  placement     -50.8     -745        -       -    
 top_03 T5               top    placement     -240.4    -76,678     -       -         -       87,087
 top_03, final           top    placement     -217.7    -59,756     -       -         -       87,232
 make_01                 slice  scan chains   -         -           -       -         -       -
+top_06, stock tree      top    clock tree    -291.3    -48,829     -244.6  -         -       88,093
+top_06 A                top    clock tree    -240.2    -69,810     1.8     -         -       88,734
+top_06 C                top    clock tree    -214.8    -62,366     8.5     -         -       88,725
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -68,7 +71,9 @@ flow after the freeze (commits 406450b to 614f9ee and the flow of
 loop_04), which have not been routed. The loop_04 and top_03 rows report
 placed timing in the functional mode. The make_01 row is the chain that its
 record rebuilt under make at commit 38a0f1b, to global placement and the
-scan chains, which report no slack.
+scan chains, which report no slack. The top_06 rows run the tree stage alone
+on the placed top of the top_03 rows: the stock tree without hold repair,
+and the project's own tree with hold repair (commits 19aaefa and 1062375).
 
 2. Records
 ==========
@@ -97,4 +102,5 @@ Record                                     Subject
 ``loop_04_held_post_repair_rounds.rst``    held link post, offers from both outcomes, timing repair rounds
 ``top_03_strip_regions.rst``               placement regions for the strips' steering and ports
 ``make_01_content_stamps.rst``             stage reruns by the content of their inputs, hand-off and sign-off
+``top_06_clock_tree.rst``                  the top's own clock tree, branch balance, hold repair at the top
 =========================================  =================================================================
