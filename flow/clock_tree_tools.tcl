@@ -163,32 +163,23 @@ proc mean {values} {
 }
 
 # ----------------------------------------------------------------------------
-# Repeaters ahead of the tree
-# ----------------------------------------------------------------------------
-
-# Buffers that placement's repair put on a clock net before the tree, by
-# name. Left in place they stand between the port and the root buffer.
-proc clock_net_repeaters {port_name} {
-    set block [ord::get_db_block]
-    set names {}
-    set waiting [list [[$block findBTerm $port_name] getNet]]
-    while {[llength $waiting] > 0} {
-        set net [lindex $waiting end]
-        set waiting [lrange $waiting 0 end-1]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [clock_repeater $inst]} {
-                lappend names [$inst getName]
-                lappend waiting [[$inst getFirstOutput] getNet]
-            }
-        }
-    }
-    return $names
-}
-
-# ----------------------------------------------------------------------------
 # Register taps
 # ----------------------------------------------------------------------------
+
+proc nearest_centre {point centres} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach centre $centres {
+        set d [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+        if {$d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+        incr index
+    }
+    return $best
+}
 
 # The ungated registers on a clock net are split into compact groups of
 # about group_size by k-means on their locations, seeded from the register
@@ -244,17 +235,7 @@ proc insert_clock_taps {root x0 y0 group_size buffer_name} {
         set members [lrepeat $groups {}]
         set index 0
         foreach point $points {
-            set best 0
-            set best_distance inf
-            set group 0
-            foreach centre $centres {
-                set d [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
-                if {$d < $best_distance} {
-                    set best $group
-                    set best_distance $d
-                }
-                incr group
-            }
+            set best [nearest_centre $point $centres]
             lset members $best [concat [lindex $members $best] $index]
             incr index
         }
@@ -295,17 +276,7 @@ proc insert_clock_taps {root x0 y0 group_size buffer_name} {
     set members [lrepeat [llength $centres] {}]
     set index 0
     foreach point $points {
-        set best 0
-        set best_distance inf
-        set group 0
-        foreach centre $centres {
-            set d [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
-            if {$d < $best_distance} {
-                set best $group
-                set best_distance $d
-            }
-            incr group
-        }
+        set best [nearest_centre $point $centres]
         lset members $best [concat [lindex $members $best] $index]
         incr index
     }
@@ -461,7 +432,6 @@ proc insert_clock_buffer {iterm master name} {
 # insertion delay added at its clock pin, as a dict root -> mean
 proc clock_branch_means {port_name insertion level} {
     set arrivals [dict create]
-    set roots [dict create]
     foreach sink [clock_sinks $port_name] {
         lassign $sink group iterm gate
         set master [[$iterm getInst] getMaster]
@@ -482,12 +452,13 @@ proc clock_branch_means {port_name insertion level} {
 # earlier than the latest by a step or more gets one delay cell for each
 # whole step, and the passes repeat until none is a step early. The first
 # cell ahead of a root counts as two steps, because it also takes the slow
-# edge of the wire that reached the root. A block's pin
-# is first given a driver of its own from the tree's buffers. insertion holds
-# each block master's insertion delay in ps. When the latest root is a block
-# and common is an input pin that every register branch lies behind, the
-# registers' shared delay goes in once, ahead of that pin. A goal in ps
-# replaces the latest root as the target. Returns the target.
+# edge of the wire that reached the root. A block's pin is first given a
+# driver of its own from the tree's buffers. insertion holds each block
+# master's insertion delay in ps. When the latest root is a block and common
+# is an input pin that every register branch lies behind, the registers'
+# shared delay goes in once, ahead of that pin, in the first pass that finds
+# it a step or more. A goal in ps replaces the latest root as the target.
+# Returns the target.
 proc balance_clock_branches {port_name insertion delay_cell step passes level {common ""} {goal ""}} {
     global clock_buffers
     set db     [ord::get_db]
@@ -503,6 +474,7 @@ proc balance_clock_branches {port_name insertion delay_cell step passes level {c
         }
         set early  0
 
+        # Shared delay
         if {$common ne ""} {
             set latest_register -inf
             dict for {root mean} $means {
@@ -523,29 +495,26 @@ proc balance_clock_branches {port_name insertion delay_cell step passes level {c
             }
         }
 
+        # Delay cells by root
         dict for {root mean} $means {
             set gap [expr {$target - $mean}]
+            set on_block [[[$root getInst] getMaster] isBlock]
             set pin $root
-            if {[[[$root getInst] getMaster] isBlock]} {
-                set pin [[[$root getNet] getFirstOutput] getInst]
-                set pin [$pin findITerm A]
+            if {$on_block} {
+                set pin [[[[$root getNet] getFirstOutput] getInst] findITerm A]
             }
-            set count [expr {int($gap / $step)}]
-            if {![string match clkpad_* [[[[$pin getNet] getFirstOutput] getInst] getName]]} {
+            if {[string match clkpad_* [[[[$pin getNet] getFirstOutput] getInst] getName]]} {
+                set count [expr {int($gap / $step)}]
+            } else {
                 set count [expr {$gap < 2 * $step ? 0 : int($gap / $step) - 1}]
             }
             if {$count == 0} {
                 continue
             }
             incr early
-            set pin $root
-            if {[[[$root getInst] getMaster] isBlock]} {
-                set source [[[$root getNet] getFirstOutput] getInst]
-                if {![string match clkpad_* [$source getName]]} {
-                    set source [insert_clock_buffer $root $driver "clkpad_${level}_${added}_$port_name"]
-                    incr added
-                }
-                set pin [$source findITerm A]
+            if {$on_block && ![string match clkpad_* [[$pin getInst] getName]]} {
+                set pin [[insert_clock_buffer $root $driver "clkpad_${level}_${added}_$port_name"] findITerm A]
+                incr added
             }
             for {set i 0} {$i < $count} {incr i} {
                 insert_clock_buffer $pin $delay "clkpad_${level}_${added}_$port_name"

@@ -43,8 +43,9 @@ puts "Memory clock pins taken off the tree: [llength $detached]"
 
 # The port drives one root buffer at the pin, so that the port's own driver
 # sees one load and the block feeds start from a strong net.
-set tap_root $clock_root
-set pin_box  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set tap_root    $clock_root
+set pin_box     [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set moved_cells 0
 if {[info exists clock_pin_root]} {
     set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_clk]
     $root_buffer setLocation [$pin_box xMin] [$pin_box yMin]
@@ -60,6 +61,7 @@ if {[info exists clock_pin_root]} {
     [$root_buffer findITerm A] connect $clock_root
     [$root_buffer findITerm Y] connect $root_net
     set tap_root $root_net
+    set moved_cells 1
 }
 
 # Hardened blocks leave the tree and get feeds of their own after it.
@@ -76,11 +78,13 @@ if {[info exists clock_feed_masters]} {
 
 if {[info exists clock_gates_at_registers]} {
     place_gates_at_registers clk
+    set moved_cells 1
 }
 if {[info exists clock_tap_size]} {
     insert_clock_taps $tap_root [$pin_box xMin] [$pin_box yMin] $clock_tap_size [lindex $clock_buffers 0]
+    set moved_cells 1
 }
-if {[info exists clock_pin_root] || [info exists clock_gates_at_registers] || [info exists clock_tap_size]} {
+if {$moved_cells} {
     set_placement_padding -global -left $place_padding -right $place_padding
     detailed_placement -max_displacement $repair_displacement
 }
