@@ -16,7 +16,7 @@ tree", at four threads::
 
 Attempts 1 to 4 ran the same commands up to the tree from a scratch copy of
 the stage, and attempts 5 to 9 ran the committed stage up to the scan
-relinking, without repair. Attempts A, B and C are whole stage runs. Each
+relinking, without repair. Runs A, B, C and D are whole stage runs. Each
 database was then read by ``scripts/check_clock_tree.tcl`` at SS, TT and
 FF, one corner a session, with placement parasitics. The check counts 2,716
 ``clk`` port registers, where the sign-off run of the routed top counted
@@ -98,7 +98,11 @@ in the table after the list.
 
 Setup repair in run B swapped hold buffers to a faster flavour and left
 hold at -3.8 ps at FF. Run C (commit 1062375) repairs hold once more after
-setup.
+setup. Run D raised the scan relinking's penalty for a link between leaves
+from 20 to 40 um, to cut the hold buffers on scan links. It left 2,795 such
+links against 2,798, and the first hold pass inserted 7,744 buffers against
+7,743, so the run was stopped during setup repair and the penalty stays at
+20 um.
 
 The figures of every attempt are given in the following table. The skew is
 the port registers' largest distance from their mean, and slew is the
@@ -214,9 +218,9 @@ register's late edge.
 - The insertion delay is now about 714 ps at SS. The farthest slice's feed
   (500 um) sets the target, and every other branch is padded to it, which
   costs OCV margin on paths between branches.
-- 7,928 hold buffers, of which 4,263 are on scan links, with the scan
-  relinking of the slice's stage and a penalty of 20 um at the top. Neither
-  the penalty nor the hold margin was varied.
+- 7,928 hold buffers, of which 4,263 are on scan links. A larger penalty
+  for links between leaves changed nothing (run D), and the hold margin of
+  10 ps was not varied.
 - Setup TNS after repair is worse than the stock stage's (-62,366.3 against
   -48,828.5 ps), while the worst slack is better. Which paths account for
   this was not traced.
