@@ -423,7 +423,9 @@ places, so the tree is rebuilt unchanged in kind when the floorplan moves.
 
 The branches are balanced after the tree is built. Delay cells go ahead of
 each tap, gate and feed until the mean arrival of its registers at SS is
-within one step (about 20 ps) of the latest branch. A slice counts at its
+within one step (20 ps) of the latest branch, or two steps for a branch
+that needs no cell, and single leaves two steps or more early get cells of
+their own. A slice counts at its
 clock pin plus the insertion delay that its timing view gives (the pin's
 ``max_clock_tree_path``), so that the slice's own registers are clocked with
 the top's. The top's registers on paths to and from the slices' pins are
