@@ -141,8 +141,8 @@ if {[llength $block_inputs] > 0} {
 # ----------------------------------------------------------------------------
 
 # Arrivals are the latest rising ones in ps. A hardened block's clock pin is
-# also given with the insertion delay of its view added (the maximum, as the
-# tree builder balances it), which is where its own registers are clocked.
+# also given with the insertion delay of its view added (the maximum, which
+# the tree stage balances against), where its own registers are clocked.
 # Skew within a group is its spread, and port-register skew is the largest
 # distance from the mean of that clock's port registers.
 proc report_row {label values} {
