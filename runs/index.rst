@@ -61,6 +61,9 @@ eco_01                  slice  RTL           -         -           -       -    
 top_04, 7e4b8bf         top    placement     -103.6    -6,817      -       -         -       87,538
 top_04, fb6f63a         top    placement     -139.5    -13,360     -       -         -       87,550
 top_04, 3cc2934         top    placement     -163.9    -36,380     -       -         -       87,846
+top_06, stock tree      top    clock tree    -291.3    -48,829     -244.6  -         -       88,093
+top_06 A                top    clock tree    -240.2    -69,810     1.8     -         -       88,734
+top_06 C                top    clock tree    -214.8    -62,366     8.5     -         -       88,725
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -74,7 +77,10 @@ report placed timing in the functional mode. The RTL of the top_04 rows
 fb6f63a and 3cc2934 was reverted after placement. The make_01 row is the
 chain that its record rebuilt under make at commit 38a0f1b, to global
 placement and the scan chains, which report no slack. The eco_01 row is of
-the ECO revision's RTL, run on the bench, mutants and coverage only.
+the ECO revision's RTL, run on the bench, mutants and coverage only. The
+top_06 rows run the tree stage alone on the placed top of the top_03 rows:
+the stock tree without hold repair, and the project's own tree with hold
+repair (commits 19aaefa and 1062375).
 
 2. Records
 ==========
@@ -105,4 +111,5 @@ Record                                     Subject
 ``make_01_content_stamps.rst``             stage reruns by the content of their inputs, hand-off and sign-off
 ``eco_01_refused_core.rst``                refused-core override of the ECO revision, both revisions' benches
 ``top_04_write_stage.rst``                 write stage between the write queues and the banks
+``top_06_clock_tree.rst``                  the top's own clock tree, branch balance, hold repair at the top
 =========================================  =================================================================
