@@ -140,10 +140,12 @@ set route_adjustments {
 }
 set route_congestion_args {-allow_congestion -congestion_iterations 30}
 
-# Repair on global-route parasitics had not finished one pass over the
-# slice's 83,000 nets after 15 minutes. The first full pass skips it and
-# keeps the hold repair of the tree stage.
-set route_repair 0
+# Timing repair on global-route parasitics had not finished one pass over
+# the slice's 83,000 nets after 15 minutes in the first full pass, so only
+# electrical and hold repair run there (route_setup_args none). Without
+# them the routed slice of run record "Flow 07: slice full pass by make,
+# scan links and hold" had 65 pins over the slew limit at SS.
+set route_repair 1
 
 # From a route with 1,453 overflow the first detailed pass took 18 minutes
 # at 12 threads and left 52,729 violations, and pass 3 still left 19,967.
