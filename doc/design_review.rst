@@ -151,7 +151,7 @@ Every testbench run named above passes, and each trace run matches the
 reference model cycle for cycle (``signoff run --only bench`` at the top),
 with the free set of finding S3 (run record Bench 02).
 The floorplan check passes on the placed and the final top of the frozen
-RTL (``runs/flow_06_route_over_slices.rst``). The top's route for R8 crosses
+RTL (run record "Flow 06: routing over the slices, repair after the tree"). The top's route for R8 crosses
 the slices on M7 once the global router is kept from closing M7 over them,
 and leaves 5,073 overflow where the centre channel meets the north strip;
 its detailed route was stopped with 28,096 violations, so R8's routing is

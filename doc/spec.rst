@@ -674,13 +674,13 @@ The top routes over the slices on M7 only.
 --------------
 
 The outlines are derived from the synthesized netlists of the frozen RTL
-(commit dfd2b43, ``runs/flow_05_full_pass.rst``). The floorplan stage
+(commit dfd2b43, run record "Flow 05: first full pass on the frozen RTL"). The floorplan stage
 derives the slice core from the synthesized area, so a change of the RTL
 or of its mapping moves them: with the changes of section 11 (commit
-614f9ee) and the mapping rounds of ``runs/loop_03_mapping_link_buffer.rst``
+614f9ee) and the mapping rounds of run record "Loop 03: slice placed slack, mapping and link buffer"
 the slice synthesizes to 8,159 um2 of cells and macros, and its core
 shrinks to 144.29 x 100.98 um at the next full pass
-(``runs/loop_04_held_post_repair_rounds.rst``). The derivation is given in
+(run record "Loop 04: held link post, offers and timing repair rounds"). The derivation is given in
 the following table.
 
 ==========================  ===============================================  ===================

@@ -341,7 +341,7 @@ tested yet.
 -----------------------------
 
 The checks were run on the final databases, netlists and extracted
-parasitics of both levels (``runs/flow_06_route_over_slices.rst``), with
+parasitics of both levels (run record "Flow 06: routing over the slices, repair after the tree"), with
 the commands of ``make own-checks`` started directly. The following table
 gives the figures.
 

@@ -41,7 +41,7 @@ Floorplan check                        0 targets missed; the bad input is reject
 
 The worst path of the slice runs from ``queue_nonzero`` through the grant
 vector into the grant handle register, a 48-way AND-OR
-(``runs/loop_01_parallel_picks.rst`` has the path).
+(run record "Loop 01: parallel group picks and a decoded core order" has the path).
 
 .. image:: slice_place.png
 

@@ -15,7 +15,7 @@ now runs it, followed by a second legalization.
 
 ``make slice-place check-floorplan-global check-floorplan-bad
 check-floorplan`` on 4 threads, on commit e52eb0f (G = 12, the grant loop of
-``runs/loop_02_deferred_queue_state.rst``) with the supply connection after
+run record "Loop 02: queue state without the current grant") with the supply connection after
 global placement that commit 01b35d1 adds. The whole slice flow took 23.4 minutes, most of it in the
 setup repair. The tool's last lines of the repair::
 

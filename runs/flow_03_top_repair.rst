@@ -8,7 +8,7 @@ Flow 03: the top with setup repair and new slice views
 ``make slice-views top-place check-floorplan-top`` on 4 threads, on the
 top RTL of commit 8168483 and the placement stage of commit 1c6d65a (setup
 repair, and a second electrical repair after the blockage move), with views
-written from the repaired slice of ``runs/flow_02_setup_repair.rst``. The
+written from the repaired slice of run record "Flow 02: setup repair in the slice's placement stage". The
 views, synthesis and placement of the top took 29.3 minutes.
 
 2. Results

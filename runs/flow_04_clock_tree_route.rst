@@ -6,8 +6,8 @@ Flow 04: clock trees and first global route
 ======
 
 The back-end stages of commits 2d4918e and 18c2b8f were run on the placed
-databases of ``runs/flow_02_setup_repair.rst`` and
-``runs/flow_03_top_repair.rst``, six threads for each level, side by side.
+databases of run record "Flow 02: setup repair in the slice's placement stage" and
+run record "Flow 03: the top with setup repair and new slice views", six threads for each level, side by side.
 The stage scripts were started directly with the command lines of
 ``mk/backend.mk``, because every output of both levels had to be kept in
 place while the settings files changed. Neither level reached detailed

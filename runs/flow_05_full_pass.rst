@@ -6,7 +6,7 @@ Flow 05: first full pass on the frozen RTL
 ======
 
 Both levels were rebuilt from synthesis on the frozen RTL (commit dfd2b43,
-with the free set of ``runs/bench_02_review_cases.rst``) and the flow of
+with the free set of run record "Bench 02: cases of the second review") and the flow of
 commits d0a5769 to 97ac387. Synthesis and placement ran under make, four
 threads a level. From the clock tree on, the stage scripts were started
 directly with the command lines of ``mk/backend.mk`` (eight threads for the
@@ -35,7 +35,7 @@ stopped run.
 * Cluster-crossing repeaters. Buffers that repair drops over the top's slice
   cluster are moved to the nearer strip at their own x, in place of the
   nearest cluster edge, and the top repairs long wires every 80 um. The
-  dispatch count path of ``runs/flow_03_top_repair.rst`` went from -528.3 to
+  dispatch count path of run record "Flow 03: the top with setup repair and new slice views" went from -528.3 to
   -379.9 ps with the first of these alone (placement of the old RTL).
 * Setup repair after placement. At two corners ``repair_timing -setup``
   printed no iteration in 19 minutes at the slice, even with
@@ -149,7 +149,7 @@ SLVT.
 
 The own clock-tree check gives a latency of 176.6 to 1,433.1 ps at SS over
 8,573 registers and 12 macros (the slices and banks), a skew of 1,230.5 ps,
-and 117.5 to 1,101.5 ps at FF. The tree of ``runs/flow_04_clock_tree_route.rst``
+and 117.5 to 1,101.5 ps at FF. The tree of run record "Flow 04: clock trees and first global route"
 on the older placement spread the top's registers over 328 ps; this one is
 worse, and was not traced in this pass.
 

@@ -5,7 +5,7 @@ Flow 06: routing over the slices, repair after the tree
 1. Run
 ======
 
-This pass starts from the placed databases of ``runs/flow_05_full_pass.rst``
+This pass starts from the placed databases of run record "Flow 05: first full pass on the frozen RTL"
 (frozen RTL, same placement at both levels) and runs the tree, global route,
 detailed route, final and stream stages again with the changes below. The
 stage scripts were started directly with the command lines of
@@ -231,7 +231,7 @@ slice's obstructions reach 1 um further towards its pin edges. Its
 equivalence and RTL checks differ only on 32 slice ``scan_in`` pins that the
 chain stitching rewired, which the command cannot be told about, and the
 scan shift simulation through every chain passes on the final netlists
-(``doc/verification.rst``, section 8.3).
+(verification plan, section 8.3).
 
 6. Open
 =======

@@ -64,6 +64,11 @@ top_04, 3cc2934         top    placement     -163.9    -36,380     -       -    
 top_06, stock tree      top    clock tree    -291.3    -48,829     -244.6  -         -       88,093
 top_06 A                top    clock tree    -240.2    -69,810     1.8     -         -       88,734
 top_06 C                top    clock tree    -214.8    -62,366     8.5     -         -       88,725
+flow_07                 slice  synthesis     -         -           -       -         -       8,110
+flow_07                 slice  placement     -26.8     -301        -       -         -       9,277
+flow_07                 slice  clock tree    -63.3     -2,156      3.2     -         -       9,510
+flow_07                 slice  global route  -96.6     -15,183     2.0     0         -       9,541
+flow_07                 slice  detail route  -130.5    -32,601     2.3     -         0       9,541
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -80,7 +85,8 @@ placement and the scan chains, which report no slack. The eco_01 row is of
 the ECO revision's RTL, run on the bench, mutants and coverage only. The
 top_06 rows run the tree stage alone on the placed top of the top_03 rows:
 the stock tree without hold repair, and the project's own tree with hold
-repair (commits 19aaefa and 1062375).
+repair (commits 19aaefa and 1062375). The flow_07 rows are the slice's
+pass by make at commit 6f70fed, from synthesis to the extracted route.
 
 2. Records
 ==========
@@ -112,4 +118,5 @@ Record                                     Subject
 ``eco_01_refused_core.rst``                refused-core override of the ECO revision, both revisions' benches
 ``top_04_write_stage.rst``                 write stage between the write queues and the banks
 ``top_06_clock_tree.rst``                  the top's own clock tree, branch balance, hold repair at the top
+``flow_07_slice_make_pass.rst``            slice pass by make, scan links by leaf, hold margin, memory clock leaves
 =========================================  =================================================================

@@ -7,7 +7,7 @@ Loop 03: slice placed slack, mapping and link buffer
 
 The slice of the frozen RTL (commit dfd2b43) placed at -217.0 ps against
 the target of -50 ps, with the grant loop at -166.0 ps
-(``runs/flow_05_full_pass.rst``). Two things stood out on that database:
+(run record "Flow 05: first full pass on the frozen RTL"). Two things stood out on that database:
 
 - The worst paths ran from the grant's queue select through the refill
   pick, the link buffer's address compare, its write select and its
@@ -86,7 +86,7 @@ stored entry. A variant of each with one select reversed differed at once.
 ==========
 
 The first row is the placed database of the frozen RTL with the flow of
-``runs/flow_06_route_over_slices.rst``. Placed cells are standard cells
+run record "Flow 06: routing over the slices, repair after the tree". Placed cells are standard cells
 other than taps and ties.
 
 ========================  ==========  ==========  ============  ===========  ===========  ==========  =====
@@ -110,7 +110,7 @@ Read from these rows:
   slack, with 8% less area and fewer SLVT cells. They are kept.
 - Dropping the placer's buffers (B) lost 65 ps of worst slack and 99 ps of
   loop slack, for 1,000 um2 less area. The flow keeps them at both levels
-  (``runs/top_02_placement.rst``, section 3).
+  (run record "Top 02: placement across the cluster, steering by strip", section 3).
 - With the old mapping, C and D together removed the link buffer from the
   worst paths (-92.3 ps), but D cost 11,100 more synthesized cells there and
   3,600 with the mapping rounds, for no gain beside C alone within the
@@ -128,7 +128,7 @@ Read from these rows:
 Changes outside the loop moved the loop slack by 79 ps with the old mapping
 (first row against "C and D, old mapping") and by 14 ps with the mapping
 rounds (rows A, "A, C and D" and "A and C"), as in
-``runs/loop_02_deferred_queue_state.rst``, where the mapping and the
+run record "Loop 02: queue state without the current grant", where the mapping and the
 placement buffers alone moved it by about 100 ps. Single differences below
 that are not judged.
 
@@ -143,7 +143,7 @@ More sizing alone does not reach -50 ps.
 
 ``bash tb/run.sh`` passed every run with C and D, with C and F, with C
 alone, with C and G, and with commit 54e8079, which adds the top's steering
-change of ``runs/top_02_placement.rst``: each compared run matched the reference
+change of run record "Top 02: placement across the cluster, steering by strip": each compared run matched the reference
 model's grant trace cycle for cycle, with the figures unchanged (2,000
 enqueues and grants per kcycle sustained, 4,000 backlog grants per kcycle,
 pull latency 6 cycles).
@@ -202,8 +202,8 @@ cross-core pick, the grant vector and the flags::
   input reaches 447 registers as a synchronous reset; neither budget was
   revisited.
 - This RTL and mapping were placed only. The tree, routes, views and
-  sign-off of ``runs/flow_06_route_over_slices.rst`` are of the frozen RTL,
-  and the top of ``runs/top_02_placement.rst`` was placed against those
+  sign-off of run record "Flow 06: routing over the slices, repair after the tree" are of the frozen RTL,
+  and the top of run record "Top 02: placement across the cluster, steering by strip" was placed against those
   views.
 - The random comparisons of C and F were private runs and are not part of
   the bench or CI; the bench's trace comparison and the new packing

@@ -7,7 +7,7 @@ Loop 04: held link post, offers and timing repair rounds
 
 The slice of commit 54e8079 placed at -118.4 ps against the target of
 -50 ps, with the grant loop at -102.5 ps
-(``runs/loop_03_mapping_link_buffer.rst``). Its endpoints that missed by
+(run record "Loop 03: slice placed slack, mapping and link buffer"). Its endpoints that missed by
 more than 50 ps were sorted by start and end (``report_checks`` for each
 endpoint on the placed database) into these classes:
 

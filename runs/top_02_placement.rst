@@ -5,9 +5,9 @@ Top 02: placement across the cluster, steering by strip
 1. Cause
 ========
 
-The top's placed database of ``runs/flow_05_full_pass.rst`` was timed
+The top's placed database of run record "Flow 05: first full pass on the frozen RTL" was timed
 again with the views of the routed slice of
-``runs/flow_06_route_over_slices.rst`` (``report_worst_slack``, placement
+run record "Flow 06: routing over the slices, repair after the tree" (``report_worst_slack``, placement
 parasitics, SS). It missed by -916.1 ps with -115,299 ps of TNS, and the
 grant loop's two halves by -354.7 ps (request registers into the slices)
 and -912.6 ps (slices into steering). Reading the worst paths and the
@@ -26,7 +26,7 @@ cells' places gave four causes:
   test, so the placer put part of the south copy in the north strip.
 - Scan. Each chain ended in a slice, so ``scan_out`` came from
   ``u_slice3``'s output across the die (-418.6 ps in
-  ``runs/flow_05_full_pass.rst``), and a chain ran through the APB reset
+  run record "Flow 05: first full pass on the frozen RTL"), and a chain ran through the APB reset
   synchronizer's first stage, which sign-off's crossings check rejects.
 
 2. Changes
@@ -54,12 +54,12 @@ Commit e32764d:
 
 Every row was placed on a private checkout with the stage scripts started
 directly at four threads, against the views of the routed slice of
-``runs/flow_06_route_over_slices.rst``. Slacks are at SS with placement
+run record "Flow 06: routing over the slices, repair after the tree". Slacks are at SS with placement
 parasitics, from ``build/sched_top/reports/place_timing.txt``; the loop
 columns are the first paths of its two sections.
 
 Rows T1 to T3 were placed before the last two commits; T1 still had the
-single mapping pass of ``runs/flow_05_full_pass.rst`` and no electrical
+single mapping pass of run record "Flow 05: first full pass on the frozen RTL" and no electrical
 repair after timing repair, and T2 and T3 have both and differ only in the
 placer's repair buffers, which T2 removed before the placement stage's
 repair. The top's placed cells exclude taps.
@@ -149,7 +149,7 @@ channels, where only repair and legalization place them:
   RTL. The slice of this commit synthesizes smaller (core 144.61 x
   101.25 um), so the next full pass changes the slice outline and the die.
 - The changed flow was not run past placement at either level; the tree,
-  routes and sign-off of ``runs/flow_06_route_over_slices.rst`` are of the
+  routes and sign-off of run record "Flow 06: routing over the slices, repair after the tree" are of the
   frozen RTL and the earlier flow.
 - The scan changes were checked on the stitched databases of commit
   e8aa0d3 by the floorplan check and by the gate-level scan shift of both

@@ -5,7 +5,7 @@ Top 03: placement regions for steering and write queues
 1. Cause
 ========
 
-In the placement of ``runs/top_02_placement.rst`` all steering, both
+In the placement of run record "Top 02: placement across the cluster, steering by strip" all steering, both
 strips' copies, was placed in the east end block, and the write queues of
 the east slices in the west end block. A script on the globally placed
 database (``4_1_global_place.odb``) followed each steering copy's logic
@@ -34,7 +34,7 @@ in the east end block. Nothing in the netlist ties a copy to its strip.
   buffers join no region, and global placement keeps other cells out of
   the regions' areas.
 - Placement (``flow/place.tcl``): timing and electrical repair in two rounds
-  (``runs/loop_04_held_post_repair_rounds.rst``), and the placed timing is
+  (run record "Loop 04: held link post, offers and timing repair rounds"), and the placed timing is
   reported in the functional mode, with ``scan_enable`` and ``test_mode``
   held at 0 as the mode's constraints hold them; the repairs still run with
   both free.
@@ -44,9 +44,9 @@ in the east end block. Nothing in the netlist ties a copy to its strip.
 
 Every row was placed on a private checkout with the stage scripts run
 directly at four threads, from the floorplan, against the views of the
-routed slice of ``runs/flow_06_route_over_slices.rst`` and the synthesized
+routed slice of run record "Flow 06: routing over the slices, repair after the tree" and the synthesized
 top of commit 54e8079, whose netlist the slice changes of
-``runs/loop_04_held_post_repair_rounds.rst`` do not touch. Slacks are at SS
+run record "Loop 04: held link post, offers and timing repair rounds" do not touch. Slacks are at SS
 with placement parasitics, from ``build/sched_top/reports/place_timing.txt``.
 
 Rows T4, T6 and T7 are trials that did not reach a placed database.
@@ -95,7 +95,7 @@ Read from these rows:
 The placement density of the final row, from ``scripts/layout_picture.tcl``
 on the placed database: the strips now hold steering and the ports'
 registers, and the east end block is emptier than in
-``runs/top_02_placement.rst``.
+run record "Top 02: placement across the cluster, steering by strip".
 
 .. image:: top_03_place.png
 
@@ -158,4 +158,4 @@ a north slice's grant pins to the south strip's copy that is about 400 um.
   tried.
 - The top was placed against the views of the routed slice of the frozen
   RTL. With the regions, global placement took 21 minutes at the top (T5),
-  against 29 minutes without them in ``runs/top_02_placement.rst``.
+  against 29 minutes without them in run record "Top 02: placement across the cluster, steering by strip".

@@ -5,7 +5,7 @@ Top 04: write stage between the write queues and the banks
 1. Cause
 ========
 
-The final placement of ``runs/top_03_strip_regions.rst`` missed by
+The final placement of run record "Top 03: placement regions for steering and write queues" missed by
 -217.7 ps. Its placed database was timed again with
 ``report_checks`` for each endpoint below 0 ps (functional mode, SS,
 placement parasitics), and the 667 endpoints were sorted by start and end.
@@ -38,7 +38,7 @@ bank 6::
 
 The enqueue path is not in the grant loop, so it can take a register
 stage. A placement region for the east write queues had made global
-placement diverge in ``runs/top_03_strip_regions.rst`` (T6, T7), and was
+placement diverge in run record "Top 03: placement regions for steering and write queues" (T6, T7), and was
 not tried again.
 
 2. Change
@@ -78,7 +78,7 @@ Two further changes were placed and then reverted:
 
 Each commit was synthesized and placed with the committed flow, from
 synthesis, at three threads, against the views of the routed slice of
-``runs/flow_06_route_over_slices.rst``. The top_03 row was placed at four
+run record "Flow 06: routing over the slices, repair after the tree". The top_03 row was placed at four
 threads from the synthesized netlist of commit 54e8079, with the same flow
 and views. Slacks are at SS with placement parasitics in the functional
 mode, from ``build/sched_top/reports/place_timing.txt``; the loop columns

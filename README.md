@@ -10,85 +10,76 @@ return path and an APB register file, and places the hardened partition
 `sched_slice` four times. Each slice owns 12 groups (48 queues), 512 event
 handles and the one-cycle grant loop.
 
-![Routed slice](runs/slice_route.png)
+![Routed slice](runs/flow_07_slice_route.png)
 
-The picture shows the routed slice of `runs/flow_06_route_over_slices.rst`,
-with its two linked-list arrays and two deficit register files at the
-south-east corner, which is the inner corner of the top's cluster. The
-routed top is in `runs/top_route.png`.
+The picture shows the slice routed by `make` from its current RTL (run
+record "Flow 07: slice full pass by make, scan links and hold"), with its
+two linked-list arrays and two deficit register files at the south-east
+corner, which is the inner corner of the top's cluster.
 
 ## Status
 
-The RTL was frozen at commit dfd2b43 (specification, section 11). Both
-levels were built from it to GDS (`runs/flow_06_route_over_slices.rst`), and
-each has had a whole `signoff` run in both modes at every corner. Nothing is
-signed off.
+Nothing is signed off. The design is not closed at either level, and every
+open item stands in `signoff/pending` with its figure and cause.
 
-Five RTL changes for placed timing followed the freeze (specification,
-section 11), with mapping rounds in synthesis, timing repair in rounds and
-placement regions for the top's strips. The current commit is placed at
-both levels (`runs/loop_04_held_post_repair_rounds.rst`,
-`runs/top_03_strip_regions.rst`) but has not been routed. Its placed setup
-slack is -50.8 ps at the slice and -217.7 ps at the top, against a target
-of -50 ps. The routed, streamed and signed-off figures below are those of
-dfd2b43 with the flow of `runs/flow_06_route_over_slices.rst`, and the top
-was placed against the views of that routed slice.
+The slice of commit 90a346e (RTL frozen at dfd2b43 and changed since as the
+specification's section 11 lists) was built by `make` from an empty build
+folder to GDS and views at commit 6f70fed. Its whole sign-off run passes 25
+checks, among them bench, mutants, coverage, gate-level simulation,
+equivalence, DRC, LVS, power, IR drop, clocks and the die-area goal. Setup
+misses by 130.5 ps at SS in the grant handle select and the grant loop, and
+65 pins are over the slew limit, so slack and electrical are open.
 
-The slice is routed without violations, and its DRC, LVS, IR drop, power,
-equivalence, crossings and gate-level runs pass. It misses setup by 315.8 ps
-at SS, clock slew at TT on 10 pins and the buffering of 47 ports.
+The top's routed, streamed and signed-off results are still those of the
+frozen RTL (run record "Flow 06: routing over the slices, repair after the
+tree"). Its RTL since then (a write stage on the way to the banks, the chain
+order through the slices, the registered reset) is placed, with the
+project's own clock tree built on a placed top (run records "Top 04: write
+stage between the write queues and the banks" and "Top 06: the top's clock
+tree"), but not routed on the current slice's views. Its floorplan
+derivation and power grid are being reworked.
 
-The top is routed with 28,096 router violations, because its detailed route
-was stopped after pass 1. It misses setup by 1.6 ns and hold by 0.5 ns, its
-clock tree spreads its sinks over 1.2 ns, and its IR drop, LVS and DRC fail.
-Equivalence at the top is open for a reason of the sign-off command, which
-cannot be told that scan stitching rewired the slices' `scan_in` pins; the
-project's scan shift simulation through every chain of both final netlists
-stands in for that part.
+The ECO revision (specification, section 12) exists as a patch of the RTL
+with its model switch and runs the whole bench. Its layout has not been
+built, because the base is not closed.
 
-Every open item stands in `signoff/pending` with its figure and cause.
+The following table gives each target against the latest measured figure,
+the run that made it and its commit.
 
-The following table gives each target of the specification against the
-latest measured figure and the run that made it.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained enqueues | >= 1990 per kcycle | 2000 | testbench `+test=sustained`, `signoff run --only bench` |
-| Sustained grants | >= 1990 per kcycle | 2000 | testbench `+test=sustained` |
-| Backlog grants | >= 3980 per kcycle | 4000 | testbench `+test=backlog`, `runs/bench_02_review_cases.rst` |
-| Backlog grants, handles in one linked-list array | >= 3990 per kcycle | 4000 | testbench `+test=backlog`, `runs/bench_02_review_cases.rst` |
-| Pull latency without contention | <= 8 cycles | 6 | testbench `+test=latency` |
-| Grant trace against the model | identical | identical in all 8 trace runs | testbench, every trace run |
-| Mutants caught, top | 85% of 30, 70% of 20 | 90%, 95% | `signoff run --only mutants` on 614f9ee, `doc/verification.rst` section 9 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | `signoff run --only mutants` on 614f9ee, `runs/bench_03_slice_mutants.rst` |
-| Coverage of lines and branches | >= 90% | 99.6%, 99.5% | `signoff run --only coverage` at the top, in CI |
-| Slice cells | about 27,000 | 54,991 after synthesis (G = 12) | `runs/loop_04_held_post_repair_rounds.rst` |
-| Slice placed setup slack, SS | no worse than -50 ps | -50.8 ps (grant loop -24.2 ps) | `runs/loop_04_held_post_repair_rounds.rst` |
-| Grant-loop slack kept for the change | >= 40 ps | -241.7 ps, slice, extracted | `scripts/check_loop_slack.tcl`, `runs/flow_06_route_over_slices.rst` |
-| Top placed setup slack, SS | no worse than -50 ps | -217.7 ps | `runs/top_03_strip_regions.rst` |
-| Slice utilization at the start | 56% | 55.9% | floorplan check, `runs/flow_06_route_over_slices.rst` |
-| Top aspect ratio | about 1.5:1 | 1.48:1 | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
-| Channels between slices | <= 10 um | 9.60 and 9.62 um | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
-| Each slice's banks on its side | yes | yes | floorplan check on the final top, `runs/flow_06_route_over_slices.rst` |
-| SLVT share | <= 28% of cells | 23.4% slice, 10.7% top | `scripts/check_vt_mix.py`, final databases |
-| Clock skew, SS, extracted | reported | 63.2 ps slice, 1,246.4 ps top | `scripts/check_clock_tree.tcl`, final databases |
-| Global-route overflow | none | 0 slice, 5,073 top | `runs/flow_06_route_over_slices.rst` |
-| Detailed-route violations | none | 0 slice, 28,096 after pass 1 top | `runs/flow_06_route_over_slices.rst` |
-| Setup and hold, every mode and corner, extracted | met | slice -315.8 ps setup and -0.9 ps hold at SS; top -1,631.3 ps setup and -530.0 ps hold at SS | `signoff run`, `runs/signoff.csv` |
-| Static IR drop | <= 1% slice, 2% top | 0.89% slice, 25.7% top | `signoff run`, `runs/signoff.csv` |
-| DRC and LVS | no error beyond a stock block's | slice pass; top 1,850 DRC markers in 21 rules and 476 LVS shorts | `signoff run`, `runs/signoff.csv` |
-| Flat timing across the hierarchy | met | func setup -1,631.3 ps and hold -1,317.7 ps at SS | `scripts/flat_timing.tcl`, `doc/verification.rst` section 8.3 |
+| Target | Limit | Base revision | ECO revision | Run |
+|---|---|---|---|---|
+| Sustained enqueues | >= 1990 per kcycle | 2000 | 2000 | testbench `+test=sustained`, b6b1491 |
+| Sustained grants | >= 1990 per kcycle | 2000 | 2000 | testbench `+test=sustained`, b6b1491 |
+| Backlog grants | >= 3980 per kcycle | 4000 | 4000 | testbench `+test=backlog`, b6b1491 |
+| Backlog grants, handles in one linked-list array | >= 3990 per kcycle | 4000 | 4000 | testbench `+test=backlog`, b6b1491 |
+| Pull latency without contention | <= 8 cycles | 6 | 6 | testbench `+test=latency`, b6b1491 |
+| Refused core under overlapping masks (starve run) | served | never served in 200 cycles | 43 descriptors, longest wait 15 cycles | testbench `+test=starve`, b6b1491 |
+| Grant trace against the model | identical | identical in all trace runs | identical with the switch on | testbench, b6b1491 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | `signoff run --only mutants`, 21dee31 and 9cdc2d5 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, 90a346e; 9cdc2d5 |
+| Coverage of lines and branches | >= 90% | 99.6%, 99.5% | 99.6% | `signoff run --only coverage` at the top |
+| Slice placed setup slack, SS | no worse than -50 ps | -26.8 ps (grant loop -15.7 ps) | - | run record "Flow 07", 6f70fed |
+| Slice setup and hold, extracted | met | setup -130.5 ps at SS, hold +2.3 ps at FF | - | run record "Flow 07", 6f70fed |
+| Grant-loop slack kept for the change | >= 40 ps | -126.2 ps, slice, extracted | - | `check-loop-slack`, run record "Flow 07" |
+| Slice die area | <= 16,700 um2 | 15,626 um2 | - | sign-off goals, run record "Flow 07" |
+| Top placed setup slack, SS | no worse than -50 ps | -103.6 ps | - | run record "Top 04", 7e4b8bf |
+| Top port-register skew, tree stage | <= 50 ps | 36.0 ps at SS, placed | - | run record "Top 06", 1062375 |
+| Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
+| Static IR drop | <= 1% slice, 2% top | 0.65% slice; 25.7% top (frozen RTL) | - | sign-off runs of run records "Flow 07" and "Flow 06" |
+| DRC and LVS | no error beyond a stock block's | slice pass; top 1,850 DRC markers and 476 LVS shorts (frozen RTL) | - | same |
+| SLVT share | <= 28% of cells | 10.1% slice placed | - | run record "Flow 07" |
+| Cells after synthesis | planned size, specification 9.6 | 53,964 slice, 42,862 top | - | run records "Flow 07" and "Top 04" |
 
 The figures rest on typical-only views of the memory macros, so their
-timing and power are estimates. The top's figures rest on the routed slice's
-views.
+timing and power are estimates (integration notes, section 9).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, constraints, verification plan, design review |
+| `doc/` | specification, interface, integration notes, constraints, verification plan, design review |
 | `rtl/` | SystemVerilog of both levels, one module per file, with the SRAM, clock gate and synchronizer wrappers |
+| `eco/` | the ECO revision as a patch of `rtl/`, applied by `make eco-rtl` to a copy in `build/eco/rtl` |
 | `macros/` | behavioural model of `fakeregfile_128x64` with the macro's pins |
 | `model/` | cycle-accurate reference model and the generator of the test cases |
 | `tb/` | self-checking top-level testbench |
@@ -114,7 +105,9 @@ The test command, which CI runs at every landing:
 
 It runs the model's own tests, checks that the generated cases are current,
 runs `signoff run --only lock,design,bench,mutants,coverage` at the top and
-`--only lock,design,bench,mutants` at the slice, and the slice parameter check. It
+`--only lock,design,bench,mutants` at the slice, the ECO revision's bench at
+the top with its patch applied (and a stale patch, which must be refused),
+and the slice parameter check. It
 takes the slice through global placement and chain stitching, which fail on
 an unconstrained endpoint, a constraint that matches nothing, a macro out of
 place or an unconnected supply, then runs the floorplan check and its bad
