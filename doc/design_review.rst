@@ -42,7 +42,7 @@ R5    high      Per-bank write queues let a later event of    One write queue pe
 R6    high      The deficit layout fits only G = 16           k = ceil(G/4) counters of one (core,         ``tests/slice_params`` at G = 12, 16 and 24
                                                               priority) per word, min(16, floor(64/k))
                                                               bits each (specification 2, 4.3)
-R7    high      An APB write overlapping a core reset is      The request synchronizer is not cleared by   ``+test=core_reset`` (pulses of 3, 5 and 40
+R7    high      An APB write overlapping a core reset is      The request synchronizer is not cleared by   ``+test=core_reset`` (pulses of 2, 5 and 40
                 performed after it with no error              the core reset; a stale request ends with    cycles at each phase of a write, with
                                                               ``apb_pslverr`` (specification 8.3)          read-back)
 R8    medium    Slices 1 and 2 sat across the cluster from    Banks 0, 1, 4 and 5 in the west block,       the floorplan check (banks on each slice's
@@ -126,9 +126,9 @@ S5    medium    The top's own segment of each chain is cut    open: start each s
                 ``scan_out`` port run 200 to 870 um and
                 miss the functional setup by up to 646 ps
                 before repair
-S6    low       ``+test=core_reset`` pulses the reset for     open: add both to the run                    the probe above only
-                3, 5 and 40 cycles, never for the shortest
-                pulse of section 8.2 (two cycles) or with a
+S6    low       ``+test=core_reset`` pulses the reset for     both added to the run: pulses of 2, 5 and    ``+test=core_reset``
+                3, 5 and 40 cycles, never for the shortest    40 cycles, and a release of one cycle
+                pulse of section 8.2 (two cycles) or with a   between two pulses of 5 cycles
                 release of one cycle
 S7    low       The structure check allows any latch named    open: name ``scan_lockup_clk`` and           the sign-off structure check
                 ``scan_lockup_*``, so an extra lockup latch   ``scan_lockup_apb_clk`` once the top is

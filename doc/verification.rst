@@ -117,13 +117,14 @@ Run               What it checks                                                
                   with weights of one bit from 2 to 15 plus two
 ``mixed``         trace; random masks, weights and priorities, with idle gaps
                   in both streams
-``core_reset``    ``rst_n`` pulses of 3, 5 and 40 cycles in the setup phase, the   R7
+``core_reset``    ``rst_n`` pulses of 2, 5 and 40 cycles in the setup phase, the   R7, S6
                   access phase and the completion cycle of an APB weight write,
                   in random traffic; read-back, a register written before the
                   reset reads its reset value, a mask of slices 1 and 3 written
                   as their last access before each reset reads all ones after
                   it (every core once), an enqueue and a pull in the first
-                  cycle after each reset with a delivery following
+                  cycle after each reset with a delivery following; then a
+                  release of one cycle between two pulses of 5 cycles
 ``apb_reset``     ``apb_rst_n`` alone in random traffic, once with the bus idle
                   and once cutting a write; traffic undisturbed, registers
                   kept, an access in the first ``apb_clk`` cycle after each
@@ -161,11 +162,11 @@ accepts the outcomes in the following table.
 =====================  ===========  ============================================
 Reset starts in        Pulse        Accepted outcome
 =====================  ===========  ============================================
-setup phase            3, 5         ``apb_pslverr`` and the reset value, or no
+setup phase            2, 5         ``apb_pslverr`` and the reset value, or no
                                     error and the written value
 setup phase            40           ``apb_pslverr`` and the reset value
-access phase           3, 5, 40     the reset value, with or without error
-completion cycle       3, 5, 40     no error and the reset value
+access phase           2, 5, 40     the reset value, with or without error
+completion cycle       2, 5, 40     no error and the reset value
 =====================  ===========  ============================================
 
 A register written before the reset must read its reset value after it.

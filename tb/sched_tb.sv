@@ -1564,7 +1564,7 @@ module sched_tb;
   endtask
 
   task automatic run_core_reset();
-    int pulses [3] = '{3, 5, 40};
+    int pulses [3] = '{2, 5, 40};
 
     bring_up();
     watchdog_cycle = now + 30000;
@@ -1577,6 +1577,16 @@ module sched_tb;
         wait_cycles(120);
       end
     end
+
+    // A release of one cycle between two pulses, in traffic
+    reset_request = 5;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    reset_request = 5;
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1 && core_state == CORE_RUNNING);
+    $display("core reset: release of one cycle between two pulses of 5 cycles");
+    wait_cycles(60);
 
     drain();
   endtask
