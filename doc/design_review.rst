@@ -98,8 +98,9 @@ the difference.
 =====================================
 
 The reset distribution (commit 21dee31), the chain order through the
-slices (commits a8f6d3e, 9106ae5 and ecca770) and the credit write-back
-(commit 474b497) were reviewed apart from their design, from the
+slices (commits a8f6d3e, 9106ae5 and ecca770), the credit write-back
+(commit 474b497) and the write stage (commit 7e4b8bf) were reviewed apart
+from their design, from the
 requirements, the specification and the changes alone. The cases worked were
 a release of exactly one cycle, reset pulses of one and two cycles in
 traffic, an enqueue, pull or APB access in the first cycle after the reset,
@@ -136,10 +137,28 @@ S7    low       The structure check allows any latch named    open: name ``scan_
 S8    low       The credit change records the loop slack      the slack after the change is given in run   ``make check-loop-slack`` on that pass
                 before it (-114.2 ps at global route) but     record "Flow 07: slice full pass by make,
                 not after                                     scan links and hold"
+S9    medium    The stage registers of write queues 1 and     open: place the stage registers of queues    not covered; the class "heads into the write
+                3 are placed on the banks' side, so queue     1 and 3 beside their entries in the west     stage" of the top's placed report, which
+                3's head pointer and entry select reach them  end block, so that only the stage-to-bank    misses by -103.6 ps on 10 endpoints at
+                across the die (-103.6 ps, the top's worst    crossing spans the die                       commit 7e4b8bf (run record "Top 04")
+                placed path)
+S10   low       The stage's load is decided from the offer    none in the RTL, since it met at the         not covered; the clock-gating check of the
+                and the grant bank bit in the east block and  placement of 7e4b8bf; the path needs a       stage's gate in placed and extracted timing
+                drives the head pointer, the count copy and   line of its own in the timing budgets
+                the stage's clock-gate enable in the west
+                block; with more loads it missed by 91.8 ps
+S11   low       The reset case of section 6.2 named "the      the cycle is named: a take in cycle 3 of     ``+test=core_reset`` passes, but holds no
+                first cycle of the reset" for the ignored     the section 8.2 table is ignored             event in the stage during cycle 3 on
+                take                                                                                       purpose
 ====  ========  ============================================  ===========================================  ============================================
 
-No functional fault was found in the reset distribution or the credit
-change. The core select into the credit unit is one-hot whenever a grant is
+No functional fault was found in the reset distribution, the credit change
+or the write stage. For the write stage, a read and a write of one bank,
+back-to-back events of one slice, an empty free set with an event in the
+stage, eight entries and a ninth event in the stage, a reset with an event
+in the stage, a dropped group and the order across both ports were worked
+through; two mutants of the stage (no bank exclusion, a load only when
+empty) fail ``+test=sustained`` and ``+test=stream``. The core select into the credit unit is one-hot whenever a grant is
 valid, because the cross-core pick's winner is one-hot (its pointer mask is
 a thermometer rebuilt from a one-hot winner), except after a scan load with
 no functional reset. No formal proof of the credit change was run.

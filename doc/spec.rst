@@ -374,9 +374,10 @@ The following cases show the rule at work.
   acceptance order at one per cycle.
 * A core reset in mid-traffic. The reset clears the stage's valid bit with
   the queue pointers and the insert register (section 8.2), and the event in
-  the stage is lost with every other. A take in the first cycle of the reset
-  is ignored, because the slice's reset acts on the same edge, and a bank
-  written in that cycle holds nothing that is read later. An event accepted
+  the stage is lost with every other. A take in cycle 3 of the table in
+  section 8.2 (``rst_n`` falling) is ignored, because the slice's state is
+  cleared at edge 4, when the take is sampled, and a bank written in that
+  cycle holds nothing that is read later. An event accepted
   in the first cycle after the reset (cycle r) enters the stage in r+2, is
   written in r+3 to handle 0, the offer of bank 2s after reset, and is
   inserted in r+4.
