@@ -140,11 +140,13 @@ windows of 16 stitched flops, which keeps every link within the stitched
 length (28.8 um), at 1,486 leaf crossings instead of 789 (the pass's
 placement, tree only).
 
-The whole sign-off run of the slice at commit 90a346e on this database
-(``signoff run signoff/sched_slice.toml``) passed 25 checks, among them
+The whole sign-off run of the slice on this database (``signoff run
+signoff/sched_slice.toml --record`` at commit cb5ec60, which wrote
+``runs/signoff.csv``) ended SIGNOFF OPEN. It passed 26 checks, among them
 bench, mutants, coverage, gate-level simulation, equivalence, DRC, LVS,
-power, IR drop, clocks (once its pending row was removed), placement,
-macros and the die-area goal. Slack and electrical stay open:
+power, IR drop (0.65%), clocks, placement, macros and the die-area goal. A
+run at commit 90a346e before had failed clocks only on its stale pending
+row, which nothing failed under. Slack and electrical stay open:
 
 .. code-block:: text
 

@@ -1,25 +1,27 @@
 name,figure,value
 sched_slice,bench_backlog_grants_per_kcycle,4000
 sched_slice,bench_backlog_one_array_grants_per_kcycle,4000
-sched_slice,bench_concentrated_grants_per_kcycle,913
+sched_slice,bench_concentrated_grants_per_kcycle,915
 sched_slice,bench_latency_wait_after_visible_max_cycles,5
 sched_slice,bench_pull_latency_max_cycles,6
+sched_slice,bench_starve_refused_descriptors,0
+sched_slice,bench_starve_refused_wait_max_cycles,200
 sched_slice,bench_starve_single_pull_latency_max_cycles,7
-sched_slice,bench_stream_enqueue_stall_max_cycles,491
+sched_slice,bench_stream_enqueue_stall_max_cycles,483
 sched_slice,bench_sustained_enqueues_per_kcycle,2000
 sched_slice,bench_sustained_grants_per_kcycle,2000
-sched_slice,cell_area_um2,9621.3
-sched_slice,core_area_um2,15499.2
-sched_slice,die_area_um2,16610.5
+sched_slice,cell_area_um2,8232.12
+sched_slice,core_area_um2,14548.4
+sched_slice,die_area_um2,15625.7
 sched_slice,excepted_endpoints,0
 sched_slice,exceptions,4
-sched_slice,hold_slack_ns,-0.000858
+sched_slice,hold_slack_ns,0.00232
 sched_slice,period_ns,1
-sched_slice,power_mw,41.1741
-sched_slice,setup_slack_ns,-0.31579
-sched_slice,synth_cells,59932
-sched_slice,timed_endpoints,25550
-sched_slice,wire_length_um,501204
+sched_slice,power_mw,40.6177
+sched_slice,setup_slack_ns,-0.130542
+sched_slice,synth_cells,53960
+sched_slice,timed_endpoints,25726
+sched_slice,wire_length_um,460857
 sched_top,bench_backlog_grants_per_kcycle,4000
 sched_top,bench_backlog_one_array_grants_per_kcycle,4000
 sched_top,bench_concentrated_grants_per_kcycle,913

@@ -24,11 +24,12 @@ open item stands in `signoff/pending` with its figure and cause.
 
 The slice of commit 90a346e (RTL frozen at dfd2b43 and changed since as the
 specification's section 11 lists) was built by `make` from an empty build
-folder to GDS and views at commit 6f70fed. Its whole sign-off run passes 25
-checks, among them bench, mutants, coverage, gate-level simulation,
-equivalence, DRC, LVS, power, IR drop, clocks and the die-area goal. Setup
-misses by 130.5 ps at SS in the grant handle select and the grant loop, and
-65 pins are over the slew limit, so slack and electrical are open.
+folder to GDS and views at commit 6f70fed. Its whole sign-off run at
+commit cb5ec60 ends SIGNOFF OPEN: 26 checks pass, among them bench,
+mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
+drop, clocks and the die-area goal. Setup misses by 130.5 ps at SS in the
+grant handle select and the grant loop, and 65 pins are over the slew
+limit, so slack and electrical are open.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
