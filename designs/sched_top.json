@@ -7,6 +7,7 @@
     "rtl/slice_first_set.sv",
     "rtl/slice_round_robin.sv",
     "rtl/slice_picker.sv",
+    "rtl/slice_pick_fields.sv",
     "rtl/slice_crosspick.sv",
     "rtl/slice_queues.sv",
     "rtl/slice_grant_select.sv",

@@ -92,6 +92,18 @@ module slice_crosspick #(
   // Grant register
   // --------------------------------------------------------------------------
 
+  logic [15:0][8:0]             pick_handle;
+  logic [15:0][QUEUE_WIDTH-1:0] pick_index;
+
+  for (genvar c = 0; c < 16; c++) begin : g_fields
+    slice_pick_fields #(.GROUPS(GROUPS)) u_fields (
+      .pick        (pick[c]),
+      .head_handle (head_handle),
+      .handle      (pick_handle[c]),
+      .queue_index (pick_index[c])
+    );
+  end
+
   logic [3:0]             core_index;
   logic [QUEUE_WIDTH-1:0] queue_index;
   logic [8:0]             handle;
@@ -100,11 +112,10 @@ module slice_crosspick #(
     core_index  = '0;
     queue_index = '0;
     handle      = '0;
-    for (int c = 0; c < 16; c++)
-      core_index |= {4{winner[c]}} & 4'(c);
-    for (int q = 0; q < QUEUES; q++) begin
-      queue_index |= {QUEUE_WIDTH{grant_queue[q]}} & QUEUE_WIDTH'(q);
-      handle      |= {9{grant_queue[q]}} & head_handle[q];
+    for (int c = 0; c < 16; c++) begin
+      core_index  |= {4{winner[c]}} & 4'(c);
+      queue_index |= {QUEUE_WIDTH{winner[c]}} & pick_index[c];
+      handle      |= {9{winner[c]}} & pick_handle[c];
     end
   end
 

@@ -12,9 +12,10 @@ set clock_period_ps 1000
 set macro_cells      {fakeram7_256x32 fakeregfile_128x64}
 set black_boxes      {}
 set black_box_macros {}
-# The pickers and the flags' grant select stay modules until mapped; the
-# select would otherwise be folded into the count tests behind it.
-set keep_modules     {slice_picker* slice_grant_select*}
+# The pickers, the flags' grant select and each core's pick fields stay
+# modules until mapped. The flags' select would otherwise be folded into the
+# count tests behind it, and the fields' select back behind the winner.
+set keep_modules     {slice_picker* slice_grant_select* slice_pick_fields*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
