@@ -3,8 +3,9 @@
 // ============================================================================
 
 module slice_picker #(
-  parameter  int GROUPS = 12,
-  localparam int QUEUES = 4 * GROUPS
+  parameter  int GROUPS      = 12,
+  localparam int QUEUES      = 4 * GROUPS,
+  localparam int GROUP_WIDTH = $clog2(GROUPS)
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -86,17 +87,15 @@ module slice_picker #(
   logic [3:0][GROUPS-1:0] choice;
   logic [3:0][GROUPS-1:0] pointer_mask;
   logic [3:0][GROUPS-1:0] group_pick;
-  logic [3:0][GROUPS-1:0] next_pointer_mask;
 
   for (genvar p = 0; p < 4; p++) begin : g_choice
     assign choice[p] = credited_any[p] ? candidate[p] : fresh[p];
   end
 
   slice_round_robin #(.WIDTH(GROUPS)) u_group_pick [3:0] (
-    .request           (choice),
-    .pointer_mask      (pointer_mask),
-    .grant             (group_pick),
-    .next_pointer_mask (next_pointer_mask)
+    .request      (choice),
+    .pointer_mask (pointer_mask),
+    .grant        (group_pick)
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_pick_priority
@@ -113,14 +112,32 @@ module slice_picker #(
   // Round-robin pointers
   // --------------------------------------------------------------------------
 
-  // Each mask has its bits set from the pointer up, so all ones is pointer 0
+  // Each pointer is stored as a group number and decoded to a mask of the
+  // groups at or after it. The decode runs from flops while the flags are
+  // still on their way, and it saves eight flops per pointer.
+  logic [3:0][GROUP_WIDTH-1:0] pointer;
+  logic [3:0][GROUP_WIDTH-1:0] next_pointer;
+
+  for (genvar p = 0; p < 4; p++) begin : g_pointer
+    for (genvar g = 0; g < GROUPS; g++) begin : g_mask
+      assign pointer_mask[p][g] = GROUP_WIDTH'(g) >= pointer[p];
+    end
+
+    // The group after the pick, wrapping to 0
+    always_comb begin
+      next_pointer[p] = '0;
+      for (int g = 0; g < GROUPS - 1; g++)
+        next_pointer[p] |= {GROUP_WIDTH{group_pick[p][g]}} & GROUP_WIDTH'(g + 1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer_mask <= '1;
+      pointer <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (won && level[p])
-          pointer_mask[p] <= next_pointer_mask[p];
+          pointer[p] <= next_pointer[p];
       end
     end
   end

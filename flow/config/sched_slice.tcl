@@ -77,7 +77,7 @@ set min_clock_layer    M4
 set loop_state {
     u_queues.count* queue_nonzero* queue_ready*
     credit* u_credit.refill*
-    g_core*.u_picker.pointer_mask* u_crosspick.pointer_mask*
+    g_core*.u_picker.pointer* u_crosspick.pointer_mask*
 }
 set loop_paths [list $loop_state $loop_state]
 
