@@ -12,10 +12,14 @@ set clock_period_ps 1000
 set macro_cells      {fakeram7_256x32 fakeregfile_128x64}
 set black_boxes      {}
 set black_box_macros {}
-# The pickers, the flags' grant select and each core's pick fields stay
-# modules until mapped. The flags' select would otherwise be folded into the
-# count tests behind it, and the fields' select back behind the winner.
-set keep_modules     {slice_picker* slice_grant_select* slice_pick_fields*}
+# The flags' grant select and each core's pick fields stay modules until
+# mapped. The flags' select would otherwise be folded into the count tests
+# behind it, and the fields' select back behind the winner. The pickers are
+# mapped with the rest of the loop, because a picker mapped alone is timed
+# as if it had the whole period. Mapped with the slice, the RTL of 614f9ee
+# placed at -12.7 ps against -50.8 ps (run record "Loop 05: per-core pick
+# fields, picker mapping and refill bit").
+set keep_modules     {slice_grant_select* slice_pick_fields*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -74,8 +78,10 @@ set min_clock_layer    M4
 
 # Grant loop: queue counts and ready flags, credit and refill bits, and the
 # round-robin pointers, which feed the pickers and are written from the pick.
+# With the pickers flattened before mapping, the flag flops take the name of
+# a picker's input (g_core[0].u_picker.queue_nonzero[5]_reg).
 set loop_state {
-    u_queues.count* queue_nonzero* queue_ready*
+    u_queues.count* *queue_nonzero* *queue_ready*
     credit* u_credit.refill*
     g_core*.u_picker.pointer* u_crosspick.pointer_mask*
 }
