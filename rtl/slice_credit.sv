@@ -76,8 +76,17 @@ module slice_credit #(
 
   assign stage1_cancel = |stage1_round;
 
+  // F of the pair in stage 1, as it will stand at the start of stage 2. Only
+  // a new round of the pair can change it in between: its one other writer is
+  // the pair's own write-back, and the pair has no other grant in flight.
+  logic [15:0][QUEUES-1:0] refill;
+  logic                    stage1_refill;
+
+  assign stage1_refill = |(refill[stage1_core] & stage1_queue_select) | stage1_cancel;
+
   logic                   stage2_valid;
   logic                   stage2_live;
+  logic                   stage2_refill;
   logic [3:0]             stage2_core;
   logic [1:0]             stage2_priority;
 
@@ -85,6 +94,7 @@ module slice_credit #(
     if (!rst_n) begin
       stage2_valid        <= 1'b0;
       stage2_live         <= 1'b0;
+      stage2_refill       <= 1'b0;
       stage2_core         <= '0;
       stage2_group        <= '0;
       stage2_priority     <= '0;
@@ -93,6 +103,7 @@ module slice_credit #(
     end else begin
       stage2_valid        <= stage1_valid;
       stage2_live         <= stage1_valid & ~stage1_cancel;
+      stage2_refill       <= stage1_refill;
       stage2_core         <= stage1_core;
       stage2_group        <= stage1_group;
       stage2_priority     <= stage1_priority;
@@ -105,11 +116,9 @@ module slice_credit #(
   // Stage 2: counter update and write-back
   // --------------------------------------------------------------------------
 
-  logic [15:0][QUEUES-1:0]  refill;
   logic [63:0]              word;
   logic [COUNTER_WIDTH-1:0] counter;
   logic [COUNTER_WIDTH-1:0] weight;
-  logic                     refill_now;
   logic [COUNTER_WIDTH-1:0] base;
   logic [COUNTER_WIDTH-1:0] next_counter;
   logic                     credit_left;
@@ -120,7 +129,6 @@ module slice_credit #(
 
   assign word       = stage2_core[3] ? file_read_data[1] : file_read_data[0];
   assign weight     = group_weight[stage2_group];
-  assign refill_now = |(refill[stage2_core] & stage2_queue_select);
 
   always_comb begin
     counter         = '0;
@@ -133,7 +141,7 @@ module slice_credit #(
     end
   end
 
-  assign base         = refill_now ? weight : counter;
+  assign base         = stage2_refill ? weight : counter;
   assign next_counter = base - 1'b1;
   assign credit_left  = base != COUNTER_WIDTH'(1);
 
