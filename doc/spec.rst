@@ -137,7 +137,10 @@ cycle). For such a core the picker works as follows.
 
 The cross-core pick grants the first core at or after the cross-core pointer
 that has a pick. The pick is one select stage at the end of the loop, so that
-an override can join it.
+an override can join it. Each core's head handle and queue number are
+selected from its own pick in the same cycle, beside the cross-core pick, and
+the winner selects among the 16 prepared values. Every grant field therefore
+follows the winner, and an override of the winner needs no other change.
 
 4.2 State update
 ----------------
@@ -595,10 +598,12 @@ Every line of ``rtl/`` after it needs a reason from a report, a review
 finding or a failing test, stated in its commit. Coverage of the RTL by the
 testbench runs is part of CI from the freeze on.
 
-The RTL changed five times after the freeze, each for placed timing with
-the reason from the placed report in its commit. None changes a port of
-either level, a register's function or the grant trace, and the bench
-passes after each:
+The RTL changed eight times after the freeze, each for placed timing or
+the die area, with the reason from the placed report in its commit. None
+changes a port of either level or the grant trace, and the bench passes
+after each. Commit d48d211 stores the pickers' pointers as group numbers in
+place of masks, and commit 6910153 adds one register to the credit
+pipeline. The changes are listed in the following table.
 
 ==========  ====================================  =================================================
 Commit      Change                                Reason
@@ -619,4 +624,16 @@ e32764d     each strip's steering copy forms its  part of the south copy was pla
 614f9ee     the offer registers both outcomes of  the post reached the offer registers through the
             the link post, and the held post      backlog flag (-131.5 ps)
             selects (``slice_freelist``)
+c100158     each core's head handle and queue     the 48-way select of the head handles behind the
+            number selected from its own pick,    granted queue's one-hot bit held the worst paths
+            beside the cross-core pick            (-50.8 ps)
+            (``slice_pick_fields``,
+            ``slice_crosspick``)
+d48d211     the pickers' round-robin pointers     with c100158 the die grew to 16,853 um2, over the
+            stored as group numbers and decoded   goal of 16,700 um2
+            from the flops (``slice_picker``,
+            ``slice_round_robin``)
+6910153     F of the pair in the credit           the refill select of stage 2 held the worst paths
+            write-back registered in stage 1      into the credit bits (-29.9 ps)
+            (``slice_credit``)
 ==========  ====================================  =================================================

@@ -56,16 +56,23 @@ loop_04, four rounds    slice  placement     -53.8     -774        -       -    
 loop_04, final          slice  placement     -50.8     -745        -       -         -       9,527
 top_03 T5               top    placement     -240.4    -76,678     -       -         -       87,087
 top_03, final           top    placement     -217.7    -59,756     -       -         -       87,232
+loop_05 A, c100158      slice  placement     0.2       0           -       -         -       10,144
+loop_05 B               slice  placement     -56.9     -41,031     -       -         -       9,601
+loop_05 C               slice  placement     -12.7     -844        -       -         -       9,359
+loop_05 D, 9d7abf0      slice  placement     -29.9     -4,658      -       -         -       9,599
+loop_05, final          slice  placement     0.6       0           -       -         -       9,626
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
 give the top's own logic alone; their area is the top's standard cells.
 The row "top_02, flow_05 again" is the placed top of flow_05 timed with the
 views of the routed slice of flow_06, against which the top_02 rows were
-placed. The loop_03, top_02, loop_04 and top_03 rows are of the RTL and
-flow after the freeze (commits 406450b to 614f9ee and the flow of
-loop_04), which have not been routed. The loop_04 and top_03 rows report
-placed timing in the functional mode.
+placed. The loop_03, top_02, loop_04, top_03 and loop_05 rows are of the
+RTL and flow after the freeze (commits 406450b to 6910153 and the flows of
+loop_04 and loop_05), which have not been routed. The loop_04, top_03 and
+loop_05 rows report placed timing in the functional mode. The loop_05 B
+row is of a change that was not kept, and the C row is of the RTL of
+614f9ee with the mapping of 9d7abf0.
 
 2. Records
 ==========
@@ -93,4 +100,5 @@ Record                                     Subject
 ``bench_04_steering_mutant.rst``           a steering copy's level comparator, the latency run's third phase
 ``loop_04_held_post_repair_rounds.rst``    held link post, offers from both outcomes, timing repair rounds
 ``top_03_strip_regions.rst``               placement regions for the strips' steering and ports
+``loop_05_pick_fields_mapping.rst``        per-core pick fields, pickers mapped in context, refill bit
 =========================================  =================================================================
