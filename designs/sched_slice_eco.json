@@ -7,6 +7,7 @@
     "build/eco/rtl/slice_first_set.sv",
     "build/eco/rtl/slice_round_robin.sv",
     "build/eco/rtl/slice_picker.sv",
+    "build/eco/rtl/slice_pick_fields.sv",
     "build/eco/rtl/slice_crosspick.sv",
     "build/eco/rtl/slice_queues.sv",
     "build/eco/rtl/slice_grant_select.sv",

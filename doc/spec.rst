@@ -138,7 +138,10 @@ cycle). For such a core the picker works as follows.
 
 The cross-core pick grants the first core at or after the cross-core pointer
 that has a pick. The pick is one select stage at the end of the loop, so that
-an override can join it.
+an override can join it. Each core's head handle and queue number are
+selected from its own pick in the same cycle, beside the cross-core pick, and
+the winner selects among the 16 prepared values. Every grant field therefore
+follows the winner, and an override of the winner needs no other change.
 
 4.2 State update
 ----------------
@@ -801,12 +804,15 @@ a port of either level. Commit 21dee31 adds a cycle to the core reset at
 every port (section 8.2). The write stage of commit 7e4b8bf adds a cycle
 from acceptance to the write and the insert (section 6.2), so the reference
 model has the same stage and the trace cases were written again by its
-generator. The other changes leave every register's function and the grant
-trace as they were. Head pointer copies (commit fb6f63a) and a stage of two
-slots (commit 3cc2934) were placed after the write stage and reverted,
-because both placed worse (run record "Top 04: write stage between the
-write queues and the banks"). The changes that stand are listed in the
-following table.
+generator. Commit d48d211 stores the pickers' pointers as group numbers in
+place of masks, and commit 6910153 adds one register to the credit
+pipeline, which the merge with 474b497 keeps with that commit's decrement
+and test ahead of the refill select. The other changes leave every
+register's function and the grant trace as they were. Head pointer copies
+(commit fb6f63a) and a stage of two slots (commit 3cc2934) were placed
+after the write stage and reverted, because both placed worse (run record
+"Top 04: write stage between the write queues and the banks"). The changes
+that stand are listed in the following table.
 
 ==========  ====================================  =================================================
 Commit      Change                                Reason
@@ -844,6 +850,18 @@ a8f6d3e     chain k wired from ``scan_in[k]``     the flow stitched the chains t
             into a write stage a cycle before     2, 3, 6 and 7 across the die (-217.7 ps, 295
             its write (``top_write_queue``,       endpoints), and the queue counts reached the
             ``top_enqueue``)                      insert registers (-108.7 ps)
+c100158     each core's head handle and queue     the 48-way select of the head handles behind the
+            number selected from its own pick,    granted queue's one-hot bit held the worst paths
+            beside the cross-core pick            (-50.8 ps)
+            (``slice_pick_fields``,
+            ``slice_crosspick``)
+d48d211     the pickers' round-robin pointers     with c100158 the die grew to 16,853 um2, over the
+            stored as group numbers and decoded   goal of 16,700 um2
+            from the flops (``slice_picker``,
+            ``slice_round_robin``)
+6910153     F of the pair in the credit           the refill select of stage 2 held the worst paths
+            write-back registered in stage 1      into the credit bits (-29.9 ps)
+            (``slice_credit``)
 ==========  ====================================  =================================================
 
 12. ECO revision

@@ -69,6 +69,11 @@ flow_07                 slice  placement     -26.8     -301        -       -    
 flow_07                 slice  clock tree    -63.3     -2,156      3.2     -         -       9,510
 flow_07                 slice  global route  -96.6     -15,183     2.0     0         -       9,541
 flow_07                 slice  detail route  -130.5    -32,601     2.3     -         0       9,541
+loop_05 A, c100158      slice  placement     0.2       0           -       -         -       10,144
+loop_05 B               slice  placement     -56.9     -41,031     -       -         -       9,601
+loop_05 C               slice  placement     -12.7     -844        -       -         -       9,359
+loop_05 D, 9d7abf0      slice  placement     -29.9     -4,658      -       -         -       9,599
+loop_05, final          slice  placement     0.6       0           -       -         -       9,626
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -86,7 +91,10 @@ the ECO revision's RTL, run on the bench, mutants and coverage only. The
 top_06 rows run the tree stage alone on the placed top of the top_03 rows:
 the stock tree without hold repair, and the project's own tree with hold
 repair (commits 19aaefa and 1062375). The flow_07 rows are the slice's
-pass by make at commit 6f70fed, from synthesis to the extracted route.
+pass by make at commit 6f70fed, from synthesis to the extracted route. The loop_05 rows are of the
+slice's grant pick fields and mapping (commits c100158 to 6910153), placed
+only; the B row is of a change that was not kept, and the C row is of the
+RTL of 614f9ee with the mapping of 9d7abf0.
 
 2. Records
 ==========
@@ -119,4 +127,5 @@ Record                                     Subject
 ``top_04_write_stage.rst``                 write stage between the write queues and the banks
 ``top_06_clock_tree.rst``                  the top's own clock tree, branch balance, hold repair at the top
 ``flow_07_slice_make_pass.rst``            slice pass by make, scan links by leaf, hold margin, memory clock leaves
+``loop_05_pick_fields_mapping.rst``        per-core pick fields, pickers mapped in context, refill bit
 =========================================  =================================================================
