@@ -29,7 +29,11 @@ commit cb5ec60 ends SIGNOFF OPEN: 26 checks pass, among them bench,
 mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
 drop, clocks and the die-area goal. Setup misses by 130.5 ps at SS in the
 grant handle select and the grant loop, and 65 pins are over the slew
-limit, so slack and electrical are open.
+limit, so slack and electrical are open. The grant pick fields that take
+the head-handle select off the tail of the pick (commits c100158 to
+6910153) landed after that pass and are placed only: the slice then meets
+every endpoint at placement (+0.6 ps, grant loop +0.7 ps; run record "Loop
+05").
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
@@ -59,7 +63,7 @@ the run that made it and its commit.
 | Mutants caught, top | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | `signoff run --only mutants`, 21dee31 and 9cdc2d5 |
 | Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, 90a346e; 9cdc2d5 |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | 99.6% | `signoff run --only coverage` at the top |
-| Slice placed setup slack, SS | no worse than -50 ps | -26.8 ps (grant loop -15.7 ps) | - | run record "Flow 07", 6f70fed |
+| Slice placed setup slack, SS | no worse than -50 ps | -26.8 ps (grant loop -15.7 ps); +0.6 ps (grant loop +0.7 ps) with the pick fields | - | run records "Flow 07", 6f70fed, and "Loop 05", 6910153 |
 | Slice setup and hold, extracted | met | setup -130.5 ps at SS, hold +2.3 ps at FF | - | run record "Flow 07", 6f70fed |
 | Grant-loop slack kept for the change | >= 40 ps | -126.2 ps, slice, extracted | - | `check-loop-slack`, run record "Flow 07" |
 | Slice die area | <= 16,700 um2 | 15,626 um2 | - | sign-off goals, run record "Flow 07" |
