@@ -61,11 +61,31 @@ proc read_corner_views {corners} {
     }
 }
 
+# The kit's wire model, with the signal wires' capacitance scaled where a
+# level sets wire_cap_scale. On the slice's routed pass the extracted wire
+# capacitance of 20,000 nets was 1.15 times the placement estimate, and the
+# worst paths' data delay 74 ps longer, so repair at placement and after the
+# tree saw too little of the route.
+proc read_wire_rc {} {
+    global rc_script wire_cap_scale
+    source $rc_script
+    if {[info exists wire_cap_scale]} {
+        set file [open $rc_script]
+        set text [read $file]
+        close $file
+        if {![regexp {set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} \
+                  $text -> resistance capacitance]} {
+            fail "$rc_script: no signal wire model to scale"
+        }
+        set_wire_rc -signal -resistance $resistance \
+            -capacitance [expr {$capacitance * $wire_cap_scale}]
+    }
+}
+
 proc read_stage {odb} {
-    global rc_script
     read_timing_views SS
     read_db $odb
-    source $rc_script
+    read_wire_rc
 }
 
 # OpenSTA only warns about a name that matches nothing; here it stops the stage.

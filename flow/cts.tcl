@@ -7,7 +7,7 @@ source flow/clock_tree_tools.tcl
 
 read_corner_views {SS FF}
 read_db $result_dir/4_place.odb
-source $rc_script
+read_wire_rc
 set_wire_rc -clock -layer $clock_wire_layer
 read_constraints $::env(SDC_FILE)
 free_test_inputs

@@ -6,7 +6,7 @@ source flow/common.tcl
 
 read_corner_views {SS FF}
 read_db $result_dir/5_1_cts.odb
-source $rc_script
+read_wire_rc
 read_tree_constraints $::env(SDC_FILE)
 free_test_inputs
 

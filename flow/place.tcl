@@ -79,9 +79,12 @@ detailed_placement -max_displacement $place_displacement
 # commit 99757f7 took the negative slack from -63,926 to -9,344 ps and the
 # worst slack from -131.5 to -125.0 ps (run record "Loop 04: held link
 # post, offers and timing repair rounds").
+if {![info exists place_setup_margin_ps]} {
+    set place_setup_margin_ps 0
+}
 for {set round 0} {$round < $place_repair_rounds} {incr round} {
     estimate_parasitics -placement
-    repair_timing -setup
+    repair_timing -setup -setup_margin $place_setup_margin_ps
     move_off_blocks
     detailed_placement -max_displacement $place_displacement
 

@@ -72,6 +72,17 @@ set place_repair_args  {}
 # to -50.8 ps, in about 30 minutes at four threads (run record "Loop 04:
 # held link post, offers and timing repair rounds").
 set place_repair_rounds 6
+# Repair stopped at zero slack, so the 40 ps of loop slack kept for the
+# change of the cross-core pick (the specification, section 9.4) was never
+# sought (run record "Loop 05: per-core pick fields, picker mapping and
+# refill bit"). Repair now works to 20 ps, on the scaled wire model below.
+set place_setup_margin_ps 20
+# Signal wires' capacitance over the kit's estimate. On the routed slice of
+# run record "Flow 07: slice full pass by make, scan links and hold" the
+# extracted wire capacitance of 20,000 nets was 1.149 times the placement
+# estimate on the same cells, and the 50 worst paths' data delay was 74 ps
+# longer: placement showed -71.6 ps where extraction read -130.5 ps.
+set wire_cap_scale 1.15
 set min_routing_layer  M2
 set max_routing_layer  M6
 set min_clock_layer    M4
