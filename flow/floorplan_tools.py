@@ -125,32 +125,42 @@ class FloorplanTools:
         return cone
 
     def add_regions(self, regions, fanout_limit):
-        """regions: (name, box, seed pattern). Each region takes its seed
-        registers and the logic that drives them; logic that drives seeds of
-        two regions joins neither. The regions are of the inclusive type and
-        hold their cells inside; global placement also kept other cells out
-        of them (run record "Top 03: placement regions for steering and
-        write queues", run T4)."""
-        cones = {}
+        """regions: (name, boxes, members, drivers). Each region takes the
+        registers that match members, and the logic that drives the
+        registers that match drivers, back to registers, ports and blocks.
+        Logic that drives registers of two regions joins neither. The
+        regions are of the inclusive type and hold their cells inside;
+        global placement also kept other cells out of them (run record
+        "Top 03: placement regions for steering and write queues", run T4)."""
+        chosen = {}
         owners = {}
-        for name, box, pattern in regions:
+        for name, boxes, members, drivers in regions:
             seeds = [inst for inst in self.block.getInsts()
-                     if re.fullmatch(pattern, self.plain_name(inst))]
+                     if re.fullmatch(members, self.plain_name(inst))]
             if not seeds:
-                raise SystemExit(f"Error: no register matches {pattern} for region {name}")
-            cones[name] = self.input_cone(seeds, fanout_limit)
-            for cell in cones[name]:
+                raise SystemExit(f"Error: no register matches {members} for region {name}")
+            cells = {inst.getName(): inst for inst in seeds}
+            if drivers is not None:
+                loads = [inst for inst in self.block.getInsts()
+                         if re.fullmatch(drivers, self.plain_name(inst))]
+                for key, cell in self.input_cone(loads, fanout_limit).items():
+                    if self.is_register_or_block(cell) and key not in cells:
+                        continue
+                    cells[key] = cell
+            chosen[name] = cells
+            for cell in cells:
                 owners.setdefault(cell, set()).add(name)
-        for name, box, pattern in regions:
+        for name, boxes, members, drivers in regions:
             region = odb.dbRegion_create(self.block, name)
             region.setRegionType("INCLUSIVE")
-            odb.dbBox_create(region, *box)
+            for box in boxes:
+                odb.dbBox_create(region, *box)
             group = odb.dbGroup_create(region, name)
-            members = [cell for key, cell in cones[name].items() if owners[key] == {name}]
-            for cell in members:
+            kept = [cell for key, cell in chosen[name].items() if owners[key] == {name}]
+            for cell in kept:
                 group.addInst(cell)
-            print(f"Region {name}: {len(members)} cells, "
-                  f"{len(cones[name]) - len(members)} shared and left free")
+            print(f"Region {name}: {len(kept)} cells, "
+                  f"{len(chosen[name]) - len(kept)} shared and left free")
 
     # ------------------------------------------------------------------------
     # Pins
@@ -172,10 +182,10 @@ class FloorplanTools:
             found += sorted(group, key=lambda bterm: self.bit(bterm.getName()))
         return found
 
-    def place_edge(self, edge, groups, layer_name):
+    def place_edge(self, edge, groups, layer_name, span=None):
         """Spread the groups along one edge, in order, with a gap between
         groups: west to east on north and south, north to south on west and
-        east."""
+        east. A span (low, high) keeps the pins to part of the edge."""
         die = self.block.getDieArea()
         layer = self.tech.findLayer(layer_name)
         pitch = layer.getPitch()
@@ -184,6 +194,8 @@ class FloorplanTools:
         corner_clearance = self.micron(3.0)
         start = low + corner_clearance
         end = high - corner_clearance
+        if span is not None:
+            start, end = span
         groups = [group for group in groups if group]
         gap_slots = 4
         slots = sum(len(group) for group in groups) + gap_slots * (len(groups) - 1)

@@ -45,13 +45,16 @@ foreach lower [lrange $grid_layers 0 end-1] upper [lrange $grid_layers 1 end] {
 # Macro grids
 # ----------------------------------------------------------------------------
 
+if {![info exists pdn_macro_halo]} {
+    set pdn_macro_halo $macro_halo
+}
 foreach {cell layers} $pdn_macro_connects {
     set options {}
     if {[dict exists $pdn_cut_pitch [join $layers -]]} {
         set options [list -cut_pitch [dict get $pdn_cut_pitch [join $layers -]]]
     }
     define_pdn_grid -name $cell -voltage_domains CORE -macro -cells $cell \
-        -halo [lrepeat 4 $macro_halo]
+        -halo [lrepeat 4 $pdn_macro_halo]
     add_pdn_connect -grid $cell -layers $layers {*}$options
 }
 
