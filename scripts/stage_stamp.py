@@ -174,6 +174,11 @@ for path in inputs:
         for sourced in re.findall(r"^\s*source\s+(/\S+)\s*$", text, re.MULTILINE):
             if sourced not in inputs:
                 inputs.append(sourced)
+        # The flow's own procedure files that a stage sources (the clock
+        # tree's and the scan relink's); the settings files are read apart.
+        for sourced in re.findall(r"^\s*source\s+(flow/[\w/.-]+\.tcl)\s*$", text, re.MULTILINE):
+            if not sourced.startswith("flow/config/") and sourced not in inputs:
+                inputs.append(sourced)
 
 if arguments.settings:
     for path in arguments.settings:
