@@ -181,11 +181,12 @@ endef
 .PHONY: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
         check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
         check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad \
-        checks-bad
+        check-core-reset-bad checks-bad
 
 checks-bad: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
             check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
-            check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad
+            check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad \
+            check-core-reset-bad
 
 check-vt-mix-bad: build/sched_slice/4_2_scan_chains.odb
 	mkdir -p $(CHECKS)
@@ -257,3 +258,21 @@ check-four-state-bad:
 	mkdir -p $(CHECKS)
 	$(call expect_failure,four_state_bad,grant00_valid is x,\
 	  bash scripts/four_state.sh unreset tests/cases/four_state_unreset_top.sv)
+
+# core_reset_bad(case, text that names the miss): the core reset run of the
+# testbench on a copy of the RTL with the case's patch
+define core_reset_bad
+	rm -rf $(CHECKS)/core_reset_$(1)
+	mkdir -p $(CHECKS)/core_reset_$(1)
+	cp -r rtl tb macros designs $(CHECKS)/core_reset_$(1)/
+	patch -d $(CHECKS)/core_reset_$(1) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+	  < tests/cases/core_reset_$(1)_bad.patch
+	$(call expect_failure,core_reset_$(1)_bad,$(2),\
+	  THREADS=$(THREADS) bash $(CHECKS)/core_reset_$(1)/tb/run.sh core_reset)
+endef
+
+# A port flag that falls one cycle late, and a slice that leaves reset with
+# a handle missing
+check-core-reset-bad:
+	$(call core_reset_bad,ready,ready high while the core reset acts)
+	$(call core_reset_bad,handle,filled at 522 events)

@@ -41,7 +41,7 @@ else
   rtl_files=(rtl/*.sv)
 fi
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module sched_tb -Mdir "$build/obj" -o sched_tb \
   "$build"/models/*.v macros/fakeregfile_128x64.v "${rtl_files[@]}" tb/sched_tb.sv \
   > "$build/logs/build.log" 2>&1 || {

@@ -21,7 +21,7 @@ module sched_tb;
   localparam int COUNTER_BITS     = (64 / LANES > 16) ? 16 : 64 / LANES;
   localparam int MAX_PULLS        = 4;
   localparam int PULL_RING        = 8;
-  localparam int MAX_DIRECTED     = 64;
+  localparam int MAX_DIRECTED     = 4096;
 
   localparam int MAX_EVENTS       = 65536;
   localparam int MAX_STREAM       = 131072;
@@ -58,7 +58,7 @@ module sched_tb;
   localparam realtime APB_PHASE       = 3.37;
   localparam realtime APB_DRIVE_DELAY = 1.0;
   localparam int      APB_TIMEOUT     = 200;
-  localparam int      RESET_ACTS      = 5;
+  localparam int      RESET_ACTS      = 4;
   localparam int      RESET_RELEASES  = 3;
   localparam int      READY_DEADLINE  = 10;
   localparam int      PROBE_DEADLINE  = 32;
@@ -68,6 +68,9 @@ module sched_tb;
   localparam int      REFUSED_CORE    = 8;
   localparam int      REFUSED_WAIT    = 15;
   localparam int      SINGLE_WAIT     = 8;
+  localparam int      SLICE_HOLDS     = 512 + 1 + 8 + 2;
+  localparam int      FILL_EVENTS     = SLICE_HOLDS + 8;
+  localparam int      FILL_QUIET      = 40;
 
   realtime clk_period;
   realtime drive_delay;
@@ -221,11 +224,13 @@ module sched_tb;
     FIRST_TRACE
   } first_cycle_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SOURCE_NONE,
     SOURCE_FILE,
     SOURCE_RANDOM,
-    SOURCE_DIRECTED
+    SOURCE_DIRECTED,
+    SOURCE_STAGED,
+    SOURCE_MATCHED
   } source_t;
 
   typedef enum logic [1:0] {
@@ -618,10 +623,10 @@ module sched_tb;
     end
   endfunction
 
-  // The pin passes two synchronizer flops and two distribution registers,
-  // so the reset has reached every output register five cycles after it
-  // falls. After it rises, a ready may follow two cycles after the
-  // synchronizer.
+  // The pin passes two synchronizer flops and the first distribution
+  // register, so the port flags fall in cycle 3 of the reset sequence, four
+  // cycles after the pin. After it rises, a ready may follow two cycles
+  // after the synchronizer.
   function automatic void track_core_reset();
     case (core_state)
       CORE_RESET_ENTRY: begin
@@ -995,9 +1000,45 @@ module sched_tb;
           end
         end
 
+        SOURCE_STAGED: begin
+          drive_staged_enqueue(p);
+        end
+
         default: begin
         end
       endcase
+    end
+  endfunction
+
+  // Cycle of the core reset sequence, where cycle 0 follows the first
+  // synchronizer edge that samples rst_n low
+  function automatic int reset_sequence_cycle();
+    if (core_state != CORE_RESET_ENTRY && core_state != CORE_IN_RESET) begin
+      return -2;
+    end
+    return now - reset_fall_cycle - 1;
+  endfunction
+
+  // Slices 0 and 1 take the events of cycles 0 and 2, slices 2 and 3 those
+  // of cycles -1 and 1, so every event finds its write queue and stage
+  // empty and never waits. The events of cycle 0 are in their stages in
+  // cycle 3 and bind a handle there.
+  function automatic void drive_staged_enqueue(int port);
+    int sequence_cycle;
+    int slice;
+    bit accepted;
+
+    sequence_cycle = reset_sequence_cycle();
+    if (sequence_cycle < -1 || sequence_cycle > 3) begin
+      return;
+    end
+    slice    = port + ((sequence_cycle + 2) % 2 == 1 ? 2 : 0);
+    accepted = present_event(port, slice * GROUPS_PER_SLICE + sequence_cycle + 1, 1);
+    if (accepted && sequence_cycle == 3) begin
+      fail($sformatf("enq%0d accepted a transfer in cycle 3 of the core reset", port));
+    end
+    if (!accepted && sequence_cycle < 3) begin
+      fail($sformatf("enq%0d refused a transfer in cycle %0d of the core reset", port, sequence_cycle));
     end
   endfunction
 
@@ -1035,6 +1076,7 @@ module sched_tb;
   function automatic void drive_pulls();
     logic [CORES-1:0] valid;
     int               trace_cycle;
+    int               budget;
 
     valid = '0;
     if (first_cycle_action == FIRST_PROBE && first_ready_cycle == now) begin
@@ -1056,6 +1098,24 @@ module sched_tb;
 
         SOURCE_DIRECTED: begin
           valid = '1;
+        end
+
+        SOURCE_STAGED: begin
+          valid = {CORES{reset_sequence_cycle() >= -1 && reset_sequence_cycle() <= 3}};
+        end
+
+        // no more pulls outstanding than events pending
+        SOURCE_MATCHED: begin
+          budget = events_pending;
+          for (int c = 0; c < CORES; c++) begin
+            budget -= pulls_accepted[c] - pulls_answered[c];
+          end
+          for (int c = 0; c < CORES; c++) begin
+            valid[c] = budget > 0;
+            if (valid[c] && pull_ready[c] === 1'b1) begin
+              budget--;
+            end
+          end
         end
 
         default: begin
@@ -1563,6 +1623,81 @@ module sched_tb;
     $display("core reset: %s, pslverr %b, weight reads %0d", where, error, read_back);
   endtask
 
+  // Events and pulls are presented in every cycle from -1 to 3 of the reset
+  // sequence. Each port must accept them up to cycle 2 and refuse them in
+  // cycle 3. Every event accepted is lost, so delivering one fails.
+  task automatic reset_with_staged_events();
+    int events_before [PORTS];
+    int pulls_before  [CORES];
+    int resets_before;
+
+    foreach (events_before[p]) begin
+      events_before[p] = event_count[p];
+    end
+    foreach (pulls_before[c]) begin
+      pulls_before[c] = pulls_accepted[c];
+    end
+    resets_before      = core_resets_seen;
+    first_cycle_action = FIRST_NONE;
+    enqueue_source     = SOURCE_STAGED;
+    pull_source        = SOURCE_STAGED;
+    reset_request      = 5;
+    wait (core_resets_seen > resets_before && core_state == CORE_RUNNING);
+    enqueue_source = SOURCE_NONE;
+    pull_source    = SOURCE_NONE;
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (event_count[p] - events_before[p] != 4) begin
+        fail($sformatf("enq%0d accepted %0d events in cycles -1 to 3 of the core reset, expected 4", p,
+                       event_count[p] - events_before[p]));
+      end
+    end
+    for (int c = 0; c < CORES; c++) begin
+      if (pulls_accepted[c] - pulls_before[c] != 4) begin
+        fail($sformatf("pull%02d accepted %0d pulls in cycles -1 to 3 of the core reset, expected 4", c,
+                       pulls_accepted[c] - pulls_before[c]));
+      end
+    end
+    $display("core reset: events in the write stages in cycle 3 were lost, cycle %0d", now);
+  endtask
+
+  // With no pulls a slice fills and the enqueue ports stop. The slice then
+  // holds 512 events, its write stage one, its write queue eight and the
+  // input buffer two, so a handle kept by an ignored take shows as one event
+  // fewer.
+  task automatic fill_slice(int slice);
+    int first_event;
+    int quiet;
+
+    first_event = event_count[0];
+    for (int i = 0; i < FILL_EVENTS; i++) begin
+      add_directed_event(0, slice * GROUPS_PER_SLICE + i % GROUPS_PER_SLICE, i % 4);
+    end
+    enqueue_source = SOURCE_DIRECTED;
+    pull_source    = SOURCE_NONE;
+
+    quiet = 0;
+    while (quiet < FILL_QUIET) begin
+      wait_cycles(1);
+      quiet = enq_ready[0] === 1'b0 ? quiet + 1 : 0;
+    end
+    if (event_count[0] - first_event != SLICE_HOLDS) begin
+      fail($sformatf("slice %0d filled at %0d events, expected %0d", slice, event_count[0] - first_event,
+                     SLICE_HOLDS));
+    end
+
+    pull_source = SOURCE_MATCHED;
+    for (int c = 0; c < 4 * FILL_EVENTS && (directed_next[0] < directed_count[0] || events_pending > 0); c++) begin
+      wait_cycles(1);
+    end
+    if (directed_next[0] < directed_count[0] || events_pending > 0) begin
+      fail($sformatf("slice %0d did not drain after it filled", slice));
+    end
+    enqueue_source = SOURCE_NONE;
+    pull_source    = SOURCE_NONE;
+    $display("core reset: slice %0d filled at %0d events, cycle %0d", slice, SLICE_HOLDS, now);
+  endtask
+
   task automatic run_core_reset();
     int pulses [3] = '{2, 5, 40};
 
@@ -1587,8 +1722,16 @@ module sched_tb;
     wait (rst_n === 1'b1 && core_state == CORE_RUNNING);
     $display("core reset: release of one cycle between two pulses of 5 cycles");
     wait_cycles(60);
-
     drain();
+
+    // Takes from the write stages in cycle 3, then every handle back
+    watchdog_cycle = now + 20000;
+    core_reset(5, FIRST_NONE);
+    wait_cycles(10);
+    reset_with_staged_events();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      fill_slice(slice);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1675,6 +1818,9 @@ module sched_tb;
   // --------------------------------------------------------------------------
 
   function automatic void add_directed_event(int port, int group, int level);
+    if (directed_count[port] >= MAX_DIRECTED) begin
+      fail($sformatf("port %0d ran out of directed events", port));
+    end
     directed_group[port][directed_count[port]]    = group;
     directed_priority[port][directed_count[port]] = level;
     directed_count[port]++;
