@@ -133,3 +133,28 @@ set_max_delay 1000 -ignore_clock_latency -from $core_answer -to [get_clocks apb_
 # The answer does not change while the acknowledge is raised, and the
 # acknowledge is synchronized, so these paths have no hold check.
 set_false_path -hold -from $core_answer -to [get_clocks apb_clk]
+
+# ----------------------------------------------------------------------------
+# Scan lockup latches between clk and apb_clk
+# ----------------------------------------------------------------------------
+
+# Stitching adds the latches, so synthesis and global placement have none.
+# Each latch drives only the scan input of the first flop after it, on the
+# other clock, and scan_enable at 0 keeps that input out of the flop's next
+# state (the constraints document, section 6).
+set clk_lockup [get_cells -quiet scan_lockup_clk]
+set apb_lockup [get_cells -quiet scan_lockup_apb_clk]
+
+if {[llength $clk_lockup] > 0} {
+  # The crossing into an unused scan input keeps the handshake's bound.
+  set_max_delay 1000 -ignore_clock_latency -from $clk_lockup -to [get_clocks apb_clk]
+  # The scan input is unused with scan_enable at 0, so it has no hold check.
+  set_false_path -hold -from $clk_lockup -to [get_clocks apb_clk]
+}
+
+if {[llength $apb_lockup] > 0} {
+  # The crossing into an unused scan input keeps the handshake's bound.
+  set_max_delay 1000 -ignore_clock_latency -from $apb_lockup -to [get_clocks clk]
+  # The scan input is unused with scan_enable at 0, so it has no hold check.
+  set_false_path -hold -from $apb_lockup -to [get_clocks clk]
+}

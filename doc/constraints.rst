@@ -139,13 +139,16 @@ From                                                                  To        
 ``request_write_reg``, ``request_word*_reg``, ``request_wdata*_reg``  command registers                             1000          1000        qualified
 ``acknowledge_reg``                                                   acknowledge synchronizer                      1000          1000        synchroniser
 ``acknowledge_error_reg``, ``acknowledge_rdata*_reg``                 ``apb_pslverr`` and ``apb_prdata`` registers  1000          1000        qualified
+``scan_lockup_clk``                                                   ``apb_clk``, one scan input                   1000          timed       scan lockup
+``scan_lockup_apb_clk``                                               ``clk``, one scan input                       1000          timed       scan lockup
 ====================================================================  ============================================  ============  ==========  ============
 
 A reset bound is the pin's budget and one period of the synchronizing clock,
 because the budget is part of the arrival. A handshake bound of one ``clk``
 period keeps the skew between a held field and its qualifying level well
 inside the two destination periods that the synchronizer takes. In the shift
-mode the handshake carries no data and keeps its mission-mode bound.
+mode the handshake carries no data and keeps its mission-mode bound. The
+lockup latches are described in section 6.1.
 
 The constraints name the registers as the netlist does. Synthesis names each
 flip-flop after the register bit that it holds, with the suffix ``_reg``
@@ -165,4 +168,66 @@ maximum delay from ``rst_n`` and ``apb_rst_n``      both   asynchronous pins int
 no hold check from ``rst_n`` and ``apb_rst_n``      both   the pins may change at any time
 maximum delay across the APB handshake              both   level handshake with synchronized request and acknowledge
 no hold check across the APB handshake              both   fields held while their synchronized level is raised
+maximum delay from the lockup latches               func   each latch feeds one scan input on the other clock, unused
+                                                           with ``scan_enable`` at 0 (section 6.1)
+no hold check from the lockup latches               func   the same scan inputs (section 6.1)
 ==================================================  =====  =========================================================
+
+6.1 Scan lockup latches
+-----------------------
+
+Chain 7 of the top passes from ``clk`` flops to the ``apb_clk`` flops
+through ``scan_lockup_clk`` and back to ``clk`` flops through
+``scan_lockup_apb_clk``. Each latch is open while its clock is low and
+drives the scan input of the first flop after it, which is on the other
+clock. In the shift mode both clocks have a period of 10 ns and one phase,
+so each latch gives its crossing half a period and the crossings stay timed.
+In the functional mode ``clk`` falls 0.5 ns before a rising edge of
+``apb_clk``, and ``apb_clk`` falls on a rising edge of ``clk``. With the
+tree arrivals of the specification, section 8.1, the first crossing misses
+setup and the second misses hold, although the scan inputs are not used in
+that mode.
+
+The functional mode therefore bounds both crossings to one ``clk`` period
+with ``-ignore_clock_latency`` and removes their hold checks, as for the
+handshake. The exception rests on three facts, which
+``scripts/check_lockup_crossing.py`` checks on the stitched database of the
+top (``make check-lockup-crossing`` on the final top, in ``own-checks``):
+
+* Every load of each latch's output, through buffers, is the ``SI`` pin of
+  a flop clocked from the other clock's port.
+* The flop's Liberty ``next_state``, with ``SE`` at 0, is the same for both
+  values of ``SI``. For ``SDFHx*`` it is ``(!D * !SE) + (!D * !SI) + (SE *
+  !SI)``, which reduces to ``!D``.
+* The flop's ``SE`` pin is driven by the port ``scan_enable``, through
+  buffers only, and the functional mode holds that port at 0.
+
+The bad case is the stitched top with the ``SE`` pin of the flop after
+``scan_lockup_clk`` tied high (``make check-lockup-crossing-bad``), which
+the check rejects. The constraints take each latch with ``get_cells
+-quiet``, because the latches exist only after stitching, so the exceptions
+are absent from synthesis and global placement.
+
+The crossings were timed on the top that was placed globally and stitched
+from the RTL of commit a8f6d3e (verification plan, section 8.5), with
+placement parasitics at SS. The tree arrivals of the specification, section
+8.1 (712.6 ps for ``clk`` registers and 190.1 ps for ``apb_clk`` registers,
+late mean), were set as clock latencies, so the figures are estimates. The
+results are listed in the following table.
+
+=================================================  =========  ================  ================
+Path                                               Mode       Before (ps)       After (ps)
+=================================================  =========  ================  ================
+``scan_lockup_clk`` to ``apb_prdata[23]_reg/SI``   func       setup -126.2      bound +926.3
+``scan_lockup_apb_clk`` to a ``clk`` flop's SI     func       hold -322.8       bound +688.6
+``scan_lockup_clk`` to ``apb_prdata[23]_reg/SI``   shift      setup +4,378.2    setup +4,378.2
+``scan_lockup_apb_clk`` to a ``clk`` flop's SI     shift      no path timed     no path timed
+=================================================  =========  ================  ================
+
+The flop after ``scan_lockup_apb_clk`` in that database is a port output
+register behind a clock gate (``grant04_descriptor[67]_reg``). In the shift
+mode, with ``test_mode`` held at 1, the timer finds no path from or to that
+register, and ``check_setup`` lists 9,444 unconstrained endpoints. With the
+case analysis of ``test_mode`` removed, the register's output path is timed
+(+4,847.4 ps). The cause was not traced further, so the second crossing is
+not timed in the shift mode.

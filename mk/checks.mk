@@ -72,10 +72,10 @@ FINAL_NET    = build/$(1)/6_final.v
 # Every level, mode and corner runs, and a miss in any of them fails the
 # target; make -k own-checks runs every target past a miss.
 .PHONY: own-checks check-vt-mix check-floorplan-final check-loop-slack check-clock-tree \
-        check-flat-timing check-scan-shift check-four-state
+        check-flat-timing check-scan-shift check-four-state check-lockup-crossing
 
 own-checks: check-vt-mix check-floorplan-final check-loop-slack check-clock-tree \
-            check-flat-timing check-scan-shift check-four-state
+            check-flat-timing check-scan-shift check-four-state check-lockup-crossing
 
 check-vt-mix:
 	failed=0; \
@@ -121,6 +121,9 @@ check-scan-shift: $(CHECKS)/sched_slice_chains.json $(CHECKS)/sched_top_chains.j
 check-four-state: $(CHECKS)/sched_top_rtl.v
 	bash scripts/four_state.sh rtl $<
 	bash scripts/four_state.sh final $(call FINAL_NET,sched_slice) $(call FINAL_NET,sched_top)
+
+check-lockup-crossing:
+	$(OPENROAD_PYTHON) scripts/check_lockup_crossing.py $(call FINAL_ODB,sched_top)
 
 # ----------------------------------------------------------------------------
 # The same checks on placed databases
@@ -181,12 +184,12 @@ endef
 .PHONY: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
         check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
         check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad \
-        check-core-reset-bad checks-bad
+        check-lockup-crossing-bad check-core-reset-bad checks-bad
 
 checks-bad: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
             check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
             check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad \
-            check-core-reset-bad
+            check-lockup-crossing-bad check-core-reset-bad
 
 check-vt-mix-bad: build/sched_slice/4_2_scan_chains.odb
 	mkdir -p $(CHECKS)
@@ -258,6 +261,12 @@ check-four-state-bad:
 	mkdir -p $(CHECKS)
 	$(call expect_failure,four_state_bad,grant00_valid is x,\
 	  bash scripts/four_state.sh unreset tests/cases/four_state_unreset_top.sv)
+
+check-lockup-crossing-bad: build/sched_top/4_2_scan_chains.odb
+	mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) tests/cases/lockup_crossing_bad.py $< $(CHECKS)/lockup_crossing_bad.odb
+	$(call expect_failure,lockup_crossing_bad,not by the port scan_enable,\
+	  $(OPENROAD_PYTHON) scripts/check_lockup_crossing.py $(CHECKS)/lockup_crossing_bad.odb)
 
 # core_reset_bad(case, text that names the miss): the core reset run of the
 # testbench on a copy of the RTL with the case's patch
