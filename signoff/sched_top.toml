@@ -97,8 +97,8 @@ reason = "the RTL drives scan_out from u_slice3, and placement splices the top's
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where the last scan chain passes between its clk and apb_clk flops"
+names  = ["scan_lockup_clk", "scan_lockup_apb_clk"]
+reason = "the two lockup latches that stitching puts where the last scan chain enters its apb_clk flops from clk and leaves them for clk"
 
 [[allow]]
 what   = "unread_input"
