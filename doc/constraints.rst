@@ -41,7 +41,8 @@ Mode       Files                        Case analysis
 =========  ===========================  ======================================
 
 The scan input of a flip-flop is timed whatever the value of
-``scan_enable``, so the mission-mode file also times the chains at 1 GHz.
+``scan_enable``, so the mission-mode file also times the chains at 1 GHz,
+except the two crossings of the lockup latches (section 6.1).
 The flow places and repairs with the mission-mode file.
 
 3. Top port budgets

@@ -115,12 +115,17 @@ listed in the following table.
 ====  ========  ============================================  ===========================================  ============================================
 No.   Severity  Failing case                                  Fix                                          Covered by
 ====  ========  ============================================  ===========================================  ============================================
-S4    medium    Chain 7 passes from ``clk`` to ``apb_clk``    open: a functional-mode false path from      not covered; the sign-off slack of the
-                through the ``clk`` lockup latch; in the      the lockup latch to the ``apb_clk`` flops,   routed top in the functional mode and
-                functional mode the latch opens on the        whose scan inputs are unused with            ``make check-flat-timing`` will show it
-                falling edge and the next ``apb_clk`` flop    ``scan_enable`` at 0, or an ``apb_clk``
-                captures 0.5 ns later, which the two trees'   tree with the insertion delay of ``clk``
-                arrivals of the first pass do not leave
+S4    medium    Chain 7 passes from ``clk`` to ``apb_clk``    both lockup latches' crossings into the      ``make check-lockup-crossing`` (in
+                through the ``clk`` lockup latch; in the      other clock are bounded to 1,000 ps with     ``own-checks``), which passes on the
+                functional mode the latch opens on the        ``-ignore_clock_latency`` and have no hold   stitched top and the routed top of Flow 06,
+                falling edge and the next ``apb_clk`` flop    check, in the functional mode only; each     with its bad case ``make
+                captures 0.5 ns later, which the two trees'   feeds one scan input, which ``scan_enable``  check-lockup-crossing-bad``; -126.2 ps
+                arrivals of the first pass do not leave       at 0 keeps out of the flop's next state      before and +926.3 ps on the bound after,
+                                                              (constraints, section 6.1); the shift mode   estimated on the stitched top (run record
+                                                              is unchanged                                 "Bench 05: lockup crossings and the staged
+                                                                                                           take at reset"); open: the routed top's
+                                                                                                           functional slack, and the return crossing is
+                                                                                                           not timed in the shift mode
 S5    medium    The top's own segment of each chain is cut    open: start each segment at the own flop     not covered; the placed top's functional
                 from one snake order over the whole top, so   nearest ``u_slice3.scan_out[k]`` and end it  timing after repair on the re-stitched top
                 its links to ``u_slice3`` and to the          nearest port ``scan_out[k]``
@@ -131,9 +136,14 @@ S6    low       ``+test=core_reset`` pulses the reset for     both added to the 
                 3, 5 and 40 cycles, never for the shortest    40 cycles, and a release of one cycle
                 pulse of section 8.2 (two cycles) or with a   between two pulses of 5 cycles
                 release of one cycle
-S7    low       The structure check allows any latch named    open: name ``scan_lockup_clk`` and           the sign-off structure check
-                ``scan_lockup_*``, so an extra lockup latch   ``scan_lockup_apb_clk`` once the top is
-                would pass                                    routed again
+S7    low       The structure check allows any latch named    the entry names ``scan_lockup_clk`` and      the sign-off structure check through copies
+                ``scan_lockup_*``, so an extra lockup latch   ``scan_lockup_apb_clk``, the two latches     of the configuration (run record "Bench 05:
+                would pass                                    that the stitching makes at the top          lockup crossings and the staged take at
+                                                                                                           reset"): passes on the stitched top and
+                                                                                                           fails with a third latch; open: it fails on
+                                                                                                           the routed top of Flow 06, which has only
+                                                                                                           ``scan_lockup_apb_clk``, until the top is
+                                                                                                           routed again
 S8    low       The credit change records the loop slack      the slack after the change is given in run   ``make check-loop-slack`` on that pass
                 before it (-114.2 ps at global route) but     record "Flow 07: slice full pass by make,
                 not after                                     scan links and hold"
@@ -142,14 +152,20 @@ S9    medium    The stage registers of write queues 1 and     open: place the st
                 3's head pointer and entry select reach them  end block, so that only the stage-to-bank    misses by -103.6 ps on 10 endpoints at
                 across the die (-103.6 ps, the top's worst    crossing spans the die                       commit 7e4b8bf (run record "Top 04")
                 placed path)
-S10   low       The stage's load is decided from the offer    none in the RTL, since it met at the         not covered; the clock-gating check of the
-                and the grant bank bit in the east block and  placement of 7e4b8bf; the path needs a       stage's gate in placed and extracted timing
-                drives the head pointer, the count copy and   line of its own in the timing budgets
-                the stage's clock-gate enable in the west
-                block; with more loads it missed by 91.8 ps
-S11   low       The reset case of section 6.2 named "the      the cycle is named: a take in cycle 3 of     ``+test=core_reset`` passes, but holds no
-                first cycle of the reset" for the ignored     the section 8.2 table is ignored             event in the stage during cycle 3 on
-                take                                                                                       purpose
+S10   low       The stage's load is decided from the offer    none in the RTL; the load path has a line    not covered by a run yet; measured from the
+                and the grant bank bit in the east block and  of its own in the timing budgets, 665 ps at  slices' offer and grant pins to the head
+                drives the head pointer, the count copy and   the gate's enable against 755 ps, 90 ps of   pointer, count and gate enable of write
+                the stage's clock-gate enable in the west     margin (specification 9.4)                   queues 1 and 3, in the placed top and in the
+                block; with more loads it missed by 91.8 ps                                                sign-off slack check's setup and gating
+                                                                                                           items (specification 9.4)
+S11   low       The reset case of section 6.2 named "the      the cycle is named: a take in cycle 3 of     ``+test=core_reset``, staged phase: events
+                first cycle of the reset" for the ignored     the section 8.2 table is ignored, and every  in the write stages of slices 0 and 1 in
+                take                                          handle is free after the reset               cycle 3, ports that accept to cycle 2 and
+                                                              (specification 8.2)                          refuse in cycle 3, no staged event
+                                                                                                           delivered, and each slice full at exactly
+                                                                                                           523 events; passes on base and ECO (``make
+                                                                                                           test-eco``); bad cases ``make
+                                                                                                           check-core-reset-bad``
 ====  ========  ============================================  ===========================================  ============================================
 
 No functional fault was found in the reset distribution, the credit change
@@ -177,3 +193,11 @@ its detailed route was stopped with 28,096 violations, so R8's routing is
 still open. The
 latency bound of R3 on the revision with the changed cross-core pick has not
 been run, because that revision does not exist yet.
+
+Of the findings of section 4, S4 and S11 are covered by the check and the
+run in their rows. Their figures are from the top placed globally and
+stitched from the RTL of commit a8f6d3e and from the bench on RTL, because
+no top with both lockup latches has been routed. For the same reason the
+narrowed allow list of S7 passes structure only on that stitched top and
+fails on the routed top of Flow 06. S10 has its budget, but no placed top of
+the current RTL has been timed against it. S5 and S9 stay open.

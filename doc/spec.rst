@@ -557,7 +557,9 @@ shorter pulse may be missed.
 A core reset clears every event, queue, credit, pointer and register, and
 drops ``enqN_ready`` and ``pullNN_ready``, which stay low while the reset
 acts. Grant ports are quiet. Undelivered events are lost. The SRAM contents
-are not cleared and are not needed.
+are not cleared and are not needed. Every handle of every slice is free
+after the reset, including one that a write stage bound in cycle 3 of the
+falling sequence, whose take the slice ignores (section 6.2).
 
 The following table gives the sequence at the ports. Edge 0 is the first
 rising edge of ``clk`` at which the synchronizer's first flip-flop samples
@@ -722,6 +724,42 @@ and are kept in the slice's constraints (Tropicbird-SCHED timing constraints,
 section 4). The loop's own budget is the period less the uncertainty, the
 capture flip-flop's setup and the 40 ps kept for the change, about 900 ps of
 clock-to-output and logic at SS with the derate.
+
+The write stage's load (section 6.2) crosses the die inside the top, so it
+has a budget of its own. For write queues 1 and 3 the offer and the grant
+bank bit leave slices 1 and 3 at the east end block, where the write is
+decided beside the stage, and the write drives the head pointer, the count
+copy and the enable of the stage's clock gate beside the entries in the west
+end block, about 375 um away (the end blocks' centres, section 9.3). The
+gate's clock arrives about 150 ps ahead of the registers' mean (section
+8.1), so the enable has the least time. The budget is derived in the
+following table, at SS with the derate, from the slice's output budget and
+the figures of the timing constraints, section 4.1.
+
+====================================================  ==========  ==========
+Step                                                  Time (ps)   Total (ps)
+====================================================  ==========  ==========
+offer and grant bank bit at the slice's pin           180         180
+wire to the binding in the east end block             50          230
+bank choice and write, two gates                      40          270
+crossing to the west end block, 375 um                375         645
+load of the stage (``pop``), one gate                 20          665
+head pointer and count, adder and setup               90          755
+cycle less the setup uncertainty                                  970
+margin at the head pointer and count registers                    215
+gate's clock ahead of the registers' mean             -150        820
+setup of the gate's enable (``ICGx1`` at SS)          -65         755
+margin at the gate's enable, after 665 ps                         90
+====================================================  ==========  ==========
+
+The path is measured from the ``alloc_valid``, ``grant_valid`` and
+``grant_handle`` pins of ``u_slice1`` and ``u_slice3`` to the head pointer and count registers and to
+the enable of ``u_stage_gate`` in write queues 1 and 3: in the placed top
+with ``report_checks`` in the functional mode at SS, and at sign-off by the
+slack check's setup and clock-gating items with extracted parasitics. A
+placement that adds loads to the write, such as the pointer copies of run
+record "Top 04: write stage between the write queues and the banks", spends
+the 90 ps at the gate first.
 
 9.5 Static IR drop
 ------------------

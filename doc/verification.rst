@@ -38,14 +38,15 @@ no configuration writes starts cycle 0 in the first cycle after this reset,
 so its stimulus is also an access in that cycle. A run with configuration
 writes applies them, waits 16 idle cycles and starts cycle 0.
 
-The grant ports are not judged until the first core reset has acted, five
+The grant ports are not judged until the first core reset has acted, four
 cycles after ``rst_n`` first falls, because the port registers hold their
 power-up values until then. The rules of the specification, section 8.2, are
-checked after every core reset. The readys must be low from the fifth cycle
-after ``rst_n`` falls through the third cycle after it rises, and must then
-rise together within 10 cycles. The grant ports must be quiet from the
-fifth cycle until the readys rise. Events and pulls held when the reset acts are lost, and a later
-delivery of such an event fails the run.
+checked after every core reset. The readys must be low from the fourth cycle
+after ``rst_n`` falls (cycle 3 of the specification's sequence) through the
+third cycle after it rises, and must then rise together within 10 cycles.
+The grant ports must be quiet from the fourth cycle until the readys rise.
+Events and pulls held when the reset acts are lost, and a later delivery of
+such an event fails the run.
 
 3. Checks on every run
 ======================
@@ -117,14 +118,23 @@ Run               What it checks                                                
                   with weights of one bit from 2 to 15 plus two
 ``mixed``         trace; random masks, weights and priorities, with idle gaps
                   in both streams
-``core_reset``    ``rst_n`` pulses of 2, 5 and 40 cycles in the setup phase, the   R7, S6
+``core_reset``    ``rst_n`` pulses of 2, 5 and 40 cycles in the setup phase, the   R7, S6,
                   access phase and the completion cycle of an APB weight write,
                   in random traffic; read-back, a register written before the
                   reset reads its reset value, a mask of slices 1 and 3 written
                   as their last access before each reset reads all ones after
                   it (every core once), an enqueue and a pull in the first
                   cycle after each reset with a delivery following; then a
-                  release of one cycle between two pulses of 5 cycles
+                  release of one cycle between two pulses of 5 cycles; then   S11
+                  with no traffic an event on each port and a pull on every
+                  core in each cycle from -1 to 3 of a reset's sequence, so
+                  that the events of cycle 0 are in the write stages of
+                  slices 0 and 1 and bind a handle in cycle 3; every port must
+                  accept in cycles -1 to 2 and refuse in cycle 3, and no event
+                  may be delivered; then each slice in turn filled with no
+                  pulls, where the enqueue ports must stop at exactly 523
+                  events (512 handles, the stage, eight queue entries and two
+                  input-buffer entries), and drained
 ``apb_reset``     ``apb_rst_n`` alone in random traffic, once with the bus idle
                   and once cutting a write; traffic undisturbed, registers
                   kept, an access in the first ``apb_clk`` cycle after each
@@ -204,35 +214,43 @@ that passes only when the check rejects it. ``make checks-bad`` runs them
 all, and ``test-flow`` runs those that take seconds on the stitched slice
 database of CI. The checks are listed in the following table.
 
-=================  ==========================  ============================  ======================  ==============================
-Check              Script                      Reads                         Limit                   Bad input
-=================  ==========================  ============================  ======================  ==============================
-Vt mix             ``check_vt_mix.py``         database of each level        SLVT at most 28% of     every R and L cell swapped to
-                                                                             the standard cells      SL (``vt_mix_bad.py``), in CI
-Start utilization  ``check_floorplan.py``      slice floorplan database      56% within 2 points     an eighth of the cells removed
-                                                                                                     (``floorplan_bad_databases.py``),
-                                                                                                     in CI
-Top aspect         ``check_floorplan.py``      top database                  1.5 within 0.1          die 60 um taller
-Channels           ``check_floorplan.py``      top database                  at most 10 um           east slices moved 6 um east
-Synchronizer       ``check_floorplan.py``      top stitched database         each first stage feeds  a first stage's output also
-first stages                                                                 one pin and no chain    drives another first stage's
-                                                                                                     scan input
-Grant-loop slack   ``check_loop_slack.tcl``    database, SDC and SS SPEF;    at least 40 ps          loop pattern that matches no
-                                               loop patterns of the level                            register (``loop_bad_pattern.tcl``)
-Clock tree         ``check_clock_tree.tcl``    database, SDC and SPEF, SS    a built tree; figures   placed slice, which has no tree
-                                               and FF                        are reported
-Flat timing        ``flat_timing.tcl``         both netlists, both levels'   no negative setup or    slice netlist under another
-                                               SPEF, kit and macro Liberty,  hold slack              module name; the top's SPEF
-                                               both modes of the top                                 given for the slices
-Scan shift         ``scan_shift.sh``           netlist of each level, chain  every chain shifts      one scan input tied low
-                                               lengths of the stitched       exactly its length      (``scan_tie_bad.sh``)
-                                               databases
-Four-state run     ``four_state.sh``           elaborated RTL of the top,    no control output       top with an unreset
-                                               and the final netlists        unknown after reset     ``grant00_valid`` flop, in CI
-Guard layer        global-route stage          route guides of the level     no guide on the guard   an M8 guide added to the
-                   (``check_guard_layer``)                                   layer (M8 at the top)   routed slice's clock net
-                                                                                                     (``guard_layer_bad.tcl``)
-=================  ==========================  ============================  ======================  ==============================
+=================  ============================  ============================  ======================  ==============================
+Check              Script                        Reads                         Limit                   Bad input
+=================  ============================  ============================  ======================  ==============================
+Vt mix             ``check_vt_mix.py``           database of each level        SLVT at most 28% of     every R and L cell swapped to
+                                                                               the standard cells      SL (``vt_mix_bad.py``), in CI
+Start utilization  ``check_floorplan.py``        slice floorplan database      56% within 2 points     an eighth of the cells removed
+                                                                                                       (``floorplan_bad_databases.py``),
+                                                                                                       in CI
+Top aspect         ``check_floorplan.py``        top database                  1.5 within 0.1          die 60 um taller
+Channels           ``check_floorplan.py``        top database                  at most 10 um           east slices moved 6 um east
+Synchronizer       ``check_floorplan.py``        top stitched database         each first stage feeds  a first stage's output also
+first stages                                                                   one pin and no chain    drives another first stage's
+                                                                                                       scan input
+Grant-loop slack   ``check_loop_slack.tcl``      database, SDC and SS SPEF;    at least 40 ps          loop pattern that matches no
+                                                 loop patterns of the level                            register (``loop_bad_pattern.tcl``)
+Clock tree         ``check_clock_tree.tcl``      database, SDC and SPEF, SS    a built tree; figures   placed slice, which has no tree
+                                                 and FF                        are reported
+Flat timing        ``flat_timing.tcl``           both netlists, both levels'   no negative setup or    slice netlist under another
+                                                 SPEF, kit and macro Liberty,  hold slack              module name; the top's SPEF
+                                                 both modes of the top                                 given for the slices
+Scan shift         ``scan_shift.sh``             netlist of each level, chain  every chain shifts      one scan input tied low
+                                                 lengths of the stitched       exactly its length      (``scan_tie_bad.sh``)
+                                                 databases
+Four-state run     ``four_state.sh``             elaborated RTL of the top,    no control output       top with an unreset
+                                                 and the final netlists        unknown after reset     ``grant00_valid`` flop, in CI
+Guard layer        global-route stage            route guides of the level     no guide on the guard   an M8 guide added to the
+                   (``check_guard_layer``)                                     layer (M8 at the top)   routed slice's clock net
+                                                                                                       (``guard_layer_bad.tcl``)
+Lockup crossings   ``check_lockup_crossing.py``  top database, kit Liberty     each latch feeds only   the ``SE`` pin of the flop
+                                                                               scan inputs unused      after ``scan_lockup_clk`` tied
+                                                                               with ``scan_enable``    high (``lockup_crossing_bad.py``)
+                                                                               at 0
+Core reset run     ``sched_tb.sv``               RTL of the top with a patch   the run fails           readys that fall a cycle late
+                   (``+test=core_reset``)                                                              (``core_reset_ready_bad.patch``),
+                                                                                                       a handle missing after reset
+                                                                                                       (``core_reset_handle_bad.patch``)
+=================  ============================  ============================  ======================  ==============================
 
 8.1 How the checks measure
 --------------------------

@@ -128,4 +128,5 @@ Record                                     Subject
 ``top_06_clock_tree.rst``                  the top's own clock tree, branch balance, hold repair at the top
 ``flow_07_slice_make_pass.rst``            slice pass by make, scan links by leaf, hold margin, memory clock leaves
 ``loop_05_pick_fields_mapping.rst``        per-core pick fields, pickers mapped in context, refill bit
+``bench_05_review_findings.rst``           lockup crossings, the latch allow list, the staged take at reset
 =========================================  =================================================================
