@@ -141,7 +141,7 @@ set_false_path -hold -from $core_answer -to [get_clocks apb_clk]
 # Stitching adds the latches, so synthesis and global placement have none.
 # Each latch drives only the scan input of the first flop after it, on the
 # other clock, and scan_enable at 0 keeps that input out of the flop's next
-# state (the constraints document, section 6).
+# state (Tropicbird-SCHED timing constraints, section 6.1).
 set clk_lockup [get_cells -quiet scan_lockup_clk]
 set apb_lockup [get_cells -quiet scan_lockup_apb_clk]
 

@@ -121,8 +121,8 @@ S4    medium    Chain 7 passes from ``clk`` to ``apb_clk``    both lockup latche
                 falling edge and the next ``apb_clk`` flop    check, in the functional mode only; each     with its bad case ``make
                 captures 0.5 ns later, which the two trees'   feeds one scan input, which ``scan_enable``  check-lockup-crossing-bad``; -126.2 ps
                 arrivals of the first pass do not leave       at 0 keeps out of the flop's next state      before and +926.3 ps on the bound after,
-                                                              (constraints, section 6.1); the shift mode   estimated on the stitched top (run record
-                                                              is unchanged                                 "Bench 05: lockup crossings and the staged
+                                                              (Tropicbird-SCHED timing constraints,        estimated on the stitched top (run record
+                                                              section 6.1); the shift mode is unchanged    "Bench 05: lockup crossings and the staged
                                                                                                            take at reset"); open: the routed top's
                                                                                                            functional slack, and the return crossing is
                                                                                                            not timed in the shift mode

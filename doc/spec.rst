@@ -734,7 +734,7 @@ end block, about 375 um away (the end blocks' centres, section 9.3). The
 gate's clock arrives about 150 ps ahead of the registers' mean (section
 8.1), so the enable has the least time. The budget is derived in the
 following table, at SS with the derate, from the slice's output budget and
-the figures of the timing constraints, section 4.1.
+the figures of Tropicbird-SCHED timing constraints, section 4.1.
 
 ====================================================  ==========  ==========
 Step                                                  Time (ps)   Total (ps)
