@@ -182,12 +182,12 @@ through ``scan_lockup_clk`` and back to ``clk`` flops through
 ``scan_lockup_apb_clk``. Each latch is open while its clock is low and
 drives the scan input of the first flop after it, which is on the other
 clock. In the shift mode both clocks have a period of 10 ns and one phase,
-so each latch gives its crossing half a period and the crossings stay timed.
-In the functional mode ``clk`` falls 0.5 ns before a rising edge of
-``apb_clk``, and ``apb_clk`` falls on a rising edge of ``clk``. With the
-tree arrivals of the specification, section 8.1, the first crossing misses
-setup and the second misses hold, although the scan inputs are not used in
-that mode.
+so each latch gives its crossing half a period, and the shift constraints
+leave both crossings timed. In the functional mode ``clk`` falls 0.5 ns
+before a rising edge of ``apb_clk``, and ``apb_clk`` falls on a rising edge
+of ``clk``. With the tree arrivals of the specification, section 8.1, the
+first crossing misses setup and the second misses hold, although the scan
+inputs are not used in that mode.
 
 The functional mode therefore bounds both crossings to one ``clk`` period
 with ``-ignore_clock_latency`` and removes their hold checks, as for the
