@@ -104,3 +104,10 @@ check-core-reset-bad``). A free set that honours a take during the reset
 (the reset value less the chosen handle) passed both benches. It is cleared
 again by the following reset edges of any pulse of two cycles or more, so it
 is not a fault that a test can show.
+
+The top bench with the new phase passed 16 of 16 items on both revisions
+(``signoff run signoff/sched_top.toml --only lock,design,bench -j 3`` and
+``make test-eco``), and the slice's bench 15 of 15. The top's mutants
+(``--only lock,design,bench,mutants -j 3``, 810 s) were caught as before,
+27 of 30 and 19 of 20 in control logic, with the same four survivors as the
+verification plan, section 9, lists.
