@@ -72,10 +72,10 @@ FINAL_NET    = build/$(1)/6_final.v
 # Every level, mode and corner runs, and a miss in any of them fails the
 # target; make -k own-checks runs every target past a miss.
 .PHONY: own-checks check-vt-mix check-floorplan-final check-loop-slack check-clock-tree \
-        check-flat-timing check-scan-shift check-four-state
+        check-flat-timing check-scan-shift check-four-state check-lockup-crossing
 
 own-checks: check-vt-mix check-floorplan-final check-loop-slack check-clock-tree \
-            check-flat-timing check-scan-shift check-four-state
+            check-flat-timing check-scan-shift check-four-state check-lockup-crossing
 
 check-vt-mix:
 	failed=0; \
@@ -121,6 +121,9 @@ check-scan-shift: $(CHECKS)/sched_slice_chains.json $(CHECKS)/sched_top_chains.j
 check-four-state: $(CHECKS)/sched_top_rtl.v
 	bash scripts/four_state.sh rtl $<
 	bash scripts/four_state.sh final $(call FINAL_NET,sched_slice) $(call FINAL_NET,sched_top)
+
+check-lockup-crossing:
+	$(OPENROAD_PYTHON) scripts/check_lockup_crossing.py $(call FINAL_ODB,sched_top)
 
 # ----------------------------------------------------------------------------
 # The same checks on placed databases
@@ -181,11 +184,12 @@ endef
 .PHONY: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
         check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
         check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad \
-        checks-bad
+        check-lockup-crossing-bad check-core-reset-bad checks-bad
 
 checks-bad: check-vt-mix-bad check-utilization-bad check-aspect-bad check-channel-bad \
             check-loop-slack-bad check-clock-tree-bad check-flat-timing-bad \
-            check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad
+            check-scan-shift-bad check-four-state-bad check-guard-layer-bad check-first-stage-bad \
+            check-lockup-crossing-bad check-core-reset-bad
 
 check-vt-mix-bad: build/sched_slice/4_2_scan_chains.odb
 	mkdir -p $(CHECKS)
@@ -257,3 +261,27 @@ check-four-state-bad:
 	mkdir -p $(CHECKS)
 	$(call expect_failure,four_state_bad,grant00_valid is x,\
 	  bash scripts/four_state.sh unreset tests/cases/four_state_unreset_top.sv)
+
+check-lockup-crossing-bad: build/sched_top/4_2_scan_chains.odb
+	mkdir -p $(CHECKS)
+	$(OPENROAD_PYTHON) tests/cases/lockup_crossing_bad.py $< $(CHECKS)/lockup_crossing_bad.odb
+	$(call expect_failure,lockup_crossing_bad,not by the port scan_enable,\
+	  $(OPENROAD_PYTHON) scripts/check_lockup_crossing.py $(CHECKS)/lockup_crossing_bad.odb)
+
+# core_reset_bad(case, text that names the miss): the core reset run of the
+# testbench on a copy of the RTL with the case's patch
+define core_reset_bad
+	rm -rf $(CHECKS)/core_reset_$(1)
+	mkdir -p $(CHECKS)/core_reset_$(1)
+	cp -r rtl tb macros designs $(CHECKS)/core_reset_$(1)/
+	patch -d $(CHECKS)/core_reset_$(1) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
+	  < tests/cases/core_reset_$(1)_bad.patch
+	$(call expect_failure,core_reset_$(1)_bad,$(2),\
+	  THREADS=$(THREADS) bash $(CHECKS)/core_reset_$(1)/tb/run.sh core_reset)
+endef
+
+# A port flag that falls one cycle late, and a slice that leaves reset with
+# a handle missing
+check-core-reset-bad:
+	$(call core_reset_bad,ready,ready high while the core reset acts)
+	$(call core_reset_bad,handle,filled at 522 events)
