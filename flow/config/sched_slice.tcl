@@ -65,6 +65,12 @@ set pdn_macro_connects {
 # ----------------------------------------------------------------------------
 
 set place_density      0.65
+# The detailed route of commit 517f458 left 7,594 violations after pass 7,
+# in a band across the middle of the slice (y 45 to 75 um) where the pick
+# fields' select trees and 1,300 repair buffers stand, against 85 at pass 5
+# of run record "Flow 07". Global placement now spreads cells where its route
+# estimate is congested.
+set place_routability_driven 1
 set place_padding      1
 set place_displacement {30 30}
 set place_repair_args  {}
@@ -143,18 +149,18 @@ set repair_displacement {80 80}
 # No guard layer: the slice's memories block no more than M4, below M5 and M6.
 set route_guard_layer ""
 
-# After hold repair the slice stands at 70%, and at 0.25 on every layer the
-# global route had not removed its overflow after 50 passes (30 minutes).
-# The adjustment is lowered to 0.15. Three passes left 1,453 overflow and a
-# detailed route that did not converge, so the stage now allows 30 passes
-# and goes on with whatever overflow is left.
+# The adjustment was lowered to 0.15 when hold buffers had taken the slice
+# to 70%, and global route could not remove its overflow at 0.25. With 242
+# hold buffers the route used 61% of M2 at 0.15 without overflow, and the
+# detailed route then failed in the band where M2 was fullest, so the
+# adjustment is 0.25 again.
 #                      layer  adjustment
 set route_adjustments {
-                       M2     0.15
-                       M3     0.15
-                       M4     0.15
-                       M5     0.15
-                       M6     0.15
+                       M2     0.25
+                       M3     0.25
+                       M4     0.25
+                       M5     0.25
+                       M6     0.25
 }
 set route_congestion_args {-allow_congestion -congestion_iterations 30}
 
@@ -165,7 +171,15 @@ set route_congestion_args {-allow_congestion -congestion_iterations 30}
 # scan links and hold" had 65 pins over the slew limit at SS.
 set route_repair 1
 
+# Threshold swaps on the extracted route, before fill (flow/timing_eco.tcl).
+# At global route the worst paths of the pass at commit 517f458 still held
+# six low-threshold cells each, which setup repair at the tree had left
+# because its placement parasitics showed slack there.
+set timing_eco_passes     8
+set timing_eco_paths      5000
+set timing_eco_slvt_share 0.27
+
 # From a route with 1,453 overflow the first detailed pass took 18 minutes
 # at 12 threads and left 52,729 violations, and pass 3 still left 19,967.
-# The router now starts from a longer global route and stops after pass 12.
-set detail_route_args     {-droute_end_iter 12}
+# The router starts from a longer global route and stops after pass 20.
+set detail_route_args     {-droute_end_iter 20}

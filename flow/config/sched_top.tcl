@@ -179,13 +179,20 @@ set route_adjustments {
 # stands above M7 in the global route so that M7 stays open.
 set route_guard_layer M8
 
-set route_congestion_args {-allow_congestion -congestion_iterations 10}
+# Overflow stops the stage, since the floorplan is judged at global route
+# with none left.
+set route_congestion_args {-congestion_iterations 10}
 
-# From that route the first detailed pass took 34 minutes at six threads
-# and left 65,411 violations. The router stops after pass 1, so that the
-# top reaches a GDS and a sign-off run; its violations are listed as open.
-set detail_route_args     {-droute_end_iter 1}
+# The router stopped after pass 1 while the floorplan overflowed (run record
+# "Flow 06: routing over the slices, repair after the tree"). It now runs to
+# pass 20 from a route without overflow.
+set detail_route_args     {-droute_end_iter 20}
 
-# Repair on global-route parasitics printed no progress over the top's 62,694
-# nets in 25 minutes, so it is skipped, as at the slice.
-set route_repair          0
+# Electrical and hold repair on global-route parasitics (route_setup_args
+# above). Without it the top had 629 pins over the slew limit at SS.
+set route_repair          1
+
+# Threshold swaps on the extracted route, as at the slice
+set timing_eco_passes     8
+set timing_eco_paths      5000
+set timing_eco_slvt_share 0.27
