@@ -72,7 +72,10 @@ set place_density      0.65
 # estimate is congested.
 set place_routability_driven 1
 set place_padding      1
-set place_displacement {30 30}
+# After the routability-driven global placement, legalization in the second
+# repair round found no site within 30 um for three credit registers
+# (DPL-0036).
+set place_displacement {60 60}
 set place_repair_args  {}
 # Six rounds of repair took the slice of commit 614f9ee from -64.7 ps (two)
 # to -50.8 ps, in about 30 minutes at four threads (run record "Loop 04:
