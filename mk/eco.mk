@@ -37,6 +37,150 @@ eco-function: $(ECO_DIR)/rtl/.patched
 	  -j $(SIGNOFF_THREADS) --out build/signoff/slice_eco_function
 
 # CI runs the ECO revision's bench at the top, which holds the four slices.
-test-eco: $(ECO_DIR)/rtl/.patched eco-rtl-bad
+test-eco: $(ECO_DIR)/rtl/.patched eco-rtl-bad eco-cell-count-bad
 	signoff run signoff/sched_top_eco.toml --only lock,design,bench \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/top_eco_bench
+
+# ----------------------------------------------------------------------------
+# Layout of the ECO slice
+# ----------------------------------------------------------------------------
+
+# The base is the routed, signed-off slice that make builds. Another routed
+# slice may stand in (ECO_BASE=folder holding its 6_final.odb).
+ECO_BASE  := build/sched_slice
+ECO_SLICE := build/sched_slice_eco
+ECO_ROOT  := build/eco_root
+
+ECO_RTL := $(addprefix $(ECO_DIR)/,$(RTL_sched_slice))
+
+$(ECO_RTL): $(ECO_DIR)/rtl/.patched ;
+
+.PHONY: eco-slice eco-slice-final eco-cell-count eco-cell-count-bad
+
+# The base flow's final stages run unchanged from a work folder in which
+# build/sched_slice is the ECO slice's folder.
+$(ECO_ROOT)/build/sched_slice:
+	mkdir -p $(ECO_ROOT)/build $(ECO_SLICE)/reports $(ECO_SLICE)/logs $(ECO_SLICE)/stamps
+	ln -sfn $(abspath flow) $(ECO_ROOT)/flow
+	ln -sfn $(abspath constraints) $(ECO_ROOT)/constraints
+	ln -sfn $(abspath $(ECO_SLICE)) $@
+
+eco_stage = cd $(ECO_ROOT) && LEVEL=sched_slice
+
+# Whole patched RTL with the flow's synthesis, for equivalence only
+$(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/stamps/1_synth.sig | $(ECO_ROOT)/build/sched_slice
+	$(eco_stage) RTL_FILES="$(abspath $(ECO_RTL))" TMPDIR=/tmp \
+	  yosys -q -l build/sched_slice/logs/1_synth.log -c flow/synth.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/stamps/1_synth.sig: $(ECO_DIR)/rtl/.patched $(ECO_RTL) flow/synth.tcl FORCE
+	$(call stamp,$(ECO_SLICE)/1_synth.v,yosys,$(call settings,sched_slice))
+
+# Refused-core logic alone, from the patched cross-core pick
+$(ECO_SLICE)/eco_refused.json: $(ECO_SLICE)/stamps/eco_refused.sig
+	mkdir -p $(ECO_SLICE)/logs
+	python3 flow/eco_delta.py $(ECO_DIR)/rtl/slice_crosspick.sv $(ECO_SLICE)/eco_refused.sv
+	LEVEL=sched_slice ECO_DIR=$(ECO_SLICE) TMPDIR=/tmp \
+	  yosys -q -l $(ECO_SLICE)/logs/eco_synth.log -c flow/eco_synth.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/stamps/eco_refused.sig: $(ECO_DIR)/rtl/.patched $(ECO_DIR)/rtl/slice_crosspick.sv \
+                                     flow/eco_delta.py flow/eco_synth.tcl FORCE
+	$(call stamp,$(ECO_SLICE)/eco_refused.json,yosys,$(call settings,sched_slice))
+
+# Splice and legalization on the base database, route of the touched nets
+# with every other net held, and the routed nets joined to the rest
+$(ECO_SLICE)/5_3_detail_route.odb: $(ECO_SLICE)/stamps/eco_slice.sig
+	LEVEL=sched_slice ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_SLICE) \
+	  $(OPENROAD_PYTHON) -log $(ECO_SLICE)/logs/eco_1_splice.log flow/eco_slice.py
+	LEVEL=sched_slice ECO_DIR=$(ECO_SLICE) \
+	  $(OPENROAD_PYTHON) -log $(ECO_SLICE)/logs/eco_2_route.log flow/eco_route.py
+	LEVEL=sched_slice ECO_DIR=$(ECO_SLICE) \
+	  $(OPENROAD) -log $(ECO_SLICE)/logs/eco_3_join.log flow/eco_join.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/stamps/eco_slice.sig: $(ECO_BASE)/6_final.odb $(ECO_SLICE)/eco_refused.json \
+                                   flow/common.tcl flow/eco_slice.tcl flow/eco_slice.py \
+                                   flow/eco_netlist.py flow/eco_route.py flow/eco_join.tcl FORCE
+	$(call stamp,$(ECO_SLICE)/5_3_detail_route.odb,openroad yosys,$(call settings,sched_slice),\
+	  THREADS=$(THREADS) ECO_BASE=$(ECO_BASE))
+
+# Fill, extraction, netlists and reports: the base flow's own scripts
+ECO_FINAL := $(addprefix $(ECO_SLICE)/,6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
+                                       6_final_SS.spef 6_final_TT.spef 6_final_FF.spef)
+
+$(ECO_FINAL) &: $(ECO_SLICE)/stamps/6_final.sig | $(ECO_ROOT)/build/sched_slice
+	$(eco_stage) SDC_FILE=constraints/sched_slice.func.sdc \
+	  $(OPENROAD) -log build/sched_slice/logs/6_1_final.log flow/final.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/stamps/6_final.sig: $(ECO_SLICE)/5_3_detail_route.odb flow/common.tcl flow/final.tcl \
+                                 constraints/sched_slice.func.sdc FORCE
+	$(call stamp,$(ECO_FINAL),openroad,$(call settings,sched_slice),THREADS=$(THREADS))
+
+$(ECO_SLICE)/6_report_%.txt: $(ECO_SLICE)/stamps/6_report_%.sig | $(ECO_ROOT)/build/sched_slice
+	$(eco_stage) MODE=$* SDC_FILE=constraints/sched_slice.$*.sdc \
+	  $(OPENROAD) -log build/sched_slice/logs/6_2_report_$*.log flow/final_report.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/stamps/6_report_%.sig: $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/6_final_SS.spef \
+                                    $(ECO_SLICE)/6_final_FF.spef flow/common.tcl flow/final_report.tcl \
+                                    constraints/sched_slice.$$*.sdc FORCE
+	$(call stamp,$(ECO_SLICE)/6_report_$*.txt,openroad,$(call settings,sched_slice),THREADS=$(THREADS))
+
+# Views, one corner a session as for the base slice
+$(ECO_SLICE)/sched_slice_SS.lib $(ECO_SLICE)/sched_slice.lef &: $(ECO_SLICE)/stamps/views_SS.sig \
+                                                               | $(ECO_ROOT)/build/sched_slice
+	$(eco_stage) CORNER=SS SDC_FILE=constraints/sched_slice.func.sdc \
+	  $(OPENROAD) -log build/sched_slice/logs/5_views_SS.log flow/write_views.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/sched_slice_%.lib: $(ECO_SLICE)/stamps/views_%.sig | $(ECO_ROOT)/build/sched_slice
+	$(eco_stage) CORNER=$* SDC_FILE=constraints/sched_slice.func.sdc \
+	  $(OPENROAD) -log build/sched_slice/logs/5_views_$*.log flow/write_views.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/stamps/views_%.sig: $(ECO_SLICE)/6_final.odb $(ECO_SLICE)/6_final_%.spef flow/common.tcl \
+                                 flow/write_views.tcl constraints/sched_slice.func.sdc FORCE
+	$(call stamp,$(ECO_SLICE)/sched_slice_$*.lib $(if $(filter SS,$*),$(ECO_SLICE)/sched_slice.lef),\
+	  openroad,$(call settings,sched_slice),THREADS=$(THREADS) VIEW_STAGE=6_final)
+
+$(ECO_SLICE)/6_final.gds: $(ECO_SLICE)/stamps/6_final_gds.sig | $(ECO_ROOT)/build/sched_slice
+	$(eco_stage) $(OPENROAD) -log build/sched_slice/logs/6_3_stream.log flow/stream_gds.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/stamps/6_final_gds.sig: $(ECO_SLICE)/6_final.def flow/common.tcl flow/stream_gds.tcl \
+                                     flow/stream_gds.py FORCE
+	$(call stamp,$(ECO_SLICE)/6_final.gds,openroad klayout,$(call settings,sched_slice),THREADS=$(THREADS))
+
+ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/,sched_slice.lef sched_slice_SS.lib sched_slice_FF.lib \
+                                             sched_slice_TT.lib)
+
+eco-slice: $(ECO_SLICE)/5_3_detail_route.odb
+
+eco-slice-final: $(ECO_FINAL) $(ECO_SLICE)/6_report_func.txt $(ECO_SLICE)/6_report_shift.txt \
+                 $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/1_synth.v $(ECO_SLICE_VIEWS)
+
+# ----------------------------------------------------------------------------
+# ECO slice checks
+# ----------------------------------------------------------------------------
+
+ECO_LOGIC := build/signoff/slice_eco_logic
+
+.PHONY: eco-slice-logic
+
+# Equivalence with the patched RTL and the frozen layout against the base,
+# then the cells added and moved against the limit of 400
+eco-slice-logic: eco-slice-final
+	signoff run signoff/sched_slice_eco.toml -D base=$(ECO_BASE) --only lock,design,equiv,frozen \
+	  -j $(SIGNOFF_THREADS) --out $(ECO_LOGIC)
+	python3 flow/eco_cell_count.py $(ECO_LOGIC)/report.json
+
+eco-cell-count:
+	python3 flow/eco_cell_count.py $(ECO_LOGIC)/report.json
+
+# The bad case is a frozen check that counts 420 cells added or moved.
+eco-cell-count-bad:
+	mkdir -p $(CHECKS)
+	$(call expect_failure,eco_cell_count_bad,FAIL  ECO size,\
+	  python3 flow/eco_cell_count.py tests/cases/eco_frozen_over_limit.json)
