@@ -9,11 +9,24 @@ design  = "designs/sched_slice_eco.json"
 # ECO database
 # ----------------------------------------------------------------------------
 
-# The ECO is made on the closed base database, so its layout files, the
-# [frozen] table against that database and the ECO's own layout targets
-# are added here once the base is closed. Until then only the function
-# checks run on this configuration, on the patched copy of the RTL that
-# make eco-rtl writes.
+# The ECO is spliced into the routed base slice by make eco-slice-final.
+# The netlist for equivalence is the patched RTL synthesized whole with
+# the base flow's settings.
+[vars]
+base = "build/sched_slice"
+
+[files]
+synth = "build/sched_slice_eco/1_synth.v"
+odb   = "build/sched_slice_eco/6_final.odb"
+gds   = "build/sched_slice_eco/6_final.gds"
+
+# The partition pins, the outline and the clock tree stay as in the base.
+# The five new flops are sinks of existing clock leaves.
+[frozen]
+start  = "$base/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_crosspick.refused_*"]
+reason = "the refused-core record's five flops join the nearest existing clock leaves"
 
 # ----------------------------------------------------------------------------
 # Modes
