@@ -347,6 +347,63 @@ if len(flops) != 5:
     fail(f"the refused-core record maps to {len(flops)} flops, not 5")
 
 # ----------------------------------------------------------------------------
+# Split winners and drive strength
+# ----------------------------------------------------------------------------
+
+for iterm, core in pin_moves:
+    touch(iterm.getNet())
+    iterm.disconnect()
+    iterm.connect(root_net[core])
+
+# The new logic sits at the end of the loop. Its gates take the fastest
+# flavour and their strongest size, as the loop's own gates do, and a net of
+# more than 8 loads is split over buffers of 16 loads at most. The logic's own
+# reads of the winner stay on the gate that drives it.
+database = design.getDb()
+
+
+def strongest(master):
+    name = master.getName()
+    base, flavour = name.rsplit("_ASAP7_75t_", 1)
+    function = base.rstrip("0123456789p").removesuffix("x")
+    best = master
+    for size in ("x1", "x2", "x3", "x4", "x6f", "x8"):
+        candidate = database.findMaster(f"{function}{size}_ASAP7_75t_SL")
+        if candidate is not None:
+            best = candidate
+    return best
+
+
+for inst in new_cells:
+    if inst not in flops:
+        inst.swapMaster(strongest(inst.getMaster()))
+
+buffer_master = database.findMaster("BUFx6f_ASAP7_75t_SL")
+root_names = {net.getName() for net in root_net.values()}
+buffers = []
+for inst in list(new_cells):
+    for output, net in netlist.output_nets(inst):
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(loads) <= 8:
+            continue
+        if net.getName() in root_names:
+            loads = [iterm for iterm in loads if iterm.getInst().getName() not in new_names]
+        for first in range(0, len(loads), 16):
+            buffer = odb.dbInst_create(block, buffer_master, f"eco_refused_{len(new_cells)}")
+            buffered = odb.dbNet_create(block, f"eco_refused_buffered{len(buffers)}")
+            buffer.findITerm("A").connect(net)
+            buffer.findITerm("Y").connect(buffered)
+            for iterm in loads[first:first + 16]:
+                iterm.disconnect()
+                iterm.connect(buffered)
+            new_cells.append(buffer)
+            buffers.append(buffer)
+            touch(buffered)
+new_names = {inst.getName() for inst in new_cells}
+print(f"Drive: gates in their strongest SLVT size, {len(buffers)} buffers added")
+record["buffers_added"] = len(buffers)
+
+# ----------------------------------------------------------------------------
 # Placement beside the loads
 # ----------------------------------------------------------------------------
 
@@ -465,15 +522,6 @@ for inst in locked:
 tcl(f"eco_legalize {{{displacement}}}")
 for inst in locked:
     inst.setPlacementStatus("PLACED")
-
-# ----------------------------------------------------------------------------
-# Split winners
-# ----------------------------------------------------------------------------
-
-for iterm, core in pin_moves:
-    touch(iterm.getNet())
-    iterm.disconnect()
-    iterm.connect(root_net[core])
 
 # ----------------------------------------------------------------------------
 # Scan
