@@ -979,6 +979,27 @@ change is therefore made at the winner nets of the frozen netlist, which the
 limit of 400 cells per slice added or moved allows (run record "ECO 01:
 refused-core override, function runs").
 
+The layout change is a stage of its own on the routed base slice
+(``make eco-slice-final``, with the base folder in ``ECO_BASE``). The stage
+finds the sixteen winner nets of the frozen netlist by their function of the
+pick-valid nets and the cross-core pointer flops, and a SAT proof shows each
+to be ``pick_valid & ~blocked`` of its core. The refused-core logic is
+synthesized alone from the patched cross-core pick with the flow's mapping.
+Its outputs drive the winner nets, and each net's former driver feeds the
+override as the base winner. Where the mapping split a winner over two pins
+of one gate (``pick_valid`` and ``~blocked``), both pins are moved to the
+winner net. Every gate that reads the round robin is checked by simulation
+against the base round robin fed with the masked pick-valid vector.
+
+The new cells are placed beside their loads and legalized with every other
+cell locked, so no base cell moves. The five flops join the nearest existing
+clock leaf, and one scan link between two flops of a chain is cut to take
+them. The touched nets, and the base nets whose wires cross a new cell on M1
+or M2, are routed again with every other net held as fixed wiring, and the
+routed nets are joined to the base database. The base flow's final stage
+then places fill, extracts parasitics and writes the netlists and views. The
+top is not placed or routed again.
+
 The reference model takes the change as a switch (``eco=True``), and its
 traces of the ECO revision are in ``tests/cases`` beside those of the base.
 The ECO revision has its own sign-off configurations with the locked limits

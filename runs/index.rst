@@ -74,6 +74,7 @@ loop_05 B               slice  placement     -56.9     -41,031     -       -    
 loop_05 C               slice  placement     -12.7     -844        -       -         -       9,359
 loop_05 D, 9d7abf0      slice  placement     -29.9     -4,658      -       -         -       9,599
 loop_05, final          slice  placement     0.6       0           -       -         -       9,626
+eco_02                  slice  ECO route     -         -           -       -         17,082  -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -94,7 +95,10 @@ repair (commits 19aaefa and 1062375). The flow_07 rows are the slice's
 pass by make at commit 6f70fed, from synthesis to the extracted route. The loop_05 rows are of the
 slice's grant pick fields and mapping (commits c100158 to 6910153), placed
 only; the B row is of a change that was not kept, and the C row is of the
-RTL of 614f9ee with the mapping of 9d7abf0.
+RTL of 614f9ee with the mapping of 9d7abf0. The eco_02 row is the ECO
+layout stage on the routed slice of flow_07, stopped after the second pass
+of the route of the touched nets; its loop slack on placement estimates is
+in its record.
 
 2. Records
 ==========
@@ -128,4 +132,5 @@ Record                                     Subject
 ``top_06_clock_tree.rst``                  the top's own clock tree, branch balance, hold repair at the top
 ``flow_07_slice_make_pass.rst``            slice pass by make, scan links by leaf, hold margin, memory clock leaves
 ``loop_05_pick_fields_mapping.rst``        per-core pick fields, pickers mapped in context, refill bit
+``eco_02_layout_stage.rst``                ECO splice at the proved winner nets, equivalence, route of touched nets
 =========================================  =================================================================
