@@ -25,37 +25,14 @@ proc eco_legalize {displacement} {
     }
 }
 
-# A pin that the router finds no access to stops the detailed route
-# (DRT-1231), also on a cell that the ECO did not touch. The wires of every
-# net on that cell are removed and the route is run again, three times at
-# most.
+# Only the touched nets are routed here, since every other net is held as
+# special wiring. Routed in place, with every net free, the router stopped on
+# a pin of an untouched cell that it found no access to (DRT-1231).
 proc eco_detailed_route {report_dir} {
     global detail_route_args
-    set arguments [list -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-                       {*}$detail_route_args]
-    set cleared {}
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        if {![catch {detailed_route {*}$arguments} message]} {
-            return $cleared
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-        if {$attempt == 3 || [llength $pins] == 0} {
-            fail "detailed route: $message"
-        }
-        foreach {match pin} $pins {
-            set inst [[ord::get_db_block] findInst [file dirname $pin]]
-            if {$inst eq "NULL"} {
-                fail "detailed route: no instance of $pin"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    lappend cleared [$net getName]
-                }
-            }
-        }
-        puts "DRT-1231 on $pins: wires of the cell's nets removed, route run again"
+    if {[catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 1 \
+                    -verbose 1 {*}$detail_route_args} message]} {
+        fail "detailed route: $message"
     }
 }
 
