@@ -3,6 +3,7 @@
 # ============================================================================
 
 import gzip
+import random
 import re
 
 # Every value is a vector of this many random patterns, one bit each.
@@ -104,3 +105,53 @@ def simulate(cells, values, functions, forced=None):
                 order.append(name)
                 progress = True
     return values, order
+
+
+def simulate_block(block, functions, values):
+    """Every net of the block, from the given values of the sequential
+    outputs and ports and random values for any other source"""
+    patterns = random.Random(11)
+    values = dict(values)
+    compiled = {}
+    waiting = {}
+    ready = []
+    cells = [inst for inst in block.getInsts() if is_combinational(inst, functions)]
+    for inst in block.getInsts():
+        if is_combinational(inst, functions):
+            continue
+        for iterm, net in output_nets(inst):
+            if net.getName() not in values:
+                values[net.getName()] = patterns.getrandbits(WIDTH)
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is not None and bterm.getIoType() == "INPUT" and net.getName() not in values:
+            values[net.getName()] = patterns.getrandbits(WIDTH)
+    for inst in cells:
+        count = 0
+        for iterm in input_pins(inst):
+            net = iterm.getNet()
+            if net is not None and net.getName() not in values:
+                waiting.setdefault(net.getName(), []).append(inst)
+                count += 1
+        if count == 0:
+            ready.append(inst)
+        compiled[inst.getName()] = count
+    while ready:
+        inst = ready.pop()
+        inputs = {}
+        for iterm in input_pins(inst):
+            net = iterm.getNet()
+            inputs[iterm.getMTerm().getName()] = values.get(net.getName(), 0) if net is not None else 0
+        pins = functions[inst.getMaster().getName()]
+        for iterm, net in output_nets(inst):
+            expression = python_expression(pins[iterm.getMTerm().getName()]).strip()
+            if expression in ("0", "1"):
+                result = MASK if expression == "1" else 0
+            else:
+                result = eval(expression, {}, inputs)
+            values[net.getName()] = result & MASK
+            for load in waiting.pop(net.getName(), []):
+                compiled[load.getName()] -= 1
+                if compiled[load.getName()] == 0:
+                    ready.append(load)
+    return values

@@ -33,6 +33,66 @@ def escaped(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+def find_pick_valid():
+    draws = random.Random(5)
+    start = [draws.randrange(16) for bit in range(netlist.WIDTH)]
+    fixed = {}
+    for core, net in enumerate(pointer_qn):
+        # Pointer masks as the flops hold them: every core at or after start
+        fixed[net.getName()] = sum(1 << bit for bit in range(netlist.WIDTH) if core < start[bit])
+    reset_flop = block.findInst("u_crosspick.rst_n_reg")
+    if reset_flop is None:
+        fail("no reset flop of the cross-core pick")
+    fixed[reset_flop.findITerm("QN").getNet().getName()] = 0
+    values = netlist.simulate_block(block, functions, fixed)
+    first = [sum(1 << bit for bit in range(netlist.WIDTH) if start[bit] == core) for core in range(16)]
+    # The grant register takes the winner's number and the valid bit.
+    grant_bits = []
+    for name in ["grant_valid_reg"] + [escaped(f"grant_core[{bit}]_reg") for bit in range(4)]:
+        flop = block.findInst(name)
+        if flop is None:
+            fail(f"no {name} in the base")
+        grant_bits.append(values[flop.findITerm("D").getNet().getName()])
+    winners = []
+    for core in range(16):
+        term = grant_bits[0]
+        for bit in range(4):
+            term &= grant_bits[1 + bit] if (core >> bit) & 1 else ~grant_bits[1 + bit]
+        winners.append(term & netlist.MASK)
+    found = []
+    for core in range(16):
+        won = winners[core]
+        candidates = []
+        for name, value in values.items():
+            if value & first[core] == won & first[core] and won & ~value == 0 and value != won:
+                net = block.findNet(name)
+                driver = net.getFirstOutput() if net is not None else None
+                if driver is not None and not driver.getInst().getMaster().getName().startswith("BUF"):
+                    candidates.append(net)
+        found.append(candidates)
+    # The pick-valid bits are the candidates that give every winner through
+    # the round robin of the specification.
+    pointer = [~fixed[net.getName()] & netlist.MASK for net in pointer_qn]
+    chosen = []
+    for core in range(16):
+        for net in found[core]:
+            valid_core = values[net.getName()]
+            other = [values[found[other][0].getName()] if found[other] else 0 for other in range(16)]
+            blocked = 0
+            for ahead_core in range(16):
+                if ahead_core < core:
+                    blocked |= other[ahead_core] & (pointer[ahead_core] | ~pointer[core])
+                elif ahead_core > core:
+                    blocked |= other[ahead_core] & pointer[ahead_core] & ~pointer[core]
+            if valid_core & ~blocked & netlist.MASK == winners[core]:
+                chosen.append(net)
+                break
+        else:
+            fail(f"core {core}: no net of the base is its pick-valid bit")
+    print("Pick-valid nets by function:", " ".join(net.getName() for net in chosen))
+    return chosen
+
+
 tcl("source flow/common.tcl")
 tcl("source flow/eco_slice.tcl")
 functions = netlist.read_functions(tcl("liberty_files SS").split())
@@ -46,18 +106,20 @@ record = {"base": f"{base_dir}/6_final.odb"}
 # Round robin of the base netlist
 # ----------------------------------------------------------------------------
 
-# The pickers' pick-valid nets and the pointer flops are kept by name. Every
-# other net of the round robin is found by its function of those 32 signals.
-pick_valid = []
+# The pointer flops keep their names. A netlist whose pickers were mapped
+# apart keeps the pick-valid nets by name too. Where the pickers were mapped
+# with the loop, each pick-valid net is found by its function: with the
+# pointer at core c, the winner is core c's pick-valid bit, and the winner
+# is what the grant register loads.
 pointer_qn = []
 for core in range(16):
-    net = block.findNet(escaped(f"g_core[{core}].u_picker.pick_valid"))
     flop = block.findInst(escaped(f"u_crosspick.pointer_mask[{core}]_reg"))
-    if net is None or flop is None:
-        fail(f"core {core}: no pick-valid net or pointer flop in the base")
-    pick_valid.append(net)
+    if flop is None:
+        fail(f"core {core}: no pointer flop in the base")
     pointer_qn.append(flop.findITerm("QN").getNet())
-
+pick_valid = [block.findNet(escaped(f"g_core[{core}].u_picker.pick_valid")) for core in range(16)]
+if None in pick_valid:
+    pick_valid = find_pick_valid()
 patterns = random.Random(7)
 sources = {}
 for net in pick_valid + pointer_qn:

@@ -175,7 +175,43 @@ round robin's own ``blocked`` term. The mapping of the cut logic knows
 nothing of the pick-valid bits' late arrival (about 515 ps), so the ECO
 costs about 230 ps of loop slack as spliced.
 
-7. Not run and open
+7. Current base
+===============
+
+The slice of commit 517f458 was still in detailed route when this record
+was written, so its global-route database (``5_2_global_route.odb``, the
+same netlist as its final database) stood in for the base. In that netlist
+no net keeps the name ``pick_valid``, because the pickers have been mapped
+with the loop since commit 9d7abf0. The stage now finds each pick-valid net
+by its function in a simulation of the whole block, with the pointer flops
+held to masks as the flops hold them: with the pointer at core c, the
+winner that the grant register loads is core c's pick-valid bit. It found
+one net a core (``_021173_`` for core 0, and so on)::
+
+    Pick-valid nets by function: _021173_ _020397_ _020347_ _021088_ ...
+    Error: the winner roots are not one net a core: {}
+
+The stage then stops, because the round robin has no closed cut there.
+Each winner's root gate also reads part of its picker's request and level
+logic (core 0's root ``_021197_`` is an OA21 of two such nets and a copy of
+the pick-valid bit), so no gate between the pick-valid nets and the roots
+holds the whole round robin. A trial copy of the stage, not committed, took
+the roots from the same whole-block simulation (one a core) and spliced
+there with no further analysis. It added 247 cells, and the frozen check
+passed, but equivalence failed::
+
+    FAIL  equiv        5 of 6 items passed, 42 s
+            fail registers: 456 of 5725 registers' next states differ from the synthesised netlist
+
+The 456 registers are the pickers' pointers, queue flags and stage-1 queue
+and core, the cross-core pointer and the grant fields. The pickers' own
+next state reads the winner through gates that bypass the roots, as the
+split winners of section 2 did on the pass-1 netlist, but through deeper
+logic than one pair of pins. The stage therefore runs on the pass-1 slice
+only. For the current netlist its bypass analysis must follow the pointer
+cone from the flops, and its proof must cut at the flops.
+
+8. Not run and open
 ===================
 
 * A clean detailed route of the touched nets (section 4), and so fill,
@@ -183,7 +219,8 @@ costs about 230 ps of loop slack as spliced.
 * The ECO top's stream and timing on the ECO slice's views.
 * Shift-mode hold on the five new scan links, the scan shift simulation
   and the chain-length check on the ECO slice.
-* The s8 base of commit 517f458 was not reached in this session.
+* The stage on the current base (section 7), and on that base's final
+  database.
 * The sizing is a rule of thumb (strongest SLVT size, buffers above eight
   loads), not a timing repair, and the loop misses by 231.5 ps more than
   the base on estimates.
