@@ -998,7 +998,11 @@ them. The touched nets, and the base nets whose wires cross a new cell on M1
 or M2, are routed again with every other net held as fixed wiring, and the
 routed nets are joined to the base database. The base flow's final stage
 then places fill, extracts parasitics and writes the netlists and views. The
-top is not placed or routed again.
+top is not placed or routed again. So far the stage has run to the route of
+the touched nets on the routed slice of the first pass by make only, where
+that route did not come out clean and the spliced database before route
+was proved equivalent to the patched RTL. On the current netlist it stops
+at the winner nets (run record "ECO 02: layout stage on the routed slice").
 
 The reference model takes the change as a switch (``eco=True``), and its
 traces of the ECO revision are in ``tests/cases`` beside those of the base.
