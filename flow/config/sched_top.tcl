@@ -68,6 +68,11 @@ set pdn_macro_connects {
     sched_slice      {M6 M7}
 }
 
+# The rows stop a halo short of each macro. The core grid's straps stop half
+# as far from it, so that the outermost row's rails still get their vias; at
+# a full halo the rail beside each slice had none and dropped 25.7%.
+set pdn_macro_halo 1.08
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
