@@ -52,19 +52,25 @@ for name, (x, y, orient) in cluster.items():
         f"-orientation {orient}")
     slices[name].setPlacementStatus("FIRM")
 
-# No cell goes under a slice. The channels keep their rows under a soft
-# blockage: global placement leaves them empty, and repair and legalization
-# may put repeaters there, so that a net across the cluster is buffered in
-# the middle instead of in one span from strip to strip.
+# No cell goes under a slice. The middle channel keeps its rows under a soft
+# blockage: global placement leaves it empty, and repair and legalization
+# may put repeaters there, so that a net across the cluster is buffered
+# halfway instead of in one span from strip to strip. The vertical channel
+# loses its rows beside the slices. Repeaters of every crossing near the
+# die's centre had been legalized into it, and their nets overflowed its
+# 9.6 um; without rows there they go to the middle channel or a strip, and
+# their nets cross the slices on M7.
 for name in cluster:
     box = slices[name].getBBox()
     tools.cut_rows(box.xMin(), box.yMin(), box.xMax(), box.yMax())
-channels = (
-    (west, south + slice_height, east_column + slice_width, north_row),
-    (west + slice_width, south, east_column, north_row + slice_height),
-)
-for box in channels:
-    odb.dbBlockage_create(block, *box).setSoft()
+channel_west = slices["u_slice0"].getBBox().xMax()
+channel_east = slices["u_slice1"].getBBox().xMax() - slice_width
+for name in ("u_slice0", "u_slice2"):
+    box = slices[name].getBBox()
+    tools.cut_rows(channel_west, box.yMin(), channel_east, box.yMax())
+middle_channel = (west, slices["u_slice2"].getBBox().yMax(), east_column + slice_width,
+                  slices["u_slice0"].getBBox().yMin())
+odb.dbBlockage_create(block, *middle_channel).setSoft()
 
 # ----------------------------------------------------------------------------
 # Descriptor banks
@@ -109,15 +115,14 @@ for number, inst in banks.items():
 # Placement regions
 # ----------------------------------------------------------------------------
 
-# Global placement pulls logic that reads all four slices to the middle of
-# the die: both strips' steering copies read every slice's summaries and
-# grants, and were placed in the east end block, away from the request pins
-# that they drive (run record "Top 02: placement across the cluster,
-# steering by strip", section 4). Each strip therefore holds its steering
-# copy and request registers, and the pull, return and grant registers of
-# the ports on its edge, in a region of its own. A region holds only the
-# registers named here and the logic that drives them alone; global
-# placement keeps other cells out of it.
+# No top-level horizontal route can cross a slice, so the long horizontal
+# nets run in the strips and the channels carry only the jogs of vertical
+# ones (the specification, section 9.3). Logic that talks to a strip is
+# therefore kept at the strip's level, in a band across the die: the strip's
+# steering copy, its two slices' request registers and its ports' registers,
+# and in the end blocks' corners the return registers and the path to the
+# far banks. A band takes its registers and the logic that drives them
+# alone; logic that drives registers of both bands joins neither.
 
 
 def indices(first, last):
@@ -135,11 +140,53 @@ def strip_cells(side, slices, cores):
     ])
 
 
+def queue_cells(number):
+    return rf"u_enqueue\.g_write_queue\[{number}\]\.u_write_queue\.(entry_|head|tail|count|g_entry).*"
+
+
+# The write stage of an east slice belongs beside its banks and its queue's
+# entries beside dispatch, so the crossing is the selected entry alone. The
+# stage's data registers bring the entry select into the queue's cells.
+def stage_cells(number):
+    return "|".join([
+        rf"bank_write_data\[({indices(number * 128, number * 128 + 127)})\]_reg",
+        rf"u_enqueue\.g_write_queue\[{number}\]\.u_write_queue\.(stage_|last_bank|insert_valid|u_stage_gate).*",
+        rf"insert_handle\[({indices(number * 9, number * 9 + 8)})\]_reg",
+        rf"insert_group\[({indices(number * 4, number * 4 + 3)})\]_reg",
+        rf"insert_priority\[({indices(number * 2, number * 2 + 1)})\]_reg",
+    ])
+
+
+def stage_data(number):
+    return "|".join([
+        rf"bank_write_data\[({indices(number * 128, number * 128 + 127)})\]_reg",
+        rf"u_enqueue\.g_write_queue\[{number}\]\.u_write_queue\.stage_(group|priority).*",
+    ])
+
+
+register_cells = "|".join([
+    r"u_registers\..*",
+    r"cfg_(valid|write|addr|wdata)\[\d+\]_reg",
+    r"(request|acknowledge).*_reg",
+    r"u_apb_bridge\..*",
+    r"apb_(prdata\[\d+\]|pready|pslverr)_reg",
+])
+
+# The regions span the cluster's width. Regions over the end blocks'
+# corners, alone or together, or bands across the die, made global placement
+# diverge (GPL-0305): it counts every tap of the die against a region's free
+# sites, and the buffers that its timing repair puts inside a band had no
+# free site within reach.
+cluster_north = slices["u_slice0"].getBBox().yMax()
+cluster_south = slices["u_slice2"].getBBox().yMin()
+cluster_east = slices["u_slice1"].getBBox().xMax()
+north_members = [strip_cells(0, (0, 1), list(range(0, 8))), queue_cells(1), register_cells]
+south_members = [strip_cells(1, (2, 3), list(range(8, 16))), queue_cells(3)]
 tools.add_regions([
-    ("strip_north", (west, north_row + slice_height, east_column + slice_width, core.yMax()),
-     strip_cells(0, (0, 1), list(range(0, 8)))),
-    ("strip_south", (west, core.yMin(), east_column + slice_width, south),
-     strip_cells(1, (2, 3), list(range(8, 16)))),
+    ("strip_north", [(west, cluster_north, cluster_east, core.yMax())],
+     "|".join(north_members + [stage_cells(1)]), "|".join(north_members + [stage_data(1)])),
+    ("strip_south", [(west, core.yMin(), cluster_east, cluster_south)],
+     "|".join(south_members + [stage_cells(3)]), "|".join(south_members + [stage_data(3)])),
 ], fanout_limit=int(tools.setting("region_fanout_limit")))
 
 # ----------------------------------------------------------------------------
@@ -157,9 +204,18 @@ def core_ports(first, last):
 
 
 # Cores 00 to 07 face the north strip and 08 to 15 the south strip, in core
-# order from west to east.
-tools.place_edge("north", core_ports(0, 7), tools.setting("pin_layer_north"))
-tools.place_edge("south", core_ports(8, 15), tools.setting("pin_layer_south"))
+# order from west to east, in two groups of four at the ends of the cluster.
+# A return register feeds the selects of all sixteen ports. With the ports
+# spread over the strips, each of the 512 return nets ran the length of both
+# strips; with the groups at the ends it crosses the die once, in one strip,
+# and runs north and south beside the end blocks.
+group_width = tools.micron_setting("port_group_width")
+west_group = (west, west + group_width)
+east_group = (cluster_east - group_width, cluster_east)
+tools.place_edge("north", core_ports(0, 3), tools.setting("pin_layer_north"), west_group)
+tools.place_edge("north", core_ports(4, 7), tools.setting("pin_layer_north"), east_group)
+tools.place_edge("south", core_ports(8, 11), tools.setting("pin_layer_south"), west_group)
+tools.place_edge("south", core_ports(12, 15), tools.setting("pin_layer_south"), east_group)
 
 tools.place_edge("west", [
     tools.ports(r"enq0_valid", r"enq0_ready", r"enq0_group\[\d+\]", r"enq0_priority\[\d+\]",

@@ -23,12 +23,14 @@ set keep_modules     {top_steering_view*}
 # The core is the slice cluster with an end block on the west and east sides
 # and a strip on the north and south sides. place_macro moves the slices onto
 # the routing tracks by up to 0.2 um, so the channel is drawn below its
-# 10 um limit.
+# 10 um limit. The strips are as tall as the long horizontal nets need on M4
+# and M6, and the end blocks as wide as the die's 1.5:1 then allows (the
+# specification, section 9.3).
 set block_cells     {sched_slice}
 set outline_rule    cluster
 set slice_channel   9.6
-set end_block_width 55.0
-set strip_height    30.0
+set end_block_width 71.5
+set strip_height    38.88
 set core_margin     2.16
 
 set macro_halo      2.16
@@ -36,6 +38,14 @@ set pin_layer_north M5
 set pin_layer_south M5
 set pin_layer_west  M4
 set pin_layer_east  M4
+
+# Each strip's eight ports stand in two groups of four, one at each end of
+# the cluster. A group's 524 pins take 77 um at three M5 pitches, centred in
+# its span. Spans of 80 um put the east pin fields against the cluster's end
+# and overflowed the margin beside them; spans of 120 um spread the pins to
+# four pitches and brought the groups within 35 um of the centre, where the
+# repeaters of the crossing nets overflowed the middle channel.
+set port_group_width 100.0
 
 # The placement regions (flow/sched_top_floorplan.py) follow logic back from
 # their registers, but not through nets of more loads than this, such as
