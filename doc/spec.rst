@@ -665,47 +665,132 @@ pins on M6.
 9.2 Top
 -------
 
-The die is a rectangle of about 1.5:1. The slices form a 2 x 2 cluster with
-channels of at most 10 um: ``u_slice0`` north-west (R0), ``u_slice1``
-north-east (MY), ``u_slice2`` south-west (MX) and ``u_slice3`` south-east
-(R180). The west block holds the enqueue path and banks 0, 1, 4 and 5, the
-east block the APB, resets, test ports and banks 2, 3, 6 and 7, so each
-slice's banks are in the end block on its side. The north and south strips
-hold the pull registers, steering, return selects and grant port registers.
-The top routes over the slices on M7 only.
+The die is a rectangle of 456.62 x 304.56 um (1.50:1). The slices form a
+2 x 2 cluster with channels of 9.6 um: ``u_slice0`` north-west (R0),
+``u_slice1`` north-east (MY), ``u_slice2`` south-west (MX) and ``u_slice3``
+south-east (R180). The top routes over the slices on M7 only. M7 is
+vertical, so every horizontal top net runs in a strip, a channel or an end
+block.
+
+Each end block holds the four banks of the slices on its side in two
+columns, the even banks at the core's edge and the odd banks beside the
+slices, with the pins of both columns facing the logic channel between
+them. The banks of a north slice align with the cluster's north edge and
+those of a south slice with its south edge. The west block holds the
+enqueue input buffer and dispatch, and the east block the APB, reset and
+test inputs. The return registers are placed beside their banks.
+
+The north and south strips run across the cluster. A placement region over
+each strip holds its steering copy, the request registers of its two
+slices, the pull, return and grant registers of its eight ports, and the
+write queue and write stage of the east slice of its row (slice 1 in the
+north strip, slice 3 in the south strip). The north strip's region also
+holds the register file and the APB bridge. Logic that drives registers of
+both strips joins neither region, and the regions guide global placement
+only. Each strip's ports stand in two groups of four, each centred in 100 um at
+an end of the cluster, with cores 00 to 03 and 08 to 11 in the west groups.
+
+The middle channel keeps its rows under a soft blockage. Global placement
+leaves it empty, and repair may put the repeaters of nets that cross the
+cluster there. The vertical channel has no rows beside the slices, so its
+tracks are left to the nets that pass through it.
 
 9.3 Main sizes
 --------------
 
-The outlines are derived from the synthesized netlists of the frozen RTL
-(commit dfd2b43, run record "Flow 05: first full pass on the frozen RTL"). The floorplan stage
-derives the slice core from the synthesized area, so a change of the RTL
-or of its mapping moves them: with the changes of section 11 (commit
-614f9ee) and the mapping rounds of run record "Loop 03: slice placed slack, mapping and link buffer"
-the slice synthesizes to 8,159 um2 of cells and macros, and its core
-shrinks to 144.29 x 100.98 um at the next full pass
-(run record "Loop 04: held link post, offers and timing repair rounds"). The derivation is given in
-the following table.
+The slice outline follows from its synthesized netlist, and the top's sizes
+from the nets that must run in each part of the die, because no horizontal
+top net can cross a slice. The derivation is given in the following table.
+The slice figures are of commit 517f458 at its floorplan stage.
 
 ==========================  ===============================================  ===================
 Size                        Derivation                                       Value
 ==========================  ===============================================  ===================
-Slice cell and macro area   synthesis at G = 12, macros 1,238 um2            8,665 um2
-Slice core                  8,665 / 0.56, height over width 0.70             148.72 x 104.22 um
-Slice outline               core with a 2.16 um margin on each side          153.04 x 108.54 um
+Slice cell and macro area   synthesis at G = 12, macros 1,238 um2            8,296 um2
+Slice core                  8,296 / 0.56, height over width 0.70             145.53 x 102.06 um
+Slice outline               core with a 2.16 um margin on each side          149.85 x 106.38 um
 Channels                    at most 10 um, drawn so that track snapping      9.6 um
                             keeps them below it
-End blocks                  two bank columns of 16.72 um, a logic channel    55.0 um wide
-                            between them, halos
-Strips                      pull registers, steering, return selects and     30.0 um tall
-                            grant port registers of eight cores
-Top die                     2 x 153.04 + 9.6 + 2 x 55.0 + margins wide,      430.00 x 291.06 um
-                            2 x 108.54 + 9.6 + 2 x 30.0 + margins tall
-Top aspect ratio            about 1.5:1                                      1.48
+Strips                      nets along a strip at the die's centre, on the   38.88 um tall
+                            tracks of M4 and M6 (tables below)
+Top core height             2 x 106.38 + 9.6 + 2 x 38.88, whole rows         300.24 um
+End blocks                  the width that 1.5:1 leaves, on the site grid    71.5 um wide
+Top die                     core and a 2.16 um margin on each side           456.62 x 304.56 um
+Top aspect ratio            about 1.5:1                                      1.50
 ==========================  ===============================================  ===================
 
-The slice is about 2.2 times its planned cell count, so the die is larger
-than the plan's 365 x 243 um.
+The slice is about twice its planned cell count, and the strips are sized
+for their nets, so the die is larger than the plan's 365 x 243 um.
+
+The strips' long nets are given M4 and M6. M2 carries the rails, which take
+one of its seven tracks in each row, and the connections of the strips' own
+cells, so it is left out of the count. The horizontal tracks per um of strip
+height are given in the following table, after the power grid and after
+the 0.25 adjustment that the global router keeps free on every layer.
+
+=====  =========  =============  ==============  ==============
+Layer  Pitch      Tracks per um  After the grid  After the
+       (um)                                      adjustment
+=====  =========  =============  ==============  ==============
+M2     0.036      25.9           22.2            not counted
+M4     0.048      20.8           20.8            15.6
+M6     0.064      15.6           13.4            10.1
+=====  =========  =============  ==============  ==============
+
+The grid's M6 straps, a VDD and a VSS strap of 0.288 um every 5.4 um, cover
+12 of every 84 M6 tracks. M4 carries no strap. A strip therefore offers
+25.7 tracks per um of height for its long nets.
+
+The nets that run along the north strip past the die's centre are counted
+in the following table, from the synthesized netlist of the top and the
+slice's pins. The south strip carries the same classes, with slice 3's
+write path in place of slice 1's, and no APB or register file.
+
+=========================  ======================================================  ======
+Class                      Nets                                                    Count
+=========================  ======================================================  ======
+Return data                4 return registers of 128 bits, each net to the         256
+                           selects of all sixteen ports. With the ports in groups
+                           at the ends, a net crosses the die once, in the strip
+                           of its slice's row
+Return selects             each slice's read valid and read core (5 bits), to      10
+                           the selects of all sixteen ports, half in each strip
+Slice 1's write path       write stage to banks 2 and 3 (128 data, 8 address, 2    176
+                           writes), and the handle and insert nets between the
+                           stage and slice 1's outer edge (38)
+Configuration              register file to the far pair of slices (2 x 72) and    223
+                           the APB inputs and outputs of the east edge (79)
+Requests                   each core's request to the slice across the centre,     32
+                           valid and repeat
+Summaries                  each core's valid and level from the two slices         96
+                           across the centre (16 cores x 2 slices x 3 bits)
+Grants                     each slice's valid and core, to every steering copy     20
+Other                      resets, pulls between the copies, scan links            40
+Total                                                                              853
+=========================  ======================================================  ======
+
+The 853 nets need 33.2 um of strip at 25.7 tracks per um. The router may
+run a return net along either strip, and one slice's 128 return nets moved
+from one strip to the other need 5.0 um more. The strips are 38.88 um, 18
+steps of 2.16 um (the step on which the slices sit on rows and M4 tracks),
+with 999 tracks of M4 and M6. In the global route of the placed top of run
+record "Top 07: floorplan derived from routing demand" (run C), 1,026 nets
+cross the die's centre in the north strip and 855 in the south strip. The
+count includes the strips' own short nets, and the router put about half of
+them on M2, so M4 and M6 carry 564 and 416 of them, against 999 tracks.
+
+The end blocks are as wide as the die's aspect ratio allows. Their content
+needs 55 um: two bank columns of 16.72 um, four halos of 2.16 um and a
+logic channel of about 13 um for the banks' pins and drivers. Every return
+net has loads in both port groups of its side, so 512 nets run from strip to
+strip on each side, over the slices' outer parts on M7 or in the end block
+on M3, M5 and M7. At about 45 vertical tracks per um of end block after the
+grid and the adjustment, they need about 11 um, so routing does not set the
+end blocks' width.
+
+The middle channel's 9.6 um give 247 tracks of M4 and M6. It carries no
+long net by plan, only the jogs and repeaters of the nets that cross the
+cluster on M7.
 
 9.4 Timing budgets
 ------------------
@@ -729,6 +814,35 @@ clock-to-output and logic at SS with the derate.
 The limit of 3% per rail is shared as 1% in the slice and 2% at the top,
 because the drops of the two levels add. SRAM power for the analysis is 3 mW
 per 256x128, 1.5 mW per 256x32 and 2 mW per 128x64.
+
+The top's grid is given in the following table. Widths and pitches are in
+um, and each pitch is that of one net.
+
+======  ========================  =====  =====  ==================================
+Layer   Shape                     Width  Pitch  Extent
+======  ========================  =====  =====  ==================================
+M1, M2  rails                     0.018  0.54   every row
+M5      straps                    0.120  5.4    outside the slices
+M6      straps                    0.288  5.4    outside the slices
+M7      straps, the supply pins   0.544  10.8   the whole die, over the slices too
+======  ========================  =====  =====  ==================================
+
+Over each slice the M7 straps meet its M6 supply straps through arrays of V6
+cuts at a pitch of 0.078 um. Outside the slices they feed the M6 and M5
+straps, and the M5 straps feed every rail through stacked vias. The rows
+stop 2.16 um from each slice and bank, and the M5 and M6 straps stop
+1.08 um from them, so that the rails of the outermost row have their vias
+like those of any other row. With the straps stopped at 2.16 um, the rail of
+the highest row of the south strip met no strap below ``u_slice2``, and the
+sign-off run of the routed top dropped 25.7% on VDD there (run record "Flow
+06: routing over the slices, repair after the tree").
+
+At placement, OpenROAD's drop analysis of the grid at TT, fed at the M7
+pins, with the top's cells at 52.2 mW, each slice at 40.62 mW and each bank
+at 3 mW (239 mW in all), gives 1.41% on VDD and 1.52% on VSS, against 32.61%
+and 1.65% on the earlier grid (run record "Top 07: floorplan derived from
+routing demand"). This is a placement-stage estimate, not the sign-off
+figure, which needs the routed top and its workload.
 
 9.6 Planned size
 ----------------
