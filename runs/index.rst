@@ -74,6 +74,10 @@ loop_05 B               slice  placement     -56.9     -41,031     -       -    
 loop_05 C               slice  placement     -12.7     -844        -       -         -       9,359
 loop_05 D, 9d7abf0      slice  placement     -29.9     -4,658      -       -         -       9,599
 loop_05, final          slice  placement     0.6       0           -       -         -       9,626
+top_07, flow_05 again   top    placement     -418.6    -109,930    -       3,674     -       86,900
+top_07 A                top    placement     -288.3    -24,603     -       65        -       85,143
+top_07 B                top    placement     -343.7    -19,600     -       1,075     -       85,121
+top_07 C                top    placement     -384.7    -52,827     -       0         -       85,118
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -95,6 +99,11 @@ pass by make at commit 6f70fed, from synthesis to the extracted route. The loop_
 slice's grant pick fields and mapping (commits c100158 to 6910153), placed
 only; the B row is of a change that was not kept, and the C row is of the
 RTL of 614f9ee with the mapping of 9d7abf0.
+
+The top_07 rows are placed databases of the top of commit 517f458 on the
+floorplan of its record; their overflow is of a global route of the placed
+database without the tree. The first of them is the placed top of flow_05
+routed the same way.
 
 2. Records
 ==========
@@ -128,4 +137,5 @@ Record                                     Subject
 ``top_06_clock_tree.rst``                  the top's own clock tree, branch balance, hold repair at the top
 ``flow_07_slice_make_pass.rst``            slice pass by make, scan links by leaf, hold margin, memory clock leaves
 ``loop_05_pick_fields_mapping.rst``        per-core pick fields, pickers mapped in context, refill bit
+``top_07_floorplan_demand.rst``            top strips and end blocks from routing demand, port groups
 =========================================  =================================================================
