@@ -75,6 +75,10 @@ loop_05 C               slice  placement     -12.7     -844        -       -    
 loop_05 D, 9d7abf0      slice  placement     -29.9     -4,658      -       -         -       9,599
 loop_05, final          slice  placement     0.6       0           -       -         -       9,626
 eco_02                  slice  ECO route     -         -           -       -         17,082  -
+top_07, flow_05 again   top    placement     -418.6    -109,930    -       3,674     -       86,900
+top_07 A                top    placement     -288.3    -24,603     -       65        -       85,143
+top_07 B                top    placement     -343.7    -19,600     -       1,075     -       85,121
+top_07 C                top    placement     -384.7    -52,827     -       0         -       85,118
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -99,6 +103,11 @@ RTL of 614f9ee with the mapping of 9d7abf0. The eco_02 row is the ECO
 layout stage on the routed slice of flow_07, stopped after the second pass
 of the route of the touched nets; its loop slack on placement estimates is
 in its record.
+
+The top_07 rows are placed databases of the top of commit 517f458 on the
+floorplan of its record; their overflow is of a global route of the placed
+database without the tree. The first of them is the placed top of flow_05
+routed the same way.
 
 2. Records
 ==========
@@ -134,4 +143,5 @@ Record                                     Subject
 ``loop_05_pick_fields_mapping.rst``        per-core pick fields, pickers mapped in context, refill bit
 ``bench_05_review_findings.rst``           lockup crossings, the latch allow list, the staged take at reset
 ``eco_02_layout_stage.rst``                ECO splice at the proved winner nets, equivalence, route of touched nets
+``top_07_floorplan_demand.rst``            top strips and end blocks from routing demand, port groups
 =========================================  =================================================================
