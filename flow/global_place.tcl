@@ -17,17 +17,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # worse with 2.5 times the negative slack (run records "Loop 03: slice
 # placed slack, mapping and link buffer" and "Top 02: placement across the
 # cluster, steering by strip", section 3).
-# Routability-driven placement estimates congestion with the global router,
-# so it reads the route's layer adjustments.
-set routability {}
-if {[info exists place_routability_driven] && $place_routability_driven} {
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    set routability -routability_driven
-}
 global_placement \
-    -timing_driven {*}$routability \
+    -timing_driven \
     -density   $place_density \
     -pad_left  $place_padding \
     -pad_right $place_padding

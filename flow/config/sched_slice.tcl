@@ -64,18 +64,17 @@ set pdn_macro_connects {
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density      0.65
 # The detailed route of commit 517f458 left 7,594 violations after pass 7,
 # in a band across the middle of the slice (y 45 to 75 um) where the pick
-# fields' select trees and 1,300 repair buffers stand, against 85 at pass 5
-# of run record "Flow 07". Global placement now spreads cells where its route
-# estimate is congested.
-set place_routability_driven 1
+# fields' select trees and 1,300 repair buffers stand, at a density of 0.70
+# after repair (run record "Flow 08: slice pass of the pick fields, route not
+# done"). Global placement now aims at 0.60. Routability-driven placement
+# was tried instead and left the placed slice at -150.2 ps (loop -102.5 ps),
+# because its inflated cells overfilled the band and legalization moved
+# repair buffers by up to 69 um.
+set place_density      0.60
 set place_padding      1
-# After the routability-driven global placement, legalization in the second
-# repair round found no site within 30 um for three credit registers
-# (DPL-0036).
-set place_displacement {60 60}
+set place_displacement {30 30}
 set place_repair_args  {}
 # Six rounds of repair took the slice of commit 614f9ee from -64.7 ps (two)
 # to -50.8 ps, in about 30 minutes at four threads (run record "Loop 04:
