@@ -192,20 +192,30 @@ module sched_top #(
   // Resets
   // --------------------------------------------------------------------------
 
-  logic       port_reset_n;
-  logic       core_reset_n;
   logic [3:0] slice_reset_n;
+  logic       west_port_reset_n;
+  logic [1:0] strip_port_reset_n;
+  logic       enqueue_reset_n;
+  logic [3:0] queue_reset_n;
+  logic [1:0] steering_reset_n;
+  logic [1:0] return_reset_n;
+  logic       register_reset_n;
   logic       apb_reset_n;
 
   top_reset u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .apb_clk       (apb_clk),
-    .apb_rst_n     (apb_rst_n),
-    .port_reset_n  (port_reset_n),
-    .core_reset_n  (core_reset_n),
-    .slice_reset_n (slice_reset_n),
-    .apb_reset_n   (apb_reset_n)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .apb_clk            (apb_clk),
+    .apb_rst_n          (apb_rst_n),
+    .slice_reset_n      (slice_reset_n),
+    .west_port_reset_n  (west_port_reset_n),
+    .strip_port_reset_n (strip_port_reset_n),
+    .enqueue_reset_n    (enqueue_reset_n),
+    .queue_reset_n      (queue_reset_n),
+    .steering_reset_n   (steering_reset_n),
+    .return_reset_n     (return_reset_n),
+    .register_reset_n   (register_reset_n),
+    .apb_reset_n        (apb_reset_n)
   );
 
   // --------------------------------------------------------------------------
@@ -261,8 +271,9 @@ module sched_top #(
   ) u_enqueue (
     .clk                (clk),
     .test_mode          (test_mode),
-    .reset_n            (core_reset_n),
-    .port_reset_n       (port_reset_n),
+    .reset_n            (enqueue_reset_n),
+    .queue_reset_n      (queue_reset_n),
+    .port_reset_n       (west_port_reset_n),
     .enq_valid          ({enq1_valid, enq0_valid}),
     .enq_ready          (enq_ready),
     .enq_descriptor     ({enq1_descriptor, enq0_descriptor}),
@@ -298,8 +309,8 @@ module sched_top #(
 
   top_steering u_steering (
     .clk              (clk),
-    .reset_n          (core_reset_n),
-    .port_reset_n     (port_reset_n),
+    .reset_n          (steering_reset_n),
+    .port_reset_n     (strip_port_reset_n),
     .pull_valid       (pull_valid),
     .pull_ready       (pull_ready),
     .delivered        (grant_port_valid),
@@ -314,8 +325,8 @@ module sched_top #(
   top_return u_return (
     .clk               (clk),
     .test_mode         (test_mode),
-    .reset_n           (core_reset_n),
-    .port_reset_n      (port_reset_n),
+    .reset_n           (return_reset_n),
+    .port_reset_n      (strip_port_reset_n),
     .grant_valid       (grant_valid),
     .grant_core        (grant_core),
     .grant_handle      (grant_handle),
@@ -364,7 +375,7 @@ module sched_top #(
     .GROUPS_PER_SLICE (GROUPS_PER_SLICE)
   ) u_registers (
     .clk               (clk),
-    .reset_n           (core_reset_n),
+    .reset_n           (register_reset_n),
     .request           (request),
     .request_write     (request_write),
     .request_word      (request_word),

@@ -10,6 +10,7 @@ module top_enqueue #(
   input  logic                              clk,
   input  logic                              test_mode,
   input  logic                              reset_n,
+  input  logic [3:0]                        queue_reset_n,
   input  logic                              port_reset_n,
 
   // Enqueue ports
@@ -182,7 +183,7 @@ module top_enqueue #(
     ) u_write_queue (
       .clk                (clk),
       .test_mode          (test_mode),
-      .reset_n            (reset_n),
+      .reset_n            (queue_reset_n[slice]),
       .push_offer         (destined[slice]),
       .push               (buffer_pop),
       .push_descriptor    (head_descriptor),

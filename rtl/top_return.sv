@@ -5,8 +5,8 @@
 module top_return (
   input  logic                 clk,
   input  logic                 test_mode,
-  input  logic                 reset_n,
-  input  logic                 port_reset_n,
+  input  logic [1:0]           reset_n,
+  input  logic [1:0]           port_reset_n,
 
   // Slice grant registers
   input  logic [3:0]           grant_valid,
@@ -38,7 +38,11 @@ module top_return (
   logic [3:0][15:0]     return_port;
   logic [3:0][127:0]    return_descriptor;
 
+  // Each strip has its own reset copy. A slice's registers beside its banks
+  // take that of the slice's row, and a port's registers that of its strip.
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    localparam int ROW = slice / 2;
+
     logic [127:0] descriptor;
 
     // Bank read from the grant register
@@ -48,7 +52,7 @@ module top_return (
 
     // Read stage
     always_ff @(posedge clk) begin
-      if (!reset_n)
+      if (!reset_n[ROW])
         read_valid[slice] <= 1'b0;
       else
         read_valid[slice] <= grant_valid[slice];
@@ -80,7 +84,7 @@ module top_return (
     // flop rather than a compare of the core number.
     for (genvar core = 0; core < 16; core++) begin : g_port_bit
       always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n[core / 8])
           return_port[slice][core] <= 1'b0;
         else
           return_port[slice][core] <= read_valid[slice] & (read_core[slice] == 4'(core));
@@ -89,7 +93,7 @@ module top_return (
 
     // Release register
     always_ff @(posedge clk) begin
-      if (!reset_n)
+      if (!reset_n[ROW])
         release_valid[slice] <= 1'b0;
       else
         release_valid[slice] <= read_valid[slice];
@@ -110,6 +114,8 @@ module top_return (
   logic [15:0] port_clock;
 
   for (genvar core = 0; core < 16; core++) begin : g_port
+    localparam int PORT_STRIP = core / 8;
+
     logic [3:0]   hit;
     logic [127:0] selected;
     logic [127:0] descriptor;
@@ -136,7 +142,7 @@ module top_return (
     assign port_descriptor[core] = descriptor;
 
     always_ff @(posedge clk) begin
-      if (!port_reset_n || !reset_n)
+      if (!port_reset_n[PORT_STRIP] || !reset_n[PORT_STRIP])
         port_valid[core] <= 1'b0;
       else
         port_valid[core] <= |hit;

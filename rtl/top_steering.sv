@@ -4,8 +4,8 @@
 
 module top_steering (
   input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic                 port_reset_n,
+  input  logic [1:0]           reset_n,
+  input  logic [1:0]           port_reset_n,
 
   // Pull ports
   input  logic [15:0]          pull_valid,
@@ -27,7 +27,9 @@ module top_steering (
   // requests of slices 0 and 1 and the south copy those of slices 2 and 3,
   // so a request register sits beside its slice and only the summaries and
   // grants cross the cluster. Both copies hold the same state, and keep
-  // stops synthesis from merging their registers.
+  // stops synthesis from merging their registers. Each strip has its own
+  // reset copy, and a core's pull register and count take that of the strip
+  // of its port.
   logic [1:0][1:0]       rotation;
   logic [1:0][3:0][15:0] request_valid;
   logic [1:0][3:0][15:0] request_repeat;
@@ -47,7 +49,7 @@ module top_steering (
   for (genvar side = 0; side < 2; side++) begin : g_rotation
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!reset_n)
+      if (!reset_n[side])
         rotation[side] <= 2'd0;
       else if (|request_valid[side])
         rotation[side] <= rotation[side] + 2'd1;
@@ -55,6 +57,8 @@ module top_steering (
   end
 
   for (genvar core = 0; core < 16; core++) begin : g_core
+    localparam int PORT_STRIP = core / 8;
+
     logic            accepted;
     logic [2:0]      outstanding;
     logic [2:0]      outstanding_next;
@@ -71,16 +75,16 @@ module top_steering (
     assign outstanding_next = outstanding + 3'(accepted) - 3'(delivered[core]);
 
     always_ff @(posedge clk) begin
-      if (!reset_n)
+      if (!reset_n[PORT_STRIP])
         outstanding <= 3'd0;
       else
         outstanding <= outstanding_next;
     end
 
     always_ff @(posedge clk) begin
-      if (!port_reset_n)
+      if (!port_reset_n[PORT_STRIP])
         pull_ready[core] <= 1'b0;
-      else if (!reset_n)
+      else if (!reset_n[PORT_STRIP])
         pull_ready[core] <= 1'b1;
       else
         pull_ready[core] <= outstanding_next < 3'd4;
@@ -131,7 +135,7 @@ module top_steering (
 
       (* keep *)
       always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_n[side]) begin
           pull_accepted <= 1'b0;
           pending       <= 3'd0;
         end else begin
@@ -171,7 +175,7 @@ module top_steering (
       for (genvar slice = 0; slice < 4; slice++) begin : g_request
         (* keep *)
         always_ff @(posedge clk) begin
-          if (!reset_n) begin
+          if (!reset_n[side]) begin
             request_valid[side][slice][core]  <= 1'b0;
             request_repeat[side][slice][core] <= 1'b0;
           end else begin
