@@ -120,12 +120,13 @@ Edge   Registers taking the new level                              Level
 =====  ==========================================================  ==============
 0      synchronizer, first stage, outside the scan chains          top
 1      synchronizer, second stage                                  top
-2      first level: one register for the port flags, and one       top
-       beside each slice, which drives the slice's ``rst_n``
+2      first level: one register beside each slice, which drives   top
+       the slice's ``rst_n``, and one for the port flags of the
+       west edge and of each strip
 3      second level: one register for each unit and each core's    slices and top
-       picker in every slice, one for the top's own logic behind
-       the port flags' register, and the port ready and grant
-       valid registers
+       picker in every slice, one for each of the top's own units
+       and strips, behind the port flags' register of its side,
+       and the port ready and grant valid registers
 4      state registers                                             slices and top
 =====  ==========================================================  ==============
 

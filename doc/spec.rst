@@ -543,16 +543,47 @@ placement parasitics. The routed and extracted tree has not been measured.
 
 ``rst_n`` may be asserted at any time. Two flip-flops synchronize it, and
 two levels of distribution registers carry it to the state. The first
-level, in the top, has one register for the port flags and one beside each
-slice, which drives the slice's ``rst_n``. In the second level each slice
-registers its ``rst_n`` once for each unit and once for each core's picker,
-and the top's own logic takes a register behind the port flags' register.
-Every state register of the top and the slices therefore leaves reset on
-the same edge, and no path runs from a slice's ``rst_n`` pin to its state.
-The port ready and grant valid registers take the first level, so they fall
-one edge before the reset reaches the state, and the readys rise on the last
-edge at which it acts. The shortest pulse is two ``clk`` periods, and a
-shorter pulse may be missed.
+level, in the top, has one register beside each slice, which drives the
+slice's ``rst_n``, and one for the port flags of each side of the die that
+has them (the enqueue ports, and the pull and grant ports of each strip).
+In the second level each slice registers its ``rst_n`` once for each unit
+and once for each core's picker. The top registers the port flags' register
+of a side once for each of its own units on that side, and once for each
+strip that a unit spans. Every state register of the top and the slices
+therefore leaves reset on the same edge, and no path runs from a slice's
+``rst_n`` pin to its state. The port ready and grant valid registers take
+the first level, so they fall one edge before the reset reaches the state,
+and the readys rise on the last edge at which it acts. The shortest pulse
+is two ``clk`` periods, and a shorter pulse may be missed.
+
+The top's distribution registers are listed in the following table. Each
+is placed beside the logic that it resets, and synthesis keeps every copy
+as a register of its own. Strip 0 is the north strip and strip 1 the south
+strip.
+
+==========================  ======  ==========================  ==============================================
+Register                    Level   Input                       Resets
+==========================  ======  ==========================  ==============================================
+``slice_reset_n[s]``        first   synchronizer                ``rst_n`` of slice s
+``west_port_reset_n``       first   synchronizer                the enqueue ready
+``strip_port_reset_n[k]``   first   synchronizer                pull ready and grant valid of the ports of
+                                                                strip k (cores 00 to 07, or 08 to 15)
+``enqueue_reset_n``         second  ``west_port_reset_n``       input buffer pointers, enqueue ready, the
+                                                                write-queue counts beside dispatch and the
+                                                                drop register
+``queue_reset_n[s]``        second  ``west_port_reset_n`` for   write queue s with its write stage and insert
+                                    s = 0 and 2, else           register
+                                    ``strip_port_reset_n``
+                                    of the slice's row
+``steering_reset_n[k]``     second  ``strip_port_reset_n[k]``   steering copy of strip k (rotation count, pull
+                                                                and pending counts, request registers), and
+                                                                the outstanding count and pull ready of the
+                                                                strip's ports
+``return_reset_n[k]``       second  ``strip_port_reset_n[k]``   read and release registers of the slices of
+                                                                row k, the destination flops and grant valid
+                                                                of the strip's ports
+``register_reset_n``        second  ``strip_port_reset_n[0]``   the register file
+==========================  ======  ==========================  ==============================================
 
 A core reset clears every event, queue, credit, pointer and register, and
 drops ``enqN_ready`` and ``pullNN_ready``, which stay low while the reset
@@ -1014,6 +1045,11 @@ d48d211     the pickers' round-robin pointers     with c100158 the die grew to 1
 6910153     F of the pair in the credit           the refill select of stage 2 held the worst paths
             write-back registered in stage 1      into the credit bits (-29.9 ps)
             (``slice_credit``)
+22e5ed1     the top's own logic reset by a        the worst path of the placed top ran from
+            register per unit and per strip, the  ``core_reset_n_reg`` into core 1's south-strip
+            port flags by a register per side     ``pull_accepted`` (-384.7 ps at SS, placement
+            (``top_reset``, ``top_steering``,     parasitics, run record "Top 07: floorplan derived
+            ``top_return``, ``top_enqueue``)      from routing demand")
 ==========  ====================================  =================================================
 
 12. ECO revision
