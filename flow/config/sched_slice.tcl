@@ -25,10 +25,17 @@ set keep_modules     {slice_grant_select* slice_pick_fields*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Cells and macros over the core, and core height over width.
+# Cells and macros over the core, and core height over width. The grant pick
+# fields (commits c100158 to 6910153) carry the 48 queue heads to a select
+# in every core, and the slice's global route grew from 580,177 um of wire
+# (commit 90a346e) to 714,420 um. At 0.56 the detailed route did not
+# converge, and global route at an adjustment of 0.25 detoured the loop's
+# nets by up to 300 um of wire (run record "Flow 08: slice pass of the pick
+# fields, route not done"). The core is sized at 0.50, above the die-area
+# goal of 16,700 um2.
 set block_cells      {}
 set outline_rule     utilization
-set core_utilization 0.56
+set core_utilization 0.50
 set core_aspect      0.70
 set core_margin      2.16
 
@@ -64,15 +71,11 @@ set pdn_macro_connects {
 # Placement
 # ----------------------------------------------------------------------------
 
-# The detailed route of commit 517f458 left 7,594 violations after pass 7,
-# in a band across the middle of the slice (y 45 to 75 um) where the pick
-# fields' select trees and 1,300 repair buffers stand, at a density of 0.70
-# after repair (run record "Flow 08: slice pass of the pick fields, route not
-# done"). Global placement now aims at 0.60. Routability-driven placement
-# was tried instead and left the placed slice at -150.2 ps (loop -102.5 ps),
-# because its inflated cells overfilled the band and legalization moved
-# repair buffers by up to 69 um.
-set place_density      0.60
+# Global placement raises any target below the cells' share of the free
+# area with their padding (74% at a core utilization of 0.56) to that share
+# plus a step, and timing-driven placement raises it again for the cells of
+# critical nets (GPL-0302, GPL-0110), so the target set here rarely binds.
+set place_density      0.65
 set place_padding      1
 set place_displacement {30 30}
 set place_repair_args  {}
