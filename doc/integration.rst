@@ -253,18 +253,27 @@ command's IR check of each level gives the drop (``ir_drop_pct``).
 6.1 Top
 -------
 
-The top's pins are placed by ``flow/sched_top_floorplan.py``. Each edge
-spreads its groups evenly between points 3 um from the corners, on the
-layer's track pitch, with a gap of four pin spacings between groups.
-Within a group the ports follow the order listed, each bus from bit 0. The
-edges are listed in the following table.
+The top's pins are placed by ``flow/sched_top_floorplan.py``, on the
+layer's track pitch. Within a group the ports follow the order listed, each
+bus from bit 0, and a gap of four pin spacings separates two groups. The
+west and east edges spread their groups evenly between points 3 um from the
+corners. On the north and south edges the ports of four cores form a field
+at each end of the slice cluster, centred in a span of 100 um
+(``port_group_width``) that starts at the cluster's west edge or ends at its
+east edge. A field's 524 pins stand three M5 pitches apart and take about
+77 um. The fields sit at the ends because each return register feeds the
+port selects of all sixteen cores, so a return net then crosses the die
+once (the specification, section 9.2). The edges are listed in the
+following table.
 
 ======  =====  ============  ===================================================================
 Edge    Layer  Order         Groups
 ======  =====  ============  ===================================================================
-north   M5     west to east  cores 00 to 07, each ``pullNN_valid``, ``pullNN_ready``,
-                             ``grantNN_valid``, ``grantNN_descriptor``
-south   M5     west to east  cores 08 to 15, as on the north edge
+north   M5     west to east  cores 00 to 03 at the cluster's west end and 04 to 07 at its east
+                             end, each ``pullNN_valid``, ``pullNN_ready``, ``grantNN_valid``,
+                             ``grantNN_descriptor``
+south   M5     west to east  cores 08 to 11 at the cluster's west end and 12 to 15 at its east
+                             end, as on the north edge
 west    M4     north to      ``enq0_valid``, ``enq0_ready``, ``enq0_group``, ``enq0_priority``,
                south         ``enq0_descriptor``, then the same of port 1
 east    M4     north to      ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
@@ -281,11 +290,14 @@ edges from south to north.
 
 The die is the slice cluster with an end block on the west and east sides
 and a strip on the north and south sides: twice the slice's width, a
-9.6 um channel, two end blocks of 55.0 um and two margins of 2.16 um wide,
-and twice the slice's height, a 9.6 um channel, two strips of 30.0 um and
-two margins tall (the specification, section 9.3). The die therefore
-follows the slice's outline, and the size of the built die is the
-``SIZE`` of ``sched_top.lef`` and the ``DIEAREA`` of ``6_final.def``.
+9.6 um channel, two end blocks of 71.5 um and two margins of 2.16 um wide,
+and twice the slice's height, a 9.6 um channel, two strips of 38.88 um and
+two margins tall, with the core rounded to whole rows. The strips are as
+tall as the long horizontal nets along them need on M4 and M6, and the end
+blocks as wide as the die's 1.5:1 then allows (the specification,
+section 9.3). The die therefore follows the slice's outline, and the size
+of the built die is the ``SIZE`` of ``sched_top.lef`` and the ``DIEAREA``
+of ``6_final.def``.
 
 6.2 Slice
 ---------
