@@ -334,12 +334,15 @@ after its write. An event that finds no bank free stays in the stage, and
 the entries behind it wait.
 
 The stage is a register between the entry select and the banks. The entries
-of every write queue are placed beside dispatch in the west end block (run
-record "Top 03: placement regions for steering and write queues"), and the
-banks of slices 1 and 3 are in the east end block, so the select and the
-crossing do not fit in one cycle together. The bank is chosen in the cycle in
-which the write reaches it, so the bank rule holds at the write, and the take
-of an offer and the insert keep their timing at the slice.
+of write queues 0 and 2 are placed beside dispatch in the west end block
+(run record "Top 03: placement regions for steering and write queues").
+Write queues 1 and 3 and their write stages are held in the placement
+region of the strip of their slice's row, which spans the cluster's width
+(section 9.2), while the banks of slices 1 and 3 are in the east end block.
+The select and the crossing to those banks therefore do not fit in one
+cycle together. The bank is chosen in the cycle in which the write reaches
+it, so the bank rule holds at the write, and the take of an offer and the
+insert keep their timing at the slice.
 
 The following table gives the cycles of an event accepted in cycle e that
 never waits. Each step from the write on can come later.
