@@ -179,7 +179,159 @@ valid, because the cross-core pick's winner is one-hot (its pointer mask is
 a thermometer rebuilt from a one-hot winner), except after a scan load with
 no functional reset. No formal proof of the credit change was run.
 
-5. Status
+5. Review of the top floorplan change
+=====================================
+
+The top floorplan change (commits aafdea6, 0f1072b, 0c4af72 and 399889d)
+was reviewed apart from its design, from the requirements, the
+specification and the change alone. The change sizes the strips (38.88 um)
+and end blocks (71.5 um) from the nets that run in them, places each
+strip's ports in two fields of four cores at the cluster's ends, holds
+write queues 1 and 3 and their stages in the strip regions, cuts the rows
+beside the slices from the vertical channel and stops the core grid's
+straps 1.08 um from every macro.
+
+The cases worked were the outline against the 1.5:1 aspect and the 10 um
+channels, a recount of the nets along the north strip past the die's
+centre and of the tracks that the grid leaves them, the pin sides and order
+that the interface description and the integration notes promise, the
+budgets of specification 9.4 for the moved write queues, the return and
+pull ports, and the method of the drop probe. The figures are of run C of
+run record "Top 07: floorplan derived from routing demand" (top RTL of
+commit 517f458, slice views of RTL 90a346e), read for this review from its
+placed database with OpenROAD: the shapes with OpenDB, and setup timing in
+the functional mode at SS with placement parasitics and ideal clocks. The
+placed reports of runs A and B were read, not timed again. The findings are
+listed in the following table.
+
+====  ========  ============================================  ===========================================  ============================================
+No.   Severity  Failing case                                  Fix                                          Covered by
+====  ========  ============================================  ===========================================  ============================================
+F1    medium    Specification 9.3 counts M4 at 20.8 tracks    open: count the strips on the tracks that    not covered; no detailed route of this
+                per um after the grid, because M4 carries no  the grid leaves whole (specification 9.3).   floorplan has been run
+                strap. The stacked vias from each M5 strap    The global route does not see the pads (M4
+                to every rail leave an M4 pad on each rail,   reduced by 25.6% for an adjustment of 25%),
+                so 271 of the north strip's 812 M4 tracks     and the 564 nets that it puts on M4 and M6
+                are cut within 40 um of the die's centre. At  at the north strip's centre fit in the 798
+                13.9 M4 and 13.5 M6 tracks per um, 20.5       whole tracks left after the adjustment
+                after the adjustment, the 853 nets need 41.6
+                um, and 47.8 um with one slice's return nets
+                moved, against 38.88 um
+F2    medium    Write queues 1 and 3 left dispatch for the    open: a line in specification 9.4 for        not covered; measured for this review on the
+                strips, and their entry gates stand at y 273  dispatch into the entries and entry gates    placed database of run C
+                and 32 um. Before the tree, 14 entry          of queues 1 and 3, measured after the tree,
+                registers of queue 1 miss by up to 62.3 ps    or those entries kept beside dispatch with
+                and 109 of queue 3 by up to 102.7 ps (-4,257  only the stage in the strip's region
+                ps together), and the entry gates' enables
+                by 13.4 and 4.0 ps, where every entry
+                register and gate of queue 0 passes (gate
+                +64.2 ps). After the tree a gate's clock
+                leads by about 150 ps (specification 8.1)
+F3    medium    Run C was accepted with the worst grant loop  open: the record chose by overflow alone     not covered; the grant-loop sections of the
+                of the three floorplans: -214.3 ps from the   and gives no loop slack. Each floorplan's    placed reports of runs A, B and C, read for
+                slices into steering, against -143.0 ps in    loop slack belongs beside its overflow       this review
+                run A and -142.8 ps in run B, and TNS of      (specification 9.4), and the copies' place
+                -52,827 ps against -19,600 ps in run B. Its   along the strip needs a reason
+                steering copies are placed in the east
+                halves of the strips (x 213 to 378 um), so
+                the grants of ``u_slice0`` and ``u_slice2``,
+                which leave at the cluster's west end, cross
+                the die to them (-221.4 and -193.3 ps)
+F4    medium    The return step (specification 6.4, cycle 5)  open: a budget line for the return step in   not covered; measured for this review on the
+                runs from a return register beside its banks  specification 9.4, and a place for the       placed database of run C
+                to the port registers of all sixteen cores.   return registers between their banks and
+                In run C 146 port registers miss, worst       both rows of ports
+                -127.8 ps from ``u_slice2``'s return
+                register to port 06 in the far field and
+                -83.2 ps to port 00 in the other row. The
+                fields shorten each return net, not its
+                longest branch
+F5    medium    Each pull input is registered in both         open: every pin arrangement has this path,   not covered; measured for this review on the
+                steering copies, one of them in the far       not only the fields. The far copy needs its  placed database of run C
+                strip, about 270 um from the pin. In run C    own line in the port budgets of
+                ``pull13_valid`` misses its 450 ps budget by  specification 9.4
+                109.3 ps into the north copy, and
+                ``pull00_valid``, ``pull04_valid`` and
+                ``pull08_valid`` pass by 1.8 to 13.8 ps
+F6    low       Specification 9.4 budgets the stage's load    open: the wording and distance of the        the path measurement of specification 9.4,
+                into the head pointer, count copy and stage   budget. The crossing is no longer than       run for this review on run C before the
+                gate beside the entries in the west end       before, so the path still closes in          tree; not after a tree
+                block, 375 um from the slice. For queues 1    principle, with less margin at queue 3's
+                and 3 these now stand at the strip's west     gate
+                end, about 360 um from the slices'
+                ``alloc_valid`` pins. Before the tree the
+                gate's enable has +211.5 ps (queue 1) and
+                +184.3 ps (queue 3), about +60 and +34 ps
+                once the gate's clock leads by 150 ps,
+                against the table's 90 ps
+F7    low       The drop of specification 9.5 (1.41% on VDD,  open: name the run and the attachment in     not covered; the sign-off IR check (limit
+                1.52% on VSS) is of run B, not of the         specification 9.5, and run the probe on run  2%) on a routed top of this floorplan
+                accepted run C, and both worst points are     C
+                the nodes at which the analysis attaches the
+                whole 40.62 mW of ``u_slice0`` and of
+                ``u_slice2``. No cell rail drops more than
+                0.92%. Section 9.5 names neither the run nor
+                the attachment
+F8    low       The rows beside the slices are cut from the   open: stop the M5 and M6 straps beside the   not covered; the global route of run C has
+                vertical channel, whose tracks specification  slices where the rows stop, or state in      no overflow in the channel
+                9.2 leaves to the nets that pass, but the     specification 9.2 that they stay
+                grid still runs four M5 straps the channel's
+                whole height and 78 M6 stubs of 7.43 um
+                beside the slices, where no row is left to
+                feed. The straps take 14 of the channel's
+                200 M5 tracks
+F9    low       Integration notes 6.1 still gave end blocks   integration notes 6.1 and specification 6.2  the floorplan check on the placed database
+                of 55.0 um, strips of 30.0 um and the north   brought in line with the change; open:       of run C (every port on its edge, no target
+                and south ports spread along the edges, and   specification 8.1 and the two rows of the    missed); the pin order within each field by
+                specification 6.2 placed every write queue    pending list                                 this review's reading of that database only
+                beside dispatch. Specification 8.1 still
+                puts every entry gate in the west end block,
+                and the pending list gives the top's drop as
+                untraced and its placed slack as -103.6 ps
+                (commit 7e4b8bf), against -384.7 ps in run C
+====  ========  ============================================  ===========================================  ============================================
+
+Several cases did not fail. The die is 456.62 x 304.56 um (1.499:1), the
+channels are 9.59 and 9.62 um, and the floorplan check passes on the placed
+database of run C with no target missed. Each field holds its cores in
+order from west to east, each core's ports in the order listed, on M5 and
+0.144 um apart, with 0.72 um between cores and the fields centred at 123.6
+and 333.0 um. The edges, order and layer promised to an integrator
+therefore hold, and only the positions move. The grid's M6 straps leave 525
+of the north strip's 609 M6 tracks whole, as specification 9.3 counts. Its
+count of 853 nets errs high for run C. The write path's address, write and
+insert nets are formed beside slice 1's pins and need not cross the centre,
+the APB nets need not cross while the register file lies east of it (run C
+places its registers at x 184 to 381 um, 287 um on average), and only the
+10 grant nets of the far slices must cross. Up to 137 of the 853 nets
+therefore stay on one side, and at 20.5 tracks per um the other 716 need
+34.9 um.
+
+For write queues 1 and 3 the slice drives the handle binding (the stage's
+valid and last-bank registers and the insert registers, placed beside the
+slice's pins at x 359 to 382 um). The binding drives the load into the
+head pointer, the count, the stage gate and dispatch's count copy at the
+strip's west end and in the west end block, and the stage drives the banks
+across the strip. The case of finding S9 passes in run C, because the
+stage's data registers sit in the strip beside their entries (x 75 to
+249 um). The head pointer reaches the stage with +581.1 ps (queue 1) and
++531.5 ps (queue 3), and the stage reaches the banks with +437.0 and
++477.1 ps.
+
+The drop probe feeds the grid at the M7 pins at TT, as the sign-off check
+does. It sets the top's cells to one activity (0.262) scaled to 52.2 mW,
+has no clock tree, and scales the power by slowing the clocks, which leaves
+leakage unscaled. The sign-off check will see the routed top with its tree
+and repair cells, each instance at the workload's power, and each slice at
+the power of its own run.
+
+This review did not check hold, the shift mode, any figure after a clock
+tree (the 150 ps by which a gate's clock leads is taken from specification
+8.1, not measured), the detailed route around the M4 pads, the drop of
+run C or with each slice's current spread over its straps, or the chip's
+access to the pin fields.
+
+6. Status
 =========
 
 Every testbench run named above passes, and each trace run matches the
@@ -201,3 +353,12 @@ no top with both lockup latches has been routed. For the same reason the
 narrowed allow list of S7 passes structure only on that stitched top and
 fails on the routed top of Flow 06. S10 has its budget, but no placed top of
 the current RTL has been timed against it. S5 and S9 stay open.
+
+Of the findings of section 5, F9 is fixed in the integration notes and the
+specification, with its specification 8.1 and pending-list parts still
+open, and the others are open. The global route of the placed top of run C
+of run record "Top 07: floorplan derived from routing demand", without a
+tree, has no overflow, but no tree, detailed route or sign-off has been run
+on that floorplan, so R8's routing stays open. That placed top is of the
+current top RTL. On it the case of S9 passes and the path of S10 has the
+margins of F6, before the tree only.
