@@ -196,7 +196,7 @@ set route_guard_layer M8
 
 # Overflow stops the stage, since the floorplan is judged at global route
 # with none left.
-set route_congestion_args {-congestion_iterations 10}
+set route_congestion_args {-congestion_iterations 30}
 
 # The router stopped after pass 1 while the floorplan overflowed (run record
 # "Flow 06: routing over the slices, repair after the tree"). It now runs to
