@@ -79,6 +79,13 @@ top_07, flow_05 again   top    placement     -418.6    -109,930    -       3,674
 top_07 A                top    placement     -288.3    -24,603     -       65        -       85,143
 top_07 B                top    placement     -343.7    -19,600     -       1,075     -       85,121
 top_07 C                top    placement     -384.7    -52,827     -       0         -       85,118
+flow_08, 517f458        slice  placement     -28.9     -54         -       -         -       9,721
+flow_08                 slice  clock tree    -32.6     -239        6.0     -         -       9,965
+flow_08                 slice  global route  -53.8     -3,733      6.1     0         -       9,968
+flow_08                 slice  detail route  -         -           -       -         7,594   -
+flow_08, routability    slice  placement     -150.2    -24,599     -       -         -       9,948
+top_08, C               top    clock tree    -363.2    -77,242     10.0    -         -       -
+top_08, C               top    global route  -537.3    -146,772    -102.1  0         -       -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -108,6 +115,12 @@ The top_07 rows are placed databases of the top of commit 517f458 on the
 floorplan of its record; their overflow is of a global route of the placed
 database without the tree. The first of them is the placed top of flow_05
 routed the same way.
+
+The flow_08 rows are the slice's pass by make at commit 517f458, whose
+detailed route was stopped in pass 8 (the count is that of pass 7), and the
+routability-driven placement of commit f5fddf9, stopped after the tree. The
+top_08 rows are the placed top of top_07 run C taken through the tree and
+global-route stages by hand, on the same approximate slice views.
 
 2. Records
 ==========
@@ -144,4 +157,6 @@ Record                                     Subject
 ``bench_05_review_findings.rst``           lockup crossings, the latch allow list, the staged take at reset
 ``eco_02_layout_stage.rst``                ECO splice at the proved winner nets, equivalence, route of touched nets
 ``top_07_floorplan_demand.rst``            top strips and end blocks from routing demand, port groups
+``flow_08_slice_route_band.rst``           slice pass of the pick fields, wire model scaled, route band not done
+``top_08_tree_route_trial.rst``            top tree and global route on the derived floorplan, on approximate views
 =========================================  =================================================================

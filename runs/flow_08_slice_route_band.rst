@@ -1,0 +1,144 @@
+=======================================================
+Flow 08: slice pass of the pick fields, route not done
+=======================================================
+
+1. Run
+======
+
+This pass takes the slice of commit 517f458 through ``make slice-final`` at
+eight threads from an empty build folder. It is the first pass by make
+with the grant pick fields (commits c100158 to 6910153) and holds two flow
+changes whose causes were read from the routed slice of run record
+"Flow 07: slice full pass by make, scan links and hold".
+
+- The placement's wire model under-read the route. On that routed slice,
+  with the placement estimate and with the extracted parasitics on the same
+  cells, the 20,000 first nets carried 15,420 and 17,723 fF of wire
+  (1.149 times), and worst slack read -71.6 and -130.5 ps. On the 50
+  endpoints found in both reports the data path was 73.8 ps longer
+  extracted, while the clock arrivals moved less (launch -40.6 ps, capture
+  -17.1 ps). The slice now scales the kit's signal wire capacitance by 1.15
+  in placement, the tree and global route (``wire_cap_scale``).
+- Placement repair stopped at zero slack in run record "Loop 05", so the
+  loop's 40 ps was never sought. It now works to a margin of 20 ps
+  (``place_setup_margin_ps``).
+
+2. Results
+==========
+
+Synthesis, floorplan, grid, placement, tree and global route ran from
+04:00 to 04:20. The figures are given in the following table against the
+pass of run record "Flow 07".
+
+============================  =================  ==================
+Figure (SS unless named)      Flow 07 (90a346e)  This pass (517f458)
+============================  =================  ==================
+cells after synthesis         53,964             55,383
+die (um)                      148.39 x 105.30    149.85 x 106.38
+placed setup WNS / TNS (ps)   -26.8 / -300.9     -28.9 / -54.2
+placed grant loop (ps)        -15.7              +19.0
+SLVT share, placed            10.1%              14.6%
+hold buffers at the tree      212                242
+tree stage WNS / TNS (ps)     -63.3 / -2,155.6   -32.6 / -238.7
+global route WNS / TNS (ps)   -96.6 / -15,183    -53.8 / -3,732.6
+global-route overflow         0                  0
+detailed-route violations     0 after pass 13    7,594 after pass 7
+============================  =================  ==================
+
+The placed figures of this pass rest on the scaled wire model, so they are
+the more pessimistic of the two. The two placed misses are the
+``alloc_valid`` outputs (-28.9 and -25.3 ps from ``post_held_reg``); every
+internal path met with 12 ps or more.
+
+The worst path at global route runs from a picker's stage-2 queue register
+into ``grant_handle[2]_reg`` (-53.8 ps). Six of its cells are of the low
+threshold, which the tree stage's setup repair had left because its
+placement parasitics showed slack there:
+
+.. code-block:: text
+
+     2    2.0   18.3   39.5  637.4 v _057515_/Y (OA22x2_ASAP7_75t_L)
+     1    2.1   40.5   15.4  652.8 ^ _057516_/Y (OAI21x1_ASAP7_75t_L)
+     2    1.3   51.5   18.5  671.3 v _057517_/Y (AOI22x1_ASAP7_75t_L)
+     2    1.5   21.3   59.7  731.0 v _057676_/Y (OA211x2_ASAP7_75t_L)
+     2    2.0   26.4   45.6  803.4 v _057701_/Y (AO32x1_ASAP7_75t_L)
+     2    1.6   28.2   22.0  825.4 ^ _057702_/Y (NAND2x1_ASAP7_75t_L)
+                             -53.8   slack (VIOLATED)
+
+3. Detailed route
+=================
+
+The detailed route did not converge. The router's own counts by pass were:
+
+====  ==========  ===========
+Pass  Violations  Time (min)
+====  ==========  ===========
+0     67,652      13.0
+1     34,965      15.7
+2     33,965      14.1
+3     15,660      14.2
+4     11,982      7.9
+5     9,809       7.4
+6     8,665       5.7
+7     7,594       6.6
+====  ==========  ===========
+
+The pass of run record "Flow 07" had 85 violations left at pass 5. The
+markers of pass 5 were binned by 15 um squares. They lay in a band across
+the middle of the slice, from x 30 to 120 um and y 45 to 75 um (2,351 in
+the worst square), and most were M2 end-of-line keep-outs (4,492) and
+shorts (2,632). The band holds the pick fields' select trees (AO22, OR4
+and AO221 cells) and 1,304 of the placement's repair buffers. Its pin
+density was about 5% above that of the Flow 07 slice at the same place,
+and global route had used 61% of M2 over the whole slice, without
+overflow, at an adjustment of 0.15, so the global route gave no warning. The run was
+stopped in pass 8.
+
+4. Fixes tried
+==============
+
+Commit b9e7eb4 made the slice's global placement routability-driven, with
+the route's own layer adjustments, and put the adjustments back at 0.25
+(they were lowered to 0.15 when 2,988 hold buffers had taken the slice to
+70%). Legalization in the second repair round then found no site within
+30 um for three credit registers (DPL-0036). With a 60 um limit (commit
+f5fddf9) the placement finished, but far worse:
+
+.. code-block:: text
+
+   worst slack max -150.2
+   tns max -24599.2
+   Grant loop ... -102.5   slack (VIOLATED)
+
+The inflated cells overfilled the band, and every repair round's
+legalization moved buffers by 51 to 69 um, so the repairs' own figures
+(-46.0 ps) were lost again. That pass was stopped after the tree. Commit
+090020a returns to timing-driven global placement at a target density of
+0.60 (was 0.65), with the adjustments at 0.25 and the router allowed to
+pass 20.
+
+The same commits add a stage between the detailed route and fill that
+swaps low- and regular-threshold cells on failing setup paths to the
+super-low flavour of the same footprint, on the extracted route. On the
+routed slice of run record "Flow 07" (where the worst path was super-low
+already) it gave:
+
+.. code-block:: text
+
+   5_4_timing_eco_before: setup WNS -130.5 ps, TNS -32594.1 ps; hold WNS 2.3 ps, TNS 0.0 ps
+   Pass 0: 2771 swaps, 59 taken back for hold; setup WNS -130.7 ps, hold WNS 1.5 ps, SLVT 14.5%
+   Threshold swaps kept: 2927
+   5_4_timing_eco: setup WNS -130.6 ps, TNS -13624.0 ps; hold WNS 2.3 ps, TNS 0.0 ps
+
+Setup repair by sizing on the extracted route was tried first and printed
+no pass in 15 minutes inside an incremental global route; without one it
+crashed. A first version of the swap stage also swapped clock buffers on
+the failing paths' clock branches and left hold at -0.0 ps; the tree's
+cells are now left as built.
+
+5. Not run
+==========
+
+- The pass stopped in the detailed route, so it has no extracted timing,
+  no views and no sign-off run. The top was not built on it.
+- The tree's skew was not examined in this pass.

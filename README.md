@@ -129,6 +129,11 @@ The flow, stage by stage:
     make top-synth top-floorplan top-pdn top-place
     make top-cts top-route top-final top-gds
 
+The route stage ends with threshold swaps on the extracted route
+(`5_4_timing_eco`): cells of the low and regular thresholds on failing setup
+paths take the super-low flavour of the same footprint, so no wire moves,
+and swaps near hold paths are taken back.
+
 The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
 are written from the routed slice with its extracted parasitics, so the top's
 stages follow the slice's. `make VIEW_STAGE=4_place top-place` takes them
@@ -152,6 +157,11 @@ seen, so the stage's `.built` record must then be removed by hand.
 `make test-stamps-full` (about half an hour, outside CI) shows all of this
 on the slice from synthesis to its scan chains (run record "Make 01: stages
 rerun by the content of their inputs").
+
+The ECO revision's layout is made on a routed base slice (`ECO_BASE` names
+its folder) by `make eco-slice eco-slice-final`, and `make eco-cell-count`
+holds its added and moved cells to 400 from the sign-off command's frozen
+figures (specification, section 12.3).
 
 The project's own checks (Vt mix, floorplan, grant-loop slack, clock tree,
 flat timing, scan shift and four-state run) on the final databases, and
