@@ -25,17 +25,10 @@ set keep_modules     {slice_grant_select* slice_pick_fields*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Cells and macros over the core, and core height over width. The grant pick
-# fields (commits c100158 to 6910153) carry the 48 queue heads to a select
-# in every core, and the slice's global route grew from 580,177 um of wire
-# (commit 90a346e) to 714,420 um. At 0.56 the detailed route did not
-# converge, and global route at an adjustment of 0.25 detoured the loop's
-# nets by up to 300 um of wire (run record "Flow 08: slice pass of the pick
-# fields, route not done"). The core is sized at 0.50, above the die-area
-# goal of 16,700 um2.
+# Cells and macros over the core, and core height over width.
 set block_cells      {}
 set outline_rule     utilization
-set core_utilization 0.50
+set core_utilization 0.56
 set core_aspect      0.70
 set core_margin      2.16
 
