@@ -113,9 +113,30 @@ f5fddf9) the placement finished, but far worse:
 The inflated cells overfilled the band, and every repair round's
 legalization moved buffers by 51 to 69 um, so the repairs' own figures
 (-46.0 ps) were lost again. That pass was stopped after the tree. Commit
-090020a returns to timing-driven global placement at a target density of
-0.60 (was 0.65), with the adjustments at 0.25 and the router allowed to
-pass 20.
+090020a returned to timing-driven global placement at a target density of
+0.60 (was 0.65). That had no effect: global placement raised both 0.60 and
+0.65 to 0.75, the cells' share of the free area with their padding being
+74% (GPL-0302), and timing-driven placement raised it to 0.86 to 0.88 for
+the cells of critical nets (GPL-0110). The placement came out equal to that
+of commit 517f458, so make took the tree stage over unchanged.
+
+The global route of that placement with the adjustments at 0.25 (a run by
+hand, four threads) ended without overflow at 53.9% of the resources, but
+detoured the loop's nets: a picker's stage-1 register drove 54.8 fF of
+wire, and the worst path read -315.0 ps before repair and -440.3 ps after,
+against -54.8 ps at 0.15.
+
+.. code-block:: text
+
+     6   54.8   51.5   65.8  500.9 ^ place26263/Y (BUFx6f_ASAP7_75t_L)
+     2    1.6  124.5  277.0  777.9 v _062860_/Y (NOR2x1_ASAP7_75t_L)
+                            -315.0   slack (VIOLATED)
+
+The cause is the pick fields' wiring, not the placement. Each core's
+``slice_pick_fields`` selects its head handle from all 48 queue heads
+(432 bits), so the heads reach 16 selects instead of one, and the global
+route grew from 580,177 um (commit 90a346e, run record "Flow 07") to
+714,420 um of wire for a similar cell count (55,383 against 53,964).
 
 The same commits add a stage between the detailed route and fill that
 swaps low- and regular-threshold cells on failing setup paths to the

@@ -22,31 +22,48 @@ corner, which is the inner corner of the top's cluster.
 Nothing is signed off. The design is not closed at either level, and every
 open item stands in `signoff/pending` with its figure and cause.
 
-The slice of commit 90a346e (RTL frozen at dfd2b43 and changed since as the
-specification's section 11 lists) was built by `make` from an empty build
-folder to GDS and views at commit 6f70fed. Its whole sign-off run at
+The latest signed-off slice is that of commit 90a346e (RTL frozen at
+dfd2b43 and changed since as the specification's section 11 lists), built
+by `make` to GDS and views at commit 6f70fed. Its whole sign-off run at
 commit cb5ec60 ends SIGNOFF OPEN: 26 checks pass, among them bench,
 mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
 drop, clocks and the die-area goal. Setup misses by 130.5 ps at SS in the
 grant handle select and the grant loop, and 65 pins are over the slew
-limit, so slack and electrical are open. The grant pick fields that take
-the head-handle select off the tail of the pick (commits c100158 to
-6910153) landed after that pass and are placed only: the slice then meets
-every endpoint at placement (+0.6 ps, grant loop +0.7 ps; run record "Loop
-05").
+limit, so slack and electrical are open.
+
+The slice's current RTL, with the grant pick fields (commits c100158 to
+6910153), was built by `make` at commit 517f458 (run record "Flow 08: slice
+pass of the pick fields, route not done"). With the placement's wire model
+scaled to the extraction, it placed at -28.9 ps with the grant loop at
++19.0 ps, reached -32.6 ps after the tree and -53.8 ps at global route
+without overflow, but its detailed route did not converge (7,594
+violations after pass 7). The pick fields take the 48 queue heads to a
+select in every core, and the route grew by 23% of wire, more than the
+slice's middle band holds at the 56% utilization that the requirements fix.
+Routability-driven placement cost 120 ps and was withdrawn. The slice's
+current RTL therefore has no routed database, and the pick fields' wiring
+is the open item of the slice.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
-tree"). Its RTL since then (a write stage on the way to the banks, the chain
-order through the slices, the registered reset) is placed, with the
-project's own clock tree built on a placed top (run records "Top 04: write
-stage between the write queues and the banks" and "Top 06: the top's clock
-tree"), but not routed on the current slice's views. Its floorplan
-derivation and power grid are being reworked.
+tree"). Its floorplan is now derived from the nets that run in the strips
+and end blocks (specification, section 9.3), and a placed top routes
+globally without overflow, also after its tree (run records "Top 07:
+floorplan derived from routing demand" and "Top 08: tree and global route
+on the derived floorplan"). The grid's missing rail vias, which caused the
+25.7% drop, are fixed, so far seen by a placement-stage probe only. The
+top's clock tree, balanced on the placement's wire model, does not hold on
+the global route (hold -102.1 ps), and the top has not been routed in
+detail on the current RTL. Its core reset is now a registered copy per unit
+and strip (commit 22e5ed1), not yet placed.
 
-The ECO revision (specification, section 12) exists as a patch of the RTL
-with its model switch and runs the whole bench. Its layout has not been
-built, because the base is not closed.
+The ECO revision (specification, section 12) runs the whole bench with its
+patch and model switch. Its layout stage splices the synthesized change at
+the proved winner nets of a routed base slice and passes equivalence and
+the frozen-layout check on the slice of run record "Flow 07" (254 cells
+added, none moved), but its route of the touched nets did not come out
+clean (run record "ECO 02: layout stage on the routed slice"), and it does
+not yet find the winner nets in the current netlist.
 
 The following table gives each target against the latest measured figure,
 the run that made it and its commit.
@@ -63,14 +80,15 @@ the run that made it and its commit.
 | Mutants caught, top | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | `signoff run --only mutants`, 21dee31 and 9cdc2d5 |
 | Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, 90a346e; 9cdc2d5 |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | 99.6% | `signoff run --only coverage` at the top |
-| Slice placed setup slack, SS | no worse than -50 ps | -26.8 ps (grant loop -15.7 ps); +0.6 ps (grant loop +0.7 ps) with the pick fields | - | run records "Flow 07", 6f70fed, and "Loop 05", 6910153 |
+| Slice placed setup slack, SS | no worse than -50 ps | -28.9 ps (grant loop +19.0 ps) with the pick fields and the scaled wire model | - | run record "Flow 08", 517f458 |
 | Slice setup and hold, extracted | met | setup -130.5 ps at SS, hold +2.3 ps at FF | - | run record "Flow 07", 6f70fed |
-| Grant-loop slack kept for the change | >= 40 ps | -126.2 ps, slice, extracted | - | `check-loop-slack`, run record "Flow 07" |
+| Grant-loop slack kept for the change | >= 40 ps | -126.2 ps extracted (90a346e); +19.0 ps placed with the pick fields, not routed | - | `check-loop-slack`, run record "Flow 07"; run record "Flow 08", 517f458 |
 | Slice die area | <= 16,700 um2 | 15,626 um2 | - | sign-off goals, run record "Flow 07" |
-| Top placed setup slack, SS | no worse than -50 ps | -103.6 ps | - | run record "Top 04", 7e4b8bf |
-| Top port-register skew, tree stage | <= 50 ps | 36.0 ps at SS, placed | - | run record "Top 06", 1062375 |
+| Top placed setup slack, SS | no worse than -50 ps | -384.7 ps on the derived floorplan, slice views estimated | - | run record "Top 07", 517f458 |
+| Top global-route overflow | 0 | 0 after the tree (derived floorplan, 30 extra passes) | - | run record "Top 08", ab80edc |
+| Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
-| Static IR drop | <= 1% slice, 2% top | 0.65% slice; 25.7% top (frozen RTL) | - | sign-off runs of run records "Flow 07" and "Flow 06" |
+| Static IR drop | <= 1% slice, 2% top | 0.65% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 07" and "Flow 06"; run record "Top 07" |
 | DRC and LVS | no error beyond a stock block's | slice pass; top 1,850 DRC markers and 476 LVS shorts (frozen RTL) | - | same |
 | SLVT share | <= 28% of cells | 10.1% slice placed | - | run record "Flow 07" |
 | Cells after synthesis | planned size, specification 9.6 | 53,964 slice, 42,862 top | - | run records "Flow 07" and "Top 04" |
