@@ -157,9 +157,50 @@ crashed. A first version of the swap stage also swapped clock buffers on
 the failing paths' clock branches and left hold at -0.0 ps; the tree's
 cells are now left as built.
 
-5. Not run
+5. Route with more room, and with the adjustment alone
+======================================================
+
+Two measurements were run to separate the causes. Neither is the design:
+the requirements fix the slice at 56% starting utilization.
+
+- ``make slice-final`` at commit aa5b71e, with the core at 0.50 (die 158.33
+  x 112.32 um, 17,783 um2, over the 16,700 um2 goal). The commit was
+  withdrawn by 05ee7da, which puts the core back at 0.56.
+- The tree-stage database of commit 517f458 (0.56) through global route at
+  an adjustment of 0.25 and the detailed route, by hand at four and six
+  threads.
+
+Both detailed routes converged, in 14 passes at 0.50 (43,119 violations
+after pass 0, 14,340 after pass 1) and at 0.56 with the adjustment at 0.25
+(55,049 and 21,357, none after the last pass, 96 minutes), against 7,594
+left after pass 7 at 0.15. At 0.56 the adjustment alone therefore routes
+the slice, at the price of the detours of section 4 (-440.3 ps at global
+route after repair); that route was not extracted.
+
+The pass at 0.50 placed at -43.6 ps (grant loop +22.7 ps, the
+``alloc_valid`` outputs worst), reached -43.0 ps after the tree and
+-123.4 ps at global route with 0.25, again with detours on the loop's nets.
+The threshold-swap stage then took the extracted route from -172.5 to
+-120.6 ps:
+
+.. code-block:: text
+
+   5_4_timing_eco_before: setup WNS -172.5 ps, TNS -24691.2 ps; hold WNS -5.8 ps, TNS -8.2 ps
+   Pass 0: 1254 swaps, 53 taken back for hold; setup WNS -139.0 ps, hold WNS -5.8 ps, SLVT 15.6%
+   Threshold swaps kept: 2020
+   5_4_timing_eco: setup WNS -120.6 ps, TNS -10406.6 ps; hold WNS -5.8 ps, TNS -8.2 ps
+
+The hold miss of -5.8 ps at FF was there before the swaps, and the final
+report reads -1.6 ps. No sign-off run was made on this database, because
+its outline is outside the requirements.
+
+6. Not run
 ==========
 
-- The pass stopped in the detailed route, so it has no extracted timing,
-  no views and no sign-off run. The top was not built on it.
+- The pass at 0.56 stopped in the detailed route, so the current RTL at the
+  required outline has no extracted timing, views or sign-off run, and the
+  top was not built on it. The next step is to cut the pick fields'
+  wiring (for example a head-handle select per group of cores instead of
+  per core) or to give global route a timing-driven layer assignment so
+  that 0.25 does not detour the loop, judged at global route first.
 - The tree's skew was not examined in this pass.

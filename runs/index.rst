@@ -84,6 +84,10 @@ flow_08                 slice  clock tree    -32.6     -239        6.0     -    
 flow_08                 slice  global route  -53.8     -3,733      6.1     0         -       9,968
 flow_08                 slice  detail route  -         -           -       -         7,594   -
 flow_08, routability    slice  placement     -150.2    -24,599     -       -         -       9,948
+flow_08, 0.50, aa5b71e  slice  placement     -43.6     -83         -       -         -       9,821
+flow_08, 0.50           slice  global route  -123.4    -12,801     5.2     0         -       -
+flow_08, 0.50           slice  detail route  -120.6    -10,262     -1.6    -         0       -
+flow_08, 0.56 at 0.25   slice  global route  -440.3    -113,242    1.5     0         0       -
 top_08, C               top    clock tree    -363.2    -77,242     10.0    -         -       -
 top_08, C               top    global route  -537.3    -146,772    -102.1  0         -       -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
@@ -118,7 +122,10 @@ routed the same way.
 
 The flow_08 rows are the slice's pass by make at commit 517f458, whose
 detailed route was stopped in pass 8 (the count is that of pass 7), and the
-routability-driven placement of commit f5fddf9, stopped after the tree. The
+routability-driven placement of commit f5fddf9, stopped after the tree,
+and two measurements outside the required outline or by hand: the core at
+0.50 (commit aa5b71e, withdrawn), and the placement of 517f458 routed at an
+adjustment of 0.25, whose detailed route ended without violations. The
 top_08 rows are the placed top of top_07 run C taken through the tree and
 global-route stages by hand, on the same approximate slice views.
 

@@ -40,9 +40,13 @@ without overflow, but its detailed route did not converge (7,594
 violations after pass 7). The pick fields take the 48 queue heads to a
 select in every core, and the route grew by 23% of wire, more than the
 slice's middle band holds at the 56% utilization that the requirements fix.
-Routability-driven placement cost 120 ps and was withdrawn. The slice's
-current RTL therefore has no routed database, and the pick fields' wiring
-is the open item of the slice.
+Routability-driven placement cost 120 ps and was withdrawn. With the
+global route's adjustment at 0.25 the same placement routes without
+violations, but its loop nets detour (-440.3 ps at global route), and a
+measurement with the core at 0.50, outside the requirements, routed and
+extracted at -120.6 ps after threshold swaps. The slice's current RTL at
+the required outline therefore has no signed-off route, and the pick
+fields' wiring is the open item of the slice.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
