@@ -73,6 +73,17 @@ if {$route_repair} {
     set_placement_padding -global -left 0 -right 0
     global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_repair.rpt
     global_connect
+    estimate_parasitics -global_routing
+    report_stage 5_2_global_route_incremental
+
+    # The incremental route cannot move the nets around a repaired one, so
+    # it detoured them (-18.1 ps before repair, -426.1 ps after on the
+    # slice). The whole design is routed again.
+    if {[catch {global_route -congestion_report_file $report_dir/5_2_congestion_again.rpt -verbose \
+                 {*}$route_congestion_args} message]} {
+        write_db $result_dir/5_2_global_route_failed.odb
+        fail "global route after repair: $message"
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -147,20 +147,22 @@ set repair_displacement {80 80}
 # No guard layer: the slice's memories block no more than M4, below M5 and M6.
 set route_guard_layer ""
 
-# The adjustment was lowered to 0.15 when hold buffers had taken the slice
-# to 70%, and global route could not remove its overflow at 0.25. With 242
-# hold buffers the route used 61% of M2 at 0.15 without overflow, and the
-# detailed route then failed in the band where M2 was fullest, so the
-# adjustment is 0.25 again.
+# The detailed route failed at a flat 0.15, in the band where M2 was
+# fullest, while M5 and M6 stayed under 36% full. A flat 0.25 routed clean
+# but detoured the pickers' nets (-440.3 ps at global route). The
+# adjustment therefore falls from M2 to M6, which moves the long nets up,
+# and the worst 10% of nets are routed first with their layers chosen by
+# resistance (-18.1 ps before repair on the slice of commit 517f458).
 #                      layer  adjustment
 set route_adjustments {
-                       M2     0.25
-                       M3     0.25
-                       M4     0.25
-                       M5     0.25
-                       M6     0.25
+                       M2     0.40
+                       M3     0.30
+                       M4     0.20
+                       M5     0.05
+                       M6     0.05
 }
-set route_congestion_args {-allow_congestion -congestion_iterations 30}
+set route_congestion_args {-allow_congestion -congestion_iterations 30 \
+                           -critical_nets_percentage 10 -resistance_aware}
 
 # Timing repair on global-route parasitics had not finished one pass over
 # the slice's 83,000 nets after 15 minutes in the first full pass, so only
