@@ -166,4 +166,5 @@ Record                                     Subject
 ``top_07_floorplan_demand.rst``            top strips and end blocks from routing demand, port groups
 ``flow_08_slice_route_band.rst``           slice pass of the pick fields, wire model scaled, route band not done
 ``top_08_tree_route_trial.rst``            top tree and global route on the derived floorplan, on approximate views
+``flow_09_graded_route.rst``               slice route with layer grading, critical nets first, full reroute after repair
 =========================================  =================================================================

@@ -45,8 +45,14 @@ global route's adjustment at 0.25 the same placement routes without
 violations, but its loop nets detour (-440.3 ps at global route), and a
 measurement with the core at 0.50, outside the requirements, routed and
 extracted at -120.6 ps after threshold swaps. The slice's current RTL at
-the required outline therefore has no signed-off route, and the pick
-fields' wiring is the open item of the slice.
+the required outline therefore has no signed-off route yet. At commit
+e071de2 the global route's adjustment falls from M2 to M6, the worst nets
+are routed first with layers chosen by resistance, and the whole slice is
+routed again after repair, because the incremental route had detoured the
+repaired nets (run record "Flow 09: slice route with layer grading and a
+full reroute after repair"). Global route then reads -58.0 ps without
+overflow, and the detailed route was at 175 violations after pass 14 when
+this status was written. Its extraction and sign-off have not run.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
