@@ -89,17 +89,54 @@ Pass  0.15 flat     0.25 flat     this pass
 10    not run       87            392
 12    not run       14            233
 14    not run       13            175
+20    not run       not run       47
 ====  ============  ============  ===========
 
 The flat 0.15 route was stopped after pass 7. The flat 0.25 route ended
 clean after pass 16.
 
-4. Not done
+4. Route, extraction and sign-off
+=================================
+
+The detailed route stopped after pass 20 with 47 violations, and
+``make slice-final`` then ran the threshold swaps, fill, extraction and
+views (make ended at 17:50 UTC). ``signoff run signoff/sched_slice.toml``
+on that build ended ``SIGNOFF FAIL``, with 22 checks passed (among them
+equiv, rtl, clocks, ir, power, gatesim, bench, coverage and mutants). The
+figures are given in the following table against run record "Flow 07".
+
+==============================  ==================  ==================
+Figure (SS unless named)        Flow 07 (90a346e)   This pass (e071de2)
+==============================  ==================  ==================
+route violations after DRT      0                   47
+swap stage before / after (ps)  -130.5 / -130.6     -119.2 / -84.8
+extracted setup WNS (ps)        -130.5              -85.1
+endpoints missing setup         860 of 12,753       123 of 11,731
+hold at FF (ps)                 +0.0                -2.0 on 2 endpoints
+pins over slew at SS            65                  117
+DRC markers (M2.S.6, M3.S.6)    none                646, 2,373
+LVS shorts                      none                4
+==============================  ==================  ==================
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.08506 ns (at least 0), insert_priority[0] to post_held_reg/D; 123 of 11731 endpoints miss
+   fail output_setup/func/SS: -0.030972 ns, post_held_reg/QN to alloc_valid[0]; 3 of 110 endpoints miss
+   fail hold/func/FF: -0.002019 ns, core_mask[48]_reg/QN to credit[244]_reg/SI; 2 of 11731 endpoints miss
+   fail rule/M3.S.6: 2373 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (54.96, 58.96) ...
+   fail shorts: 4 shorts: VDD to _021631_ to net14715 to net15476, _051091_ to _051093_, ...
+   fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS
+
+The corner-spacing markers lie in the band of x 54 to 60 um and y 58 to
+65 um, where the route's last violations stood. The worst path is now an
+input port's path to ``post_held_reg``, not the grant handle select. The
+record check fails because the recorded figures are still those of the
+Flow 07 run.
+
+5. Not done
 ===========
 
-The detailed route had not ended when this record was written (175
-violations after pass 14 at 17:06 UTC, with the router set to stop after
-pass 20). The threshold swaps, extraction, views and sign-off of this
-route have not run, so the slice's extracted slack and loop slack at this
-commit are not known. The top was not run. The reroute after repair costs
-about four minutes of global route at the slice.
+The route is not clean, so routing, DRC and LVS fail. The grant loop's
+slack on this route was not measured by the project's own check. The top
+was not run on this slice. The reroute after repair costs about four
+minutes of global route at the slice.

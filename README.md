@@ -51,8 +51,11 @@ are routed first with layers chosen by resistance, and the whole slice is
 routed again after repair, because the incremental route had detoured the
 repaired nets (run record "Flow 09: slice route with layer grading and a
 full reroute after repair"). Global route then reads -58.0 ps without
-overflow, and the detailed route was at 175 violations after pass 14 when
-this status was written. Its extraction and sign-off have not run.
+overflow. The detailed route stopped after pass 20 with 47 violations, and
+the extracted slice reads -85.1 ps at SS (123 endpoints) after threshold
+swaps. Sign-off of that build fails on routing, DRC (corner spacing on M2
+and M3 in the slice's middle band) and LVS (4 shorts), and leaves slack and
+slew open.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
