@@ -162,4 +162,14 @@ for {set round 0} {$round < 4 && [sta::worst_slack_cmd min] < 0} {incr round} {
 puts "Threshold swaps kept: [dict size $original]"
 
 report_stage 5_4_timing_eco
-write_db $result_dir/5_4_timing_eco.odb
+
+# Extraction drops the detailed router's patches from this session's
+# database, and the GDS then misses their wires. The kept swaps are written
+# out, and flow/timing_eco_apply.tcl applies them to the routed database in
+# a session of its own.
+set swap_file [open $result_dir/5_4_swaps.txt w]
+puts $swap_file "# Threshold swaps kept by flow/timing_eco.tcl: instance, new master"
+foreach name [lsort [dict keys $original]] {
+    puts $swap_file "$name [get_property [get_cells $name] ref_name]"
+}
+close $swap_file

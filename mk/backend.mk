@@ -35,9 +35,11 @@ build/%/stamps/5_3_detail_route.sig: build/%/5_2_global_route.odb flow/common.tc
 build/%/5_4_timing_eco.odb: build/%/stamps/5_4_timing_eco.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_4_timing_eco.log flow/timing_eco.tcl
+	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_4_timing_eco_apply.log flow/timing_eco_apply.tcl
 	$(stamp_done)
 
 build/%/stamps/5_4_timing_eco.sig: build/%/5_3_detail_route.odb flow/common.tcl flow/timing_eco.tcl \
+                                   flow/timing_eco_apply.tcl \
                                    constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_4_timing_eco.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 

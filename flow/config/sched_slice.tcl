@@ -181,5 +181,8 @@ set timing_eco_slvt_share 0.27
 
 # From a route with 1,453 overflow the first detailed pass took 18 minutes
 # at 12 threads and left 52,729 violations, and pass 3 still left 19,967.
-# The router starts from a longer global route and stops after pass 20.
-set detail_route_args     {-droute_end_iter 20}
+# The router starts from a longer global route. With the graded adjustment
+# of commit e071de2 it still fell from 175 violations after pass 14 to 47
+# after pass 20, where it stopped (run record "Flow 09: slice route with
+# layer grading and a full reroute after repair"), so it now runs to pass 30.
+set detail_route_args     {-droute_end_iter 30}
