@@ -1172,15 +1172,20 @@ refused-core override, function runs").
 
 The layout change is a stage of its own on the routed base slice
 (``make eco-slice-final``, with the base folder in ``ECO_BASE``). The stage
-finds the sixteen winner nets of the frozen netlist by their function of the
-pick-valid nets and the cross-core pointer flops, and a SAT proof shows each
-to be ``pick_valid & ~blocked`` of its core. The refused-core logic is
-synthesized alone from the patched cross-core pick with the flow's mapping.
-Its outputs drive the winner nets, and each net's former driver feeds the
-override as the base winner. Where the mapping split a winner over two pins
-of one gate (``pick_valid`` and ``~blocked``), both pins are moved to the
-winner net. Every gate that reads the round robin is checked by simulation
-against the base round robin fed with the masked pick-valid vector.
+finds the sixteen winner nets of the frozen netlist in a simulation of the
+whole slice, as the nets equal to the round robin of the pick-valid nets
+and the cross-core pointer flops. A SAT proof on their logic back to the
+registers and ports shows each to be ``pick_valid & ~blocked`` of its core.
+The refused-core logic is synthesized alone from the patched cross-core
+pick with the flow's mapping. Its outputs drive the winner nets, and each
+net's former driver feeds the override as the base winner. Where the mapping
+split a winner over pins of one gate (``pick_valid`` and ``~blocked``, or
+their complements into an OR), those pins are moved to the winner net or to
+one inverter of it, and the proof covers each such split. When the override
+fires, the new winner is the base round robin with its pointer at the
+refused core. The slice simulated with its pointer flops so moved therefore
+gives what every register, memory and port must see after the splice, and
+the stage compares the two.
 
 The new cells are placed beside their loads and legalized with every other
 cell locked, so no base cell moves. The five flops join the nearest existing
@@ -1192,8 +1197,11 @@ then places fill, extracts parasitics and writes the netlists and views. The
 top is not placed or routed again. So far the stage has run to the route of
 the touched nets on the routed slice of the first pass by make only, where
 that route did not come out clean and the spliced database before route
-was proved equivalent to the patched RTL. On the current netlist it stops
-at the winner nets (run record "ECO 02: layout stage on the routed slice").
+was proved equivalent to the patched RTL (run record "ECO 02: layout stage
+on the routed slice"). On the current netlist the stage has found and
+proved the winners and placed the new cells on the globally routed
+database, which stood in for the routed base. The route and the later steps
+have not been run on it.
 
 The reference model takes the change as a switch (``eco=True``), and its
 traces of the ECO revision are in ``tests/cases`` beside those of the base.

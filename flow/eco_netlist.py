@@ -75,57 +75,33 @@ def forward_cone(sources, functions):
     return cells
 
 
-def simulate(cells, values, functions, forced=None):
-    """Values of every net whose whole fan-in is known, from the given nets"""
-    values = dict(values)
-    forced = forced or {}
-    values.update(forced)
-    evaluated = set()
-    order = []
-    progress = True
-    while progress:
-        progress = False
-        for name, inst in cells.items():
-            if name in evaluated:
-                continue
-            inputs = {}
-            for iterm in input_pins(inst):
-                net = iterm.getNet()
-                if net is None or net.getName() not in values:
-                    break
-                inputs[iterm.getMTerm().getName()] = values[net.getName()]
-            else:
-                pins = functions[inst.getMaster().getName()]
-                for iterm, net in output_nets(inst):
-                    if net.getName() in forced:
-                        continue
-                    expression = python_expression(pins[iterm.getMTerm().getName()])
-                    values[net.getName()] = eval(expression, {}, inputs) & MASK
-                evaluated.add(name)
-                order.append(name)
-                progress = True
-    return values, order
-
-
-def simulate_block(block, functions, values):
+def simulate_block(block, functions, values, forced=None, pins=None):
     """Every net of the block, from the given values of the sequential
-    outputs and ports and random values for any other source"""
+    outputs and ports and random values for any other source. Forced nets
+    keep their given values, and a pin in pins reads its own value in
+    place of its net's."""
     patterns = random.Random(11)
     values = dict(values)
+    forced = forced or {}
+    pins = pins or {}
+    values.update(forced)
     compiled = {}
     waiting = {}
     ready = []
     cells = [inst for inst in block.getInsts() if is_combinational(inst, functions)]
+
+    # Every source takes its draw, given or not, so that two runs with
+    # different given nets see the same values everywhere else.
     for inst in block.getInsts():
         if is_combinational(inst, functions):
             continue
         for iterm, net in output_nets(inst):
-            if net.getName() not in values:
-                values[net.getName()] = patterns.getrandbits(WIDTH)
+            values.setdefault(net.getName(), patterns.getrandbits(WIDTH))
     for bterm in block.getBTerms():
         net = bterm.getNet()
-        if net is not None and bterm.getIoType() == "INPUT" and net.getName() not in values:
-            values[net.getName()] = patterns.getrandbits(WIDTH)
+        if net is not None and bterm.getIoType() == "INPUT":
+            values.setdefault(net.getName(), patterns.getrandbits(WIDTH))
+
     for inst in cells:
         count = 0
         for iterm in input_pins(inst):
@@ -141,17 +117,44 @@ def simulate_block(block, functions, values):
         inputs = {}
         for iterm in input_pins(inst):
             net = iterm.getNet()
-            inputs[iterm.getMTerm().getName()] = values.get(net.getName(), 0) if net is not None else 0
-        pins = functions[inst.getMaster().getName()]
-        for iterm, net in output_nets(inst):
-            expression = python_expression(pins[iterm.getMTerm().getName()]).strip()
-            if expression in ("0", "1"):
-                result = MASK if expression == "1" else 0
+            pin_name = iterm.getMTerm().getName()
+            if (inst.getName(), pin_name) in pins:
+                inputs[pin_name] = pins[(inst.getName(), pin_name)]
             else:
-                result = eval(expression, {}, inputs)
-            values[net.getName()] = result & MASK
+                inputs[pin_name] = values.get(net.getName(), 0) if net is not None else 0
+        functions_of = functions[inst.getMaster().getName()]
+        for iterm, net in output_nets(inst):
+            if net.getName() not in forced:
+                expression = python_expression(functions_of[iterm.getMTerm().getName()]).strip()
+                if expression in ("0", "1"):
+                    result = MASK if expression == "1" else 0
+                else:
+                    result = eval(expression, {}, inputs)
+                values[net.getName()] = result & MASK
             for load in waiting.pop(net.getName(), []):
                 compiled[load.getName()] -= 1
                 if compiled[load.getName()] == 0:
                     ready.append(load)
     return values
+
+
+def fanin_cone(nets, functions):
+    """Combinational cells that drive the nets, and the sequential outputs
+    and ports at which their fan-in ends"""
+    cells = {}
+    sources = {}
+    frontier = list(nets)
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        driver = net.getFirstOutput()
+        if driver is None or not is_combinational(driver.getInst(), functions):
+            sources[net.getName()] = net
+            continue
+        inst = driver.getInst()
+        cells[inst.getName()] = inst
+        frontier.extend(iterm.getNet() for iterm in input_pins(inst) if iterm.getNet() is not None)
+    return cells, sources

@@ -36,14 +36,10 @@ def escaped(name):
 def find_pick_valid():
     draws = random.Random(5)
     start = [draws.randrange(16) for bit in range(netlist.WIDTH)]
-    fixed = {}
+    fixed = {reset_qn: 0}
     for core, net in enumerate(pointer_qn):
         # Pointer masks as the flops hold them: every core at or after start
         fixed[net.getName()] = sum(1 << bit for bit in range(netlist.WIDTH) if core < start[bit])
-    reset_flop = block.findInst("u_crosspick.rst_n_reg")
-    if reset_flop is None:
-        fail("no reset flop of the cross-core pick")
-    fixed[reset_flop.findITerm("QN").getNet().getName()] = 0
     values = netlist.simulate_block(block, functions, fixed)
     first = [sum(1 << bit for bit in range(netlist.WIDTH) if start[bit] == core) for core in range(16)]
     # The grant register takes the winner's number and the valid bit.
@@ -106,6 +102,12 @@ record = {"base": f"{base_dir}/6_final.odb"}
 # Round robin of the base netlist
 # ----------------------------------------------------------------------------
 
+# Every simulation holds the slice out of reset.
+reset_flop = block.findInst("u_crosspick.rst_n_reg")
+if reset_flop is None:
+    fail("no reset flop of the cross-core pick")
+reset_qn = reset_flop.findITerm("QN").getNet().getName()
+
 # The pointer flops keep their names. A netlist whose pickers were mapped
 # apart keeps the pick-valid nets by name too. Where the pickers were mapped
 # with the loop, each pick-valid net is found by its function: with the
@@ -120,18 +122,17 @@ for core in range(16):
 pick_valid = [block.findNet(escaped(f"g_core[{core}].u_picker.pick_valid")) for core in range(16)]
 if None in pick_valid:
     pick_valid = find_pick_valid()
-patterns = random.Random(7)
-sources = {}
-for net in pick_valid + pointer_qn:
-    sources[net.getName()] = patterns.getrandbits(netlist.WIDTH)
-cone = netlist.forward_cone(pick_valid + pointer_qn, functions)
-values, order = netlist.simulate(cone, sources, functions)
-region = {name: cone[name] for name in order}
+
+# Where the pickers were mapped with the loop, each winner's gates read
+# terms of the pickers' request and level logic that no pick-valid net
+# carries, so the winners are sought in the whole block and not in the
+# fan-out of the pick-valid nets.
+values = netlist.simulate_block(block, functions, {reset_qn: 0})
 
 # Round robin of the specification from the same patterns
 mask = netlist.MASK
-valid = [sources[net.getName()] for net in pick_valid]
-pointer = [~sources[net.getName()] & mask for net in pointer_qn]
+valid = [values[net.getName()] for net in pick_valid]
+pointer = [~values[net.getName()] & mask for net in pointer_qn]
 winner = []
 for core in range(16):
     blocked = 0
@@ -147,7 +148,7 @@ winner_of = {value: core for core, value in enumerate(winner)}
 # clones behind it carry the new winner once the root does.
 roots = {}
 for name, value in values.items():
-    if value not in winner_of or name in sources:
+    if value not in winner_of:
         continue
     driver = block.findNet(name).getFirstOutput()
     if driver is None:
@@ -164,9 +165,11 @@ print("Winner roots:", " ".join(f"{core}:{net.getName()}" for core, net in root_
 # Winner terms that bypass the roots
 # ----------------------------------------------------------------------------
 
-# The new pick equals the base round robin fed with a pick-valid vector in
-# which an override leaves only the refused core, so every net of the round
-# robin must take the value that it has under that vector.
+# When the override fires, the refused core is the first core with a pick
+# counting from itself, so the new pick is the base round robin with the
+# pointer moved to the refused core. The base block simulated with the
+# pointer flops so moved is what the spliced block must compute.
+patterns = random.Random(7)
 refused_valid = patterns.getrandbits(netlist.WIDTH) | patterns.getrandbits(netlist.WIDTH)
 refused_bits = [patterns.getrandbits(netlist.WIDTH) for bit in range(4)]
 select = []
@@ -180,106 +183,105 @@ override_any = 0
 for term in override:
     override_any |= term
 new_winner = [override[core] | (~override_any & winner[core] & mask) for core in range(16)]
-masked_sources = dict(sources)
-for core, net in enumerate(pick_valid):
-    masked_sources[net.getName()] = valid[core] & (select[core] | ~override_any) & mask
-expected, _ = netlist.simulate(region, masked_sources, functions)
-forced = {root_net[core].getName(): new_winner[core] for core in range(16)}
-spliced, _ = netlist.simulate(region, sources, functions, forced)
+moved_pointer = {reset_qn: 0}
+at_or_after = 0
+for core, net in enumerate(pointer_qn):
+    at_or_after |= override[core]
+    moved = (override_any & at_or_after) | (~override_any & pointer[core])
+    moved_pointer[net.getName()] = ~moved & mask
+expected = netlist.simulate_block(block, functions, moved_pointer)
 
-# Loads outside the round robin that read a net whose value depends on the
-# pointer. Pick-valid alone is the same in both revisions wherever it is
-# read outside the round robin.
-changed_pointer = dict(sources)
-for net in pointer_qn:
-    changed_pointer[net.getName()] = patterns.getrandbits(netlist.WIDTH)
-second, _ = netlist.simulate(region, changed_pointer, functions)
-depends_on_pointer = {name for name in values if values[name] != second.get(name)}
-
-
-def outside_loads(net):
-    return [iterm for iterm in net.getITerms()
-            if iterm.isInputSignal() and iterm.getInst().getName() not in region]
+# A net that the moved pointer changes and that lies behind no root carries
+# the round robin around the roots. Inside the round robin that is normal,
+# so only the loads beyond it are examined.
+round_robin, _ = netlist.fanin_cone(root_net.values(), functions)
+behind_roots = set(names[0] for names in roots.values())
+for inst in netlist.forward_cone(list(root_net.values()), functions).values():
+    behind_roots.update(net.getName() for iterm, net in netlist.output_nets(inst))
+bypass = {name for name in values if expected[name] != values[name] and name not in behind_roots}
 
 
-# A winner split over two pins of one gate (pick_valid & ~blocked, or
-# another factoring) is joined into one term: both pins move to the root.
-pin_moves = []
-for name in sorted(depends_on_pointer):
-    if spliced[name] == expected[name]:
-        continue
-    for iterm in outside_loads(block.findNet(name)):
+# A winner split over pins of one gate (pick_valid and ~blocked, or their
+# complements under an OR) has its pins moved to the root, or to the root's
+# complement. The pins are the gate's bypass pins, with at most one other.
+def split_of(inst):
+    inputs = [pin for pin in netlist.input_pins(inst) if pin.getNet() is not None]
+    bypassing = [pin for pin in inputs if pin.getNet().getName() in bypass]
+    for extra in [[]] + [[pin] for pin in inputs if pin not in bypassing]:
+        pins = bypassing + extra
+        both = mask
+        either = 0
+        for pin in pins:
+            both &= values[pin.getNet().getName()]
+            either |= values[pin.getNet().getName()]
+        if both in winner_of:
+            return pins, winner_of[both], False
+        if ~either & mask in winner_of:
+            return pins, winner_of[~either & mask], True
+    return None
+
+
+splits = []
+seen = set()
+for name in sorted(bypass):
+    for iterm in block.findNet(name).getITerms():
         inst = iterm.getInst()
-        partners = []
-        for other in netlist.input_pins(inst):
-            other_net = other.getNet()
-            if other is iterm or other_net is None or other_net.getName() not in values:
-                continue
-            joined = values[name] & values[other_net.getName()]
-            if joined in winner_of:
-                partners.append((other, winner_of[joined]))
-        if len(partners) != 1:
-            fail(f"{inst.getName()}/{iterm.getMTerm().getName()} reads {name}, which bypasses "
-                 f"the winner roots and has no single partner pin")
-        other, core = partners[0]
-        pin_moves.append((iterm, core))
-        pin_moves.append((other, core))
-pin_moves = list({(iterm.getInst().getName(), iterm.getMTerm().getName()): (iterm, core)
-                  for iterm, core in pin_moves}.values())
+        if not iterm.isInputSignal() or inst.getName() in round_robin or inst.getName() in seen:
+            continue
+        seen.add(inst.getName())
+        split = split_of(inst) if netlist.is_combinational(inst, functions) else None
+        if split is not None:
+            splits.append((inst, *split))
 
-
-# Every gate outside the round robin that reads the pointer through it must
-# compute what it does under the masked vector.
-def check_loads(moves):
-    moved = {(iterm.getInst().getName(), iterm.getMTerm().getName()): core for iterm, core in moves}
-    checked = set()
-    for name in depends_on_pointer:
-        for iterm in outside_loads(block.findNet(name)):
-            inst = iterm.getInst()
-            if inst.getName() in checked:
-                continue
-            checked.add(inst.getName())
-            pins = functions.get(inst.getMaster().getName())
-            new_inputs = {}
-            old_inputs = {}
-            for pin in netlist.input_pins(inst):
-                pin_name = pin.getMTerm().getName()
-                net_name = pin.getNet().getName()
-                key = (inst.getName(), pin_name)
-                if key in moved:
-                    new_inputs[pin_name] = new_winner[moved[key]]
-                elif net_name in values:
-                    new_inputs[pin_name] = spliced[net_name]
-                else:
-                    new_inputs[pin_name] = patterns.getrandbits(netlist.WIDTH)
-                old_inputs[pin_name] = expected[net_name] if net_name in values else new_inputs[pin_name]
-            if not netlist.is_combinational(inst, functions):
-                for pin_name in new_inputs:
-                    if new_inputs[pin_name] != old_inputs[pin_name]:
-                        fail(f"flop {inst.getName()}/{pin_name} reads a pointer term that the splice leaves wrong")
-                continue
-            for output in pins.values():
-                expression = netlist.python_expression(output)
-                if eval(expression, {}, new_inputs) & mask != eval(expression, {}, old_inputs) & mask:
-                    fail(f"{inst.getName()} computes a different function after the splice")
-    return len(checked)
-
-
-checked = check_loads(pin_moves)
-print(f"Round robin: {len(region)} gates, {len(depends_on_pointer)} nets on the pointer, "
-      f"{checked} gates beyond it checked, {len(pin_moves)} pins of split winners moved")
-record["round_robin_gates"] = len(region)
+# Every register, memory and port must then see what the moved pointer
+# gives. The pointer flops' scan outputs differ by construction, and scan
+# pins matter in shift only.
+moved_pins = {}
+for inst, pins, core, inverted in splits:
+    for pin in pins:
+        moved_pins[(inst.getName(), pin.getMTerm().getName())] = \
+            ~new_winner[core] & mask if inverted else new_winner[core]
+forced = {root_net[core].getName(): new_winner[core] for core in range(16)}
+spliced = netlist.simulate_block(block, functions, {reset_qn: 0}, forced, moved_pins)
+wrong = []
+for inst in block.getInsts():
+    if netlist.is_combinational(inst, functions):
+        continue
+    for iterm in netlist.input_pins(inst):
+        net = iterm.getNet()
+        if net is None or iterm.getMTerm().getName() in ("SI", "SE"):
+            continue
+        if expected.get(net.getName()) != spliced.get(net.getName()):
+            wrong.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if bterm.getIoType() != "OUTPUT" or net is None:
+        continue
+    if expected.get(net.getName()) != spliced.get(net.getName()):
+        wrong.append(bterm.getName())
+if wrong:
+    fail(f"{len(wrong)} register, memory or port inputs read the winner around the roots: "
+         f"{' '.join(wrong[:8])}")
+moved_count = sum(len(pins) for inst, pins, core, inverted in splits)
+print(f"Round robin: {len(round_robin)} gates, {len(bypass)} nets around the roots, "
+      f"{len(splits)} gates of split winners, {moved_count} pins moved")
+record["round_robin_gates"] = len(round_robin)
+record["split_winner_pins"] = [
+    f"{inst.getName()}/{pin.getMTerm().getName()}:{'~' if inverted else ''}{core}"
+    for inst, pins, core, inverted in splits for pin in pins]
 record["winner_roots"] = {core: net.getName() for core, net in root_net.items()}
-record["split_winner_pins"] = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}:{core}"
-                               for iterm, core in pin_moves]
 
 # ----------------------------------------------------------------------------
 # Proof of the cut
 # ----------------------------------------------------------------------------
 
 # The simulation above found the nets. The proof that each root and each
-# split pair is pick_valid & ~blocked of its core is left to a SAT solver.
+# split is pick_valid & ~blocked of its core is left to a SAT solver, on
+# the logic that drives them back to the registers and ports.
 cone_file = f"{result_dir}/eco_winner_cut.v"
+split_nets = [pin.getNet() for inst, pins, core, inverted in splits for pin in pins]
+cut_nets = list(root_net.values()) + pick_valid + pointer_qn + split_nets
+cone, state = netlist.fanin_cone(cut_nets, functions)
 names = {}
 
 
@@ -289,18 +291,23 @@ def wire(name):
     return names[name]
 
 
-lines = ["module winner_cut (input [15:0] pick_valid, input [15:0] pointer_qn, output ok);"]
-for core in range(16):
-    lines.append(f"  wire {wire(pick_valid[core].getName())} = pick_valid[{core}];")
-    lines.append(f"  wire {wire(pointer_qn[core].getName())} = pointer_qn[{core}];")
-for name in order:
-    inst = cone[name]
-    pins = {iterm.getMTerm().getName(): wire(iterm.getNet().getName()) for iterm in netlist.input_pins(inst)}
+assigns = []
+for index, name in enumerate(state):
+    assigns.append(f"  assign {wire(name)} = state[{index}];")
+for inst in cone.values():
+    pins = {iterm.getMTerm().getName(): wire(iterm.getNet().getName())
+            for iterm in netlist.input_pins(inst)}
     for iterm, net in netlist.output_nets(inst):
-        if net.getName() in names and net.getName() in sources:
-            continue
         function = functions[inst.getMaster().getName()][iterm.getMTerm().getName()]
-        lines.append(f"  wire {wire(net.getName())} = {netlist.verilog_expression(function, pins)};")
+        expression = netlist.verilog_expression(function, pins)
+        assigns.append(f"  assign {wire(net.getName())} = {expression};")
+lines = [f"module winner_cut (input [{len(state) - 1}:0] state, output ok);"]
+lines += [f"  wire {name};" for name in names.values()]
+lines += assigns
+valid_wires = ", ".join(wire(net.getName()) for net in reversed(pick_valid))
+pointer_wires = ", ".join(wire(net.getName()) for net in reversed(pointer_qn))
+lines.append(f"  wire [15:0] pick_valid = {{{valid_wires}}};")
+lines.append(f"  wire [15:0] pointer_qn = {{{pointer_wires}}};")
 lines.append("  wire [15:0] pointer = ~pointer_qn;")
 lines.append("  wire [15:0] winner;")
 lines.append("  genvar c, j;")
@@ -312,13 +319,12 @@ lines.append("    end")
 lines.append("    assign winner[c] = pick_valid[c] & ~|(pick_valid & ahead);")
 lines.append("  end")
 terms = [f"({wire(root_net[core].getName())} == winner[{core}])" for core in range(16)]
-for iterm, core in pin_moves:
-    terms.append(f"({wire(iterm.getNet().getName())} | ~winner[{core}])")
-pairs = {}
-for iterm, core in pin_moves:
-    pairs.setdefault((iterm.getInst().getName(), core), []).append(wire(iterm.getNet().getName()))
-for (inst_name, core), wires in pairs.items():
-    terms.append(f"(({' & '.join(wires)}) == winner[{core}])")
+for inst, pins, core, inverted in splits:
+    wires = [wire(pin.getNet().getName()) for pin in pins]
+    if inverted:
+        terms.append(f"(({' | '.join(wires)}) == ~winner[{core}])")
+    else:
+        terms.append(f"(({' & '.join(wires)}) == winner[{core}])")
 lines.append(f"  assign ok = {' & '.join(terms)};")
 lines.append("endmodule")
 with open(cone_file, "w") as file:
@@ -331,7 +337,8 @@ with open(f"{report_dir}/eco_winner_cut_proof.txt", "w") as file:
     file.write(proof.stdout + proof.stderr)
 if proof.returncode != 0:
     fail(f"the winner cut is not proved; see {report_dir}/eco_winner_cut_proof.txt")
-print("Winner cut proved by SAT: every root and split pair is pick_valid & ~blocked")
+print(f"Winner cut proved by SAT over {len(cone)} gates from {len(state)} registers and ports: "
+      f"every root and split is pick_valid & ~blocked")
 
 # ----------------------------------------------------------------------------
 # New cells and nets
@@ -412,18 +419,31 @@ if len(flops) != 5:
 # Split winners and drive strength
 # ----------------------------------------------------------------------------
 
-for iterm, core in pin_moves:
-    touch(iterm.getNet())
-    iterm.disconnect()
-    iterm.connect(root_net[core])
+database = design.getDb()
+
+# Pins whose winner was split under an OR read one inverter of the root for
+# each core.
+inverted_root = {}
+for inst, pins, core, inverted in splits:
+    if inverted and core not in inverted_root:
+        inverter = odb.dbInst_create(block, database.findMaster("INVx2_ASAP7_75t_SL"),
+                                     f"eco_refused_{len(new_cells)}")
+        inverted_root[core] = odb.dbNet_create(block, f"eco_winner_inverted[{core}]")
+        inverter.findITerm("A").connect(root_net[core])
+        inverter.findITerm("Y").connect(inverted_root[core])
+        new_cells.append(inverter)
+        touch(inverted_root[core])
+    for pin in pins:
+        touch(pin.getNet())
+        pin.disconnect()
+        pin.connect(inverted_root[core] if inverted else root_net[core])
+new_names = {inst.getName() for inst in new_cells}
+
 
 # The new logic sits at the end of the loop. Its gates take the fastest
 # flavour and their strongest size, as the loop's own gates do, and a net of
 # more than 8 loads is split over buffers of 16 loads at most. The logic's own
 # reads of the winner stay on the gate that drives it.
-database = design.getDb()
-
-
 def strongest(master):
     name = master.getName()
     base, flavour = name.rsplit("_ASAP7_75t_", 1)
@@ -541,9 +561,6 @@ def buffer_tree(net):
 # Inputs that the base drives go on the nearest net that carries them:
 # a buffered copy of the pick-valid bit, the reset flop's tree, the scan
 # enable tree, and the nearest clock leaf.
-reset_flop = block.findInst("u_crosspick.rst_n_reg")
-if reset_flop is None:
-    fail("no reset flop of the cross-core pick")
 trees = {
     "rst_qn": buffer_tree(reset_flop.findITerm("QN").getNet()),
     "scan_enable": buffer_tree(block.findNet("scan_enable")),

@@ -5,7 +5,7 @@
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DIR     := build/eco
 
-.PHONY: eco-rtl eco-rtl-bad eco-function test-eco
+.PHONY: eco-rtl eco-rtl-bad eco-winner-bad eco-function test-eco
 
 eco-rtl: $(ECO_DIR)/rtl/.patched
 
@@ -37,7 +37,7 @@ eco-function: $(ECO_DIR)/rtl/.patched
 	  -j $(SIGNOFF_THREADS) --out build/signoff/slice_eco_function
 
 # CI runs the ECO revision's bench at the top, which holds the four slices.
-test-eco: $(ECO_DIR)/rtl/.patched eco-rtl-bad eco-cell-count-bad
+test-eco: $(ECO_DIR)/rtl/.patched eco-rtl-bad eco-winner-bad eco-cell-count-bad
 	signoff run signoff/sched_top_eco.toml --only lock,design,bench \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/top_eco_bench
 
@@ -164,6 +164,18 @@ eco-slice-final: $(ECO_FINAL) $(ECO_SLICE)/6_report_func.txt $(ECO_SLICE)/6_repo
 # ----------------------------------------------------------------------------
 # ECO slice checks
 # ----------------------------------------------------------------------------
+
+ECO_WINNER_BAD := build/eco_winner_bad
+
+# The bad case is the placed slice with core 3's pointer bit misread by the
+# round robin in one state of 25 flops, which the simulations never meet;
+# the winner search must stop at the proof.
+eco-winner-bad: build/sched_slice/4_2_scan_chains.odb
+	mkdir -p $(ECO_WINNER_BAD)/base $(CHECKS)
+	$(OPENROAD_PYTHON) tests/cases/eco_winner_bad.py $< $(ECO_WINNER_BAD)/base/6_final.odb
+	$(call expect_failure,eco_winner_bad,the winner cut is not proved,\
+	  LEVEL=sched_slice ECO_BASE=$(ECO_WINNER_BAD)/base ECO_DIR=$(ECO_WINNER_BAD) \
+	    $(OPENROAD_PYTHON) flow/eco_slice.py)
 
 ECO_LOGIC := build/signoff/slice_eco_logic
 
