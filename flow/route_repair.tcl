@@ -222,7 +222,7 @@ for {set attempt 1} {1} {incr attempt} {
         -output_maze $result_dir/5_5_maze.log \
         -drc_report_iter_step 5 \
         -verbose 1 \
-        {*}$detail_route_args]} message]
+        {*}$routed_detail_route_args]} message]
     if {!$status} {
         break
     }

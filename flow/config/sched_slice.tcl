@@ -203,3 +203,7 @@ set routed_hold_setup_floor_ps 50
 # Detailed route runs: the first, and one more after each stop on a pin
 # without an access point
 set routed_route_attempts      3
+# The router passes over the whole die again, each pass taking minutes on
+# the slice, and passes beyond the first work only on the remaining
+# violations, so the repair's route stops after pass 10.
+set routed_detail_route_args   {-droute_end_iter 10}

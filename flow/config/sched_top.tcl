@@ -218,3 +218,4 @@ set routed_repair_displacement $repair_displacement
 set routed_hold_buffer         BUFx2_ASAP7_75t_R
 set routed_hold_setup_floor_ps 50
 set routed_route_attempts      3
+set routed_detail_route_args   {-droute_end_iter 10}
