@@ -170,6 +170,7 @@ report_stage 5_4_timing_eco
 set swap_file [open $result_dir/5_4_swaps.txt w]
 puts $swap_file "# Threshold swaps kept by flow/timing_eco.tcl: instance, new master"
 foreach name [lsort [dict keys $original]] {
-    puts $swap_file "$name [get_property [get_cells $name] ref_name]"
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    puts $swap_file [list [$inst getName] [[$inst getMaster] getName]]
 }
 close $swap_file
