@@ -12,7 +12,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 
 # The whole block is checked again, held nets too.
 check_antennas -report_file $eco_dir/reports/eco_antennas.txt
-# The final stage reads the database after the base's threshold swaps and
-# route repair. The ECO revision takes neither, so the joined route stands in
-# its place.
-write_db $eco_dir/5_5_route_repair.odb
+# The final stage reads the database after the base's threshold swaps. The
+# ECO revision takes none, so the joined route stands in its place.
+write_db $eco_dir/5_4_timing_eco.odb

@@ -32,8 +32,7 @@ build/%/stamps/5_3_detail_route.sig: build/%/5_2_global_route.odb flow/common.tc
                                      $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_3_detail_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-# The route repair reads the extraction that the swaps were decided on.
-build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef: build/%/stamps/5_4_timing_eco.sig
+build/%/5_4_timing_eco.odb: build/%/stamps/5_4_timing_eco.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_4_timing_eco.log flow/timing_eco.tcl
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_4_timing_eco_apply.log flow/timing_eco_apply.tcl
@@ -42,16 +41,7 @@ build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef: build/%/stamps/5_4_timin
 build/%/stamps/5_4_timing_eco.sig: build/%/5_3_detail_route.odb flow/common.tcl flow/timing_eco.tcl \
                                    flow/timing_eco_apply.tcl \
                                    constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
-	$(call stamp,build/$*/5_4_timing_eco.odb build/$*/5_4_timing_eco.spef,openroad,$(SETTINGS),THREADS=$(THREADS))
-
-build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
-	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
-	  $(OPENROAD) -log $(@D)/logs/5_5_route_repair.log flow/route_repair.tcl
-	$(stamp_done)
-
-build/%/stamps/5_5_route_repair.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef flow/common.tcl \
-                                     flow/route_repair.tcl constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
-	$(call stamp,build/$*/5_5_route_repair.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+	$(call stamp,build/$*/5_4_timing_eco.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # The database, netlists, DEF, constraints and parasitics come from one session.
 FINAL_FILES := 6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
@@ -62,7 +52,7 @@ $(addprefix build/%/,$(FINAL_FILES)): build/%/stamps/6_final.sig
 	  $(OPENROAD) -log $(@D)/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
 
-build/%/stamps/6_final.sig: build/%/5_5_route_repair.odb flow/common.tcl flow/final.tcl \
+build/%/stamps/6_final.sig: build/%/5_4_timing_eco.odb flow/common.tcl flow/final.tcl \
                             constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,$(addprefix build/$*/,$(FINAL_FILES)),openroad,$(SETTINGS),THREADS=$(THREADS))
 
@@ -110,12 +100,12 @@ LEVEL_RESULTS = build/$(1)/6_final.gds build/$(1)/6_report_func.txt build/$(1)/6
 .PHONY: slice-cts slice-route slice-final slice-gds top-cts top-route top-final top-gds
 
 slice-cts:   build/sched_slice/5_1_cts.odb
-slice-route: build/sched_slice/5_5_route_repair.odb
+slice-route: build/sched_slice/5_4_timing_eco.odb
 slice-final: $(call LEVEL_RESULTS,sched_slice) $(SLICE_VIEWS)
 slice-gds:   build/sched_slice/6_final.gds
 
 top-cts:     build/sched_top/5_1_cts.odb
-top-route:   build/sched_top/5_5_route_repair.odb
+top-route:   build/sched_top/5_4_timing_eco.odb
 top-final:   $(call LEVEL_RESULTS,sched_top)
 top-gds:     build/sched_top/6_final.gds
 

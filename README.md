@@ -163,10 +163,7 @@ The flow, stage by stage:
 The route stage ends with threshold swaps on the extracted route
 (`5_4_timing_eco`): cells of the low and regular thresholds on failing setup
 paths take the super-low flavour of the same footprint, so no wire moves,
-and swaps near hold paths are taken back. Slew, load and hold are then
-repaired on the same extraction (`5_5_route_repair`). Only the new and
-resized cells are legalized, and the nets whose pins changed lose their
-wires and are routed again.
+and swaps near hold paths are taken back.
 
 The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
 are written from the routed slice with its extracted parasitics, so the top's
