@@ -90,6 +90,12 @@ flow_08, 0.50           slice  detail route  -120.6    -10,262     -1.6    -    
 flow_08, 0.56 at 0.25   slice  global route  -440.3    -113,242    1.5     0         0       -
 top_08, C               top    clock tree    -363.2    -77,242     10.0    -         -       -
 top_08, C               top    global route  -537.3    -146,772    -102.1  0         -       -
+flow_09, e071de2        slice  global route  -58.0     -5,026      5.9     0         -       -
+flow_09                 slice  detail route  -85.1     -2,930      -2.0    -         47      -
+flow_10, 5253f2e        slice  placement     -28.9     -54         -       -         -       9,721
+flow_10                 slice  clock tree    -32.6     -239        6.0     -         -       9,965
+flow_10                 slice  global route  -58.0     -5,026      5.9     0         -       9,967
+flow_10                 slice  detail route  -85.1     -2,939      -2.0    -         13      -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -129,6 +135,13 @@ adjustment of 0.25, whose detailed route ended without violations. The
 top_08 rows are the placed top of top_07 run C taken through the tree and
 global-route stages by hand, on the same approximate slice views.
 
+The flow_09 and flow_10 rows are the slice's passes by make at the
+current RTL and the required outline. Their detail-route rows give the
+sign-off's extracted setup at SS and hold at FF, and the detailed router's
+violations after its last pass (20 and 30). The flow_10 pass ran from
+synthesis on an empty build folder, and its stages from the threshold
+swaps on at commit 5253f2e.
+
 2. Records
 ==========
 
@@ -167,4 +180,5 @@ Record                                     Subject
 ``flow_08_slice_route_band.rst``           slice pass of the pick fields, wire model scaled, route band not done
 ``top_08_tree_route_trial.rst``            top tree and global route on the derived floorplan, on approximate views
 ``flow_09_graded_route.rst``               slice route with layer grading, critical nets first, full reroute after repair
+``flow_10_slice_patches.rst``              router's patches kept through the swaps, route to pass 30, route repair and ECO route trials
 =========================================  =================================================================

@@ -10,52 +10,42 @@ return path and an APB register file, and places the hardened partition
 `sched_slice` four times. Each slice owns 12 groups (48 queues), 512 event
 handles and the one-cycle grant loop.
 
-![Routed slice](runs/flow_07_slice_route.png)
+![Routed slice](runs/slice_route.png)
 
 The picture shows the slice routed by `make` from its current RTL (run
-record "Flow 07: slice full pass by make, scan links and hold"), with its
-two linked-list arrays and two deficit register files at the south-east
-corner, which is the inner corner of the top's cluster.
+record "Flow 10: slice pass with the router's patches kept, route to pass
+30"), with its two linked-list arrays and two deficit register files at the
+south-east corner, which is the inner corner of the top's cluster.
 
 ## Status
 
 Nothing is signed off. The design is not closed at either level, and every
 open item stands in `signoff/pending` with its figure and cause.
 
-The latest signed-off slice is that of commit 90a346e (RTL frozen at
-dfd2b43 and changed since as the specification's section 11 lists), built
-by `make` to GDS and views at commit 6f70fed. Its whole sign-off run at
-commit cb5ec60 ends SIGNOFF OPEN: 26 checks pass, among them bench,
-mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
-drop, clocks and the die-area goal. Setup misses by 130.5 ps at SS in the
-grant handle select and the grant loop, and 65 pins are over the slew
-limit, so slack and electrical are open.
+The slice's current RTL, with the grant pick fields, is built by `make`
+from an empty build folder to GDS and views at the required 56% outline
+(run record "Flow 10: slice pass with the router's patches kept, route to
+pass 30"). The flow at commit ca940f7 rebuilds it; the pass ran its stages
+from the threshold swaps on at commit 5253f2e, which equals ca940f7 in
+every file that those stages read. Its sign-off ends SIGNOFF FAIL with 23
+checks passed, among them DRC, equivalence, bench, mutants, coverage,
+gate-level simulation, power, IR drop (0.94%), clocks and the die-area
+goal (15,941 um2). The threshold swaps no longer drop the detailed
+router's patches, which had caused the 3,021 DRC markers and the wires
+missing from the GDS of run record "Flow 09: slice route with layer
+grading and a full reroute after repair". Still open are these:
 
-The slice's current RTL, with the grant pick fields (commits c100158 to
-6910153), was built by `make` at commit 517f458 (run record "Flow 08: slice
-pass of the pick fields, route not done"). With the placement's wire model
-scaled to the extraction, it placed at -28.9 ps with the grant loop at
-+19.0 ps, reached -32.6 ps after the tree and -53.8 ps at global route
-without overflow, but its detailed route did not converge (7,594
-violations after pass 7). The pick fields take the 48 queue heads to a
-select in every core, and the route grew by 23% of wire, more than the
-slice's middle band holds at the 56% utilization that the requirements fix.
-Routability-driven placement cost 120 ps and was withdrawn. With the
-global route's adjustment at 0.25 the same placement routes without
-violations, but its loop nets detour (-440.3 ps at global route), and a
-measurement with the core at 0.50, outside the requirements, routed and
-extracted at -120.6 ps after threshold swaps. The slice's current RTL at
-the required outline therefore has no signed-off route yet. At commit
-e071de2 the global route's adjustment falls from M2 to M6, the worst nets
-are routed first with layers chosen by resistance, and the whole slice is
-routed again after repair, because the incremental route had detoured the
-repaired nets (run record "Flow 09: slice route with layer grading and a
-full reroute after repair"). Global route then reads -58.0 ps without
-overflow. The detailed route stopped after pass 20 with 47 violations, and
-the extracted slice reads -85.1 ps at SS (123 endpoints) after threshold
-swaps. Sign-off of that build fails on routing, DRC (corner spacing on M2
-and M3 in the slice's middle band) and LVS (4 shorts), and leaves slack and
-slew open.
+- 13 route violations after pass 30 and two of them shorts to VDD in LVS,
+  all at the supply's M3 via pads;
+- setup -85.1 ps at SS, from the insert ports into `post_held_reg`, and
+  the output `alloc_valid` -31.0 ps from the same register;
+- hold -2.0 ps at FF on two scan inputs, and 117 pins over the slew limit
+  at SS;
+- the grant loop at -58.3 ps extracted, against the +40 ps that the
+  change of the cross-core pick needs.
+
+A repair stage for slew and hold on the routed database was tried and
+withdrawn, because its route restarted the whole slice.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
@@ -75,8 +65,13 @@ patch and model switch. Its layout stage splices the synthesized change at
 the proved winner nets of a routed base slice and passes equivalence and
 the frozen-layout check on the slice of run record "Flow 07" (254 cells
 added, none moved), but its route of the touched nets did not come out
-clean (run record "ECO 02: layout stage on the routed slice"), and it does
-not yet find the winner nets in the current netlist.
+clean (run record "ECO 02: layout stage on the routed slice"). On the
+current netlist the winner nets are now found in a simulation of the whole
+slice and proved, and the stage spliced 248 cells into the routed slice of
+run record "Flow 10". Its route of the touched nets, with every other net
+held as special wires, did not converge (36,160 violations after pass 2,
+nearly all between held nets), so the ECO revision has no routed database
+yet.
 
 The following table gives each target against the latest measured figure,
 the run that made it and its commit.
@@ -91,20 +86,20 @@ the run that made it and its commit.
 | Refused core under overlapping masks (starve run) | served | never served in 200 cycles | 43 descriptors, longest wait 15 cycles | testbench `+test=starve`, b6b1491 |
 | Grant trace against the model | identical | identical in all trace runs | identical with the switch on | testbench, b6b1491 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | `signoff run --only mutants`, 21dee31 and 9cdc2d5 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, 90a346e; 9cdc2d5 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, run record "Flow 10"; 9cdc2d5 |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | 99.6% | `signoff run --only coverage` at the top |
 | Slice placed setup slack, SS | no worse than -50 ps | -28.9 ps (grant loop +19.0 ps) with the pick fields and the scaled wire model | - | run record "Flow 08", 517f458 |
-| Slice setup and hold, extracted | met | setup -130.5 ps at SS, hold +2.3 ps at FF | - | run record "Flow 07", 6f70fed |
-| Grant-loop slack kept for the change | >= 40 ps | -126.2 ps extracted (90a346e); +19.0 ps placed with the pick fields, not routed | - | `check-loop-slack`, run record "Flow 07"; run record "Flow 08", 517f458 |
-| Slice die area | <= 16,700 um2 | 15,626 um2 | - | sign-off goals, run record "Flow 07" |
+| Slice setup and hold, extracted | met | setup -85.1 ps at SS, hold -2.0 ps at FF | - | run record "Flow 10", ca940f7 |
+| Grant-loop slack kept for the change | >= 40 ps | -58.3 ps extracted | - | `check-loop-slack`, run record "Flow 10", ca940f7 |
+| Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 10", ca940f7 |
 | Top placed setup slack, SS | no worse than -50 ps | -384.7 ps on the derived floorplan, slice views estimated | - | run record "Top 07", 517f458 |
 | Top global-route overflow | 0 | 0 after the tree (derived floorplan, 30 extra passes) | - | run record "Top 08", ab80edc |
 | Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
-| Static IR drop | <= 1% slice, 2% top | 0.65% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 07" and "Flow 06"; run record "Top 07" |
-| DRC and LVS | no error beyond a stock block's | slice pass; top 1,850 DRC markers and 476 LVS shorts (frozen RTL) | - | same |
+| Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 10" and "Flow 06"; run record "Top 07" |
+| DRC and LVS | no error beyond a stock block's | slice DRC passes, LVS one short joining VDD to two nets; top 1,850 DRC markers and 476 LVS shorts (frozen RTL) | - | run records "Flow 10" and "Flow 06" |
 | SLVT share | <= 28% of cells | 10.1% slice placed | - | run record "Flow 07" |
-| Cells after synthesis | planned size, specification 9.6 | 53,964 slice, 42,862 top | - | run records "Flow 07" and "Top 04" |
+| Cells after synthesis | planned size, specification 9.6 | 55,379 slice, 42,862 top | - | run records "Flow 10" and "Top 04" |
 
 The figures rest on typical-only views of the memory macros, so their
 timing and power are estimates (integration notes, section 9).
@@ -163,7 +158,9 @@ The flow, stage by stage:
 The route stage ends with threshold swaps on the extracted route
 (`5_4_timing_eco`): cells of the low and regular thresholds on failing setup
 paths take the super-low flavour of the same footprint, so no wire moves,
-and swaps near hold paths are taken back.
+and swaps near hold paths are taken back. The swaps are decided on an
+extraction and applied to the routed database in a second session, because
+extraction drops the detailed router's patches from its session's database.
 
 The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
 are written from the routed slice with its extracted parasitics, so the top's
