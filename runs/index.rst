@@ -96,6 +96,8 @@ flow_10, 5253f2e        slice  placement     -28.9     -54         -       -    
 flow_10                 slice  clock tree    -32.6     -239        6.0     -         -       9,965
 flow_10                 slice  global route  -58.0     -5,026      5.9     0         -       9,967
 flow_10                 slice  detail route  -85.1     -2,939      -2.0    -         13      -
+loop_06, cf18b49        slice  placement     -9.0      -13         -       -         -       -
+loop_06                 slice  global route  -77.2     -16,696     5.4     0         -       -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -140,7 +142,8 @@ current RTL and the required outline. Their detail-route rows give the
 sign-off's extracted setup at SS and hold at FF, and the detailed router's
 violations after its last pass (20 and 30). The flow_10 pass ran from
 synthesis on an empty build folder, and its stages from the threshold
-swaps on at commit 5253f2e.
+swaps on at commit 5253f2e. The loop_06 rows are of a change on a branch,
+not merged, built by make at four threads.
 
 2. Records
 ==========
@@ -181,4 +184,5 @@ Record                                     Subject
 ``top_08_tree_route_trial.rst``            top tree and global route on the derived floorplan, on approximate views
 ``flow_09_graded_route.rst``               slice route with layer grading, critical nets first, full reroute after repair
 ``flow_10_slice_patches.rst``              router's patches kept through the swaps, route to pass 30, route repair and ECO route trials
+``loop_06_insert_lookup.rst``              insert lookups and the offer copy, placed and globally routed, not merged
 =========================================  =================================================================
