@@ -24,7 +24,7 @@ build/%/stamps/5_2_global_route.sig: build/%/5_1_cts.odb flow/common.tcl flow/gl
                                      constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_2_global_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-build/%/5_3_detail_route.odb: build/%/stamps/5_3_detail_route.sig
+build/%/5_3_detail_route.odb build/%/reports/5_3_route_drc.rpt: build/%/stamps/5_3_detail_route.sig
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_3_detail_route.log flow/detail_route.tcl
 	$(stamp_done)
 
@@ -32,7 +32,8 @@ build/%/stamps/5_3_detail_route.sig: build/%/5_2_global_route.odb flow/common.tc
                                      $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_3_detail_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-build/%/5_4_timing_eco.odb: build/%/stamps/5_4_timing_eco.sig
+# The route repair reads the extraction that the swaps were decided on.
+build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef: build/%/stamps/5_4_timing_eco.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_4_timing_eco.log flow/timing_eco.tcl
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_4_timing_eco_apply.log flow/timing_eco_apply.tcl
@@ -41,7 +42,18 @@ build/%/5_4_timing_eco.odb: build/%/stamps/5_4_timing_eco.sig
 build/%/stamps/5_4_timing_eco.sig: build/%/5_3_detail_route.odb flow/common.tcl flow/timing_eco.tcl \
                                    flow/timing_eco_apply.tcl \
                                    constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
-	$(call stamp,build/$*/5_4_timing_eco.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+	$(call stamp,build/$*/5_4_timing_eco.odb build/$*/5_4_timing_eco.spef,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
+	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
+	  $(OPENROAD) -log $(@D)/logs/5_5_route_repair.log flow/route_repair.tcl
+	$(stamp_done)
+
+# It also reads the detailed route's rule check, whose nets it routes again.
+build/%/stamps/5_5_route_repair.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef \
+                                     build/%/reports/5_3_route_drc.rpt flow/common.tcl \
+                                     flow/route_repair.tcl constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/5_5_route_repair.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # The database, netlists, DEF, constraints and parasitics come from one session.
 FINAL_FILES := 6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
@@ -52,7 +64,7 @@ $(addprefix build/%/,$(FINAL_FILES)): build/%/stamps/6_final.sig
 	  $(OPENROAD) -log $(@D)/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
 
-build/%/stamps/6_final.sig: build/%/5_4_timing_eco.odb flow/common.tcl flow/final.tcl \
+build/%/stamps/6_final.sig: build/%/5_5_route_repair.odb flow/common.tcl flow/final.tcl \
                             constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,$(addprefix build/$*/,$(FINAL_FILES)),openroad,$(SETTINGS),THREADS=$(THREADS))
 
@@ -100,12 +112,12 @@ LEVEL_RESULTS = build/$(1)/6_final.gds build/$(1)/6_report_func.txt build/$(1)/6
 .PHONY: slice-cts slice-route slice-final slice-gds top-cts top-route top-final top-gds
 
 slice-cts:   build/sched_slice/5_1_cts.odb
-slice-route: build/sched_slice/5_4_timing_eco.odb
+slice-route: build/sched_slice/5_5_route_repair.odb
 slice-final: $(call LEVEL_RESULTS,sched_slice) $(SLICE_VIEWS)
 slice-gds:   build/sched_slice/6_final.gds
 
 top-cts:     build/sched_top/5_1_cts.odb
-top-route:   build/sched_top/5_4_timing_eco.odb
+top-route:   build/sched_top/5_5_route_repair.odb
 top-final:   $(call LEVEL_RESULTS,sched_top)
 top-gds:     build/sched_top/6_final.gds
 

@@ -186,3 +186,20 @@ set timing_eco_slvt_share 0.27
 # after pass 20, where it stopped (run record "Flow 09: slice route with
 # layer grading and a full reroute after repair"), so it now runs to pass 30.
 set detail_route_args     {-droute_end_iter 30}
+
+# Slew, load and hold repair on the extracted route (flow/route_repair.tcl).
+# The nets that it changes are judged on estimates until the final
+# extraction, so slew and load are repaired 10% inside their limits.
+set routed_repair_design_args  {-slew_margin 10 -cap_margin 10}
+# Only new and resized cells move, around cells that are all locked. After
+# the tree, 124 of about 3,000 hold buffers found no site within 30 um.
+set routed_repair_displacement {50 50}
+# Hold endpoints that repair leaves get one buffer each. The HB delay cells
+# are barred with the other xp cells, so the slowest plain buffer serves, on
+# endpoints with at least this much setup slack (the buffer and its wire
+# cost up to 40 ps at SS).
+set routed_hold_buffer         BUFx2_ASAP7_75t_R
+set routed_hold_setup_floor_ps 50
+# Detailed route runs: the first, and one more after each stop on a pin
+# without an access point
+set routed_route_attempts      6

@@ -161,6 +161,10 @@ paths take the super-low flavour of the same footprint, so no wire moves,
 and swaps near hold paths are taken back. The swaps are decided on an
 extraction and applied to the routed database in a second session, because
 extraction drops the detailed router's patches from its session's database.
+Slew, load and hold are then repaired on the same extraction
+(`5_5_route_repair`). Only the new and resized cells are legalized, the nets
+whose pins changed lose their wires and are routed again, and every other
+net keeps its wires and the guides that the detailed route left.
 
 The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
 are written from the routed slice with its extracted parasitics, so the top's
