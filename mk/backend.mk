@@ -24,7 +24,7 @@ build/%/stamps/5_2_global_route.sig: build/%/5_1_cts.odb flow/common.tcl flow/gl
                                      constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_2_global_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-build/%/5_3_detail_route.odb build/%/reports/5_3_route_drc.rpt: build/%/stamps/5_3_detail_route.sig
+build/%/5_3_detail_route.odb: build/%/stamps/5_3_detail_route.sig
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_3_detail_route.log flow/detail_route.tcl
 	$(stamp_done)
 
