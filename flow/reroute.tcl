@@ -11,11 +11,17 @@
 # up every wire that leaves them: pass 0 read 21,674 violations at 30% (run
 # record "Flow 10: slice pass with the router's patches kept, route to pass
 # 30", section 4). So the guides are saved before the change and given back
-# to every net that keeps its wires.
+# to every net that keeps its wires. The incremental global route also
+# removes the wires of every net that the resizer visited, even when a
+# trial move was undone: after slew and hold repair, 1,887 nets whose pins
+# had not changed had lost their wires, and pass 0 read 19,116 violations
+# at 30%. So the wires are detached from their nets for the change and
+# attached again to every net whose pins did not change.
 #
-# Use: reroute_save_guides before global_route -start_incremental; the
-# change; reroute_destroy on each touched net; global_route
-# -end_incremental; reroute_restore_guides; reroute_detailed_route.
+# Use: reroute_save_guides and reroute_hold_wires before global_route
+# -start_incremental; the change; global_route -end_incremental;
+# reroute_return_wires and reroute_restore_guides with the touched nets;
+# reroute_detailed_route.
 
 # Each net's guides, as lists of layer, via layer, box and congestion flag
 proc reroute_save_guides {} {
@@ -55,6 +61,37 @@ proc reroute_restore_guides {guides rerouted} {
         incr restored
     }
     return $restored
+}
+
+# Detaches every net's wires and returns them by net name
+proc reroute_hold_wires {} {
+    set wires [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && ![$net isSpecial]} {
+            $wire detach
+            dict set wires [$net getName] $wire
+        }
+    }
+    return $wires
+}
+
+# Attaches the held wires again to every net that is not in the dict
+# rerouted, and destroys the others. A net that gained wires meanwhile
+# keeps neither. Returns how many nets got their wires back.
+proc reroute_return_wires {wires rerouted} {
+    set block [ord::get_db_block]
+    set returned 0
+    dict for {name wire} $wires {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $rerouted $name] || [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            continue
+        }
+        odb::dbWire_attach $wire $net
+        incr returned
+    }
+    return $returned
 }
 
 # Removes a net's wires, so that the detailed route routes it again

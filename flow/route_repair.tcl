@@ -83,6 +83,7 @@ proc cell_masters {} {
 set pins_before    [net_pins]
 set masters_before [cell_masters]
 set guides_before  [reroute_save_guides]
+set wires_before   [reroute_hold_wires]
 
 # ----------------------------------------------------------------------------
 # Repairs
@@ -208,8 +209,16 @@ if {[catch {global_route -end_incremental -congestion_report_file $report_dir/5_
 }
 check_guard_layer $route_guard_layer
 
+set returned [reroute_return_wires $wires_before $rerouted]
 set restored [reroute_restore_guides $guides_before $rerouted]
-puts "Guides of the detailed route restored on $restored nets"
+puts "Wires returned to $returned nets, guides of the detailed route to $restored"
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "Nets to route: $unrouted, of which [dict size $rerouted] touched by the repairs or in violations"
 
 # The changed nets' estimates follow their cells' final places.
 foreach name [dict keys $rerouted] {
