@@ -32,8 +32,7 @@ build/%/stamps/5_3_detail_route.sig: build/%/5_2_global_route.odb flow/common.tc
                                      $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_3_detail_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-# The route repair reads the extraction that the swaps were decided on.
-build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef: build/%/stamps/5_4_timing_eco.sig
+build/%/5_4_timing_eco.odb: build/%/stamps/5_4_timing_eco.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_4_timing_eco.log flow/timing_eco.tcl
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_4_timing_eco_apply.log flow/timing_eco_apply.tcl
@@ -43,6 +42,10 @@ build/%/stamps/5_4_timing_eco.sig: build/%/5_3_detail_route.odb flow/common.tcl 
                                    flow/timing_eco_apply.tcl \
                                    constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_4_timing_eco.odb build/$*/5_4_timing_eco.spef,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+# The route repair reads the extraction that the swaps were decided on,
+# which the swap stage writes with its database.
+build/%/5_4_timing_eco.spef: build/%/5_4_timing_eco.odb ;
 
 build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
