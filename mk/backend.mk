@@ -62,10 +62,15 @@ build/%/stamps/5_5_route_repair.sig: build/%/5_4_timing_eco.odb build/%/5_4_timi
 FINAL_FILES := 6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
                6_final_SS.spef 6_final_TT.spef 6_final_FF.spef
 
-$(addprefix build/%/,$(FINAL_FILES)): build/%/stamps/6_final.sig
+build/%/6_final.odb: build/%/stamps/6_final.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
+
+# The other files of the final session follow its database. As targets of
+# one pattern rule they made make run the session again, although their
+# stamp was older than each of them.
+$(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL_FILES))): build/%/6_final.odb ;
 
 build/%/stamps/6_final.sig: build/%/5_5_route_repair.odb flow/common.tcl flow/final.tcl \
                             constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
