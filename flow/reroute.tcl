@@ -129,42 +129,52 @@ proc reroute_markers {file_name} {
     return $markers
 }
 
-# Detailed route of the nets without wires. The router can stop on a pin of
-# a net that was never touched, finding no access point to it (DRT-1231);
-# on the routed slice these were scan-enable pins. That net's wires are then
-# removed too and the route runs again, up to the given number of runs.
-# Returns the names of the nets whose wires were removed for this reason.
-proc reroute_detailed_route {report_file log_file attempts args} {
+# Detailed route of the nets without wires, in a session that read the
+# database: the caller writes it when this returns. The router can stop on
+# a pin of a net that was never touched, finding no access point to it
+# (DRT-1231); on the routed slice these were two scan-enable pins. A second
+# detailed_route in the same session starts from the first one's half-done
+# pass, so the names of those nets are added to the file no_access and the
+# session ends with code 3. The next session, started by make, removes the
+# wires of every net in that file before it routes.
+proc reroute_detailed_route {report_file log_file no_access args} {
     set block [ord::get_db_block]
-    set added {}
-    for {set attempt 1} {1} {incr attempt} {
-        set status [catch {tee -file $log_file [list detailed_route -output_drc $report_file \
-                               -drc_report_iter_step 5 -verbose 1 {*}$args]} message]
-        if {!$status} {
-            break
-        }
-        set file [open $log_file]
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    if {[file exists $no_access]} {
+        set file [open $no_access]
+        set names [split [string trim [read $file]] \n]
         close $file
-        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= $attempts} {
-            fail "detailed route, run $attempt of at most $attempts: $message"
-        }
-        foreach {match pin_name} $pins {
-            set separator [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-            set iterm NULL
-            if {$inst ne "NULL"} {
-                set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+        foreach name $names {
+            if {$name ne ""} {
+                reroute_destroy $name
             }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                fail "detailed route: no net at pin $pin_name"
-            }
-            set name [[$iterm getNet] getName]
-            puts "Pin $pin_name has no access point: wires of net $name removed"
-            lappend added $name
-            reroute_destroy $name
         }
+        puts "Nets without an access point in an earlier run, routed again: [llength $names]"
     }
-    puts "Detailed route: [reroute_markers $report_file] rule violations after $attempt run(s)"
-    return [lsort -unique $added]
+    if {![catch {tee -file $log_file [list detailed_route -output_drc $report_file \
+                     -drc_report_iter_step 5 -verbose 1 {*}$args]} message]} {
+        puts "Detailed route: [reroute_markers $report_file] rule violations"
+        return
+    }
+    set file [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+        fail "detailed route: $message"
+    }
+    set file [open $no_access a]
+    foreach {match pin_name} $pins {
+        set separator [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+        set iterm NULL
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "detailed route: no net at pin $pin_name"
+        }
+        puts "Pin $pin_name has no access point: net [[$iterm getNet] getName] is routed again"
+        puts $file [[$iterm getNet] getName]
+    }
+    close $file
+    exit 3
 }

@@ -109,6 +109,13 @@ if {[catch {global_route -start_incremental} message]} {
 if {[catch {repair_design {*}$routed_repair_design_args} message]} {
     fail "repair_design: $message"
 }
+# Setup by sizing alone: the resizer's buffering builds its trees from the
+# global route, which this session does not hold (RSZ-0074). On the route of
+# run record "Flow 10" a trial of this call took -84.9 ps to -47.3 ps with
+# 301 cells resized and 6 cloned.
+if {[catch {repair_timing -setup -setup_margin 0 {*}$routed_repair_timing_args} message]} {
+    fail "repair_timing -setup: $message"
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
     fail "repair_timing -hold: $message"
 }
@@ -228,26 +235,19 @@ foreach name [dict keys $rerouted] {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_clock_layer-$max_routing_layer
 
-foreach name [reroute_detailed_route $report_dir/5_5_route_drc.rpt $report_dir/5_5_detail_route.log \
-                  $routed_route_attempts {*}$detail_route_args] {
-    dict set rerouted $name 1
-}
-
 set file [open $report_dir/5_5_rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $rerouted]] \n]
 close $file
 
-check_antennas -report_file $report_dir/5_5_antennas.txt
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
 puts "Cells added $added, resized $resized, removed $removed; nets rerouted [dict size $rerouted]"
-puts "Rule violations: [reroute_markers $report_dir/5_5_route_drc.rpt] after this route,\
-    [reroute_markers $report_dir/5_3_route_drc.rpt] after the first route"
-puts "Parasitics below: extracted for unchanged nets, estimated for the [dict size $rerouted] rerouted"
+puts "Parasitics below: extracted for unchanged nets, estimated for the [dict size $rerouted] to route"
 report_stage 5_5_route_repair
 report_electrical 5_5_route_repair
 
-write_db $result_dir/5_5_route_repair.odb
+# The detailed route runs in sessions of its own (flow/reroute_route.tcl).
+write_db $result_dir/5_5_repaired.odb

@@ -191,6 +191,9 @@ set detail_route_args     {-droute_end_iter 30}
 # The nets that it changes are judged on estimates until the final
 # extraction, so slew and load are repaired 10% inside their limits.
 set routed_repair_design_args  {-slew_margin 10 -cap_margin 10}
+# Setup repair on the extracted route sizes cells only, within a bound on
+# its iterations.
+set routed_repair_timing_args  {-skip_pin_swap -skip_buffering -skip_buffer_removal -max_iterations 600}
 # Only new and resized cells move, around cells that are all locked. After
 # the tree, 124 of about 3,000 hold buffers found no site within 30 um.
 set routed_repair_displacement {50 50}
@@ -200,6 +203,3 @@ set routed_repair_displacement {50 50}
 # cost up to 40 ps at SS).
 set routed_hold_buffer         BUFx2_ASAP7_75t_R
 set routed_hold_setup_floor_ps 50
-# Detailed route runs: the first, and one more after each stop on a pin
-# without an access point
-set routed_route_attempts      6

@@ -1,0 +1,22 @@
+# ============================================================================
+# reroute_route.tcl: detailed route of the nets without wires
+# ============================================================================
+
+source flow/common.tcl
+source flow/reroute.tcl
+
+# Stage name and database: 5_5 for the route repair, as set by make
+set stage $::env(ROUTE_STAGE)
+
+read_db $result_dir/${stage}_repaired.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+                   -clock  $min_clock_layer-$max_routing_layer
+
+reroute_detailed_route $report_dir/${stage}_route_drc.rpt $report_dir/${stage}_detail_route.log \
+    $result_dir/${stage}_no_access.txt {*}$detail_route_args
+
+puts "Rule violations: [reroute_markers $report_dir/${stage}_route_drc.rpt] after this route,\
+    [reroute_markers $report_dir/5_3_route_drc.rpt] after the first route"
+check_antennas -report_file $report_dir/${stage}_antennas.txt
+
+write_db $result_dir/${stage}_route_repair.odb
