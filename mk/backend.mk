@@ -47,24 +47,30 @@ build/%/stamps/5_4_timing_eco.sig: build/%/5_3_detail_route.odb flow/common.tcl 
 # which the swap stage writes with its database.
 build/%/5_4_timing_eco.spef: build/%/5_4_timing_eco.odb ;
 
-# The repairs end with the database to route. Each route session that stops
-# on a pin without an access point (code 3) names its net, and the next one
-# routes that net too, at most six sessions in all.
-build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
+build/%/5_5_repaired.odb: build/%/stamps/5_5_repaired.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_5_route_repair.log flow/route_repair.tcl
-	rm -f $(@D)/5_5_no_access.txt
-	for run in 1 2 3 4 5 6; do \
-	  LEVEL=$* ROUTE_STAGE=5_5 $(OPENROAD) -log $(@D)/logs/5_5_route_$$run.log flow/reroute_route.tcl; \
-	  status=$$?; [ $$status -eq 3 ] || break; \
-	done; [ $$status -eq 0 ]
 	$(stamp_done)
 
 # It also reads the detailed route's rule check, whose nets it routes again.
-build/%/stamps/5_5_route_repair.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef \
-                                     build/%/reports/5_3_route_drc.rpt flow/common.tcl \
-                                     flow/route_repair.tcl flow/reroute_route.tcl \
-                                     constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+build/%/stamps/5_5_repaired.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef \
+                                 build/%/reports/5_3_route_drc.rpt flow/common.tcl \
+                                 flow/route_repair.tcl constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/5_5_repaired.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+# Each route session that stops on a pin without an access point (code 3)
+# names its net, and the next one routes that net too, at most six in all.
+build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
+	rm -f $(@D)/5_5_no_access.txt
+	status=3; run=0; \
+	while [ $$status -eq 3 ] && [ $$run -lt 6 ]; do \
+	  run=$$((run + 1)); status=0; \
+	  LEVEL=$* ROUTE_STAGE=5_5 $(OPENROAD) -log $(@D)/logs/5_5_route_$$run.log \
+	    flow/reroute_route.tcl || status=$$?; \
+	done; [ $$status -eq 0 ]
+	$(stamp_done)
+
+build/%/stamps/5_5_route_repair.sig: build/%/5_5_repaired.odb flow/common.tcl flow/reroute_route.tcl FORCE
 	$(call stamp,build/$*/5_5_route_repair.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # The database, netlists, DEF, constraints and parasitics come from one session.
