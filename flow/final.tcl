@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 read_timing_views SS
-read_db $result_dir/5_5_route_repair.odb
+read_db $result_dir/5_4_timing_eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

@@ -87,7 +87,7 @@ build/%/6_final.odb: build/%/stamps/6_final.sig
 # stamp was older than each of them.
 $(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL_FILES))): build/%/6_final.odb ;
 
-build/%/stamps/6_final.sig: build/%/5_5_route_repair.odb flow/common.tcl flow/final.tcl \
+build/%/stamps/6_final.sig: build/%/5_4_timing_eco.odb flow/common.tcl flow/final.tcl \
                             constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,$(addprefix build/$*/,$(FINAL_FILES)),openroad,$(SETTINGS),THREADS=$(THREADS))
 
@@ -132,15 +132,20 @@ build/%/stamps/6_final_gds.sig: build/%/6_final.def flow/common.tcl flow/stream_
 
 LEVEL_RESULTS = build/$(1)/6_final.gds build/$(1)/6_report_func.txt build/$(1)/6_report_shift.txt
 
-.PHONY: slice-cts slice-route slice-final slice-gds top-cts top-route top-final top-gds
+.PHONY: slice-cts slice-route slice-route-repair slice-final slice-gds top-cts top-route top-final top-gds
+
+# The repair on the routed slice (stages 5_5) is built on its own; the final
+# stage reads the swap stage's database until that route is shown clean
+# (run record "Flow 11: repair on the routed slice, route kept").
+slice-route-repair: build/sched_slice/5_5_route_repair.odb
 
 slice-cts:   build/sched_slice/5_1_cts.odb
-slice-route: build/sched_slice/5_5_route_repair.odb
+slice-route: build/sched_slice/5_4_timing_eco.odb
 slice-final: $(call LEVEL_RESULTS,sched_slice) $(SLICE_VIEWS)
 slice-gds:   build/sched_slice/6_final.gds
 
 top-cts:     build/sched_top/5_1_cts.odb
-top-route:   build/sched_top/5_5_route_repair.odb
+top-route:   build/sched_top/5_4_timing_eco.odb
 top-final:   $(call LEVEL_RESULTS,sched_top)
 top-gds:     build/sched_top/6_final.gds
 
