@@ -41,16 +41,51 @@ build/%/5_4_timing_eco.odb: build/%/stamps/5_4_timing_eco.sig
 build/%/stamps/5_4_timing_eco.sig: build/%/5_3_detail_route.odb flow/common.tcl flow/timing_eco.tcl \
                                    flow/timing_eco_apply.tcl \
                                    constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
-	$(call stamp,build/$*/5_4_timing_eco.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+	$(call stamp,build/$*/5_4_timing_eco.odb build/$*/5_4_timing_eco.spef,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+# The route repair reads the extraction that the swaps were decided on,
+# which the swap stage writes with its database.
+build/%/5_4_timing_eco.spef: build/%/5_4_timing_eco.odb ;
+
+build/%/5_5_repaired.odb: build/%/stamps/5_5_repaired.sig
+	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
+	  $(OPENROAD) -log $(@D)/logs/5_5_route_repair.log flow/route_repair.tcl
+	$(stamp_done)
+
+# It also reads the detailed route's rule check, whose nets it routes again.
+build/%/stamps/5_5_repaired.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef \
+                                 build/%/reports/5_3_route_drc.rpt flow/common.tcl \
+                                 flow/route_repair.tcl constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/5_5_repaired.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+# Each route session that stops on a pin without an access point (code 3)
+# names its net, and the next one routes that net too, at most six in all.
+build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
+	rm -f $(@D)/5_5_no_access.txt
+	status=3; run=0; \
+	while [ $$status -eq 3 ] && [ $$run -lt 6 ]; do \
+	  run=$$((run + 1)); status=0; \
+	  LEVEL=$* ROUTE_STAGE=5_5 $(OPENROAD) -log $(@D)/logs/5_5_route_$$run.log \
+	    flow/reroute_route.tcl || status=$$?; \
+	done; [ $$status -eq 0 ]
+	$(stamp_done)
+
+build/%/stamps/5_5_route_repair.sig: build/%/5_5_repaired.odb flow/common.tcl flow/reroute_route.tcl FORCE
+	$(call stamp,build/$*/5_5_route_repair.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # The database, netlists, DEF, constraints and parasitics come from one session.
 FINAL_FILES := 6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
                6_final_SS.spef 6_final_TT.spef 6_final_FF.spef
 
-$(addprefix build/%/,$(FINAL_FILES)): build/%/stamps/6_final.sig
+build/%/6_final.odb: build/%/stamps/6_final.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
+
+# The other files of the final session follow its database. As targets of
+# one pattern rule they made make run the session again, although their
+# stamp was older than each of them.
+$(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL_FILES))): build/%/6_final.odb ;
 
 build/%/stamps/6_final.sig: build/%/5_4_timing_eco.odb flow/common.tcl flow/final.tcl \
                             constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
@@ -97,7 +132,12 @@ build/%/stamps/6_final_gds.sig: build/%/6_final.def flow/common.tcl flow/stream_
 
 LEVEL_RESULTS = build/$(1)/6_final.gds build/$(1)/6_report_func.txt build/$(1)/6_report_shift.txt
 
-.PHONY: slice-cts slice-route slice-final slice-gds top-cts top-route top-final top-gds
+.PHONY: slice-cts slice-route slice-route-repair slice-final slice-gds top-cts top-route top-final top-gds
+
+# The repair on the routed slice (stages 5_5) is built on its own; the final
+# stage reads the swap stage's database until that route is shown clean
+# (run record "Flow 11: repair on the routed slice, route kept").
+slice-route-repair: build/sched_slice/5_5_route_repair.odb
 
 slice-cts:   build/sched_slice/5_1_cts.odb
 slice-route: build/sched_slice/5_4_timing_eco.odb
