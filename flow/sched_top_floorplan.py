@@ -52,14 +52,14 @@ for name, (x, y, orient) in cluster.items():
         f"-orientation {orient}")
     slices[name].setPlacementStatus("FIRM")
 
-# No cell goes under a slice. The middle channel keeps its rows under a soft
-# blockage: global placement leaves it empty, and repair and legalization
-# may put repeaters there, so that a net across the cluster is buffered
-# halfway instead of in one span from strip to strip. The vertical channel
-# loses its rows beside the slices. Repeaters of every crossing near the
-# die's centre had been legalized into it, and their nets overflowed its
-# 9.6 um; without rows there they go to the middle channel or a strip, and
-# their nets cross the slices on M7.
+# No cell goes under a slice, and the channels between the slices have no
+# rows. Repeaters of every crossing near the die's centre had been legalized
+# into the vertical channel, and their nets overflowed its 9.6 um. Without
+# rows there they went to the middle channel, under a soft blockage, and on
+# the routed slice's views their chains along it overflowed the middle
+# channel by 2,550 on M6 (run record "Top 09: the top on the routed slice's
+# views"). The repeaters now stand in the strips and end blocks, and the
+# nets cross the slices on M7.
 for name in cluster:
     box = slices[name].getBBox()
     tools.cut_rows(box.xMin(), box.yMin(), box.xMax(), box.yMax())
@@ -68,9 +68,8 @@ channel_east = slices["u_slice1"].getBBox().xMax() - slice_width
 for name in ("u_slice0", "u_slice2"):
     box = slices[name].getBBox()
     tools.cut_rows(channel_west, box.yMin(), channel_east, box.yMax())
-middle_channel = (west, slices["u_slice2"].getBBox().yMax(), east_column + slice_width,
-                  slices["u_slice0"].getBBox().yMin())
-odb.dbBlockage_create(block, *middle_channel).setSoft()
+tools.cut_rows(west, slices["u_slice2"].getBBox().yMax(), east_column + slice_width,
+               slices["u_slice0"].getBBox().yMin())
 
 # ----------------------------------------------------------------------------
 # Descriptor banks

@@ -95,7 +95,9 @@ set min_clock_layer    M4
 
 # Buffers that repair drops over the cluster are moved to its edge before
 # legalization, where a bank column can still stand between them and a row.
-set place_displacement {60 60}
+# With no rows in the channels, a buffer moved off the cluster's centre is
+# about 110 um from the nearest strip row (60 um left two unplaced, DPL-0036).
+set place_displacement {120 120}
 
 # Nets between the end blocks run about 400 um through a strip. Repeaters
 # every 80 um keep each span near the delay of a gate.
