@@ -98,6 +98,15 @@ flow_10                 slice  global route  -58.0     -5,026      5.9     0    
 flow_10                 slice  detail route  -85.1     -2,939      -2.0    -         13      -
 loop_06, cf18b49        slice  placement     -9.0      -13         -       -         -       -
 loop_06                 slice  global route  -77.2     -16,696     5.4     0         -       -
+top_09 A, e2b16ea       top    placement     -140.1    -515        -       -         -       -
+top_09 A                top    clock tree    -331.0    -44,685     10.0    -         -       -
+top_09 A                top    global route  -         -           -       2,550     -       -
+top_09 B, bcccac7       top    placement     -200.0    -48,779     -       -         -       -
+top_09 B                top    clock tree    -543.1    -168,403    3.8     -         -       -
+top_09 B, unrepaired    top    global route  -729.6    -343,255    -128.9  0         -       -
+top_09 B                top    global route  -962.2    -378,334    -170.7  0         -       -
+flow_11, route repair   slice  repair        -47.2     -1,140      6.0     -         -       -
+flow_11, pass 9         slice  detail route  -         -           -       -         3,122   -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -145,6 +154,14 @@ synthesis on an empty build folder, and its stages from the threshold
 swaps on at commit 5253f2e. The loop_06 rows are of a change on a branch,
 not merged, built by make at four threads.
 
+The top_09 rows are the top built by make on the views of the routed slice
+of flow_10, with rows in the middle channel (A) and without them (B). Their
+placement row gives the placement stage's repair, and the row "unrepaired" the global route before its repair. The flow_11 rows are the
+repair stage on the routed slice of flow_10: the slack and hold after its
+repairs, on extracted parasitics for unchanged nets and estimates for the
+changed ones, and the violations of its detailed route after the last pass
+that had ended when the record was written.
+
 2. Records
 ==========
 
@@ -185,4 +202,6 @@ Record                                     Subject
 ``flow_09_graded_route.rst``               slice route with layer grading, critical nets first, full reroute after repair
 ``flow_10_slice_patches.rst``              router's patches kept through the swaps, route to pass 30, route repair and ECO route trials
 ``loop_06_insert_lookup.rst``              insert lookups and the offer copy, placed and globally routed, not merged
+``top_09_routed_slice_views.rst``          the top by make on the routed slice's views, middle channel without rows
+``flow_11_route_repair.rst``               repair on the routed slice with the wires and guides of unchanged nets kept
 =========================================  =================================================================

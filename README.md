@@ -44,16 +44,26 @@ grading and a full reroute after repair". Still open are these:
 - the grant loop at -58.3 ps extracted, against the +40 ps that the
   change of the cross-core pick needs.
 
-A repair stage for slew and hold on the routed database was tried and
-withdrawn, because its route restarted the whole slice.
+A repair stage on the routed database (`make slice-route-repair`, run
+record "Flow 11: repair on the routed slice, route kept") now keeps the
+wires and guides of every net that it does not change, so its route no
+longer starts the slice again. On the route of "Flow 10" it repaired
+slew, setup by sizing and hold to -47.2 ps and +6.0 ps on its estimates,
+with 78 cells added and 545 resized, but its route of the 1,847 changed
+nets read 25,349 violations after pass 0 and 3,122 after pass 9, still
+falling slowly when this status was written (section 3 of that record). The final stage therefore
+still reads the swap stage's database, and the figures below are those of
+"Flow 10".
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
-tree"). Its floorplan is now derived from the nets that run in the strips
-and end blocks (specification, section 9.3), and a placed top routes
-globally without overflow, also after its tree (run records "Top 07:
-floorplan derived from routing demand" and "Top 08: tree and global route
-on the derived floorplan"). The grid's missing rail vias, which caused the
+tree"). Its floorplan is derived from the nets that run in the strips and
+end blocks (specification, section 9.3). On the views of the routed slice
+of "Flow 10" the top built by `make` overflowed its global route by 2,550
+along the middle channel, where repeaters had been placed; with no rows in
+that channel it routes globally without overflow after its tree, at
+-543.1 ps after the tree against -331.0 ps (run record "Top 09: the top on
+the routed slice's views"). It has not been routed in detail. The grid's missing rail vias, which caused the
 25.7% drop, are fixed, so far seen by a placement-stage probe only. The
 top's clock tree, balanced on the placement's wire model, does not hold on
 the global route (hold -102.1 ps), and the top has not been routed in
@@ -92,8 +102,8 @@ the run that made it and its commit.
 | Slice setup and hold, extracted | met | setup -85.1 ps at SS, hold -2.0 ps at FF | - | run record "Flow 10", ca940f7 |
 | Grant-loop slack kept for the change | >= 40 ps | -58.3 ps extracted | - | `check-loop-slack`, run record "Flow 10", ca940f7 |
 | Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 10", ca940f7 |
-| Top placed setup slack, SS | no worse than -50 ps | -384.7 ps on the derived floorplan, slice views estimated | - | run record "Top 07", 517f458 |
-| Top global-route overflow | 0 | 0 after the tree (derived floorplan, 30 extra passes) | - | run record "Top 08", ab80edc |
+| Top placed setup slack, SS | no worse than -50 ps | -200.0 ps on the slice views of "Flow 10" with no rows in the middle channel (-140.1 ps with rows, which overflowed) | - | run record "Top 09", run B, bcccac7 |
+| Top global-route overflow | 0 | 0 after the tree on the slice views of "Flow 10" (2,550 with rows in the middle channel) | - | run record "Top 09", run B, bcccac7 |
 | Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
 | Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 10" and "Flow 06"; run record "Top 07" |
@@ -161,10 +171,13 @@ paths take the super-low flavour of the same footprint, so no wire moves,
 and swaps near hold paths are taken back. The swaps are decided on an
 extraction and applied to the routed database in a second session, because
 extraction drops the detailed router's patches from its session's database.
-Slew, load and hold are then repaired on the same extraction
-(`5_5_route_repair`). Only the new and resized cells are legalized, the nets
-whose pins changed lose their wires and are routed again, and every other
-net keeps its wires and the guides that the detailed route left.
+A repair stage on the same extraction (`make slice-route-repair`, stages
+`5_5_repaired` and `5_5_route_repair`) mends slew and load, sizes cells for
+setup and buffers hold. Only the new and resized cells are legalized, the
+nets whose pins changed lose their wires and are routed again, and every
+other net keeps its wires and the guides that the detailed route left. The
+final stage does not read it yet, since its route has not been shown to
+converge (run record "Flow 11: repair on the routed slice, route kept").
 
 The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
 are written from the routed slice with its extracted parasitics, so the top's
