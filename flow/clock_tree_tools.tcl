@@ -181,32 +181,12 @@ proc nearest_centre {point centres} {
     return $best
 }
 
-# The ungated registers on a clock net are split into compact groups of
-# about group_size by k-means on their locations, seeded from the register
-# nearest x0 y0 (dbu, the root) and then always from the register farthest
-# from every seed. Each group moves to a net of its own behind a tap buffer
-# at its centroid, so that the tree builder gives every group a local tree.
-proc insert_clock_taps {root x0 y0 group_size buffer_name} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer_name]
-
-    set pins {}
-    set points {}
-    foreach iterm [$root getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
-            && ![clock_gate_cell $inst]} {
-            lappend pins $iterm
-            set box [$inst getBBox]
-            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
-                                 [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-        }
-    }
-    set count [llength $pins]
-    if {$count == 0} {
-        return
-    }
-    set groups [expr {max(1, round($count / double($group_size)))}]
+# Splits points {x y} into groups by Lloyd's iterations, seeded from the
+# point nearest (x0, y0) and then each time from the point farthest from the
+# seeds so far. Returns {members centres}: the point indices of each group
+# and the group's centre.
+proc cluster_points {points groups x0 y0} {
+    set count [llength $points]
 
     # Seeds
     set nearest [lindex [lsort -real -index 0 [lmap point $points {
@@ -263,6 +243,38 @@ proc insert_clock_taps {root x0 y0 group_size buffer_name} {
             break
         }
     }
+
+    return [list $members $centres]
+}
+
+# The ungated registers on a clock net are split into compact groups of
+# about group_size by k-means on their locations, seeded from the register
+# nearest x0 y0 (dbu, the root) and then always from the register farthest
+# from every seed. Each group moves to a net of its own behind a tap buffer
+# at its centroid, so that the tree builder gives every group a local tree.
+proc insert_clock_taps {root x0 y0 group_size buffer_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_name]
+
+    set pins {}
+    set points {}
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+            && ![clock_gate_cell $inst]} {
+            lappend pins $iterm
+            set box [$inst getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                                 [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+    }
+    set count [llength $pins]
+    if {$count == 0} {
+        return
+    }
+    set groups [expr {max(1, round($count / double($group_size)))}]
+
+    lassign [cluster_points $points $groups $x0 $y0] members centres
 
     # Groups far below the size join their nearest neighbours, so that no
     # tap serves a stray register.
@@ -535,6 +547,90 @@ proc balance_clock_branches {port_name insertion delay_cell step passes level {c
 # ----------------------------------------------------------------------------
 # Block feeds
 # ----------------------------------------------------------------------------
+
+# Clock hubs: the loads of the root net (taps and clock gates) are split
+# into groups by place, each group gets a hub buffer at its centre, and each
+# hub is fed from one hub root buffer at (x0, y0) by a repeater chain
+# (clock_feed). The tree builder then has no net that spans the die. Returns
+# the hub root buffer, whose input is the registers' common point.
+proc insert_clock_hubs {root x0 y0 hub_count hub_master_name feed_master_name spacing} {
+    set block       [ord::get_db_block]
+    set hub_master  [[ord::get_db] findMaster $hub_master_name]
+    set feed_master [[ord::get_db] findMaster $feed_master_name]
+
+    set pins {}
+    set points {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lappend pins $iterm
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+                             [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    if {[llength $pins] < $hub_count} {
+        error "clock hubs: $hub_count hubs for [llength $pins] loads of [$root getName]"
+    }
+
+    set hub_root [odb::dbInst_create $block $hub_master clkhub_root]
+    $hub_root setLocation $x0 $y0
+    $hub_root setPlacementStatus PLACED
+    [$hub_root findITerm A] connect $root
+    set source [odb::dbNet_create $block clkhub_root_net]
+    $source setSigType CLOCK
+    [$hub_root findITerm Y] connect $source
+
+    lassign [cluster_points $points $hub_count $x0 $y0] members centres
+    set hub 0
+    set longest 0.0
+    set repeaters 0
+    foreach group_members $members centre $centres {
+        if {[llength $group_members] == 0} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $hub_master clkhub_$hub]
+        $buffer setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clkhub_${hub}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach i $group_members {
+            set iterm [lindex $pins $i]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [clock_feed $source $x0 $y0 [$buffer findITerm A] $feed_master $spacing \
+                     clkfeed_hub_$hub] count blocked length
+        set longest [expr {max($longest, $length)}]
+        incr repeaters $count
+        incr hub
+    }
+    puts [format "Clock hubs on %s: %d for %d loads, %d feed repeaters, longest feed %.1f um" \
+        [$root getName] $hub [llength $pins] $repeaters $longest]
+    return $hub_root
+}
+
+# Nets that drive a register's or a clock gate's clock pin, except those
+# named: the nets on which the tree builder builds.
+proc clock_leaf_nets {skipped} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getName] in $skipped} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                && ![[$inst getMaster] isBlock]
+                && ([[$inst getMaster] isSequential] || [clock_gate_cell $inst])} {
+                lappend names [$net getName]
+                break
+            }
+        }
+    }
+    return $names
+}
 
 # A repeater chain from a clock net, starting at x0 y0 (dbu), to one pin,
 # along the L of the two that puts fewer repeaters over blocks and memories,

@@ -84,6 +84,20 @@ if {[info exists clock_tap_size]} {
     insert_clock_taps $tap_root [$pin_box xMin] [$pin_box yMin] $clock_tap_size [lindex $clock_buffers 0]
     set moved_cells 1
 }
+# The tree builder's tree of the root net spanned the die, and its inner
+# buffers, whose places fell over the slices and the channels without rows,
+# were legalized into the strips on both sides: on the top of run record
+# "Top 09", run B, the path to one tap ran from the root at the east edge
+# to the south strip, the north strip, the south strip again and up to the
+# middle channel's end: 630 ps at SS over six buffers, on the tree stage's
+# placement estimates. Hubs fed by repeater chains replace that tree.
+set tree_nets {}
+if {[info exists clock_hub_count]} {
+    insert_clock_hubs $tap_root [$pin_box xMin] [$pin_box yMin] $clock_hub_count \
+        $clock_hub_buffer $clock_feed_buffer $clock_feed_spacing
+    set tree_nets [clock_leaf_nets [list [$clock_root getName] [$tap_root getName] clkhub_root_net]]
+    set moved_cells 1
+}
 if {$moved_cells} {
     set_placement_padding -global -left $place_padding -right $place_padding
     detailed_placement -max_displacement $repair_displacement
@@ -95,6 +109,12 @@ if {$moved_cells} {
 
 if {![info exists clock_tree_args]} {
     set clock_tree_args {}
+}
+if {[llength $tree_nets] > 0} {
+    puts "Nets for the tree builder: [llength $tree_nets]"
+    # One string of names: as a Tcl list, names with escaped brackets are
+    # braced, and the tree builder does not find them (CTS-0056).
+    lappend clock_tree_args -clk_nets [join $tree_nets " "]
 }
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
@@ -130,10 +150,45 @@ if {[info exists clock_balance_cell]} {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Stray sinks and branch balance
+# ----------------------------------------------------------------------------
+
+if {[info exists clock_stray_distance]} {
+    separate_stray_sinks clk [[ord::get_db] findMaster [lindex $clock_buffers 0]] $clock_stray_distance
+}
+
+# Every tap, gate and block feed is held within one delay step of the latest,
+# a block counting with its view's insertion delay.
+if {[info exists clock_balance_cell]} {
+    set insertion [dict create]
+    foreach master $block_cells {
+        dict set insertion $master [lindex [block_insertion_delay \
+            build/$master/${master}_$clock_balance_corner.lib clk] 1]
+    }
+    # The tree builder's part of the tree starts at the one root load that is
+    # not a block feed.
+    set common ""
+    if {[info exists clock_pin_root]} {
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm isInputSignal] && ![string match clkfeed_* [[$iterm getInst] getName]]} {
+                set common $iterm
+            }
+        }
+    }
+    set goal [balance_clock_branches clk $insertion $clock_balance_cell $clock_balance_step \
+                  $clock_balance_passes branch $common]
+    balance_clock_branches clk $insertion $clock_balance_cell $clock_balance_step \
+        $clock_balance_passes leaf "" $goal
+}
+
+# ----------------------------------------------------------------------------
 # Memories on the register tree
 # ----------------------------------------------------------------------------
 
-# A leaf net qualifies when only buffers stand between it and the clock
+# After the balance, so that a memory's clock comes through its leaf's
+# delay cells: hung before it, on the top of run record "Top 09", run B, a
+# bank was clocked at 553 ps at SS, and the slices' registers up to 1,287
+# ps. A leaf net qualifies when only buffers stand between it and the clock
 # port's net, so no memory is hung behind a clock gate.
 proc ungated_leaf {net root} {
     for {set depth 0} {$depth < 256} {incr depth} {
@@ -217,38 +272,6 @@ dict for {memory pins} $memory_leaves {
     }
     puts [format "%s: %d clock pins on %s, fed from %s (%.1f um away)" [$memory getName] \
         [llength $pins] $name [$feed getName] [ord::dbu_to_microns $best_distance]]
-}
-
-# ----------------------------------------------------------------------------
-# Stray sinks and branch balance
-# ----------------------------------------------------------------------------
-
-if {[info exists clock_stray_distance]} {
-    separate_stray_sinks clk [[ord::get_db] findMaster [lindex $clock_buffers 0]] $clock_stray_distance
-}
-
-# Every tap, gate and block feed is held within one delay step of the latest,
-# a block counting with its view's insertion delay.
-if {[info exists clock_balance_cell]} {
-    set insertion [dict create]
-    foreach master $block_cells {
-        dict set insertion $master [lindex [block_insertion_delay \
-            build/$master/${master}_$clock_balance_corner.lib clk] 1]
-    }
-    # The tree builder's part of the tree starts at the one root load that is
-    # not a block feed.
-    set common ""
-    if {[info exists clock_pin_root]} {
-        foreach iterm [$root_net getITerms] {
-            if {[$iterm isInputSignal] && ![string match clkfeed_* [[$iterm getInst] getName]]} {
-                set common $iterm
-            }
-        }
-    }
-    set goal [balance_clock_branches clk $insertion $clock_balance_cell $clock_balance_step \
-                  $clock_balance_passes branch $common]
-    balance_clock_branches clk $insertion $clock_balance_cell $clock_balance_step \
-        $clock_balance_passes leaf "" $goal
 }
 
 # ----------------------------------------------------------------------------

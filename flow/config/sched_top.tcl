@@ -133,6 +133,11 @@ set clock_gates_at_registers 1
 set clock_tap_size           40
 set clock_tree_args          {-no_insertion_delay -sink_clustering_size 16 -sink_clustering_max_diameter 30}
 
+# The taps and clock gates are split by place among hubs, each fed from the
+# root by a repeater chain of the slices' feed buffer and spacing.
+set clock_hub_count          12
+set clock_hub_buffer         BUFx24_ASAP7_75t_L
+
 # The slices leave the tree and get a repeater chain each from the root.
 set clock_feed_masters       {sched_slice}
 set clock_feed_buffer        BUFx24_ASAP7_75t_L
