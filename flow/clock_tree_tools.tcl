@@ -181,6 +181,24 @@ proc nearest_centre {point centres} {
     return $best
 }
 
+# A buffer at centre {x y} whose new net, ${name}_net, takes the pins of
+# the list pins at the indices members. Its input is left open.
+proc clock_group_buffer {master name centre pins members} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach i $members {
+        set iterm [lindex $pins $i]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $buffer
+}
+
 # Splits points {x y} into groups by Lloyd's iterations, seeded from the
 # point nearest (x0, y0) and then each time from the point farthest from the
 # seeds so far. Returns {members centres}: the point indices of each group
@@ -253,7 +271,6 @@ proc cluster_points {points groups x0 y0} {
 # from every seed. Each group moves to a net of its own behind a tap buffer
 # at its centroid, so that the tree builder gives every group a local tree.
 proc insert_clock_taps {root x0 y0 group_size buffer_name} {
-    set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_name]
 
     set pins {}
@@ -315,17 +332,9 @@ proc insert_clock_taps {root x0 y0 group_size buffer_name} {
             continue
         }
         set name "clktap_${tap}_[$root getName]"
-        set buffer [odb::dbInst_create $block $master $name]
-        $buffer setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
-        $buffer setPlacementStatus PLACED
+        set buffer [clock_group_buffer $master $name $centre $pins $group_members]
         [$buffer findITerm A] connect $root
-        set net [odb::dbNet_create $block "${name}_net"]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
         foreach i $group_members {
-            set iterm [lindex $pins $i]
-            $iterm disconnect
-            $iterm connect $net
             set radius [expr {max($radius, abs([lindex $points $i 0] - [lindex $centre 0])
                                            + abs([lindex $points $i 1] - [lindex $centre 1]))}]
         }
@@ -589,17 +598,7 @@ proc insert_clock_hubs {root x0 y0 hub_count hub_master_name feed_master_name sp
         if {[llength $group_members] == 0} {
             continue
         }
-        set buffer [odb::dbInst_create $block $hub_master clkhub_$hub]
-        $buffer setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clkhub_${hub}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        foreach i $group_members {
-            set iterm [lindex $pins $i]
-            $iterm disconnect
-            $iterm connect $net
-        }
+        set buffer [clock_group_buffer $hub_master clkhub_$hub $centre $pins $group_members]
         lassign [clock_feed $source $x0 $y0 [$buffer findITerm A] $feed_master $spacing \
                      clkfeed_hub_$hub] count blocked length
         set longest [expr {max($longest, $length)}]
