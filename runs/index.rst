@@ -107,6 +107,11 @@ top_09 B, unrepaired    top    global route  -729.6    -343,255    -128.9  0    
 top_09 B                top    global route  -962.2    -378,334    -170.7  0         -       -
 flow_11, route repair   slice  repair        -47.2     -1,140      6.0     -         -       -
 flow_11, pass 9         slice  detail route  -         -           -       -         3,122   -
+top_10 C, hubs          top    clock tree    -456.3    -129,633    8.8     -         -       -
+top_10 C                top    global route  -553.0    -347,417    -50.2   0         -       -
+top_10 D, 130f24f       top    clock tree    -427.4    -127,934    5.4     -         -       -
+top_10 D, unrepaired    top    global route  -446.3    -274,712    -97.9   0         -       -
+top_10 D                top    global route  -684.5    -398,939    -63.9   0         -       -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -162,6 +167,10 @@ repairs, on extracted parasitics for unchanged nets and estimates for the
 changed ones, and the violations of its detailed route after the last pass
 that had ended when the record was written.
 
+The top_10 rows are the tree and global-route stages of the top run by
+hand from the placed database of top_09 B, with clock hubs alone (C) and
+with the banks hung after the branch balance as well (D).
+
 2. Records
 ==========
 
@@ -204,4 +213,5 @@ Record                                     Subject
 ``loop_06_insert_lookup.rst``              insert lookups and the offer copy, placed and globally routed, not merged
 ``top_09_routed_slice_views.rst``          the top by make on the routed slice's views, middle channel without rows
 ``flow_11_route_repair.rst``               repair on the routed slice with the wires and guides of unchanged nets kept
+``top_10_clock_hubs.rst``                  clock hubs fed by repeater chains, banks after the balance, paths that miss
 =========================================  =================================================================

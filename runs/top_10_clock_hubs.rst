@@ -83,8 +83,11 @@ to a request register: ``u_slice1`` to ``req_repeat[49]_reg`` in run C, and
 (BUFx6f) drives a 50.8 fF net. Between the two global routes, run D's
 worst path was a scan link from ``u_slice3/scan_out[5]`` whose 72.2 fF
 wire over a slice takes 394.9 ps (-658.8 ps). The global route's repair
-therefore does not keep the tree's gain. Neither the paths nor the repair
-were changed for this record.
+therefore does not keep the tree's gain. The clocks also drift from the
+tree stage's estimates: the final report of run D pairs
+``req_repeat[1]_reg``, clocked at 1,014.0 ps, with ``u_slice0/clk`` at
+516.2 ps, 497.8 ps apart against the slice's insertion delay of 274.1 ps.
+Neither the paths nor the repair were changed for this record.
 
 3. What still misses, run D
 ===========================

@@ -61,14 +61,19 @@ tree"). Its floorplan is derived from the nets that run in the strips and
 end blocks (specification, section 9.3). On the views of the routed slice
 of "Flow 10" the top built by `make` overflowed its global route by 2,550
 along the middle channel, where repeaters had been placed; with no rows in
-that channel it routes globally without overflow after its tree, at
--543.1 ps after the tree against -331.0 ps (run record "Top 09: the top on
-the routed slice's views"). It has not been routed in detail. The grid's missing rail vias, which caused the
-25.7% drop, are fixed, so far seen by a placement-stage probe only. The
-top's clock tree, balanced on the placement's wire model, does not hold on
-the global route (hold -102.1 ps), and the top has not been routed in
-detail on the current RTL. Its core reset is now a registered copy per unit
-and strip (commit 22e5ed1), not yet placed.
+that channel it routes globally without overflow (run record "Top 09: the
+top on the routed slice's views"). The tree builder's tree of the root net
+then zigzagged between the strips and set the clock latency near 1.1 ns;
+clock hubs fed by repeater chains now replace it. The global route's
+setup went from -729.6 ps to -446.3 ps before its repair; after the repair
+it reads -684.5 ps against -962.2 ps, and hold -63.9 ps against -170.7 ps
+(run record "Top 10: clock hubs on the routed slice's views"). The paths that miss most carry
+the slices' summaries and grants to the steering registers in one cycle
+and would miss by about 300 ps with an ideal tree, so the floorplan or the
+steering pipeline must change before the top can close. The top has not
+been routed in detail on the current RTL. The grid's missing rail vias,
+which caused the 25.7% drop, are fixed, so far seen by a placement-stage
+probe only.
 
 The ECO revision (specification, section 12) runs the whole bench with its
 patch and model switch. Its layout stage splices the synthesized change at
@@ -103,7 +108,8 @@ the run that made it and its commit.
 | Grant-loop slack kept for the change | >= 40 ps | -58.3 ps extracted | - | `check-loop-slack`, run record "Flow 10", ca940f7 |
 | Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 10", ca940f7 |
 | Top placed setup slack, SS | no worse than -50 ps | -200.0 ps on the slice views of "Flow 10" with no rows in the middle channel (-140.1 ps with rows, which overflowed) | - | run record "Top 09", run B, bcccac7 |
-| Top global-route overflow | 0 | 0 after the tree on the slice views of "Flow 10" (2,550 with rows in the middle channel) | - | run record "Top 09", run B, bcccac7 |
+| Top global-route overflow | 0 | 0 after the tree on the slice views of "Flow 10" (2,550 with rows in the middle channel) | - | run record "Top 09", run B, bcccac7; run record "Top 10", run D, 130f24f |
+| Top setup and hold at global route | met | -684.5 ps and -63.9 ps at SS after repair (-446.3 ps before) with clock hubs | - | run record "Top 10", run D, 130f24f |
 | Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
 | Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 10" and "Flow 06"; run record "Top 07" |
