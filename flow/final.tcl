@@ -5,7 +5,8 @@
 source flow/common.tcl
 
 read_timing_views SS
-read_db $result_dir/5_4_timing_eco.odb
+# The routed stage that make names for the level
+read_db $result_dir/$::env(ROUTED_STAGE).odb
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

@@ -1,29 +1,32 @@
 # ============================================================================
-# reroute.tcl: route again only the nets that a change on a routed database
-# touched, keeping the wires of every other net
+# reroute.tcl: route a routed database again after a change, from the
+# guides that its detailed route followed
 # ============================================================================
 #
-# A session that reads a routed database and runs detailed_route keeps the
-# wires of each net whose guides are still those that the detailed route
-# left: on the routed slice, with the wires of 13 nets removed, pass 0 read
-# 576 violations, where the slice's first route read 43,633. The incremental global route of
-# such a session writes new guides for every net, and the router then rips
-# up every wire that leaves them: pass 0 read 21,674 violations at 30% (run
-# record "Flow 10: slice pass with the router's patches kept, route to pass
-# 30", section 4). So the guides are saved before the change and given back
-# to every net that keeps its wires. The incremental global route also
-# removes the wires of every net that the resizer visited, even when a
-# trial move was undone: after slew and hold repair, 1,887 nets whose pins
-# had not changed had lost their wires, and pass 0 read 19,116 violations
-# at 30%. So the wires are detached from their nets for the change and
-# attached again to every net whose pins did not change.
+# The incremental global route of a session that reads a routed database
+# starts from an empty grid and writes new guides for every net; the router
+# then rips up each wire that leaves them: on the routed slice pass 0 read
+# 21,674 violations at 30% with those guides, and 194 at 40% with the
+# detailed route's own guides kept (run record "Flow 10: slice pass with
+# the router's patches kept, route to pass 30", section 4). So the guides
+# are saved before the change and given back to every net whose pins did
+# not change.
 #
-# Use: reroute_save_guides and reroute_hold_wires before global_route
+# Wires kept for the unchanged nets made a slow route: the router keeps
+# wired nets in place in its first passes, and the new and resized cells
+# stand on them. After a repair that added 78 cells and resized 545, the
+# 1,847 changed nets read 25,349 violations after pass 0 and 3,122 after
+# pass 9 (run record "Flow 11: repair on the routed slice, route kept"),
+# where the slice's first route read 647 after pass 9. So every signal
+# wire is removed before the change, and the router routes every net
+# again, each within its guides.
+#
+# Use: reroute_save_guides and reroute_remove_wires before global_route
 # -start_incremental; the change; global_route -end_incremental;
-# reroute_return_wires and reroute_restore_guides with the touched nets;
-# reroute_detailed_route.
+# reroute_restore_guides with the changed nets; reroute_detailed_route.
 
-# Each net's guides, as lists of layer, via layer, box and congestion flag
+# Each net's guides, as lists of layer, via layer, box, congestion flag and
+# whether the guide reaches a pin
 proc reroute_save_guides {} {
     set guides [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -31,7 +34,7 @@ proc reroute_save_guides {} {
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-                              [$box xMax] [$box yMax] [$guide isCongested]]
+                              [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
         }
         dict set guides [$net getName] $list
     }
@@ -55,43 +58,27 @@ proc reroute_restore_guides {guides rerouted} {
             odb::dbGuide_destroy $guide
         }
         foreach entry $list {
-            lassign $entry layer via_layer x0 y0 x1 y1 congested
-            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+            lassign $entry layer via_layer x0 y0 x1 y1 congested to_pin
+            set guide [odb::dbGuide_create $net $layer $via_layer \
+                           [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $guide setIsConnectedToTerm $to_pin
         }
         incr restored
     }
     return $restored
 }
 
-# Detaches every net's wires and returns them by net name
-proc reroute_hold_wires {} {
-    set wires [dict create]
+# Removes the wires of every signal net and returns how many nets had them
+proc reroute_remove_wires {} {
+    set removed 0
     foreach net [[ord::get_db_block] getNets] {
         set wire [$net getWire]
         if {$wire ne "NULL" && ![$net isSpecial]} {
-            $wire detach
-            dict set wires [$net getName] $wire
-        }
-    }
-    return $wires
-}
-
-# Attaches the held wires again to every net that is not in the dict
-# rerouted, and destroys the others. A net that gained wires meanwhile
-# keeps neither. Returns how many nets got their wires back.
-proc reroute_return_wires {wires rerouted} {
-    set block [ord::get_db_block]
-    set returned 0
-    dict for {name wire} $wires {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [dict exists $rerouted $name] || [$net getWire] ne "NULL"} {
             odb::dbWire_destroy $wire
-            continue
+            incr removed
         }
-        odb::dbWire_attach $wire $net
-        incr returned
     }
-    return $returned
+    return $removed
 }
 
 # Removes a net's wires, so that the detailed route routes it again
@@ -139,6 +126,7 @@ proc reroute_markers {file_name} {
 # wires of every net in that file before it routes.
 proc reroute_detailed_route {report_file log_file no_access args} {
     set block [ord::get_db_block]
+    set names {}
     if {[file exists $no_access]} {
         set file [open $no_access]
         set names [split [string trim [read $file]] \n]
@@ -172,8 +160,12 @@ proc reroute_detailed_route {report_file log_file no_access args} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             fail "detailed route: no net at pin $pin_name"
         }
-        puts "Pin $pin_name has no access point: net [[$iterm getNet] getName] is routed again"
-        puts $file [[$iterm getNet] getName]
+        set name [[$iterm getNet] getName]
+        if {$name in $names} {
+            fail "detailed route: pin $pin_name has no access point again, after its net lost its wires"
+        }
+        puts "Pin $pin_name has no access point: net $name is routed again"
+        puts $file $name
     }
     close $file
     exit 3

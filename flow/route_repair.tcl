@@ -1,5 +1,5 @@
 # ============================================================================
-# route_repair.tcl: slew, load and hold repair on the routed database
+# route_repair.tcl: slew, load, setup and hold repair on the routed database
 # ============================================================================
 
 source flow/common.tcl
@@ -53,8 +53,9 @@ report_electrical 5_5_route_repair_before
 # ----------------------------------------------------------------------------
 
 # Each signal net's pins, with the masters and places of their cells. A net
-# whose entry differs after the repairs has its wires removed and is routed
-# again.
+# whose entry differs after the repairs gets new guides from the global
+# route; every other net keeps the guides of the detailed route. Every net
+# is routed again (flow/reroute.tcl).
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -83,7 +84,7 @@ proc cell_masters {} {
 set pins_before    [net_pins]
 set masters_before [cell_masters]
 set guides_before  [reroute_save_guides]
-set wires_before   [reroute_hold_wires]
+puts "Wires removed from [reroute_remove_wires] nets"
 
 # ----------------------------------------------------------------------------
 # Repairs
@@ -198,34 +199,25 @@ set rerouted [dict create]
 dict for {name terms} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
         dict set rerouted $name 1
-        reroute_destroy $name
     }
 }
 
-# The nets that the detailed route left in rule violations lose their wires
-# as well and are routed again around the new cells.
+# The nets that the detailed route left in rule violations get new guides
+# as well.
 set violation_nets [reroute_violation_nets $report_dir/5_3_route_drc.rpt]
 foreach name $violation_nets {
     dict set rerouted $name 1
-    reroute_destroy $name
 }
-puts "Nets in the detailed route's violations, routed again: [llength $violation_nets]"
+puts "Nets in the detailed route's violations, with new guides: [llength $violation_nets]"
 
 if {[catch {global_route -end_incremental -congestion_report_file $report_dir/5_5_congestion.rpt} message]} {
     fail "global route, end of the incremental route: $message"
 }
 check_guard_layer $route_guard_layer
 
-set returned [reroute_return_wires $wires_before $rerouted]
 set restored [reroute_restore_guides $guides_before $rerouted]
-puts "Wires returned to $returned nets, guides of the detailed route to $restored"
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-puts "Nets to route: $unrouted, of which [dict size $rerouted] touched by the repairs or in violations"
+puts "Guides of the detailed route given back to $restored nets,\
+    new guides for [dict size $rerouted] touched by the repairs or in violations"
 
 # The changed nets' estimates follow their cells' final places.
 foreach name [dict keys $rerouted] {
@@ -244,8 +236,8 @@ close $file
 # Reports
 # ----------------------------------------------------------------------------
 
-puts "Cells added $added, resized $resized, removed $removed; nets rerouted [dict size $rerouted]"
-puts "Parasitics below: extracted for unchanged nets, estimated for the [dict size $rerouted] to route"
+puts "Cells added $added, resized $resized, removed $removed; nets with new guides [dict size $rerouted]"
+puts "Parasitics below: extracted for unchanged nets, estimated for the [dict size $rerouted] changed"
 report_stage 5_5_route_repair
 report_electrical 5_5_route_repair
 

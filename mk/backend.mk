@@ -55,7 +55,8 @@ build/%/5_5_repaired.odb: build/%/stamps/5_5_repaired.sig
 # It also reads the detailed route's rule check, whose nets it routes again.
 build/%/stamps/5_5_repaired.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef \
                                  build/%/reports/5_3_route_drc.rpt flow/common.tcl \
-                                 flow/route_repair.tcl constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+                                 flow/route_repair.tcl flow/reroute.tcl constraints/$$*.func.sdc \
+                                 $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_5_repaired.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # Each route session that stops on a pin without an access point (code 3)
@@ -70,7 +71,8 @@ build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
 	done; [ $$status -eq 0 ]
 	$(stamp_done)
 
-build/%/stamps/5_5_route_repair.sig: build/%/5_5_repaired.odb flow/common.tcl flow/reroute_route.tcl FORCE
+build/%/stamps/5_5_route_repair.sig: build/%/5_5_repaired.odb flow/common.tcl flow/reroute_route.tcl \
+                                     flow/reroute.tcl FORCE
 	$(call stamp,build/$*/5_5_route_repair.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # The database, netlists, DEF, constraints and parasitics come from one session.
@@ -78,7 +80,7 @@ FINAL_FILES := 6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
                6_final_SS.spef 6_final_TT.spef 6_final_FF.spef
 
 build/%/6_final.odb: build/%/stamps/6_final.sig
-	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
+	LEVEL=$* SDC_FILE=constraints/$*.func.sdc ROUTED_STAGE=$(ROUTED_$*) \
 	  $(OPENROAD) -log $(@D)/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
 
@@ -87,9 +89,13 @@ build/%/6_final.odb: build/%/stamps/6_final.sig
 # stamp was older than each of them.
 $(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL_FILES))): build/%/6_final.odb ;
 
-build/%/stamps/6_final.sig: build/%/5_4_timing_eco.odb flow/common.tcl flow/final.tcl \
+# The final stage reads the slice's route repair and the top's swap stage.
+ROUTED_sched_slice := 5_5_route_repair
+ROUTED_sched_top   := 5_4_timing_eco
+
+build/%/stamps/6_final.sig: build/%/$$(ROUTED_$$*).odb flow/common.tcl flow/final.tcl \
                             constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
-	$(call stamp,$(addprefix build/$*/,$(FINAL_FILES)),openroad,$(SETTINGS),THREADS=$(THREADS))
+	$(call stamp,$(addprefix build/$*/,$(FINAL_FILES)),openroad,$(SETTINGS),THREADS=$(THREADS) ROUTED_STAGE=$(ROUTED_$*))
 
 build/%/6_report_func.txt: build/%/stamps/6_report_func.sig
 	LEVEL=$* MODE=func SDC_FILE=constraints/$*.func.sdc \
@@ -134,9 +140,6 @@ LEVEL_RESULTS = build/$(1)/6_final.gds build/$(1)/6_report_func.txt build/$(1)/6
 
 .PHONY: slice-cts slice-route slice-route-repair slice-final slice-gds top-cts top-route top-final top-gds
 
-# The repair on the routed slice (stages 5_5) is built on its own; the final
-# stage reads the swap stage's database until that route is shown clean
-# (run record "Flow 11: repair on the routed slice, route kept").
 slice-route-repair: build/sched_slice/5_5_route_repair.odb
 
 slice-cts:   build/sched_slice/5_1_cts.odb

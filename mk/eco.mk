@@ -110,13 +110,13 @@ ECO_FINAL := $(addprefix $(ECO_SLICE)/,6_final.odb 6_final.v 6_final_pg.v 6_fina
                                        6_final_SS.spef 6_final_TT.spef 6_final_FF.spef)
 
 $(ECO_FINAL) &: $(ECO_SLICE)/stamps/6_final.sig | $(ECO_ROOT)/build/sched_slice
-	$(eco_stage) SDC_FILE=constraints/sched_slice.func.sdc \
+	$(eco_stage) SDC_FILE=constraints/sched_slice.func.sdc ROUTED_STAGE=5_4_timing_eco \
 	  $(OPENROAD) -log build/sched_slice/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
 
 $(ECO_SLICE)/stamps/6_final.sig: $(ECO_SLICE)/5_4_timing_eco.odb flow/common.tcl flow/final.tcl \
                                  constraints/sched_slice.func.sdc FORCE
-	$(call stamp,$(ECO_FINAL),openroad,$(call settings,sched_slice),THREADS=$(THREADS))
+	$(call stamp,$(ECO_FINAL),openroad,$(call settings,sched_slice),THREADS=$(THREADS) ROUTED_STAGE=5_4_timing_eco)
 
 $(ECO_SLICE)/6_report_%.txt: $(ECO_SLICE)/stamps/6_report_%.sig | $(ECO_ROOT)/build/sched_slice
 	$(eco_stage) MODE=$* SDC_FILE=constraints/sched_slice.$*.sdc \
