@@ -1190,18 +1190,23 @@ the stage compares the two.
 The new cells are placed beside their loads and legalized with every other
 cell locked, so no base cell moves. The five flops join the nearest existing
 clock leaf, and one scan link between two flops of a chain is cut to take
-them. The touched nets, and the base nets whose wires cross a new cell on M1
-or M2, are routed again with every other net held as fixed wiring, and the
-routed nets are joined to the base database. The base flow's final stage
+them. The touched nets, and the base nets whose vias come down to M1 on or
+beside a new cell, lose their wires. An incremental global route gives
+guides to the nets whose pins changed, and every other net takes back the
+guides of the base's detailed route, so the detailed router keeps their
+wires and routes only the nets without wires. The base flow's final stage
 then places fill, extracts parasitics and writes the netlists and views. The
-top is not placed or routed again. So far the stage has run to the route of
-the touched nets on the routed slice of the first pass by make only, where
-that route did not come out clean and the spliced database before route
-was proved equivalent to the patched RTL (run record "ECO 02: layout stage
-on the routed slice"). On the current netlist the stage has found and
-proved the winners and placed the new cells on the globally routed
-database, which stood in for the routed base. The route and the later steps
-have not been run on it.
+top is not placed or routed again.
+
+So far the stage has run to the route of the touched nets only. On the
+routed slice of the first pass by make that route did not come out clean,
+and the spliced database before route was proved equivalent to the patched
+RTL (run record "ECO 02: layout stage on the routed slice"). On the routed
+slice of run record "Flow 10" every untouched net kept its wires, but the
+first detailed pass left 26,204 violations, nearly all between a rerouted
+net and a kept wire near the new cells, so the route was stopped (run record
+"ECO 03: route of the touched nets in place"). Fill, extraction and the
+later steps have not been run on it.
 
 The reference model takes the change as a switch (``eco=True``), and its
 traces of the ECO revision are in ``tests/cases`` beside those of the base.

@@ -341,6 +341,20 @@ print(f"Winner cut proved by SAT over {len(cone)} gates from {len(state)} regist
       f"every root and split is pick_valid & ~blocked")
 
 # ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+
+# The detailed route keeps the wires of every net whose guides are still
+# those that it left, and the incremental global route writes new guides for
+# each net that it routes. Each net's guides are therefore saved before the
+# splice and given back to every net whose pins the splice leaves as they
+# were.
+tcl("source flow/reroute.tcl")
+tcl("set base_guides [reroute_save_guides]; dict size $base_guides")
+tcl("eco_route_settings")
+tcl("global_route -start_incremental")
+
+# ----------------------------------------------------------------------------
 # New cells and nets
 # ----------------------------------------------------------------------------
 
@@ -657,8 +671,11 @@ for inst in new_cells:
     for iterm in inst.getITerms():
         if iterm.getSigType() not in ("POWER", "GROUND"):
             touch(iterm.getNet())
-# Nets of the base whose wires cross a new cell on M1 or M2, or come down
-# to M1 beside it, are routed again around the cell.
+# Nets of the base whose vias come down to M1 on or beside a new cell are
+# routed again around the cell. Wires that only pass over a new cell on M2
+# are kept, because clearing them too (903 more nets on this splice) about
+# doubled the violations of the first detailed pass. The detailed route
+# moves those that block a new pin once it repairs violations.
 margin = dbu // 20
 boxes = []
 for inst in new_cells:
@@ -677,11 +694,10 @@ for net in block.getNets():
     while not found and paths.getNextPath(path):
         while paths.getNextShape(path_shape):
             shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                if via.getBottomLayer().getName() != "M1":
-                    continue
-            elif shape.getTechLayer().getName() not in ("M1", "M2"):
+            if not shape.isVia():
+                continue
+            via = shape.getTechVia() or shape.getVia()
+            if via.getBottomLayer().getName() != "M1":
                 continue
             for x_min, y_min, x_max, y_max in boxes:
                 if shape.xMin() < x_max and shape.xMax() > x_min \
@@ -692,43 +708,41 @@ for net in block.getNets():
                 break
     if found:
         crossing[net.getName()] = net
-print(f"{len(crossing)} routed nets cross the new cells and are routed again")
+print(f"{len(crossing)} routed nets come down beside the new cells and are routed again")
 if any(len(list(net.getGuides())) == 0 for net in crossing.values()):
     fail("a net that crosses the new cells has no route guide in the base")
-touched.update(crossing)
 record["nets_crossing_new_cells"] = len(crossing)
 
-# The global router of the route session does not see the held wires, so
-# the crossing nets, whose pins are unchanged, keep the base's guides.
-guides = {}
-for name, net in crossing.items():
-    guides[name] = []
-    for guide in net.getGuides():
-        box = guide.getBox()
-        via_layer = guide.getViaLayer()
-        guides[name].append([guide.getLayer().getName(), via_layer.getName() if via_layer else "",
-                             box.xMin(), box.yMin(), box.xMax(), box.yMax(),
-                             guide.isConnectedToTerm()])
-with open(f"{result_dir}/eco_base_guides.json", "w") as file:
-    json.dump(guides, file)
-
+changed = dict(touched)
+touched.update(crossing)
 rerouted = 0
 for name, net in sorted(touched.items()):
-    wire = net.getWire()
-    if wire is not None:
-        odb.dbWire.destroy(wire)
+    if net.getWire() is not None:
         rerouted += 1
+    tcl(f"reroute_destroy {{{name}}}")
 tcl("global_connect")
-print(f"ECO: {len(new_cells)} cells added, {len(touched)} nets touched, {rerouted} routed nets cleared")
 
-# The touched nets are routed apart, with every other net held (eco_route.py).
+# Where the new routes overflow a gcell, the global router would remove the
+# wires of every net crossing it and route those nets again (6,642 nets on
+# this splice), so the overflow is left to the detailed route.
+tcl("global_route -end_incremental -allow_congestion")
+
+# The crossing nets keep their pins, so they take the base's guides back as
+# well and are routed again inside them.
+tcl("set changed_nets [dict create]")
+for name in changed:
+    tcl(f"dict set changed_nets {{{name}}} 1")
+restored = int(tcl("reroute_restore_guides $base_guides $changed_nets"))
+print(f"ECO: {len(new_cells)} cells added, {len(touched)} nets touched, {rerouted} routed nets cleared, "
+      f"{len(changed)} nets on new guides, base guides restored on {restored} nets")
+
 record.update({
     "cells_added": len(new_cells),
     "flops_added": [inst.getName() for inst in flops],
     "nets_touched": sorted(touched),
+    "nets_changed": len(changed),
     "routed_nets_cleared": rerouted,
 })
 with open(f"{report_dir}/eco_slice.json", "w") as file:
     json.dump(record, file, indent=2)
 tcl(f"write_db {result_dir}/eco_splice.odb")
-tcl(f"write_def {result_dir}/eco_splice.def")

@@ -24,21 +24,3 @@ proc eco_legalize {displacement} {
         fail "check_placement: $message"
     }
 }
-
-# Only the touched nets are routed here, since every other net is held as
-# special wiring. Routed in place, with every net free, the router stopped on
-# a pin of an untouched cell that it found no access to (DRT-1231).
-proc eco_detailed_route {report_dir} {
-    global detail_route_args
-    if {[catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -drc_report_iter_step 1 \
-                    -verbose 1 {*}$detail_route_args} message]} {
-        fail "detailed route: $message"
-    }
-}
-
-proc eco_route_markers {report_dir} {
-    set report [open $report_dir/eco_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $report]]
-    close $report
-    return $markers
-}

@@ -17,7 +17,8 @@
 # change; reroute_destroy on each touched net; global_route
 # -end_incremental; reroute_restore_guides; reroute_detailed_route.
 
-# Each net's guides, as lists of layer, via layer, box and congestion flag
+# Each net's guides, as lists of layer, via layer, box and the congestion
+# and pin flags
 proc reroute_save_guides {} {
     set guides [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -25,7 +26,7 @@ proc reroute_save_guides {} {
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
-                              [$box xMax] [$box yMax] [$guide isCongested]]
+                              [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm]]
         }
         dict set guides [$net getName] $list
     }
@@ -49,8 +50,9 @@ proc reroute_restore_guides {guides rerouted} {
             odb::dbGuide_destroy $guide
         }
         foreach entry $list {
-            lassign $entry layer via_layer x0 y0 x1 y1 congested
-            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+            lassign $entry layer via_layer x0 y0 x1 y1 congested to_pin
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $guide setIsConnectedToTerm $to_pin
         }
         incr restored
     }

@@ -88,22 +88,29 @@ $(ECO_SLICE)/stamps/eco_refused.sig: $(ECO_DIR)/rtl/.patched $(ECO_DIR)/rtl/slic
                                      flow/eco_delta.py flow/eco_synth.tcl FORCE
 	$(call stamp,$(ECO_SLICE)/eco_refused.json,yosys,$(call settings,sched_slice))
 
-# Splice and legalization on the base database, route of the touched nets
-# with every other net held, and the routed nets joined to the rest
-$(ECO_SLICE)/5_4_timing_eco.odb: $(ECO_SLICE)/stamps/eco_slice.sig
+# Splice and legalization on the base database, then the incremental global
+# route of the touched nets
+$(ECO_SLICE)/eco_splice.odb: $(ECO_SLICE)/stamps/eco_splice.sig
 	LEVEL=sched_slice ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_SLICE) \
 	  $(OPENROAD_PYTHON) -log $(ECO_SLICE)/logs/eco_1_splice.log flow/eco_slice.py
-	LEVEL=sched_slice ECO_DIR=$(ECO_SLICE) \
-	  $(OPENROAD_PYTHON) -log $(ECO_SLICE)/logs/eco_2_route.log flow/eco_route.py
-	LEVEL=sched_slice ECO_DIR=$(ECO_SLICE) \
-	  $(OPENROAD) -log $(ECO_SLICE)/logs/eco_3_join.log flow/eco_join.tcl
 	$(stamp_done)
 
-$(ECO_SLICE)/stamps/eco_slice.sig: $(ECO_BASE)/6_final.odb $(ECO_SLICE)/eco_refused.json \
-                                   flow/common.tcl flow/eco_slice.tcl flow/eco_slice.py \
-                                   flow/eco_netlist.py flow/eco_route.py flow/eco_join.tcl FORCE
-	$(call stamp,$(ECO_SLICE)/5_4_timing_eco.odb,openroad yosys,$(call settings,sched_slice),\
+$(ECO_SLICE)/stamps/eco_splice.sig: $(ECO_BASE)/6_final.odb $(ECO_SLICE)/eco_refused.json \
+                                    flow/common.tcl flow/eco_slice.tcl flow/eco_slice.py \
+                                    flow/eco_netlist.py flow/reroute.tcl FORCE
+	$(call stamp,$(ECO_SLICE)/eco_splice.odb,openroad yosys,$(call settings,sched_slice),\
 	  THREADS=$(THREADS) ECO_BASE=$(ECO_BASE))
+
+# Detailed route of the touched nets, every other net keeping its wires.
+# Its database takes the name that the final stage reads.
+$(ECO_SLICE)/5_5_route_repair.odb: $(ECO_SLICE)/stamps/eco_route.sig | $(ECO_ROOT)/build/sched_slice
+	$(eco_stage) $(OPENROAD) -log build/sched_slice/logs/eco_2_route.log flow/eco_route.tcl
+	$(stamp_done)
+
+$(ECO_SLICE)/stamps/eco_route.sig: $(ECO_SLICE)/eco_splice.odb flow/common.tcl flow/reroute.tcl \
+                                   flow/eco_route.tcl FORCE
+	$(call stamp,$(ECO_SLICE)/5_5_route_repair.odb,openroad,$(call settings,sched_slice),\
+	  THREADS=$(THREADS))
 
 # Fill, extraction, netlists and reports: the base flow's own scripts
 ECO_FINAL := $(addprefix $(ECO_SLICE)/,6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
@@ -114,7 +121,7 @@ $(ECO_FINAL) &: $(ECO_SLICE)/stamps/6_final.sig | $(ECO_ROOT)/build/sched_slice
 	  $(OPENROAD) -log build/sched_slice/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
 
-$(ECO_SLICE)/stamps/6_final.sig: $(ECO_SLICE)/5_4_timing_eco.odb flow/common.tcl flow/final.tcl \
+$(ECO_SLICE)/stamps/6_final.sig: $(ECO_SLICE)/5_5_route_repair.odb flow/common.tcl flow/final.tcl \
                                  constraints/sched_slice.func.sdc FORCE
 	$(call stamp,$(ECO_FINAL),openroad,$(call settings,sched_slice),THREADS=$(THREADS))
 
@@ -156,7 +163,7 @@ $(ECO_SLICE)/stamps/6_final_gds.sig: $(ECO_SLICE)/6_final.def flow/common.tcl fl
 ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/,sched_slice.lef sched_slice_SS.lib sched_slice_FF.lib \
                                              sched_slice_TT.lib)
 
-eco-slice: $(ECO_SLICE)/5_4_timing_eco.odb
+eco-slice: $(ECO_SLICE)/5_5_route_repair.odb
 
 eco-slice-final: $(ECO_FINAL) $(ECO_SLICE)/6_report_func.txt $(ECO_SLICE)/6_report_shift.txt \
                  $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/1_synth.v $(ECO_SLICE_VIEWS)

@@ -98,6 +98,7 @@ flow_10                 slice  global route  -58.0     -5,026      5.9     0    
 flow_10                 slice  detail route  -85.1     -2,939      -2.0    -         13      -
 loop_06, cf18b49        slice  placement     -9.0      -13         -       -         -       -
 loop_06                 slice  global route  -77.2     -16,696     5.4     0         -       -
+eco_03                  slice  ECO route     -         -           -       -         26,204  -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -122,6 +123,9 @@ RTL of 614f9ee with the mapping of 9d7abf0. The eco_02 row is the ECO
 layout stage on the routed slice of flow_07, stopped after the second pass
 of the route of the touched nets; its loop slack on placement estimates is
 in its record.
+
+The eco_03 row is the ECO route of the touched nets in place on the routed
+slice of flow_10 after its first pass, where the route was stopped.
 
 The top_07 rows are placed databases of the top of commit 517f458 on the
 floorplan of its record; their overflow is of a global route of the placed
@@ -185,4 +189,5 @@ Record                                     Subject
 ``flow_09_graded_route.rst``               slice route with layer grading, critical nets first, full reroute after repair
 ``flow_10_slice_patches.rst``              router's patches kept through the swaps, route to pass 30, route repair and ECO route trials
 ``loop_06_insert_lookup.rst``              insert lookups and the offer copy, placed and globally routed, not merged
+``eco_03_route_in_place.rst``              ECO route in place, global route's rip-up, violations against kept wires
 =========================================  =================================================================

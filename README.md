@@ -68,10 +68,11 @@ added, none moved), but its route of the touched nets did not come out
 clean (run record "ECO 02: layout stage on the routed slice"). On the
 current netlist the winner nets are now found in a simulation of the whole
 slice and proved, and the stage spliced 248 cells into the routed slice of
-run record "Flow 10". Its route of the touched nets, with every other net
-held as special wires, did not converge (36,160 violations after pass 2,
-nearly all between held nets), so the ECO revision has no routed database
-yet.
+run record "Flow 10". Its route of the touched nets now keeps every other
+net's wires in place, but the first detailed pass left 26,204 violations
+between rerouted nets and kept wires near the new cells, and the route was
+stopped (run record "ECO 03: route of the touched nets in place"), so the
+ECO revision has no routed database yet.
 
 The following table gives each target against the latest measured figure,
 the run that made it and its commit.
