@@ -1190,13 +1190,13 @@ the stage compares the two.
 The new cells are placed beside their loads and legalized with every other
 cell locked, so no base cell moves. The five flops join the nearest existing
 clock leaf, and one scan link between two flops of a chain is cut to take
-them. The touched nets, and the base nets whose vias come down to M1 on or
-beside a new cell, lose their wires. An incremental global route gives
-guides to the nets whose pins changed, and every other net takes back the
-guides of the base's detailed route, so the detailed router keeps their
-wires and routes only the nets without wires. The base flow's final stage
-then places fill, extracts parasitics and writes the netlists and views. The
-top is not placed or routed again.
+them. Every signal wire of the base is removed before the splice. An
+incremental global route gives guides to the nets whose pins changed, and
+every other net takes back the guides of the base's detailed route. The
+detailed route then routes every net again within its guides, in sessions
+as in the route repair. The base flow's final stage then places fill,
+extracts parasitics and writes the netlists and views. The top is not
+placed or routed again.
 
 So far the stage has run to the route of the touched nets only. On the
 routed slice of the first pass by make that route did not come out clean,
@@ -1206,7 +1206,8 @@ slice of run record "Flow 10" every untouched net kept its wires, but the
 first detailed pass left 26,204 violations, nearly all between a rerouted
 net and a kept wire near the new cells, so the route was stopped (run record
 "ECO 03: route of the touched nets in place"). Fill, extraction and the
-later steps have not been run on it.
+later steps have not been run on it. The detailed route with every wire
+removed has not been run yet.
 
 The reference model takes the change as a switch (``eco=True``), and its
 traces of the ECO revision are in ``tests/cases`` beside those of the base.

@@ -95,7 +95,6 @@ functions = netlist.read_functions(tcl("liberty_files SS").split())
 tcl(f"read_db {base_dir}/6_final.odb")
 tcl("remove_fillers")
 block = design.getBlock()
-dbu = block.getDbUnitsPerMicron()
 record = {"base": f"{base_dir}/6_final.odb"}
 
 # ----------------------------------------------------------------------------
@@ -344,13 +343,13 @@ print(f"Winner cut proved by SAT over {len(cone)} gates from {len(state)} regist
 # Incremental global route
 # ----------------------------------------------------------------------------
 
-# The detailed route keeps the wires of every net whose guides are still
-# those that it left, and the incremental global route writes new guides for
-# each net that it routes. Each net's guides are therefore saved before the
-# splice and given back to every net whose pins the splice leaves as they
-# were.
+# Every signal wire is removed and every net routed again within its guides,
+# as in the route repair: kept wires left 26,204 violations after pass 0
+# (run record "ECO 03: route of the touched nets in place"). Each net whose
+# pins the splice leaves as they were gets the base's guides back.
 tcl("source flow/reroute.tcl")
 tcl("set base_guides [reroute_save_guides]; dict size $base_guides")
+wires_removed = int(tcl("reroute_remove_wires"))
 tcl("eco_route_settings")
 tcl("global_route -start_incremental")
 
@@ -671,77 +670,21 @@ for inst in new_cells:
     for iterm in inst.getITerms():
         if iterm.getSigType() not in ("POWER", "GROUND"):
             touch(iterm.getNet())
-# Nets of the base whose vias come down to M1 on or beside a new cell are
-# routed again around the cell. Wires that only pass over a new cell on M2
-# are kept, because clearing them too (903 more nets on this splice) about
-# doubled the violations of the first detailed pass. The detailed route
-# moves those that block a new pin once it repairs violations.
-margin = dbu // 20
-boxes = []
-for inst in new_cells:
-    box = inst.getBBox()
-    boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
-paths = odb.dbWirePathItr()
-path = odb.dbWirePath()
-path_shape = odb.dbWirePathShape()
-crossing = {}
-for net in block.getNets():
-    wire = net.getWire()
-    if wire is None or net.getName() in touched:
-        continue
-    paths.begin(wire)
-    found = False
-    while not found and paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if not shape.isVia():
-                continue
-            via = shape.getTechVia() or shape.getVia()
-            if via.getBottomLayer().getName() != "M1":
-                continue
-            for x_min, y_min, x_max, y_max in boxes:
-                if shape.xMin() < x_max and shape.xMax() > x_min \
-                        and shape.yMin() < y_max and shape.yMax() > y_min:
-                    found = True
-                    break
-            if found:
-                break
-    if found:
-        crossing[net.getName()] = net
-print(f"{len(crossing)} routed nets come down beside the new cells and are routed again")
-if any(len(list(net.getGuides())) == 0 for net in crossing.values()):
-    fail("a net that crosses the new cells has no route guide in the base")
-record["nets_crossing_new_cells"] = len(crossing)
-
-changed = dict(touched)
-touched.update(crossing)
-rerouted = 0
-for name, net in sorted(touched.items()):
-    if net.getWire() is not None:
-        rerouted += 1
-    tcl(f"reroute_destroy {{{name}}}")
 tcl("global_connect")
+tcl("global_route -end_incremental")
 
-# Where the new routes overflow a gcell, the global router would remove the
-# wires of every net crossing it and route those nets again (6,642 nets on
-# this splice), so the overflow is left to the detailed route.
-tcl("global_route -end_incremental -allow_congestion")
-
-# The crossing nets keep their pins, so they take the base's guides back as
-# well and are routed again inside them.
-tcl("set changed_nets [dict create]")
-for name in changed:
-    tcl(f"dict set changed_nets {{{name}}} 1")
-restored = int(tcl("reroute_restore_guides $base_guides $changed_nets"))
-print(f"ECO: {len(new_cells)} cells added, {len(touched)} nets touched, {rerouted} routed nets cleared, "
-      f"{len(changed)} nets on new guides, base guides restored on {restored} nets")
+tcl("set touched_nets [dict create]")
+for name in touched:
+    tcl(f"dict set touched_nets {{{name}}} 1")
+restored = int(tcl("reroute_restore_guides $base_guides $touched_nets"))
+print(f"ECO: {len(new_cells)} cells added, wires removed from {wires_removed} nets, "
+      f"{len(touched)} nets touched on new guides, base guides restored on {restored} nets")
 
 record.update({
     "cells_added": len(new_cells),
     "flops_added": [inst.getName() for inst in flops],
     "nets_touched": sorted(touched),
-    "nets_changed": len(changed),
-    "routed_nets_cleared": rerouted,
+    "wires_removed": wires_removed,
 })
 with open(f"{report_dir}/eco_slice.json", "w") as file:
     json.dump(record, file, indent=2)

@@ -1,24 +1,32 @@
 # ============================================================================
-# reroute.tcl: route again only the nets that a change on a routed database
-# touched, keeping the wires of every other net
+# reroute.tcl: route a routed database again after a change, from the
+# guides that its detailed route followed
 # ============================================================================
 #
-# A session that reads a routed database and runs detailed_route keeps the
-# wires of each net whose guides are still those that the detailed route
-# left: on the routed slice, with the wires of 13 nets removed, pass 0 read
-# 576 violations, where the slice's first route read 43,633. The incremental global route of
-# such a session writes new guides for every net, and the router then rips
-# up every wire that leaves them: pass 0 read 21,674 violations at 30% (run
-# record "Flow 10: slice pass with the router's patches kept, route to pass
-# 30", section 4). So the guides are saved before the change and given back
-# to every net that keeps its wires.
+# The incremental global route of a session that reads a routed database
+# starts from an empty grid and writes new guides for every net; the router
+# then rips up each wire that leaves them: on the routed slice pass 0 read
+# 21,674 violations at 30% with those guides, and 194 at 40% with the
+# detailed route's own guides kept (run record "Flow 10: slice pass with
+# the router's patches kept, route to pass 30", section 4). So the guides
+# are saved before the change and given back to every net whose pins did
+# not change.
 #
-# Use: reroute_save_guides before global_route -start_incremental; the
-# change; reroute_destroy on each touched net; global_route
-# -end_incremental; reroute_restore_guides; reroute_detailed_route.
+# Wires kept for the unchanged nets made a slow route: the router keeps
+# wired nets in place in its first passes, and the new and resized cells
+# stand on them. After a repair that added 78 cells and resized 545, the
+# 1,847 changed nets read 25,349 violations after pass 0 and 3,122 after
+# pass 9 (run record "Flow 11: repair on the routed slice, route kept"),
+# where the slice's first route read 647 after pass 9. So every signal
+# wire is removed before the change, and the router routes every net
+# again, each within its guides.
+#
+# Use: reroute_save_guides and reroute_remove_wires before global_route
+# -start_incremental; the change; global_route -end_incremental;
+# reroute_restore_guides with the changed nets; reroute_detailed_route.
 
-# Each net's guides, as lists of layer, via layer, box and the congestion
-# and pin flags
+# Each net's guides, as lists of layer, via layer, box, congestion flag and
+# whether the guide reaches a pin
 proc reroute_save_guides {} {
     set guides [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -51,12 +59,26 @@ proc reroute_restore_guides {guides rerouted} {
         }
         foreach entry $list {
             lassign $entry layer via_layer x0 y0 x1 y1 congested to_pin
-            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            set guide [odb::dbGuide_create $net $layer $via_layer \
+                           [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
             $guide setIsConnectedToTerm $to_pin
         }
         incr restored
     }
     return $restored
+}
+
+# Removes the wires of every signal net and returns how many nets had them
+proc reroute_remove_wires {} {
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && ![$net isSpecial]} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    return $removed
 }
 
 # Removes a net's wires, so that the detailed route routes it again
@@ -94,42 +116,57 @@ proc reroute_markers {file_name} {
     return $markers
 }
 
-# Detailed route of the nets without wires. The router can stop on a pin of
-# a net that was never touched, finding no access point to it (DRT-1231);
-# on the routed slice these were scan-enable pins. That net's wires are then
-# removed too and the route runs again, up to the given number of runs.
-# Returns the names of the nets whose wires were removed for this reason.
-proc reroute_detailed_route {report_file log_file attempts args} {
+# Detailed route of the nets without wires, in a session that read the
+# database: the caller writes it when this returns. The router can stop on
+# a pin of a net that was never touched, finding no access point to it
+# (DRT-1231); on the routed slice these were two scan-enable pins. A second
+# detailed_route in the same session starts from the first one's half-done
+# pass, so the names of those nets are added to the file no_access and the
+# session ends with code 3. The next session, started by make, removes the
+# wires of every net in that file before it routes.
+proc reroute_detailed_route {report_file log_file no_access args} {
     set block [ord::get_db_block]
-    set added {}
-    for {set attempt 1} {1} {incr attempt} {
-        set status [catch {tee -file $log_file [list detailed_route -output_drc $report_file \
-                               -drc_report_iter_step 5 -verbose 1 {*}$args]} message]
-        if {!$status} {
-            break
-        }
-        set file [open $log_file]
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    set names {}
+    if {[file exists $no_access]} {
+        set file [open $no_access]
+        set names [split [string trim [read $file]] \n]
         close $file
-        if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= $attempts} {
-            fail "detailed route, run $attempt of at most $attempts: $message"
-        }
-        foreach {match pin_name} $pins {
-            set separator [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-            set iterm NULL
-            if {$inst ne "NULL"} {
-                set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+        foreach name $names {
+            if {$name ne ""} {
+                reroute_destroy $name
             }
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                fail "detailed route: no net at pin $pin_name"
-            }
-            set name [[$iterm getNet] getName]
-            puts "Pin $pin_name has no access point: wires of net $name removed"
-            lappend added $name
-            reroute_destroy $name
         }
+        puts "Nets without an access point in an earlier run, routed again: [llength $names]"
     }
-    puts "Detailed route: [reroute_markers $report_file] rule violations after $attempt run(s)"
-    return [lsort -unique $added]
+    if {![catch {tee -file $log_file [list detailed_route -output_drc $report_file \
+                     -drc_report_iter_step 5 -verbose 1 {*}$args]} message]} {
+        puts "Detailed route: [reroute_markers $report_file] rule violations"
+        return
+    }
+    set file [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$message ne "DRT-1231" || [llength $pins] == 0} {
+        fail "detailed route: $message"
+    }
+    set file [open $no_access a]
+    foreach {match pin_name} $pins {
+        set separator [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+        set iterm NULL
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin_name [expr {$separator + 1}] end]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "detailed route: no net at pin $pin_name"
+        }
+        set name [[$iterm getNet] getName]
+        if {$name in $names} {
+            fail "detailed route: pin $pin_name has no access point again, after its net lost its wires"
+        }
+        puts "Pin $pin_name has no access point: net $name is routed again"
+        puts $file $name
+    }
+    close $file
+    exit 3
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# route_repair.tcl: slew, load and hold repair on the routed database
+# route_repair.tcl: slew, load, setup and hold repair on the routed database
 # ============================================================================
 
 source flow/common.tcl
@@ -53,8 +53,9 @@ report_electrical 5_5_route_repair_before
 # ----------------------------------------------------------------------------
 
 # Each signal net's pins, with the masters and places of their cells. A net
-# whose entry differs after the repairs has its wires removed and is routed
-# again.
+# whose entry differs after the repairs gets new guides from the global
+# route; every other net keeps the guides of the detailed route. Every net
+# is routed again (flow/reroute.tcl).
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -83,6 +84,7 @@ proc cell_masters {} {
 set pins_before    [net_pins]
 set masters_before [cell_masters]
 set guides_before  [reroute_save_guides]
+puts "Wires removed from [reroute_remove_wires] nets"
 
 # ----------------------------------------------------------------------------
 # Repairs
@@ -107,6 +109,13 @@ if {[catch {global_route -start_incremental} message]} {
 }
 if {[catch {repair_design {*}$routed_repair_design_args} message]} {
     fail "repair_design: $message"
+}
+# Setup by sizing alone: the resizer's buffering builds its trees from the
+# global route, which this session does not hold (RSZ-0074). On the route of
+# run record "Flow 10" a trial of this call took -84.9 ps to -47.3 ps with
+# 301 cells resized and 6 cloned.
+if {[catch {repair_timing -setup -setup_margin 0 {*}$routed_repair_timing_args} message]} {
+    fail "repair_timing -setup: $message"
 }
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
     fail "repair_timing -hold: $message"
@@ -190,18 +199,16 @@ set rerouted [dict create]
 dict for {name terms} $pins_after {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
         dict set rerouted $name 1
-        reroute_destroy $name
     }
 }
 
-# The nets that the detailed route left in rule violations lose their wires
-# as well and are routed again around the new cells.
+# The nets that the detailed route left in rule violations get new guides
+# as well.
 set violation_nets [reroute_violation_nets $report_dir/5_3_route_drc.rpt]
 foreach name $violation_nets {
     dict set rerouted $name 1
-    reroute_destroy $name
 }
-puts "Nets in the detailed route's violations, routed again: [llength $violation_nets]"
+puts "Nets in the detailed route's violations, with new guides: [llength $violation_nets]"
 
 if {[catch {global_route -end_incremental -congestion_report_file $report_dir/5_5_congestion.rpt} message]} {
     fail "global route, end of the incremental route: $message"
@@ -209,7 +216,8 @@ if {[catch {global_route -end_incremental -congestion_report_file $report_dir/5_
 check_guard_layer $route_guard_layer
 
 set restored [reroute_restore_guides $guides_before $rerouted]
-puts "Guides of the detailed route restored on $restored nets"
+puts "Guides of the detailed route given back to $restored nets,\
+    new guides for [dict size $rerouted] touched by the repairs or in violations"
 
 # The changed nets' estimates follow their cells' final places.
 foreach name [dict keys $rerouted] {
@@ -219,26 +227,19 @@ foreach name [dict keys $rerouted] {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_clock_layer-$max_routing_layer
 
-foreach name [reroute_detailed_route $report_dir/5_5_route_drc.rpt $report_dir/5_5_detail_route.log \
-                  $routed_route_attempts {*}$detail_route_args] {
-    dict set rerouted $name 1
-}
-
 set file [open $report_dir/5_5_rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $rerouted]] \n]
 close $file
 
-check_antennas -report_file $report_dir/5_5_antennas.txt
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-puts "Cells added $added, resized $resized, removed $removed; nets rerouted [dict size $rerouted]"
-puts "Rule violations: [reroute_markers $report_dir/5_5_route_drc.rpt] after this route,\
-    [reroute_markers $report_dir/5_3_route_drc.rpt] after the first route"
-puts "Parasitics below: extracted for unchanged nets, estimated for the [dict size $rerouted] rerouted"
+puts "Cells added $added, resized $resized, removed $removed; nets with new guides [dict size $rerouted]"
+puts "Parasitics below: extracted for unchanged nets, estimated for the [dict size $rerouted] changed"
 report_stage 5_5_route_repair
 report_electrical 5_5_route_repair
 
-write_db $result_dir/5_5_route_repair.odb
+# The detailed route runs in sessions of its own (flow/reroute_route.tcl).
+write_db $result_dir/5_5_repaired.odb

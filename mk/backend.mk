@@ -24,7 +24,7 @@ build/%/stamps/5_2_global_route.sig: build/%/5_1_cts.odb flow/common.tcl flow/gl
                                      constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_2_global_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-build/%/5_3_detail_route.odb build/%/reports/5_3_route_drc.rpt: build/%/stamps/5_3_detail_route.sig
+build/%/5_3_detail_route.odb: build/%/stamps/5_3_detail_route.sig
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_3_detail_route.log flow/detail_route.tcl
 	$(stamp_done)
 
@@ -32,8 +32,7 @@ build/%/stamps/5_3_detail_route.sig: build/%/5_2_global_route.odb flow/common.tc
                                      $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_3_detail_route.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-# The route repair reads the extraction that the swaps were decided on.
-build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef: build/%/stamps/5_4_timing_eco.sig
+build/%/5_4_timing_eco.odb: build/%/stamps/5_4_timing_eco.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_4_timing_eco.log flow/timing_eco.tcl
 	LEVEL=$* $(OPENROAD) -log $(@D)/logs/5_4_timing_eco_apply.log flow/timing_eco_apply.tcl
@@ -44,29 +43,61 @@ build/%/stamps/5_4_timing_eco.sig: build/%/5_3_detail_route.odb flow/common.tcl 
                                    constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_4_timing_eco.odb build/$*/5_4_timing_eco.spef,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
+# The route repair reads the extraction that the swaps were decided on,
+# which the swap stage writes with its database.
+build/%/5_4_timing_eco.spef: build/%/5_4_timing_eco.odb ;
+
+build/%/5_5_repaired.odb: build/%/stamps/5_5_repaired.sig
 	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
 	  $(OPENROAD) -log $(@D)/logs/5_5_route_repair.log flow/route_repair.tcl
 	$(stamp_done)
 
 # It also reads the detailed route's rule check, whose nets it routes again.
-build/%/stamps/5_5_route_repair.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef \
-                                     build/%/reports/5_3_route_drc.rpt flow/common.tcl \
-                                     flow/route_repair.tcl constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
+build/%/stamps/5_5_repaired.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef \
+                                 build/%/reports/5_3_route_drc.rpt flow/common.tcl \
+                                 flow/route_repair.tcl flow/reroute.tcl constraints/$$*.func.sdc \
+                                 $$(VIEWS_$$*) FORCE
+	$(call stamp,build/$*/5_5_repaired.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
+
+# Detailed route sessions of level $(1) on its database $(2). Each session
+# that stops on a pin without an access point (code 3) names its net, and
+# the next one routes that net too, at most six in all.
+route_sessions = rm -f build/$(1)/5_5_no_access.txt && status=3 && run=0 && \
+	while [ $$status -eq 3 ] && [ $$run -lt 6 ]; do \
+	  run=$$((run + 1)); status=0; \
+	  LEVEL=$(1) ROUTE_STAGE=5_5 ROUTE_INPUT=$(2) $(OPENROAD) -log build/$(1)/logs/5_5_route_$$run.log \
+	    flow/reroute_route.tcl || status=$$?; \
+	done && [ $$status -eq 0 ]
+
+build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
+	$(call route_sessions,$*,5_5_repaired)
+	$(stamp_done)
+
+build/%/stamps/5_5_route_repair.sig: build/%/5_5_repaired.odb flow/common.tcl flow/reroute_route.tcl \
+                                     flow/reroute.tcl FORCE
 	$(call stamp,build/$*/5_5_route_repair.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
 # The database, netlists, DEF, constraints and parasitics come from one session.
 FINAL_FILES := 6_final.odb 6_final.v 6_final_pg.v 6_final.def 6_final.sdc \
                6_final_SS.spef 6_final_TT.spef 6_final_FF.spef
 
-$(addprefix build/%/,$(FINAL_FILES)): build/%/stamps/6_final.sig
-	LEVEL=$* SDC_FILE=constraints/$*.func.sdc \
+build/%/6_final.odb: build/%/stamps/6_final.sig
+	LEVEL=$* SDC_FILE=constraints/$*.func.sdc ROUTED_STAGE=$(ROUTED_$*) \
 	  $(OPENROAD) -log $(@D)/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
 
-build/%/stamps/6_final.sig: build/%/5_5_route_repair.odb flow/common.tcl flow/final.tcl \
+# The other files of the final session follow its database. As targets of
+# one pattern rule they made make run the session again, although their
+# stamp was older than each of them.
+$(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL_FILES))): build/%/6_final.odb ;
+
+# The final stage reads the slice's route repair and the top's swap stage.
+ROUTED_sched_slice := 5_5_route_repair
+ROUTED_sched_top   := 5_4_timing_eco
+
+build/%/stamps/6_final.sig: build/%/$$(ROUTED_$$*).odb flow/common.tcl flow/final.tcl \
                             constraints/$$*.func.sdc $$(VIEWS_$$*) FORCE
-	$(call stamp,$(addprefix build/$*/,$(FINAL_FILES)),openroad,$(SETTINGS),THREADS=$(THREADS))
+	$(call stamp,$(addprefix build/$*/,$(FINAL_FILES)),openroad,$(SETTINGS),THREADS=$(THREADS) ROUTED_STAGE=$(ROUTED_$*))
 
 build/%/6_report_func.txt: build/%/stamps/6_report_func.sig
 	LEVEL=$* MODE=func SDC_FILE=constraints/$*.func.sdc \
@@ -109,15 +140,17 @@ build/%/stamps/6_final_gds.sig: build/%/6_final.def flow/common.tcl flow/stream_
 
 LEVEL_RESULTS = build/$(1)/6_final.gds build/$(1)/6_report_func.txt build/$(1)/6_report_shift.txt
 
-.PHONY: slice-cts slice-route slice-final slice-gds top-cts top-route top-final top-gds
+.PHONY: slice-cts slice-route slice-route-repair slice-final slice-gds top-cts top-route top-final top-gds
+
+slice-route-repair: build/sched_slice/5_5_route_repair.odb
 
 slice-cts:   build/sched_slice/5_1_cts.odb
-slice-route: build/sched_slice/5_5_route_repair.odb
+slice-route: build/sched_slice/5_4_timing_eco.odb
 slice-final: $(call LEVEL_RESULTS,sched_slice) $(SLICE_VIEWS)
 slice-gds:   build/sched_slice/6_final.gds
 
 top-cts:     build/sched_top/5_1_cts.odb
-top-route:   build/sched_top/5_5_route_repair.odb
+top-route:   build/sched_top/5_4_timing_eco.odb
 top-final:   $(call LEVEL_RESULTS,sched_top)
 top-gds:     build/sched_top/6_final.gds
 

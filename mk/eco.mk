@@ -88,8 +88,8 @@ $(ECO_SLICE)/stamps/eco_refused.sig: $(ECO_DIR)/rtl/.patched $(ECO_DIR)/rtl/slic
                                      flow/eco_delta.py flow/eco_synth.tcl FORCE
 	$(call stamp,$(ECO_SLICE)/eco_refused.json,yosys,$(call settings,sched_slice))
 
-# Splice and legalization on the base database, then the incremental global
-# route of the touched nets
+# Splice and legalization on the base database, every signal wire removed,
+# and the incremental global route of the touched nets
 $(ECO_SLICE)/eco_splice.odb: $(ECO_SLICE)/stamps/eco_splice.sig
 	LEVEL=sched_slice ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_SLICE) \
 	  $(OPENROAD_PYTHON) -log $(ECO_SLICE)/logs/eco_1_splice.log flow/eco_slice.py
@@ -101,14 +101,13 @@ $(ECO_SLICE)/stamps/eco_splice.sig: $(ECO_BASE)/6_final.odb $(ECO_SLICE)/eco_ref
 	$(call stamp,$(ECO_SLICE)/eco_splice.odb,openroad yosys,$(call settings,sched_slice),\
 	  THREADS=$(THREADS) ECO_BASE=$(ECO_BASE))
 
-# Detailed route of the touched nets, every other net keeping its wires.
-# Its database takes the name that the final stage reads.
+# Detailed route of every net, in the route repair's sessions
 $(ECO_SLICE)/5_5_route_repair.odb: $(ECO_SLICE)/stamps/eco_route.sig | $(ECO_ROOT)/build/sched_slice
-	$(eco_stage) $(OPENROAD) -log build/sched_slice/logs/eco_2_route.log flow/eco_route.tcl
+	cd $(ECO_ROOT) && $(call route_sessions,sched_slice,eco_splice)
 	$(stamp_done)
 
 $(ECO_SLICE)/stamps/eco_route.sig: $(ECO_SLICE)/eco_splice.odb flow/common.tcl flow/reroute.tcl \
-                                   flow/eco_route.tcl FORCE
+                                   flow/reroute_route.tcl FORCE
 	$(call stamp,$(ECO_SLICE)/5_5_route_repair.odb,openroad,$(call settings,sched_slice),\
 	  THREADS=$(THREADS))
 
@@ -117,13 +116,13 @@ ECO_FINAL := $(addprefix $(ECO_SLICE)/,6_final.odb 6_final.v 6_final_pg.v 6_fina
                                        6_final_SS.spef 6_final_TT.spef 6_final_FF.spef)
 
 $(ECO_FINAL) &: $(ECO_SLICE)/stamps/6_final.sig | $(ECO_ROOT)/build/sched_slice
-	$(eco_stage) SDC_FILE=constraints/sched_slice.func.sdc \
+	$(eco_stage) SDC_FILE=constraints/sched_slice.func.sdc ROUTED_STAGE=5_5_route_repair \
 	  $(OPENROAD) -log build/sched_slice/logs/6_1_final.log flow/final.tcl
 	$(stamp_done)
 
 $(ECO_SLICE)/stamps/6_final.sig: $(ECO_SLICE)/5_5_route_repair.odb flow/common.tcl flow/final.tcl \
                                  constraints/sched_slice.func.sdc FORCE
-	$(call stamp,$(ECO_FINAL),openroad,$(call settings,sched_slice),THREADS=$(THREADS))
+	$(call stamp,$(ECO_FINAL),openroad,$(call settings,sched_slice),THREADS=$(THREADS) ROUTED_STAGE=5_5_route_repair)
 
 $(ECO_SLICE)/6_report_%.txt: $(ECO_SLICE)/stamps/6_report_%.sig | $(ECO_ROOT)/build/sched_slice
 	$(eco_stage) MODE=$* SDC_FILE=constraints/sched_slice.$*.sdc \

@@ -95,7 +95,9 @@ set min_clock_layer    M4
 
 # Buffers that repair drops over the cluster are moved to its edge before
 # legalization, where a bank column can still stand between them and a row.
-set place_displacement {60 60}
+# With no rows in the channels, a buffer moved off the cluster's centre is
+# about 110 um from the nearest strip row (60 um left two unplaced, DPL-0036).
+set place_displacement {120 120}
 
 # Nets between the end blocks run about 400 um through a strip. Repeaters
 # every 80 um keep each span near the delay of a gate.
@@ -214,7 +216,7 @@ set timing_eco_slvt_share 0.27
 
 # Slew, load and hold repair on the extracted route, as at the slice
 set routed_repair_design_args  {-slew_margin 10 -cap_margin 10}
+set routed_repair_timing_args  {-skip_pin_swap -skip_buffering -skip_buffer_removal -max_iterations 600}
 set routed_repair_displacement $repair_displacement
 set routed_hold_buffer         BUFx2_ASAP7_75t_R
 set routed_hold_setup_floor_ps 50
-set routed_route_attempts      6
