@@ -95,7 +95,6 @@ functions = netlist.read_functions(tcl("liberty_files SS").split())
 tcl(f"read_db {base_dir}/6_final.odb")
 tcl("remove_fillers")
 block = design.getBlock()
-dbu = block.getDbUnitsPerMicron()
 record = {"base": f"{base_dir}/6_final.odb"}
 
 # ----------------------------------------------------------------------------
@@ -339,6 +338,20 @@ if proof.returncode != 0:
     fail(f"the winner cut is not proved; see {report_dir}/eco_winner_cut_proof.txt")
 print(f"Winner cut proved by SAT over {len(cone)} gates from {len(state)} registers and ports: "
       f"every root and split is pick_valid & ~blocked")
+
+# ----------------------------------------------------------------------------
+# Incremental global route
+# ----------------------------------------------------------------------------
+
+# Every signal wire is removed and every net routed again within its guides,
+# as in the route repair: kept wires left 26,204 violations after pass 0
+# (run record "ECO 03: route of the touched nets in place"). Each net whose
+# pins the splice leaves as they were gets the base's guides back.
+tcl("source flow/reroute.tcl")
+tcl("set base_guides [reroute_save_guides]; dict size $base_guides")
+wires_removed = int(tcl("reroute_remove_wires"))
+tcl("eco_route_settings")
+tcl("global_route -start_incremental")
 
 # ----------------------------------------------------------------------------
 # New cells and nets
@@ -657,78 +670,22 @@ for inst in new_cells:
     for iterm in inst.getITerms():
         if iterm.getSigType() not in ("POWER", "GROUND"):
             touch(iterm.getNet())
-# Nets of the base whose wires cross a new cell on M1 or M2, or come down
-# to M1 beside it, are routed again around the cell.
-margin = dbu // 20
-boxes = []
-for inst in new_cells:
-    box = inst.getBBox()
-    boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
-paths = odb.dbWirePathItr()
-path = odb.dbWirePath()
-path_shape = odb.dbWirePathShape()
-crossing = {}
-for net in block.getNets():
-    wire = net.getWire()
-    if wire is None or net.getName() in touched:
-        continue
-    paths.begin(wire)
-    found = False
-    while not found and paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                if via.getBottomLayer().getName() != "M1":
-                    continue
-            elif shape.getTechLayer().getName() not in ("M1", "M2"):
-                continue
-            for x_min, y_min, x_max, y_max in boxes:
-                if shape.xMin() < x_max and shape.xMax() > x_min \
-                        and shape.yMin() < y_max and shape.yMax() > y_min:
-                    found = True
-                    break
-            if found:
-                break
-    if found:
-        crossing[net.getName()] = net
-print(f"{len(crossing)} routed nets cross the new cells and are routed again")
-if any(len(list(net.getGuides())) == 0 for net in crossing.values()):
-    fail("a net that crosses the new cells has no route guide in the base")
-touched.update(crossing)
-record["nets_crossing_new_cells"] = len(crossing)
-
-# The global router of the route session does not see the held wires, so
-# the crossing nets, whose pins are unchanged, keep the base's guides.
-guides = {}
-for name, net in crossing.items():
-    guides[name] = []
-    for guide in net.getGuides():
-        box = guide.getBox()
-        via_layer = guide.getViaLayer()
-        guides[name].append([guide.getLayer().getName(), via_layer.getName() if via_layer else "",
-                             box.xMin(), box.yMin(), box.xMax(), box.yMax(),
-                             guide.isConnectedToTerm()])
-with open(f"{result_dir}/eco_base_guides.json", "w") as file:
-    json.dump(guides, file)
-
-rerouted = 0
-for name, net in sorted(touched.items()):
-    wire = net.getWire()
-    if wire is not None:
-        odb.dbWire.destroy(wire)
-        rerouted += 1
 tcl("global_connect")
-print(f"ECO: {len(new_cells)} cells added, {len(touched)} nets touched, {rerouted} routed nets cleared")
+tcl("global_route -end_incremental")
 
-# The touched nets are routed apart, with every other net held (eco_route.py).
+tcl("set touched_nets [dict create]")
+for name in touched:
+    tcl(f"dict set touched_nets {{{name}}} 1")
+restored = int(tcl("reroute_restore_guides $base_guides $touched_nets"))
+print(f"ECO: {len(new_cells)} cells added, wires removed from {wires_removed} nets, "
+      f"{len(touched)} nets touched on new guides, base guides restored on {restored} nets")
+
 record.update({
     "cells_added": len(new_cells),
     "flops_added": [inst.getName() for inst in flops],
     "nets_touched": sorted(touched),
-    "routed_nets_cleared": rerouted,
+    "wires_removed": wires_removed,
 })
 with open(f"{report_dir}/eco_slice.json", "w") as file:
     json.dump(record, file, indent=2)
 tcl(f"write_db {result_dir}/eco_splice.odb")
-tcl(f"write_def {result_dir}/eco_splice.def")

@@ -59,16 +59,18 @@ build/%/stamps/5_5_repaired.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_e
                                  $$(VIEWS_$$*) FORCE
 	$(call stamp,build/$*/5_5_repaired.odb,openroad,$(SETTINGS),THREADS=$(THREADS))
 
-# Each route session that stops on a pin without an access point (code 3)
-# names its net, and the next one routes that net too, at most six in all.
-build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
-	rm -f $(@D)/5_5_no_access.txt
-	status=3; run=0; \
+# Detailed route sessions of level $(1) on its database $(2). Each session
+# that stops on a pin without an access point (code 3) names its net, and
+# the next one routes that net too, at most six in all.
+route_sessions = rm -f build/$(1)/5_5_no_access.txt && status=3 && run=0 && \
 	while [ $$status -eq 3 ] && [ $$run -lt 6 ]; do \
 	  run=$$((run + 1)); status=0; \
-	  LEVEL=$* ROUTE_STAGE=5_5 $(OPENROAD) -log $(@D)/logs/5_5_route_$$run.log \
+	  LEVEL=$(1) ROUTE_STAGE=5_5 ROUTE_INPUT=$(2) $(OPENROAD) -log build/$(1)/logs/5_5_route_$$run.log \
 	    flow/reroute_route.tcl || status=$$?; \
-	done; [ $$status -eq 0 ]
+	done && [ $$status -eq 0 ]
+
+build/%/5_5_route_repair.odb: build/%/stamps/5_5_route_repair.sig
+	$(call route_sessions,$*,5_5_repaired)
 	$(stamp_done)
 
 build/%/stamps/5_5_route_repair.sig: build/%/5_5_repaired.odb flow/common.tcl flow/reroute_route.tcl \

@@ -107,11 +107,13 @@ top_09 B, unrepaired    top    global route  -729.6    -343,255    -128.9  0    
 top_09 B                top    global route  -962.2    -378,334    -170.7  0         -       -
 flow_11, route repair   slice  repair        -47.2     -1,140      6.0     -         -       -
 flow_11, pass 9         slice  detail route  -         -           -       -         3,122   -
+flow_12, 63e0cb8        slice  detail route  -         -           -       -         1,624   -
 top_10 C, hubs          top    clock tree    -456.3    -129,633    8.8     -         -       -
 top_10 C                top    global route  -553.0    -347,417    -50.2   0         -       -
 top_10 D, 130f24f       top    clock tree    -427.4    -127,934    5.4     -         -       -
 top_10 D, unrepaired    top    global route  -446.3    -274,712    -97.9   0         -       -
 top_10 D                top    global route  -684.5    -398,939    -63.9   0         -       -
+eco_03                  slice  ECO route     -         -           -       -         26,204  -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -136,6 +138,9 @@ RTL of 614f9ee with the mapping of 9d7abf0. The eco_02 row is the ECO
 layout stage on the routed slice of flow_07, stopped after the second pass
 of the route of the touched nets; its loop slack on placement estimates is
 in its record.
+
+The eco_03 row is the ECO route of the touched nets in place on the routed
+slice of flow_10 after its first pass, where the route was stopped.
 
 The top_07 rows are placed databases of the top of commit 517f458 on the
 floorplan of its record; their overflow is of a global route of the placed
@@ -170,6 +175,8 @@ that had ended when the record was written.
 The top_10 rows are the tree and global-route stages of the top run by
 hand from the placed database of top_09 B, with clock hubs alone (C) and
 with the banks hung after the branch balance as well (D).
+The flow_12 row is the route of the route repair that routes every net
+again, after pass 18 of 30, which was still running when it was recorded.
 
 2. Records
 ==========
@@ -214,4 +221,6 @@ Record                                     Subject
 ``top_09_routed_slice_views.rst``          the top by make on the routed slice's views, middle channel without rows
 ``flow_11_route_repair.rst``               repair on the routed slice with the wires and guides of unchanged nets kept
 ``top_10_clock_hubs.rst``                  clock hubs fed by repeater chains, banks after the balance, paths that miss
+``flow_12_route_again.rst``                route repair with every net routed again within kept guides, the crowded area
+``eco_03_route_in_place.rst``              ECO route in place, global route's rip-up, violations against kept wires
 =========================================  =================================================================

@@ -44,16 +44,20 @@ grading and a full reroute after repair". Still open are these:
 - the grant loop at -58.3 ps extracted, against the +40 ps that the
   change of the cross-core pick needs.
 
-A repair stage on the routed database (`make slice-route-repair`, run
-record "Flow 11: repair on the routed slice, route kept") now keeps the
-wires and guides of every net that it does not change, so its route no
-longer starts the slice again. On the route of "Flow 10" it repaired
-slew, setup by sizing and hold to -47.2 ps and +6.0 ps on its estimates,
-with 78 cells added and 545 resized, but its route of the 1,847 changed
-nets read 25,349 violations after pass 0 and 3,122 after pass 9, still
-falling slowly when this status was written (section 3 of that record). The final stage therefore
-still reads the swap stage's database, and the figures below are those of
-"Flow 10".
+A repair stage on the routed database (`make slice-route-repair`) repairs
+slew, setup by sizing and hold on the route of "Flow 10", to -47.2 ps and
++6.0 ps on its estimates, with 78 cells added and 545 resized. With the
+wires of unchanged nets kept, its route read 3,122 violations after pass 9
+(run record "Flow 11: repair on the routed slice, route kept"). It now
+removes every wire and routes every net again within the guides of the
+first route, new guides only for the changed nets: 1,624 violations after
+pass 18, against 83 in the first route; after pass 10, 93% lay in one
+crowded area of 50 by 20 um that the repairs change most (run record "Flow 12: route
+repair with every net routed again"). That route was still running when
+this status was written. The final stage now reads the route repair's
+database, so `make slice-final` includes it; the slice's signed figures
+below are those of "Flow 10", built when the final stage read the swap
+stage's database.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
@@ -83,10 +87,14 @@ added, none moved), but its route of the touched nets did not come out
 clean (run record "ECO 02: layout stage on the routed slice"). On the
 current netlist the winner nets are now found in a simulation of the whole
 slice and proved, and the stage spliced 248 cells into the routed slice of
-run record "Flow 10". Its route of the touched nets, with every other net
-held as special wires, did not converge (36,160 violations after pass 2,
-nearly all between held nets), so the ECO revision has no routed database
-yet.
+run record "Flow 10". Its route of the touched nets now keeps every other
+net's wires in place, but the first detailed pass left 26,204 violations
+between rerouted nets and kept wires near the new cells, and the route was
+stopped (run record "ECO 03: route of the touched nets in place"). The ECO
+route now uses the route repair's method: every wire removed, the base's
+guides kept for untouched nets, new guides for the 289 touched nets, the
+same route sessions. That route was started and had not ended when this
+status was written, so the ECO revision has no routed database yet.
 
 The following table gives each target against the latest measured figure,
 the run that made it and its commit.
