@@ -125,3 +125,24 @@ should be cleared before the route or routed again in a new session, not
 in the same one. And the kept nets in the overflowing gcells near the new
 cells could be cleared as well, which is the global router's own rip-up
 bounded to the new cells' area.
+
+6. Every net routed again
+=========================
+
+After this record the ECO route took the method of run record "Flow 12:
+route repair with every net routed again" (merge commit 60ecef0). The
+splice removes every signal wire, gives the base's guides back to the
+71,048 untouched nets, and leaves new guides on the 289 touched nets. A
+check session on the spliced database found no net with wires and every
+net of two or more pins with guides. The same check failed on the base
+database, which still has its wires. The route ran by make beside the
+slice's route repair, which needs about 18 GB:
+
+- At 4 threads it was stopped by hand at 80% of pass 0 (39,682 violations,
+  17.5 GB), so that the slice's route would keep running.
+- At 8 threads, pass 0 ended with 57,976 violations, against 49,662 for
+  the route repair. A memory guard stopped it at 20% of pass 1, when less
+  than 4 GB of memory was left.
+
+So the ECO slice still has no routed database. Its route needs the machine
+to itself.

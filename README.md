@@ -93,8 +93,9 @@ between rerouted nets and kept wires near the new cells, and the route was
 stopped (run record "ECO 03: route of the touched nets in place"). The ECO
 route now uses the route repair's method: every wire removed, the base's
 guides kept for untouched nets, new guides for the 289 touched nets, the
-same route sessions. That route was started and had not ended when this
-status was written, so the ECO revision has no routed database yet.
+same route sessions. Beside the slice's route it read 57,976 violations
+after pass 0 and was stopped in pass 1 for lack of memory (run record "ECO
+03", section 6), so the ECO revision has no routed database yet.
 
 The following table gives each target against the latest measured figure,
 the run that made it and its commit.
