@@ -107,6 +107,94 @@ proc block_insertion_delay {liberty_file pin_name} {
 # Each clock gate moves to the centroid of the registers that it clocks, so
 # that its branch starts among them. The moved gates are legalized with the
 # rest of the stage.
+#
+# A gate whose registers placement spread wide is first split: on the top's
+# run F of run record "Top 11: steering paths, repeaters and the wire
+# model", section 9, one return-register gate's registers lay 256 um apart,
+# the gate went to their centroid between them, its branch reached
+# 1,111.9 ps and the tree's balance made every branch 280 ps later. Its
+# registers are halved along the longer side of their box, at the median,
+# until each part spans at most the distance of the level's
+# clock_gate_split_distance (um) or would hold fewer than
+# clock_gate_split_minimum registers. Each part but the first gets a copy of
+# the gate, with the same master and the same clock, enable and test inputs,
+# driving a net of its own. A copy computes the same gated clock, since its
+# inputs are the original's.
+
+# Register clock pins of a gated clock net, as a list of {x y iterm}
+proc gate_register_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                               [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+        }
+    }
+    return $pins
+}
+
+# The parts of a list of {x y iterm}, halved as described above
+proc split_register_pins {pins span_dbu minimum} {
+    set xs [lmap pin $pins {lindex $pin 0}]
+    set ys [lmap pin $pins {lindex $pin 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span_dbu || [llength $pins] < 2 * $minimum} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_register_pins [lrange $sorted 0 [expr {$half - 1}]] $span_dbu $minimum] \
+                   [split_register_pins [lrange $sorted $half end] $span_dbu $minimum]]
+}
+
+# Splits every clock gate as described above and returns the number of
+# copies made
+proc split_clock_gates {span_um minimum} {
+    set block [ord::get_db_block]
+    set span_dbu [ord::microns_to_dbu $span_um]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[clock_gate_cell $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+            lappend gates $inst
+        }
+    }
+    set copies 0
+    set split 0
+    foreach inst $gates {
+        set net [[$inst findITerm GCLK] getNet]
+        set parts [split_register_pins [gate_register_pins $net] $span_dbu $minimum]
+        if {[llength $parts] < 2} {
+            continue
+        }
+        incr split
+        set index 0
+        foreach part [lrange $parts 1 end] {
+            incr index
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
+            $copy setLocation {*}[$inst getLocation]
+            $copy setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach pin $part {
+                set iterm [lindex $pin 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr copies
+        }
+    }
+    puts "Clock gates split: $split, copies made: $copies"
+    return $copies
+}
 proc place_gates_at_registers {port_name} {
     set moved 0
     set total 0.0

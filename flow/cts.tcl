@@ -77,6 +77,9 @@ if {[info exists clock_feed_masters]} {
 }
 
 if {[info exists clock_gates_at_registers]} {
+    if {[info exists clock_gate_split_distance]} {
+        split_clock_gates $clock_gate_split_distance $clock_gate_split_minimum
+    }
     place_gates_at_registers clk
     set moved_cells 1
 }

@@ -11,17 +11,18 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
                    -clock  $min_clock_layer-$max_routing_layer
 
+# Routability-driven placement at the slice only (settings, place_routability_driven).
+set routability_args {}
+if {$place_routability_driven} {
+    set routability_args -routability_driven
+}
+
 # The placer keeps the buffers of its timing-driven repair. Without them
 # (-keep_resize_below_overflow 0) the slice placed 65 ps worse, and with
 # them removed before the placement stage's repair the top placed 57 ps
 # worse with 2.5 times the negative slack (run records "Loop 03: slice
 # placed slack, mapping and link buffer" and "Top 02: placement across the
 # cluster, steering by strip", section 3).
-set routability_args {}
-if {$place_routability_driven} {
-    set routability_args -routability_driven
-}
-
 global_placement \
     -timing_driven \
     {*}$routability_args \

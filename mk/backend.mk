@@ -52,7 +52,10 @@ build/%/5_5_repaired.odb: build/%/stamps/5_5_repaired.sig
 	  $(OPENROAD) -log $(@D)/logs/5_5_route_repair.log flow/route_repair.tcl
 	$(stamp_done)
 
-# It also reads the detailed route's rule check, whose nets it routes again.
+# It also reads the detailed route's rule check, whose nets it routes again;
+# the detailed route stage writes that report with its database.
+build/%/reports/5_3_route_drc.rpt: build/%/5_3_detail_route.odb ;
+
 build/%/stamps/5_5_repaired.sig: build/%/5_4_timing_eco.odb build/%/5_4_timing_eco.spef \
                                  build/%/reports/5_3_route_drc.rpt flow/common.tcl \
                                  flow/route_repair.tcl flow/reroute.tcl constraints/$$*.func.sdc \

@@ -187,6 +187,10 @@ if arguments.settings:
     variables, procedures = read_settings(arguments.settings)
     for name, value in used_settings(variables, procedures, code).items():
         lines.append(f"setting {name} {json.dumps(value)}")
+        # A setting that names a file of the repository (the top's wire
+        # model) counts by that file's content too.
+        if name in variables and re.fullmatch(r"flow/[\w/.-]+", value) and os.path.isfile(value):
+            lines.append(f"setting-file {value} {file_hash(value)}")
 
 signature = "\n".join(lines) + "\n"
 

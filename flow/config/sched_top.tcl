@@ -96,20 +96,23 @@ set min_routing_layer  M2
 set max_routing_layer  M7
 set min_clock_layer    M4
 
+# Placement and repair estimate the top's wires on its long nets' layers.
+set rc_script          flow/config/sched_top_wire_rc.tcl
+
 # Buffers that repair drops over the cluster are moved to its edge before
 # legalization, where a bank column can still stand between them and a row.
 # With no rows in the channels, a buffer moved off the cluster's centre is
 # about 110 um from the nearest strip row (60 um left two unplaced, DPL-0036).
 set place_displacement {120 120}
 
-# Nets between the end blocks run about 400 um through a strip. Repeaters
-# every 80 um keep each span near the delay of a gate. Without the limit and
-# with a wire model of M4 to M7, run D's placement kept 14,753 fewer buffers
-# and its steering paths 20 fewer repeaters, but a run from global placement
-# then stopped in the tree stage's hold repair, so the limit stands until
-# that is traced (run record "Top 11: steering paths, repeaters and the
-# wire model", sections 3 and 5).
-set place_repair_args {-max_wire_length 80}
+# Repair mends slew, load and fanout only, as at the slice. A length limit
+# below the 222 um that a net crosses over the slices drops repeaters there,
+# which are moved to the slices' edges; at 80 um four rounds inserted 15,133
+# buffers, and the steering paths passed 20 of them. A run from global
+# placement without the limit stopped in the tree stage's hold repair until
+# the clock gates were split (run record "Top 11: steering paths, repeaters
+# and the wire model", sections 3, 5 and 9).
+set place_repair_args {}
 set place_repair_rounds 2
 
 # The grant loop closes through the slices: the request registers into their
@@ -138,6 +141,10 @@ set clock_buffers            {BUFx12_ASAP7_75t_L}
 set clock_wire_layer         M5
 set clock_pin_root           1
 set clock_gates_at_registers 1
+# A gate whose registers span more than this (um) is split, down to parts
+# of this many registers (flow/clock_tree_tools.tcl, gate placement).
+set clock_gate_split_distance 100
+set clock_gate_split_minimum  16
 set clock_tap_size           40
 set clock_tree_args          {-no_insertion_delay -sink_clustering_size 16 -sink_clustering_max_diameter 30}
 
