@@ -94,8 +94,14 @@ build/%/6_final.odb: build/%/stamps/6_final.sig
 # stamp was older than each of them.
 $(addprefix build/%/,$(filter-out 6_final.odb,$(FINAL_FILES))): build/%/6_final.odb ;
 
-# The final stage reads the slice's route repair and the top's swap stage.
-ROUTED_sched_slice := 5_5_route_repair
+# The final stage reads the swap stage at both levels. The slice's route
+# repair (make slice-route-repair) routes every net again, and that route
+# has not ended within a session's time on either route it was run on: it
+# stopped in pass 23 after five and a half hours (run record "Flow 12:
+# route repair with every net routed again") and was still in pass 10 when
+# the session of run record "Flow 13: placement spread by routing demand"
+# ended. A build reads it only when asked (ROUTED_sched_slice=5_5_route_repair).
+ROUTED_sched_slice := 5_4_timing_eco
 ROUTED_sched_top   := 5_4_timing_eco
 
 build/%/stamps/6_final.sig: build/%/$$(ROUTED_$$*).odb flow/common.tcl flow/final.tcl \
