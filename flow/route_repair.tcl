@@ -215,9 +215,39 @@ if {[catch {global_route -end_incremental -congestion_report_file $report_dir/5_
 }
 check_guard_layer $route_guard_layer
 
-set restored [reroute_restore_guides $guides_before $rerouted]
-puts "Guides of the detailed route given back to $restored nets,\
-    new guides for [dict size $rerouted] touched by the repairs or in violations"
+# Guides for the detailed route. The incremental route of this session
+# starts from an empty grid, so it routes every net, and the guides that it
+# gives the changed nets were found against that new route of the others,
+# not against the guides that the others had in the detailed route. Given
+# back the old guides (kept), the unchanged nets and the changed ones then
+# follow two different global routes that each count the other's tracks as
+# free. The route of every net again read 1,494 violations after pass 9,
+# against 170 in the first route of the same placement (run record "Flow
+# 13: placement spread by routing demand"). With fresh guides, the whole
+# design is routed again as the global-route stage does after its own
+# repair, and every net follows that one route.
+if {$routed_repair_guides eq "fresh"} {
+    if {[catch {global_route -congestion_report_file $report_dir/5_5_congestion_again.rpt -verbose \
+                 {*}$route_congestion_args} message]} {
+        fail "global route of the repaired design: $message"
+    }
+    check_guard_layer $route_guard_layer
+    set same 0
+    set guides_after [reroute_save_guides]
+    dict for {name list} $guides_before {
+        if {[dict exists $guides_after $name] && [dict get $guides_after $name] eq $list} {
+            incr same
+        }
+    }
+    puts "Every net on the guides of one global route of the repaired design;\
+        $same of [dict size $guides_before] nets have the guides of the detailed route"
+} elseif {$routed_repair_guides eq "kept"} {
+    set restored [reroute_restore_guides $guides_before $rerouted]
+    puts "Guides of the detailed route given back to $restored nets,\
+        new guides for [dict size $rerouted] touched by the repairs or in violations"
+} else {
+    fail "routed_repair_guides is $routed_repair_guides, not fresh or kept"
+}
 
 # The changed nets' estimates follow their cells' final places.
 foreach name [dict keys $rerouted] {

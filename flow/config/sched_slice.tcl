@@ -205,6 +205,10 @@ set routed_repair_timing_args  {-skip_pin_swap -skip_buffering -skip_buffer_remo
 # Only new and resized cells move, around cells that are all locked. After
 # the tree, 124 of about 3,000 hold buffers found no site within 30 um.
 set routed_repair_displacement {50 50}
+# The detailed route after the repairs follows one global route of the
+# repaired design (fresh), or the first route's guides for the nets that the
+# repairs left as they were (kept) (flow/route_repair.tcl).
+set routed_repair_guides fresh
 # Hold endpoints that repair leaves get one buffer each. The HB delay cells
 # are barred with the other xp cells, so the slowest plain buffer serves, on
 # endpoints with at least this much setup slack (the buffer and its wire

@@ -242,5 +242,6 @@ set timing_eco_slvt_share 0.27
 set routed_repair_design_args  {-slew_margin 10 -cap_margin 10}
 set routed_repair_timing_args  {-skip_pin_swap -skip_buffering -skip_buffer_removal -max_iterations 600}
 set routed_repair_displacement $repair_displacement
+set routed_repair_guides       fresh
 set routed_hold_buffer         BUFx2_ASAP7_75t_R
 set routed_hold_setup_floor_ps 50
