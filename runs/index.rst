@@ -128,6 +128,7 @@ flow_13, d577241        slice  placement     -22.2     -34         -       -    
 flow_13                 slice  clock tree    -21.6     -39         6.0     -         -       9,976
 flow_13                 slice  global route  -74.0     -19,044     5.0     0         -       9,978
 flow_13, swaps          slice  detail route  -59.7     -3,345      -0.6    -         0       -
+flow_14, 1b201bb        slice  final         -62.5     -3,354      -0.6    -         0       9,978
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -207,6 +208,11 @@ demand as well as timing, built by make at eight threads; its detail-route
 row is the threshold-swap stage on the extracted route, and its violations
 are those of the first detailed route.
 
+The flow_14 row is the same slice built by make from an empty build folder
+at eight threads, its stages equal to flow_13's up to the threshold swaps,
+with the final stage on the swaps' database; its figures are the sign-off
+run's at SS, and hold is the worst over the corners.
+
 2. Records
 ==========
 
@@ -254,4 +260,5 @@ Record                                     Subject
 ``eco_03_route_in_place.rst``              ECO route in place, global route's rip-up, violations against kept wires
 ``top_11_steering.rst``                    steering paths, repeaters piled at the slices, wire model, routed layers
 ``flow_13_spread_placement.rst``           slice placement spread by routing demand, first route clean after pass 16
+``flow_14_empty_build.rst``                slice by make from an empty build, final on the swaps, sign-off, second global route
 =========================================  =================================================================

@@ -10,18 +10,18 @@ sched_slice,bench_starve_single_pull_latency_max_cycles,7
 sched_slice,bench_stream_enqueue_stall_max_cycles,483
 sched_slice,bench_sustained_enqueues_per_kcycle,2000
 sched_slice,bench_sustained_grants_per_kcycle,2000
-sched_slice,cell_area_um2,8657.9
+sched_slice,cell_area_um2,8668.83
 sched_slice,core_area_um2,14852.8
 sched_slice,die_area_um2,15941
 sched_slice,excepted_endpoints,0
 sched_slice,exceptions,4
-sched_slice,hold_slack_ns,-0.002019
+sched_slice,hold_slack_ns,-0.000574
 sched_slice,period_ns,1
-sched_slice,power_mw,40.6177
-sched_slice,setup_slack_ns,-0.085115
+sched_slice,power_mw,40.2295
+sched_slice,setup_slack_ns,-0.062475
 sched_slice,synth_cells,55379
 sched_slice,timed_endpoints,23682
-sched_slice,wire_length_um,607236
+sched_slice,wire_length_um,613326
 sched_top,bench_backlog_grants_per_kcycle,4000
 sched_top,bench_backlog_one_array_grants_per_kcycle,4000
 sched_top,bench_concentrated_grants_per_kcycle,913

@@ -1,0 +1,135 @@
+=====================================================
+Flow 14: the slice from an empty build folder, final from the swap stage
+=====================================================
+
+1. Run
+======
+
+The machine's build folders were empty at the start of this run, so the
+slice was built by make from synthesis on, with 8 threads
+(``make THREADS=8 slice-final``), on the RTL and settings of run record
+"Flow 13: placement spread by routing demand". The stage scripts that the
+slice reads are those of commit 1b201bb; ``make -n THREADS=8 slice-final``
+at that commit finds no stage to run on this build. The sign-off command
+then ran on it (``signoff run signoff/sched_slice.toml -j 6``), and
+``make check-loop-slack`` read its final database.
+
+Two changes to make came out of this run:
+
+- From an empty folder, ``make slice-final`` stopped at once: the route
+  repair's stage named the detailed route's rule check
+  (``reports/5_3_route_drc.rpt``) as an input, and no rule made it. Every
+  earlier build had the report from a stage that ran before that input was
+  added. The report now follows the detailed route's database (commit
+  cf72160).
+- The final stage reads the threshold swaps' database
+  (``ROUTED_sched_slice := 5_4_timing_eco``, commit 0641d87). The route
+  repair's route of every net had not ended within a machine session on
+  either route it was run on (run records "Flow 12: route repair with
+  every net routed again" and "Flow 13"), so a build that waits for it
+  cannot be finished and signed off. It stays as ``make
+  slice-route-repair``.
+
+2. Stages
+=========
+
+Every stage up to the threshold swaps gave the figures of "Flow 13" to the
+tenth of a picosecond, and the detailed route the same count after each
+pass, so the build repeats at 8 threads:
+
+============================================  ======================
+Stage (SS unless named)                       Figure
+============================================  ======================
+Synthesis to the end of placement             19:15 to 19:45 (30 min)
+Placement                                     -22.2 ps, TNS -34.2 ps
+Tree stage (7 min)                            -21.6 ps, hold +6.0 ps
+Global route, before its repair               -13.3 ps, TNS -620.0 ps
+Global route, after the incremental route     -26.8 ps, TNS -1,700.1 ps
+Global route, after routing all nets again    -74.0 ps, TNS -19,044.0 ps
+Detailed route                                0 violations after pass 16, 1 h 17 min, peak 21.7 GB
+Threshold swaps on the extracted route        -59.7 ps, hold -0.6 ps, 2,868 swaps, SLVT 18.1%
+Final stage, streaming and views              about 8 min
+============================================  ======================
+
+The detailed route's counts after each pass were::
+
+   0 42880  1 18386  2 19050  3 3394  4 1458  5 883  6 625  7 507  8 370
+   9 170  10 101  11 56  12 29  13 9  14 4  15 4  16 0
+
+3. Sign-off
+===========
+
+The sign-off run ended SIGNOFF FAIL with 24 checks passed. The following
+table gives its figures against those of run record "Flow 10: slice pass
+with the router's patches kept, route to pass 30", the slice's last signed
+figures.
+
+============================================  ==================  ==================
+Figure                                        Flow 10             This run
+============================================  ==================  ==================
+Setup, func, SS                               -85.1 ps            -62.5 ps
+Endpoints missing setup, func, SS             123                 176
+Output setup (alloc_valid), func, SS          -31.0 ps            -3.4 ps
+Setup, func, TT and FF                        -                   +38.7 ps, +57.5 ps
+Hold, FF                                      -2.0 ps             -0.6 ps
+Slew pins over the limit, SS / TT / FF        117 / 18 / 16       76 / 5 / 11
+Worst slew, SS                                369.9 ps            394.7 ps
+Grant-loop slack, SS (check-loop-slack)       -58.3 ps            -49.8 ps
+Routed wire length                            607,236 um          613,326 um
+Router violations                             13                  0
+LVS                                           2 shorts to VDD     passes
+DRC (judged rules)                            passes              passes
+IR drop                                       0.94%               0.94%
+Power                                         40.6 mW             40.2 mW
+Clock skew, port skew, clock slew             -                   40.5 ps, 30.4 ps, 18.4 ps
+============================================  ==================  ==================
+
+Checks that pass: lock, placement, size, structure, grid, design,
+crossings, equiv, parasitics, corners, bench, coverage, rtl, macros,
+exceptions, constrained, clocks, sdc, power, ir, gatesim, drc, mutants and
+goals. Open: slack (setup -62.5 ps at SS, output setup -3.4 ps, hold
+-0.6 ps at FF) and electrical (slew). Failed: routing and lvs, only because
+the pending rows for the router's violations and the two LVS shorts of
+"Flow 10" matched nothing (both rows are removed), and record, because
+``runs/signoff.csv`` held the setup slack of "Flow 10" (its slice rows are
+now this run's figures).
+
+The worst setup path runs from ``insert_valid`` through the insert decode
+and the link post into ``post_held_reg``; the worst output is
+``alloc_valid[0]`` from the same register. The only hold miss is one scan
+input, ``core_mask[56]_reg`` to ``credit[211]_reg/SI`` at FF. The grant
+loop's worst path runs from ``g_core[0].u_picker.queue_nonzero[14]_reg``
+to ``g_core[0].u_picker.queue_nonzero[2]_reg`` through three buffers that
+placement repair put on the register's output. The layout picture
+``runs/slice_route.png`` is made from this run's final database
+(``make runs/slice_route.png``).
+
+4. The global route's second route
+==================================
+
+The global-route stage routes the whole design again after its repair,
+because on an earlier slice the incremental route had detoured the nets
+around the repaired ones (-426.1 ps after repair). On this placement the
+incremental route read -26.8 ps and TNS -1,700.1 ps, and the second route
+-74.0 ps and TNS -19,044.0 ps, both without overflow. The second route
+gave M6 less demand (157,486 against 168,554 in the stage's first route) and M2 to
+M4 more, with 10,485 um more wire than the first route of the stage. Its
+worst path is the insert path into ``post_held_reg`` (-74.0 ps), which is
+not among the worst after the incremental route, whose worst path ends in a
+picker stage register. This explains the 16 ps by which "Flow 13" read
+worse than "Flow 10" at global route, which that record left untraced.
+
+RESULT_OF_VARIANT
+
+5. Not done
+===========
+
+- The route repair (``make slice-route-repair``) was not run on this build
+  before its final stage; its guides are now those of one global route of
+  the whole repaired design (commit 1b201bb), and that change has not been
+  run yet.
+- The slew pins over the limit come from the missing electrical repair on
+  the route's parasitics, which only the route repair does.
+- The ECO revision's layout was not run on this base.
+- The figures rest on typical-only views of the memory macros, so their
+  timing and power are estimates.

@@ -12,10 +12,11 @@ handles and the one-cycle grant loop.
 
 ![Routed slice](runs/slice_route.png)
 
-The picture shows the slice routed by `make` from its current RTL (run
-record "Flow 10: slice pass with the router's patches kept, route to pass
-30"), with its two linked-list arrays and two deficit register files at the
-south-east corner, which is the inner corner of the top's cluster.
+The picture shows the slice routed by `make` from an empty build folder
+(run record "Flow 14: the slice from an empty build folder, final from the
+swap stage"), with its two linked-list arrays and two deficit register
+files at the south-east corner, which is the inner corner of the top's
+cluster.
 
 ## Status
 
@@ -24,51 +25,40 @@ open item stands in `signoff/pending` with its figure and cause.
 
 The slice's current RTL, with the grant pick fields, is built by `make`
 from an empty build folder to GDS and views at the required 56% outline
-(run record "Flow 10: slice pass with the router's patches kept, route to
-pass 30"). The flow at commit ca940f7 rebuilds it; the pass ran its stages
-from the threshold swaps on at commit 5253f2e, which equals ca940f7 in
-every file that those stages read. Its sign-off ends SIGNOFF FAIL with 23
-checks passed, among them DRC, equivalence, bench, mutants, coverage,
-gate-level simulation, power, IR drop (0.94%), clocks and the die-area
-goal (15,941 um2). The threshold swaps no longer drop the detailed
-router's patches, which had caused the 3,021 DRC markers and the wires
-missing from the GDS of run record "Flow 09: slice route with layer
-grading and a full reroute after repair". Still open are these:
+(run record "Flow 14: the slice from an empty build folder, final from the
+swap stage", 8 threads; the flow of commit 1b201bb finds no stage to run on
+that build). Its global placement is driven by routing demand as well as
+timing (run record "Flow 13: placement spread by routing demand"), and its
+detailed route ends clean after pass 16 in 1 h 17 min. Its sign-off ends
+SIGNOFF FAIL with 24 checks passed, among them DRC, LVS, equivalence,
+bench, mutants, coverage, gate-level simulation, power, IR drop (0.94%),
+clocks and the die-area goal (15,941 um2). Still open are these:
 
-- 13 route violations after pass 30 and two of them shorts to VDD in LVS,
-  all at the supply's M3 via pads;
-- setup -85.1 ps at SS, from the insert ports into `post_held_reg`, and
-  the output `alloc_valid` -31.0 ps from the same register;
-- hold -2.0 ps at FF on two scan inputs, and 117 pins over the slew limit
-  at SS;
-- the grant loop at -58.3 ps extracted, against the +40 ps that the
-  change of the cross-core pick needs.
+- setup -62.5 ps at SS (176 endpoints), from the insert ports into
+  `post_held_reg`, and the output `alloc_valid` -3.4 ps from the same
+  register;
+- hold -0.6 ps at FF on one scan input, and 76 pins over the slew limit at
+  SS, since no electrical repair runs on the route's parasitics;
+- the grant loop at -49.8 ps extracted, against the +40 ps that the change
+  of the cross-core pick needs.
 
-A repair stage on the routed database (`make slice-route-repair`) repairs
-slew, setup by sizing and hold on the route of "Flow 10", to -47.2 ps and
-+6.0 ps on its estimates, with 78 cells added and 545 resized. With the
-wires of unchanged nets kept, its route read 3,122 violations after pass 9
-(run record "Flow 11: repair on the routed slice, route kept"). It now
-removes every wire and routes every net again within the guides of the
-first route, new guides only for the changed nets. On "Flow 10" that route
-read 1,624 violations after pass 18 and 799 after pass 22, and stopped in
-pass 23 when the machine's session ended (run record "Flow 12: route
-repair with every net routed again"). Its violations, like the first
-route's, lay in one area, where the sixteen per-core handle selects of the
-pick fields meet. The final stage reads the route repair's database, so
-`make slice-final` includes it.
+The global-route stage routes every net again after its repair. On this
+placement that second route reads -74.0 ps against -26.8 ps after the
+incremental route, both without overflow, and the insert path into
+`post_held_reg` becomes the worst path there (run record "Flow 14",
+section 4).
 
-With its global placement driven by routing demand as well as timing, the
-slice's first detailed route ends clean after pass 16 in 1 h 17 min,
-against 13 violations after pass 30 in 2 h 24 min, and the threshold swaps
-on the extracted route end at -59.7 ps and hold -0.6 ps against -84.9 ps
-and -2.0 ps (run record "Flow 13: placement spread by routing demand",
-commit d577241). Its route repair read
+The final stage reads the threshold swaps on the first route. A repair
+stage on the routed database (`make slice-route-repair`) mends slew, sizes
+cells for setup and buffers hold: on the route of "Flow 13" it read
 -25.4 ps, hold +6.0 ps and no slew pin on its estimates, with 89 cells
-added and 672 resized, and was routing every net again when this status
-was written (51,571 violations after pass 0, 24,296 after pass 1). No
-final database, GDS or sign-off exists for that build, so the slice's
-signed figures below stay those of "Flow 10".
+added and 672 resized. Its route of every net has not ended within a
+machine session on any route it ran on (run records "Flow 12: route repair
+with every net routed again" and "Flow 13"), so `make slice-final` does
+not wait for it. Those routes followed the first route's guides for the
+unchanged nets and guides of a different global route for the changed
+ones; the stage now gives every net the guides of one global route of the
+repaired design, which has not been run yet.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
@@ -133,21 +123,21 @@ the run that made it and its commit.
 | Refused core under overlapping masks (starve run) | served | never served in 200 cycles | 43 descriptors, longest wait 15 cycles | testbench `+test=starve`, b6b1491 |
 | Grant trace against the model | identical | identical in all trace runs | identical with the switch on | testbench, b6b1491 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | `signoff run --only mutants`, 21dee31 and 9cdc2d5 |
-| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, run record "Flow 10"; 9cdc2d5 |
+| Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, run record "Flow 14"; 9cdc2d5 |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | 99.6% | `signoff run --only coverage` at the top |
 | Slice placed setup slack, SS | no worse than -50 ps | -28.9 ps (grant loop +19.0 ps) with the pick fields and the scaled wire model | - | run record "Flow 08", 517f458 |
-| Slice setup and hold, extracted | met | setup -85.1 ps at SS, hold -2.0 ps at FF; -59.7 ps and -0.6 ps after the threshold swaps on the clean first route of "Flow 13", not yet signed off | - | run record "Flow 10", ca940f7; run record "Flow 13", d577241 |
-| Grant-loop slack kept for the change | >= 40 ps | -58.3 ps extracted | - | `check-loop-slack`, run record "Flow 10", ca940f7 |
-| Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 10", ca940f7 |
+| Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | - | sign-off of run record "Flow 14", 1b201bb |
+| Grant-loop slack kept for the change | >= 40 ps | -49.8 ps extracted | - | `check-loop-slack`, run record "Flow 14", 1b201bb |
+| Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 14", 1b201bb |
 | Top placed setup slack, SS | no worse than -50 ps | -200.0 ps on the slice views of "Flow 10" with no rows in the middle channel (-140.1 ps with rows, which overflowed) | - | run record "Top 09", run B, bcccac7 |
 | Top global-route overflow | 0 | 0 after the tree on the slice views of "Flow 10" (2,550 with rows in the middle channel) | - | run record "Top 09", run B, bcccac7; run record "Top 10", run D, 130f24f |
 | Top setup and hold at global route | met | -684.5 ps and -63.9 ps at SS after repair (-446.3 ps before) with clock hubs; by hand with the wire model of M4 to M7 and split clock gates, -244.8 ps and +1.1 ps (-115.6 ps before), not merged | - | run record "Top 10", run D, 130f24f; run record "Top 11", section 9, b5952a3 |
 | Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
-| Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 10" and "Flow 06"; run record "Top 07" |
-| DRC and LVS | no error beyond a stock block's | slice DRC passes, LVS one short joining VDD to two nets; top 1,850 DRC markers and 476 LVS shorts (frozen RTL) | - | run records "Flow 10" and "Flow 06" |
+| Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 14" and "Flow 06"; run record "Top 07" |
+| DRC and LVS | no error beyond a stock block's | slice DRC and LVS pass; top 1,850 DRC markers and 476 LVS shorts (frozen RTL) | - | run records "Flow 14" and "Flow 06" |
 | SLVT share | <= 28% of cells | 10.1% slice placed | - | run record "Flow 07" |
-| Cells after synthesis | planned size, specification 9.6 | 55,379 slice, 42,862 top | - | run records "Flow 10" and "Top 04" |
+| Cells after synthesis | planned size, specification 9.6 | 55,379 slice, 42,862 top | - | run records "Flow 14" and "Top 04" |
 
 The figures rest on typical-only views of the memory macros, so their
 timing and power are estimates (integration notes, section 9).
@@ -211,11 +201,12 @@ extraction and applied to the routed database in a second session, because
 extraction drops the detailed router's patches from its session's database.
 A repair stage on the same extraction (`make slice-route-repair`, stages
 `5_5_repaired` and `5_5_route_repair`) mends slew and load, sizes cells for
-setup and buffers hold. Only the new and resized cells are legalized, the
-nets whose pins changed lose their wires and are routed again, and every
-other net keeps its wires and the guides that the detailed route left. The
-final stage does not read it yet, since its route has not been shown to
-converge (run record "Flow 11: repair on the routed slice, route kept").
+setup and buffers hold. Only the new and resized cells are legalized, every
+signal wire is removed, the whole repaired design is routed globally once
+more, and every net is routed again in detail. The final stage reads the
+swaps' database unless `ROUTED_sched_slice=5_5_route_repair` is given,
+since that route has not yet ended within a machine session (run record
+"Flow 14", section 1).
 
 The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
 are written from the routed slice with its extracted parasitics, so the top's
