@@ -113,10 +113,12 @@ proc block_insertion_delay {liberty_file pin_name} {
 # model", section 9, one return-register gate's registers lay 256 um apart,
 # the gate went to their centroid between them, its branch reached
 # 1,111.9 ps and the tree's balance made every branch 280 ps later. Its
-# registers are halved along the longer side of their box, at the median,
-# until each part spans at most the distance of the level's
-# clock_gate_split_distance (um) or would hold fewer than
-# clock_gate_split_minimum registers. Each part but the first gets a copy of
+# registers are cut in two along the longer side of their box, at the widest
+# gap between neighbours, until each part spans at most the level's
+# clock_gate_split_distance (um) or a cut would leave a part with fewer than
+# clock_gate_split_minimum registers. (A cut at the median, tried first,
+# left a part of 16 with registers at both ends, whose copy's branch came
+# 267 ps after every other: record "Top 12", section 2.) Each part but the first gets a copy of
 # the gate, with the same master and the same clock, enable and test inputs,
 # driving a net of its own. A copy computes the same gated clock, since its
 # inputs are the original's.
@@ -134,7 +136,7 @@ proc gate_register_pins {net} {
     return $pins
 }
 
-# The parts of a list of {x y iterm}, halved as described above
+# The parts of a list of {x y iterm}, cut as described above
 proc split_register_pins {pins span_dbu minimum} {
     set xs [lmap pin $pins {lindex $pin 0}]
     set ys [lmap pin $pins {lindex $pin 1}]
@@ -145,9 +147,20 @@ proc split_register_pins {pins span_dbu minimum} {
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_register_pins [lrange $sorted 0 [expr {$half - 1}]] $span_dbu $minimum] \
-                   [split_register_pins [lrange $sorted $half end] $span_dbu $minimum]]
+    # The cut falls in the widest gap between neighbours along that side
+    # that leaves at least the minimum on each part, so that two groups of
+    # registers come apart whole however many each holds.
+    set cut [expr {[llength $sorted] / 2}]
+    set widest -1
+    for {set i $minimum} {$i <= [llength $sorted] - $minimum} {incr i} {
+        set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    return [concat [split_register_pins [lrange $sorted 0 [expr {$cut - 1}]] $span_dbu $minimum] \
+                   [split_register_pins [lrange $sorted $cut end] $span_dbu $minimum]]
 }
 
 # Splits every clock gate as described above and returns the number of

@@ -119,7 +119,38 @@ not among the worst after the incremental route, whose worst path ends in a
 picker stage register. This explains the 16 ps by which "Flow 13" read
 worse than "Flow 10" at global route, which that record left untraced.
 
-RESULT_OF_VARIANT
+A build that keeps the incremental route ran from this build's tree stage
+in a folder of its own, by make with 8 threads, through the detailed route
+and the threshold swaps. Its only change was a setting,
+``route_again_after_repair 0``, that skips the stage's second
+``global_route`` call; the change is not merged.
+It ran beside the first build's detailed route only in its global-route
+stage. The following table compares the two.
+
+============================================  ==================  ==================
+Figure (SS)                                   Route again         Incremental route
+============================================  ==================  ==================
+Global route, end of the stage                -74.0 ps            -26.8 ps
+Global route, TNS                             -19,044.0 ps        -1,700.1 ps
+Detailed route, violations after pass 5       883                 1,263
+Detailed route, after pass 9                  170                 302
+Detailed route, after pass 13                 9                   24
+Detailed route, at its end                    0 (pass 16)         1 (passes 16 to 30)
+Detailed route, elapsed time                  1 h 17 min          1 h 36 min
+Extracted, before the swaps                   -106.8 ps           -87.1 ps
+Extracted, before the swaps, TNS              -55,089.6 ps        -42,040.8 ps
+After the swaps                               -59.7 ps            -52.4 ps
+After the swaps, hold                         -0.6 ps             +0.9 ps
+After the swaps, TNS                          -3,344.6 ps         -2,347.0 ps
+============================================  ==================  ==================
+
+The incremental route's guides keep 7.3 ps of the 47 ps that it held at
+global route, and the route ends with one M3 spacing violation between net
+``_051199_`` and the supply's via pad at (89.1, 58.6) um, which no pass
+from 16 to 30 removed. That is the via-pad class of "Flow 10" in the same
+crowded area. So the flow keeps the second route, and the setting was not
+merged: the gain is smaller than what the slice misses by, and the build
+would leave a route violation. This build was not finished or signed off.
 
 5. Not done
 ===========

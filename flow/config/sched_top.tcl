@@ -144,7 +144,7 @@ set clock_gates_at_registers 1
 # A gate whose registers span more than this (um) is split, down to parts
 # of this many registers (flow/clock_tree_tools.tcl, gate placement).
 set clock_gate_split_distance 100
-set clock_gate_split_minimum  16
+set clock_gate_split_minimum  8
 set clock_tap_size           40
 set clock_tree_args          {-no_insertion_delay -sink_clustering_size 16 -sink_clustering_max_diameter 30}
 
