@@ -152,13 +152,57 @@ crowded area. So the flow keeps the second route, and the setting was not
 merged: the gain is smaller than what the slice misses by, and the build
 would leave a route violation. This build was not finished or signed off.
 
-5. Not done
+5. Route repair on one global route
+===================================
+
+``make THREADS=8 slice-route-repair`` then ran on this build, with the
+guides of one global route of the whole repaired design
+(``routed_repair_guides fresh``, commit 1b201bb). It ran after the build of
+section 4 had finished its detailed route, beside the top's stages. The
+repair session read::
+
+   5_5_route_repair_before: setup WNS -59.7 ps, TNS -3344.6 ps; hold WNS -0.6 ps, TNS -0.6 ps
+   Cells added 89, resized 672, removed 0; nets with new guides 2198
+   Every net on the guides of one global route of the repaired design; 28842 of 71082 nets have the guides of the detailed route
+   5_5_route_repair: setup WNS -4.7 ps, TNS -8.3 ps; hold WNS -20.5 ps, TNS -104.7 ps
+   5_5_route_repair: 3 slew, 0 capacitance and 0 fanout violations
+
+The repairs are those of "Flow 13" (the same cells added and resized). Its
+closing line differs from the -25.4 ps and hold +6.0 ps of "Flow 13"
+because the global route of the whole design, run after the repairs,
+leaves the session's parasitics on the global route rather than on the
+extraction for unchanged nets; this was read from the figures and not
+traced in the tool. The global router gave 59% of the nets guides that
+differ from their first route's. The detailed route's violations after
+each pass, against the first route and the route of "Flow 13" on kept
+guides, were:
+
+======  ===========  ===================  ==================
+Pass    First route  Kept guides          One global route
+======  ===========  ===================  ==================
+0       42,880       51,571               42,774
+1       18,386       24,296               17,669
+2       19,050       24,534               18,249
+3       3,394        7,486                2,854
+4       1,458        4,361                1,110
+5       883          2,922                712
+6       625          2,404                446
+7       507          2,060                247
+======  ===========  ===================  ==================
+
+From its first pass on, the route after the repairs reads fewer violations
+than the first route of the same placement, and from pass 3 on less than
+half of what the route on kept guides read; after pass 7 it has 247
+against 507 and 2,060. This points to the mix of two global routes'
+guides, and not to the repairs themselves, as the cause of the slow routes
+of "Flow 12" and "Flow 13". The route was in pass 8 when this record was
+written.
+
+6. Not done
 ===========
 
-- The route repair (``make slice-route-repair``) was not run on this build
-  before its final stage; its guides are now those of one global route of
-  the whole repaired design (commit 1b201bb), and that change has not been
-  run yet.
+- The route repair's route had not ended when this record was written, so
+  it has no final database, extraction or sign-off.
 - The slew pins over the limit come from the missing electrical repair on
   the route's parasitics, which only the route repair does.
 - The ECO revision's layout was not run on this base.

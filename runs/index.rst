@@ -129,6 +129,11 @@ flow_13                 slice  clock tree    -21.6     -39         6.0     -    
 flow_13                 slice  global route  -74.0     -19,044     5.0     0         -       9,978
 flow_13, swaps          slice  detail route  -59.7     -3,345      -0.6    -         0       -
 flow_14, 1b201bb        slice  final         -62.5     -3,354      -0.6    -         0       9,978
+top_12, 1b201bb         top    placement     -53.3     -1,272      -       -         -       82,742
+top_12, median cut      top    clock tree    -575.4    -45,887     -150.9  -         -       -
+top_12, 283b536         top    clock tree    -135.5    -9,987      9.0     -         -       84,165
+top_12, unrepaired      top    global route  -126.2    -15,775     -3.7    0         -       -
+top_12, 283b536         top    global route  -267.3    -44,827     -14.6   0         -       84,494
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -208,6 +213,12 @@ demand as well as timing, built by make at eight threads; its detail-route
 row is the threshold-swap stage on the extracted route, and its violations
 are those of the first detailed route.
 
+The top_12 rows are the top on the slice views of flow_14, placed by make
+with the wire model of M4 to M7 and repair without a length limit. The
+"median cut" row is the tree stage before its hold repair, which stopped
+(RSZ-0060); the other tree and global-route rows ran by hand with the
+gates split at the widest gap.
+
 The flow_14 row is the same slice built by make from an empty build folder
 at eight threads, its stages equal to flow_13's up to the threshold swaps,
 with the final stage on the swaps' database; its figures are the sign-off
@@ -261,4 +272,5 @@ Record                                     Subject
 ``top_11_steering.rst``                    steering paths, repeaters piled at the slices, wire model, routed layers
 ``flow_13_spread_placement.rst``           slice placement spread by routing demand, first route clean after pass 16
 ``flow_14_empty_build.rst``                slice by make from an empty build, final on the swaps, sign-off, second global route
+``top_12_split_gates.rst``                 top on the slice of flow 14, split clock gates, wire model, tree and global route
 =========================================  =================================================================

@@ -57,8 +57,10 @@ machine session on any route it ran on (run records "Flow 12: route repair
 with every net routed again" and "Flow 13"), so `make slice-final` does
 not wait for it. Those routes followed the first route's guides for the
 unchanged nets and guides of a different global route for the changed
-ones; the stage now gives every net the guides of one global route of the
-repaired design, which has not been run yet.
+ones. The stage now gives every net the guides of one global route of the
+repaired design, and on "Flow 14" that route read 247 violations after
+pass 7, against 507 in the first route and 2,060 on the mixed guides; it
+had not ended at this landing (run record "Flow 14", section 5).
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
@@ -76,19 +78,23 @@ it reads -684.5 ps against -962.2 ps, and hold -63.9 ps against -170.7 ps
 the slices' summaries and grants to the steering registers in one cycle
 and would miss by about 300 ps with an ideal tree. That miss is distance:
 the worst path passed 20 repeaters that placement repair had piled at the
-slices' edges. On run D's global placement, a
-wire model of the long nets' layers, placement repair without a length
-limit and critical nets routed by wire resistance took the global route to
--467.2 ps after repair (-161.6 ps before) and hold -9.4 ps, but a run
-from global placement with the first two stopped in the tree stage's hold
-repair, so the flow keeps only the global-route change. That stop came
-from one clock gate whose registers placement had split into two groups
-256 um apart, which made the whole tree 280 ps later. With such gates
-split, on a branch that is not merged because the tree stage is shared
-with the slice, run F's placement passed the tree stage and its global
-route read -244.8 ps and hold +1.1 ps after repair, without overflow (run
-record "Top 11: steering paths, repeaters and the wire model", sections 5
-and 9). The top has not been routed in detail on the current RTL. The grid's missing rail vias,
+slices' edges. On run D's global placement, a wire model of the long
+nets' layers, placement repair without a length limit and critical nets
+routed by wire resistance took the global route to -467.2 ps after repair
+(-161.6 ps before), but a run from global placement then stopped in the
+tree stage's hold repair: one clock gate's registers lay in two groups
+256 um apart, which made the whole tree 280 ps later (run record "Top 11:
+steering paths, repeaters and the wire model", sections 5 and 9). The
+flow now has all three settings and splits such gates, each part's copy
+on the same clock, enable and test inputs. On the slice of "Flow 14" the
+top built by make places at -53.3 ps (TNS -1,272.2 ps), against the
+target of -50 ps. With the gates split at the widest gap between their
+registers (by hand, since make would first rebuild the slice's tree
+stage), its tree stage ends at -135.5 ps and hold +9.0 ps, and its global
+route reads -126.2 ps before its repair and -267.3 ps and hold -14.6 ps
+after it, without overflow
+(run record "Top 12: split clock gates and the wire model on the slice of
+Flow 14"). The top has not been routed in detail on the current RTL. The grid's missing rail vias,
 which caused the 25.7% drop, are fixed, so far seen by a placement-stage
 probe only.
 
@@ -129,9 +135,9 @@ the run that made it and its commit.
 | Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | - | sign-off of run record "Flow 14", 1b201bb |
 | Grant-loop slack kept for the change | >= 40 ps | -49.8 ps extracted | - | `check-loop-slack`, run record "Flow 14", 1b201bb |
 | Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 14", 1b201bb |
-| Top placed setup slack, SS | no worse than -50 ps | -200.0 ps on the slice views of "Flow 10" with no rows in the middle channel (-140.1 ps with rows, which overflowed) | - | run record "Top 09", run B, bcccac7 |
-| Top global-route overflow | 0 | 0 after the tree on the slice views of "Flow 10" (2,550 with rows in the middle channel) | - | run record "Top 09", run B, bcccac7; run record "Top 10", run D, 130f24f |
-| Top setup and hold at global route | met | -684.5 ps and -63.9 ps at SS after repair (-446.3 ps before) with clock hubs; by hand with the wire model of M4 to M7 and split clock gates, -244.8 ps and +1.1 ps (-115.6 ps before), not merged | - | run record "Top 10", run D, 130f24f; run record "Top 11", section 9, b5952a3 |
+| Top placed setup slack, SS | no worse than -50 ps | -53.3 ps on the slice views of "Flow 14" | - | run record "Top 12", make, 1b201bb |
+| Top global-route overflow | 0 | 0 before the repair on the slice views of "Flow 14" | - | run record "Top 12", section 3, by hand, 283b536 |
+| Top setup and hold at global route | met | -267.3 ps and -14.6 ps at SS after repair (-126.2 ps before), on the slice views of "Flow 14" with split clock gates | - | run record "Top 12", section 3, by hand, 283b536 |
 | Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
 | Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 14" and "Flow 06"; run record "Top 07" |
