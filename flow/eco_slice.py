@@ -343,10 +343,10 @@ print(f"Winner cut proved by SAT over {len(cone)} gates from {len(state)} regist
 # Incremental global route
 # ----------------------------------------------------------------------------
 
-# Every signal wire is removed and every net routed again within its guides,
-# as in the route repair: kept wires left 26,204 violations after pass 0
-# (run record "ECO 03: route of the touched nets in place"). Each net whose
-# pins the splice leaves as they were gets the base's guides back.
+# Every signal wire is removed and every net routed again, as in the route
+# repair: kept wires left 26,204 violations after pass 0 (run record "ECO 03:
+# route of the touched nets in place"). The whole design is then routed
+# globally once more, so that every net follows one global route.
 tcl("source flow/reroute.tcl")
 tcl("set base_guides [reroute_save_guides]; dict size $base_guides")
 wires_removed = int(tcl("reroute_remove_wires"))
@@ -673,12 +673,13 @@ for inst in new_cells:
 tcl("global_connect")
 tcl("global_route -end_incremental")
 
-tcl("set touched_nets [dict create]")
-for name in touched:
-    tcl(f"dict set touched_nets {{{name}}} 1")
-restored = int(tcl("reroute_restore_guides $base_guides $touched_nets"))
+# Guides given back from the base route beside new guides for the touched
+# nets made two global routes that each count the other's tracks as free
+# (run record "Flow 14", section 5).
+tcl(f"global_route -congestion_report_file {report_dir}/eco_congestion.rpt {{*}}$route_congestion_args")
+base_same = int(tcl("reroute_same_guides $base_guides"))
 print(f"ECO: {len(new_cells)} cells added, wires removed from {wires_removed} nets, "
-      f"{len(touched)} nets touched on new guides, base guides restored on {restored} nets")
+      f"{len(touched)} nets touched, {base_same} nets on the base's guides after the global route")
 
 record.update({
     "cells_added": len(new_cells),

@@ -1,6 +1,5 @@
 # ============================================================================
-# reroute.tcl: route a routed database again after a change, from the
-# guides that its detailed route followed
+# reroute.tcl: route a routed database again after a change
 # ============================================================================
 #
 # The incremental global route of a session that reads a routed database
@@ -21,9 +20,16 @@
 # wire is removed before the change, and the router routes every net
 # again, each within its guides.
 #
+# Given back beside the new guides of the changed nets, though, the saved
+# guides made a slower route than one global route of the whole changed
+# design (run record "Flow 14", section 5), so the route repair and the ECO
+# now route every net globally again, and restoring is kept as an option of
+# the route repair (routed_repair_guides kept).
+#
 # Use: reroute_save_guides and reroute_remove_wires before global_route
-# -start_incremental; the change; global_route -end_incremental;
-# reroute_restore_guides with the changed nets; reroute_detailed_route.
+# -start_incremental; the change; global_route -end_incremental; a global
+# route of the whole design (or reroute_restore_guides with the changed
+# nets); reroute_detailed_route.
 
 # Each net's guides, as lists of layer, via layer, box, congestion flag and
 # whether the guide reaches a pin
@@ -39,6 +45,18 @@ proc reroute_save_guides {} {
         dict set guides [$net getName] $list
     }
     return $guides
+}
+
+# How many nets of a saved list have the same guides now
+proc reroute_same_guides {guides} {
+    set now  [reroute_save_guides]
+    set same 0
+    dict for {name list} $guides {
+        if {[dict exists $now $name] && [dict get $now $name] eq $list} {
+            incr same
+        }
+    }
+    return $same
 }
 
 # Gives back the saved guides of every net that is not in the dict

@@ -232,13 +232,7 @@ if {$routed_repair_guides eq "fresh"} {
         fail "global route of the repaired design: $message"
     }
     check_guard_layer $route_guard_layer
-    set same 0
-    set guides_after [reroute_save_guides]
-    dict for {name list} $guides_before {
-        if {[dict exists $guides_after $name] && [dict get $guides_after $name] eq $list} {
-            incr same
-        }
-    }
+    set same [reroute_same_guides $guides_before]
     puts "Every net on the guides of one global route of the repaired design;\
         $same of [dict size $guides_before] nets have the guides of the detailed route"
 } elseif {$routed_repair_guides eq "kept"} {
