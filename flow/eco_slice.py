@@ -155,6 +155,56 @@ for name, value in values.items():
     inputs = [iterm.getNet().getName() for iterm in netlist.input_pins(driver.getInst())]
     if not any(values.get(input_name) in winner_of for input_name in inputs):
         roots.setdefault(winner_of[value], []).append(name)
+
+
+# A gate that the base's repair cloned is a root beside its original, since
+# it reads the same terms, though with swapped pins and through buffers. The
+# clone's loads move to the original's net and the clone is removed, so that
+# one override select serves the core. The proof below and the equivalence
+# of the spliced netlist then cover the merge.
+def driver_function(name):
+    inst = block.findNet(name).getFirstOutput().getInst()
+    output = netlist.output_nets(inst)[0][0].getMTerm().getName()
+    return functions[inst.getMaster().getName()][output]
+
+
+clones_removed = []
+for core, names in roots.items():
+    if len(names) < 2:
+        continue
+    names.sort(key=lambda name: block.findNet(name).getFirstOutput().getInst().getName().startswith("clone"))
+    original = block.findNet(names[0])
+    for name in names[1:]:
+        if driver_function(name) != driver_function(names[0]):
+            fail(f"core {core}: winner roots {names[0]} and {name} are not one gate and its clone")
+        clone = block.findNet(name)
+        clone_driver = clone.getFirstOutput().getInst()
+        for iterm in list(clone.getITerms()):
+            if iterm.getInst() != clone_driver:
+                iterm.disconnect()
+                iterm.connect(original)
+        clones_removed.append(clone_driver.getName())
+        feeds = [iterm.getNet() for iterm in netlist.input_pins(clone_driver) if iterm.getNet()]
+        odb.dbInst_destroy(clone_driver)
+        odb.dbNet_destroy(clone)
+        # Buffers that fed the clone alone are left without a load
+        while feeds:
+            feed = feeds.pop()
+            if any(iterm.isInputSignal() for iterm in feed.getITerms()) or feed.getBTerms():
+                continue
+            buffer = feed.getFirstOutput().getInst() if feed.getFirstOutput() else None
+            if buffer is None or not buffer.getMaster().getName().startswith("BUF"):
+                fail(f"net {feed.getName()} lost its last load with the clone")
+            clones_removed.append(buffer.getName())
+            feeds += [iterm.getNet() for iterm in netlist.input_pins(buffer) if iterm.getNet()]
+            odb.dbInst_destroy(buffer)
+            odb.dbNet_destroy(feed)
+    roots[core] = names[:1]
+if clones_removed:
+    print(f"Cloned winner gates and their own buffers removed: {' '.join(clones_removed)}")
+    values = netlist.simulate_block(block, functions, {reset_qn: 0})
+record["clones_removed"] = clones_removed
+
 if sorted(roots) != list(range(16)) or any(len(names) != 1 for names in roots.values()):
     fail(f"the winner roots are not one net a core: {roots}")
 root_net = {core: block.findNet(names[0]) for core, names in roots.items()}
