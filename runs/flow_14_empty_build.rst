@@ -198,13 +198,60 @@ guides, and not to the repairs themselves, as the cause of the slow routes
 of "Flow 12" and "Flow 13". The route was in pass 8 when this record was
 written.
 
-6. Not done
+6. Route repair: final stage and sign-off
+=========================================
+
+The route after the repairs ended after pass 30 with one violation, in
+1 h 17 min (peak 21.9 GB). Its counts after each pass were::
+
+   0 42774  1 17669  2 18249  3 2854  4 1110  5 712  6 446  7 247  8 230
+   9 183  10 112  11 74  12 37  13 14  14 8  15 8  16 to 30 1
+
+The violation left is an M3 spacing between ``net15759`` and a VSS via pad
+at (40.3, 58.3) um, the via-pad class of section 4. The final stage, views
+and sign-off then ran on a copy of this build, at commit 1b201bb, with
+``make THREADS=8 ROUTED_sched_slice=5_5_route_repair slice-final`` and
+``signoff run signoff/sched_slice.toml -j 6``. The following table compares
+the two sign-off runs.
+
+============================================  ==================  ==================
+Figure                                        Swaps (section 3)   Route repair
+============================================  ==================  ==================
+Setup, func, SS                               -62.5 ps            -102.3 ps
+Endpoints missing setup, func, SS             176                 238
+Output setup (alloc_valid), func, SS          -3.4 ps             -6.0 ps
+Setup, func, TT and FF                        +38.7 ps, +57.5 ps  +30.6 ps, +48.6 ps
+Hold, worst corner                            -0.6 ps (FF)        +3.5 ps (FF)
+Grant-loop slack, SS (check_loop_slack.tcl)   -49.8 ps            -56.3 ps
+Slew pins over the limit, SS / TT / FF        76 / 5 / 11         11 / 6 / 4
+Worst slew, SS                                394.7 ps            391.7 ps
+Router violations                             0                   1
+Routed wire length                            613,326 um          616,593 um
+Cell area                                     8,668.8 um2         8,694.8 um2
+Power, IR drop                                40.2 mW, 0.94%      40.3 mW, 0.94%
+Clock skew, port skew, clock slew             40.5, 30.4, 18.4 ps  43.0, 27.2, 23.5 ps
+============================================  ==================  ==================
+
+DRC, LVS (but for the stale pending row of section 3), equivalence,
+gate simulation, clocks and IR pass on both. The route repair mends the
+slew pins and hold, but the new route of every net gives new worst paths,
+and setup loses 40 ps. The loop check, run on the final database
+and its written constraints as ``make check-loop-slack`` runs it, reads
+-56.3 ps, from ``queue_nonzero[32]_reg`` to ``queue_nonzero[33]_reg``. The
+worst path is again the insert path into
+``post_held_reg`` (from ``insert_priority[1]``, -102.4 ps in the final
+stage's report), where a net of the insert decode now crosses the slice on
+a buffer with a 91 ps wire (``place14119`` to ``_094221_``). The next
+nine paths in the final stage's report, all into the pickers' queue flags,
+read -52.4 to -59.4 ps, against -40.1 to -56.5 ps after the swaps. The repair had sized these paths on the first route's parasitics,
+which its own route then replaced. So the final stage keeps reading the
+swap stage's database (``ROUTED_sched_slice := 5_4_timing_eco``).
+
+7. Not done
 ===========
 
-- The route repair's route had not ended when this record was written, so
-  it has no final database, extraction or sign-off.
-- The slew pins over the limit come from the missing electrical repair on
-  the route's parasitics, which only the route repair does.
+- The threshold swaps were not run again on the route repair's route,
+  which might take back part of the 40 ps.
 - The ECO revision's layout was not run on this base.
 - The figures rest on typical-only views of the memory macros, so their
   timing and power are estimates.

@@ -134,6 +134,9 @@ top_12, median cut      top    clock tree    -575.4    -45,887     -150.9  -    
 top_12, 283b536         top    clock tree    -135.5    -9,987      9.0     -         -       84,165
 top_12, unrepaired      top    global route  -126.2    -15,775     -3.7    0         -       -
 top_12, 283b536         top    global route  -267.3    -44,827     -14.6   0         -       84,494
+flow_14, route repair   slice  final         -102.3    -7,511      3.5     -         1       10,004
+top_13, incremental     top    global route  -174.1    -18,272     4.7     0         -       84,547
+top_13, routed again    top    global route  -368.8    -55,066     -18.1   0         -       84,547
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -222,7 +225,13 @@ gates split at the widest gap.
 The flow_14 row is the same slice built by make from an empty build folder
 at eight threads, its stages equal to flow_13's up to the threshold swaps,
 with the final stage on the swaps' database; its figures are the sign-off
-run's at SS, and hold is the worst over the corners.
+run's at SS, and hold is the worst over the corners. The "route repair" row
+is its final stage on the route repair's database (section 6 of its
+record), whose DRC column counts the router's one violation.
+
+The top_13 rows are the top's global-route stage run again by hand on the
+tree stage of top_12, with setup sizing after the slew repair, at the end
+of its incremental route and after the whole design was routed again.
 
 2. Records
 ==========
@@ -273,4 +282,5 @@ Record                                     Subject
 ``flow_13_spread_placement.rst``           slice placement spread by routing demand, first route clean after pass 16
 ``flow_14_empty_build.rst``                slice by make from an empty build, final on the swaps, sign-off, second global route
 ``top_12_split_gates.rst``                 top on the slice of flow 14, split clock gates, wire model, tree and global route
+``top_13_route_sizing.rst``                setup sizing in the top's global-route stage, incremental route kept
 =========================================  =================================================================

@@ -50,17 +50,14 @@ section 4).
 
 The final stage reads the threshold swaps on the first route. A repair
 stage on the routed database (`make slice-route-repair`) mends slew, sizes
-cells for setup and buffers hold: on the route of "Flow 13" it read
--25.4 ps, hold +6.0 ps and no slew pin on its estimates, with 89 cells
-added and 672 resized. Its route of every net has not ended within a
-machine session on any route it ran on (run records "Flow 12: route repair
-with every net routed again" and "Flow 13"), so `make slice-final` does
-not wait for it. Those routes followed the first route's guides for the
-unchanged nets and guides of a different global route for the changed
-ones. The stage now gives every net the guides of one global route of the
-repaired design, and on "Flow 14" that route read 247 violations after
-pass 7, against 507 in the first route and 2,060 on the mixed guides; it
-had not ended at this landing (run record "Flow 14", section 5).
+cells for setup and buffers hold, and then routes every net again on one
+global route of the repaired design. On "Flow 14" that route ended after
+pass 30 with one violation against a supply via pad, in 1 h 17 min. Its
+final database left 11 slew pins at SS and met hold, but it signed off at
+-102.3 ps (238 endpoints), 40 ps worse than the swaps, because the new
+route of every net replaced the parasitics that the repair had sized the
+paths on (run record "Flow 14", section 6). So `make slice-final` still
+reads the swaps.
 
 The top's routed, streamed and signed-off results are still those of the
 frozen RTL (run record "Flow 06: routing over the slices, repair after the
@@ -94,7 +91,11 @@ stage), its tree stage ends at -135.5 ps and hold +9.0 ps, and its global
 route reads -126.2 ps before its repair and -267.3 ps and hold -14.6 ps
 after it, without overflow
 (run record "Top 12: split clock gates and the wire model on the slice of
-Flow 14"). The top has not been routed in detail on the current RTL. The grid's missing rail vias,
+Flow 14"). With setup sizing after the repair's 1,027 slew buffers, and its
+incremental route kept in place of a second route of the whole design,
+which lost 195 ps, the stage reads -174.1 ps and hold +4.7 ps (run record
+"Top 13: setup sizing on the global route", by hand). The top has not been
+routed in detail on the current RTL. The grid's missing rail vias,
 which caused the 25.7% drop, are fixed, so far seen by a placement-stage
 probe only.
 
@@ -211,8 +212,8 @@ setup and buffers hold. Only the new and resized cells are legalized, every
 signal wire is removed, the whole repaired design is routed globally once
 more, and every net is routed again in detail. The final stage reads the
 swaps' database unless `ROUTED_sched_slice=5_5_route_repair` is given,
-since that route has not yet ended within a machine session (run record
-"Flow 14", section 1).
+since the route repair's new route of every net lost 40 ps of setup (run
+record "Flow 14", section 6).
 
 The slice's views for the top (LEF abstract and Liberty at SS, TT and FF)
 are written from the routed slice with its extracted parasitics, so the top's
