@@ -77,12 +77,16 @@ if {$route_repair} {
     report_stage 5_2_global_route_incremental
 
     # The incremental route cannot move the nets around a repaired one, so
-    # it detoured them (-18.1 ps before repair, -426.1 ps after on the
-    # slice). The whole design is routed again.
-    if {[catch {global_route -congestion_report_file $report_dir/5_2_congestion_again.rpt -verbose \
-                 {*}$route_congestion_args} message]} {
-        write_db $result_dir/5_2_global_route_failed.odb
-        fail "global route after repair: $message"
+    # it detoured them on an earlier slice (-18.1 ps before repair, -426.1 ps
+    # after), and that level routes the whole design again. At the top the
+    # route again lost 195 ps to the incremental route (run record "Top 13:
+    # setup sizing on the global route"), so each level chooses.
+    if {$route_again_after_repair} {
+        if {[catch {global_route -congestion_report_file $report_dir/5_2_congestion_again.rpt -verbose \
+                     {*}$route_congestion_args} message]} {
+            write_db $result_dir/5_2_global_route_failed.odb
+            fail "global route after repair: $message"
+        }
     }
 }
 

@@ -178,6 +178,11 @@ set route_congestion_args {-allow_congestion -congestion_iterations 30 \
 # them the routed slice of run record "Flow 07: slice full pass by make,
 # scan links and hold" had 65 pins over the slew limit at SS.
 set route_repair 1
+# After the repair the whole design is routed again. On the spread placement
+# the incremental route read -26.8 ps and the route again -74.0 ps, but its
+# detailed route kept one violation against a supply via pad (run record
+# "Flow 14", section 4).
+set route_again_after_repair 1
 
 # Threshold swaps on the extracted route, before fill (flow/timing_eco.tcl).
 # At global route the worst paths of the pass at commit 517f458 still held

@@ -191,9 +191,10 @@ set repair_hold_last         1
 
 # After the tree, setup is repaired by sizing and pin swaps alone; the full
 # move list at two corners ran for over ten minutes without an iteration at
-# either level. Repair on global-route parasitics fixes slew and load only.
+# either level. On global-route parasitics the slew repair's 1,027 buffers
+# took the top from -126.2 ps to -292.8 ps, so sizing follows it there too.
 set repair_setup_args {-sequence "sizeup,swap" -max_passes 10 -skip_last_gasp}
-set route_setup_args  none
+set route_setup_args  $repair_setup_args
 set repair_displacement $place_displacement
 
 # ----------------------------------------------------------------------------
@@ -229,9 +230,12 @@ set route_congestion_args {-congestion_iterations 30 -critical_nets_percentage 1
 # pass 20 from a route without overflow.
 set detail_route_args     {-droute_end_iter 20}
 
-# Electrical and hold repair on global-route parasitics (route_setup_args
-# above). Without it the top had 629 pins over the slew limit at SS.
-set route_repair          1
+# Electrical, sizing and hold repair on global-route parasitics. Without it
+# the top had 629 pins over the slew limit at SS. The incremental route after
+# it is kept, since the whole design routed again read -368.8 ps against
+# -174.1 ps (run record "Top 13: setup sizing on the global route").
+set route_repair             1
+set route_again_after_repair 0
 
 # Threshold swaps on the extracted route, as at the slice
 set timing_eco_passes     8
