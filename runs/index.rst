@@ -137,6 +137,10 @@ top_12, 283b536         top    global route  -267.3    -44,827     -14.6   0    
 flow_14, route repair   slice  final         -102.3    -7,511      3.5     -         1       10,004
 top_13, incremental     top    global route  -174.1    -18,272     4.7     0         -       84,547
 top_13, routed again    top    global route  -368.8    -55,066     -18.1   0         -       84,547
+loop_07, 4f1ee71        slice  placement     -45.3     -76         -       -         -       10,065
+loop_07, a9ed364        slice  placement     -33.8     -60         -       -         -       9,849
+loop_08, 0e71bdf        slice  placement     -40.3     -117        -       -         -       10,262
+loop_08, 0e71bdf        slice  clock tree    -58.6     -1,472      2.3     -         -       10,545
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -229,6 +233,13 @@ run's at SS, and hold is the worst over the corners. The "route repair" row
 is its final stage on the route repair's database (section 6 of its
 record), whose DRC column counts the router's one violation.
 
+The loop_07 rows are the slice with four copies of the queue flags,
+placed by make at seven threads from synthesis (``make THREADS=7
+slice-place``), with a grant select per copy (4f1ee71) and one select per
+flag (a9ed364). The loop_08 rows are the flag copies merged with the
+insert post rules by lookup, built by make at eight threads; neither
+branch is merged.
+
 The top_13 rows are the top's global-route stage run again by hand on the
 tree stage of top_12, with setup sizing after the slew repair, at the end
 of its incremental route and after the whole design was routed again.
@@ -283,4 +294,7 @@ Record                                     Subject
 ``flow_14_empty_build.rst``                slice by make from an empty build, final on the swaps, sign-off, second global route
 ``top_12_split_gates.rst``                 top on the slice of flow 14, split clock gates, wire model, tree and global route
 ``top_13_route_sizing.rst``                setup sizing in the top's global-route stage, incremental route kept
+``loop_07_flag_copies.rst``                copies of the queue flags for four cores each, placed, not merged
+``loop_08_insert_rows.rst``                 insert post rules by lookup with the flag copies, to the tree stage, not merged
+``eco_04_one_global_route.rst``             ECO slice routed on one global route, clone merge, timing and equivalence
 =========================================  =================================================================

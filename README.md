@@ -107,15 +107,18 @@ added, none moved), but its route of the touched nets did not come out
 clean (run record "ECO 02: layout stage on the routed slice"). On the
 current netlist the winner nets are now found in a simulation of the whole
 slice and proved, and the stage spliced 248 cells into the routed slice of
-run record "Flow 10". Its route of the touched nets now keeps every other
-net's wires in place, but the first detailed pass left 26,204 violations
-between rerouted nets and kept wires near the new cells, and the route was
-stopped (run record "ECO 03: route of the touched nets in place"). The ECO
-route now uses the route repair's method: every wire removed, the base's
-guides kept for untouched nets, new guides for the 289 touched nets, the
-same route sessions. Beside the slice's route it read 57,976 violations
-after pass 0 and was stopped in pass 1 for lack of memory (run record "ECO
-03", section 6), so the ECO revision has no routed database yet.
+run record "Flow 10", but its route did not end (run record "ECO 03: route
+of the touched nets in place"). The ECO route now follows one global route
+of the whole spliced slice, as the route repair does. On the slice of
+"Flow 14" it routed to 6 violations among the new cells after pass 30, and
+the ECO slice was streamed and extracted (run record "ECO 04: the ECO
+slice routed on one global route"). It adds 248 cells and moves none,
+within the limit of 400, but it misses setup by 566.6 ps at SS, since the
+override adds 306 ps inside the grant loop, and its winner logic is wrong
+in some states: gate-level simulation grants wrong cores in every ECO
+workload and equivalence with the patched RTL fails on 456 registers. The
+cause has not been traced, and each failing check stands in
+`signoff/pending`.
 
 The following table gives each target against the latest measured figure,
 the run that made it and its commit.
@@ -133,12 +136,12 @@ the run that made it and its commit.
 | Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, run record "Flow 14"; 9cdc2d5 |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | 99.6% | `signoff run --only coverage` at the top |
 | Slice placed setup slack, SS | no worse than -50 ps | -28.9 ps (grant loop +19.0 ps) with the pick fields and the scaled wire model | - | run record "Flow 08", 517f458 |
-| Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | - | sign-off of run record "Flow 14", 1b201bb |
+| Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | setup -566.6 ps at SS, hold -1.3 ps at FF | sign-off of run record "Flow 14", 1b201bb; final stage of run record "ECO 04", 76f6bcc |
 | Grant-loop slack kept for the change | >= 40 ps | -49.8 ps extracted | - | `check-loop-slack`, run record "Flow 14", 1b201bb |
 | Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 14", 1b201bb |
 | Top placed setup slack, SS | no worse than -50 ps | -53.3 ps on the slice views of "Flow 14" | - | run record "Top 12", make, 1b201bb |
 | Top global-route overflow | 0 | 0 before the repair on the slice views of "Flow 14" | - | run record "Top 12", section 3, by hand, 283b536 |
-| Top setup and hold at global route | met | -267.3 ps and -14.6 ps at SS after repair (-126.2 ps before), on the slice views of "Flow 14" with split clock gates | - | run record "Top 12", section 3, by hand, 283b536 |
+| Top setup and hold at global route | met | -174.1 ps and +4.7 ps at SS after repair with setup sizing, incremental route kept (-126.2 ps before), on the slice views of "Flow 14" with split clock gates | - | run record "Top 13", by hand, 76f6bcc with the sizing setting |
 | Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
 | Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 14" and "Flow 06"; run record "Top 07" |
