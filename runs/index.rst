@@ -141,6 +141,9 @@ loop_07, 4f1ee71        slice  placement     -45.3     -76         -       -    
 loop_07, a9ed364        slice  placement     -33.8     -60         -       -         -       9,849
 loop_08, 0e71bdf        slice  placement     -40.3     -117        -       -         -       10,262
 loop_08, 0e71bdf        slice  clock tree    -58.6     -1,472      2.3     -         -       10,545
+loop_08, c85ef71        slice  placement     -54.6     -113        -       -         -       9,884
+loop_08, c85ef71        slice  clock tree    -66.3     -183        6.0     -         -       -
+loop_08, c85ef71        slice  global route  -191.8    -128,159    4.2     0         -       -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -237,8 +240,8 @@ The loop_07 rows are the slice with four copies of the queue flags,
 placed by make at seven threads from synthesis (``make THREADS=7
 slice-place``), with a grant select per copy (4f1ee71) and one select per
 flag (a9ed364). The loop_08 rows are the flag copies merged with the
-insert post rules by lookup, built by make at eight threads; neither
-branch is merged.
+insert post rules by lookup (0e71bdf) and the insert rows alone (c85ef71),
+built by make at eight threads; neither branch is merged.
 
 The top_13 rows are the top's global-route stage run again by hand on the
 tree stage of top_12, with setup sizing after the slew repair, at the end

@@ -64,7 +64,32 @@ paths run from ``post_held_reg`` to the offer outputs (``alloc_valid[1]``
 -40.3 ps), as in "Loop 07". No insert port starts any of the 25 paths in
 the placement stage's timing report.
 
-The build was stopped in the global-route stage's electrical repair,
+The insert change alone (c85ef71) was then built the same way in a folder
+of its own, as the following table gives.
+
+======================================  ===================  ===================
+Figure                                  Flow 14 (1b201bb)    Insert rows (c85ef71)
+======================================  ===================  ===================
+Placement, WNS and TNS                  -22.2 ps, -34.2 ps   -54.6 ps, -113.3 ps
+Placement, design area                  9,954 um2            9,884 um2
+Tree stage before repair                -76.0 ps             -167.3 ps
+Tree stage after repair, hold           -21.6 ps, +6.0 ps    -66.3 ps, +6.0 ps
+Grant loop, tree stage                  +22.9 ps             +15.7 ps
+Global route before repair              -13.3 ps             -36.5 ps
+Global route, incremental route         -26.8 ps             -137.6 ps
+Global route, end of the stage          -74.0 ps             -191.8 ps
+======================================  ===================  ===================
+
+Its placed worst paths also run from ``post_held_reg`` to the offer outputs
+(-54.6 ps). The register, whose next state the change builds anew, was
+placed at (86.1, 66.7) um against (78.2, 37.8) um in the reference, further
+from the offer pins on the west edge (x = 0). The tree stage's worst paths
+before repair come from ``cfg_addr[1]``, a class that appears in both new
+builds and not in the reference. At the end of the global-route stage the worst
+paths run from ``u_credit.stage2_group[1]_reg`` into the credit registers
+(-191.8 ps), which the change does not touch either.
+
+The merged build was stopped in the global-route stage's electrical repair,
 which had not finished its first pass after 45 minutes, against a few
 minutes on "Flow 14". The merge reads worse than the reference at every
 stage it reached, and the loop is 31.6 ps worse at the tree stage, so
@@ -73,7 +98,7 @@ neither branch is merged.
 3. Not done
 ===========
 
-The merge was not routed in detail or extracted. The insert lookup was not
-built alone, so its own effect on the routed insert path (-62.5 ps on
-"Flow 14") is not known. Why the electrical repair at global route ran so
+Neither build was routed in detail or extracted, so the effect on the
+routed insert path (-62.5 ps on "Flow 14") is not known. Placement noise was not measured, so part of each difference may come
+from the placer and not from the change. Why the electrical repair at global route ran so
 long on this build was not traced.

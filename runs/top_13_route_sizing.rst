@@ -63,7 +63,8 @@ routing the whole design again then loses 195 ps, more than in "Top 12".
 At the slice the second route lost 47 ps on the spread placement (run
 record "Flow 14", section 4). The top's stage now keeps the incremental
 route (``route_again_after_repair 0``) and sizes for setup after the slew
-repair, so its end figure on this database is -174.1 ps and hold +4.7 ps.
+repair. At commit 12e2044 the stage, run again by hand in the same way on
+the same database, ended at -174.1 ps (TNS -18,272.4 ps) and hold +4.7 ps.
 The slice keeps the route again, because the build that kept its
 incremental route left one route violation.
 
@@ -76,7 +77,7 @@ long net of that load after a chain of buffers was not traced.
 4. Not done
 ===========
 
-The stage ran by hand, not by make, since make would first rebuild the
+The stage ran by hand, not by make, both times, since make would first rebuild the
 slice from its tree stage. The tree stage, the detailed route and the
 sign-off were not run on it. Why the second route loses time at both levels
 was not traced; the route after repair used the same settings as the first

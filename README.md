@@ -42,6 +42,12 @@ clocks and the die-area goal (15,941 um2). Still open are these:
 - the grant loop at -49.8 ps extracted, against the +40 ps that the change
   of the cross-core pick needs.
 
+Copies of the queue flags for four cores each (run record "Loop 07: queue
+flag copies") and the insert's post rules selected by its group and
+priority from prepared rows read worse than this build at placement, the
+tree stage and global route, alone and together, and are not merged (run
+record "Loop 08: insert post rules by lookup, with the flag copies").
+
 The global-route stage routes every net again after its repair. On this
 placement that second route reads -74.0 ps against -26.8 ps after the
 incremental route, both without overflow, and the insert path into
