@@ -48,24 +48,29 @@ Pull and grant ports of cores 00 to 07 are on the north edge, those of cores
 2.1 Enqueue
 -----------
 
-An event is transferred in a cycle in which ``enqN_valid`` and
-``enqN_ready`` are both high. ``enq0_ready`` and ``enq1_ready`` always have
-the same value. Events of one queue are delivered in the order in which they
-were accepted, and an event of port 0 is ahead of an event of port 1 accepted
-in the same cycle. An event with a group of 4G or above is dropped and
-counted in ``DROPPED``. The block holds at most 512 events in each slice; a
-full slice holds back its write queue, and ready then falls.
+An event is transferred in a cycle in which ``enqN_valid`` and ``enqN_ready``
+are both high. ``enqN_valid`` may fall before the transfer, and nothing is
+then transferred. ``enq0_ready`` and ``enq1_ready`` always have the same
+value. Events of one queue are delivered in the order in which they were
+accepted, and an event of port 0 is ahead of an event of port 1 accepted in
+the same cycle. An event with a group of 4G or above is dropped and counted in
+``DROPPED``. The block holds at most 512 events in each slice; a full slice
+holds back its write queue, and ready then falls.
 
 2.2 Pull and grant
 ------------------
 
 A pull is accepted in a cycle in which ``pullNN_valid`` and ``pullNN_ready``
-are both high. A core may hold four accepted pulls that have not been
+are both high. ``pullNN_valid`` may fall before the pull is accepted, and no
+pull is then accepted. A core may hold four accepted pulls that have not been
 answered, and ``pullNN_ready`` is low while it does. Every accepted pull is
 answered by exactly one descriptor on ``grantNN_*``, in grant order, with no
-backpressure. A pull stays pending until an event from a group allowed by
-the core's mask is granted to it. ``grantNN_valid`` is high for one cycle for
-each descriptor, and ``grantNN_descriptor`` holds its value until the next.
+backpressure. A pull stays pending until an event from a group allowed by the
+core's mask is granted to it. No bound is given on this wait while other cores
+contend for the same groups, and in either revision a core can be refused for
+as long as they do (specification, section 12.2). ``grantNN_valid`` is high
+for one cycle for each descriptor, and ``grantNN_descriptor`` holds its value
+until the next, except that it may change while the core reset acts.
 
 2.3 Where requests meet
 -----------------------
@@ -95,10 +100,12 @@ one cycle                                       pulls of the others stay pending
 Two cores for one queue's last event            The cross-core pick grants one. The other core is
                                                 not granted from that queue, and its pull stays
                                                 pending.
-One core with the same best priority in         A fresh request goes to the first of those slices
-several slices                                  at or after slice (c + r) mod 4, for core c. The
-                                                rotation count r is 0 after reset and advances by
-                                                one in every cycle in which any core presents a
+One core with the same best priority in         A fresh request decided at the end of cycle t
+several slices                                  goes to the first of those slices at or after
+                                                slice (c + r) mod 4, for core c, with the
+                                                rotation count r as it stands in cycle t. r is 0
+                                                after reset and advances by one at the end of
+                                                every cycle in which any core presents a
                                                 request. A repeated request stays on its slice.
 Pull accepted and a descriptor delivered to     The count of unanswered pulls is unchanged.
 one core in one cycle                           ``pullNN_ready`` is high in the next cycle when
@@ -153,9 +160,9 @@ ports.
 
 Registers are 32 bits wide, at word-aligned byte addresses; ``apb_paddr``
 bits 1:0 are ignored. An access to an unmapped address, a write to a
-read-only register or a weight write of zero ends with ``apb_pslverr`` and
-has no effect; a read then returns zero. The registers are listed in the
-following table.
+read-only register or a weight write whose bits CW-1:0 are zero ends with
+``apb_pslverr`` and has no effect, and a read then returns zero. The
+registers are listed in the following table.
 
 ============  =====================  ====  ============  ==========================================
 Address       Name                   Type  Reset         Description
