@@ -407,9 +407,9 @@ decision.
 * If P' is at least one and some slice's summary shows an eligible priority
   for c, c presents a fresh request to the slice with the best priority. A
   tie goes to the first such slice at or after slice (c + r) mod 4, where r
-  is a two-bit rotation count. r is cleared by reset and advances in every
-  cycle in which any core presents a request, so cores with equal choices
-  spread over the slices.
+  is a two-bit rotation count as it stands in this cycle. r is cleared by
+  reset and advances at the end of every cycle in which any core presents a
+  request, so cores with equal choices spread over the slices.
 * Otherwise, if P' is zero and c presented a request in this cycle to slice
   s, and s's summary shows the best priority for c, the request is repeated
   to s with the repeat bit set. A repeat needs P' of zero because after a
@@ -1127,26 +1127,42 @@ slice 2 has refused core 8 after core 4, so the pattern above never forms.
 The testbench's starve run holds this case in a window of 200 cycles after
 the backlog is built. In that window the ECO revision must deliver to core 8
 with no run of more than 15 cycles without a descriptor while it holds a
-pull. In the first part of the same run, core 5 holds one pull at a time
-beside two four-pull cores on slice 0, and the ECO revision must answer each
-of its pulls within 8 cycles.
+pull.
+
+In the first part of the same run, the masks of cores 3, 5 and 7 allow every
+group of slice 0 and no other group. The enqueue ports offer 300 events at
+priority 0 from cycle 0, to groups 0 to 11 of slice 0 in turn, and every
+weight is 1. Cores 3 and 7 present a pull in every cycle up to cycle 329, so
+each holds four pulls. Core 5 pulls once in cycles 60, 100, 140, 180, 220 and
+260, so it holds one pull at a time. The ECO revision must answer each pull
+of core 5 in that run within 8 cycles. The bound is stated for that run
+alone, because beside other four-pull cores a one-pull core can wait longer.
 
 The following table gives the starve run's figures in both revisions, from
 the reference model and from the testbench on the RTL of each revision
 (run record "ECO 01: refused-core override, function runs").
 
-=======================================  ========  ===
-Figure                                   Base      ECO
-=======================================  ========  ===
-descriptors to core 8 in the window      0         43
-longest wait of core 8 (cycles)          200       15
-longest latency of core 5 (cycles)       7         8
-=======================================  ========  ===
+========================================================  ========  ===
+Figure                                                    Base      ECO
+========================================================  ========  ===
+descriptors to core 8 in the window                       0         43
+longest wait of core 8 (cycles)                           200       15
+longest latency of core 5 beside cores 3 and 7 (cycles)   7         8
+========================================================  ========  ===
 
 The override bounds a wait only where the refused core requests the same
 slice in the next cycle with a pick. A core refused on a queue's last event,
 or one that always moves to another slice after a refusal, gains nothing from
-it.
+it, so no bound is given on a pull's wait under contention in either
+revision. For example, let every weight be 1 and events at priority 0 be
+offered two per cycle to groups 0 and 1 of slices 0 and 1 in turn. The masks
+of cores 0, 4, 11, 12 and 13 allow those groups in both slices, that of core
+5 in slice 0 and that of core 9 in slice 1, and every other mask is 0. Core
+13 holds two pulls and the others four. Core 4's fresh requests follow the
+steering rotation, and after each refusal it is either not the first core
+refused after the winner or requests another slice in the next cycle. The
+override then never picks it, and in either revision core 4 can be refused
+each time it requests while the other cores are served.
 
 12.3 Implementation
 -------------------
