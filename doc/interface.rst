@@ -130,10 +130,15 @@ transfer                                        the setup phase and ``apb_pready
                                                 drop of an event accepted after ``apb_pready``.
                                                 Whether a drop made during the transfer is
                                                 counted is free.
-APB access and a core reset                     An access whose request is still raised when the
-                                                reset ends gets ``apb_pslverr`` and has no
-                                                effect. A write acknowledged before the reset is
-                                                cleared by it.
+APB access and a core reset                     An access acknowledged before the reset reaches
+                                                the register file completes with its own answer.
+                                                A read returns its data, and a write was
+                                                performed and is then cleared by the reset. An
+                                                access not acknowledged by then whose request is
+                                                still raised when the reset ends gets
+                                                ``apb_pslverr`` and has no effect. An access
+                                                whose request is raised only after the reset has
+                                                ended is performed normally.
 APB access and an APB reset                     The transfer is abandoned, and a write may or
                                                 may not have been performed.
 Descriptor write and read of one bank           The read goes first, and the write takes the

@@ -629,18 +629,24 @@ The bridge holds an access in ``apb_clk`` registers and raises a request
 level. The ``clk`` side synchronizes it in two flops, performs the access,
 and raises an acknowledge level with the read data and error flag, which the
 bridge synchronizes and completes with ``apb_pready`` for one cycle. The
-bridge then drops its request and waits for the acknowledge to fall before it
-raises the next.
+answer does not change from the rise of the acknowledge until the bridge's
+completion. The bridge then drops its request and waits for the acknowledge
+to fall before it raises the next.
 
-The ``clk``-side request synchronizer is not cleared by the core reset. A
-flag set by the core reset marks any request still raised as stale: it is
-answered with ``apb_pslverr`` and is not performed, and the flag clears when
-the request falls. An access whose request reaches the ``clk`` side while
-the core reset acts, or is still raised when the reset ends, therefore ends
-with an error and has no effect. An access acknowledged before the reset was
-performed and is then cleared by the reset. An access whose request is
-raised only after the reset has ended is performed normally, even when its
-APB setup phase overlapped the reset.
+The ``clk``-side request synchronizer is not cleared by the core reset, and
+the register file keeps its acknowledge and answer through the reset until
+the synchronized request falls. An access acknowledged before the core reset
+reaches the register file therefore completes with its own answer. A read
+returns its data, and a write was performed and is then cleared by the
+reset. The core reset also sets a flag that clears when the synchronized
+request falls, and while it is set a request that has not been acknowledged
+is answered with ``apb_pslverr`` and is not performed. An access whose
+request is still raised when the reset ends and that was not acknowledged
+before the reset reached the register file, as is every access whose request
+reaches the ``clk`` side while the reset acts, therefore ends with an error
+and has no effect. An access whose request is raised only after the reset
+has ended is performed normally, even when its APB setup phase overlapped
+the reset.
 
 At power-on the bridge's registers are unknown until ``apb_rst_n`` has acted,
 and a core that leaves reset first can take an unknown request level for an
