@@ -83,7 +83,14 @@ reason = "answer held by the register file while the acknowledge is raised, take
 # read as asynchronous.
 [[crossing]]
 scheme = "static"
-from   = ["u_slice*.cfg_rdata", "u_slice*.alloc_handle"]
+from   = [
+    "u_slice*.alloc_handle[0]", "u_slice*.alloc_handle[9]",
+    "u_slice*.cfg_rdata[16]", "u_slice*.cfg_rdata[17]", "u_slice*.cfg_rdata[18]",
+    "u_slice*.cfg_rdata[19]", "u_slice*.cfg_rdata[20]", "u_slice*.cfg_rdata[21]",
+    "u_slice*.cfg_rdata[22]", "u_slice*.cfg_rdata[23]", "u_slice*.cfg_rdata[24]",
+    "u_slice*.cfg_rdata[25]", "u_slice*.cfg_rdata[26]", "u_slice*.cfg_rdata[27]",
+    "u_slice*.cfg_rdata[28]", "u_slice*.cfg_rdata[29]", "u_slice*.cfg_rdata[30]", "u_slice*.cfg_rdata[31]"
+]
 reason = "constant outputs of the slice: the upper read bits and bit 0 of each candidate handle"
 
 # ----------------------------------------------------------------------------
