@@ -53,8 +53,6 @@ ECO_ROOT  := build/eco_root
 
 ECO_RTL := $(addprefix $(ECO_DIR)/,$(RTL_sched_slice))
 
-$(ECO_RTL): $(ECO_DIR)/rtl/.patched ;
-
 .PHONY: eco-slice eco-slice-final eco-cell-count eco-cell-count-bad
 
 # The base flow's final stages run unchanged from a work folder in which
@@ -73,7 +71,9 @@ $(ECO_SLICE)/1_synth.v: $(ECO_SLICE)/stamps/1_synth.sig | $(ECO_ROOT)/build/sche
 	  yosys -q -l build/sched_slice/logs/1_synth.log -c flow/synth.tcl
 	$(stamp_done)
 
-$(ECO_SLICE)/stamps/1_synth.sig: $(ECO_DIR)/rtl/.patched $(ECO_RTL) flow/synth.tcl FORCE
+# The patched copy is signed by the base RTL and the patches that make it,
+# so that make -n can sign the stages before the copy exists.
+$(ECO_SLICE)/stamps/1_synth.sig: $(RTL_sched_slice) $(ECO_PATCHES) flow/synth.tcl FORCE | $(ECO_DIR)/rtl/.patched
 	$(call stamp,$(ECO_SLICE)/1_synth.v,yosys,$(call settings,sched_slice))
 
 # Refused-core logic alone, from the patched cross-core pick
@@ -84,8 +84,8 @@ $(ECO_SLICE)/eco_refused.json: $(ECO_SLICE)/stamps/eco_refused.sig
 	  yosys -q -l $(ECO_SLICE)/logs/eco_synth.log -c flow/eco_synth.tcl
 	$(stamp_done)
 
-$(ECO_SLICE)/stamps/eco_refused.sig: $(ECO_DIR)/rtl/.patched $(ECO_DIR)/rtl/slice_crosspick.sv \
-                                     flow/eco_delta.py flow/eco_synth.tcl FORCE
+$(ECO_SLICE)/stamps/eco_refused.sig: rtl/slice_crosspick.sv $(ECO_PATCHES) flow/eco_delta.py \
+                                     flow/eco_synth.tcl FORCE | $(ECO_DIR)/rtl/.patched
 	$(call stamp,$(ECO_SLICE)/eco_refused.json,yosys,$(call settings,sched_slice))
 
 # Splice and legalization on the base database, every signal wire removed,
