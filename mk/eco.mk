@@ -168,6 +168,63 @@ eco-slice-final: $(ECO_FINAL) $(ECO_SLICE)/6_report_func.txt $(ECO_SLICE)/6_repo
                  $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/1_synth.v $(ECO_SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
+# ECO top
+# ----------------------------------------------------------------------------
+
+# The ECO keeps the slice's footprint and pins, and the top is frozen, so the
+# ECO top is the base top's final database, timed with the ECO slice's views
+# and streamed with its layout. In the work folder build/sched_top is the ECO
+# top's folder, whose final files are links to the base top's; no stage may
+# write one of them.
+ECO_TOP       := build/sched_top_eco
+ECO_TOP_FINAL := $(addprefix $(ECO_TOP)/,$(notdir $(ECO_FINAL)))
+
+.PHONY: eco-top-final eco-signoff
+
+$(ECO_ROOT)/build/sched_top: | $(ECO_ROOT)/build/sched_slice
+	mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs $(ECO_TOP)/stamps
+	ln -sfn $(abspath $(ECO_TOP)) $@
+
+eco_top_stage = cd $(ECO_ROOT) && LEVEL=sched_top
+
+$(ECO_TOP_FINAL) &: $(ECO_TOP)/stamps/6_final.sig | $(ECO_ROOT)/build/sched_top
+	for file in $(notdir $(ECO_TOP_FINAL)); do ln -sfn $(abspath build/sched_top)/$$file $(ECO_TOP)/$$file; done
+	$(stamp_done)
+
+$(ECO_TOP)/stamps/6_final.sig: $(addprefix build/sched_top/,$(notdir $(ECO_FINAL))) FORCE
+	$(call stamp,$(ECO_TOP_FINAL))
+
+$(ECO_TOP)/6_report_%.txt: $(ECO_TOP)/stamps/6_report_%.sig | $(ECO_ROOT)/build/sched_top
+	$(eco_top_stage) MODE=$* SDC_FILE=constraints/sched_top.$*.sdc \
+	  $(OPENROAD) -log build/sched_top/logs/6_2_report_$*.log flow/final_report.tcl
+	$(stamp_done)
+
+$(ECO_TOP)/stamps/6_report_%.sig: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final_SS.spef $(ECO_TOP)/6_final_FF.spef \
+                                  flow/common.tcl flow/final_report.tcl constraints/sched_top.$$*.sdc \
+                                  $(ECO_SLICE_VIEWS) FORCE
+	$(call stamp,$(ECO_TOP)/6_report_$*.txt,openroad,$(call settings,sched_top),THREADS=$(THREADS))
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/stamps/6_final_gds.sig | $(ECO_ROOT)/build/sched_top
+	$(eco_top_stage) $(OPENROAD) -log build/sched_top/logs/6_3_stream.log flow/stream_gds.tcl
+	$(stamp_done)
+
+$(ECO_TOP)/stamps/6_final_gds.sig: $(ECO_TOP)/6_final.def $(ECO_SLICE)/6_final.gds $(ECO_SLICE)/sched_slice.lef \
+                                   flow/common.tcl flow/stream_gds.tcl flow/stream_gds.py FORCE
+	$(call stamp,$(ECO_TOP)/6_final.gds,openroad klayout,$(call settings,sched_top),THREADS=$(THREADS))
+
+eco-top-final: $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_report_func.txt $(ECO_TOP)/6_report_shift.txt
+
+# Both ECO levels are run whole even when one fails, and the slice's added
+# and moved cells are held to 400.
+eco-signoff: eco-slice-final eco-top-final
+	status=0; \
+	signoff run signoff/sched_slice_eco.toml -D base=$(ECO_BASE) -j $(SIGNOFF_THREADS) \
+	  --out build/signoff/slice_eco_full || status=1; \
+	python3 flow/eco_cell_count.py build/signoff/slice_eco_full/report.json || status=1; \
+	signoff run signoff/sched_top_eco.toml -j $(SIGNOFF_THREADS) --out build/signoff/top_eco_full || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # ECO slice checks
 # ----------------------------------------------------------------------------
 

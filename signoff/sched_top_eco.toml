@@ -6,17 +6,24 @@ include = "signoff/sched_top.limits.toml"
 design  = "designs/sched_top_eco.json"
 
 [vars]
-slice = "build/eco/sched_slice"
+slice = "build/sched_slice_eco"
+
+[files]
+synth = "build/sched_top/1_synth.v"
+odb   = "build/sched_top_eco/6_final.odb"
+gds   = "build/sched_top_eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # ECO database
 # ----------------------------------------------------------------------------
 
-# The top is frozen and takes the ECO slice's views from the folder above.
-# Its layout files, the [frozen] table against the base top database and
-# the ECO's own layout targets are added here once the base is closed.
-# Until then only the function checks run on this configuration, on the
-# patched copy of the RTL that make eco-rtl writes.
+# The ECO changes the slice master alone, so make eco-top-final takes the
+# base top's final database and streams it with the ECO slice's layout. The
+# top's own RTL is unchanged by the patch, so its synthesis is the base's.
+[frozen]
+start  = "build/sched_top/6_final.odb"
+keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the top, its partition pins and its clock tree are frozen, and the ECO is applied to the slice master"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -99,9 +106,9 @@ reason = "constant outputs of the slice: the upper read bits and bit 0 of each c
 
 [[inserted]]
 hold   = { scan_enable = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_out*"]
 stage  = "layout"
-reason = "the chains are stitched at placement, and the RTL ties scan_out low"
+reason = "the RTL drives scan_out from u_slice3, and placement splices the top's own flops in ahead of the port"
 
 # ----------------------------------------------------------------------------
 # Structure
@@ -109,8 +116,8 @@ reason = "the chains are stitched at placement, and the RTL ties scan_out low"
 
 [[allow]]
 what   = "latch"
-names  = ["scan_lockup_apb_clk"]
-reason = "lockup latch where a scan chain passes from its apb_clk segment to its clk segment"
+names  = ["scan_lockup_clk", "scan_lockup_apb_clk"]
+reason = "the two lockup latches that stitching puts where the last scan chain enters its apb_clk flops from clk and leaves them for clk"
 
 [[allow]]
 what   = "unread_input"
