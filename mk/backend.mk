@@ -211,8 +211,9 @@ handoff: build/handoff/SHA256SUMS
 
 # Every level is run whole even when one fails, and every one of the
 # project's own checks follows; the target fails if any of them failed.
-# The sub-make has a line of its own, because make -n runs every line that
-# names it.
+# The ECO revision's levels are built on the base's and run after them, so
+# a failed ECO build leaves the base runs whole. Each sub-make has a line of
+# its own, because make -n runs every line that names one.
 .PHONY: signoff
 signoff: $(call LEVEL_RESULTS,sched_slice) $(call LEVEL_RESULTS,sched_top) $(SLICE_VIEWS)
 	$(call final_views_only,signoff)
@@ -221,6 +222,7 @@ signoff: $(call LEVEL_RESULTS,sched_slice) $(call LEVEL_RESULTS,sched_top) $(SLI
 	signoff run signoff/sched_slice.toml -j $(SIGNOFF_THREADS) --out build/signoff/slice_full || status=1; \
 	signoff run signoff/sched_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/top_full || status=1; \
 	echo $$status > build/signoff/levels_status
+	$(MAKE) eco-signoff || echo 1 > build/signoff/levels_status
 	$(MAKE) -k own-checks
 	exit $$(cat build/signoff/levels_status)
 

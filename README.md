@@ -230,8 +230,12 @@ stages follow the slice's. `make VIEW_STAGE=4_place top-place` takes them
 from the placed slice instead, to start the top early. `make handoff`
 collects each level's GDS, LEF, Liberty, netlists, SPEF, constraints and pin
 order in build/handoff/ with a SHA256SUMS list, and `make signoff` builds
-both levels to GDS and runs the sign-off command on each, then the project's
-own checks. Both refuse views from an earlier slice stage.
+both levels to GDS and runs the sign-off command on each. It then builds the
+ECO slice and the ECO top and runs both ECO configurations whole (`make
+eco-signoff`), and last the project's own checks. The ECO top is the base
+top's final database, timed with the ECO slice's views and streamed with its
+GDS (`make eco-top-final`). Both targets refuse views from an earlier slice
+stage.
 
 Make reruns a stage when the content of its inputs changes, and never for
 a file date alone. Each stage keeps a signature in `build/LEVEL/stamps/`
