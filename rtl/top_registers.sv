@@ -142,11 +142,16 @@ module top_registers #(
 
   assign finish = ((state == DECODE) & (error | is_local)) | (state == COLLECT);
 
+  // The core reset keeps a raised acknowledge until the synchronized request
+  // falls, so the bridge completes that access with its own answer. Were it
+  // cleared, the still-raised request would be answered anew as stale while
+  // the bridge can capture the answer.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      state       <= IDLE;
-      cfg_valid   <= 4'd0;
-      acknowledge <= 1'b0;
+      state     <= IDLE;
+      cfg_valid <= 4'd0;
+      if (!request_sync)
+        acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE:
