@@ -197,11 +197,11 @@ clean-top:
 
 SIGNOFF_THREADS := 6
 
-.PHONY: test test-model test-cases test-function test-slice-params test-flow test-early test-stamps \
-        test-stamps-bad test-stamps-full
+.PHONY: test test-model test-cases test-function test-group-counts test-slice-params test-flow \
+        test-early test-stamps test-stamps-bad test-stamps-full
 
-test: test-model test-cases test-function test-slice-params test-flow test-early test-stamps \
-      test-stamps-bad test-eco
+test: test-model test-cases test-function test-group-counts test-slice-params test-flow test-early \
+      test-stamps test-stamps-bad test-eco
 
 test-model:
 	python3 -m pytest -q model/test_model.py
@@ -218,6 +218,11 @@ test-function:
 	  -j $(SIGNOFF_THREADS) --out build/signoff/top_function
 	signoff run signoff/sched_slice.toml --only lock,design,bench,mutants \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/slice_function
+
+# The sign-off bench builds the design at its default group count only.
+test-group-counts:
+	GROUPS_PER_SLICE=16 THREADS=4 bash tb/run.sh
+	GROUPS_PER_SLICE=24 THREADS=4 bash tb/run.sh
 
 test-slice-params:
 	bash tests/slice_params/run_slice_params.sh

@@ -3,7 +3,10 @@
 # run.sh: build the top-level testbench and run every run
 # ============================================================================
 #
-# Usage: tb/run.sh [RUN ...]   (default: every run; RUN is the +test= name)
+# Usage: tb/run.sh [RUN ...]                     every run at G = 12, then the
+#                                                scoreboard runs at G = 16 and 24
+#        GROUPS_PER_SLICE=G tb/run.sh [RUN ...]  one build at G
+# With RUN names (the +test= names) and no GROUPS_PER_SLICE, only G = 12 runs.
 
 set -euo pipefail
 
@@ -14,22 +17,18 @@ build=build/tb
 period_ns=1.0
 all_runs=(sustained backlog latency concentrated stream starve newround mixed
           core_reset apb_reset config registers)
-runs=("$@")
-if [[ ${#runs[@]} -eq 0 ]]; then
-  runs=("${all_runs[@]}")
-fi
 
-mkdir -p "$build/models" "$build/logs"
+# The trace runs compare with case files written at G = 12.
+group_runs=(core_reset apb_reset config registers)
+other_group_counts=(16 24)
+
+mkdir -p "$build/models"
 
 # ----------------------------------------------------------------------------
 # Macro and cell models
 # ----------------------------------------------------------------------------
 
 bash tb/simulation_models.sh "$build/models" || { echo "BENCH FAIL simulation models"; exit 1; }
-
-# ----------------------------------------------------------------------------
-# Build
-# ----------------------------------------------------------------------------
 
 design_json=designs/sched_top.json
 if [[ -f $design_json ]]; then
@@ -41,31 +40,70 @@ else
   rtl_files=(rtl/*.sv)
 fi
 
-verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
-  --top-module sched_tb -Mdir "$build/obj" -o sched_tb \
-  "$build"/models/*.v macros/fakeregfile_128x64.v "${rtl_files[@]}" tb/sched_tb.sv \
-  > "$build/logs/build.log" 2>&1 || {
-    tail -30 "$build/logs/build.log" >&2
-    echo "BENCH FAIL the testbench did not build" >&2
-    exit 1
-  }
+# ----------------------------------------------------------------------------
+# Build and runs at one group count
+# ----------------------------------------------------------------------------
+
+# build_and_run(G, RUN...): the build at G = 12 keeps the sign-off bench's
+# form, and only the others pass G to the design.
+failed=0
+build_and_run() {
+  local groups=$1
+  shift
+  local work=$build
+  local defines=(+define+ANSWER_HOLD_CHECK)
+  if [[ $groups != 12 ]]; then
+    work=$build/g$groups
+    defines+=(+define+GROUP_COUNT="$groups")
+  fi
+  mkdir -p "$work/logs"
+
+  if ! verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
+         --top-module sched_tb -Mdir "$work/obj" -o sched_tb "${defines[@]}" \
+         "$build"/models/*.v macros/fakeregfile_128x64.v "${rtl_files[@]}" tb/sched_tb.sv \
+         > "$work/logs/build.log" 2>&1; then
+    tail -30 "$work/logs/build.log" >&2
+    echo "BENCH FAIL the testbench did not build at G = $groups" >&2
+    failed=1
+    return
+  fi
+
+  local run log
+  local start=$SECONDS
+  for run in "$@"; do
+    log="$work/logs/$run.log"
+    # Verilator's own report follows $finish on lines that start with "- ".
+    if timeout 60 "$work/obj/sched_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 \
+       && [[ $(grep -v '^- ' "$log" | tail -n 1) == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL' "$log"; then
+      printf 'G=%-3s %-14s PASS  %s\n' "$groups" "$run" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+    else
+      printf 'G=%-3s %-14s FAIL  %s\n' "$groups" "$run" "$(grep -m 1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
+      failed=1
+    fi
+  done
+  echo "runs at G = $groups took $((SECONDS - start)) s"
+}
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-failed=0
-start=$SECONDS
-for run in "${runs[@]}"; do
-  log="$build/logs/$run.log"
-  # Verilator's own report follows $finish on lines that start with "- ".
-  if timeout 60 "$build/obj/sched_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 \
-     && [[ $(grep -v '^- ' "$log" | tail -n 1) == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL' "$log"; then
-    printf '%-14s PASS  %s\n' "$run" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
-  else
-    printf '%-14s FAIL  %s\n' "$run" "$(grep -m 1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
-    failed=1
+runs=("$@")
+if [[ -n ${GROUPS_PER_SLICE:-} ]]; then
+  if [[ ${#runs[@]} -eq 0 ]]; then
+    if [[ $GROUPS_PER_SLICE == 12 ]]; then
+      runs=("${all_runs[@]}")
+    else
+      runs=("${group_runs[@]}")
+    fi
   fi
-done
-echo "runs took $((SECONDS - start)) s"
+  build_and_run "$GROUPS_PER_SLICE" "${runs[@]}"
+elif [[ ${#runs[@]} -eq 0 ]]; then
+  build_and_run 12 "${all_runs[@]}"
+  for groups in "${other_group_counts[@]}"; do
+    build_and_run "$groups" "${group_runs[@]}"
+  done
+else
+  build_and_run 12 "${runs[@]}"
+fi
 exit $failed

@@ -10,7 +10,13 @@ module sched_tb;
   // Sizes
   // ==========================================================================
 
+  // A build at another group count passes it to the design. The sign-off
+  // bench must leave the design's parameters alone, so it builds without.
+`ifdef GROUP_COUNT
+  localparam int GROUPS_PER_SLICE = `GROUP_COUNT;
+`else
   localparam int GROUPS_PER_SLICE = 12;
+`endif
   localparam int SLICES           = 4;
   localparam int CORES            = 16;
   localparam int PORTS            = 2;
@@ -71,6 +77,16 @@ module sched_tb;
   localparam int      SLICE_HOLDS     = 512 + 1 + 8 + 2;
   localparam int      FILL_EVENTS     = SLICE_HOLDS + 8;
   localparam int      FILL_QUIET      = 40;
+  localparam int      PAIRED_BOUND    = 11;
+
+  // Offsets of a core reset from an access's setup phase, in clk cycles.
+  // The request reaches the register file in about cycle 22, the reset
+  // about 6 cycles after it is requested, and the bridge completes in
+  // about cycle 50. Up to SWEEP_FRESH the reset ends before the request
+  // arrives, and from SWEEP_ACKNOWLEDGED it finds every access answered.
+  localparam int      SWEEP_FRESH        = 11;
+  localparam int      SWEEP_ACKNOWLEDGED = 23;
+  localparam int      SWEEP_LAST         = 48;
 
   realtime clk_period;
   realtime drive_delay;
@@ -106,7 +122,13 @@ module sched_tb;
 
   logic [7:0]            scan_out;
 
+`ifdef GROUP_COUNT
+  sched_top #(
+    .GROUPS_PER_SLICE (GROUPS_PER_SLICE)
+  ) dut (
+`else
   sched_top dut (
+`endif
     .clk                (clk),
     .rst_n              (rst_n),
     .enq0_valid         (enq_valid[0]),
@@ -230,7 +252,8 @@ module sched_tb;
     SOURCE_RANDOM,
     SOURCE_DIRECTED,
     SOURCE_STAGED,
-    SOURCE_MATCHED
+    SOURCE_MATCHED,
+    SOURCE_PAIRED
   } source_t;
 
   typedef enum logic [1:0] {
@@ -273,6 +296,10 @@ module sched_tb;
   int           directed_priority [PORTS][MAX_DIRECTED];
   int           directed_count    [PORTS];
   int           directed_next     [PORTS];
+  int           paired_group;
+  int           paired_core;
+  int           paired_index;
+  int           paired_cycle;
 
   // events
   event_state_t event_state       [PORTS][MAX_EVENTS];
@@ -336,6 +363,12 @@ module sched_tb;
   apb_state_t   apb_state;
   int           apb_access_cycles;
 
+  // register file answer
+  bit           answer_open;
+  logic         answer_error;
+  logic [31:0]  answer_rdata;
+  int           answers_held;
+
   // ==========================================================================
   // Failure and pass
   // ==========================================================================
@@ -347,6 +380,9 @@ module sched_tb;
   endfunction
 
   task automatic pass();
+`ifdef ANSWER_HOLD_CHECK
+    $display("answer hold: %0d answers held until the bridge completed", answers_held);
+`endif
     $display("BENCH PASS");
     $finish;
   endtask
@@ -429,6 +465,8 @@ module sched_tb;
     pull_source        = SOURCE_NONE;
     enqueue_percent    = 0;
     pull_percent       = 0;
+    paired_group       = -1;
+    paired_cycle       = -1;
     events_pending     = 0;
     events_dropped     = 0;
     mask_write_open    = 1'b0;
@@ -1004,6 +1042,16 @@ module sched_tb;
           drive_staged_enqueue(p);
         end
 
+        SOURCE_PAIRED: begin
+          if (p == 0 && paired_group >= 0) begin
+            paired_index = event_count[0];
+            if (present_event(0, paired_group, paired_group % 4)) begin
+              paired_cycle = now;
+              paired_group = -1;
+            end
+          end
+        end
+
         default: begin
         end
       endcase
@@ -1104,6 +1152,11 @@ module sched_tb;
           valid = {CORES{reset_sequence_cycle() >= -1 && reset_sequence_cycle() <= 3}};
         end
 
+        // one pull, in the cycle in which the paired event is accepted
+        SOURCE_PAIRED: begin
+          valid[paired_core] = paired_cycle == now;
+        end
+
         // no more pulls outstanding than events pending
         SOURCE_MATCHED: begin
           budget = events_pending;
@@ -1144,6 +1197,40 @@ module sched_tb;
       outstanding_max[core] = outstanding;
     end
   endfunction
+
+  // ==========================================================================
+  // Register file answer
+  // ==========================================================================
+
+  // The bridge captures the answer of u_registers on the apb_clk edge at
+  // which it completes and drops its request, so the answer must hold from
+  // the rise of the acknowledge until the request falls. The check reaches
+  // inside the design, so only the RTL builds of tb/run.sh compile it.
+`ifdef ANSWER_HOLD_CHECK
+  initial begin
+    answer_open  = 1'b0;
+    answers_held = 0;
+  end
+
+  always @(posedge clk) begin
+    #(drive_delay);
+    if (dut.u_apb_bridge.request !== 1'b1) begin
+      answer_open = 1'b0;
+    end else if (!answer_open) begin
+      if (dut.u_registers.acknowledge === 1'b1) begin
+        answer_open  = 1'b1;
+        answer_error = dut.u_registers.acknowledge_error;
+        answer_rdata = dut.u_registers.acknowledge_rdata;
+        answers_held++;
+      end
+    end else if (dut.u_registers.acknowledge_error !== answer_error
+                 || dut.u_registers.acknowledge_rdata !== answer_rdata) begin
+      fail($sformatf("answer of the register file changed from %h (error %b) to %h (error %b) before the bridge completed",
+                     answer_rdata, answer_error, dut.u_registers.acknowledge_rdata,
+                     dut.u_registers.acknowledge_error));
+    end
+  end
+`endif
 
   // ==========================================================================
   // APB master
@@ -1261,10 +1348,16 @@ module sched_tb;
     end
   endtask
 
-  task automatic apb_reset_pulse(int cycles);
+  // A master may move the bus once psel is low, which move_bus does.
+  task automatic apb_reset_pulse(int cycles, bit move_bus = 1'b0, logic [11:0] address = '0,
+                                 logic [31:0] data = '0);
     apb_step();
     apb_rst_n = 1'b0;
     apb_idle();
+    if (move_bus) begin
+      apb_paddr  = address;
+      apb_pwdata = data;
+    end
     repeat (cycles) apb_step();
     apb_rst_n = 1'b1;
   endtask
@@ -1698,6 +1791,103 @@ module sched_tb;
     $display("core reset: slice %0d filled at %0d events, cycle %0d", slice, SLICE_HOLDS, now);
   endtask
 
+  // A core reset of two cycles that starts the given number of cycles after
+  // the setup phase of a read of ID (kind 0), a read of a weight (kind 1) or
+  // a weight write (kind 2). The access must end with the answer that the
+  // register file gave it, whether before the reset or after, or else with
+  // apb_pslverr, zero and no effect. The outcome is returned as 0 (answered
+  // before the reset), 1 (performed after it) or 2 (refused).
+  task automatic reset_across_access(int kind, int offset, output int outcome);
+    logic [11:0] address;
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] read_back;
+    logic        error;
+    bit          aborted;
+    bit          answered;
+    bit          performed;
+    int          group;
+    int          resets_before;
+    string       where;
+
+    group   = offset % GROUPS;
+    address = kind == 0 ? ADDR_ID : ADDR_WEIGHT + 12'(4 * group);
+    held    = 32'(5 + offset % 7);
+    value   = 32'(20 + offset);
+    where   = $sformatf("%s with a core reset %0d cycles after its setup phase",
+                        kind == 0 ? "read of ID" : kind == 1 ? "weight read" : "weight write", offset);
+    if (kind != 0) begin
+      apb_write(address, held);
+    end
+
+    resets_before      = core_resets_seen;
+    first_cycle_action = FIRST_NONE;
+    fork
+      apb_access(kind == 2, address, value, 1'b0, read_data, error, aborted);
+      begin
+        wait (apb_state == APB_SETUP);
+        wait_cycles(offset);
+        reset_request = 2;
+      end
+    join
+    wait (core_resets_seen > resets_before && core_state == CORE_RUNNING);
+    if (aborted) begin
+      fail($sformatf("%s: the access was abandoned", where));
+    end
+
+    // Answered before the reset gives the value before it; performed after
+    // the reset gives the reset value, or for a write its effect.
+    if (kind == 2) begin
+      apb_read(address, read_back);
+      answered  = !error && read_back === 32'd1;
+      performed = !error && read_back === value;
+      if (error && read_back !== 32'd1) begin
+        fail($sformatf("%s: refused with pslverr, but the weight reads %0d", where, read_back));
+      end
+      weight_mirror[group] = read_back;
+    end else begin
+      answered  = !error && read_data === (kind == 0 ? ID_VALUE : held);
+      performed = !error && read_data === (kind == 0 ? ID_VALUE : 32'd1);
+    end
+    if (!error && !answered && !performed) begin
+      fail($sformatf("%s: returned %h without pslverr", where, kind == 2 ? read_back : read_data));
+    end
+
+    if (offset >= SWEEP_ACKNOWLEDGED && !answered) begin
+      fail($sformatf("%s: the access answered before the reset ended with pslverr %b and %h", where, error,
+                     kind == 2 ? read_back : read_data));
+    end
+    if (offset <= SWEEP_FRESH && !performed) begin
+      fail($sformatf("%s: the access raised after the reset ended with pslverr %b and %h", where, error,
+                     kind == 2 ? read_back : read_data));
+    end
+    outcome = error ? 2 : answered ? 0 : 1;
+
+    apb_expect(ADDR_ID, ID_VALUE);
+  endtask
+
+  task automatic sweep_reset_across_access();
+    string kinds [3] = '{"reads of ID", "weight reads", "weight writes"};
+    int    outcome;
+    int    outcomes [3][3];
+
+    for (int kind = 0; kind < 3; kind++) begin
+      outcomes[kind] = '{0, 0, 0};
+      for (int offset = 0; offset <= SWEEP_LAST; offset++) begin
+        reset_across_access(kind, offset, outcome);
+        outcomes[kind][outcome]++;
+      end
+      if (kind == 0) begin
+        $display("core reset across %s: %0d answered, %0d refused", kinds[kind],
+                 outcomes[kind][0] + outcomes[kind][1], outcomes[kind][2]);
+      end else begin
+        $display("core reset across %s: %0d answered before the reset, %0d performed after it, %0d refused",
+                 kinds[kind], outcomes[kind][0], outcomes[kind][1], outcomes[kind][2]);
+      end
+    end
+  endtask
+
   task automatic run_core_reset();
     int pulses [3] = '{2, 5, 40};
 
@@ -1732,6 +1922,10 @@ module sched_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       fill_slice(slice);
     end
+
+    // A two-cycle reset across the handshake of every kind of access
+    watchdog_cycle = now + 60000;
+    sweep_reset_across_access();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1758,12 +1952,39 @@ module sched_tb;
     end
   endtask
 
-  task automatic run_apb_reset();
+  // An APB reset in the given phase of a weight write, with the bus then
+  // moved to another weight unless moved_group is negative. The reset's
+  // synchronizer lets the bridge raise its request after the move. The cut
+  // write may or may not be performed, and no other weight may change.
+  task automatic cut_write_by_apb_reset(apb_state_t phase, int group, logic [31:0] value, int moved_group);
     logic [31:0] read_back;
     logic [31:0] unused;
     logic        error;
     bit          aborted;
-    int          resets_before;
+
+    fork
+      apb_access(1'b1, ADDR_WEIGHT + 12'(4 * group), value, 1'b0, unused, error, aborted);
+      begin
+        wait (apb_state == phase);
+        apb_reset_pulse(2, moved_group >= 0, ADDR_WEIGHT + 12'(4 * moved_group), value + 32'd1);
+      end
+    join
+    if (!aborted) begin
+      fail($sformatf("the APB reset did not cut the write of weight %0d", group));
+    end
+    apb_read(ADDR_WEIGHT + 12'(4 * group), read_back);
+    if (read_back !== weight_mirror[group] && read_back !== value) begin
+      fail($sformatf("weight %0d reads %0d after a cut write of %0d over %0d", group, read_back, value,
+                     weight_mirror[group]));
+    end
+    weight_mirror[group] = read_back;
+    if (moved_group >= 0) begin
+      apb_expect(ADDR_WEIGHT + 12'(4 * moved_group), weight_mirror[moved_group]);
+    end
+  endtask
+
+  task automatic run_apb_reset();
+    int resets_before;
 
     bring_up();
     watchdog_cycle = now + 20000;
@@ -1781,22 +2002,10 @@ module sched_tb;
     apb_expect(ADDR_WEIGHT + 12'(4 * 8), weight_mirror[8]);
     wait_cycles(50);
 
-    // reset that cuts a write in its access phase
-    fork
-      apb_access(1'b1, ADDR_WEIGHT + 12'(4 * 9), 32'd11, 1'b0, unused, error, aborted);
-      begin
-        wait (apb_state == APB_ACCESS);
-        apb_reset_pulse(2);
-      end
-    join
-    if (!aborted) begin
-      fail("the APB reset did not cut the write");
-    end
-    apb_read(ADDR_WEIGHT + 12'(4 * 9), read_back);
-    if (read_back !== weight_mirror[9] && read_back !== 32'd11) begin
-      fail($sformatf("weight 9 reads %0d after a cut write of 11 over %0d", read_back, weight_mirror[9]));
-    end
-    weight_mirror[9] = read_back;
+    // resets that cut a write in its access phase, and in its setup phase
+    // with the bus then moved to another weight
+    cut_write_by_apb_reset(APB_ACCESS, 9, 32'd11, -1);
+    cut_write_by_apb_reset(APB_SETUP, 13, 32'd6, 14);
 
     wait_cycles(100);
     for (int g = 0; g < GROUPS; g += 8) begin
@@ -1826,14 +2035,71 @@ module sched_tb;
     directed_count[port]++;
   endfunction
 
+  // An event in every group, each with a pull of one core accepted in the
+  // same cycle and no other event eligible, so each is delivered by
+  // PAIRED_BOUND cycles after it was accepted.
+  task automatic deliver_every_group();
+    int pulls_before;
+    int latency;
+    int latency_max;
+
+    latency_max    = 0;
+    enqueue_source = SOURCE_PAIRED;
+    pull_source    = SOURCE_PAIRED;
+    for (int g = 0; g < GROUPS; g++) begin
+      paired_core  = (5 * g) % CORES;
+      pulls_before = pulls_accepted[paired_core];
+      paired_group = g;
+      while (paired_group >= 0) begin
+        wait_cycles(1);
+      end
+      if (pulls_accepted[paired_core] != pulls_before + 1) begin
+        fail($sformatf("pull%02d was not accepted with the event of group %0d", paired_core, g));
+      end
+
+      while (event_state[0][paired_index] != EVENT_DELIVERED) begin
+        if (now - paired_cycle >= PAIRED_BOUND) begin
+          fail($sformatf("event of group %0d (slice %0d, local group %0d) for core %0d not delivered by e+%0d",
+                         g, g / GROUPS_PER_SLICE, g % GROUPS_PER_SLICE, paired_core, PAIRED_BOUND));
+        end
+        wait_cycles(1);
+      end
+      latency = now - paired_cycle;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+    end
+    enqueue_source = SOURCE_NONE;
+    pull_source    = SOURCE_NONE;
+    $display("FIGURE every_group_latency_max_cycles %0d", latency_max);
+  endtask
+
+  // Every mask and weight, in one burst; a pattern varies by register.
+  task automatic write_every_register(bit pattern);
+    logic [31:0] value;
+
+    for (int i = 0; i < CORES * SLICES; i++) begin
+      value = pattern ? 32'hA5C3_0000 ^ (32'h9E37 * 32'(i + 1)) : 32'hFFFF_FFFF;
+      apb_write_chained(ADDR_MASK + 12'(4 * i), value, 1'b1);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      value = pattern ? 32'hFFFF_0000 | (32'(g + 2) * 32'h0101) : 32'hFFFF_FFFF;
+      apb_write_chained(ADDR_WEIGHT + 12'(4 * g), value, g != GROUPS - 1);
+    end
+  endtask
+
   task automatic run_registers();
-    logic [11:0] unmapped [6] = '{12'h00C, 12'h0FC, 12'h300, 12'h400, 12'hFFC, 12'h010};
+    logic [11:0] unmapped [6] = '{12'h00C, 12'h0FC, ADDR_WEIGHT + 12'(4 * GROUPS), 12'h400, 12'hFFC, 12'h010};
     logic [31:0] values   [4];
     int          bad_groups;
     int          events_before;
 
     bring_up();
-    watchdog_cycle = now + 60000;
+    watchdog_cycle = now + 90000;
+
+    // reset values, and every group delivered
+    check_register_mirror();
+    deliver_every_group();
 
     // identification
     apb_expect(ADDR_ID, ID_VALUE);
@@ -1867,13 +2133,14 @@ module sched_tb;
     apb_expect(ADDR_DROPPED, 32'(bad_groups));
     apb_expect_error(1'b1, ADDR_DROPPED, 32'h0);
 
-    // masks and weights
-    for (int i = 0; i < CORES * SLICES; i++) begin
-      apb_write_chained(ADDR_MASK + 12'(4 * i), 32'hA5C3_0000 ^ (32'h9E37 * 32'(i + 1)), 1'b1);
-    end
+    // masks and weights at all ones, then weights with bits CW-1:0 clear
+    write_every_register(1'b0);
+    check_register_mirror();
     for (int g = 0; g < GROUPS; g++) begin
-      apb_write_chained(ADDR_WEIGHT + 12'(4 * g), 32'hFFFF_0000 | (32'(g + 2) * 32'h0101), g != GROUPS - 1);
+      apb_expect_error(1'b1, ADDR_WEIGHT + 12'(4 * g), ~WEIGHT_BITS);
     end
+    check_register_mirror();
+    write_every_register(1'b1);
 
     apb_write(ADDR_WEIGHT, WEIGHT_BITS);
     apb_expect(ADDR_WEIGHT, WEIGHT_BITS);
