@@ -18,7 +18,7 @@ OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(THREADS)
 # Sources
 # ----------------------------------------------------------------------------
 
-RTL_sched_slice := rtl/sched_slice.sv $(sort $(wildcard rtl/slice_*.sv)) \
+RTL_sched_slice := rtl/sched_sizes.sv rtl/sched_slice.sv $(sort $(wildcard rtl/slice_*.sv)) \
                    rtl/sram_256x32.sv rtl/regfile_128x64.sv rtl/clock_gate.sv
 RTL_sched_top   := rtl/sched_top.sv $(sort $(wildcard rtl/top_*.sv)) \
                    rtl/sram_256x128.sv rtl/sync_2ff.sv $(RTL_sched_slice)

@@ -1,6 +1,7 @@
 {
   "top": "sched_slice",
   "files": [
+    "rtl/sched_sizes.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_256x32.sv",
     "rtl/regfile_128x64.sv",

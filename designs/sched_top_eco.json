@@ -1,6 +1,7 @@
 {
   "top": "sched_top",
   "files": [
+    "build/eco/rtl/sched_sizes.sv",
     "build/eco/rtl/clock_gate.sv",
     "build/eco/rtl/sram_256x32.sv",
     "build/eco/rtl/regfile_128x64.sv",

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sched_slice #(
-  parameter  int GROUPS_PER_SLICE = 12,
+  parameter  int GROUPS_PER_SLICE = sched_sizes::GROUPS_PER_SLICE,
   localparam int GW               = $clog2(GROUPS_PER_SLICE)
 ) (
   input  logic          clk,

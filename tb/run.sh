@@ -44,23 +44,31 @@ fi
 # Build and runs at one group count
 # ----------------------------------------------------------------------------
 
-# build_and_run(G, RUN...): the build at G = 12 keeps the sign-off bench's
-# form, and only the others pass G to the design.
+# build_and_run(G, RUN...): a build at another G than the sizes package's
+# takes a copy of the package with G, and gives G to the bench.
 failed=0
 build_and_run() {
   local groups=$1
   shift
   local work=$build
   local defines=(+define+ANSWER_HOLD_CHECK)
+  local files=("${rtl_files[@]}")
   if [[ $groups != 12 ]]; then
     work=$build/g$groups
     defines+=(+define+GROUP_COUNT="$groups")
+    mkdir -p "$work"
+    sed -E "s/(GROUPS_PER_SLICE = )[0-9]+;/\1$groups;/" rtl/sched_sizes.sv > "$work/sched_sizes.sv"
+    grep -q "GROUPS_PER_SLICE = $groups;" "$work/sched_sizes.sv" \
+      || { echo "BENCH FAIL no sizes package at G = $groups"; failed=1; return; }
+    files=("${files[@]/#rtl\/sched_sizes.sv/$work/sched_sizes.sv}")
+    [[ " ${files[*]} " == *" $work/sched_sizes.sv "* ]] \
+      || { echo "BENCH FAIL the design files hold no rtl/sched_sizes.sv"; failed=1; return; }
   fi
   mkdir -p "$work/logs"
 
   if ! verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style \
          --top-module sched_tb -Mdir "$work/obj" -o sched_tb "${defines[@]}" \
-         "$build"/models/*.v macros/fakeregfile_128x64.v "${rtl_files[@]}" tb/sched_tb.sv \
+         "$build"/models/*.v macros/fakeregfile_128x64.v "${files[@]}" tb/sched_tb.sv \
          > "$work/logs/build.log" 2>&1; then
     tail -30 "$work/logs/build.log" >&2
     echo "BENCH FAIL the testbench did not build at G = $groups" >&2

@@ -10,8 +10,9 @@ module sched_tb;
   // Sizes
   // ==========================================================================
 
-  // A build at another group count passes it to the design. The sign-off
-  // bench must leave the design's parameters alone, so it builds without.
+  // The bench does not import the design's sizes package, because the
+  // netlists that sign-off simulates carry none. A build for another group
+  // count sets G here and in a copy of that package.
 `ifdef GROUP_COUNT
   localparam int GROUPS_PER_SLICE = `GROUP_COUNT;
 `else
@@ -122,13 +123,7 @@ module sched_tb;
 
   logic [7:0]            scan_out;
 
-`ifdef GROUP_COUNT
-  sched_top #(
-    .GROUPS_PER_SLICE (GROUPS_PER_SLICE)
-  ) dut (
-`else
   sched_top dut (
-`endif
     .clk                (clk),
     .rst_n              (rst_n),
     .enq0_valid         (enq_valid[0]),
