@@ -7,15 +7,21 @@ Tropicbird-SCHED verification
 
 The top-level testbench ``sched_tb`` is self-checking and is written from the
 specification and the interface description. It instantiates ``sched_top`` as
-``dut`` with its default parameters and sees only its ports. The slices are
+``dut`` with its default parameters and sees only its ports, except for the
+answer check of section 3, which ``tb/run.sh`` compiles in. The slices are
 tested where they stand (``dut.u_slice0`` to ``dut.u_slice3``). Each run is
 selected by ``+test=NAME`` and takes the ``clk`` period from ``+period_ns``
 (1.0 ns by default). ``apb_clk`` runs at 10 ns with a phase offset of 3.37 ns,
 so its edges never meet those of ``clk``.
 
 The group count is a bench parameter of the same default as the design
-(G = 12). Every run reads ``PARAMS`` over APB after the initial reset and
-fails if it differs.
+(G = 12). The design takes G from its sizes package (``rtl/sched_sizes.sv``),
+because the hardened slice is placed with no parameter override. For G = 16
+and 24, ``tb/run.sh`` builds the design with a copy of that package set to
+G and the bench with the define ``GROUP_COUNT`` set to G, and runs the
+scoreboard runs there (section 7). The sign-off bench runs at G = 12 alone.
+Every run reads ``PARAMS`` over APB after the initial reset and fails if it
+differs.
 
 Cycle n starts with rising edge n of ``clk``. Inputs for cycle n change one
 tenth of a period after that edge, and outputs are sampled at the same point.
@@ -68,9 +74,21 @@ the core's mask allowed the group                group that the mask did not all
 ``pullNN_ready`` low at four unanswered pulls    pull accepted with five outstanding, or ready
                                                  low below four
 watchdog                                         run stalled or ran past its length
+answer of the register file held from the rise   answer changed before the bridge completed
+of its acknowledge until the bridge completes
 ===============================================  ==============================================  =========
 
 Acceptance order puts port 0 first within a cycle.
+
+The answer check reads ``acknowledge``, ``acknowledge_error`` and
+``acknowledge_rdata`` of ``u_registers`` and the request of ``u_apb_bridge``
+one tenth of a ``clk`` period after every edge. It holds the answer from the
+first sample with the acknowledge high and the request raised, and fails if
+the answer differs in any later sample before the request falls, which the
+bridge does on the edge that captures the answer. Only the RTL builds of
+``tb/run.sh`` compile it (define ``ANSWER_HOLD_CHECK``), because the sign-off
+bench may not reach inside the design. Each run prints the number of answers
+held.
 
 A mask write takes effect in the ``clk`` domain at some point of its APB
 transfer, so the mask check allows both the old and the new bit until the
@@ -134,17 +152,30 @@ Run               What it checks                                                
                   may be delivered; then each slice in turn filled with no
                   pulls, where the enqueue ports must stop at exactly 523
                   events (512 handles, the stage, eight queue entries and two
-                  input-buffer entries), and drained
-``apb_reset``     ``apb_rst_n`` alone in random traffic, once with the bus idle
-                  and once cutting a write; traffic undisturbed, registers
+                  input-buffer entries), and drained; then a reset of two
+                  cycles swept from 0 to 48 cycles after the setup phase of
+                  a read of ``ID``, a weight read and a weight write, one
+                  offset at a time, with the accepted outcomes of section 5.2
+                  and a read of ``ID`` after each
+``apb_reset``     ``apb_rst_n`` alone in random traffic, once with the bus idle,
+                  once cutting a write in its access phase, and once in its
+                  setup phase with the bus then moved to another weight,
+                  which must keep its value; traffic undisturbed, registers
                   kept, an access in the first ``apb_clk`` cycle after each
                   reset, every event delivered at the end
 ``config``        mask and weight writes in random traffic, every event
                   delivered once the masks are restored
-``registers``     ``ID``, ``PARAMS``, ``DROPPED``, every ``MASK`` and ``WEIGHT``
-                  written and read back, read-only writes, unmapped addresses
-                  and weight 0 ending with ``apb_pslverr``, ``apb_paddr`` bits
-                  1:0 ignored, back-to-back transfers
+``registers``     every ``MASK`` and ``WEIGHT`` read at its reset value; an                   ``every_group_latency_max_cycles``
+                  event in every group with a pull of one core in the same                    (at most 11)
+                  cycle and nothing else eligible, each delivered by e+11;
+                  ``ID``, ``PARAMS``, ``DROPPED``; every ``MASK`` and
+                  ``WEIGHT`` written with all ones and read back, then every
+                  weight written with bits CW-1:0 clear, which must end with
+                  ``apb_pslverr`` and keep the weight; every register written
+                  with a pattern and read back, read-only writes, unmapped
+                  addresses (including the first weight past group 4G-1) and
+                  weight 0 ending with ``apb_pslverr``, ``apb_paddr`` bits 1:0
+                  ignored, back-to-back transfers
 ================  ===============================================================  =========  ==========================================
 
 Throughput figures count events accepted, or descriptors delivered, in the
@@ -160,10 +191,16 @@ receives no descriptor. The wait after visibility counts,
 for a pull accepted before its event, from six cycles after the event's
 acceptance, when the summaries first show it (the specification, section
 6.2), to the delivery. The stall figure is the longest run of cycles with
-``enq0_ready`` low.
+``enq0_ready`` low. The figure of every group counts from the cycle in which
+the event and its pull were accepted, the bound of the interface
+description, section 2.3, for a pull that waits with no other eligible
+event.
 
-5. Outcome of a write cut by a core reset
-=========================================
+5. Accesses cut by a core reset
+===============================
+
+5.1 Weight write with resets of 2, 5 and 40 cycles
+--------------------------------------------------
 
 The interface description gives the outcome by whether the bridge's request
 is still raised when the reset ends. The bench cannot see the request, so it
@@ -181,6 +218,38 @@ completion cycle       2, 5, 40     no error and the reset value
 
 A register written before the reset must read its reset value after it.
 
+5.2 Two-cycle reset swept across an access
+------------------------------------------
+
+The reset is requested a number of ``clk`` cycles after the access's setup
+phase is driven, from 0 to 48, and reaches the register file about six
+cycles later. The request reaches the register file at about cycle 22 and
+is acknowledged by cycle 27, and the bridge completes at about cycle 50. Up
+to offset 11 the reset is over before the request arrives, and from offset
+23 every access has been acknowledged before the reset. The accepted
+outcomes are listed in the following table. A weight of 5 to 11 is written
+before each weight read, and each weight write writes 20 plus the offset.
+
+=========  ==========================  ==========================================================
+Offset     Access                      Accepted outcome
+=========  ==========================  ==========================================================
+0 to 11    every kind                  performed after the reset: ``ID``, the weight's reset
+                                       value 1, or for a write no error and the written value
+12 to 22   read                        one of the outcomes of the other rows, or ``apb_pslverr``
+                                       with zero
+12 to 22   write                       one of the outcomes of the other rows, or ``apb_pslverr``
+                                       with the weight at 1
+23 to 48   read                        no error and the value before the reset (``ID``, or the
+                                       weight written before the access)
+23 to 48   write                       no error, and the weight reads 1 after the reset
+=========  ==========================  ==========================================================
+
+The ``apb_clk`` edges fall 0.37 ns after those of ``clk``. Each run prints
+the number of accesses of each kind that were answered before the reset,
+performed after it or refused. With the answer check, an offset at which the
+reset meets an acknowledged access whose request is still raised fails the
+run if the register file answers it again.
+
 6. Slice parameter check
 ========================
 
@@ -197,7 +266,14 @@ a sign-off bench and may override the parameter.
 ==========
 
 ``tb/run.sh`` builds the bench with Verilator into ``build/tb`` and runs
-every run, or those named on its command line. It gives Verilator the kit's
+every run, or those named on its command line. With no run named it then
+builds the bench at G = 16 and 24 into ``build/tb/g16`` and ``build/tb/g24``
+and runs ``core_reset``, ``apb_reset``, ``config`` and ``registers`` there.
+The trace runs stay at G = 12, where the reference model wrote their cases.
+``GROUPS_PER_SLICE=G tb/run.sh`` builds at G alone, with the package's
+copy in ``build/tb/gG``. ``make
+test-group-counts`` runs the builds at G = 16 and 24 as part of ``make
+test``. It gives Verilator the kit's
 RAM models with the write corrected, the project's ``fakeregfile_128x64``
 model and a behavioural model of the clock-gate cell, all made at run time
 under ``build/tb``.
@@ -470,11 +546,13 @@ both levels (``make test-function``), which took 904 s at the top and 293 s
 at the slice with ``-j 4`` on commit 54e8079.
 
 The following table gives the latest figures, from ``signoff run --only
-lock,design,bench,mutants`` at both levels on commit 614f9ee (at the top
-also with ``coverage``, ``-j 3``). The slice's figures and survivors are
-those of Bench 03, section 5. The RTL of that commit changed the top's
-draw: the link buffer's ``post_write`` is gone, and two mutants of a write
-queue's insert register are new.
+lock,design,bench,mutants`` at both levels on commit e60e6fc (at the top
+also with ``coverage``, ``-j 4``), as the run record "Bench 06: slices at the
+top's group count, and the APB answer through a core reset" gives them. The
+top's control draw took a mutant that the earlier draws did not, the
+bridge's held write data loaded outside its start (control mutant 109). It
+survived the bench before commit 3a59455 and is caught by the ``apb_reset``
+run's write cut in its setup phase.
 
 =====  ===========  ===============
 Level  All (of 30)  Control (of 20)

@@ -252,52 +252,53 @@ of its incremental route and after the whole design was routed again.
 
 The records are listed in the following table.
 
-=========================================  =================================================================
-Record                                     Subject
-=========================================  =================================================================
-``synth_01_group_count.rst``               cell count at G = 12 to 24 and the choice of G
-``loop_01_parallel_picks.rst``             parallel group picks, decoded cross-core order
-``loop_02_deferred_queue_state.rst``       queue state stored without the current grant
-``flow_01_first_placement.rst``            first placement of both levels, floorplan checks
-``flow_02_setup_repair.rst``               setup repair in the placement stage
-``flow_03_top_repair.rst``                 the top with setup repair and new slice views
-``flow_04_clock_tree_route.rst``           clock trees of both levels, the top's first global route
-``top_01_placed_paths.rst``                the top's own paths at placement
-``bench_01_mutants.rst``                   mutant runs and the tests that answered survivors
-``bench_02_review_cases.rst``              cases of the second review, the free set
-``flow_05_full_pass.rst``                  first full pass of both levels on the frozen RTL
-``bench_03_slice_mutants.rst``             mutants of the slice and the phases that answered them
-``flow_06_route_over_slices.rst``          the top's route over the slices, hold before setup at the slice
-``loop_03_mapping_link_buffer.rst``        mapping rounds, link buffer shift and grant select in the slice
-``top_02_placement.rst``                   the top's placement across the cluster, steering by strip, chains
-``bench_04_steering_mutant.rst``           a steering copy's level comparator, the latency run's third phase
-``loop_04_held_post_repair_rounds.rst``    held link post, offers from both outcomes, timing repair rounds
-``top_03_strip_regions.rst``               placement regions for the strips' steering and ports
-``make_01_content_stamps.rst``             stage reruns by the content of their inputs, hand-off and sign-off
-``eco_01_refused_core.rst``                refused-core override of the ECO revision, both revisions' benches
-``top_04_write_stage.rst``                 write stage between the write queues and the banks
-``top_06_clock_tree.rst``                  the top's own clock tree, branch balance, hold repair at the top
-``flow_07_slice_make_pass.rst``            slice pass by make, scan links by leaf, hold margin, memory clock leaves
-``loop_05_pick_fields_mapping.rst``        per-core pick fields, pickers mapped in context, refill bit
-``bench_05_review_findings.rst``           lockup crossings, the latch allow list, the staged take at reset
-``eco_02_layout_stage.rst``                ECO splice at the proved winner nets, equivalence, route of touched nets
-``top_07_floorplan_demand.rst``            top strips and end blocks from routing demand, port groups
-``flow_08_slice_route_band.rst``           slice pass of the pick fields, wire model scaled, route band not done
-``top_08_tree_route_trial.rst``            top tree and global route on the derived floorplan, on approximate views
-``flow_09_graded_route.rst``               slice route with layer grading, critical nets first, full reroute after repair
-``flow_10_slice_patches.rst``              router's patches kept through the swaps, route to pass 30, route repair and ECO route trials
-``loop_06_insert_lookup.rst``              insert lookups and the offer copy, placed and globally routed, not merged
-``top_09_routed_slice_views.rst``          the top by make on the routed slice's views, middle channel without rows
-``flow_11_route_repair.rst``               repair on the routed slice with the wires and guides of unchanged nets kept
-``top_10_clock_hubs.rst``                  clock hubs fed by repeater chains, banks after the balance, paths that miss
-``flow_12_route_again.rst``                route repair with every net routed again within kept guides, the crowded area
-``eco_03_route_in_place.rst``              ECO route in place, global route's rip-up, violations against kept wires
-``top_11_steering.rst``                    steering paths, repeaters piled at the slices, wire model, routed layers
-``flow_13_spread_placement.rst``           slice placement spread by routing demand, first route clean after pass 16
-``flow_14_empty_build.rst``                slice by make from an empty build, final on the swaps, sign-off, second global route
-``top_12_split_gates.rst``                 top on the slice of flow 14, split clock gates, wire model, tree and global route
-``top_13_route_sizing.rst``                setup sizing in the top's global-route stage, incremental route kept
-``loop_07_flag_copies.rst``                copies of the queue flags for four cores each, placed, not merged
-``loop_08_insert_rows.rst``                 insert post rules by lookup with the flag copies, to the tree stage, not merged
-``eco_04_one_global_route.rst``             ECO slice routed on one global route, clone merge, timing and equivalence
-=========================================  =================================================================
+=============================================  =================================================================
+Record                                         Subject
+=============================================  =================================================================
+``synth_01_group_count.rst``                   cell count at G = 12 to 24 and the choice of G
+``loop_01_parallel_picks.rst``                 parallel group picks, decoded cross-core order
+``loop_02_deferred_queue_state.rst``           queue state stored without the current grant
+``flow_01_first_placement.rst``                first placement of both levels, floorplan checks
+``flow_02_setup_repair.rst``                   setup repair in the placement stage
+``flow_03_top_repair.rst``                     the top with setup repair and new slice views
+``flow_04_clock_tree_route.rst``               clock trees of both levels, the top's first global route
+``top_01_placed_paths.rst``                    the top's own paths at placement
+``bench_01_mutants.rst``                       mutant runs and the tests that answered survivors
+``bench_02_review_cases.rst``                  cases of the second review, the free set
+``flow_05_full_pass.rst``                      first full pass of both levels on the frozen RTL
+``bench_03_slice_mutants.rst``                 mutants of the slice and the phases that answered them
+``flow_06_route_over_slices.rst``              the top's route over the slices, hold before setup at the slice
+``loop_03_mapping_link_buffer.rst``            mapping rounds, link buffer shift and grant select in the slice
+``top_02_placement.rst``                       the top's placement across the cluster, steering by strip, chains
+``bench_04_steering_mutant.rst``               a steering copy's level comparator, the latency run's third phase
+``loop_04_held_post_repair_rounds.rst``        held link post, offers from both outcomes, timing repair rounds
+``top_03_strip_regions.rst``                   placement regions for the strips' steering and ports
+``make_01_content_stamps.rst``                 stage reruns by the content of their inputs, hand-off and sign-off
+``eco_01_refused_core.rst``                    refused-core override of the ECO revision, both revisions' benches
+``top_04_write_stage.rst``                     write stage between the write queues and the banks
+``top_06_clock_tree.rst``                      the top's own clock tree, branch balance, hold repair at the top
+``flow_07_slice_make_pass.rst``                slice pass by make, scan links by leaf, hold margin, memory clock leaves
+``loop_05_pick_fields_mapping.rst``            per-core pick fields, pickers mapped in context, refill bit
+``bench_05_review_findings.rst``               lockup crossings, the latch allow list, the staged take at reset
+``eco_02_layout_stage.rst``                    ECO splice at the proved winner nets, equivalence, route of touched nets
+``top_07_floorplan_demand.rst``                top strips and end blocks from routing demand, port groups
+``flow_08_slice_route_band.rst``               slice pass of the pick fields, wire model scaled, route band not done
+``top_08_tree_route_trial.rst``                top tree and global route on the derived floorplan, on approximate views
+``flow_09_graded_route.rst``                   slice route with layer grading, critical nets first, full reroute after repair
+``flow_10_slice_patches.rst``                  router's patches kept through the swaps, route to pass 30, route repair and ECO route trials
+``loop_06_insert_lookup.rst``                  insert lookups and the offer copy, placed and globally routed, not merged
+``top_09_routed_slice_views.rst``              the top by make on the routed slice's views, middle channel without rows
+``flow_11_route_repair.rst``                   repair on the routed slice with the wires and guides of unchanged nets kept
+``top_10_clock_hubs.rst``                      clock hubs fed by repeater chains, banks after the balance, paths that miss
+``flow_12_route_again.rst``                    route repair with every net routed again within kept guides, the crowded area
+``eco_03_route_in_place.rst``                  ECO route in place, global route's rip-up, violations against kept wires
+``top_11_steering.rst``                        steering paths, repeaters piled at the slices, wire model, routed layers
+``flow_13_spread_placement.rst``               slice placement spread by routing demand, first route clean after pass 16
+``flow_14_empty_build.rst``                    slice by make from an empty build, final on the swaps, sign-off, second global route
+``top_12_split_gates.rst``                     top on the slice of flow 14, split clock gates, wire model, tree and global route
+``top_13_route_sizing.rst``                    setup sizing in the top's global-route stage, incremental route kept
+``loop_07_flag_copies.rst``                    copies of the queue flags for four cores each, placed, not merged
+``loop_08_insert_rows.rst``                    insert post rules by lookup with the flag copies, to the tree stage, not merged
+``eco_04_one_global_route.rst``                ECO slice routed on one global route, clone merge, timing and equivalence
+``bench_06_group_count_and_apb_answer.rst``    slices at the top's group count, the APB answer through a core reset
+=============================================  =================================================================
