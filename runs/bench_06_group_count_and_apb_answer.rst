@@ -76,7 +76,8 @@ write. The ``tb/run.sh`` builds also check that the register file's answer
 holds from its acknowledge until the bridge drops its request (verification
 plan, sections 3 and 5.2).
 
-The "before" runs used the bench of commit 3a59455 on the RTL of commit
+The "before" runs used the bench of commit 3a59455, less the ``apb_reset``
+run's write cut in the setup phase (section 4), on the RTL of commit
 c2cb223, where the top's G was a parameter and the bench built the top at
 G = 16 and 24 through it. "Without the answer check" is the same bench built
 as the sign-off command builds it. "Delivery first" is a scratch copy of the
