@@ -395,9 +395,7 @@ module sched_top #(
   // Slices
   // --------------------------------------------------------------------------
 
-  sched_slice #(
-    .GROUPS_PER_SLICE (GROUPS_PER_SLICE)
-  ) u_slice0 (
+  sched_slice u_slice0 (
     .clk              (clk),
     .rst_n            (slice_reset_n[0]),
     .test_mode        (test_mode),
@@ -429,9 +427,7 @@ module sched_top #(
     .cfg_rdata        (cfg_rdata[0])
   );
 
-  sched_slice #(
-    .GROUPS_PER_SLICE (GROUPS_PER_SLICE)
-  ) u_slice1 (
+  sched_slice u_slice1 (
     .clk              (clk),
     .rst_n            (slice_reset_n[1]),
     .test_mode        (test_mode),
@@ -463,9 +459,7 @@ module sched_top #(
     .cfg_rdata        (cfg_rdata[1])
   );
 
-  sched_slice #(
-    .GROUPS_PER_SLICE (GROUPS_PER_SLICE)
-  ) u_slice2 (
+  sched_slice u_slice2 (
     .clk              (clk),
     .rst_n            (slice_reset_n[2]),
     .test_mode        (test_mode),
@@ -497,9 +491,7 @@ module sched_top #(
     .cfg_rdata        (cfg_rdata[2])
   );
 
-  sched_slice #(
-    .GROUPS_PER_SLICE (GROUPS_PER_SLICE)
-  ) u_slice3 (
+  sched_slice u_slice3 (
     .clk              (clk),
     .rst_n            (slice_reset_n[3]),
     .test_mode        (test_mode),
