@@ -32,7 +32,9 @@ with the best priority held in one slice only, grants fall to one per cycle.
 The slice parameter ``GROUPS_PER_SLICE`` (G) lies between 12 and 24. Every
 width below follows from it. The value built is G = 12, chosen after the
 first synthesis as the one that brings the slice nearest its planned size
-(see the run records).
+(see the run records). The top and its four slices take G from one package
+(``sched_sizes``), because the hardened slice is placed without a parameter
+override, so the two levels cannot be built at different values.
 
 The following table lists the derived quantities.
 

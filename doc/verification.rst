@@ -202,9 +202,10 @@ event.
 5.1 Weight write with resets of 2, 5 and 40 cycles
 --------------------------------------------------
 
-The interface description gives the outcome by whether the bridge's request
-is still raised when the reset ends. The bench cannot see the request, so it
-accepts the outcomes in the following table.
+The interface description gives the outcome by whether the access was
+acknowledged before the reset reached the register file and whether the
+bridge's request is still raised when the reset ends. The bench cannot see
+either, so it accepts the outcomes in the following table.
 
 =====================  ===========  ============================================
 Reset starts in        Pulse        Accepted outcome
