@@ -219,8 +219,10 @@ test-function:
 	signoff run signoff/sched_slice.toml --only lock,design,bench,mutants \
 	  -j $(SIGNOFF_THREADS) --out build/signoff/slice_function
 
-# The sign-off bench builds the design at its default group count only.
+# The sign-off bench builds the design at its default group count only, and
+# without the answer check, which tb/run.sh compiles into each of its builds.
 test-group-counts:
+	THREADS=4 bash tb/run.sh core_reset
 	GROUPS_PER_SLICE=16 THREADS=4 bash tb/run.sh
 	GROUPS_PER_SLICE=24 THREADS=4 bash tb/run.sh
 

@@ -272,9 +272,9 @@ builds the bench at G = 16 and 24 into ``build/tb/g16`` and ``build/tb/g24``
 and runs ``core_reset``, ``apb_reset``, ``config`` and ``registers`` there.
 The trace runs stay at G = 12, where the reference model wrote their cases.
 ``GROUPS_PER_SLICE=G tb/run.sh`` builds at G alone, with the package's
-copy in ``build/tb/gG``. ``make
-test-group-counts`` runs the builds at G = 16 and 24 as part of ``make
-test``. It gives Verilator the kit's
+copy in ``build/tb/gG``. ``make test-group-counts`` runs ``core_reset``
+at G = 12 with the answer check and the builds at G = 16 and 24 as part of
+``make test``. ``tb/run.sh`` gives Verilator the kit's
 RAM models with the write corrected, the project's ``fakeregfile_128x64``
 model and a behavioural model of the clock-gate cell, all made at run time
 under ``build/tb``.

@@ -192,7 +192,9 @@ It runs the model's own tests, checks that the generated cases are current,
 runs `signoff run --only lock,design,bench,mutants,coverage` at the top and
 `--only lock,design,bench,mutants` at the slice, the ECO revision's bench at
 the top with its patch applied (and a stale patch, which must be refused),
-and the slice parameter check. It
+the testbench's core-reset run with the register answer check and its
+register and reset runs at G = 16 and 24 (`make test-group-counts`), and
+the slice parameter check. It
 takes the slice through global placement and chain stitching, which fail on
 an unconstrained endpoint, a constraint that matches nothing, a macro out of
 place or an unconnected supply, then runs the floorplan check and its bad
