@@ -144,6 +144,7 @@ loop_08, 0e71bdf        slice  clock tree    -58.6     -1,472      2.3     -    
 loop_08, c85ef71        slice  placement     -54.6     -113        -       -         -       9,884
 loop_08, c85ef71        slice  clock tree    -66.3     -183        6.0     -         -       -
 loop_08, c85ef71        slice  global route  -191.8    -128,159    4.2     0         -       -
+flow_15, 388fe39        slice  final         -62.5     -3,354      -0.6    -         0       9,978
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -236,6 +237,10 @@ run's at SS, and hold is the worst over the corners. The "route repair" row
 is its final stage on the route repair's database (section 6 of its
 record), whose DRC column counts the router's one violation.
 
+The flow_15 row is the same slice built again by make from an empty build
+folder on another machine, with the sign-off run's figures as in the
+flow_14 row.
+
 The loop_07 rows are the slice with four copies of the queue flags,
 placed by make at seven threads from synthesis (``make THREADS=7
 slice-place``), with a grant select per copy (4f1ee71) and one select per
@@ -301,4 +306,5 @@ Record                                         Subject
 ``loop_08_insert_rows.rst``                    insert post rules by lookup with the flag copies, to the tree stage, not merged
 ``eco_04_one_global_route.rst``                ECO slice routed on one global route, clone merge, timing and equivalence
 ``bench_06_group_count_and_apb_answer.rst``    slices at the top's group count, the APB answer through a core reset
+``flow_15_new_machine.rst``                    the slice of flow 14 rebuilt by make on a new machine, equal at every stage
 =============================================  =================================================================

@@ -2,6 +2,7 @@ name,figure,value
 sched_slice,bench_backlog_grants_per_kcycle,4000
 sched_slice,bench_backlog_one_array_grants_per_kcycle,4000
 sched_slice,bench_concentrated_grants_per_kcycle,915
+sched_slice,bench_every_group_latency_max_cycles,11
 sched_slice,bench_latency_wait_after_visible_max_cycles,5
 sched_slice,bench_pull_latency_max_cycles,6
 sched_slice,bench_starve_refused_descriptors,0
@@ -24,11 +25,14 @@ sched_slice,timed_endpoints,23682
 sched_slice,wire_length_um,613326
 sched_top,bench_backlog_grants_per_kcycle,4000
 sched_top,bench_backlog_one_array_grants_per_kcycle,4000
-sched_top,bench_concentrated_grants_per_kcycle,913
+sched_top,bench_concentrated_grants_per_kcycle,915
+sched_top,bench_every_group_latency_max_cycles,11
 sched_top,bench_latency_wait_after_visible_max_cycles,5
 sched_top,bench_pull_latency_max_cycles,6
+sched_top,bench_starve_refused_descriptors,0
+sched_top,bench_starve_refused_wait_max_cycles,200
 sched_top,bench_starve_single_pull_latency_max_cycles,7
-sched_top,bench_stream_enqueue_stall_max_cycles,491
+sched_top,bench_stream_enqueue_stall_max_cycles,483
 sched_top,bench_sustained_enqueues_per_kcycle,2000
 sched_top,bench_sustained_grants_per_kcycle,2000
 sched_top,cell_area_um2,10037.9

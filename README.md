@@ -27,7 +27,10 @@ The slice's current RTL, with the grant pick fields, is built by `make`
 from an empty build folder to GDS and views at the required 56% outline
 (run record "Flow 14: the slice from an empty build folder, final from the
 swap stage", 8 threads; the flow of commit 1b201bb finds no stage to run on
-that build). Its global placement is driven by routing demand as well as
+that build). Built again from an empty build folder on another machine, it
+gave the same figure at every stage and the same router counts after every
+pass (run record "Flow 15: the slice rebuilt from an empty build folder on a
+new machine"). Its global placement is driven by routing demand as well as
 timing (run record "Flow 13: placement spread by routing demand"), and its
 detailed route ends clean after pass 16 in 1 h 17 min. Its sign-off ends
 SIGNOFF FAIL with 24 checks passed, among them DRC, LVS, equivalence,
@@ -100,8 +103,13 @@ after it, without overflow
 Flow 14"). With setup sizing after the repair's 1,027 slew buffers, and its
 incremental route kept in place of a second route of the whole design,
 which lost 195 ps, the stage reads -174.1 ps and hold +4.7 ps (run record
-"Top 13: setup sizing on the global route", by hand). The top has not been
-routed in detail on the current RTL. The grid's missing rail vias,
+"Top 13: setup sizing on the global route", by hand). The top has not been routed in detail on the current RTL. Its register
+file now keeps the APB acknowledge and answer through a core reset, and the
+top and its slices take the group count from one package (run record
+"Bench 06: slices at the top's group count, and the APB answer through a
+core reset"). The first change alters the top's netlist (42,861 cells
+against 42,934), so every top figure from placement on is of the earlier
+RTL. The grid's missing rail vias,
 which caused the 25.7% drop, are fixed, so far seen by a placement-stage
 probe only.
 
@@ -153,7 +161,7 @@ the run that made it and its commit.
 | Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 14" and "Flow 06"; run record "Top 07" |
 | DRC and LVS | no error beyond a stock block's | slice DRC and LVS pass; top 1,850 DRC markers and 476 LVS shorts (frozen RTL) | - | run records "Flow 14" and "Flow 06" |
 | SLVT share | <= 28% of cells | 10.1% slice placed | - | run record "Flow 07" |
-| Cells after synthesis | planned size, specification 9.6 | 55,379 slice, 42,862 top | - | run records "Flow 14" and "Top 04" |
+| Cells after synthesis | planned size, specification 9.6 | 55,379 slice, 42,861 top | - | run records "Flow 14" and "Bench 06" |
 
 The figures rest on typical-only views of the memory macros, so their
 timing and power are estimates (integration notes, section 9).
