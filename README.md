@@ -103,15 +103,15 @@ after it, without overflow
 Flow 14"). With setup sizing after the repair's 1,027 slew buffers, and its
 incremental route kept in place of a second route of the whole design,
 which lost 195 ps, the stage reads -174.1 ps and hold +4.7 ps (run record
-"Top 13: setup sizing on the global route", by hand). The top has not been routed in detail on the current RTL. Its register
-file now keeps the APB acknowledge and answer through a core reset, and the
-top and its slices take the group count from one package (run record
-"Bench 06: slices at the top's group count, and the APB answer through a
-core reset"). The first change alters the top's netlist (42,861 cells
-against 42,934), so every top figure from placement on is of the earlier
-RTL. The grid's missing rail vias,
-which caused the 25.7% drop, are fixed, so far seen by a placement-stage
-probe only.
+"Top 13: setup sizing on the global route", by hand). The top has not been
+routed in detail on the current RTL. Its register file now keeps the APB
+acknowledge and answer through a core reset, and the top and its slices take
+the group count from one package (run record "Bench 06: slices at the top's
+group count, and the APB answer through a core reset"). The first change
+alters the top's netlist (42,861 cells against 42,934), so every top figure
+from placement on is of the earlier RTL. The grid's missing rail vias, which
+caused the 25.7% drop, are fixed, so far seen by a placement-stage probe
+only.
 
 The ECO revision (specification, section 12) runs the whole bench with its
 patch and model switch. Its layout stage splices the synthesized change at
@@ -150,8 +150,8 @@ the run that made it and its commit.
 | Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, run record "Flow 14"; 9cdc2d5 |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | 99.6% | `signoff run --only coverage` at the top |
 | Slice placed setup slack, SS | no worse than -50 ps | -28.9 ps (grant loop +19.0 ps) with the pick fields and the scaled wire model | - | run record "Flow 08", 517f458 |
-| Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | setup -566.6 ps at SS, hold -1.3 ps at FF | sign-off of run record "Flow 14", 1b201bb; final stage of run record "ECO 04", 76f6bcc |
-| Grant-loop slack kept for the change | >= 40 ps | -49.8 ps extracted | - | `check-loop-slack`, run record "Flow 14", 1b201bb |
+| Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | setup -566.6 ps at SS, hold -1.3 ps at FF | sign-off of run records "Flow 14", 1b201bb, and "Flow 15" (same figures), 388fe39; final stage of run record "ECO 04", 76f6bcc |
+| Grant-loop slack kept for the change | >= 40 ps | -49.8 ps extracted | - | `check-loop-slack`, run records "Flow 14", 1b201bb, and "Flow 15", 388fe39 |
 | Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 14", 1b201bb |
 | Top placed setup slack, SS | no worse than -50 ps | -53.3 ps on the slice views of "Flow 14" | - | run record "Top 12", make, 1b201bb |
 | Top global-route overflow | 0 | 0 before the repair on the slice views of "Flow 14" | - | run record "Top 12", section 3, by hand, 283b536 |
