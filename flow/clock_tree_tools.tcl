@@ -695,19 +695,21 @@ proc insert_clock_hubs {root x0 y0 hub_count hub_master_name feed_master_name sp
     set hub 0
     set longest 0.0
     set repeaters 0
+    set off_rows 0
     foreach group_members $members centre $centres {
         if {[llength $group_members] == 0} {
             continue
         }
         set buffer [clock_group_buffer $hub_master clkhub_$hub $centre $pins $group_members]
         lassign [clock_feed $source $x0 $y0 [$buffer findITerm A] $feed_master $spacing \
-                     clkfeed_hub_$hub] count blocked length
+                     clkfeed_hub_$hub] count off length
         set longest [expr {max($longest, $length)}]
         incr repeaters $count
+        incr off_rows $off
         incr hub
     }
-    puts [format "Clock hubs on %s: %d for %d loads, %d feed repeaters, longest feed %.1f um" \
-        [$root getName] $hub [llength $pins] $repeaters $longest]
+    puts [format "Clock hubs on %s: %d for %d loads, %d feed repeaters, %d off the rows, longest feed %.1f um" \
+        [$root getName] $hub [llength $pins] $repeaters $off_rows $longest]
     return $hub_root
 }
 
@@ -733,10 +735,18 @@ proc clock_leaf_nets {skipped} {
 }
 
 # A repeater chain from a clock net, starting at x0 y0 (dbu), to one pin,
-# along the L of the two that puts fewer repeaters over blocks and memories,
 # with a repeater every spacing um. The last one stands just outside the
-# edge that holds the pin. Returns the repeater count, how many stand over
-# blocks, and the length in um.
+# edge that holds the pin. The chain follows whichever of these paths puts
+# the fewest repeaters where no row stands (over a block, a memory or a
+# channel without rows), and of equals the shortest: the two L paths, and
+# the paths that leave along x0, run along the nearest full row below or
+# above both ends and return along x1. Legalization moves a repeater placed
+# off the rows to the nearest row: on the top of run record "Top 14", a hub
+# in the west end block, fed from the root in the east end block along an L
+# over the slices, had its repeaters moved up to 100 um into the strips,
+# and its input came at 822 ps at SS, against 509 ps for a hub fed over
+# 472 um along the north strip. Returns the repeater count, how many stand
+# off the rows, and the length in um.
 proc clock_feed {source x0 y0 iterm master spacing name} {
     set block [ord::get_db_block]
     set box [$iterm getBBox]
@@ -752,44 +762,98 @@ proc clock_feed {source x0 y0 iterm master spacing name} {
         [list [expr {[$outline yMax] - $y1}] $x1 [expr {[$outline yMax] + $margin}]]]
     lassign [lindex [lsort -integer -index 0 $edges] 0] -> x1 y1
 
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set count  [expr {max(1, int(ceil($length / double([ord::microns_to_dbu $spacing]))))}]
-
+    # A point within a few um of a row counts as on it, since legalization
+    # moves such a repeater only that far (the root stands at the die's edge).
+    set near [ord::microns_to_dbu 5.0]
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        lappend rows [list [expr {[$row_box xMin] - $near}] [$row_box yMin] \
+                           [expr {[$row_box xMax] + $near}] [$row_box yMax]]
+    }
     set obstacles {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            lappend obstacles [$inst getBBox]
+            set inst_box [$inst getBBox]
+            lappend obstacles [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
         }
     }
+
+    # Paths as corner lists
+    set paths [list [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]] \
+                    [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]]
+    set low  [expr {min($x0, $x1)}]
+    set high [expr {max($x0, $x1)}]
+    set below {}
+    set above {}
+    foreach row $rows {
+        lassign $row rx0 ry0 rx1 ry1
+        if {$rx0 > $low || $rx1 < $high} {
+            continue
+        }
+        set lane [expr {($ry0 + $ry1) / 2}]
+        if {$lane <= min($y0, $y1) && ($below eq "" || $lane > $below)} {
+            set below $lane
+        }
+        if {$lane >= max($y0, $y1) && ($above eq "" || $lane < $above)} {
+            set above $lane
+        }
+    }
+    foreach lane [list $below $above] {
+        if {$lane ne ""} {
+            lappend paths [list [list $x0 $y0] [list $x0 $lane] [list $x1 $lane] [list $x1 $y1]]
+        }
+    }
+
     set best {}
-    set best_blocked inf
-    foreach corner [list [list $x0 $y1] [list $x1 $y0]] {
-        lassign $corner xc yc
-        set first  [expr {abs($xc - $x0) + abs($yc - $y0)}]
+    set best_off inf
+    set best_length inf
+    foreach path $paths {
+        set legs {}
+        set length 0
+        foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+            set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+            lappend legs [list $from $to $length $leg]
+            incr length $leg
+        }
+        set count [expr {max(1, int(ceil($length / double([ord::microns_to_dbu $spacing]))))}]
         set points {}
-        set blocked 0
+        set off 0
         for {set i 1} {$i <= $count} {incr i} {
             set along [expr {$length * $i / double($count)}]
-            if {$along <= $first} {
-                set fraction [expr {$first > 0 ? $along / $first : 1.0}]
-                set x [expr {round($x0 + ($xc - $x0) * $fraction)}]
-                set y [expr {round($y0 + ($yc - $y0) * $fraction)}]
-            } else {
-                set fraction [expr {($along - $first) / ($length - $first)}]
-                set x [expr {round($xc + ($x1 - $xc) * $fraction)}]
-                set y [expr {round($yc + ($y1 - $yc) * $fraction)}]
-            }
-            foreach obstacle $obstacles {
-                if {$x > [$obstacle xMin] && $x < [$obstacle xMax] && $y > [$obstacle yMin] && $y < [$obstacle yMax]} {
-                    incr blocked
+            foreach leg $legs {
+                lassign $leg from to start leg_length
+                if {$along <= $start + $leg_length || $leg eq [lindex $legs end]} {
                     break
                 }
             }
+            set fraction [expr {$leg_length > 0 ? ($along - $start) / double($leg_length) : 1.0}]
+            set x [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction)}]
+            set y [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction)}]
+            set on_row 0
+            foreach row $rows {
+                lassign $row rx0 ry0 rx1 ry1
+                if {$x >= $rx0 && $x <= $rx1 && $y >= $ry0 && $y <= $ry1} {
+                    set on_row 1
+                    break
+                }
+            }
+            foreach obstacle $obstacles {
+                lassign $obstacle ox0 oy0 ox1 oy1
+                if {$x > $ox0 && $x < $ox1 && $y > $oy0 && $y < $oy1} {
+                    set on_row 0
+                    break
+                }
+            }
+            if {!$on_row} {
+                incr off
+            }
             lappend points [list $x $y]
         }
-        if {$blocked < $best_blocked} {
+        if {$off < $best_off || ($off == $best_off && $length < $best_length)} {
             set best $points
-            set best_blocked $blocked
+            set best_off $off
+            set best_length $length
         }
     }
 
@@ -807,5 +871,5 @@ proc clock_feed {source x0 y0 iterm master spacing name} {
     }
     $iterm disconnect
     $iterm connect $net
-    return [list $count $best_blocked [ord::dbu_to_microns $length]]
+    return [list [llength $best] $best_off [ord::dbu_to_microns $best_length]]
 }

@@ -140,9 +140,9 @@ foreach iterm $fed {
     set name clkfeed_[string map [list "\\" "" . _ \[ _ \] _] [[$iterm getInst] getName]]
     lassign [clock_feed $feed_source $feed_x $feed_y $iterm \
                  [[ord::get_db] findMaster $clock_feed_buffer] $clock_feed_spacing $name] \
-        count blocked length
-    puts [format "%s: feed of %d buffers over %.1f um, %d over blocks" \
-        [[$iterm getInst] getName] $count $length $blocked]
+        count off length
+    puts [format "%s: feed of %d buffers over %.1f um, %d off the rows" \
+        [[$iterm getInst] getName] $count $length $off]
 }
 
 # The tree is legalized before its branches are measured.
