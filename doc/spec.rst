@@ -481,6 +481,13 @@ drives three kinds of branch:
   own from the root, with a repeater about every 80 um along the end block
   and the strip outside the slice's pin edge.
 
+The taps and gates are split by place among 12 hubs, and each hub is fed
+from the root by a repeater chain with a repeater about every 80 um. A
+chain, to a hub or to a slice, takes of the two L paths and the paths along
+the nearest full row below or above both ends the one that puts the fewest
+repeaters where no row stands, and of equals the shortest, so that no
+repeater is moved far by legalization.
+
 Every tap and gate drives a local tree with at most 16 registers on a leaf
 within 30 um. A register farther than 50 um from its leaf buffer gets a
 buffer of its own, and each bank hangs on the nearest ungated leaf through a

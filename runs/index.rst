@@ -145,6 +145,11 @@ loop_08, c85ef71        slice  placement     -54.6     -113        -       -    
 loop_08, c85ef71        slice  clock tree    -66.3     -183        6.0     -         -       -
 loop_08, c85ef71        slice  global route  -191.8    -128,159    4.2     0         -       -
 flow_15, 388fe39        slice  final         -62.5     -3,354      -0.6    -         0       9,978
+top_14, 60bd9c6         top    placement     -27.7     -28         -       -         -       82,728
+top_14, 60bd9c6         top    clock tree    -167.5    -12,166     -60.6   -         -       84,300
+top_14, 60bd9c6         top    global route  -214.8    -29,088     -20.6   0         -       84,658
+top_14, row feeds       top    clock tree    -139.5    -11,305     10.0    -         -       84,208
+top_14, row feeds       top    global route  -169.6    -10,809     4.6     0         -       84,558
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -241,6 +246,11 @@ The flow_15 row is the same slice built again by make from an empty build
 folder on another machine, with the sign-off run's figures as in the
 flow_14 row.
 
+The top_14 rows are the top on the current RTL and the slice views of
+flow_15. The 60bd9c6 rows ran by make; the "row feeds" rows are the tree
+stage and global route run by hand on the same placement with the clock
+feeds along the rows (5c9de01).
+
 The loop_07 rows are the slice with four copies of the queue flags,
 placed by make at seven threads from synthesis (``make THREADS=7
 slice-place``), with a grant select per copy (4f1ee71) and one select per
@@ -307,4 +317,6 @@ Record                                         Subject
 ``eco_04_one_global_route.rst``                ECO slice routed on one global route, clone merge, timing and equivalence
 ``bench_06_group_count_and_apb_answer.rst``    slices at the top's group count, the APB answer through a core reset
 ``flow_15_new_machine.rst``                    the slice of flow 14 rebuilt by make on a new machine, equal at every stage
+``top_14_hub_feeds.rst``                       the top by make on the changed register file, clock feeds along the rows
+``eco_05_route_again.rst``                     ECO slice by make on the slice of flow 15, same route counts, stopped
 =============================================  =================================================================

@@ -92,26 +92,35 @@ tree stage's hold repair: one clock gate's registers lay in two groups
 256 um apart, which made the whole tree 280 ps later (run record "Top 11:
 steering paths, repeaters and the wire model", sections 5 and 9). The
 flow now has all three settings and splits such gates, each part's copy
-on the same clock, enable and test inputs. On the slice of "Flow 14" the
-top built by make places at -53.3 ps (TNS -1,272.2 ps), against the
-target of -50 ps. With the gates split at the widest gap between their
-registers (by hand, since make would first rebuild the slice's tree
-stage), its tree stage ends at -135.5 ps and hold +9.0 ps, and its global
-route reads -126.2 ps before its repair and -267.3 ps and hold -14.6 ps
-after it, without overflow
-(run record "Top 12: split clock gates and the wire model on the slice of
-Flow 14"). With setup sizing after the repair's 1,027 slew buffers, and its
-incremental route kept in place of a second route of the whole design,
-which lost 195 ps, the stage reads -174.1 ps and hold +4.7 ps (run record
-"Top 13: setup sizing on the global route", by hand). The top has not been
-routed in detail on the current RTL. Its register file now keeps the APB
-acknowledge and answer through a core reset, and the top and its slices take
-the group count from one package (run record "Bench 06: slices at the top's
-group count, and the APB answer through a core reset"). The first change
-alters the top's netlist (42,861 cells against 42,934), so every top figure
-from placement on is of the earlier RTL. The grid's missing rail vias, which
-caused the 25.7% drop, are fixed, so far seen by a placement-stage probe
-only.
+on the same clock, enable and test inputs. Setup sizing follows the
+slew repair on global-route parasitics, and the stage keeps its
+incremental route, since a second route of the whole design lost 195 ps
+(run record "Top 13: setup sizing on the global route").
+
+The register file now keeps the APB acknowledge and answer through a core
+reset, and the top and its slices take the group count from one package (run
+record "Bench 06: slices at the top's group count, and the APB answer
+through a core reset"). On that RTL (42,861 cells) and the slice of "Flow
+15" the top built by make places at -27.7 ps (TNS -27.7 ps), within the
+target of -50 ps. Its tree stage by make ended at -167.5 ps and hold -60.6
+ps, and its global route at -214.8 ps and hold -20.6 ps after repair,
+without overflow (commit 60bd9c6). The hold miss came from a clock hub in
+the west end block whose feed from the root in the east end block ran over
+the slices: legalization moved its repeaters up to 100 um, and the hub came
+313 ps after one fed over 472 um along the north strip. Clock feeds now
+follow the rows (commit 5c9de01). With that change the tree stage, by make
+on the same placement, ends at -139.5 ps and hold +10.0 ps, and the global
+route, run by hand on that tree, reads -137.7 ps before its repair and
+-169.6 ps and hold +4.6 ps after it, without overflow (run record "Top 14:
+the top on the changed register file, and clock feeds along the rows"). Its
+worst path runs from a slice's summary output into the top's request
+registers through an AOI221x1 with seven loads, the largest size of that
+cell, which the stage's sizing cannot strengthen. The slice's tree stage,
+which has no feeds, writes the same database as before, byte for byte, so
+make reruns no later slice stage. The top has not been routed in detail on
+the current RTL, so every extracted, streamed and signed-off top figure
+below is of the frozen RTL. The grid's missing rail vias, which caused the
+25.7% drop, are fixed, so far seen by a placement-stage probe only.
 
 The ECO revision (specification, section 12) runs the whole bench with its
 patch and model switch. Its layout stage splices the synthesized change at
@@ -132,7 +141,13 @@ override adds 306 ps inside the grant loop, and its winner logic is wrong
 in some states: gate-level simulation grants wrong cores in every ECO
 workload and equivalence with the patched RTL fails on 456 registers. The
 cause has not been traced, and each failing check stands in
-`signoff/pending`.
+`signoff/pending`. Built again by `make eco-slice-final` on the slice of "Flow 15",
+the ECO slice took the same 248 cells, and its route gave the counts of "ECO
+04" after every pass up to pass 15, where it was stopped, since it would not
+have ended in the time left (run record "ECO 05: the ECO slice by make on
+the slice of Flow 15, route stopped"). So `make eco-signoff` has not run:
+the ECO top and the two ECO configurations have no whole run, and `make
+signoff` as one command has not run either.
 
 The following table gives each target against the latest measured figure,
 the run that made it and its commit.
@@ -153,9 +168,9 @@ the run that made it and its commit.
 | Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | setup -566.6 ps at SS, hold -1.3 ps at FF | sign-off of run records "Flow 14", 1b201bb, and "Flow 15" (same figures), 388fe39; final stage of run record "ECO 04", 76f6bcc |
 | Grant-loop slack kept for the change | >= 40 ps | -49.8 ps extracted | - | `check-loop-slack`, run records "Flow 14", 1b201bb, and "Flow 15", 388fe39 |
 | Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 14", 1b201bb |
-| Top placed setup slack, SS | no worse than -50 ps | -53.3 ps on the slice views of "Flow 14" | - | run record "Top 12", make, 1b201bb |
-| Top global-route overflow | 0 | 0 before the repair on the slice views of "Flow 14" | - | run record "Top 12", section 3, by hand, 283b536 |
-| Top setup and hold at global route | met | -174.1 ps and +4.7 ps at SS after repair with setup sizing, incremental route kept (-126.2 ps before), on the slice views of "Flow 14" with split clock gates | - | run record "Top 13", by hand, 76f6bcc with the sizing setting |
+| Top placed setup slack, SS | no worse than -50 ps | -27.7 ps on the slice views of "Flow 15", current RTL | - | run record "Top 14", make, 60bd9c6 |
+| Top global-route overflow | 0 | 0 on the slice views of "Flow 15", current RTL | - | run record "Top 14", make, 60bd9c6, and by hand, 5c9de01 |
+| Top setup and hold at global route | met | -169.6 ps and +4.6 ps at SS after repair (-137.7 ps before), current RTL on the slice views of "Flow 15", feeds along the rows; by make with the old feeds -214.8 ps and -20.6 ps | - | run record "Top 14", by hand, 5c9de01; by make, 60bd9c6 |
 | Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
 | Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 14" and "Flow 06"; run record "Top 07" |
