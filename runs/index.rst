@@ -150,6 +150,7 @@ top_14, 60bd9c6         top    clock tree    -167.5    -12,166     -60.6   -    
 top_14, 60bd9c6         top    global route  -214.8    -29,088     -20.6   0         -       84,658
 top_14, row feeds       top    clock tree    -139.5    -11,305     10.0    -         -       84,208
 top_14, row feeds       top    global route  -169.6    -10,809     4.6     0         -       84,558
+top_14, buffer, clone   top    global route  -135.2    -13,899     5.0     0         -       84,570
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -249,7 +250,8 @@ flow_14 row.
 The top_14 rows are the top on the current RTL and the slice views of
 flow_15. The 60bd9c6 rows ran by make; the "row feeds" rows are the tree
 stage and global route run by hand on the same placement with the clock
-feeds along the rows (5c9de01).
+feeds along the rows (5c9de01); the "buffer, clone" row adds buffering and
+cloning to the global-route stage's setup step.
 
 The loop_07 rows are the slice with four copies of the queue flags,
 placed by make at seven threads from synthesis (``make THREADS=7

@@ -164,6 +164,21 @@ cells and swaps pins, and AOI221x1 is the largest size of that cell in the
 library, so only buffering or cloning of its loads, or a change of the
 logic, can shorten this stage.
 
+The same stage then ran by hand on the same tree with buffering and
+cloning in its setup step (``route_setup_args`` set to ``-sequence
+"sizeup,swap,buffer,clone" -max_passes 10 -skip_last_gasp``). The step
+inserted 97 buffers, cloned one gate and resized 2,863 cells, and the stage
+read::
+
+   5_2_global_route: setup WNS -135.2 ps, TNS -13898.6 ps; hold WNS 5.0 ps, TNS 0.0 ps
+
+without overflow, design area 84,570 um2. The worst path now runs from
+``u_slice3`` to the steering register
+``u_steering.g_core[12].g_side[0].presented[3]_reg`` (-135.2 ps), and the
+next into ``req_valid[12]_reg`` (-134.0 ps). The top's settings now give
+the stage the two moves (``route_setup_args``); make has not run the stage
+with them.
+
 5. Not done
 ===========
 
@@ -172,10 +187,6 @@ logic, can shorten this stage.
   extraction, final database or sign-off on the current RTL.
 - The global route of section 4 ran by hand; make has built the top only
   up to its tree stage at 5c9de01.
-- A global route with buffering and cloning in its setup step
-  (``-sequence "sizeup,swap,buffer,clone"``), on the same tree, was started
-  by hand for the path above and had not ended when this record was
-  written.
 - Why the tree stage's first hold repair stopped after 1,021 buffers by
   make was not traced; the probe's worst hold paths lay behind hub 11.
 - The slice feeds still end with one repeater 2 um outside each slice's

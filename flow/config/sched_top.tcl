@@ -192,9 +192,12 @@ set repair_hold_last         1
 # After the tree, setup is repaired by sizing and pin swaps alone; the full
 # move list at two corners ran for over ten minutes without an iteration at
 # either level. On global-route parasitics the slew repair's 1,027 buffers
-# took the top from -126.2 ps to -292.8 ps, so sizing follows it there too.
+# took the top from -126.2 ps to -292.8 ps, so sizing follows it there too,
+# with buffering and cloning: the worst path there ran through an AOI221x1
+# with seven loads, the cell's largest size, and with the two moves the
+# stage read -135.2 ps against -169.6 ps (run record "Top 14", section 4).
 set repair_setup_args {-sequence "sizeup,swap" -max_passes 10 -skip_last_gasp}
-set route_setup_args  $repair_setup_args
+set route_setup_args  {-sequence "sizeup,swap,buffer,clone" -max_passes 10 -skip_last_gasp}
 set repair_displacement $place_displacement
 
 # ----------------------------------------------------------------------------

@@ -115,12 +115,15 @@ route, run by hand on that tree, reads -137.7 ps before its repair and
 the top on the changed register file, and clock feeds along the rows"). Its
 worst path runs from a slice's summary output into the top's request
 registers through an AOI221x1 with seven loads, the largest size of that
-cell, which the stage's sizing cannot strengthen. The slice's tree stage,
-which has no feeds, writes the same database as before, byte for byte, so
-make reruns no later slice stage. The top has not been routed in detail on
-the current RTL, so every extracted, streamed and signed-off top figure
-below is of the frozen RTL. The grid's missing rail vias, which caused the
-25.7% drop, are fixed, so far seen by a placement-stage probe only.
+cell, which the stage's sizing cannot strengthen. With buffering and cloning
+added to the stage's setup step, now in the top's settings, the same stage
+by hand reads -135.2 ps and hold +5.0 ps, without overflow; make has not run
+it. The slice's tree stage, which has no feeds, writes the same database as
+before, byte for byte, so make reruns no later slice stage. The top has not
+been routed in detail on the current RTL, so every extracted, streamed and
+signed-off top figure below is of the frozen RTL. The grid's missing rail
+vias, which caused the 25.7% drop, are fixed, so far seen by a
+placement-stage probe only.
 
 The ECO revision (specification, section 12) runs the whole bench with its
 patch and model switch. Its layout stage splices the synthesized change at
@@ -170,7 +173,7 @@ the run that made it and its commit.
 | Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 14", 1b201bb |
 | Top placed setup slack, SS | no worse than -50 ps | -27.7 ps on the slice views of "Flow 15", current RTL | - | run record "Top 14", make, 60bd9c6 |
 | Top global-route overflow | 0 | 0 on the slice views of "Flow 15", current RTL | - | run record "Top 14", make, 60bd9c6, and by hand, 5c9de01 |
-| Top setup and hold at global route | met | -169.6 ps and +4.6 ps at SS after repair (-137.7 ps before), current RTL on the slice views of "Flow 15", feeds along the rows; by make with the old feeds -214.8 ps and -20.6 ps | - | run record "Top 14", by hand, 5c9de01; by make, 60bd9c6 |
+| Top setup and hold at global route | met | -135.2 ps and +5.0 ps at SS after repair with buffering and cloning in its setup step (-169.6 ps and +4.6 ps with sizing alone, -137.7 ps before repair), current RTL on the slice views of "Flow 15", feeds along the rows; by make with the old feeds -214.8 ps and -20.6 ps | - | run record "Top 14", by hand on the tree of 5c9de01; by make, 60bd9c6 |
 | Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
 | Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
 | Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 14" and "Flow 06"; run record "Top 07" |
