@@ -179,6 +179,14 @@ next into ``req_valid[12]_reg`` (-134.0 ps). The top's settings now give
 the stage the two moves (``route_setup_args``); make has not run the stage
 with them.
 
+.. image:: top_14_cts.png
+
+The top after its tree stage by make at 5c9de01, drawn from
+``build/sched_top/5_1_cts.odb`` by ``scripts/layout_picture.tcl``
+(``ODB=build/sched_top/5_1_cts.odb PNG=runs/top_14_cts.png WIDTH=480``):
+the four slices, the banks in the end blocks, and the cells of the strips,
+end blocks and channel rows.
+
 5. Not done
 ===========
 
