@@ -33,62 +33,6 @@ def escaped(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def find_pick_valid():
-    draws = random.Random(5)
-    start = [draws.randrange(16) for bit in range(netlist.WIDTH)]
-    fixed = {reset_qn: 0}
-    for core, net in enumerate(pointer_qn):
-        # Pointer masks as the flops hold them: every core at or after start
-        fixed[net.getName()] = sum(1 << bit for bit in range(netlist.WIDTH) if core < start[bit])
-    values = netlist.simulate_block(block, functions, fixed)
-    first = [sum(1 << bit for bit in range(netlist.WIDTH) if start[bit] == core) for core in range(16)]
-    # The grant register takes the winner's number and the valid bit.
-    grant_bits = []
-    for name in ["grant_valid_reg"] + [escaped(f"grant_core[{bit}]_reg") for bit in range(4)]:
-        flop = block.findInst(name)
-        if flop is None:
-            fail(f"no {name} in the base")
-        grant_bits.append(values[flop.findITerm("D").getNet().getName()])
-    winners = []
-    for core in range(16):
-        term = grant_bits[0]
-        for bit in range(4):
-            term &= grant_bits[1 + bit] if (core >> bit) & 1 else ~grant_bits[1 + bit]
-        winners.append(term & netlist.MASK)
-    found = []
-    for core in range(16):
-        won = winners[core]
-        candidates = []
-        for name, value in values.items():
-            if value & first[core] == won & first[core] and won & ~value == 0 and value != won:
-                net = block.findNet(name)
-                driver = net.getFirstOutput() if net is not None else None
-                if driver is not None and not driver.getInst().getMaster().getName().startswith("BUF"):
-                    candidates.append(net)
-        found.append(candidates)
-    # The pick-valid bits are the candidates that give every winner through
-    # the round robin of the specification.
-    pointer = [~fixed[net.getName()] & netlist.MASK for net in pointer_qn]
-    chosen = []
-    for core in range(16):
-        for net in found[core]:
-            valid_core = values[net.getName()]
-            other = [values[found[other][0].getName()] if found[other] else 0 for other in range(16)]
-            blocked = 0
-            for ahead_core in range(16):
-                if ahead_core < core:
-                    blocked |= other[ahead_core] & (pointer[ahead_core] | ~pointer[core])
-                elif ahead_core > core:
-                    blocked |= other[ahead_core] & pointer[ahead_core] & ~pointer[core]
-            if valid_core & ~blocked & netlist.MASK == winners[core]:
-                chosen.append(net)
-                break
-        else:
-            fail(f"core {core}: no net of the base is its pick-valid bit")
-    print("Pick-valid nets by function:", " ".join(net.getName() for net in chosen))
-    return chosen
-
-
 tcl("source flow/common.tcl")
 tcl("source flow/eco_slice.tcl")
 functions = netlist.read_functions(tcl("liberty_files SS").split())
@@ -107,30 +51,69 @@ if reset_flop is None:
     fail("no reset flop of the cross-core pick")
 reset_qn = reset_flop.findITerm("QN").getNet().getName()
 
-# The pointer flops keep their names. A netlist whose pickers were mapped
-# apart keeps the pick-valid nets by name too. Where the pickers were mapped
-# with the loop, each pick-valid net is found by its function: with the
-# pointer at core c, the winner is core c's pick-valid bit, and the winner
-# is what the grant register loads.
 pointer_qn = []
 for core in range(16):
     flop = block.findInst(escaped(f"u_crosspick.pointer_mask[{core}]_reg"))
     if flop is None:
         fail(f"core {core}: no pointer flop in the base")
     pointer_qn.append(flop.findITerm("QN").getNet())
-pick_valid = [block.findNet(escaped(f"g_core[{core}].u_picker.pick_valid")) for core in range(16)]
-if None in pick_valid:
-    pick_valid = find_pick_valid()
 
-# Where the pickers were mapped with the loop, each winner's gates read
-# terms of the pickers' request and level logic that no pick-valid net
-# carries, so the winners are sought in the whole block and not in the
-# fan-out of the pick-valid nets.
+# Simulations draw the same random states, so the nets of one can be
+# compared with those of another.
 values = netlist.simulate_block(block, functions, {reset_qn: 0})
+mask = netlist.MASK
+
+# With the pointer at core c, core c comes first, so the grant register
+# loads core c exactly when c has a pick. Sixteen simulations so give every
+# pick-valid bit in every pattern, from the registers alone.
+grant_inputs = []
+for name in ["grant_valid_reg"] + [escaped(f"grant_core[{bit}]_reg") for bit in range(4)]:
+    flop = block.findInst(name)
+    if flop is None:
+        fail(f"no {name} in the base")
+    grant_inputs.append(flop.findITerm("D").getNet().getName())
+valid = []
+for core in range(16):
+    at_core = {reset_qn: 0}
+    for other, net in enumerate(pointer_qn):
+        at_core[net.getName()] = mask if other < core else 0
+    grant = netlist.simulate_block(block, functions, at_core)
+    term = grant[grant_inputs[0]]
+    for bit in range(4):
+        term &= grant[grant_inputs[1 + bit]] if (core >> bit) & 1 else ~grant[grant_inputs[1 + bit]]
+    valid.append(term & mask)
+
+# A netlist whose pickers were mapped apart keeps the pick-valid nets by
+# name. Where the pickers were mapped with the loop, the net sought carries
+# the bit, or its complement, with the pointer at random. A winner term that
+# masks the bit with some of the cores ahead of it equals the bit whenever
+# the pointer is at its own core, so it is not judged there. Some cores
+# carry the bit inverted only.
+pick_valid = [block.findNet(escaped(f"g_core[{core}].u_picker.pick_valid")) for core in range(16)]
+valid_inverted = [False] * 16
+if None in pick_valid:
+    for core in range(16):
+        ranked = []
+        for name, value in values.items():
+            if value not in (valid[core], ~valid[core] & mask):
+                continue
+            driver = block.findNet(name).getFirstOutput()
+            if driver is None:
+                continue
+            buffered = driver.getInst().getMaster().getName().startswith("BUF")
+            ranked.append((value != valid[core], buffered, name))
+        if not ranked:
+            fail(f"core {core}: no net of the base carries its pick-valid bit")
+        inverted, buffered, name = min(ranked)
+        pick_valid[core] = block.findNet(name)
+        valid_inverted[core] = inverted
+    print("Pick-valid nets by function:",
+          " ".join(("~" if inverted else "") + net.getName() for net, inverted in zip(pick_valid, valid_inverted)))
+for core, net in enumerate(pick_valid):
+    if values[net.getName()] ^ (mask if valid_inverted[core] else 0) != valid[core]:
+        fail(f"core {core}: {net.getName()} is not the pick-valid bit that the grant register shows")
 
 # Round robin of the specification from the same patterns
-mask = netlist.MASK
-valid = [values[net.getName()] for net in pick_valid]
 pointer = [~values[net.getName()] & mask for net in pointer_qn]
 winner = []
 for core in range(16):
@@ -142,6 +125,61 @@ for core in range(16):
             blocked |= valid[other] & pointer[other] & ~pointer[core]
     winner.append(valid[core] & ~blocked & mask)
 winner_of = {value: core for core, value in enumerate(winner)}
+
+# When the override fires, the refused core is the first core with a pick
+# counting from itself, so the new pick is the base round robin with the
+# pointer moved to the refused core. The base block simulated with the
+# pointer flops so moved is what the spliced block must compute.
+patterns = random.Random(7)
+refused_valid = patterns.getrandbits(netlist.WIDTH) | patterns.getrandbits(netlist.WIDTH)
+refused_bits = [patterns.getrandbits(netlist.WIDTH) for bit in range(4)]
+select = []
+for core in range(16):
+    term = refused_valid
+    for bit in range(4):
+        term &= refused_bits[bit] if (core >> bit) & 1 else ~refused_bits[bit] & mask
+    select.append(term)
+override = [valid[core] & select[core] for core in range(16)]
+override_any = 0
+for term in override:
+    override_any |= term
+new_winner = [override[core] | (~override_any & winner[core] & mask) for core in range(16)]
+moved_pointer = {reset_qn: 0}
+at_or_after = 0
+for core, net in enumerate(pointer_qn):
+    at_or_after |= override[core]
+    moved = (override_any & at_or_after) | (~override_any & pointer[core])
+    moved_pointer[net.getName()] = ~moved & mask
+expected = netlist.simulate_block(block, functions, moved_pointer)
+
+# Every register, memory and port input must then see what the moved
+# pointer gives. The pointer flops' scan outputs differ by construction, and
+# scan pins matter in shift only. The pins are taken before any cell
+# changes, so that the checks cover the clone merge too.
+expected_pins = {}
+for inst in block.getInsts():
+    if netlist.is_combinational(inst, functions):
+        continue
+    for iterm in netlist.input_pins(inst):
+        net = iterm.getNet()
+        if net is not None and iterm.getMTerm().getName() not in ("SI", "SE"):
+            expected_pins[(inst.getName(), iterm.getMTerm().getName())] = expected.get(net.getName())
+for bterm in block.getBTerms():
+    if bterm.getIoType() == "OUTPUT" and bterm.getNet() is not None:
+        expected_pins[(None, bterm.getName())] = expected.get(bterm.getNet().getName())
+
+
+def differing_pins(simulated, wanted):
+    wrong = []
+    for (inst_name, pin_name), value in wanted.items():
+        if inst_name is None:
+            net = block.findBTerm(pin_name).getNet()
+        else:
+            net = block.findInst(inst_name).findITerm(pin_name).getNet()
+        if net is None or simulated.get(net.getName()) != value:
+            wrong.append(pin_name if inst_name is None else f"{inst_name}/{pin_name}")
+    return wrong
+
 
 # A root is a winner net whose driver reads no winner net. The buffers and
 # clones behind it carry the new winner once the root does.
@@ -214,32 +252,6 @@ print("Winner roots:", " ".join(f"{core}:{net.getName()}" for core, net in root_
 # Winner terms that bypass the roots
 # ----------------------------------------------------------------------------
 
-# When the override fires, the refused core is the first core with a pick
-# counting from itself, so the new pick is the base round robin with the
-# pointer moved to the refused core. The base block simulated with the
-# pointer flops so moved is what the spliced block must compute.
-patterns = random.Random(7)
-refused_valid = patterns.getrandbits(netlist.WIDTH) | patterns.getrandbits(netlist.WIDTH)
-refused_bits = [patterns.getrandbits(netlist.WIDTH) for bit in range(4)]
-select = []
-for core in range(16):
-    term = refused_valid
-    for bit in range(4):
-        term &= refused_bits[bit] if (core >> bit) & 1 else ~refused_bits[bit] & mask
-    select.append(term)
-override = [valid[core] & select[core] for core in range(16)]
-override_any = 0
-for term in override:
-    override_any |= term
-new_winner = [override[core] | (~override_any & winner[core] & mask) for core in range(16)]
-moved_pointer = {reset_qn: 0}
-at_or_after = 0
-for core, net in enumerate(pointer_qn):
-    at_or_after |= override[core]
-    moved = (override_any & at_or_after) | (~override_any & pointer[core])
-    moved_pointer[net.getName()] = ~moved & mask
-expected = netlist.simulate_block(block, functions, moved_pointer)
-
 # A net that the moved pointer changes and that lies behind no root carries
 # the round robin around the roots. Inside the round robin that is normal,
 # so only the loads beyond it are examined.
@@ -282,9 +294,6 @@ for name in sorted(bypass):
         if split is not None:
             splits.append((inst, *split))
 
-# Every register, memory and port must then see what the moved pointer
-# gives. The pointer flops' scan outputs differ by construction, and scan
-# pins matter in shift only.
 moved_pins = {}
 for inst, pins, core, inverted in splits:
     for pin in pins:
@@ -292,22 +301,7 @@ for inst, pins, core, inverted in splits:
             ~new_winner[core] & mask if inverted else new_winner[core]
 forced = {root_net[core].getName(): new_winner[core] for core in range(16)}
 spliced = netlist.simulate_block(block, functions, {reset_qn: 0}, forced, moved_pins)
-wrong = []
-for inst in block.getInsts():
-    if netlist.is_combinational(inst, functions):
-        continue
-    for iterm in netlist.input_pins(inst):
-        net = iterm.getNet()
-        if net is None or iterm.getMTerm().getName() in ("SI", "SE"):
-            continue
-        if expected.get(net.getName()) != spliced.get(net.getName()):
-            wrong.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
-for bterm in block.getBTerms():
-    net = bterm.getNet()
-    if bterm.getIoType() != "OUTPUT" or net is None:
-        continue
-    if expected.get(net.getName()) != spliced.get(net.getName()):
-        wrong.append(bterm.getName())
+wrong = differing_pins(spliced, expected_pins)
 if wrong:
     fail(f"{len(wrong)} register, memory or port inputs read the winner around the roots: "
          f"{' '.join(wrong[:8])}")
@@ -353,7 +347,8 @@ for inst in cone.values():
 lines = [f"module winner_cut (input [{len(state) - 1}:0] state, output ok);"]
 lines += [f"  wire {name};" for name in names.values()]
 lines += assigns
-valid_wires = ", ".join(wire(net.getName()) for net in reversed(pick_valid))
+valid_wires = ", ".join(("~" if valid_inverted[core] else "") + wire(pick_valid[core].getName())
+                        for core in reversed(range(16)))
 pointer_wires = ", ".join(wire(net.getName()) for net in reversed(pointer_qn))
 lines.append(f"  wire [15:0] pick_valid = {{{valid_wires}}};")
 lines.append(f"  wire [15:0] pointer_qn = {{{pointer_wires}}};")
@@ -500,6 +495,19 @@ for inst, pins, core, inverted in splits:
         touch(pin.getNet())
         pin.disconnect()
         pin.connect(inverted_root[core] if inverted else root_net[core])
+
+# A pick-valid bit that the base carries inverted only reaches the new logic
+# through one inverter of its own.
+valid_net = {}
+for core in range(16):
+    if valid_inverted[core]:
+        inverter = odb.dbInst_create(block, database.findMaster("INVx2_ASAP7_75t_SL"),
+                                     f"eco_refused_{len(new_cells)}")
+        valid_net[core] = odb.dbNet_create(block, f"eco_pick_valid[{core}]")
+        inverter.findITerm("A").connect(pick_valid[core])
+        inverter.findITerm("Y").connect(valid_net[core])
+        new_cells.append(inverter)
+        touch(valid_net[core])
 new_names = {inst.getName() for inst in new_cells}
 
 
@@ -628,7 +636,8 @@ trees = {
     "rst_qn": buffer_tree(reset_flop.findITerm("QN").getNet()),
     "scan_enable": buffer_tree(block.findNet("scan_enable")),
 }
-valid_copies = {core: [block.findNet(name) for name, value in values.items() if value == valid[core]]
+valid_copies = {core: [valid_net[core]] if valid_inverted[core] else
+                [block.findNet(name) for name, value in values.items() if value == valid[core]]
                 for core in range(16)}
 leaves = []
 for net in block.getNets():
@@ -711,6 +720,69 @@ record["scan_link"] = {"after": link_net.getFirstOutput().getInst().getName(),
                        "order": [inst.getName() for inst in order_flops]}
 print(f"Scan: {' '.join(inst.getName() for inst in order_flops)} between "
       f"{record['scan_link']['after']} and {link_flop.getName()}")
+
+# ----------------------------------------------------------------------------
+# Spliced logic against the base
+# ----------------------------------------------------------------------------
+
+# The new cells are simulated as connected, from the base simulation's
+# states and the record drawn above. Every base register, memory and port
+# must read what the base gives with the pointer moved, and the record's
+# flops what the patch gives from the pick-valid bits of the grant register,
+# so a net that the new logic misreads fails here whatever chose it.
+record_state = {escaped("u_crosspick.refused_valid_reg"): refused_valid}
+for bit in range(4):
+    record_state[escaped(f"u_crosspick.refused_core[{bit}]_reg")] = refused_bits[bit]
+if sorted(record_state) != sorted(inst.getName() for inst in flops):
+    fail(f"the record's flops are not {' '.join(sorted(record_state))}")
+given = {}
+for inst in block.getInsts():
+    if netlist.is_combinational(inst, functions):
+        continue
+    for iterm, net in netlist.output_nets(inst):
+        if inst.getName() in record_state:
+            given[net.getName()] = ~record_state[inst.getName()] & mask
+        else:
+            given[net.getName()] = values[net.getName()]
+for bterm in block.getBTerms():
+    if bterm.getIoType() == "INPUT" and bterm.getNet() is not None:
+        given[bterm.getNet().getName()] = values[bterm.getNet().getName()]
+
+
+def first_core(terms):
+    """Number of the lowest core whose term is set, and whether any is"""
+    number = [0] * 4
+    seen = 0
+    for core, term in enumerate(terms):
+        first = term & ~seen & mask
+        for bit in range(4):
+            if (core >> bit) & 1:
+                number[bit] |= first
+        seen |= term
+    return number, seen
+
+
+# Next record: the first refused core after the new winner, else from core 0
+refused_all = [valid[core] & ~new_winner[core] & mask for core in range(16)]
+refused_later = []
+won_below = 0
+for core in range(16):
+    refused_later.append(refused_all[core] & (won_below | new_winner[15]))
+    won_below |= new_winner[core]
+later_core, any_later = first_core(refused_later)
+first_any, any_refused = first_core(refused_all)
+wanted = dict(expected_pins)
+wanted[(escaped("u_crosspick.refused_valid_reg"), "D")] = any_refused
+for bit in range(4):
+    wanted[(escaped(f"u_crosspick.refused_core[{bit}]_reg"), "D")] = \
+        (any_later & later_core[bit]) | (~any_later & first_any[bit] & mask)
+
+wrong = differing_pins(netlist.simulate_block(block, functions, given), wanted)
+if wrong:
+    fail(f"{len(wrong)} register, memory or port inputs of the spliced slice differ from the base "
+         f"with the pointer moved: {' '.join(wrong[:8])}")
+print(f"Spliced slice simulated: {len(wanted)} register, memory and port inputs as the base with "
+      f"the pointer moved, and the record as the patch, in {netlist.WIDTH} patterns")
 
 # ----------------------------------------------------------------------------
 # Route of the touched nets
