@@ -1203,10 +1203,18 @@ refused-core override, function runs").
 
 The layout change is a stage of its own on the routed base slice
 (``make eco-slice-final``, with the base folder in ``ECO_BASE``). The stage
-finds the sixteen winner nets of the frozen netlist in a simulation of the
-whole slice, as the nets equal to the round robin of the pick-valid nets
-and the cross-core pointer flops. A SAT proof on their logic back to the
-registers and ports shows each to be ``pick_valid & ~blocked`` of its core.
+reads each core's pick-valid bit from the grant register in a simulation of
+the whole slice, because with the cross-core pointer at core c the register
+loads core c whenever core c has a pick. Where the pickers were mapped with
+the loop, no net keeps the name ``pick_valid``. The pick-valid net is then
+the net that carries the bit, or its complement, with the pointer at random.
+A term of the winner that drops the cores ahead of it equals the bit only
+with the pointer at its own core and is not taken. Six cores of the slice of
+run record "Flow 14" carry the bit inverted only, and each of them feeds the
+new logic through an inverter. The sixteen winner nets are the nets equal
+to the round robin of these bits and the pointer flops. A SAT proof on
+their logic back to the registers and ports shows each to be
+``pick_valid & ~blocked`` of its core.
 The refused-core logic is synthesized alone from the patched cross-core
 pick with the flow's mapping. Its outputs drive the winner nets, and each
 net's former driver feeds the override as the base winner. Where the mapping
@@ -1215,8 +1223,11 @@ their complements into an OR), those pins are moved to the winner net or to
 one inverter of it, and the proof covers each such split. When the override
 fires, the new winner is the base round robin with its pointer at the
 refused core. The slice simulated with its pointer flops so moved therefore
-gives what every register, memory and port must see after the splice, and
-the stage compares the two.
+gives what every register, memory and port must see after the splice. Once
+the new cells are connected, the spliced slice is simulated as it stands and
+compared with it, and the record's flops with the next record that the
+patch forms from the grant register's pick-valid bits. A net that the new
+logic misreads therefore fails the stage, whichever step chose it.
 
 The new cells are placed beside their loads and legalized with every other
 cell locked, so no base cell moves. The five flops join the nearest existing
