@@ -151,6 +151,9 @@ top_14, 60bd9c6         top    global route  -214.8    -29,088     -20.6   0    
 top_14, row feeds       top    clock tree    -139.5    -11,305     10.0    -         -       84,208
 top_14, row feeds       top    global route  -169.6    -10,809     4.6     0         -       84,558
 top_14, buffer, clone   top    global route  -135.2    -13,899     5.0     0         -       84,570
+top_15, 3659cc0         top    global route  -135.2    -13,899     5.0     0         -       84,570
+top_15, 3659cc0         top    detail route  -298.1    -41,909     -12.1   -         0       84,570
+eco_06, 7a77a1d         slice  detail route  -         -           -       -         212     -
 ======================  =====  ============  ========  ==========  ======  ========  ======  ==========
 
 The rows marked "own paths" hold the slice views to their budgets, so they
@@ -253,6 +256,12 @@ stage and global route run by hand on the same placement with the clock
 feeds along the rows (5c9de01); the "buffer, clone" row adds buffering and
 cloning to the global-route stage's setup step.
 
+The top_15 rows are the top built by make at 3659cc0 from its tree stage
+on: the global route, and the detailed route with the final stage's
+extracted figures after the threshold swaps, whose DRC column counts the
+router's violations. The eco_06 row is the ECO slice's route by make on the
+mended splice, stopped after pass 15, with the router's count then.
+
 The loop_07 rows are the slice with four copies of the queue flags,
 placed by make at seven threads from synthesis (``make THREADS=7
 slice-place``), with a grant select per copy (4f1ee71) and one select per
@@ -321,4 +330,6 @@ Record                                         Subject
 ``flow_15_new_machine.rst``                    the slice of flow 14 rebuilt by make on a new machine, equal at every stage
 ``top_14_hub_feeds.rst``                       the top by make on the changed register file, clock feeds along the rows
 ``eco_05_route_again.rst``                     ECO slice by make on the slice of flow 15, same route counts, stopped
+``eco_06_pick_valid.rst``                      pick-valid bits from the grant register, spliced slice simulated, route stopped
+``top_15_routed.rst``                          the top on the current RTL routed clean, streamed and signed off by make
 =============================================  =================================================================

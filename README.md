@@ -20,22 +20,17 @@ cluster.
 
 ## Status
 
-Nothing is signed off. The design is not closed at either level, and every
-open item stands in `signoff/pending` with its figure and cause.
+Nothing is signed off. Neither level is closed, and every open item stands
+in `signoff/pending` with its figure and cause.
 
-The slice's current RTL, with the grant pick fields, is built by `make`
-from an empty build folder to GDS and views at the required 56% outline
-(run record "Flow 14: the slice from an empty build folder, final from the
-swap stage", 8 threads; the flow of commit 1b201bb finds no stage to run on
-that build). Built again from an empty build folder on another machine, it
-gave the same figure at every stage and the same router counts after every
-pass (run record "Flow 15: the slice rebuilt from an empty build folder on a
-new machine"). Its global placement is driven by routing demand as well as
-timing (run record "Flow 13: placement spread by routing demand"), and its
-detailed route ends clean after pass 16 in 1 h 17 min. Its sign-off ends
-SIGNOFF FAIL with 24 checks passed, among them DRC, LVS, equivalence,
-bench, mutants, coverage, gate-level simulation, power, IR drop (0.94%),
-clocks and the die-area goal (15,941 um2). Still open are these:
+The slice's current RTL is built by `make` from an empty build folder to
+GDS and views, and gave the same figure at every stage on two machines (run
+records "Flow 14: the slice from an empty build folder, final from the swap
+stage" and "Flow 15: the slice rebuilt from an empty build folder on a new
+machine"). Its sign-off ends SIGNOFF FAIL with 24 checks passed, among them
+DRC, LVS, equivalence, bench, mutants, coverage, gate-level simulation,
+power, IR drop (0.94%), clocks and the die-area goal (15,941 um2). These
+items are open:
 
 - setup -62.5 ps at SS (176 endpoints), from the insert ports into
   `post_held_reg`, and the output `alloc_valid` -3.4 ps from the same
@@ -45,112 +40,49 @@ clocks and the die-area goal (15,941 um2). Still open are these:
 - the grant loop at -49.8 ps extracted, against the +40 ps that the change
   of the cross-core pick needs.
 
-Copies of the queue flags for four cores each (run record "Loop 07: queue
-flag copies") and the insert's post rules selected by its group and
-priority from prepared rows read worse than this build at placement, the
-tree stage and global route, alone and together, and are not merged (run
-record "Loop 08: insert post rules by lookup, with the flag copies").
+The final stage reads the threshold swaps on the first route. The route
+repair stage (`make slice-route-repair`) signed off 40 ps worse, because its
+new route of every net replaced the parasitics that it had sized the paths
+on (run record "Flow 14", section 6).
 
-The global-route stage routes every net again after its repair. On this
-placement that second route reads -74.0 ps against -26.8 ps after the
-incremental route, both without overflow, and the insert path into
-`post_held_reg` becomes the worst path there (run record "Flow 14",
-section 4).
-
-The final stage reads the threshold swaps on the first route. A repair
-stage on the routed database (`make slice-route-repair`) mends slew, sizes
-cells for setup and buffers hold, and then routes every net again on one
-global route of the repaired design. On "Flow 14" that route ended after
-pass 30 with one violation against a supply via pad, in 1 h 17 min. Its
-final database left 11 slew pins at SS and met hold, but it signed off at
--102.3 ps (238 endpoints), 40 ps worse than the swaps, because the new
-route of every net replaced the parasitics that the repair had sized the
-paths on (run record "Flow 14", section 6). So `make slice-final` still
-reads the swaps.
-
-The top's routed, streamed and signed-off results are still those of the
-frozen RTL (run record "Flow 06: routing over the slices, repair after the
-tree"). Its floorplan is derived from the nets that run in the strips and
-end blocks (specification, section 9.3). On the views of the routed slice
-of "Flow 10" the top built by `make` overflowed its global route by 2,550
-along the middle channel, where repeaters had been placed; with no rows in
-that channel it routes globally without overflow (run record "Top 09: the
-top on the routed slice's views"). The tree builder's tree of the root net
-then zigzagged between the strips and set the clock latency near 1.1 ns;
-clock hubs fed by repeater chains now replace it. The global route's
-setup went from -729.6 ps to -446.3 ps before its repair; after the repair
-it reads -684.5 ps against -962.2 ps, and hold -63.9 ps against -170.7 ps
-(run record "Top 10: clock hubs on the routed slice's views"). The paths that miss most carry
-the slices' summaries and grants to the steering registers in one cycle
-and would miss by about 300 ps with an ideal tree. That miss is distance:
-the worst path passed 20 repeaters that placement repair had piled at the
-slices' edges. On run D's global placement, a wire model of the long
-nets' layers, placement repair without a length limit and critical nets
-routed by wire resistance took the global route to -467.2 ps after repair
-(-161.6 ps before), but a run from global placement then stopped in the
-tree stage's hold repair: one clock gate's registers lay in two groups
-256 um apart, which made the whole tree 280 ps later (run record "Top 11:
-steering paths, repeaters and the wire model", sections 5 and 9). The
-flow now has all three settings and splits such gates, each part's copy
-on the same clock, enable and test inputs. Setup sizing follows the
-slew repair on global-route parasitics, and the stage keeps its
-incremental route, since a second route of the whole design lost 195 ps
-(run record "Top 13: setup sizing on the global route").
-
-The register file now keeps the APB acknowledge and answer through a core
-reset, and the top and its slices take the group count from one package (run
-record "Bench 06: slices at the top's group count, and the APB answer
-through a core reset"). On that RTL (42,861 cells) and the slice of "Flow
-15" the top built by make places at -27.7 ps (TNS -27.7 ps), within the
-target of -50 ps. Its tree stage by make ended at -167.5 ps and hold -60.6
-ps, and its global route at -214.8 ps and hold -20.6 ps after repair,
-without overflow (commit 60bd9c6). The hold miss came from a clock hub in
-the west end block whose feed from the root in the east end block ran over
-the slices: legalization moved its repeaters up to 100 um, and the hub came
-313 ps after one fed over 472 um along the north strip. Clock feeds now
-follow the rows (commit 5c9de01). With that change the tree stage, by make
-on the same placement, ends at -139.5 ps and hold +10.0 ps, and the global
-route, run by hand on that tree, reads -137.7 ps before its repair and
--169.6 ps and hold +4.6 ps after it, without overflow (run record "Top 14:
-the top on the changed register file, and clock feeds along the rows"). Its
-worst path runs from a slice's summary output into the top's request
-registers through an AOI221x1 with seven loads, the largest size of that
-cell, which the stage's sizing cannot strengthen. With buffering and cloning
-added to the stage's setup step, now in the top's settings, the same stage
-by hand reads -135.2 ps and hold +5.0 ps, without overflow; make has not run
-it. The slice's tree stage, which has no feeds, writes the same database as
-before, byte for byte, so make reruns no later slice stage. The top has not
-been routed in detail on the current RTL, so every extracted, streamed and
-signed-off top figure below is of the frozen RTL. The grid's missing rail
-vias, which caused the 25.7% drop, are fixed, so far seen by a
-placement-stage probe only.
+The top's current RTL is built by `make` to GDS on the slice of "Flow 15"
+(run record "Top 15: the top on the current RTL routed, streamed and signed
+off by make", commit 3659cc0). It places at -27.7 ps, within the target of
+-50 ps, its global route reads -135.2 ps and hold +5.0 ps without overflow,
+and its detailed route is clean after pass 6. With extracted parasitics it
+reads -298.1 ps and hold -12.1 ps at SS. The worst paths carry the slices'
+summaries and grants to the top's request and steering registers in one
+cycle, through long wires and a placement buffer that drives 74.6 fF, and
+the route stage applies threshold swaps only, so no repair acts on them.
+Its sign-off ends SIGNOFF FAIL with 15 checks passed, among them bench,
+mutants, coverage and power. Equivalence, RTL, structure, crossings,
+macros, routing, IR drop (1.40% and 1.51%), DRC and LVS failed only on
+pending rows of the frozen RTL's top that had nothing under them, and those
+rows are removed. Still open are setup and hold, slew on
+2,234 pins at SS, port-register skew (66.3 ps against 50 ps), the slice's
+level, and gate-level simulation: with a random initial state every
+workload stops at 2 ns on the slices' own assertions, and the RTL bench
+does the same when run that way, which is not yet traced. The sign-off
+figures are not yet in `runs/signoff.csv`, since that run lacked
+`--record`.
 
 The ECO revision (specification, section 12) runs the whole bench with its
 patch and model switch. Its layout stage splices the synthesized change at
-the proved winner nets of a routed base slice and passes equivalence and
-the frozen-layout check on the slice of run record "Flow 07" (254 cells
-added, none moved), but its route of the touched nets did not come out
-clean (run record "ECO 02: layout stage on the routed slice"). On the
-current netlist the winner nets are now found in a simulation of the whole
-slice and proved, and the stage spliced 248 cells into the routed slice of
-run record "Flow 10", but its route did not end (run record "ECO 03: route
-of the touched nets in place"). The ECO route now follows one global route
-of the whole spliced slice, as the route repair does. On the slice of
-"Flow 14" it routed to 6 violations among the new cells after pass 30, and
-the ECO slice was streamed and extracted (run record "ECO 04: the ECO
-slice routed on one global route"). It adds 248 cells and moves none,
-within the limit of 400, but it misses setup by 566.6 ps at SS, since the
-override adds 306 ps inside the grant loop, and its winner logic is wrong
-in some states: gate-level simulation grants wrong cores in every ECO
-workload and equivalence with the patched RTL fails on 456 registers. The
-cause has not been traced, and each failing check stands in
-`signoff/pending`. Built again by `make eco-slice-final` on the slice of "Flow 15",
-the ECO slice took the same 248 cells, and its route gave the counts of "ECO
-04" after every pass up to pass 15, where it was stopped, since it would not
-have ended in the time left (run record "ECO 05: the ECO slice by make on
-the slice of Flow 15, route stopped"). So `make eco-signoff` has not run:
-the ECO top and the two ECO configurations have no whole run, and `make
-signoff` as one command has not run either.
+the proved winner nets of the routed base slice. On the slice of "Flow 14"
+and "Flow 15" six cores carry their pick-valid bit inverted only, and the
+splice had taken winner terms in their place, so the spliced winner was
+wrong whenever a core ahead of the refused core had a pick. The splice now
+reads the bits from the grant register and simulates the spliced slice
+against the base before its route, and a splice by hand with that change
+proved equivalent to the patched RTL in the sign-off command's equivalence
+check (run record "ECO 06: pick-valid bits from the grant register, and the
+ECO slice by make"). The route of the mended splice by `make` was stopped
+after pass 15 with 212 violations, since it could not end in the time, so
+the ECO slice has no final database on this splice, and neither `make
+eco-signoff` nor `make signoff` as one command has run. On the splice of
+run record "ECO 04: the ECO slice routed on one global route" the ECO slice
+missed setup by 566.6 ps at SS, because the override adds 306 ps inside the
+grant loop, and its route ended with 6 violations among the new cells.
 
 The following table gives each target against the latest measured figure,
 the run that made it and its commit.
@@ -168,17 +100,17 @@ the run that made it and its commit.
 | Mutants caught, slice | 85% of 30, 70% of 20 | 93%, 100% | 93%, 100% | the slice's whole sign-off run, run record "Flow 14"; 9cdc2d5 |
 | Coverage of lines and branches | >= 90% | 99.6%, 99.5% | 99.6% | `signoff run --only coverage` at the top |
 | Slice placed setup slack, SS | no worse than -50 ps | -28.9 ps (grant loop +19.0 ps) with the pick fields and the scaled wire model | - | run record "Flow 08", 517f458 |
-| Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | setup -566.6 ps at SS, hold -1.3 ps at FF | sign-off of run records "Flow 14", 1b201bb, and "Flow 15" (same figures), 388fe39; final stage of run record "ECO 04", 76f6bcc |
+| Slice setup and hold, extracted | met | setup -62.5 ps at SS, hold -0.6 ps at FF | setup -566.6 ps at SS, hold -1.3 ps at FF, on the splice with wrong pick-valid nets | sign-off of run records "Flow 14", 1b201bb, and "Flow 15" (same figures), 388fe39; final stage of run record "ECO 04", 76f6bcc |
 | Grant-loop slack kept for the change | >= 40 ps | -49.8 ps extracted | - | `check-loop-slack`, run records "Flow 14", 1b201bb, and "Flow 15", 388fe39 |
 | Slice die area | <= 16,700 um2 | 15,941 um2 | - | sign-off goals, run record "Flow 14", 1b201bb |
 | Top placed setup slack, SS | no worse than -50 ps | -27.7 ps on the slice views of "Flow 15", current RTL | - | run record "Top 14", make, 60bd9c6 |
-| Top global-route overflow | 0 | 0 on the slice views of "Flow 15", current RTL | - | run record "Top 14", make, 60bd9c6, and by hand, 5c9de01 |
-| Top setup and hold at global route | met | -135.2 ps and +5.0 ps at SS after repair with buffering and cloning in its setup step (-169.6 ps and +4.6 ps with sizing alone, -137.7 ps before repair), current RTL on the slice views of "Flow 15", feeds along the rows; by make with the old feeds -214.8 ps and -20.6 ps | - | run record "Top 14", by hand on the tree of 5c9de01; by make, 60bd9c6 |
-| Top port-register skew | <= 50 ps | 36.0 ps at SS at the tree stage; a pull register 225.2 ps after the mean arrival at FF at global route | - | run records "Top 06", 1062375, and "Top 08" |
-| Top setup and hold, extracted | met | setup -1,631.3 ps, hold -530.0 ps at SS (frozen RTL) | - | run record "Flow 06" |
-| Static IR drop | <= 1% slice, 2% top | 0.94% slice; 25.7% top (frozen RTL), 1.52% in a placement-stage probe of the new grid | - | sign-off runs of run records "Flow 14" and "Flow 06"; run record "Top 07" |
-| DRC and LVS | no error beyond a stock block's | slice DRC and LVS pass; top 1,850 DRC markers and 476 LVS shorts (frozen RTL) | - | run records "Flow 14" and "Flow 06" |
-| SLVT share | <= 28% of cells | 10.1% slice placed | - | run record "Flow 07" |
+| Top global-route overflow | 0 | 0 on the slice views of "Flow 15", current RTL; detailed route clean after pass 6 | - | run record "Top 15", make, 3659cc0 |
+| Top setup and hold at global route | met | -135.2 ps and +5.0 ps at SS after repair (-137.7 ps before), current RTL on the slice views of "Flow 15" | - | run record "Top 15", make, 3659cc0 |
+| Top port-register skew | <= 50 ps | 66.3 ps at SS, 247 of 2,717 port registers over | - | run record "Top 15", 3659cc0 |
+| Top setup and hold, extracted | met | setup -298.1 ps at SS (309 endpoints), hold -12.1 ps at SS and -7.2 ps at FF | - | sign-off of run record "Top 15", 3659cc0 |
+| Static IR drop | <= 1% slice, 2% top | 0.94% slice; 1.40% (VDD) and 1.51% (VSS) top | - | sign-off runs of run records "Flow 14" and "Top 15" |
+| DRC and LVS | no error beyond a stock block's | slice DRC and LVS pass; top DRC passes on 286 of 1,426 windows, and top LVS passes (wires traced to the cells' pins) | - | sign-off runs of run records "Flow 14" and "Top 15" |
+| SLVT share | <= 28% of cells | 18.5% slice, 12.9% top, final databases | - | `check-vt-mix`, run records "Flow 15" and "Top 15", 7a77a1d |
 | Cells after synthesis | planned size, specification 9.6 | 55,379 slice, 42,861 top | - | run records "Flow 14" and "Bench 06" |
 
 The figures rest on typical-only views of the memory macros, so their
