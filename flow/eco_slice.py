@@ -479,18 +479,24 @@ if len(flops) != 5:
 
 database = design.getDb()
 
+
+def add_inverter(source, net_name):
+    inverter = odb.dbInst_create(block, database.findMaster("INVx2_ASAP7_75t_SL"),
+                                 f"eco_refused_{len(new_cells)}")
+    output = odb.dbNet_create(block, net_name)
+    inverter.findITerm("A").connect(source)
+    inverter.findITerm("Y").connect(output)
+    new_cells.append(inverter)
+    touch(output)
+    return output
+
+
 # Pins whose winner was split under an OR read one inverter of the root for
 # each core.
 inverted_root = {}
 for inst, pins, core, inverted in splits:
     if inverted and core not in inverted_root:
-        inverter = odb.dbInst_create(block, database.findMaster("INVx2_ASAP7_75t_SL"),
-                                     f"eco_refused_{len(new_cells)}")
-        inverted_root[core] = odb.dbNet_create(block, f"eco_winner_inverted[{core}]")
-        inverter.findITerm("A").connect(root_net[core])
-        inverter.findITerm("Y").connect(inverted_root[core])
-        new_cells.append(inverter)
-        touch(inverted_root[core])
+        inverted_root[core] = add_inverter(root_net[core], f"eco_winner_inverted[{core}]")
     for pin in pins:
         touch(pin.getNet())
         pin.disconnect()
@@ -501,13 +507,7 @@ for inst, pins, core, inverted in splits:
 valid_net = {}
 for core in range(16):
     if valid_inverted[core]:
-        inverter = odb.dbInst_create(block, database.findMaster("INVx2_ASAP7_75t_SL"),
-                                     f"eco_refused_{len(new_cells)}")
-        valid_net[core] = odb.dbNet_create(block, f"eco_pick_valid[{core}]")
-        inverter.findITerm("A").connect(pick_valid[core])
-        inverter.findITerm("Y").connect(valid_net[core])
-        new_cells.append(inverter)
-        touch(valid_net[core])
+        valid_net[core] = add_inverter(pick_valid[core], f"eco_pick_valid[{core}]")
 new_names = {inst.getName() for inst in new_cells}
 
 
