@@ -55,6 +55,9 @@ input must read what the base gives with the pointer moved, and the
 record's five flops the next record that the patch forms. The expected
 values are taken before the clone merge, so the check covers the merge.
 Commit 7a77a1d describes the method in the specification, section 12.3.
+Commit 915ee50 places both kinds of inverter from one procedure; a splice
+by hand with it wrote a database byte-identical to the splice by make of
+section 3 (``cmp``).
 
 On a scratch copy of the stage with the six inputs forced back onto the old
 nets, the new check stops the splice::
