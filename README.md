@@ -47,9 +47,10 @@ on (run record "Flow 14", section 6).
 
 The top's current RTL is built by `make` to GDS on the slice of "Flow 15"
 (run record "Top 15: the top on the current RTL routed, streamed and signed
-off by make", commit 3659cc0). It placed at -27.7 ps, within the target of
--50 ps (run record "Top 14", 60bd9c6), its global route reads -135.2 ps and hold +5.0 ps without overflow,
-and its detailed route is clean after pass 6. With extracted parasitics it
+off by make", commit 3659cc0). It placed at -27.7 ps, within the target
+of -50 ps (run record "Top 14", 60bd9c6). Its global route reads -135.2 ps
+and hold +5.0 ps without overflow, and its detailed route is clean after
+pass 6. With extracted parasitics it
 reads -298.1 ps and hold -12.1 ps at SS. The worst paths carry the slices'
 summaries and grants to the top's request and steering registers in one
 cycle, through long wires and a placement buffer that drives 74.6 fF, and
